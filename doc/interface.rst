@@ -1,0 +1,175 @@
+ORGANZA-ICR interface
+=====================
+
+ORGANZA-ICR takes sample and configuration packets on a 16-bit AXI4-Stream in the
+sample clock domain and returns payload and status packets on a 32-bit
+AXI4-Stream in the core clock domain. This page gives everything that can be
+seen at the ports. The arithmetic behind the results is in the specification.
+
+Ports
+-----
+
+==================  =====  ======  ==========  ===========================================================
+Port                Dir    Width   Clock       Function
+==================  =====  ======  ==========  ===========================================================
+sample_clk          in     1                   Sample clock, 50 MHz, asynchronous to core_clk
+sample_rst_n        in     1       async       Sample-domain reset, active low
+s_axis_tdata        in     16      sample_clk  Sample: I in bits 7:0, Q in bits 15:8; or configuration data
+s_axis_tvalid       in     1       sample_clk  Beat valid
+s_axis_tready       out    1       sample_clk  Beat accepted when tvalid and tready are high at a rising edge
+s_axis_tlast        in     1       sample_clk  Last beat of a packet
+s_axis_tuser        in     1       sample_clk  1 on every beat of a configuration packet
+core_clk            in     1                   Core clock, 140 MHz
+core_rst_n          in     1       async       Core-domain reset, active low
+m_axis_tdata        out    32      core_clk    Payload or status word
+m_axis_tvalid       out    1       core_clk    Word valid
+m_axis_tready       in     1       core_clk    Word taken when tvalid and tready are high at a rising edge
+m_axis_tlast        out    1       core_clk    Last word of a packet
+m_axis_tuser        out    1       core_clk    1 on every word of a status packet
+test_mode           in     1       static      1 in the capture and shift modes
+scan_en             in     1       test clks   1 while the scan chains shift
+scan_in             in     8       test clks   Scan chain inputs
+scan_out            out    8       test clks   Scan chain outputs (driven low until the chains are stitched)
+test_clk0..3        in     1 each              Test clocks of scan groups 0 to 3, 50 MHz, rising at 0, 5, 10, 15 ns
+==================  =====  ======  ==========  ===========================================================
+
+Both AXI4-Stream ports follow the AXI4-Stream rules: a source holds its data,
+last and user bits stable from the cycle it raises tvalid until the beat is
+taken, and never waits for tready before raising tvalid.
+
+Input packets
+-------------
+
+A sample packet is exactly 3,072 beats with ``s_axis_tuser`` low and
+``s_axis_tlast`` on the last beat. Beat k is sample k of the frame.
+
+A configuration packet is exactly 3 beats with ``s_axis_tuser`` high on every
+beat and ``s_axis_tlast`` on the third.
+
+====  ==========  ===================================================
+Beat  Bits        Field
+====  ==========  ===================================================
+0     2:0         Pass count, 1 to 4
+0     3           Interferer enable
+0     15:4        Ignored
+1     7:0, 15:8   Desired gain seed, real and imaginary (signed)
+2     7:0, 15:8   Interferer gain seed, real and imaginary (signed)
+====  ==========  ===================================================
+
+A configuration applies to every frame whose first sample arrives after it.
+Each frame bank keeps its own copy, so a configuration that arrives while a
+frame is being decoded never changes that frame. The first frame after a
+configuration packet starts from its gain seeds, and later frames start from
+the previous frame's final gain estimates.
+
+After a core reset the configuration is: pass count 4, interferer enabled, both
+seeds 64 + 0j. The first frame after a core reset starts from these seeds.
+
+A packet is dropped at its ``s_axis_tlast`` when:
+
+- its length is not 3,072 beats (sample packet) or 3 beats (configuration
+  packet), or
+- ``s_axis_tuser`` changes inside it, or
+- it is a configuration packet with a pass count of 0, 5, 6 or 7.
+
+A dropped packet changes nothing and is counted in the next status packet. The
+beat after ``s_axis_tlast`` is taken as the first beat of a new packet.
+
+Flow control
+~~~~~~~~~~~~
+
+The block has two frame banks. One fills from the input while the other is
+decoded. When the filling bank holds a complete frame and the other bank is
+still in use, ``s_axis_tready`` falls once the crossing FIFO (16 entries) is
+full, and rises again when the banks swap. A 20 Mb/s coded link (40 Msample/s,
+80% of the sample clock's beats) never sees backpressure with four passes.
+
+Output packets
+--------------
+
+Each frame gives a payload packet and then a status packet.
+
+The payload packet is 32 words with ``m_axis_tuser`` low and ``m_axis_tlast`` on
+word 31. Bit i of word w is payload bit 32w + i, which is 1 when its
+a-posteriori LLR after the last pass is negative.
+
+The status packet is 4 words with ``m_axis_tuser`` high and ``m_axis_tlast`` on
+word 3.
+
+====  ======  ==========================================================================
+Word  Bits    Field
+====  ======  ==========================================================================
+0     15:0    Frame number, counted from 0 after a core reset, modulo 65,536
+0     18:16   Passes run
+0     19      Interferer enable of the frame
+0     29:20   Unsatisfied parity checks in the last decoder iteration (0 to 512)
+0     31:30   Zero
+1     15:0    Packets dropped since the previous status packet, saturating at 65,535
+1     31:16   Zero
+2     7:0     Desired gain estimate at the end of the frame, real part
+2     15:8    Desired gain estimate, imaginary part
+2     23:16   Interferer gain estimate, real part
+2     31:24   Interferer gain estimate, imaginary part
+3     15:0    Core cycles from the start of the frame's first pass to the end of its last
+              decoder iteration, saturating at 65,535
+3     31:16   Zero
+====  ======  ==========================================================================
+
+Words 0 to 2 are fully determined by the input streams. Word 3 depends on the
+schedule only, and the limit is 10,000 for four passes.
+
+Resets
+------
+
+Each domain has an active-low asynchronous reset. In functional mode each reset
+is released through a two-flop synchronizer of its own domain. With
+``test_mode`` high the synchronizers are bypassed and the tester drives both
+resets directly.
+
+``s_axis_tready`` always changes on a rising edge of ``sample_clk``, except that
+``sample_rst_n`` clears it at once. The input accepts no beat while any part of
+the input path (parser, crossing FIFO, packer) is in reset.
+
+Sample reset alone
+  ``s_axis_tready`` falls at once. The parser and the FIFO's write side are
+  reset. Through the reset handshake the core side empties the FIFO and drops the
+  packet in flight, which is counted in the next status packet. Frames already
+  complete in a bank, and the frame being decoded, are kept. ``s_axis_tready``
+  rises again within 8 sample-clock cycles after ``sample_rst_n`` rises, and the
+  first beat then taken starts a new packet.
+
+Core reset alone
+  The core reset request reaches the sample domain through a synchronizer, and
+  ``s_axis_tready`` falls on a sample-clock edge. Only when the sample side has
+  acknowledged, with ``s_axis_tready`` low, is the reset applied to the core
+  logic; both clocks must run while ``core_rst_n`` is low, for at least 8
+  sample-clock cycles. All core state is cleared: frames in the banks and the
+  output are lost, the frame number and drop count restart at zero, and the
+  configuration returns to its reset values. ``m_axis_tvalid`` is low from the
+  reset until the next frame's payload. ``s_axis_tready`` rises again within 8
+  sample-clock cycles after the core reset has been released.
+
+A beat offered in the first cycle after either reset ends is held by the source
+until ``s_axis_tready`` rises, and is then taken as the first beat of a packet.
+
+Requests that meet
+------------------
+
+========================================================  ===========================================================
+Meeting                                                   Outcome
+========================================================  ===========================================================
+Both lanes on one frame-store macro                       Cannot happen: lane 1 leaves the second macro of the bank
+                                                          before lane 0 enters it.
+Both lanes on one a-posteriori macro port                 Cannot happen: the lanes are always two macros apart.
+Detector read and detector write on one a-posteriori      The write waits one cycle. The read returns the old
+word                                                      value, which the detector wants.
+Decoder read of a word with a write pending               The row group waits at its first read until the write has
+                                                          landed, so every read returns the newest value.
+Both lanes on the extrinsic store                         The port alternates between the lanes cycle by cycle; each
+                                                          lane needs at most one access in three cycles.
+Configuration packet while a frame is being decoded       The decoded frame keeps its own configuration; the new one
+                                                          applies from the next frame whose first sample follows it.
+Output backpressure against the next frame                The next frame's interferer detection runs; its desired
+                                                          detection waits until the payload has been read.
+Input while both banks are full                           ``s_axis_tready`` falls once the FIFO is full.
+========================================================  ===========================================================

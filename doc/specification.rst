@@ -1,0 +1,432 @@
+ORGANZA-ICR specification
+=========================
+
+ORGANZA-ICR recovers an SOQPSK-TG telemetry link that shares its band with a
+second SOQPSK-TG signal. It stores each frame of 3,072 complex samples, then runs
+up to four passes over it. A pass detects the interferer with the desired signal
+cancelled, detects the desired signal with the interferer cancelled, and runs
+two layered min-sum iterations of a rate-2/3 quasi-cyclic LDPC decoder. The
+1,024 payload bits and a status packet then leave on a 32-bit AXI4-Stream.
+
+The block is one flat sign-off level, ``organza_icr``, in IHP SG13G2 with 16 SRAM
+macros. The core clock runs at 140 MHz (7.14 ns) at the slow corner
+(1.08 V, 125 C). This document is the plan: it fixes the arithmetic, the memory
+layouts, the schedule and the floorplan. The ports, packets and resets are
+specified in the interface document (``doc/interface.rst``). Every number that
+verification needs is given once, here or there.
+
+The reference model in ``model/`` follows this document bit for bit. Where the
+two disagree, this document is corrected or the model is, never the RTL alone.
+
+Signal model
+------------
+
+The coded bits of a frame are :math:`x_n`, n = 0 to 1,535, with antipodal
+symbols :math:`a_n = 1 - 2x_n`. The PAM approximation of SOQPSK-TG keeps the
+principal pulse only. With the precoder folded into the bit map, the pseudo
+symbol of bit n is :math:`b_n = j^n a_n`, so even bits lie on the in-phase rail
+and odd bits on the quadrature rail, with the sign pattern of :math:`j^n`.
+
+The pulse is sampled at 2 samples per bit and has 7 integer taps centred on
+sample 2n:
+
+======  ===  ===  ===  ===  ===  ===  ===
+offset  -3   -2   -1   0    1    2    3
+p       1    2    4    5    4    2    1
+======  ===  ===  ===  ===  ===  ===  ===
+
+A signal rebuilt from soft values :math:`t_n` (4-bit, -7 to 7) is
+
+.. math:: \hat s[k] = \sum_n j^n \, t_n \, p[k - 2n]
+
+over the bits n in 0 to 1,535 whose pulse reaches sample k. Each component of
+:math:`\hat s[k]` lies within -35 to 35. A received sample is modelled as
+:math:`r[k] = (g \hat s[k]) / 64` per signal, with a complex gain g of two 8-bit
+components, so a gain of 100 gives a peak of about 55 on each rail for hard
+symbols (t = 7).
+
+The autocorrelation of the pulse is 67 at lag 0, 30 at one bit, 12 at two bits
+and 1 at three. After derotation by :math:`j^{-n}` the one-bit and three-bit
+terms fall on the other rail, so only the two-bit term remains. The trellis
+therefore has 4 states, the last two bits.
+
+Arithmetic conventions
+----------------------
+
+All values are two's complement integers.
+
+- ``sat_w(x)`` clamps x to the symmetric range :math:`\pm(2^{w-1}-1)`; for
+  example sat7 gives -63 to 63 and sat8 gives -127 to 127.
+- ``x >>> k`` is an arithmetic shift right, which rounds towards minus infinity.
+- ``clamp(x, lo, hi)`` limits x to the closed range.
+- ``wrap10(x)`` keeps the low 10 bits, and ``signed10(x)`` reads 10 bits as a
+  signed number.
+
+Frame, code and bit order
+-------------------------
+
+Bit n of the frame belongs to block column n div 128. Block columns 0 to 7 hold
+the payload bits 0 to 1,023 in order, and columns 8 to 11 hold the parity.
+
+The parity-check matrix has 4 block rows and 12 block columns of 128 x 128
+circulants. Entry s of the base matrix is a circulant whose row i has its one in
+column (i + s) mod 128; a dash is the zero matrix.
+
+=====  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+row    0    1    2    3    4    5    6    7    8    9    10   11
+=====  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+0      93   14   54   9    \-   22   111  107  0    \-   \-   \-
+1      17   61   23   108  15   31   \-   \-   0    0    \-   \-
+2      57   15   101  \-   12   \-   56   11   \-   0    0    \-
+3      34   \-   \-   74   107  36   30   78   \-   \-   0    0
+=====  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+
+Every block row has 8 nonzero circulants, 32 in all. The parity part is a
+staircase of identity circulants, so the encoder computes block column 8 from
+block row 0 and each later parity column from the next row and the previous
+parity column. No two block rows share two block columns whose shift differences
+agree modulo 128, so the graph has no 4-cycles. The model checks both properties.
+
+Within block row r, row group g (0 to 7) holds the 16 rows g + 8k, k = 0 to 15.
+
+Detector
+--------
+
+A detection runs the trellis over the frame for one signal, the *detected*
+signal, while it cancels the *other* signal. In an interferer detection the
+detected signal is the interferer and the other is the desired signal; in a
+desired detection it is the reverse.
+
+Cleaned samples
+~~~~~~~~~~~~~~~
+
+With the other signal's soft values :math:`t^o_n` and gain :math:`g^o`, the
+cleaned sample is
+
+.. math::
+
+   y_I[k] = \mathrm{sat9}(r_I[k] - ((g^o_r \hat s_I[k] - g^o_i \hat s_Q[k]) >>> 6))
+
+   y_Q[k] = \mathrm{sat9}(r_Q[k] - ((g^o_r \hat s_Q[k] + g^o_i \hat s_I[k]) >>> 6))
+
+Samples outside 0 to 3,071 are zero. When cancellation is off, :math:`\hat s = 0`.
+
+Matched filter and branch input
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For bit n, :math:`z = \sum_{i=-3}^{3} p[i] \, y[2n+i]` (complex, each component
+within 14 bits). It is derotated by :math:`j^{-n}`: for n mod 4 equal to 0, 1, 2
+and 3, X is z, -jz, -z and jz. With the detected signal's gain g,
+
+.. math:: m_n = \mathrm{sat7}((g_r X_r + g_i X_i) >>> S_M)
+
+The a-priori LLR :math:`L^a_n` (6-bit, -31 to 31) enters as
+:math:`u_n = \mathrm{sat7}(m_n + 2 L^a_n)`. The two-bit ISI coefficient of the
+detection is
+
+.. math:: c = \min(15, (21 (g_r^2 + g_i^2)) >>> (S_M + 4))
+
+computed once when the detection starts. (21/16 is the two-bit autocorrelation,
+12, times 7/64.)
+
+Trellis
+~~~~~~~
+
+The state before bit n is :math:`s = 2 x_{n-1} + x_{n-2}`. Bit :math:`x_n` moves
+it to :math:`s' = 2 x_n + x_{n-1}`. The branch metric is
+
+.. math:: \gamma_n(x_n, x_{n-2}) = a_n u_n + a_n a_{n-2} c
+
+Forward and backward metrics are 10 bits wide and wrap. A comparison of two
+metrics takes the sign of ``signed10(p - q)``.
+
+.. math::
+
+   \alpha_{n+1}(2x_n + x_{n-1}) = \mathrm{wrap10}(\max_{x_{n-2}} [\alpha_n(2x_{n-1} + x_{n-2}) + \gamma_n(x_n, x_{n-2})])
+
+   \beta_n(2x_{n-1} + x_{n-2}) = \mathrm{wrap10}(\max_{x_n} [\gamma_n(x_n, x_{n-2}) + \beta_{n+1}(2x_n + x_{n-1})])
+
+Each recursion is one add, compare and select per state per bit. Neither has a
+pipeline register inside its loop.
+
+A metric set is stored *normalized*: the three values
+``wrap10(m(s) - m(0))`` for s = 1, 2, 3, 30 bits in all (s = 1 in bits 9:0).
+Reading a normalized set back gives m(0) = 0.
+
+Output LLR
+~~~~~~~~~~
+
+For bit n, with :math:`A(s) = \mathrm{signed10}(\alpha_n(s) - \alpha_n(0))` and
+:math:`B(s) = \mathrm{signed10}(\beta_{n+1}(s) - \beta_{n+1}(0))`, each of the
+8 transitions gives the 13-bit value :math:`A(s) + \gamma_n + B(s')`, and
+
+.. math:: \Lambda_n = \max_{x_n = 0}[\ldots] - \max_{x_n = 1}[\ldots]
+
+A positive :math:`\Lambda_n` favours :math:`x_n = 0`. The detection writes
+
+- in an interferer detection, the interferer's soft value
+  :math:`t^i_n = \mathrm{clamp}(\Lambda_n >>> K_T, -7, 7)`;
+- in a desired detection, the extrinsic LLR
+  :math:`e_n = \mathrm{sat6}((\Lambda_n - 4 L^a_n) >>> 2)`.
+
+A-priori input and soft values of the other signal
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=========================  ====================================  ==========================================
+Detection                  :math:`L^a_n`                         other signal's soft value
+=========================  ====================================  ==========================================
+interferer, pass 1         0                                     none (cancellation off)
+interferer, later passes   0                                     :math:`\mathrm{clamp}(P_n >>> K_D, -7, 7)`
+desired, pass 1            0                                     :math:`t^i_n` (off if the interferer is disabled)
+desired, later passes      :math:`\mathrm{sat6}(P_n - e^{old}_n)` :math:`t^i_n` (off if the interferer is disabled)
+=========================  ====================================  ==========================================
+
+:math:`P_n` is the a-posteriori LLR of bit n after the previous pass's decoder,
+and :math:`e^{old}_n` the extrinsic LLR of the previous pass's desired detection.
+
+Lanes, windows and saved metrics
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two lanes share a detection. Lane 0 produces bits 0 to 783 and lane 1 bits 784
+to 1,535. Lane 1 starts its forward recursion at bit 752 and discards its
+outputs for bits 752 to 783 (the warm-up). Both forward recursions start from
+all-zero metrics.
+
+Each lane cuts its output bits into windows of 32, from its first output bit:
+lane 0 has windows 0 to 24 starting at bit 32w, and lane 1 windows 0 to 23
+starting at 784 + 32w. The last window of each lane holds 16 bits. The backward
+recursion of a window starts at the bit after the window's end from a saved
+metric set, and runs down to the window's first bit:
+
+- in pass 1 of a frame, the saved set is all zero;
+- in a later pass, it is the normalized :math:`\beta` at the first bit of the
+  next window, computed by the same lane in the same kind of detection of the
+  previous pass;
+- for lane 0's last window, it is lane 1's normalized :math:`\beta_{784}` of the
+  same kind of detection of the previous pass, handed over once per detection;
+- for lane 1's last window, which ends at the frame's end, it is always zero.
+
+Gain estimate
+~~~~~~~~~~~~~
+
+During each detection with cancellation on, the lanes correlate the stored
+samples with the other signal's rebuilt samples :math:`\hat s^o` (before gain
+scaling). Lane 0 sums samples 0 to 1,567 and lane 1 samples 1,568 to 3,071:
+
+.. math::
+
+   N_r = \sum (r_I \hat s_I + r_Q \hat s_Q), \quad
+   N_i = \sum (r_Q \hat s_I - r_I \hat s_Q), \quad
+   D = \sum (\hat s_I^2 + \hat s_Q^2)
+
+At the end of the detection, if D is at least 4,096, the other signal's gain
+becomes :math:`g = \mathrm{sat8}(\mathrm{trunc}(64 N / D))` for each component,
+where trunc rounds towards zero. Otherwise the gain is kept.
+
+The first frame after a configuration packet (and the first frame after reset)
+starts from the seeds of that configuration. Every other frame starts from the
+gains that the previous frame ended with, so the estimate follows a slow drift
+of phase and amplitude.
+
+Decoder
+-------
+
+The a-posteriori store holds 8-bit LLRs (-127 to 127). A desired detection
+writes each :math:`e_n`, sign-extended, as the decoder's channel input. Every
+pass then runs exactly two iterations. An iteration takes block rows 0, 1, 2
+and 3 in turn. Because the row groups of one block row touch disjoint words, the
+result does not depend on their order within the block row.
+
+For each row group, for each of its 8 circulants i (in order of block column)
+with shift s in block column c, the decoder reads word (c, (g + s) mod 8),
+rotates its 16 LLRs by (g + s) div 8 so that entry k belongs to row g + 8k, and
+forms :math:`v_k = \mathrm{sat8}(L_k - M^{old}_{k,i})`. The old messages are zero
+in the first iteration of every pass. For each row k:
+
+- the parity is the XOR of the signs of its 8 values (a value of zero counts as
+  positive);
+- :math:`\mu_1 \le \mu_2` are the two smallest magnitudes, and :math:`i_1` is the
+  lowest circulant index where :math:`\mu_1` occurs;
+- the new message is
+  :math:`M^{new}_{k,i} = \pm\,\mathrm{clamp}(\mu - 1, 0, 31)`, with
+  :math:`\mu = \mu_2` for :math:`i = i_1` and :math:`\mu_1` otherwise, and
+  negative when the parity differs from the sign of :math:`v_{k,i}`;
+- the LLR written back is :math:`\mathrm{sat8}(v_{k,i} + M^{new}_{k,i})`.
+
+Rows whose parity is odd in the last iteration of the frame's last pass are
+counted as unsatisfied checks for the status packet. The payload bit n is 1 when
+:math:`P_n < 0`.
+
+Constants
+---------
+
+======  =====  =============================================
+Name    Value  Meaning
+======  =====  =============================================
+S_M     9      matched-filter scale
+K_T     3      interferer soft value from its LLR
+K_D     2      desired soft value from its a-posteriori LLR
+D_MIN   4096   least rebuilt energy for a gain update
+======  =====  =============================================
+
+The values are chosen with the model at the workload's signal levels.
+
+Memories
+--------
+
+All 16 macros are IHP SG13G2 SRAMs behind the wrappers ``sram_1p_256x64``,
+``sram_1p_64x64`` and ``sram_2p_256x32``. The wrappers tie ``A_DLY`` and
+``B_DLY`` to 1 and the BIST inputs to 0, and hold every enable low while
+``scan_en`` is high.
+
+=========  ==============================  =====================================================
+Macro      Kit cell                        Contents
+=========  ==============================  =====================================================
+F0 to F2   RM_IHPSG13_1P_256x64_c2_bm_bist Frame bank 0: words 0 to 255, 256 to 511, 512 to 767
+F3 to F5   RM_IHPSG13_1P_256x64_c2_bm_bist Frame bank 1, likewise
+W0, W1     RM_IHPSG13_1P_64x64_c2_bm_bist  Window store of lane 0 and lane 1
+X          RM_IHPSG13_1P_256x64_c2_bm_bist Extrinsic LLRs and interferer soft values
+A0 to A3   RM_IHPSG13_2P_256x32_c2_bm_bist A-posteriori LLRs (port A reads, port B writes)
+C0 to C2   RM_IHPSG13_2P_256x32_c2_bm_bist Check-to-variable messages (port A reads, port B writes)
+=========  ==============================  =====================================================
+
+Frame bank word w holds samples 4w to 4w + 3; sample 4w + q lies in bits
+16q + 15 to 16q, with I in the low byte and Q in the high byte.
+
+Window store words 0 to 15 hold the forward metrics of one window, two steps to
+a word (the even step in bits 29:0, the odd step in 59:30). Successive windows
+use the 16 words in opposite directions, so the backward recursion reads each
+word before the forward recursion writes the next window into it. Words 16 to 40
+hold the saved metric sets: word 16 + w holds window w's set for the interferer
+detection in bits 29:0 and for the desired detection in bits 59:30.
+
+Extrinsic store word w holds bits 6w to 6w + 5. Bit 6w + q has its extrinsic LLR
+in bits 10q + 5 to 10q and the interferer's soft value in bits 10q + 9 to
+10q + 6. Writes use the bit mask, so the two fields are written independently.
+
+The a-posteriori store word (c, j), at address 8c + j, holds the LLRs of bits
+128c + j + 8m, m = 0 to 15. Macro i holds m = i, i + 4, i + 8 and i + 12, in
+bits 7:0, 15:8, 23:16 and 31:24. Bit n therefore lies in macro (n div 8) mod 4.
+Addresses 96 to 255 are unused.
+
+The message store word at address 64r + 8g + i holds the 16 messages of block
+row r, row group g and circulant i; message k lies in bits 6k + 5 to 6k of the
+96-bit word, whose bits 31:0, 63:32 and 95:64 are in C0, C1 and C2.
+
+Schedule
+--------
+
+When a frame is complete in the filling bank and the previous frame has
+finished its last decoder iteration, the banks swap and the pass sequencer
+starts the frame. For each pass it runs the interferer detection (unless the
+interferer is disabled), the desired detection and two decoder iterations. The
+payload of a frame is read out while the next frame's first interferer
+detection runs, which does not touch the a-posteriori store. The next frame's
+first desired detection waits until the payload has been read.
+
+The lanes run in lock step. Each reads its samples once per detection, in order,
+at one frame-store word every two cycles. Lane 1 runs 752 bits ahead of lane 0.
+Lane 0 starts in F0 or F3 and lane 1 in the second macro of the bank, and lane 0
+reaches the second macro only after lane 1 has left it, so the lanes never read
+one macro in the same cycle.
+
+In the a-posteriori store the lanes are 752 div 8 = 94 groups of 8 bits apart,
+which is 2 modulo 4, so they always use macros two apart and never meet on a
+port. A detector write that meets a read of the same word waits one cycle, which
+is safe because the read wants other bits of the word.
+
+The decoder reads one nonzero circulant per cycle and writes it back after a
+fixed delay. Before a row group issues its first read, a scoreboard compares all
+8 of its words with the writes still pending, and holds the read side until they
+have landed, while the write side keeps draining. A row group never stops in
+the middle. The row-group order within each block row is chosen so that such
+stalls are rare; it changes the timing only.
+
+Cycle budget
+~~~~~~~~~~~~
+
+=================================================================  =================
+Step                                                               Cycles, two lanes
+=================================================================  =================
+Interferer detection: 784 steps, 32-step backward tail,            900
+2 window-store stalls a window for saved metrics, pipeline
+Desired detection                                                  900
+Two decoder iterations: 2 x (256 circulants + block-row stalls     600
++ pipeline)
+Gain division, overlapped with the end of each detection          0
+One pass                                                           2,400
+Four passes and frame start                                        9,660
+=================================================================  =================
+
+The limit is 10,000 core cycles per frame for four passes with two lanes,
+measured from the start of a frame's first pass to the end of its last decoder
+iteration. At 140 MHz that is 71.4 us, against 76.8 us for a frame of a
+20 Mb/s coded link.
+
+Units and clocks
+----------------
+
+==========================================  =====================================  ===========  =====
+Unit                                        Modules                                Macros       Group
+==========================================  =====================================  ===========  =====
+Input and crossing FIFO                     ``input_unit``, ``sample_fifo``                     0
+Frame store                                 ``frame_store``                        F0 to F5     0
+Detector lane 0 with its regenerator        ``detector_lane``, ``regenerator``     W0           1
+Detector lane 1 with its regenerator        ``detector_lane``, ``regenerator``     W1           2
+Extrinsic store                             ``extrinsic_store``                    X            2
+Gain estimator                              ``gain_estimator``                                  3
+Decoder and its stores                      ``ldpc_decoder``, ``app_store``,       A0 to A3,    3
+                                            ``rotator``, ``row_unit``              C0 to C2
+Pass sequencer                              ``pass_sequencer``                                  3
+Output                                      ``output_unit``                                     3
+==========================================  =====================================  ===========  =====
+
+Each scan group has its own clock, ``core_clk`` in functional mode and
+``test_clkN`` in the test modes, selected by a ``clock_mux``. The sample side of
+the input unit runs on ``sample_clk``, or on ``test_clk0`` in the test modes.
+In functional mode the four group clocks are one clock, balanced by the clock
+tree.
+
+Unit boundaries
+~~~~~~~~~~~~~~~
+
+Every signal between units leaves a register and reaches the first register of
+the receiving unit through at most one multiplexer. Read data returns with a
+valid strobe, in request order. The latency is counted from the requesting
+unit's output register to the receiving unit's input register.
+
+==========================  ==========================  ===============================================  ========
+From                        To                          Signals                                          Latency
+==========================  ==========================  ===============================================  ========
+input_unit                  frame_store                 fill_write, fill_word[9:0], fill_data[63:0]
+pass_sequencer              frame_store, input_unit     fill_bank, fill_bank_free, process_bank
+input_unit                  pass_sequencer              frame_ready, frame_config, packet_dropped
+detector_lane               frame_store                 sample_read, sample_word[9:0]                    3
+frame_store                 detector_lane               sample_valid, sample_data[63:0]
+detector_lane               extrinsic_store             x_request, x_write, x_word[7:0],                 up to 4
+                                                        x_write_data[63:0], x_write_mask[63:0]
+extrinsic_store             detector_lane               x_ready, x_read_valid, x_read_data[63:0]
+detector_lane               app_store                   app_read, app_read_bit[10:0]                     3
+app_store                   detector_lane               app_read_valid, app_read_value[7:0]
+detector_lane               app_store                   app_write, app_write_bit[10:0],
+                                                        app_write_value[7:0]
+detector_lane 1             detector_lane 0             handoff_valid, handoff_metric[29:0]
+pass_sequencer              detector_lane               start, kind, first_pass, cancel,
+                                                        gain_self[15:0], gain_other[15:0], isi[3:0]
+detector_lane               pass_sequencer,             done, corr_real[25:0], corr_imag[25:0],
+                            gain_estimator              energy[22:0]
+pass_sequencer              gain_estimator              load_seeds, seeds, update_desired,
+                                                        update_interferer
+gain_estimator              pass_sequencer              gain_desired[15:0], gain_interferer[15:0],
+                                                        isi_desired[3:0], isi_interferer[3:0], busy
+pass_sequencer              ldpc_decoder                start, first_iteration_zero, last_pass           
+ldpc_decoder                pass_sequencer              done, unsatisfied[9:0]
+output_unit                 app_store                   word_read, word_address[6:0]                     3
+app_store                   output_unit                 word_valid, word_data[127:0]
+pass_sequencer              output_unit                 start, status fields
+output_unit                 pass_sequencer              payload_done, packet_done
+==========================  ==========================  ===============================================  ========
+
+A gain travels as 16 bits, the real part in bits 7:0 and the imaginary part in
+bits 15:8. ``kind`` is 0 for an interferer detection and 1 for a desired
+detection. ``cancel`` is 1 when the regenerator rebuilds the other signal.

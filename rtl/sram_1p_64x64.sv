@@ -1,0 +1,38 @@
+// Single-port 64x64 SRAM wrapper
+
+module sram_1p_64x64 (
+  input  logic        clk,
+  input  logic        scan_en,
+  input  logic        enable,
+  input  logic        write,
+  input  logic [5:0]  address,
+  input  logic [63:0] write_data,
+  input  logic [63:0] write_mask,
+  output logic [63:0] read_data
+);
+
+  // Hold the macro idle while the scan chains shift
+  logic enable_gated;
+  assign enable_gated = enable & ~scan_en;
+
+  RM_IHPSG13_1P_64x64_c2_bm_bist macro (
+    .A_CLK       (clk),
+    .A_MEN       (enable_gated),
+    .A_WEN       (enable_gated & write),
+    .A_REN       (enable_gated & ~write),
+    .A_ADDR      (address),
+    .A_DIN       (write_data),
+    .A_DLY       (1'b1),
+    .A_DOUT      (read_data),
+    .A_BM        (write_mask),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (6'd0),
+    .A_BIST_DIN  (64'd0),
+    .A_BIST_BM   (64'd0)
+  );
+
+endmodule
