@@ -12,7 +12,7 @@ The block is one flat sign-off level, ``organza_icr``, in IHP SG13G2 with 16 SRA
 macros. The core clock runs at 140 MHz (7.14 ns) at the slow corner
 (1.08 V, 125 C). This document is the plan: it fixes the arithmetic, the memory
 layouts, the schedule and the floorplan. The ports, packets and resets are
-specified in the interface document (``doc/interface.rst``). Every number that
+specified in the ORGANZA-ICR interface document. Every number that
 verification needs is given once, here or there.
 
 The reference model in ``model/`` follows this document bit for bit. Where the
