@@ -430,3 +430,87 @@ output_unit                 pass_sequencer              payload_done, packet_don
 A gain travels as 16 bits, the real part in bits 7:0 and the imaginary part in
 bits 15:8. ``kind`` is 0 for an interferer detection and 1 for a desired
 detection. ``cancel`` is 1 when the regenerator rebuilds the other signal.
+
+Test
+----
+
+Every flip-flop is a scan flip-flop in one of eight chains of equal length
+(within one flip-flop), from ``scan_in[i]`` to ``scan_out[i]``. Each unit belongs
+to the scan group of the units table, and each group shifts and captures on its
+own test clock, so no two groups switch on one edge. The chains are ordered by
+group (0, 1, 2, 3) and by location inside a group, and then cut into eight.
+Where a chain passes from one group to the next, a lockup latch
+(``sg13g2_dllrq_1``, clocked by the earlier group and open while that clock is
+low) holds the bit for the later edge. No chain ends on the first stage of a
+synchronizer.
+
+Clock gates are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with
+``scan_en`` on the test enable. The SRAM wrappers hold every enable low while
+``scan_en`` is high, so shifting writes nothing.
+
+``scan_en`` may change only while all four test clocks are stopped low. The
+tester stops the clocks after the last shift edge (test_clk3 at 15 ns), changes
+``scan_en``, waits at least 20 ns for it to settle at every flip-flop and clock
+gate, and then restarts the clocks with test_clk0 first. The same holds for the
+change back from capture to shift. Neither timing mode relates ``scan_en`` to a
+test clock, so this rule, not timing analysis, covers the change. The chain
+description lists it, and the scan simulation of the final netlist runs a full
+load, capture and unload with it.
+
+Floorplan
+---------
+
+The die is a 3:2 rectangle, wide east to west. The starting utilization is 56%
+with the macros. The macros take 1.43 mm2 and the cells about 0.72 mm2, so the
+first outline is about 2,460 x 1,640 um, with the core 20 um inside the die.
+The outline is fixed at RTL freeze from the synthesized area.
+
+The macros keep their pins on one long edge and stay unrotated (R0 or MX), so
+their Metal4 supply pins run upright and the Metal5 straps cross them. They
+stand in two columns, in facing pairs whose pins share one channel.
+
+================  ====================================================================
+Region            Contents
+================  ====================================================================
+West strip        Sample pins, input unit and crossing FIFO (about 60 um)
+West column       W0 at the north end, F0 to F5 and X in facing pairs, W1 at the south end
+Middle            Lane 0 in the north half beside W0, lane 1 in the south half beside W1,
+                  decoder datapath on the east side, sequencer and gain estimator in the
+                  centre (about 730 um)
+East column       A0 to A3 and C0 to C2 in facing pairs
+East strip        Output unit and result pins (about 80 um)
+South edge        Core clock and reset at the centre, test pins and clock multiplexers
+================  ====================================================================
+
+Halos start at 10 um on the sides that face no pins. Channels start at 60 um and
+are sized from the global-route congestion map. Each channel opens to the
+middle, so that the read registers in it send their data towards the lanes or
+the decoder. Soft placement blockages keep unrelated logic out of the channel
+mouths.
+
+Clock tree
+~~~~~~~~~~
+
+Each group multiplexer output gets its own tree, and the four trees are balanced
+to each other in functional mode. The SRAM read data arrives 5.2 to 5.4 ns after
+the clock at the slow corner, and its inputs need about 1 ns of hold, so the
+tree reaches every SRAM clock pin 0.5 to 0.8 ns before the registers around it.
+Fanout is at most 8 on every net, clocks included.
+
+Power grid
+----------
+
+Supply enters from the chip's TopMetal2 rails along the north and south edges,
+at five taps per rail on each edge. The grid has Metal1 rails, TopMetal1 straps
+running north to south with a wide strap under each tap, and Metal5 straps
+running east to west that also cross every macro's supply pins. Signals route
+on Metal1 to Metal5 only.
+
+The limit is 2% static drop per rail at 1.25 times each mode's power. Drop
+scales with current, so the limit at the measured power is 2% / 1.25 = 1.6%.
+Functional power comes from the sustained four-pass workload with both signals
+at full strength, and shift power from a shift simulation of the final netlist
+with random fill. Activity windows may be chosen by sampling cycles across like
+units (the two lanes, the sixteen row units, the macros), as described in the
+paper on cluster-based statistical sampling for system power estimation,
+Section 3.
