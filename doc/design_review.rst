@@ -1,0 +1,144 @@
+ORGANZA-ICR design review
+=========================
+
+The plan was reviewed against the requirements by working concrete cases
+through it. Each row gives the failing case, its severity, the fix now in the
+plan (or the reason for none) and the test or run that covers it. Bench runs
+are named by their plusargs, as the sign-off command names them.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Lane 1 runs 752 bits ahead. With macro i holding m = 4i to 4i + 3, both
+       lanes read A0 in about half of all cycles, which costs about 3,000 stall
+       cycles a frame or corrupts data.
+     - serious
+     - Macro i holds m = i, i + 4, i + 8, i + 12, so bit n lies in macro
+       (n div 8) mod 4 and the lanes stay two macros apart.
+     - Assertion in ``app_store`` that no macro port gets two requests in one
+       cycle, live in every bench run; ``FIGURE frame_cycles`` of the run
+       ``case=workload``.
+   * - R2
+     - The first row group of block row r + 1 reads a word that block row r
+       still has to write. Stalling only the read side writes messages from
+       partial minima; freezing the whole pipe deadlocks.
+     - serious
+     - A scoreboard checks all words of a row group before its first read and
+       holds only the read side at that boundary while writes drain.
+     - Decoder unit test with a row-group order that forces a hazard at every
+       block-row change, compared bit for bit with the model; assertion in the
+       decoder that no read returns a word with a write pending.
+   * - R3
+     - Window buffers as last-in first-out stacks: at cycle 35 the backward
+       recursion pops steps 32 and 33 instead of 28 and 29.
+     - serious
+     - Both buffers are addressed and change direction each window.
+     - Lane unit test over whole detections against the model; every bench run
+       compares all output bits.
+   * - R4
+     - A reset of one domain in mid-packet leaves the other side counting beats,
+       so a frame with stale words is decoded, or every later frame is split.
+     - serious
+     - First-beat flag on every FIFO entry, the packer restarts on it and never
+       writes past word 767, a frame needs 768 words and a good tlast, and either
+       reset empties both FIFO sides through the handshake.
+     - Runs ``case=reset_sample`` and ``case=reset_core``, each with a beat
+       offered in the first cycle after the reset ends.
+   * - R5
+     - A configuration with pass count 0 runs no pass and repeats the previous
+       payload.
+     - serious
+     - A pass count outside 1 to 4 drops the packet and counts it.
+     - Run ``case=passes`` (pass counts 1, 0, 5 and 2).
+   * - R6
+     - Lane 0's last window never gets a saved backward metric at bit 784.
+     - minor
+     - Lane 1 hands its metric at bit 784 to lane 0 once per detection.
+     - Bit-exact comparison in every bench run; the model's error rate per pass.
+   * - R7
+     - The window store is busy every cycle, and the saved metrics add two
+       accesses a window.
+     - minor
+     - 900 cycles budgeted per detection, 9,660 per frame.
+     - ``FIGURE frame_cycles`` of the run ``case=workload``.
+   * - R8
+     - Planned counts are synthesis figures; placement adds ties, buffer trees
+       and hold cells.
+     - minor
+     - Lane count set from the placed estimate.
+     - Cell counts of the first synthesis and first placement in the run log.
+   * - R9
+     - A macro read that crosses scan groups gets 5 ns in capture against 5.6 ns
+       of clock-to-output.
+     - minor
+     - Each macro's read register belongs to the macro's own unit and group.
+     - Capture-mode timing at placement and at sign-off.
+   * - R10
+     - With three lanes the extrinsic store needs about 1.09 accesses a cycle.
+     - minor
+     - Stated in the cycle budget; two lanes need 0.67.
+     - Not applicable with two lanes.
+   * - R11
+     - SRAM inputs need about 1 ns of hold; with level clocks hold repair adds
+       delay cells on some 1,300 inputs.
+     - minor
+     - The tree reaches SRAM clock pins 0.5 to 0.8 ns early.
+     - Hold at both corners after the clock tree; the hold-buffer area script.
+   * - R12
+     - Shift IR drop was planned as an own script although the sign-off command
+       takes a mode and a workload.
+     - minor
+     - The sign-off command runs first, with a shift variant of the
+       configuration.
+     - The shift variant's power and IR checks.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - ``core_rst_n`` alone falls about 9 ns before a ``sample_clk`` edge. A raw
+       asynchronous clear of ``s_axis_tready`` reaches the front end just as it
+       samples, so its registers can disagree and misframe later packets. Timing
+       analysis does not relate ``core_rst_n`` to ``sample_clk``.
+     - serious
+     - The core reset request is synchronized into the sample domain,
+       ``s_axis_tready`` falls on a sample-clock edge, and the core logic is
+       reset only after the sample side acknowledges.
+     - Run ``case=reset_core``, which checks that ``s_axis_tready`` changes only
+       on sample-clock edges and that no beat is taken during the reset.
+   * - S2
+     - Whether gain estimates carry over between frames was open. With a phase
+       drift of 1 degree a frame, restarting from the seeds leaves frame 90 at
+       90 degrees; keeping estimates ignores new seeds after reacquisition.
+     - serious
+     - The first frame after a configuration starts from its seeds; every other
+       frame starts from the previous frame's final estimates.
+     - Run ``case=drift`` (10 degrees a frame, then a new configuration).
+   * - S3
+     - ``scan_en`` falls 8 ns after test_clk0 in the last shift cycle: groups 2
+       and 3 capture functional data instead of their last scan bit. No timing
+       mode checks the change.
+     - serious
+     - ``scan_en`` changes only while all test clocks are stopped low, with 20 ns
+       of settling, as the plan's Test section states.
+     - Not built yet: the scan simulation of the final netlist with a full load,
+       capture and unload, once the chains are stitched.
