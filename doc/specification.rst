@@ -45,7 +45,7 @@ over the bits n in 0 to 1,535 whose pulse reaches sample k. Each component of
 components, so a gain of 100 gives a peak of about 55 on each rail for hard
 symbols (t = 7).
 
-The autocorrelation of the pulse is 67 at lag 0, 30 at one bit, 12 at two bits
+The autocorrelation of the pulse is 67 at lag 0, 44 at one bit, 12 at two bits
 and 1 at three. After derotation by :math:`j^{-n}` the one-bit and three-bit
 terms fall on the other rail, so only the two-bit term remains. The trellis
 therefore has 4 states, the last two bits.
@@ -121,7 +121,7 @@ and 3, X is z, -jz, -z and jz. With the detected signal's gain g,
 .. math:: m_n = \mathrm{sat7}((g_r X_r + g_i X_i) >>> S_M)
 
 The a-priori LLR :math:`L^a_n` (6-bit, -31 to 31) enters as
-:math:`u_n = \mathrm{sat7}(m_n + 2 L^a_n)`. The two-bit ISI coefficient of the
+:math:`u_n = \mathrm{sat7}(m_n + L^a_n)`. The two-bit ISI coefficient of the
 detection is
 
 .. math:: c = \min(15, (21 (g_r^2 + g_i^2)) >>> (S_M + 4))
@@ -167,7 +167,7 @@ A positive :math:`\Lambda_n` favours :math:`x_n = 0`. The detection writes
 - in an interferer detection, the interferer's soft value
   :math:`t^i_n = \mathrm{clamp}(\Lambda_n >>> K_T, -7, 7)`;
 - in a desired detection, the extrinsic LLR
-  :math:`e_n = \mathrm{sat6}((\Lambda_n - 4 L^a_n) >>> 2)`.
+  :math:`e_n = \mathrm{sat6}((\Lambda_n - 2 L^a_n) >>> 1)`.
 
 A-priori input and soft values of the other signal
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -263,7 +263,7 @@ Constants
 ======  =====  =============================================
 Name    Value  Meaning
 ======  =====  =============================================
-S_M     9      matched-filter scale
+S_M     11     matched-filter scale
 K_T     3      interferer soft value from its LLR
 K_D     2      desired soft value from its a-posteriori LLR
 D_MIN   4096   least rebuilt energy for a gain update

@@ -13,7 +13,7 @@ package organza_pkg;
   localparam int LANE1_WARMUP_BIT = 752;
   localparam int WINDOW = 32;
 
-  localparam int SCALE_MATCHED = 9;
+  localparam int SCALE_MATCHED = 11;
   localparam int SHIFT_INTERFERER_SOFT = 3;
   localparam int SHIFT_DESIRED_SOFT = 2;
   localparam int ENERGY_MIN = 4096;
