@@ -1,0 +1,103 @@
+{
+  "top": "organza_icr",
+  "files": [
+    "rtl/organza_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/clock_mux.sv",
+    "rtl/gain_estimator.sv",
+    "rtl/reset_sync.sv",
+    "rtl/sram_1p_256x64.sv",
+    "rtl/sram_1p_64x64.sv",
+    "rtl/sram_2p_256x32.sv",
+    "rtl/sync_cell.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 7.14,
+      "target_ns": 7.14
+    },
+    {
+      "port": "sample_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    },
+    {
+      "port": "test_clk0",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    },
+    {
+      "port": "test_clk1",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    },
+    {
+      "port": "test_clk2",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    },
+    {
+      "port": "test_clk3",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "sample_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "organza_icr_tb",
+    "files": [
+      "tb/organza_icr_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "timescale": "1ns/1ps",
+    "seconds": 40,
+    "plusargs": [
+      "+case=workload +duty=80 +nostall",
+      "+case=workload +duty=80 +ready=50 +seed=2",
+      "+case=passes",
+      "+case=nointerferer +duty=90 +ready=90 +seed=3",
+      "+case=malformed",
+      "+case=drift +duty=70 +ready=75 +seed=4",
+      "+case=reset_sample",
+      "+case=reset_core +duty=80"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/organza_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_1P_64x64_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_frame_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

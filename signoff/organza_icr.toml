@@ -1,0 +1,16 @@
+include = "signoff/organza_icr.limits.toml"
+design = "design.json"
+
+# Functional power over the sustained workload, from the first complete frame
+# to the last result word
+[power]
+workload = "+case=workload +duty=80 +nostall"
+from_ns = "busy_from_ns"
+to_ns = "busy_to_ns"
+
+# Scan ports stand in the RTL with their outputs tied low until the chains are stitched
+[[inserted]]
+ports = ["scan_in*", "scan_out*"]
+hold = { scan_en = 0, test_mode = 0 }
+stage = "layout"
+reason = "the scan chains are stitched after placement; functional mode holds scan_en and test_mode low"

@@ -1,0 +1,481 @@
+// ORGANZA-ICR top-level testbench
+
+`timescale 1ns/1ps
+
+module organza_icr_tb;
+
+  localparam int INPUT_DEPTH = 65536;
+  localparam int EXPECTED_DEPTH = 8192;
+
+  localparam realtime SAMPLE_PERIOD_NS = 20.0;
+  localparam realtime TEST_PERIOD_NS = 20.0;
+
+  // Keep the sample clock off the core clock's 10 ps grid so that no edges coincide
+  localparam realtime SAMPLE_PHASE_NS = 3.333;
+
+  localparam int RESET_CYCLES = 10;
+  localparam int READY_RISE_CYCLES = 8;
+
+  // Assert a reset 9 ns before a sample edge, away from every clock edge
+  localparam realtime RESET_SKEW_NS = 11.0;
+
+  // A core reset reaches the sample side through a two-flop synchronizer and
+  // a register, so s_axis_tready must be low from the fifth sample edge on.
+  // The whole handshake ends within 8 sample cycles.
+  localparam int CORE_ACK_CYCLES = 4;
+  localparam int CORE_SETTLE_CYCLES = 8;
+
+  localparam int FRAME_CYCLE_LIMIT = 10000;
+  localparam int FULL_PASSES = 4;
+
+  // One desired detection (784 bits at one frame word every two cycles) and two
+  // decoder iterations (512 circulants at one a cycle) take more than this
+  localparam int PASS_CYCLES_MIN = 1000;
+
+  // No legal pause exceeds one frame's decoding, so allow two
+  localparam int WATCHDOG_CYCLES = 2 * FRAME_CYCLE_LIMIT;
+
+  // Wait longer than one frame's decoding for words that should never come
+  localparam int DRAIN_CYCLES = FRAME_CYCLE_LIMIT + 2000;
+
+  // Clocks and resets
+  logic core_clk = 1'b0;
+  logic sample_clk = 1'b0;
+  logic test_clk0 = 1'b0;
+  logic test_clk1 = 1'b0;
+  logic test_clk2 = 1'b0;
+  logic test_clk3 = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic sample_rst_n = 1'b1;
+
+  // Sample stream
+  logic [15:0] s_axis_tdata = '0;
+  logic        s_axis_tvalid = 1'b0;
+  logic        s_axis_tready;
+  logic        s_axis_tlast = 1'b0;
+  logic        s_axis_tuser = 1'b0;
+
+  // Result stream
+  logic [31:0] m_axis_tdata;
+  logic        m_axis_tvalid;
+  logic        m_axis_tready = 1'b1;
+  logic        m_axis_tlast;
+  logic        m_axis_tuser;
+
+  // Test ports, held in functional mode
+  logic       test_mode = 1'b0;
+  logic       scan_en = 1'b0;
+  logic [7:0] scan_in = '0;
+  logic [7:0] scan_out;
+
+  organza_icr dut (
+    .sample_clk    (sample_clk),
+    .sample_rst_n  (sample_rst_n),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tready (s_axis_tready),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tuser  (s_axis_tuser),
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tready (m_axis_tready),
+    .m_axis_tlast  (m_axis_tlast),
+    .m_axis_tuser  (m_axis_tuser),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .test_clk0     (test_clk0),
+    .test_clk1     (test_clk1),
+    .test_clk2     (test_clk2),
+    .test_clk3     (test_clk3)
+  );
+
+  // Run settings
+  string   case_name = "";
+  int      duty_pct = 100;
+  int      ready_pct = 100;
+  int      seed = 1;
+  bit      no_stall = 1'b0;
+  realtime core_period_ns = 7.14;
+
+  // Case contents
+  logic [21:0] input_words [INPUT_DEPTH];
+  logic [35:0] expected_words [EXPECTED_DEPTH];
+  int input_count = 0;
+  int expected_count = 0;
+
+  // Progress shared by the two clock domains
+  bit      failed = 1'b0;
+  bit      input_done = 1'b0;
+  bit      reset_started = 1'b0;
+  bit      core_reset_settled = 1'b0;
+  int      progress = 0;
+  int      out_index = 1;
+  realtime sample_edge_time = 0.0;
+  realtime busy_from_ns = -1.0;
+  realtime busy_to_ns = 0.0;
+
+  task automatic fail(input string message);
+    if (!failed) begin
+      failed = 1'b1;
+      $display("BENCH FAIL case %0s at %0.1f ns: %s", case_name, $realtime, message);
+    end
+    $finish;
+  endtask
+
+  // Read the run settings and the case
+  initial begin
+    if (!$value$plusargs("case=%s", case_name))
+      case_name = "workload";
+    void'($value$plusargs("duty=%d", duty_pct));
+    void'($value$plusargs("ready=%d", ready_pct));
+    void'($value$plusargs("seed=%d", seed));
+    no_stall = $test$plusargs("nostall");
+    void'($urandom(seed));
+
+    input_words[0] = '0;
+    expected_words[0] = '0;
+    $readmemh($sformatf("tests/cases/%s/input.hex", case_name), input_words);
+    $readmemh($sformatf("tests/cases/%s/expected.hex", case_name), expected_words);
+    input_count = int'(input_words[0]);
+    expected_count = int'(expected_words[0]);
+    $display("case %0s: %0d input entries, %0d expected entries, duty %0d%%, ready %0d%%, seed %0d",
+             case_name, input_count, expected_count, duty_pct, ready_pct, seed);
+    if (input_count == 0 || input_count >= INPUT_DEPTH)
+      fail($sformatf("input.hex holds %0d entries", input_count));
+    else if (expected_count == 0 || expected_count >= EXPECTED_DEPTH)
+      fail($sformatf("expected.hex holds %0d entries", expected_count));
+  end
+
+  // Generate the core clock from the run's period
+  initial begin
+    realtime half;
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    half = core_period_ns / 2.0;
+    forever begin
+      #(half) core_clk = ~core_clk;
+    end
+  end
+
+  // Generate the sample clock
+  initial begin
+    #(SAMPLE_PHASE_NS);
+    forever begin
+      sample_edge_time = $realtime;
+      sample_clk = 1'b1;
+      #(SAMPLE_PERIOD_NS / 2.0);
+      sample_clk = 1'b0;
+      #(SAMPLE_PERIOD_NS / 2.0);
+    end
+  end
+
+  // Generate the test clocks, rising at 0, 5, 10 and 15 ns
+  initial forever begin
+    test_clk0 = 1'b1;
+    #(TEST_PERIOD_NS / 2.0);
+    test_clk0 = 1'b0;
+    #(TEST_PERIOD_NS / 2.0);
+  end
+
+  initial begin
+    #5.0;
+    forever begin
+      test_clk1 = 1'b1;
+      #(TEST_PERIOD_NS / 2.0);
+      test_clk1 = 1'b0;
+      #(TEST_PERIOD_NS / 2.0);
+    end
+  end
+
+  initial begin
+    #10.0;
+    forever begin
+      test_clk2 = 1'b1;
+      #(TEST_PERIOD_NS / 2.0);
+      test_clk2 = 1'b0;
+      #(TEST_PERIOD_NS / 2.0);
+    end
+  end
+
+  initial begin
+    #15.0;
+    forever begin
+      test_clk3 = 1'b1;
+      #(TEST_PERIOD_NS / 2.0);
+      test_clk3 = 1'b0;
+      #(TEST_PERIOD_NS / 2.0);
+    end
+  end
+
+  // Input driver
+
+  int  entry = 1;
+  int  beats_in_packet = 0;
+  int  packets_in = 0;
+  int  resets_done = 0;
+  int  ready_wait = -1;
+
+  function automatic bit is_marker(input int index);
+    return input_words[index][21] | input_words[index][20];
+  endfunction
+
+  // Drive noise while idle, so that the data path must look at tvalid
+  task automatic go_idle();
+    s_axis_tvalid <= 1'b0;
+    s_axis_tdata <= 16'($urandom);
+    s_axis_tlast <= 1'($urandom);
+    s_axis_tuser <= 1'($urandom);
+  endtask
+
+  task automatic offer(input int index);
+    s_axis_tvalid <= 1'b1;
+    s_axis_tdata <= input_words[index][15:0];
+    s_axis_tlast <= input_words[index][16];
+    s_axis_tuser <= input_words[index][17];
+  endtask
+
+  function automatic bit at_core_marker();
+    return out_index <= expected_count && expected_words[out_index][35];
+  endfunction
+
+  // Hold one or both resets for RESET_CYCLES full sample cycles. The task
+  // returns at the edge where the resets are released, with the next beat
+  // offered.
+  task automatic hold_reset(input bit core, input bit sample, input int next, input realtime skew);
+    string kind;
+    kind = core && sample ? "full" : core ? "core" : "sample";
+    #(skew);
+    $display("%0s reset at %0.1f ns after %0d packets", kind, $realtime, packets_in);
+    if (core)
+      core_rst_n = 1'b0;
+    if (sample)
+      sample_rst_n = 1'b0;
+    reset_started = 1'b1;
+    progress++;
+
+    for (int cycle = 1; cycle <= RESET_CYCLES + 1; cycle++) begin
+      @(posedge sample_clk);
+      if (s_axis_tready && (sample || cycle > CORE_ACK_CYCLES))
+        fail($sformatf("s_axis_tready high in sample cycle %0d of a reset", cycle));
+      if (core && cycle == CORE_SETTLE_CYCLES) begin
+        core_reset_settled = 1'b1;
+
+        // Offer the next beat while the sample side is live but held off
+        if (!sample && next <= input_count && !is_marker(next))
+          offer(next);
+      end
+    end
+
+    core_reset_settled = 1'b0;
+    core_rst_n <= 1'b1;
+    sample_rst_n <= 1'b1;
+    resets_done++;
+    ready_wait = 0;
+    beats_in_packet = 0;
+    progress++;
+  endtask
+
+  initial begin
+    go_idle();
+    hold_reset(1'b1, 1'b1, 1, 1.0);
+
+    forever begin
+      // Offer the next entry at once after a reset, else at the chosen duty
+      if (ready_wait == 0 || $urandom_range(99) < duty_pct) begin
+        while (entry <= input_count && is_marker(entry)) begin
+          go_idle();
+
+          // Let every output before a core reset come out first
+          while (input_words[entry][21] && !at_core_marker()) begin
+            if (out_index > expected_count)
+              fail("expected.hex has no marker for the core reset in input.hex");
+            @(posedge sample_clk);
+          end
+
+          hold_reset(input_words[entry][21], input_words[entry][20], entry + 1, RESET_SKEW_NS);
+          entry++;
+        end
+        if (entry > input_count)
+          break;
+        offer(entry);
+      end else begin
+        go_idle();
+      end
+
+      // Wait for the beat to be taken
+      do begin
+        @(posedge sample_clk);
+        // A rise at the eighth edge after the release shows at the ninth
+        if (ready_wait >= 0) begin
+          if (s_axis_tready)
+            ready_wait = -1;
+          else if (++ready_wait > READY_RISE_CYCLES + 1)
+            fail($sformatf("s_axis_tready did not rise within %0d sample cycles after a reset",
+                           READY_RISE_CYCLES));
+        end else if (no_stall && s_axis_tvalid && !s_axis_tready) begin
+          fail("s_axis_tready low in a run that must never see backpressure");
+        end
+      end while (s_axis_tvalid && !s_axis_tready);
+
+      // Account for a beat taken
+      if (s_axis_tvalid) begin
+        progress++;
+        beats_in_packet++;
+        if (s_axis_tlast) begin
+          packets_in++;
+          $display("input packet %0d taken at %0.1f ns: %0d beats, %0s",
+                   packets_in, $realtime, beats_in_packet, s_axis_tuser ? "configuration" : "samples");
+          if (!s_axis_tuser && busy_from_ns < 0.0)
+            busy_from_ns = $realtime;
+          beats_in_packet = 0;
+        end
+        entry++;
+      end
+    end
+
+    go_idle();
+    input_done = 1'b1;
+    $display("input done at %0.1f ns: %0d packets", $realtime, packets_in);
+  end
+
+  // Sample-side checks
+
+  // Check at the falling edge, where the values match those of the next rising edge
+  always @(negedge sample_clk) begin
+    if (reset_started) begin
+      if (s_axis_tvalid && s_axis_tready && (!sample_rst_n || !core_rst_n))
+        fail("beat offered to a ready input while a reset is asserted");
+      if (!sample_rst_n && s_axis_tready)
+        fail("s_axis_tready high during the sample reset");
+    end
+  end
+
+  always @(s_axis_tready) begin
+    if (reset_started && sample_rst_n && $realtime != sample_edge_time)
+      fail("s_axis_tready changed away from a sample clock edge");
+  end
+
+  // Output checker
+
+  int        packet_word = 0;
+  int        packets_out = 0;
+  int        status_passes = 0;
+  int        frame_cycles_max = 0;
+  int        frames_full = 0;
+  bit        held = 1'b0;
+  logic [33:0] held_word = '0;
+  int        last_progress = 0;
+  int        idle_cycles = 0;
+  int        drain = 0;
+
+  task automatic take_word();
+    logic [35:0] expected;
+    logic [33:0] got;
+    int cycles;
+
+    got = {m_axis_tuser, m_axis_tlast, m_axis_tdata};
+    if (out_index > expected_count)
+      fail($sformatf("word %0d beyond the %0d expected: got %09h", out_index - 1,
+                     expected_count, got));
+    expected = expected_words[out_index];
+    if (expected[35])
+      fail($sformatf("word %0d before the core reset: expected none, got %09h",
+                     out_index - 1, got));
+
+    // Compare all but the cycle count of status word 3
+    if (expected[33] && packet_word == 3) begin
+      if (got[33:16] != expected[33:16])
+        fail($sformatf("word %0d (packet %0d word %0d): expected %09h got %09h",
+                       out_index - 1, packets_out, packet_word, expected[33:0], got));
+      cycles = int'(got[15:0]);
+      if (cycles > frame_cycles_max)
+        frame_cycles_max = cycles;
+      if (status_passes == FULL_PASSES && cycles > FRAME_CYCLE_LIMIT)
+        fail($sformatf("word %0d: frame took %0d cycles for %0d passes, limit %0d",
+                       out_index - 1, cycles, status_passes, FRAME_CYCLE_LIMIT));
+      if (cycles < status_passes * PASS_CYCLES_MIN)
+        fail($sformatf("word %0d: frame took only %0d cycles for %0d passes",
+                       out_index - 1, cycles, status_passes));
+      if (status_passes == FULL_PASSES)
+        frames_full++;
+    end else if (got != expected[33:0]) begin
+      fail($sformatf("word %0d (packet %0d word %0d): expected %09h got %09h",
+                     out_index - 1, packets_out, packet_word, expected[33:0], got));
+    end
+
+    if (expected[33] && packet_word == 0)
+      status_passes = int'(got[18:16]);
+
+    if (expected[32]) begin
+      if (expected[33])
+        $display("status packet at %0.1f ns: frame %0d, %0d passes, %0d unsatisfied, %0d dropped, %0d cycles",
+                 $realtime, status_field(0, 0, 16), status_passes, status_field(0, 20, 10),
+                 status_field(1, 0, 16), got[15:0]);
+      packets_out++;
+      packet_word = 0;
+    end else begin
+      packet_word++;
+    end
+
+    out_index++;
+    progress++;
+    busy_to_ns = $realtime;
+  endtask
+
+  // Read a field of an earlier word of the status packet being taken
+  function automatic int status_field(input int word, input int low, input int width);
+    logic [31:0] data;
+    data = expected_words[out_index - packet_word + word][31:0];
+    return int'((data >> low) & ((32'd1 << width) - 32'd1));
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (reset_started && !core_rst_n) begin
+      // Pass the core-reset marker; the outputs before it are all in
+      if (at_core_marker()) begin
+        out_index++;
+        packet_word = 0;
+      end
+      if (core_reset_settled && m_axis_tvalid)
+        fail("m_axis_tvalid high during the core reset");
+      held = 1'b0;
+    end else if (reset_started) begin
+      // Hold data stable while a word waits
+      if (held && (!m_axis_tvalid || {m_axis_tuser, m_axis_tlast, m_axis_tdata} != held_word))
+        fail($sformatf("word %0d changed while waiting: was %09h, now valid %0d %09h",
+                       out_index - 1, held_word, m_axis_tvalid,
+                       {m_axis_tuser, m_axis_tlast, m_axis_tdata}));
+      if (m_axis_tvalid && m_axis_tready)
+        take_word();
+      held = m_axis_tvalid && !m_axis_tready;
+      held_word = {m_axis_tuser, m_axis_tlast, m_axis_tdata};
+    end
+    m_axis_tready <= $urandom_range(99) < ready_pct;
+
+    // Stop a run that makes no progress
+    if (progress != last_progress) begin
+      last_progress = progress;
+      idle_cycles = 0;
+    end else if (++idle_cycles > WATCHDOG_CYCLES) begin
+      fail($sformatf("no progress for %0d core cycles: input entry %0d of %0d, output word %0d of %0d",
+                     WATCHDOG_CYCLES, entry, input_count, out_index - 1, expected_count));
+    end
+
+    // Finish after a quiet drain once everything is in
+    if (input_done && out_index > expected_count && !failed) begin
+      if (++drain > DRAIN_CYCLES) begin
+        $display("%0d output packets, %0d resets, %0d frames of %0d passes",
+                 packets_out, resets_done, frames_full, FULL_PASSES);
+        $display("FIGURE frame_cycles %0d", frame_cycles_max);
+        $display("FIGURE busy_from_ns %0d", longint'(busy_from_ns));
+        $display("FIGURE busy_to_ns %0d", longint'(busy_to_ns));
+        $display("BENCH PASS");
+        $finish;
+      end
+    end
+  end
+
+endmodule
