@@ -165,7 +165,8 @@ For bit n, with :math:`A(s) = \mathrm{signed10}(\alpha_n(s) - \alpha_n(0))` and
 A positive :math:`\Lambda_n` favours :math:`x_n = 0`. The detection writes
 
 - in an interferer detection, the interferer's soft value
-  :math:`t^i_n = \mathrm{clamp}(\Lambda_n >>> K_T, -7, 7)`;
+  :math:`t^i_n = \mathrm{clamp}(\Lambda_n >>> K, -7, 7)`, where K is K_T1 in
+  pass 1 (the desired signal is not yet cancelled) and K_T in later passes;
 - in a desired detection, the extrinsic LLR
   :math:`e_n = \mathrm{sat6}((\Lambda_n - 2 L^a_n) >>> 1)`.
 
@@ -260,14 +261,15 @@ counted as unsatisfied checks for the status packet. The payload bit n is 1 when
 Constants
 ---------
 
-======  =====  =============================================
+======  =====  ================================================
 Name    Value  Meaning
-======  =====  =============================================
+======  =====  ================================================
 S_M     11     matched-filter scale
-K_T     3      interferer soft value from its LLR
+K_T1    4      interferer soft value from its LLR, pass 1
+K_T     2      interferer soft value from its LLR, later passes
 K_D     2      desired soft value from its a-posteriori LLR
 D_MIN   4096   least rebuilt energy for a gain update
-======  =====  =============================================
+======  =====  ================================================
 
 The values are chosen with the model at the workload's signal levels.
 

@@ -14,7 +14,8 @@ package organza_pkg;
   localparam int WINDOW = 32;
 
   localparam int SCALE_MATCHED = 11;
-  localparam int SHIFT_INTERFERER_SOFT = 3;
+  localparam int SHIFT_INTERFERER_SOFT_FIRST = 4;
+  localparam int SHIFT_INTERFERER_SOFT = 2;
   localparam int SHIFT_DESIRED_SOFT = 2;
   localparam int ENERGY_MIN = 4096;
 
