@@ -14,13 +14,11 @@ LANE0_LAST_SAMPLE = 1567
 WINDOW = 32
 CIRCULANT = 128
 
-S_M = 9
-K_T = 3
+S_M = 11
+K_T1 = 4
+K_T = 2
 K_D = 2
 D_MIN = 4096
-APRIORI_WEIGHT = 2
-EXTRINSIC_SHIFT = 2
-BRANCH_WIDTH = 7
 
 PULSE = (1, 2, 4, 5, 4, 2, 1)
 
@@ -230,7 +228,7 @@ def matched_filter(clean_i, clean_q):
 def branch_inputs(x_r, x_i, gain_self, apriori):
     gain_r, gain_i = gain_self
     metric = sat_array((gain_r * x_r + gain_i * x_i) >> S_M, 7)
-    branch = sat_array(metric + APRIORI_WEIGHT * np.asarray(apriori, dtype=np.int64), BRANCH_WIDTH)
+    branch = sat_array(metric + np.asarray(apriori, dtype=np.int64), 7)
     return metric, branch
 
 
@@ -305,7 +303,7 @@ class LaneResult:
     handoff: tuple = None
 
 
-def detect_lane(lane, kind, branch, isi, saved, apriori=None, correlation_sums=(0, 0, 0)):
+def detect_lane(lane, kind, first_pass, branch, isi, saved, apriori=None, correlation_sums=(0, 0, 0)):
     """Run one lane's trellis.
 
     branch holds u for all 1,536 bits, apriori the L^a of all bits (desired
@@ -318,6 +316,7 @@ def detect_lane(lane, kind, branch, isi, saved, apriori=None, correlation_sums=(
     start = 0 if lane == 0 else LANE1_WARMUP_BIT
     end = windows[-1][1]
     c = isi
+    soft_shift = K_T1 if first_pass else K_T
 
     # forward recursion
     alphas = [None] * (end - start + 1)
@@ -357,9 +356,9 @@ def detect_lane(lane, kind, branch, isi, saved, apriori=None, correlation_sums=(
             value = zero - one
             llr[n - first_bit] = value
             if kind == INTERFERER:
-                output[n - first_bit] = clamp(value >> K_T, -7, 7)
+                output[n - first_bit] = clamp(value >> soft_shift, -7, 7)
             else:
-                output[n - first_bit] = sat((value - 2 * APRIORI_WEIGHT * int(apriori[n])) >> EXTRINSIC_SHIFT, 6)
+                output[n - first_bit] = sat((value - 2 * int(apriori[n])) >> 1, 6)
             beta = _backward(beta, g00, g01, g10, g11)
         if w > 0:
             saved_out[w - 1] = normalize(beta)
@@ -397,7 +396,7 @@ def divide_gain(correlation_sums, gain):
             sat(trunc_div(64 * numerator_i, energy), 8))
 
 
-def detect(kind, sample_i, sample_q, gain_self, gain_other, other_soft, apriori, saved):
+def detect(kind, first_pass, sample_i, sample_q, gain_self, gain_other, other_soft, apriori, saved):
     """One detection over both lanes.
 
     other_soft is None when cancellation is off. saved is the stored-set
@@ -421,7 +420,7 @@ def detect(kind, sample_i, sample_q, gain_self, gain_other, other_soft, apriori,
             sums = (0, 0, 0)
         else:
             sums = correlation(sample_i, sample_q, rebuilt_i, rebuilt_q, *lane_samples(lane))
-        result = detect_lane(lane, kind, branch_list, isi, saved[lane], apriori_list, sums)
+        result = detect_lane(lane, kind, first_pass, branch_list, isi, saved[lane], apriori_list, sums)
         result.metric = metric[result.first_bit:result.first_bit + len(result.llr)]
         result.branch = branch[result.first_bit:result.first_bit + len(result.llr)]
         lanes.append(result)
@@ -575,7 +574,7 @@ def process_frame(sample_i, sample_q, passes, interferer, gain_desired, gain_int
         interferer_detection = None
         if interferer:
             soft_desired = None if first else np.clip(app >> K_D, -7, 7)
-            interferer_detection = detect(INTERFERER, sample_i, sample_q, gain_interferer, gain_desired,
+            interferer_detection = detect(INTERFERER, first, sample_i, sample_q, gain_interferer, gain_desired,
                                           soft_desired, None, saved[INTERFERER])
             saved[INTERFERER] = interferer_detection.saved
             gain_desired = interferer_detection.gain_other
@@ -583,7 +582,7 @@ def process_frame(sample_i, sample_q, passes, interferer, gain_desired, gain_int
 
         # desired detection
         apriori = np.zeros(FRAME_BITS, dtype=np.int64) if first else sat_array(app - extrinsic, 6)
-        desired_detection = detect(DESIRED, sample_i, sample_q, gain_desired, gain_interferer,
+        desired_detection = detect(DESIRED, first, sample_i, sample_q, gain_desired, gain_interferer,
                                    soft_interferer if interferer else None, apriori, saved[DESIRED])
         saved[DESIRED] = desired_detection.saved
         gain_interferer = desired_detection.gain_other
