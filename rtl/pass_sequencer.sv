@@ -152,7 +152,6 @@ module pass_sequencer #(
   logic [15:0] frame_dropped;
   logic [1:0]  pass_index;
   logic        desired_stage;
-  logic        iteration;
   logic        last_pass;
   logic [15:0] frame_cycles;
   logic        counting;
@@ -198,7 +197,6 @@ module pass_sequencer #(
       frame_dropped <= '0;
       pass_index <= '0;
       desired_stage <= 1'b0;
-      iteration <= 1'b0;
       frame_cycles <= '0;
       counting <= 1'b0;
       frame_unsatisfied <= '0;
@@ -216,7 +214,6 @@ module pass_sequencer #(
       gain_pending <= 1'b0;
       gain_seen_busy <= 1'b0;
       decoder_start <= 1'b0;
-      decoder_first_iteration_zero <= 1'b0;
       decoder_last_pass <= 1'b0;
       output_start <= 1'b0;
       payload_pending <= 1'b0;
@@ -276,7 +273,6 @@ module pass_sequencer #(
             frame_dropped <= pending_dropped;
             pass_index <= '0;
             desired_stage <= 1'b0;
-            iteration <= 1'b0;
             frame_cycles <= '0;
             counting <= 1'b1;
             if (pending_config[CONFIG_FRESH]) begin
@@ -309,7 +305,6 @@ module pass_sequencer #(
               gain_pending <= 1'b1;
             end
             if (lane_kind) begin
-              iteration <= 1'b0;
               state <= DECODE_START;
             end else begin
               desired_stage <= 1'b1;
@@ -320,17 +315,13 @@ module pass_sequencer #(
 
         DECODE_START: begin
           decoder_start <= 1'b1;
-          decoder_first_iteration_zero <= !iteration;
           decoder_last_pass <= last_pass;
           state <= DECODE_RUN;
         end
 
         DECODE_RUN: begin
           if (decoder_done_q) begin
-            if (!iteration) begin
-              iteration <= 1'b1;
-              state <= DECODE_START;
-            end else if (last_pass) begin
+            if (last_pass) begin
               frame_unsatisfied <= unsatisfied_q;
               counting <= 1'b0;
               state <= FRAME_END;
@@ -368,6 +359,9 @@ module pass_sequencer #(
   end
 
   assign gain_seeds = {seed_interferer, seed_desired};
+
+  // Every decoder start runs both iterations of a pass, the first from zero messages
+  assign decoder_first_iteration_zero = 1'b1;
 
   // Keep the payload read-out apart from the lanes and the decoder. The decoder
   // needs no check of its own because every pass runs a desired detection first.

@@ -232,7 +232,7 @@ module pass_sequencer_tb;
       decoder_busy = 1;
       fork
         begin
-          decoder_wait = $urandom_range(60, 4);
+          decoder_wait = $urandom_range(120, 8);
           repeat (decoder_wait) @(posedge clk);
           decoder_done <= 1'b1;
           decoder_unsatisfied <= 10'($urandom_range(512));
@@ -369,17 +369,17 @@ module pass_sequencer_tb;
 
       // Decoder iterations
       if (decoder_start) begin
-        if (decoder_first_iteration_zero !== (decoder_count == 0) ||
+        if (decoder_first_iteration_zero !== 1'b1 || decoder_count != 0 ||
             decoder_last_pass !== (pass_number == int'(current.config_word[2:0]) - 1))
-          fail($sformatf("decoder start with zero %b last %b in pass %0d iteration %0d",
-                         decoder_first_iteration_zero, decoder_last_pass, pass_number, decoder_count));
+          fail($sformatf("decoder start with zero %b last %b in pass %0d",
+                         decoder_first_iteration_zero, decoder_last_pass, pass_number));
         if (lanes_busy || output_payload)
           fail("decoder and another unit on the a-posteriori store");
       end
       if (decoder_done) begin
         decoder_count++;
         last_unsatisfied = decoder_unsatisfied;
-        if (decoder_count == 2) begin
+        if (decoder_count == 1) begin
           decoder_count = 0;
           pass_number++;
           in_desired = !current.config_word[3];
