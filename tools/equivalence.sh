@@ -1,0 +1,77 @@
+#!/usr/bin/env bash
+# Equivalence of a netlist with the RTL
+set -euo pipefail
+
+netlist=$1
+run_dir=$2
+: "${TOP:?}" "${RTL_FILES:?}" "${LIBERTY_FILES:?}" "${SYNTH_STAGES:?}"
+wall=${EQUIV_WALL_S:-3600}
+threads=${EQUIV_THREADS:-4}
+clocks=${EQUIV_CLOCKS:?}
+constants=${EQUIV_CONSTANTS-}
+removed_ports=${EQUIV_REMOVED_PORTS-}
+tools_dir=$(cd "$(dirname "$0")" && pwd)
+
+# Refuse inputs that are missing, since a check that can't run fails
+for input in "$netlist" "$SYNTH_STAGES"; do
+  if [ ! -e "$input" ]; then
+    echo "equivalence: missing $input" >&2
+    exit 1
+  fi
+done
+
+# Lay out the run folder on a real path, with the inputs one folder below
+mkdir -p "$run_dir"
+run_dir=$(realpath "$run_dir")
+rm -rf "$run_dir/in" "$run_dir/job.yaml" "$run_dir/report.json" "$run_dir/eqcheck.log" "$run_dir/run.log"
+mkdir -p "$run_dir/in"
+echo "equivalence: $netlist against the RTL in $run_dir"
+
+# Write the reference without the scan outputs
+library_flags=()
+for library in $LIBERTY_FILES; do
+  library_flags+=(--lib "$library")
+done
+port_flags=()
+for port in $removed_ports; do
+  port_flags+=(--remove-port "$port")
+done
+# shellcheck disable=SC2086
+if ! gatesyn ref --top "$TOP" "${library_flags[@]}" "${port_flags[@]}" \
+    -o "$run_dir/in/ref.v" --findings "$run_dir/in/ref.findings" $RTL_FILES >"$run_dir/ref.log" 2>&1; then
+  tail -20 "$run_dir/ref.log" >&2
+  echo "equivalence: the reference could not be written" >&2
+  exit 1
+fi
+if grep -E '^(x|undriven|full_case|parallel_case|z) ' "$run_dir/in/ref.findings"; then
+  echo "equivalence: the reference holds the unknown values above, which the netlist must match for every value"
+fi
+
+# Copy the netlist without the scan outputs, and the synthesis stages as hints
+if [ -n "$removed_ports" ]; then
+  # shellcheck disable=SC2086
+  python3 "$tools_dir/strip_ports.py" "$TOP" "$netlist" "$run_dir/in/net.v" $removed_ports
+else
+  cp "$netlist" "$run_dir/in/net.v"
+fi
+cp -r "$SYNTH_STAGES" "$run_dir/in/stages"
+
+# Fill in the job
+# shellcheck disable=SC2086
+liberty_list=$(printf "'%s', " $LIBERTY_FILES)
+# shellcheck disable=SC2086
+clock_list=$(printf "%s, " $clocks)
+sed -e "s|@TOP@|$TOP|g" -e "s|@LIBERTY@|${liberty_list%, }|" -e "s|@CLOCKS@|${clock_list%, }|" \
+  -e "s|@CONSTANTS@|$constants|" -e "s|@WALL@|$wall|" -e "s|@THREADS@|$threads|" \
+  "$tools_dir/equivalence.yaml" >"$run_dir/job.yaml"
+
+# Run the proof; only exit 0 passes
+echo "equivalence: proving with $threads threads, at most $wall s"
+status=0
+(cd "$run_dir" && eqcheck --config job.yaml >run.log 2>&1) || status=$?
+grep -h 'Verdict' "$run_dir/run.log" || tail -20 "$run_dir/run.log"
+if [ "$status" -ne 0 ]; then
+  echo "equivalence: FAILED with exit $status (1 differs, 2 no answer, 3 to 5 refused or not run); see $run_dir/run.log" >&2
+  exit 1
+fi
+echo "equivalence: PASSED"

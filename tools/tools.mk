@@ -1,0 +1,67 @@
+# Synthesis and equivalence commands
+
+TOP ?= organza_icr
+BUILD ?= build
+PDK_ROOT ?= /opt/pdk
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+
+# Views of the slow corner, as sign-off reads them: the flow platform's where
+# it has them, else the kit's, macros last
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SYNTH_CORNER ?= slow_1p08V_125C
+SYNTH_MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+macro_view = $(or $(firstword $(wildcard $(PLATFORM_DIR)/lib/$(1)_$(SYNTH_CORNER).lib \
+  $(KIT_SRAM)/lib/$(1)_$(SYNTH_CORNER).lib)),$(error no $(SYNTH_CORNER) view of $(1)))
+LIBERTY_FILES := $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(SYNTH_CORNER).lib \
+  $(foreach macro,$(SYNTH_MACROS),$(call macro_view,$(macro)))
+LEF_FILES := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+
+# Synthesis
+SYNTH_DIR ?= $(BUILD)/$(TOP)/synth
+SYNTH_NETLIST ?= $(SYNTH_DIR)/$(TOP).v
+SYNTH_STAGES ?= $(SYNTH_DIR)/stages
+SYNTH_REPORTS ?= $(SYNTH_DIR)/reports
+SYNTH_SUMMARY ?= $(SYNTH_REPORTS)/summary.txt
+SYNTH_LOG ?= $(SYNTH_DIR)/synth.log
+SYNTH_SDC ?= flow/constraints/func.sdc
+SYNTH_THREADS ?= 4
+SYNTH_INPUTS := $(RTL_FILES) $(wildcard flow/constraints/*.sdc flow/constraints/*.tcl) \
+  tools/synth.tcl tools/tools.mk
+
+export TOP RTL_FILES LIBERTY_FILES SYNTH_STAGES
+
+$(SYNTH_NETLIST): $(SYNTH_INPUTS)
+	@test -n "$(RTL_FILES)" || { echo "synthesis: no RTL files (design.json or RTL_FILES)" >&2; exit 1; }
+	@mkdir -p $(SYNTH_DIR)
+	@rm -rf $(SYNTH_STAGES) $(SYNTH_REPORTS) $@
+	@echo "synthesis: $(TOP) into $@, log in $(SYNTH_LOG)"
+	@SYNTH_TOP=$(TOP) SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(SYNTH_SDC) SYNTH_NETLIST=$@ \
+	  SYNTH_STAGES=$(SYNTH_STAGES) SYNTH_REPORTS=$(SYNTH_REPORTS) SYNTH_THREADS=$(SYNTH_THREADS) \
+	  SYNTH_LIBERTY="$(LIBERTY_FILES)" SYNTH_LEF="$(LEF_FILES)" \
+	  gatesyn tools/synth.tcl >$(SYNTH_LOG) 2>&1 || { tail -30 $(SYNTH_LOG); echo "synthesis: FAILED" >&2; exit 1; }
+	@grep -E '^synth:|FLOW-040|PROOF-001' $(SYNTH_LOG)
+	@if grep -E 'SDC-002' $(SYNTH_LOG) | grep -F '$(dir $(SYNTH_SDC))'; then \
+	  echo "synthesis: FAILED, the constraints above did not apply" >&2; rm -f $@; exit 1; fi
+	@cat $(SYNTH_SUMMARY)
+
+# Equivalence of a netlist with the RTL, by default the synthesized one:
+#   make equivalence EQUIV_NETLIST=path [EQUIV_NAME=name]
+EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+EQUIV_NAME ?= $(basename $(notdir $(EQUIV_NETLIST)))
+EQUIV_ROOT ?= $(BUILD)/$(TOP)/equiv
+EQUIV_WALL_S ?= 3600
+EQUIV_THREADS ?= 4
+EQUIV_CLOCKS ?= core_clk sample_clk test_clk0 test_clk1 test_clk2 test_clk3
+EQUIV_CONSTANTS ?= scan_en: 0
+EQUIV_REMOVED_PORTS ?= scan_out
+export EQUIV_WALL_S EQUIV_THREADS EQUIV_CLOCKS EQUIV_CONSTANTS EQUIV_REMOVED_PORTS
+
+define check_equivalence
+tools/equivalence.sh $(1) $(EQUIV_ROOT)/$(2)
+endef
+
+.PHONY: equivalence
+equivalence: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
+	$(call check_equivalence,$(EQUIV_NETLIST),$(EQUIV_NAME))
