@@ -14,3 +14,22 @@ ports = ["scan_in*", "scan_out*"]
 hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
 reason = "the scan chains are stitched after placement; functional mode holds scan_en and test_mode low"
+
+# Timing modes, each read in its own session
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/func.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["flow/constraints/capture.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/shift.sdc"]
+
+# Flow results
+[files]
+synth = "build/organza_icr/synth/organza_icr.v"
+def = "build/organza_icr/final.def"
+gds = "build/organza_icr/final.gds"
