@@ -222,7 +222,10 @@ scaling). Lane 0 sums samples 0 to 1,567 and lane 1 samples 1,568 to 3,071:
 
 At the end of the detection, if D is at least 4,096, the other signal's gain
 becomes :math:`g = \mathrm{sat8}(\mathrm{trunc}(64 N / D))` for each component,
-where trunc rounds towards zero. Otherwise the gain is kept.
+where trunc rounds towards zero. Otherwise the gain is kept. The desired
+detection of pass 1 keeps the interferer's gain in every case, because the
+interferer's soft values of pass 1 still follow the uncancelled desired signal
+and would bias the estimate.
 
 The first frame after a configuration packet (and the first frame after reset)
 starts from the seeds of that configuration. Every other frame starts from the

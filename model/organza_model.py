@@ -168,6 +168,12 @@ def gain_components(magnitude, degrees):
     return complex(magnitude * np.cos(angle), magnitude * np.sin(angle))
 
 
+# Workload signal levels
+WORKLOAD_DESIRED_GAIN = gain_components(100, 20)
+WORKLOAD_INTERFERER_GAIN = gain_components(80, 110)
+WORKLOAD_NOISE_SIGMA = 16.0
+
+
 # Frame store packing
 
 def sample_beat(sample_i, sample_q):
@@ -585,7 +591,8 @@ def process_frame(sample_i, sample_q, passes, interferer, gain_desired, gain_int
         desired_detection = detect(DESIRED, first, sample_i, sample_q, gain_desired, gain_interferer,
                                    soft_interferer if interferer else None, apriori, saved[DESIRED])
         saved[DESIRED] = desired_detection.saved
-        gain_interferer = desired_detection.gain_other
+        if not first:
+            gain_interferer = desired_detection.gain_other
         extrinsic = np.array(desired_detection.output, dtype=np.int64)
 
         # two decoder iterations

@@ -10,10 +10,9 @@ import numpy as np
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import organza_model as om
 
-# Workload signal levels, shared with the case generator
-DESIRED_GAIN = om.gain_components(100, 20)
-INTERFERER_GAIN = om.gain_components(80, 110)
-NOISE_SIGMA = 12.0
+DESIRED_GAIN = om.WORKLOAD_DESIRED_GAIN
+INTERFERER_GAIN = om.WORKLOAD_INTERFERER_GAIN
+NOISE_SIGMA = om.WORKLOAD_NOISE_SIGMA
 FRAMES = 40
 SEED = 2024
 
