@@ -1,0 +1,251 @@
+#!/usr/bin/env python3
+"""ORGANZA-ICR test case generator"""
+
+import argparse
+import filecmp
+import sys
+import tempfile
+from pathlib import Path
+
+import numpy as np
+
+ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "model"))
+import organza_model as om
+
+CASES_DIR = ROOT / "tests" / "cases"
+
+SAMPLE_RESET_MARKER = 1 << 20
+CORE_RESET_MARKER = 1 << 21
+OUTPUT_RESET_MARKER = 1 << 35
+
+DESIRED = om.WORKLOAD_DESIRED_GAIN
+INTERFERER = om.WORKLOAD_INTERFERER_GAIN
+SIGMA = om.WORKLOAD_NOISE_SIGMA
+DESIRED_SEED = (90, 30)
+INTERFERER_SEED = (-24, 72)
+
+
+class Stream:
+    """Input entries of one case and the payloads sent, for the progress report."""
+
+    def __init__(self, seed):
+        self.rng = np.random.default_rng(seed)
+        self.entries = []
+        self.payloads = []
+
+    def config(self, passes, interferer, seed_desired=DESIRED_SEED, seed_interferer=INTERFERER_SEED):
+        self.entries += om.config_packet(passes, interferer, seed_desired, seed_interferer)
+
+    def samples(self, desired=DESIRED, interferer=INTERFERER, sigma=SIGMA):
+        payload = self.rng.integers(0, 2, om.PAYLOAD_BITS)
+        signals = [(om.encode(payload), desired)]
+        if interferer is not None:
+            signals.append((self.rng.integers(0, 2, om.FRAME_BITS), interferer))
+        sample_i, sample_q = om.channel(signals, sigma, self.rng)
+        return payload, om.sample_packet(sample_i, sample_q)
+
+    def frame(self, **signal):
+        payload, beats = self.samples(**signal)
+        self.payloads.append(payload)
+        self.entries += beats
+
+    def cut_frame(self, beats, **signal):
+        self.entries += self.samples(**signal)[1][:beats]
+
+    def bad_length(self, beats):
+        _, frame = self.samples()
+        body = (frame * 2)[:beats]
+        self.entries += [(0, 0, data) for _, _, data in body[:-1]] + [(0, 1, body[-1][2])]
+
+    def user_change(self, at):
+        _, frame = self.samples()
+        self.entries += [(int(k >= at), last, data) for k, (_, last, data) in enumerate(frame)]
+
+    def bad_config(self, beats, passes):
+        words = [passes | 8, (DESIRED_SEED[0] & 0xFF), (INTERFERER_SEED[0] & 0xFF), 0]
+        self.entries += [(1, int(k == beats - 1), words[k % 4]) for k in range(beats)]
+
+
+# Cases
+
+def case_workload():
+    stream = Stream(101)
+    stream.config(4, True)
+    for _ in range(6):
+        stream.frame()
+    return stream
+
+
+def case_passes():
+    stream = Stream(102)
+    stream.config(1, True)
+    stream.frame()
+    stream.config(0, True, (10, 10), (10, 10))
+    stream.frame()
+    stream.config(5, False, (10, 10), (10, 10))
+    stream.frame()
+    stream.config(2, True)
+    stream.frame()
+    return stream
+
+
+def case_nointerferer():
+    stream = Stream(103)
+    stream.config(3, False, DESIRED_SEED, (0, 0))
+    for _ in range(2):
+        stream.frame(interferer=None, sigma=24.0)
+    return stream
+
+
+def case_malformed():
+    # Run one pass per frame so that every short bad packet follows a long one
+    # and arrives after the previous status packet however fast the input runs.
+    stream = Stream(104)
+    stream.config(1, True)
+    stream.frame()
+    stream.bad_length(3000)
+    stream.bad_config(2, 2)
+    stream.frame()
+    stream.bad_length(3100)
+    stream.user_change(1536)
+    stream.bad_config(4, 3)
+    stream.frame()
+    return stream
+
+
+def case_drift():
+    stream = Stream(105)
+    stream.config(4, True)
+    for step in range(5):
+        stream.frame(desired=DESIRED * np.exp(1j * np.deg2rad(10 * step)),
+                     interferer=INTERFERER * np.exp(1j * np.deg2rad(10 * step)))
+    rotation = np.exp(1j * np.deg2rad(60))
+    stream.config(4, True, (15, 95), (-76, 14))
+    stream.frame(desired=DESIRED * rotation, interferer=INTERFERER * rotation)
+    return stream
+
+
+def case_reset_sample():
+    # One pass without the interferer keeps the decoding short, so the cut
+    # packet is dropped after the second frame's status packet has left.
+    stream = Stream(106)
+    stream.config(1, False, DESIRED_SEED, (0, 0))
+    stream.frame(interferer=None)
+    stream.frame(interferer=None)
+    stream.cut_frame(1200, interferer=None)
+    stream.entries.append(om.SAMPLE_RESET)
+    stream.frame(interferer=None)
+    return stream
+
+
+def case_reset_core():
+    stream = Stream(107)
+    stream.config(2, True)
+    stream.frame()
+    stream.cut_frame(1500)
+    stream.entries.append(om.CORE_RESET)
+
+    # Both reset seeds are 64+0j, which cannot tell two signals apart, so the
+    # frames after the reset carry the desired signal alone.
+    for _ in range(2):
+        stream.frame(desired=om.gain_components(100, 0), interferer=None)
+    return stream
+
+
+CASES = {
+    "workload": case_workload,
+    "passes": case_passes,
+    "nointerferer": case_nointerferer,
+    "malformed": case_malformed,
+    "drift": case_drift,
+    "reset_sample": case_reset_sample,
+    "reset_core": case_reset_core,
+}
+
+
+# Files
+
+def input_words(entries):
+    words = []
+    for entry in entries:
+        if entry == om.SAMPLE_RESET:
+            words.append(SAMPLE_RESET_MARKER)
+        elif entry == om.CORE_RESET:
+            words.append(CORE_RESET_MARKER)
+        else:
+            user, last, data = entry
+            words.append((user << 17) | (last << 16) | data)
+    return words
+
+
+def output_words(outputs):
+    words = []
+    for entry in outputs:
+        if entry == om.CORE_RESET:
+            words.append(OUTPUT_RESET_MARKER)
+        else:
+            user, last, data = entry
+            words.append((user << 33) | (last << 32) | data)
+    return words
+
+
+def write_hex(path, words, digits):
+    lines = [f"{len(words):0{digits}x}"] + [f"{word:0{digits}x}" for word in words]
+    path.write_text("\n".join(lines) + "\n")
+
+
+def summary(stream, receiver):
+    notes = []
+    for index, result in enumerate(receiver.frames):
+        payload = stream.payloads[index]
+        errors = [int(np.sum((record.decoder.app[-1][:om.PAYLOAD_BITS] < 0) != payload)) for record in result.passes]
+        notes.append(f"frame {index}: unsatisfied {result.unsatisfied}, payload errors after each pass {errors}")
+    return notes
+
+
+def generate(folder):
+    for name, build in CASES.items():
+        stream = build()
+        receiver = om.Receiver(keep_frames=True)
+        outputs = receiver.run(stream.entries)
+        case_dir = folder / name
+        case_dir.mkdir(parents=True, exist_ok=True)
+        write_hex(case_dir / "input.hex", input_words(stream.entries), 6)
+        write_hex(case_dir / "expected.hex", output_words(outputs), 9)
+        print(f"{name}: {len(stream.entries)} input entries, {len(outputs)} output entries", flush=True)
+        for note in summary(stream, receiver):
+            print(f"  {note}", flush=True)
+
+
+def check():
+    with tempfile.TemporaryDirectory() as temporary:
+        fresh = Path(temporary)
+        generate(fresh)
+        failures = 0
+        for name in CASES:
+            for file in ("input.hex", "expected.hex"):
+                committed = CASES_DIR / name / file
+                same = committed.exists() and filecmp.cmp(committed, fresh / name / file, shallow=False)
+                failures += not same
+                print(f"{'same' if same else 'DIFFERENT'} {name}/{file}")
+        extra = sorted(p.name for p in CASES_DIR.iterdir() if p.is_dir() and p.name not in CASES)
+        for name in extra:
+            print(f"DIFFERENT {name} is not generated")
+        failures += len(extra)
+    print(f"{2 * len(CASES) + len(extra) - failures} passed, {failures} failed")
+    return 1 if failures else 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the test cases from the reference model.")
+    parser.add_argument("--check", action="store_true", help="regenerate into a temporary folder and compare")
+    arguments = parser.parse_args()
+    if arguments.check:
+        return check()
+    generate(CASES_DIR)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
