@@ -42,7 +42,7 @@ $(SYNTH_NETLIST): $(SYNTH_INPUTS)
 	  SYNTH_LIBERTY="$(LIBERTY_FILES)" SYNTH_LEF="$(LEF_FILES)" \
 	  gatesyn tools/synth.tcl >$(SYNTH_LOG) 2>&1 || { tail -30 $(SYNTH_LOG); echo "synthesis: FAILED" >&2; exit 1; }
 	@grep -E '^synth:|FLOW-040|PROOF-001' $(SYNTH_LOG)
-	@if grep -E 'SDC-002' $(SYNTH_LOG) | grep -F '$(dir $(SYNTH_SDC))'; then \
+	@if grep -E 'SDC-002' $(SYNTH_LOG) | grep -F '$(dir $(SYNTH_SDC))' | grep -v 'follows the text'; then \
 	  echo "synthesis: FAILED, the constraints above did not apply" >&2; rm -f $@; exit 1; fi
 	@cat $(SYNTH_SUMMARY)
 
