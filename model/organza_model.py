@@ -509,8 +509,8 @@ def app_macro_words(app):
             values = app_word(app, column, j)
             for macro in range(4):
                 word = 0
-                for lane, m in enumerate(range(macro, 16, 4)):
-                    word |= (values[m] & 0xFF) << (8 * lane)
+                for slot, m in enumerate(range(macro, 16, 4)):
+                    word |= (values[m] & 0xFF) << (8 * slot)
                 macros[macro][8 * column + j] = word
     return macros
 
