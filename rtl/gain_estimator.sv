@@ -25,8 +25,7 @@ module gain_estimator #(
   localparam int LANE_BITS = (LANE_COUNT > 1) ? $clog2(LANE_COUNT) : 1;
   localparam int TOTAL_WIDTH = 26 + LANE_BITS;
   localparam int ENERGY_WIDTH = 23 + LANE_BITS;
-  localparam int REMAINDER_WIDTH = TOTAL_WIDTH + 6;
-  localparam int DIVISOR_WIDTH = ENERGY_WIDTH + 7;
+  localparam int REMAINDER_WIDTH = TOTAL_WIDTH - 1;
 
   // Coefficient of the reset gain, 64 + 0j
   localparam logic [3:0] RESET_ISI = 4'((21 * 64 * 64) >> (organza_pkg::SCALE_MATCHED + 4));
@@ -81,7 +80,7 @@ module gain_estimator #(
   logic [TOTAL_WIDTH-1:0]        real_total;
   logic [TOTAL_WIDTH-1:0]        imag_total;
   logic [REMAINDER_WIDTH-1:0]    remainder;
-  logic [DIVISOR_WIDTH-1:0]      divisor;
+  logic                          low_bit;
   logic [7:0]                    quotient;
   logic [2:0]                    step;
   logic                          negative;
@@ -124,12 +123,16 @@ module gain_estimator #(
   logic                       part_negative;
   logic [TOTAL_WIDTH-1:0]     part_magnitude;
   logic [REMAINDER_WIDTH:0]   difference;
+  logic                       fits;
+  logic [REMAINDER_WIDTH-2:0] kept;
   logic                       energy_enough;
 
   assign part_total = part ? imag_total : real_total;
   assign part_negative = part_total[TOTAL_WIDTH-1];
   assign part_magnitude = part_negative ? -part_total : part_total;
-  assign difference = {1'b0, remainder} - {{(REMAINDER_WIDTH + 1 - DIVISOR_WIDTH){1'b0}}, divisor};
+  assign difference = {1'b0, remainder} - (REMAINDER_WIDTH + 1)'(energy_total);
+  assign fits = !difference[REMAINDER_WIDTH];
+  assign kept = fits ? difference[REMAINDER_WIDTH-2:0] : remainder[REMAINDER_WIDTH-2:0];
   assign energy_enough = energy_total >= ENERGY_WIDTH'(organza_pkg::ENERGY_MIN);
 
   // Saturate and sign the quotient
@@ -287,12 +290,15 @@ module gain_estimator #(
     end
   end
 
-  // Restoring division of 64 |N| by D, one quotient bit a cycle
+  // Restoring division of 64 |N| by D, one quotient bit a cycle. The first
+  // step compares |N| / 2 with D, which is 64 |N| against 128 D, and a quotient
+  // bit there saturates the result. The dividend's remaining bits are the low
+  // bit of |N| and six zeros, shifted in after each step.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       part <= 1'b0;
       remainder <= '0;
-      divisor <= '0;
+      low_bit <= 1'b0;
       quotient <= '0;
       step <= '0;
       negative <= 1'b0;
@@ -302,16 +308,14 @@ module gain_estimator #(
           part <= 1'b0;
         end
         LOAD: begin
-          remainder <= {part_magnitude, 6'd0};
-          divisor <= {energy_total, 7'd0};
+          remainder <= part_magnitude[TOTAL_WIDTH-1:1];
+          low_bit <= part_magnitude[0];
           negative <= part_negative;
           step <= '0;
         end
         DIVIDE: begin
-          if (!difference[REMAINDER_WIDTH])
-            remainder <= difference[REMAINDER_WIDTH-1:0];
-          quotient <= {quotient[6:0], !difference[REMAINDER_WIDTH]};
-          divisor <= divisor >> 1;
+          remainder <= {kept, (step == 3'd0) && low_bit};
+          quotient <= {quotient[6:0], fits};
           step <= step + 3'd1;
         end
         WRITE: begin

@@ -81,7 +81,6 @@ module pass_sequencer #(
   logic [LANE_COUNT-1:0] lane_done_q;
   logic                  gain_busy_q;
   logic                  decoder_done_q;
-  logic [9:0]            unsatisfied_q;
   logic                  payload_done_q;
   logic                  packet_done_q;
 
@@ -93,7 +92,6 @@ module pass_sequencer #(
       lane_done_q <= '0;
       gain_busy_q <= 1'b0;
       decoder_done_q <= 1'b0;
-      unsatisfied_q <= '0;
       payload_done_q <= 1'b0;
       packet_done_q <= 1'b0;
     end else begin
@@ -103,7 +101,6 @@ module pass_sequencer #(
       lane_done_q <= lane_done;
       gain_busy_q <= gain_busy;
       decoder_done_q <= decoder_done;
-      unsatisfied_q <= decoder_unsatisfied;
       payload_done_q <= payload_done;
       packet_done_q <= packet_done;
     end
@@ -127,9 +124,10 @@ module pass_sequencer #(
       dropped_count <= dropped_total;
   end
 
-  // Hold the filling bank's configuration once its frame is complete. The
-  // copy follows frame_config until then, so the input unit must hold the
-  // frame's configuration for two cycles after raising frame_ready.
+  // Copy the configuration of each complete frame. frame_config is taken one
+  // cycle after frame_ready_q rises, so the input unit must hold it for two
+  // cycles after raising frame_ready. The copy stays until the next frame is
+  // complete, and gives the seeds at the frame start.
   logic [36:0] pending_config;
   logic [15:0] pending_dropped;
 
@@ -137,25 +135,21 @@ module pass_sequencer #(
     if (!rst_n) begin
       pending_config <= '0;
       pending_dropped <= '0;
-    end else if (fill_bank_free) begin
+    end else if (frame_ready_rise && fill_bank_free) begin
       pending_config <= frame_config;
-      if (frame_ready_rise)
-        pending_dropped <= dropped_count;
+      pending_dropped <= dropped_count;
     end
   end
 
   // Frame bookkeeping
   logic [2:0]  passes;
   logic        interferer_enable;
-  logic [15:0] seed_desired;
-  logic [15:0] seed_interferer;
   logic [15:0] frame_dropped;
   logic [1:0]  pass_index;
   logic        desired_stage;
   logic        last_pass;
   logic [15:0] frame_cycles;
   logic        counting;
-  logic [9:0]  frame_unsatisfied;
   logic [15:0] frame_number;
 
   assign last_pass = pass_index == 2'(passes - 3'd1);
@@ -192,14 +186,11 @@ module pass_sequencer #(
       fill_bank_free <= 1'b1;
       passes <= 3'd4;
       interferer_enable <= 1'b1;
-      seed_desired <= 16'h0040;
-      seed_interferer <= 16'h0040;
       frame_dropped <= '0;
       pass_index <= '0;
       desired_stage <= 1'b0;
       frame_cycles <= '0;
       counting <= 1'b0;
-      frame_unsatisfied <= '0;
       lane_start <= 1'b0;
       lane_kind <= 1'b0;
       lane_first_pass <= 1'b0;
@@ -268,8 +259,6 @@ module pass_sequencer #(
             fill_bank_free <= 1'b1;
             passes <= pending_config[CONFIG_PASSES +: 3];
             interferer_enable <= pending_config[CONFIG_INTERFERER];
-            seed_desired <= pending_config[CONFIG_SEED_DESIRED +: 16];
-            seed_interferer <= pending_config[CONFIG_SEED_INTERFERER +: 16];
             frame_dropped <= pending_dropped;
             pass_index <= '0;
             desired_stage <= 1'b0;
@@ -322,7 +311,6 @@ module pass_sequencer #(
         DECODE_RUN: begin
           if (decoder_done_q) begin
             if (last_pass) begin
-              frame_unsatisfied <= unsatisfied_q;
               counting <= 1'b0;
               state <= FRAME_END;
             end else begin
@@ -341,7 +329,7 @@ module pass_sequencer #(
             status_frame <= frame_number;
             status_passes <= passes;
             status_interferer <= interferer_enable;
-            status_unsatisfied <= frame_unsatisfied;
+            status_unsatisfied <= decoder_unsatisfied;
             status_dropped <= frame_dropped;
             status_gain_desired <= gain_desired;
             status_gain_interferer <= gain_interferer;
@@ -358,7 +346,7 @@ module pass_sequencer #(
     end
   end
 
-  assign gain_seeds = {seed_interferer, seed_desired};
+  assign gain_seeds = {pending_config[CONFIG_SEED_INTERFERER +: 16], pending_config[CONFIG_SEED_DESIRED +: 16]};
 
   // Every decoder start runs both iterations of a pass, the first from zero messages
   assign decoder_first_iteration_zero = 1'b1;

@@ -172,8 +172,12 @@ module pass_sequencer_tb;
       dropped_since = 0;
       frames_offered++;
       @(posedge clk);
-      if (ready_pulse)
+      // A pulse holds the configuration for the two cycles the sequencer needs
+      if (ready_pulse) begin
         frame_ready <= 1'b0;
+        @(posedge clk);
+        frame_config <= random_config();
+      end
       while (fill_bank == fill_bank_seen)
         @(posedge clk);
       fill_bank_seen = fill_bank;
