@@ -18,6 +18,9 @@ LIBERTY_FILES := $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(SYNTH_CORNER).lib \
   $(foreach macro,$(SYNTH_MACROS),$(call macro_view,$(macro)))
 LEF_FILES := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 
+# Layout
+OPENROAD_EXE ?= laypnr
+
 # Synthesis
 SYNTH_DIR ?= $(BUILD)/$(TOP)/synth
 SYNTH_NETLIST ?= $(SYNTH_DIR)/$(TOP).v
