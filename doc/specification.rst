@@ -173,14 +173,24 @@ A positive :math:`\Lambda_n` favours :math:`x_n = 0`. The detection writes
 A-priori input and soft values of the other signal
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-=========================  ====================================  ==========================================
-Detection                  :math:`L^a_n`                         other signal's soft value
-=========================  ====================================  ==========================================
-interferer, pass 1         0                                     none (cancellation off)
-interferer, later passes   0                                     :math:`\mathrm{clamp}(P_n >>> K_D, -7, 7)`
-desired, pass 1            0                                     :math:`t^i_n` (off if the interferer is disabled)
-desired, later passes      :math:`\mathrm{sat6}(P_n - e^{old}_n)` :math:`t^i_n` (off if the interferer is disabled)
-=========================  ====================================  ==========================================
+.. list-table::
+   :header-rows: 1
+
+   * - Detection
+     - :math:`L^a_n`
+     - Other signal's soft value
+   * - interferer, pass 1
+     - 0
+     - none (cancellation off)
+   * - interferer, later passes
+     - 0
+     - :math:`\mathrm{clamp}(P_n >>> K_D, -7, 7)`
+   * - desired, pass 1
+     - 0
+     - :math:`t^i_n` (off if the interferer is disabled)
+   * - desired, later passes
+     - :math:`\mathrm{sat6}(P_n - e^{old}_n)`
+     - :math:`t^i_n` (off if the interferer is disabled)
 
 :math:`P_n` is the a-posteriori LLR of bit n after the previous pass's decoder,
 and :math:`e^{old}_n` the extrinsic LLR of the previous pass's desired detection.
@@ -284,16 +294,16 @@ All 16 macros are IHP SG13G2 SRAMs behind the wrappers ``sram_1p_256x64``,
 ``B_DLY`` to 1 and the BIST inputs to 0, and hold every enable low while
 ``scan_en`` is high.
 
-=========  ==============================  =====================================================
-Macro      Kit cell                        Contents
-=========  ==============================  =====================================================
-F0 to F2   RM_IHPSG13_1P_256x64_c2_bm_bist Frame bank 0: words 0 to 255, 256 to 511, 512 to 767
-F3 to F5   RM_IHPSG13_1P_256x64_c2_bm_bist Frame bank 1, likewise
-W0, W1     RM_IHPSG13_1P_64x64_c2_bm_bist  Window store of lane 0 and lane 1
-X          RM_IHPSG13_1P_256x64_c2_bm_bist Extrinsic LLRs and interferer soft values
-A0 to A3   RM_IHPSG13_2P_256x32_c2_bm_bist A-posteriori LLRs (port A reads, port B writes)
-C0 to C2   RM_IHPSG13_2P_256x32_c2_bm_bist Check-to-variable messages (port A reads, port B writes)
-=========  ==============================  =====================================================
+=========  ===============================  =====================================================
+Macro      Kit cell                         Contents
+=========  ===============================  =====================================================
+F0 to F2   RM_IHPSG13_1P_256x64_c2_bm_bist  Frame bank 0: words 0 to 255, 256 to 511, 512 to 767
+F3 to F5   RM_IHPSG13_1P_256x64_c2_bm_bist  Frame bank 1, likewise
+W0, W1     RM_IHPSG13_1P_64x64_c2_bm_bist   Window store of lane 0 and lane 1
+X          RM_IHPSG13_1P_256x64_c2_bm_bist  Extrinsic LLRs and interferer soft values
+A0 to A3   RM_IHPSG13_2P_256x32_c2_bm_bist  A-posteriori LLRs (port A reads, port B writes)
+C0 to C2   RM_IHPSG13_2P_256x32_c2_bm_bist  Check-to-variable messages (port A reads, port B writes)
+=========  ===============================  =====================================================
 
 Frame bank word w holds samples 4w to 4w + 3; sample 4w + q lies in bits
 16q + 15 to 16q, with I in the low byte and Q in the high byte.
@@ -353,12 +363,10 @@ Cycle budget
 =================================================================  =================
 Step                                                               Cycles, two lanes
 =================================================================  =================
-Interferer detection: 784 steps, 32-step backward tail,            900
-2 window-store stalls a window for saved metrics, pipeline
+Interferer detection (784 steps, 32-step tail, 50 stalls, pipe)    900
 Desired detection                                                  900
-Two decoder iterations: 2 x (256 circulants + block-row stalls     600
-+ pipeline)
-Gain division, overlapped with the end of each detection          0
+Two decoder iterations (2 x (256 circulants + stalls + pipe))      600
+Gain division, overlapped with the end of each detection           0
 One pass                                                           2,400
 Four passes and frame start                                        9,660
 =================================================================  =================
