@@ -72,7 +72,8 @@ A packet is dropped at its ``s_axis_tlast`` when:
 - ``s_axis_tuser`` changes inside it, or
 - it is a configuration packet with a pass count of 0, 5, 6 or 7.
 
-A dropped packet changes nothing and is counted in the next status packet. The
+A dropped packet changes nothing and is counted in the status packet of the next
+frame that is accepted after it, in input order. The
 beat after ``s_axis_tlast`` is taken as the first beat of a new packet.
 
 Flow control
@@ -104,7 +105,7 @@ Word  Bits    Field
 0     19      Interferer enable of the frame
 0     29:20   Unsatisfied parity checks in the last decoder iteration (0 to 512)
 0     31:30   Zero
-1     15:0    Packets dropped since the previous status packet, saturating at 65,535
+1     15:0    Packets dropped after the previous accepted frame, saturating at 65,535
 1     31:16   Zero
 2     7:0     Desired gain estimate at the end of the frame, real part
 2     15:8    Desired gain estimate, imaginary part
@@ -133,7 +134,7 @@ the input path (parser, crossing FIFO, packer) is in reset.
 Sample reset alone
   ``s_axis_tready`` falls at once. The parser and the FIFO's write side are
   reset. Through the reset handshake the core side empties the FIFO and drops the
-  packet in flight, which is counted in the next status packet. Frames already
+  packet in flight, which is counted with the next accepted frame. Frames already
   complete in a bank, and the frame being decoded, are kept. ``s_axis_tready``
   rises again within 8 sample-clock cycles after ``sample_rst_n`` rises, and the
   first beat then taken starts a new packet.

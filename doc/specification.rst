@@ -443,6 +443,9 @@ output_unit                 pass_sequencer              payload_done, packet_don
 A gain travels as 16 bits, the real part in bits 7:0 and the imaginary part in
 bits 15:8. ``kind`` is 0 for an interferer detection and 1 for a desired
 detection. ``cancel`` is 1 when the regenerator rebuilds the other signal.
+The pass sequencer adds up the ``packet_dropped`` pulses and latches the sum
+into each frame's copy at its ``frame_ready``, then clears it, so that a drop is
+reported with the next frame in input order.
 
 Test
 ----
