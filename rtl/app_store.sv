@@ -1,0 +1,216 @@
+// A-posteriori LLR store
+
+module app_store #(
+  parameter int LANES = organza_pkg::LANES
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   scan_en,
+  input  logic                   decoder_read,
+  input  logic [6:0]             decoder_read_address,
+  output logic [127:0]           decoder_read_data,
+  input  logic                   decoder_write,
+  input  logic [6:0]             decoder_write_address,
+  input  logic [127:0]           decoder_write_data,
+  input  logic [LANES-1:0]       app_read,
+  input  logic [LANES-1:0][10:0] app_read_bit,
+  output logic [LANES-1:0]       app_read_valid,
+  output logic [LANES-1:0][7:0]  app_read_value,
+  input  logic [LANES-1:0]       app_write,
+  input  logic [LANES-1:0][10:0] app_write_bit,
+  input  logic [LANES-1:0][7:0]  app_write_value,
+  input  logic                   word_read,
+  input  logic [6:0]             word_address,
+  output logic                   word_valid,
+  output logic [127:0]           word_data
+);
+
+  localparam int MACROS = 4;
+
+  // Bit n lies in macro n[4:3], at address {n[10:7], n[2:0]}, in byte n[6:5]
+  function automatic logic [6:0] bit_address(input logic [10:0] bit_index);
+    return {bit_index[10:7], bit_index[2:0]};
+  endfunction
+
+  function automatic logic same_word(input logic [10:0] left, input logic [10:0] right);
+    return {left[10:7], left[4:0]} == {right[10:7], right[4:0]};
+  endfunction
+
+  // Held lane writes. A write that meets a read of its own word waits one
+  // cycle in the hold register, and later writes of that lane queue behind it
+  // until the lane leaves a gap. The read wants other bytes of the word.
+  logic [LANES-1:0]       held_valid;
+  logic [LANES-1:0][10:0] held_bit;
+  logic [LANES-1:0][7:0]  held_value;
+  logic [LANES-1:0]       meets;
+  logic [LANES-1:0]       write_issue;
+  logic [LANES-1:0][10:0] write_bit;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      write_bit[lane] = held_valid[lane] ? held_bit[lane] : app_write_bit[lane];
+      meets[lane] = 1'b0;
+      for (int reader = 0; reader < LANES; reader++) begin
+        meets[lane] = meets[lane] | (app_read[reader] && same_word(app_read_bit[reader], write_bit[lane]));
+      end
+      write_issue[lane] = (held_valid[lane] || app_write[lane]) && !meets[lane];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_valid <= '0;
+      held_bit <= '0;
+      held_value <= '0;
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (held_valid[lane]) begin
+          if (write_issue[lane]) begin
+            held_valid[lane] <= app_write[lane];
+            held_bit[lane] <= app_write_bit[lane];
+            held_value[lane] <= app_write_value[lane];
+          end
+        end else begin
+          held_valid[lane] <= app_write[lane] && meets[lane];
+          held_bit[lane] <= app_write_bit[lane];
+          held_value[lane] <= app_write_value[lane];
+        end
+      end
+    end
+  end
+
+  // Macro ports. The pass sequencer never lets the decoder, the lanes and the
+  // output unit use the store at once, so each port takes an AND-OR of its
+  // requests.
+  logic [MACROS-1:0]       read_enable;
+  logic [MACROS-1:0][6:0]  read_address;
+  logic [MACROS-1:0][31:0] macro_data;
+  logic [MACROS-1:0]       write_enable;
+  logic [MACROS-1:0][6:0]  write_address;
+  logic [MACROS-1:0][31:0] write_data;
+  logic [MACROS-1:0][31:0] write_mask;
+  logic [MACROS-1:0][LANES-1:0] lane_read_hit;
+  logic [MACROS-1:0][LANES-1:0] lane_held_hit;
+  logic [MACROS-1:0][LANES-1:0] lane_write_hit;
+
+  always_comb begin
+    for (int i = 0; i < MACROS; i++) begin
+      read_enable[i] = decoder_read | word_read;
+      read_address[i] = ({7{decoder_read}} & decoder_read_address) | ({7{word_read}} & word_address);
+      write_enable[i] = decoder_write;
+      write_address[i] = {7{decoder_write}} & decoder_write_address;
+      write_mask[i] = {32{decoder_write}};
+      for (int b = 0; b < 4; b++) begin
+        write_data[i][8*b +: 8] = {8{decoder_write}} & decoder_write_data[8*(i + 4*b) +: 8];
+      end
+
+      for (int lane = 0; lane < LANES; lane++) begin
+        lane_read_hit[i][lane] = app_read[lane] && (app_read_bit[lane][4:3] == 2'(i));
+        lane_held_hit[i][lane] = write_issue[lane] && held_valid[lane] && (held_bit[lane][4:3] == 2'(i));
+        lane_write_hit[i][lane] = write_issue[lane] && !held_valid[lane] && (app_write_bit[lane][4:3] == 2'(i));
+
+        read_enable[i] = read_enable[i] | lane_read_hit[i][lane];
+        read_address[i] = read_address[i] | ({7{lane_read_hit[i][lane]}} & bit_address(app_read_bit[lane]));
+
+        write_enable[i] = write_enable[i] | lane_held_hit[i][lane] | lane_write_hit[i][lane];
+        write_address[i] = write_address[i]
+                         | ({7{lane_held_hit[i][lane]}} & bit_address(held_bit[lane]))
+                         | ({7{lane_write_hit[i][lane]}} & bit_address(app_write_bit[lane]));
+        write_data[i] = write_data[i]
+                      | ({32{lane_held_hit[i][lane]}} & {4{held_value[lane]}})
+                      | ({32{lane_write_hit[i][lane]}} & {4{app_write_value[lane]}});
+        write_mask[i] = write_mask[i]
+                      | ({32{lane_held_hit[i][lane]}} & (32'hff << {held_bit[lane][6:5], 3'b000}))
+                      | ({32{lane_write_hit[i][lane]}} & (32'hff << {app_write_bit[lane][6:5], 3'b000}));
+      end
+    end
+  end
+
+  for (genvar i = 0; i < MACROS; i++) begin : g_macro
+    sram_2p_256x32 macro (
+      .clk           (clk),
+      .scan_en       (scan_en),
+      .read_enable   (read_enable[i]),
+      .read_address  ({1'b0, read_address[i]}),
+      .read_data     (macro_data[i]),
+      .write_enable  (write_enable[i]),
+      .write_address ({1'b0, write_address[i]}),
+      .write_data    (write_data[i]),
+      .write_mask    (write_mask[i])
+    );
+  end
+
+  // Read registers
+  logic [MACROS-1:0][31:0] read_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_data <= '0;
+    end else begin
+      read_data <= macro_data;
+    end
+  end
+
+  // Word entry m sits in macro m mod 4, byte m div 4
+  logic [127:0] word;
+
+  always_comb begin
+    for (int m = 0; m < 16; m++) begin
+      word[8*m +: 8] = read_data[m % 4][8*(m / 4) +: 8];
+    end
+  end
+
+  assign decoder_read_data = word;
+  assign word_data = word;
+
+  // Return strobes and byte selects
+  logic                  word_requested;
+  logic [LANES-1:0]      lane_requested;
+  logic [LANES-1:0][3:0] lane_select_request;
+  logic [LANES-1:0][3:0] lane_select;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_requested <= 1'b0;
+      word_valid <= 1'b0;
+      lane_requested <= '0;
+      app_read_valid <= '0;
+      lane_select_request <= '0;
+      lane_select <= '0;
+    end else begin
+      word_requested <= word_read;
+      word_valid <= word_requested;
+      lane_requested <= app_read;
+      app_read_valid <= lane_requested;
+      for (int lane = 0; lane < LANES; lane++) begin
+        lane_select_request[lane] <= app_read_bit[lane][6:3];
+      end
+      lane_select <= lane_select_request;
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      app_read_value[lane] = word[8*lane_select[lane] +: 8];
+    end
+  end
+
+  // No macro port takes two requests in one cycle
+  for (genvar i = 0; i < MACROS; i++) begin : g_port_check
+    assert property (@(posedge clk) disable iff (!rst_n)
+      $onehot0({decoder_read, word_read, lane_read_hit[i]}));
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+      $onehot0({decoder_write, lane_held_hit[i], lane_write_hit[i]}));
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+      !(read_enable[i] && write_enable[i] && (read_address[i] == write_address[i])));
+  end
+
+  // A held write must leave before the lane sends another
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_hold_check
+    assert property (@(posedge clk) disable iff (!rst_n)
+      !(held_valid[lane] && !write_issue[lane] && app_write[lane]));
+  end
+
+endmodule
