@@ -15,13 +15,14 @@ FUNC_SDC ?= flow/constraints/func.sdc
 PICTURE ?= doc/layout_placed.png
 export LAYOUT_DIR NETLIST FUNC_SDC
 
-.PHONY: help synth floorplan place ci-flow picture check-floorplan check-floorplan-test check-flow-test \
+.PHONY: help synth floorplan place congestion ci-flow picture check-floorplan check-floorplan-test check-flow-test \
   clean-layout FORCE
 
 help:
 	@echo "make synth                synthesize $(TOP) into $(SYNTH_NETLIST)"
 	@echo "make floorplan            outline, macros, pins, scan flops and power grid"
 	@echo "make place                global and detailed placement, with reports"
+	@echo "make congestion           global-route overflow in each macro channel"
 	@echo "make ci-flow              synthesis through global placement with every check"
 	@echo "make picture              $(PICTURE) from the placed DEF"
 	@echo "make check-floorplan      hold the placed DEF and settings to the floorplan targets"
@@ -46,7 +47,7 @@ define run_stage
 @echo "layout: $(1), log in $(LAYOUT_DIR)/$(1).log"
 @$(OPENROAD_EXE) -exit flow/$(1).tcl > $(LAYOUT_DIR)/$(1).log 2>&1 || { \
   tail -30 $(LAYOUT_DIR)/$(1).log; echo "layout: $(1) FAILED" >&2; exit 1; }
-@grep -E '^(outline|column|channel|macro check|scan|supply|taps|constraints|timing setup|placed|stage)|timing: WNS' \
+@grep -E '^(outline|column|channel|macro check|scan|supply|taps|constraints|timing setup|placed|stage|congestion)|timing: WNS|GRT-9010' \
   $(LAYOUT_DIR)/$(1).log || true
 endef
 
@@ -98,6 +99,15 @@ check-flow-test: $(LAYOUT_DIR)/3_pdn.odb
 	$(PYTHON) flow/flow_checks_test.py --exe $(OPENROAD_EXE) --logs $(LAYOUT_DIR)/check_test
 
 ci-flow: check-floorplan check-floorplan-test check-flow-test
+
+# Global-route congestion in each macro channel, for sizing the channels
+$(LAYOUT_DIR)/congestion.stamp: $(LAYOUT_DIR)/5_detail_place.odb $(FLOW_SHARED) flow/congestion.tcl FORCE
+	$(stamp)
+$(LAYOUT_DIR)/reports/congestion.rpt: $(LAYOUT_DIR)/congestion.stamp
+	$(call run_stage,congestion)
+
+congestion: $(LAYOUT_DIR)/reports/congestion.rpt
+	@$(PYTHON) flow/channel_congestion.py --settings flow/settings.tcl --report $< $(LAYOUT_DIR)/placed.def
 
 # Picture of the placed design
 picture: $(PICTURE)

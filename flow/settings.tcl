@@ -104,6 +104,7 @@ set stack_cut_columns 4
 
 # Routing
 set signal_layers {Metal2 Metal5}
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4-Metal5 0.15}
 
 # Placement
 set place_density 0.68
