@@ -6,9 +6,13 @@ load_stage 4_global_place
 set_timing_conditions
 set block [ord::get_db_block]
 
-# Buffer the high-fanout nets (resets, scan enable) before legalizing
+# Buffer the high-fanout nets (resets, scan enable) before legalizing. The
+# functional mode holds scan_en constant, and a constant net is left unbuffered,
+# so its case analysis is lifted for the repair.
 estimate_parasitics -placement
+unset_case_analysis [get_ports $scan_enable_port]
 repair_design
+set_case_analysis 0 [get_ports $scan_enable_port]
 detailed_placement
 optimize_mirroring
 check_placement -verbose -report_file_name $report_dir/detail_place_placement.rpt
