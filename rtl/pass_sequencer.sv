@@ -210,14 +210,6 @@ module pass_sequencer #(
       payload_pending <= 1'b0;
       packet_pending <= 1'b0;
       frame_number <= '0;
-      status_frame <= '0;
-      status_passes <= '0;
-      status_interferer <= 1'b0;
-      status_unsatisfied <= '0;
-      status_dropped <= '0;
-      status_gain_desired <= '0;
-      status_gain_interferer <= '0;
-      status_cycles <= '0;
     end else begin
       lane_start <= 1'b0;
       gain_load_seeds <= 1'b0;
@@ -241,6 +233,10 @@ module pass_sequencer #(
         gain_pending <= 1'b0;
         gain_seen_busy <= 1'b0;
       end
+
+      // Number the frames from the output start on
+      if (output_start)
+        frame_number <= frame_number + 16'd1;
 
       // Track the output unit
       if (payload_done_q)
@@ -326,15 +322,6 @@ module pass_sequencer #(
             output_start <= 1'b1;
             payload_pending <= 1'b1;
             packet_pending <= 1'b1;
-            status_frame <= frame_number;
-            status_passes <= passes;
-            status_interferer <= interferer_enable;
-            status_unsatisfied <= decoder_unsatisfied;
-            status_dropped <= frame_dropped;
-            status_gain_desired <= gain_desired;
-            status_gain_interferer <= gain_interferer;
-            status_cycles <= frame_cycles;
-            frame_number <= frame_number + 16'd1;
             state <= IDLE;
           end
         end
@@ -345,6 +332,17 @@ module pass_sequencer #(
       endcase
     end
   end
+
+  // Status of the finished frame. The output unit captures these in the cycle
+  // of output_start, before a swap or a seed load can change them.
+  assign status_frame = frame_number;
+  assign status_passes = passes;
+  assign status_interferer = interferer_enable;
+  assign status_unsatisfied = decoder_unsatisfied;
+  assign status_dropped = frame_dropped;
+  assign status_gain_desired = gain_desired;
+  assign status_gain_interferer = gain_interferer;
+  assign status_cycles = frame_cycles;
 
   assign gain_seeds = {pending_config[CONFIG_SEED_INTERFERER +: 16], pending_config[CONFIG_SEED_DESIRED +: 16]};
 
