@@ -75,16 +75,19 @@ make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
 # Stack the macros of a column from the north edge. Channels share the height
-# that the macros, halos and minimum channels leave, less a row a macro for
-# putting each macro on a row.
+# that the macros, halos and minimum channels leave by their weights, less a
+# row a macro for putting each macro on a row.
 proc stack_column {column x_of names} {
-  global macro_halo channel_min core_y1 core_height row_height
+  global macro_halo channel_min channel_weights core_y1 core_height row_height
   set block [ord::get_db_block]
   set fixed [expr {2*$macro_halo}]
-  set channels 0
-  foreach item $column {
+  set weights {}
+  for {set index 0} {$index < [llength $column]} {incr index} {
+    set item [lindex $column $index]
     if {$item eq "channel"} {
-      incr channels
+      set name "[lindex $column [expr {$index - 2}]]/[lindex $column [expr {$index + 1}]]"
+      set weight [expr {[dict exists $channel_weights $name] ? [dict get $channel_weights $name] : 1.0}]
+      lappend weights $weight
       set fixed [expr {$fixed + $channel_min}]
     } elseif {$item eq "back"} {
       set fixed [expr {$fixed + 2*$macro_halo}]
@@ -97,13 +100,18 @@ proc stack_column {column x_of names} {
   if {$spare < 0} {
     flow_fail "column [lindex $column 0]: macros need [format %.1f $fixed] um of [format %.1f $core_height]"
   }
-  set channel [expr {$channel_min + $spare / $channels}]
+  set share [expr {$spare / [tcl::mathop::+ {*}$weights]}]
   set top [expr {$core_y1 + $core_height - $macro_halo}]
   set placed {}
+  set channel_index 0
   for {set index 0} {$index < [llength $column]} {incr index} {
     set item [lindex $column $index]
     if {$item eq "channel"} {
+      set channel [expr {$channel_min + $share * [lindex $weights $channel_index]}]
+      puts [format "channel %s/%s: %.1f um or a row more" [lindex $column [expr {$index - 2}]] \
+        [lindex $column [expr {$index + 1}]] $channel]
       set top [expr {$top - $channel}]
+      incr channel_index
     } elseif {$item eq "back"} {
       set top [expr {$top - 2*$macro_halo}]
     } else {
@@ -120,7 +128,6 @@ proc stack_column {column x_of names} {
       set top $y
     }
   }
-  puts [format "column from %s: channels %.1f um or a row less" [lindex $column 0] $channel]
   return $placed
 }
 

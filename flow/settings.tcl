@@ -69,6 +69,11 @@ set macro_halo 10.0
 set channel_min 60.0
 set mouth_depth 50.0
 
+# Floorplan: channel weights, by the macros above and below (1 if not listed).
+# Each channel gets its minimum plus its weight's share of the column's spare
+# height; set them from the congestion map.
+set channel_weights {}
+
 # Floorplan: pins
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
