@@ -1,10 +1,10 @@
-// Two-input multiplexer cell model for simulation and lint
+// Behavioural two-input multiplexer cell for unit simulation
 
 module sg13g2_mux2_2 (
-  output logic X,
   input  logic A0,
   input  logic A1,
-  input  logic S
+  input  logic S,
+  output logic X
 );
 
   assign X = S ? A1 : A0;

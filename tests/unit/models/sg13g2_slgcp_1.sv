@@ -1,20 +1,21 @@
-// Clock gate cell model for simulation and lint
+// Behavioural clock gate cell for unit simulation
 
 module sg13g2_slgcp_1 (
-  output logic GCLK,
-  input  logic GATE,
   input  logic CLK,
-  input  logic SCE
+  input  logic GATE,
+  input  logic SCE,
+  output logic GCLK
 );
 
-  logic enable_latched;
+  logic enable_latch;
 
-  // Latch the enable while the clock is low
+  // Pass the enable while the clock is low
   always_latch begin
-    if (!CLK)
-      enable_latched = GATE | SCE;
+    if (!CLK) begin
+      enable_latch = GATE | SCE;
+    end
   end
 
-  assign GCLK = CLK & enable_latched;
+  assign GCLK = CLK & enable_latch;
 
 endmodule

@@ -1,0 +1,183 @@
+// Output unit
+
+module output_unit (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         start,
+  input  logic [15:0]  status_frame,
+  input  logic [2:0]   status_passes,
+  input  logic         status_interferer,
+  input  logic [9:0]   status_unsatisfied,
+  input  logic [15:0]  status_dropped,
+  input  logic [15:0]  status_gain_desired,
+  input  logic [15:0]  status_gain_interferer,
+  input  logic [15:0]  status_cycles,
+  output logic         word_read,
+  output logic [6:0]   word_address,
+  input  logic         word_valid,
+  input  logic [127:0] word_data,
+  output logic [31:0]  m_axis_tdata,
+  output logic         m_axis_tvalid,
+  input  logic         m_axis_tready,
+  output logic         m_axis_tlast,
+  output logic         m_axis_tuser,
+  output logic         payload_done,
+  output logic         packet_done
+);
+
+  logic         busy;
+  logic         capture;
+  logic         capture_clk;
+  logic [2:0]   column;
+  logic         issuing;
+  logic [2:0]   issue_index;
+  logic [2:0]   return_index;
+  logic         column_ready;
+  logic         column_clk;
+  logic [127:0] column_bits;
+  logic [1:0]   send_index;
+  logic         sending_status;
+  logic         output_free;
+  logic         load_payload;
+  logic         load_status;
+  logic [31:0]  status_word;
+  logic [93:0]  status;
+
+  assign capture = start && !busy;
+  assign output_free = !m_axis_tvalid || m_axis_tready;
+  assign load_payload = column_ready && output_free;
+  assign load_status = sending_status && output_free;
+
+  // Capture the status fields at the start
+  clock_gate capture_gate (
+    .clk       (clk),
+    .enable    (capture),
+    .scan_en   (scan_en),
+    .gated_clk (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status <= 94'd0;
+    end else begin
+      status <= {status_cycles, status_gain_interferer, status_gain_desired, status_dropped,
+                 status_unsatisfied, status_interferer, status_passes, status_frame};
+    end
+  end
+
+  // Read one block column, word 8c + j in cycle j
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+      column <= 3'd0;
+      issuing <= 1'b0;
+      issue_index <= 3'd0;
+      word_read <= 1'b0;
+      word_address <= 7'd0;
+    end else begin
+      if (capture) begin
+        busy <= 1'b1;
+        column <= 3'd0;
+        issuing <= 1'b1;
+      end else if (load_payload && send_index == 2'd3) begin
+        column <= column + 3'd1;
+        issuing <= column != 3'd7;
+      end else if (issuing && issue_index == 3'd7) begin
+        issuing <= 1'b0;
+      end
+      if (packet_done) begin
+        busy <= 1'b0;
+      end
+      word_read <= issuing;
+      word_address <= {1'b0, column, issue_index};
+      if (issuing) begin
+        issue_index <= issue_index + 3'd1;
+      end
+    end
+  end
+
+  // Shift the sign bits in: after eight words, bit j + 8m is word j's LLR m
+  clock_gate column_gate (
+    .clk       (clk),
+    .enable    (word_valid),
+    .scan_en   (scan_en),
+    .gated_clk (column_clk)
+  );
+
+  always_ff @(posedge column_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      column_bits <= 128'd0;
+    end else begin
+      for (int m = 0; m < 16; m++) begin
+        column_bits[8 * m +: 8] <= {word_data[32 * (m % 4) + 8 * (m / 4) + 7], column_bits[8 * m + 1 +: 7]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      return_index <= 3'd0;
+      column_ready <= 1'b0;
+      send_index <= 2'd0;
+      sending_status <= 1'b0;
+    end else begin
+      if (word_valid) begin
+        return_index <= return_index + 3'd1;
+      end
+      if (word_valid && return_index == 3'd7) begin
+        column_ready <= 1'b1;
+      end else if (load_payload && send_index == 2'd3) begin
+        column_ready <= 1'b0;
+      end
+      if (load_payload || load_status) begin
+        send_index <= send_index + 2'd1;
+      end
+      if (load_payload && send_index == 2'd3 && column == 3'd7) begin
+        sending_status <= 1'b1;
+      end else if (load_status && send_index == 2'd3) begin
+        sending_status <= 1'b0;
+      end
+    end
+  end
+
+  // Format the status words
+  always_comb begin
+    case (send_index)
+      2'd0: status_word = {2'd0, status[29:0]};
+      2'd1: status_word = {16'd0, status[45:30]};
+      2'd2: status_word = status[77:46];
+      default: status_word = {16'd0, status[93:78]};
+    endcase
+  end
+
+  // Register the stream outputs
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      m_axis_tdata <= 32'd0;
+      m_axis_tvalid <= 1'b0;
+      m_axis_tlast <= 1'b0;
+      m_axis_tuser <= 1'b0;
+      payload_done <= 1'b0;
+      packet_done <= 1'b0;
+    end else begin
+      if (load_payload) begin
+        m_axis_tdata <= column_bits[32 * send_index +: 32];
+        m_axis_tlast <= send_index == 2'd3 && column == 3'd7;
+        m_axis_tuser <= 1'b0;
+      end else if (load_status) begin
+        m_axis_tdata <= status_word;
+        m_axis_tlast <= send_index == 2'd3;
+        m_axis_tuser <= 1'b1;
+      end
+      m_axis_tvalid <= load_payload || load_status || !output_free;
+      payload_done <= m_axis_tvalid && m_axis_tready && m_axis_tlast && !m_axis_tuser;
+      packet_done <= m_axis_tvalid && m_axis_tready && m_axis_tlast && m_axis_tuser;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    assert (!(start && busy));
+  end
+
+endmodule

@@ -1,0 +1,144 @@
+// Sample crossing FIFO
+
+module sample_fifo (
+  input  logic        sample_clk,
+  input  logic        sample_rst_n,
+  input  logic        write_clear,
+  input  logic        write_enable,
+  input  logic [19:0] write_data,
+  output logic [4:0]  write_count,
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        read_clear,
+  input  logic        read_ready,
+  output logic        read_valid,
+  output logic [19:0] read_data,
+  output logic        read_backlog
+);
+
+  function automatic logic [4:0] to_gray(input logic [4:0] binary);
+    return binary ^ (binary >> 1);
+  endfunction
+
+  function automatic logic [4:0] to_binary(input logic [4:0] gray);
+    logic [4:0] binary;
+    binary[4] = gray[4];
+    for (int i = 3; i >= 0; i--) begin
+      binary[i] = binary[i + 1] ^ gray[i];
+    end
+    return binary;
+  endfunction
+
+  logic [4:0]  write_pointer;
+  logic [4:0]  write_gray;
+  logic [4:0]  read_pointer;
+  logic [4:0]  read_gray;
+  logic [4:0]  read_gray_seen;
+  logic [4:0]  write_gray_seen;
+  logic [4:0]  write_gray_late;
+  logic [4:0]  write_gray_older;
+  logic [19:0] storage [16];
+
+  // Write side
+  always_ff @(posedge sample_clk or negedge sample_rst_n) begin
+    if (!sample_rst_n) begin
+      write_pointer <= 5'd0;
+      write_gray <= 5'd0;
+    end else if (write_clear) begin
+      write_pointer <= 5'd0;
+      write_gray <= 5'd0;
+    end else if (write_enable) begin
+      write_pointer <= write_pointer + 5'd1;
+      write_gray <= to_gray(write_pointer + 5'd1);
+    end
+  end
+
+  // Gate each entry's clock with its write strobe
+  for (genvar entry = 0; entry < 16; entry++) begin : gen_entry
+    logic        entry_clk;
+    logic [19:0] entry_value;
+
+    clock_gate entry_gate (
+      .clk       (sample_clk),
+      .enable    (write_enable && write_pointer[3:0] == entry),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge sample_rst_n) begin
+      if (!sample_rst_n) begin
+        entry_value <= 20'd0;
+      end else begin
+        entry_value <= write_data;
+      end
+    end
+
+    assign storage[entry] = entry_value;
+  end
+
+  for (genvar bit_index = 0; bit_index < 5; bit_index++) begin : gen_read_sync
+    sync_cell read_sync (
+      .clk      (sample_clk),
+      .rst_n    (sample_rst_n),
+      .data_in  (read_gray[bit_index]),
+      .data_out (read_gray_seen[bit_index])
+    );
+  end
+
+  assign write_count = write_pointer - to_binary(read_gray_seen);
+
+  // Read side
+  for (genvar bit_index = 0; bit_index < 5; bit_index++) begin : gen_write_sync
+    sync_cell write_sync (
+      .clk      (clk),
+      .rst_n    (rst_n),
+      .data_in  (write_gray[bit_index]),
+      .data_out (write_gray_seen[bit_index])
+    );
+  end
+
+  logic empty;
+  logic pop;
+  assign empty = read_gray == write_gray_seen;
+  assign pop = !empty && (!read_valid || read_ready);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pointer <= 5'd0;
+      read_gray <= 5'd0;
+      read_valid <= 1'b0;
+      read_data <= 20'd0;
+    end else if (read_clear) begin
+      read_pointer <= 5'd0;
+      read_gray <= 5'd0;
+      read_valid <= 1'b0;
+    end else begin
+      if (pop) begin
+        read_pointer <= read_pointer + 5'd1;
+        read_gray <= to_gray(read_pointer + 5'd1);
+        read_data <= storage[read_pointer[3:0]];
+      end
+      read_valid <= pop || (read_valid && !read_ready);
+    end
+  end
+
+  // Keep the write pointer as it was two cycles ago. A reset of the
+  // write side moves several pointer bits at once, and that jump can
+  // reach the read side as early as the restart request does, so the
+  // backlog at a restart is taken from the older copy.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_gray_late <= 5'd0;
+      write_gray_older <= 5'd0;
+    end else begin
+      write_gray_late <= write_gray_seen;
+      write_gray_older <= write_gray_late;
+    end
+  end
+
+  logic [4:0] backlog_count;
+  assign backlog_count = to_binary(write_gray_older) - read_pointer;
+  assign read_backlog = backlog_count != 5'd0 && (!backlog_count[4] || backlog_count == 5'd16);
+
+endmodule
