@@ -1,10 +1,10 @@
-// Behavioural two-input multiplexer cell for unit simulation
+// Two-input multiplexer cell model for simulation and lint
 
 module sg13g2_mux2_2 (
+  output logic X,
   input  logic A0,
   input  logic A1,
-  input  logic S,
-  output logic X
+  input  logic S
 );
 
   assign X = S ? A1 : A0;

@@ -1,21 +1,20 @@
-// Behavioural clock gate cell for unit simulation
+// Clock gate cell model for simulation and lint
 
 module sg13g2_slgcp_1 (
-  input  logic CLK,
+  output logic GCLK,
   input  logic GATE,
-  input  logic SCE,
-  output logic GCLK
+  input  logic CLK,
+  input  logic SCE
 );
 
-  logic enable_latch;
+  logic enable_latched;
 
-  // Pass the enable while the clock is low
+  // Latch the enable while the clock is low
   always_latch begin
-    if (!CLK) begin
-      enable_latch = GATE | SCE;
-    end
+    if (!CLK)
+      enable_latched = GATE | SCE;
   end
 
-  assign GCLK = CLK & enable_latch;
+  assign GCLK = CLK & enable_latched;
 
 endmodule
