@@ -38,22 +38,21 @@ module app_store #(
 
   // Held lane writes. A write that meets a read of its own word waits one
   // cycle in the hold register, and later writes of that lane queue behind it
-  // until the lane leaves a gap. The read wants other bytes of the word.
+  // until the lane leaves a gap. The read wants other bytes of the word. The
+  // two lanes work on bits more than 600 apart, so a lane can only meet its
+  // own read.
   logic [LANES-1:0]       held_valid;
   logic [LANES-1:0][10:0] held_bit;
   logic [LANES-1:0][7:0]  held_value;
-  logic [LANES-1:0]       meets;
+  logic [LANES-1:0]       meets_held;
+  logic [LANES-1:0]       meets_new;
   logic [LANES-1:0]       write_issue;
-  logic [LANES-1:0][10:0] write_bit;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      write_bit[lane] = held_valid[lane] ? held_bit[lane] : app_write_bit[lane];
-      meets[lane] = 1'b0;
-      for (int reader = 0; reader < LANES; reader++) begin
-        meets[lane] = meets[lane] | (app_read[reader] && same_word(app_read_bit[reader], write_bit[lane]));
-      end
-      write_issue[lane] = (held_valid[lane] || app_write[lane]) && !meets[lane];
+      meets_held[lane] = app_read[lane] && same_word(app_read_bit[lane], held_bit[lane]);
+      meets_new[lane] = app_read[lane] && same_word(app_read_bit[lane], app_write_bit[lane]);
+      write_issue[lane] = held_valid[lane] ? !meets_held[lane] : (app_write[lane] && !meets_new[lane]);
     end
   end
 
@@ -71,7 +70,7 @@ module app_store #(
             held_value[lane] <= app_write_value[lane];
           end
         end else begin
-          held_valid[lane] <= app_write[lane] && meets[lane];
+          held_valid[lane] <= app_write[lane] && meets_new[lane];
           held_bit[lane] <= app_write_bit[lane];
           held_value[lane] <= app_write_value[lane];
         end
@@ -81,7 +80,7 @@ module app_store #(
 
   // Macro ports. The pass sequencer never lets the decoder, the lanes and the
   // output unit use the store at once, so each port takes an AND-OR of its
-  // requests.
+  // requests. Only the write enables wait for the meeting check.
   logic [MACROS-1:0]       read_enable;
   logic [MACROS-1:0][6:0]  read_address;
   logic [MACROS-1:0][31:0] macro_data;
@@ -89,9 +88,9 @@ module app_store #(
   logic [MACROS-1:0][6:0]  write_address;
   logic [MACROS-1:0][31:0] write_data;
   logic [MACROS-1:0][31:0] write_mask;
-  logic [MACROS-1:0][LANES-1:0] lane_read_hit;
-  logic [MACROS-1:0][LANES-1:0] lane_held_hit;
-  logic [MACROS-1:0][LANES-1:0] lane_write_hit;
+  logic [MACROS-1:0][LANES-1:0] lane_read_select;
+  logic [MACROS-1:0][LANES-1:0] lane_held_select;
+  logic [MACROS-1:0][LANES-1:0] lane_new_select;
 
   always_comb begin
     for (int i = 0; i < MACROS; i++) begin
@@ -105,23 +104,23 @@ module app_store #(
       end
 
       for (int lane = 0; lane < LANES; lane++) begin
-        lane_read_hit[i][lane] = app_read[lane] && (app_read_bit[lane][4:3] == 2'(i));
-        lane_held_hit[i][lane] = write_issue[lane] && held_valid[lane] && (held_bit[lane][4:3] == 2'(i));
-        lane_write_hit[i][lane] = write_issue[lane] && !held_valid[lane] && (app_write_bit[lane][4:3] == 2'(i));
+        lane_read_select[i][lane] = app_read[lane] && (app_read_bit[lane][4:3] == 2'(i));
+        lane_held_select[i][lane] = held_valid[lane] && (held_bit[lane][4:3] == 2'(i));
+        lane_new_select[i][lane] = !held_valid[lane] && app_write[lane] && (app_write_bit[lane][4:3] == 2'(i));
 
-        read_enable[i] = read_enable[i] | lane_read_hit[i][lane];
-        read_address[i] = read_address[i] | ({7{lane_read_hit[i][lane]}} & bit_address(app_read_bit[lane]));
+        read_enable[i] = read_enable[i] | lane_read_select[i][lane];
+        read_address[i] = read_address[i] | ({7{lane_read_select[i][lane]}} & bit_address(app_read_bit[lane]));
 
-        write_enable[i] = write_enable[i] | lane_held_hit[i][lane] | lane_write_hit[i][lane];
+        write_enable[i] = write_enable[i] | ((lane_held_select[i][lane] | lane_new_select[i][lane]) & write_issue[lane]);
         write_address[i] = write_address[i]
-                         | ({7{lane_held_hit[i][lane]}} & bit_address(held_bit[lane]))
-                         | ({7{lane_write_hit[i][lane]}} & bit_address(app_write_bit[lane]));
+                         | ({7{lane_held_select[i][lane]}} & bit_address(held_bit[lane]))
+                         | ({7{lane_new_select[i][lane]}} & bit_address(app_write_bit[lane]));
         write_data[i] = write_data[i]
-                      | ({32{lane_held_hit[i][lane]}} & {4{held_value[lane]}})
-                      | ({32{lane_write_hit[i][lane]}} & {4{app_write_value[lane]}});
+                      | ({32{lane_held_select[i][lane]}} & {4{held_value[lane]}})
+                      | ({32{lane_new_select[i][lane]}} & {4{app_write_value[lane]}});
         write_mask[i] = write_mask[i]
-                      | ({32{lane_held_hit[i][lane]}} & (32'hff << {held_bit[lane][6:5], 3'b000}))
-                      | ({32{lane_write_hit[i][lane]}} & (32'hff << {app_write_bit[lane][6:5], 3'b000}));
+                      | ({32{lane_held_select[i][lane]}} & (32'hff << {held_bit[lane][6:5], 3'b000}))
+                      | ({32{lane_new_select[i][lane]}} & (32'hff << {app_write_bit[lane][6:5], 3'b000}));
       end
     end
   end
@@ -195,13 +194,14 @@ module app_store #(
     end
   end
 
-  // No macro port takes two requests in one cycle
+  // No macro port takes two requests in one cycle. A lane write counts from
+  // the cycle it drives the port's address, whether or not it waits.
   for (genvar i = 0; i < MACROS; i++) begin : g_port_check
     assert property (@(posedge clk) disable iff (!rst_n)
-      $onehot0({decoder_read, word_read, lane_read_hit[i]}));
+      $onehot0({decoder_read, word_read, lane_read_select[i]}));
 
     assert property (@(posedge clk) disable iff (!rst_n)
-      $onehot0({decoder_write, lane_held_hit[i], lane_write_hit[i]}));
+      $onehot0({decoder_write, lane_held_select[i], lane_new_select[i]}));
 
     assert property (@(posedge clk) disable iff (!rst_n)
       !(read_enable[i] && write_enable[i] && (read_address[i] == write_address[i])));

@@ -57,20 +57,27 @@ module ldpc_decoder #(
     return {COLUMN[row][index][3:0], offset};
   endfunction
 
+  // The lane rotation (g + s) div 8, as the shift's lane plus the carry
+  // out of its lowest three bits
   function automatic logic [3:0] rotation(input logic [1:0] row, input logic [2:0] group, input logic [2:0] index);
-    logic [6:0] position;
-    position = {4'd0, group} + SHIFT[row][index];
-    return position[6:3];
+    logic [3:0] low;
+    low = {1'b0, group} + {1'b0, SHIFT[row][index][2:0]};
+    return SHIFT[row][index][6:3] + {3'd0, low[3]};
   endfunction
 
-  function automatic logic [WORDS-1:0] group_words(input logic [1:0] row, input logic [2:0] group);
-    logic [WORDS-1:0] mask;
-    mask = '0;
-    for (int i = 0; i < 8; i++) begin
-      mask[word_address(row, group, 3'(i))] = 1'b1;
+  // Words of each row group, by {block row, position}
+  typedef logic [0:31][WORDS-1:0] mask_table_t;
+
+  function automatic mask_table_t mask_table();
+    mask_table_t table_value;
+    table_value = '0;
+    for (int step = 0; step < 256; step++) begin
+      table_value[step / 8][word_address(2'(step / 64), ROW_GROUP_ORDER[step / 64][(step / 8) % 8], 3'(step % 8))] = 1'b1;
     end
-    return mask;
+    return table_value;
   endfunction
+
+  localparam mask_table_t GROUP_WORDS = mask_table();
 
   function automatic logic [4:0] ones(input logic [ROWS-1:0] bits);
     logic [4:0] count;
@@ -131,7 +138,6 @@ module ldpc_decoder #(
   logic             hazard;
   logic             issue;
 
-  assign group_mask = group_words(read_row, read_group);
   assign hazard = |(group_mask & pending);
   assign issue = read_busy && ((read_index != 3'd0) || !hazard);
 
@@ -162,6 +168,17 @@ module ldpc_decoder #(
       if (read_final) begin
         read_busy <= 1'b0;
       end
+    end
+  end
+
+  // Look up the words of the next row group while the current one reads
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      group_mask <= '0;
+    end else if (start && !running) begin
+      group_mask <= GROUP_WORDS[0];
+    end else if (issue && (read_index == 3'd7)) begin
+      group_mask <= GROUP_WORDS[5'({read_row, read_position} + 5'd1)];
     end
   end
 

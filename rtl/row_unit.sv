@@ -52,37 +52,51 @@ module row_unit (
     end
   end
 
+  // Message size of each value, clamp(|v| - 1, 0, 31). The minima are kept
+  // as sizes, which give the same messages because the clamp keeps order;
+  // where two values tie in size, the message for either is the same.
+  logic [4:0] value_size;
+
+  always_comb begin
+    if (value[7]) begin
+      value_size = (value[6:5] != 2'b11) ? 5'd31 : ~value[4:0];
+    end else if (value[6:5] != 2'b00) begin
+      value_size = 5'd31;
+    end else if (value[4:0] == 5'd0) begin
+      value_size = 5'd0;
+    end else begin
+      value_size = value[4:0] - 5'd1;
+    end
+  end
+
   // Running minima and parity
-  logic [6:0] magnitude;
-  logic [6:0] min_first;
-  logic [6:0] min_second;
+  logic [4:0] min_first;
+  logic [4:0] min_second;
   logic [2:0] min_index;
   logic       sign_parity;
-  logic [6:0] min_first_next;
-  logic [6:0] min_second_next;
+  logic [4:0] min_first_next;
+  logic [4:0] min_second_next;
   logic [2:0] min_index_next;
   logic       sign_parity_next;
-
-  assign magnitude = value[7] ? 7'(-value) : value[6:0];
 
   // Ties keep the lower circulant index, because values arrive in index order
   always_comb begin
     if (first) begin
-      min_first_next = magnitude;
-      min_second_next = 7'h7f;
+      min_first_next = value_size;
+      min_second_next = 5'd31;
       min_index_next = index;
       sign_parity_next = value[7];
     end else begin
       sign_parity_next = sign_parity ^ value[7];
-      if (magnitude < min_first) begin
-        min_first_next = magnitude;
+      if (value_size < min_first) begin
+        min_first_next = value_size;
         min_second_next = min_first;
         min_index_next = index;
       end else begin
         min_first_next = min_first;
         min_index_next = min_index;
-        if (magnitude < min_second) begin
-          min_second_next = magnitude;
+        if (value_size < min_second) begin
+          min_second_next = value_size;
         end else begin
           min_second_next = min_second;
         end
@@ -105,8 +119,8 @@ module row_unit (
   end
 
   // Group result, held through the write phase
-  logic [6:0] result_first;
-  logic [6:0] result_second;
+  logic [4:0] result_first;
+  logic [4:0] result_second;
   logic [2:0] result_index;
   logic       result_parity;
 
@@ -127,21 +141,23 @@ module row_unit (
   assign parity = result_parity;
 
   // New message
-  logic [6:0] chosen;
-  logic [4:0] size;
+  logic [7:0] delayed_value;
+  logic [4:0] chosen;
   logic       negative;
   logic [5:0] message;
 
+  assign delayed_value = delayed[DELAY-1];
   assign chosen = (update_index == result_index) ? result_second : result_first;
-  assign size = (chosen[6:5] != 2'b00) ? 5'd31 : (chosen == 7'd0) ? 5'd0 : 5'(chosen - 7'd1);
-  assign negative = result_parity ^ delayed[DELAY-1][7];
-  assign message = negative ? -{1'b0, size} : {1'b0, size};
+  assign negative = result_parity ^ delayed_value[7];
+  assign message = negative ? -{1'b0, chosen} : {1'b0, chosen};
 
-  // Updated LLR
+  // Updated LLR, adding the message as one's complement plus a carry
+  logic        [8:0] addend;
   logic signed [8:0] sum;
   logic        [7:0] llr_next;
 
-  assign sum = $signed({delayed[DELAY-1][7], delayed[DELAY-1]}) + $signed({{3{message[5]}}, message});
+  assign addend = negative ? ~{4'b0000, chosen} : {4'b0000, chosen};
+  assign sum = $signed({delayed_value[7], delayed_value}) + $signed(addend) + $signed({8'd0, negative});
 
   always_comb begin
     if (sum > 9'sd127) begin
