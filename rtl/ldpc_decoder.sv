@@ -60,9 +60,9 @@ module ldpc_decoder #(
   // The lane rotation (g + s) div 8, as the shift's lane plus the carry
   // out of its lowest three bits
   function automatic logic [3:0] rotation(input logic [1:0] row, input logic [2:0] group, input logic [2:0] index);
-    logic [3:0] low;
-    low = {1'b0, group} + {1'b0, SHIFT[row][index][2:0]};
-    return SHIFT[row][index][6:3] + {3'd0, low[3]};
+    logic carry;
+    carry = (4'(group) + 4'(SHIFT[row][index][2:0])) > 4'd7;
+    return SHIFT[row][index][6:3] + 4'(carry);
   endfunction
 
   // Words of each row group, by {block row, position}
@@ -141,28 +141,38 @@ module ldpc_decoder #(
   assign hazard = |(group_mask & pending);
   assign issue = read_busy && ((read_index != 3'd0) || !hazard);
 
+  // The last read of a group never waits, so the group's end needs no hazard
+  logic group_end;
+
+  assign group_end = read_busy && (read_index == 3'd7);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_index <= '0;
+    end else if (start && !running) begin
+      read_index <= '0;
+    end else if (issue) begin
+      read_index <= read_index + 3'd1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_busy <= 1'b0;
       read_iteration <= 1'b0;
       read_row <= '0;
       read_position <= '0;
-      read_index <= '0;
     end else if (start && !running) begin
       read_busy <= 1'b1;
       read_iteration <= 1'b0;
       read_row <= '0;
       read_position <= '0;
-      read_index <= '0;
-    end else if (issue) begin
-      read_index <= read_index + 3'd1;
-      if (read_index == 3'd7) begin
-        read_position <= read_position + 3'd1;
-        if (read_position == 3'd7) begin
-          read_row <= read_row + 2'd1;
-          if (read_row == 2'd3) begin
-            read_iteration <= 1'b1;
-          end
+    end else if (group_end) begin
+      read_position <= read_position + 3'd1;
+      if (read_position == 3'd7) begin
+        read_row <= read_row + 2'd1;
+        if (read_row == 2'd3) begin
+          read_iteration <= 1'b1;
         end
       end
       if (read_final) begin
@@ -172,13 +182,18 @@ module ldpc_decoder #(
   end
 
   // Look up the words of the next row group while the current one reads
+  logic [4:0] next_group;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       group_mask <= '0;
+      next_group <= '0;
     end else if (start && !running) begin
       group_mask <= GROUP_WORDS[0];
-    end else if (issue && (read_index == 3'd7)) begin
-      group_mask <= GROUP_WORDS[5'({read_row, read_position} + 5'd1)];
+      next_group <= 5'd1;
+    end else if (group_end) begin
+      group_mask <= GROUP_WORDS[next_group];
+      next_group <= next_group + 5'd1;
     end
   end
 
@@ -201,6 +216,10 @@ module ldpc_decoder #(
   end
 
   // Read-side tags, one register per stage from the address register on
+  logic [3:0] read_rotate;
+
+  assign read_rotate = rotation(read_row, read_group, read_index);
+
   logic [0:11] valid;
   logic [0:2]  zero;
   logic [3:0]  rotate [0:2];
@@ -221,9 +240,9 @@ module ldpc_decoder #(
     end else begin
       valid <= {issue, valid[0:10]};
       zero <= {zero_first && !read_iteration, zero[0:1]};
-      rotate <= '{rotation(read_row, read_group, read_index), rotate[0], rotate[1]};
+      rotate <= '{read_rotate, rotate[0], rotate[1]};
       first <= {issue && (read_index == 3'd0), first[0:2]};
-      last <= {issue && (read_index == 3'd7), last[0:3]};
+      last <= {group_end, last[0:3]};
       index <= '{read_index, index[0], index[1], index[2]};
       count <= {count_last && (read_iteration == LAST_ITERATION), count[0:3]};
     end

@@ -328,7 +328,6 @@ module decoder_tb;
       run_decoder(number, flags);
       check_words(number, 1'b1);
       check_lanes(number);
-      $display("run %0d: %0d errors so far", number, errors);
     end
 
     $display("%0d errors", errors);
