@@ -2,8 +2,8 @@
 
 module ldpc_decoder #(
   // Row group at each position of each block row. Any permutation per block
-  // row gives the same result; this one leaves no scoreboard stall for write
-  // delays up to 22 cycles.
+  // row gives the same result. This one leaves no scoreboard stall at write
+  // delays of up to 22 cycles.
   parameter logic [0:3][0:7][2:0] ROW_GROUP_ORDER = {
     3'd7, 3'd5, 3'd1, 3'd6, 3'd0, 3'd2, 3'd4, 3'd3,
     3'd6, 3'd5, 3'd1, 3'd2, 3'd7, 3'd3, 3'd0, 3'd4,

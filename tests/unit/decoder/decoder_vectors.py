@@ -43,7 +43,7 @@ def group_words(row, group):
 
 
 def schedule(order, delay, iterations):
-    """Stall cycles and cycles from the start strobe to the sampled done strobe.
+    """Stall cycles at each block row, and cycles from the start strobe to the sampled done strobe.
 
     A read and a write are counted in the cycle their address reaches the
     macro. A row group starts at least 8 cycles after the previous one, and
@@ -51,14 +51,15 @@ def schedule(order, delay, iterations):
     """
     written = {}
     previous = None
-    stalls = 0
+    stalls = []
     for _ in range(iterations):
         for row in range(4):
+            stalls.append(0)
             for group in order[row]:
                 words = group_words(row, group)
                 earliest = 0 if previous is None else previous + 8
                 begin = max([earliest] + [written.get(word, -1) + 1 for word in words])
-                stalls += begin - earliest
+                stalls[-1] += begin - earliest
                 previous = begin
                 for index, word in enumerate(words):
                     written[word] = begin + index + delay
@@ -97,13 +98,21 @@ def main():
     parser.add_argument("--iterations", type=int, default=2)
     parser.add_argument("--order-file", default=str(ROOT / "rtl" / "ldpc_decoder.sv"))
     parser.add_argument("--order-name", default="ROW_GROUP_ORDER")
+    parser.add_argument("--stall-every-change", action="store_true",
+                        help="fail unless the order stalls at every block-row change")
     parser.add_argument("output")
     args = parser.parse_args()
 
     order = read_order(args.order_file, args.order_name)
     delay = read_delay(ROOT / "rtl" / "ldpc_decoder.sv")
-    stalls, cycles = schedule(order, delay, args.iterations)
-    print(f"order {args.order_name}: {stalls} stall cycles, {cycles} cycles a run", flush=True)
+    by_row, cycles = schedule(order, delay, args.iterations)
+    stalls = sum(by_row)
+    print(f"order {args.order_name}: {stalls} stall cycles, {cycles} cycles a run, "
+          f"stalls by block row {by_row}", flush=True)
+    sweep = " ".join(f"{other}:{sum(schedule(order, other, args.iterations)[0])}" for other in range(10, 25))
+    print(f"order {args.order_name}: stall cycles by write delay {sweep}", flush=True)
+    if args.stall_every_change and not all(by_row[1:]):
+        raise SystemExit(f"{args.order_name} leaves a block-row change without a stall")
 
     rng = np.random.default_rng(args.seed)
     words = []

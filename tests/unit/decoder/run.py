@@ -26,7 +26,8 @@ SOURCES = [
 # name, verilator parameters, vector generator options
 BENCHES = [
     ("planned", [], []),
-    ("hazard", ["-GHAZARD=1"], ["--order-file", str(HERE / "decoder_tb.sv"), "--order-name", "HAZARD_ORDER"]),
+    ("hazard", ["-GHAZARD=1"], ["--order-file", str(HERE / "decoder_tb.sv"), "--order-name", "HAZARD_ORDER",
+                                   "--stall-every-change"]),
     ("single", ["-GITERATIONS=1"], ["--iterations", "1"]),
 ]
 
