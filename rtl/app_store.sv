@@ -39,8 +39,9 @@ module app_store #(
   // Held lane writes. A write that meets a read of its own word waits one
   // cycle in the hold register, and later writes of that lane queue behind it
   // until the lane leaves a gap. The read wants other bytes of the word. The
-  // two lanes work on bits more than 600 apart, so a lane can only meet its
-  // own read.
+  // lanes work some 700 bits apart, several block columns from each other, so
+  // a lane can only meet its own read; the port checks below catch any other
+  // meeting.
   logic [LANES-1:0]       held_valid;
   logic [LANES-1:0][10:0] held_bit;
   logic [LANES-1:0][7:0]  held_value;

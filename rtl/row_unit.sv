@@ -27,7 +27,7 @@ module row_unit (
     if (difference > 9'sd127) begin
       value_next = 8'd127;
     end else if (difference < -9'sd127) begin
-      value_next = 8'h81;
+      value_next = -8'sd127;
     end else begin
       value_next = difference[7:0];
     end
@@ -163,7 +163,7 @@ module row_unit (
     if (sum > 9'sd127) begin
       llr_next = 8'd127;
     end else if (sum < -9'sd127) begin
-      llr_next = 8'h81;
+      llr_next = -8'sd127;
     end else begin
       llr_next = sum[7:0];
     end
