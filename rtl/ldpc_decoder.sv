@@ -443,6 +443,9 @@ module ldpc_decoder #(
   // A start while running is ignored, so the sequencer must never send one
   assert property (@(posedge clk) disable iff (!rst_n) !(start && running));
 
+  // A run ends with every word written back and the pipeline empty
+  assert property (@(posedge clk) disable iff (!rst_n) done |-> (pending == '0) && (valid == '0) && !write_valid && !decoder_write);
+
   // Every write-back goes to the word read WRITE_DELAY cycles earlier, and no
   // read of that word reaches the macro in between or in the same cycle
   assert property (@(posedge clk) disable iff (!rst_n)
