@@ -173,7 +173,7 @@ foreach inst [$block getInsts] {
     flow_fail "scan flop $name takes its scan enable from '$enable_port', not $scan_enable_port"
   }
   lassign [centre $inst] x y
-  lappend flops [list $name $inst $group $x $y]
+  lappend flops [list $name $inst $group $x $y [$mux getName]]
   dict set group_of $name $group
   dict lappend mux_flops $group [$mux getName]
 }
@@ -183,6 +183,7 @@ if {[llength $flops] == 0} {
 
 # Take each group's clock from the multiplexer that clocks most of its flops
 set group_clock {}
+set group_mux {}
 foreach group [lsort -integer [dict keys $mux_flops]] {
   set counts {}
   foreach mux [dict get $mux_flops $group] {
@@ -191,6 +192,7 @@ foreach group [lsort -integer [dict keys $mux_flops]] {
   set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
   set net [[[$block findInst $best] findITerm X] getNet]
   dict set group_clock $group $net
+  dict set group_mux $group $best
   set members [llength [dict get $mux_flops $group]]
   puts "scan group $group: $members flops, clock [$net getName] from [plain_name $best]"
 }
@@ -265,37 +267,48 @@ proc first_stage {name} {
 }
 
 # Order the groups and keep each synchronizer's second stage right behind
-# its first, so that the first stage shifts into nothing else
+# its first, so that the first stage shifts into nothing else. Flops behind
+# another multiplexer of the group (the sample side) come first, so that a
+# lockup latch only ever takes data from its own clock's domain.
 set order {}
 set synchronizers 0
 foreach group [lsort -integer [dict keys $mux_flops]] {
-  set members [lsearch -all -inline -exact -index 2 $flops $group]
-  set sequence [serpentine $members $start_x $start_y]
-  set followers {}
-  foreach member $sequence {
-    set name [lindex $member 0]
-    if {[first_stage $name]} {
-      regsub $first_stage_pattern $name "" base
-      if {[dict exists $second_stages $base] && [lindex [dict get $second_stages $base] 2] == $group} {
-        dict set followers [lindex [dict get $second_stages $base] 0] $name
-      }
+  set main_mux [dict get $group_mux $group]
+  set muxes {}
+  foreach mux [lsort -unique [dict get $mux_flops $group]] {
+    if {$mux ne $main_mux} {
+      lappend muxes $mux
     }
   }
-  foreach member $sequence {
-    set name [lindex $member 0]
-    if {[dict exists $followers $name]} {
-      continue
-    }
-    lappend order $member
-    if {[first_stage $name]} {
-      incr synchronizers
-      regsub $first_stage_pattern $name "" base
-      if {[dict exists $second_stages $base] && [dict exists $followers [lindex [dict get $second_stages $base] 0]]} {
-        lappend order [dict get $second_stages $base]
+  foreach mux [concat $muxes [list $main_mux]] {
+    set members [lsearch -all -inline -exact -index 5 [lsearch -all -inline -exact -index 2 $flops $group] $mux]
+    set sequence [serpentine $members $start_x $start_y]
+    set followers {}
+    foreach member $sequence {
+      set name [lindex $member 0]
+      if {[first_stage $name]} {
+        regsub $first_stage_pattern $name "" base
+        if {[dict exists $second_stages $base] && [lindex [dict get $second_stages $base] 5] eq $mux} {
+          dict set followers [lindex [dict get $second_stages $base] 0] $name
+        }
       }
     }
+    foreach member $sequence {
+      set name [lindex $member 0]
+      if {[dict exists $followers $name]} {
+        continue
+      }
+      lappend order $member
+      if {[first_stage $name]} {
+        incr synchronizers
+        regsub $first_stage_pattern $name "" base
+        if {[dict exists $second_stages $base] && [dict exists $followers [lindex [dict get $second_stages $base] 0]]} {
+          lappend order [dict get $second_stages $base]
+        }
+      }
+    }
+    lassign [lindex $order end] name inst group start_x start_y
   }
-  lassign [lindex $order end] name inst group start_x start_y
 }
 if {[llength $order] != [llength $flops]} {
   flow_fail "ordered [llength $order] of [llength $flops] scan flops"
@@ -332,6 +345,7 @@ set tie_master sg13g2_tiehi
 set lockup_master sg13g2_dllrq_1
 set output_master sg13g2_buf_1
 set lockups {}
+set wires {}
 set chain 0
 foreach members $chains {
   set bterm [$block findBTerm "scan_in\[$chain\]"]
@@ -343,10 +357,17 @@ foreach members $chains {
     flow_fail "scan_in\[$chain\] already drives [llength [$net getITerms]] pins"
   }
   set previous {}
+  set wire 0.0
   foreach member $members {
     lassign $member name inst group x y
+    if {$previous ne ""} {
+      set wire [expr {$wire + abs($x - [lindex $previous 3]) + abs($y - [lindex $previous 4])}]
+    }
     if {$previous ne "" && [lindex $previous 2] != $group} {
-      lassign $previous previous_name previous_inst previous_group previous_x previous_y
+      lassign $previous previous_name previous_inst previous_group previous_x previous_y previous_mux
+      if {$previous_mux ne [dict get $group_mux $previous_group]} {
+        flow_fail "lockup latch of chain $chain would take data from $previous_name, off the clock of group $previous_group"
+      }
       set mid_x [expr {($x + $previous_x) / 2}]
       set mid_y [expr {($y + $previous_y) / 2}]
       set latch_name "scan_lockup_${chain}_$previous_group"
@@ -409,6 +430,7 @@ foreach members $chains {
       break
     }
   }
+  lappend wires $wire
   lassign [lindex $members end] name inst group x y
   set buffer [add_cell $output_master "scan_out_driver_$chain" [expr {$x + 4.0}] $y]
   [$buffer findITerm A] connect $net
@@ -514,6 +536,8 @@ close $handle
 # Write the stitched netlist and the database
 write_verilog $scan_dir/${design_top}_scan.v
 puts "scan chains: [join $lengths { }] flops, [llength $lockups] lockup latches, $gates clock gates on $scan_enable_port"
+puts [format "scan wire: %.1f mm flop to flop, longest chain %.1f mm" \
+  [expr {[tcl::mathop::+ {*}$wires] / 1000}] [expr {[tcl::mathfunc::max {*}$wires] / 1000}]]
 foreach lockup $lockups {
   lassign $lockup chain latch from to after
   puts "scan lockup: chain $chain, $latch from group $from to $to, after [lindex $after 0]"

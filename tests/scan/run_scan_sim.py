@@ -158,7 +158,7 @@ def pin_net(text, name, pin):
 
 def set_pin(text, name, pin, net):
     start, end = instance_span(text, name)
-    body, count = re.subn(r"\." + pin + r"\([^()]*\)", f".{pin}({net})", text[start:end])
+    body, count = re.subn(r"\." + pin + r"\([^()]*\)", lambda _: f".{pin}({net})", text[start:end])
     if count != 1:
         raise DescriptionError(f"{name} has {count} pins {pin}")
     return text[:start] + body + text[end:]
