@@ -2,7 +2,6 @@
 
 import argparse
 import os
-import re
 import subprocess
 import sys
 from pathlib import Path
@@ -19,7 +18,8 @@ SOURCES = [
     "rtl/row_unit.sv",
     "rtl/ldpc_decoder.sv",
     "rtl/app_store.sv",
-    "tests/unit/decoder/sg13g2_slgcp_1.sv",
+    "rtl/clock_gate.sv",
+    "tests/unit/models/sg13g2_slgcp_1.sv",
     "tests/unit/decoder/decoder_tb.sv",
 ]
 
@@ -32,27 +32,13 @@ BENCHES = [
 ]
 
 
-def clock_gate_source(build_dir):
-    """The clock gate wrapper, with its instance renamed if the name is a keyword."""
-    source = ROOT / "rtl" / "clock_gate.sv"
-    text = source.read_text()
-    if not re.search(r"\bcell\s*\(", text):
-        return source
-    print("note: rtl/clock_gate.sv names its instance 'cell', a Verilog keyword; "
-          "compiling a copy with the instance renamed", flush=True)
-    copy = build_dir / "clock_gate.sv"
-    copy.write_text(re.sub(r"\bcell\s*\(", "gate_cell (", text))
-    return copy
-
-
 def build(name, parameters, build_dir, jobs):
     object_dir = build_dir / name
     command = ["verilator", "--binary", "--timing", "--assert", "-Wno-fatal", "-j", str(jobs),
                "+define+FUNCTIONAL", "--Mdir", str(object_dir), "--top-module", "decoder_tb",
                "-o", "decoder_tb"] + parameters
     command += [str(SRAM_MODELS / "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"),
-                str(SRAM_MODELS / "RM_IHPSG13_2P_256x32_c2_bm_bist.v"),
-                str(clock_gate_source(build_dir))]
+                str(SRAM_MODELS / "RM_IHPSG13_2P_256x32_c2_bm_bist.v")]
     command += [str(ROOT / path) for path in SOURCES]
     print(f"build {name}", flush=True)
     result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
