@@ -357,6 +357,19 @@ have landed, while the write side keeps draining. A row group never stops in
 the middle. The row-group order within each block row is chosen so that such
 stalls are rare; it changes the timing only.
 
+==========  =========================
+Block row   Row-group order
+==========  =========================
+0           7, 5, 1, 6, 0, 2, 4, 3
+1           6, 5, 1, 2, 7, 3, 0, 4
+2           1, 5, 0, 7, 4, 2, 3, 6
+3           1, 2, 4, 0, 7, 6, 3, 5
+==========  =========================
+
+With a write-back 13 cycles after the read, this order never stalls, and it
+stays free of stalls for write-back delays up to 22 cycles. Two iterations then
+take 528 cycles from start to done (decoder unit test).
+
 Cycle budget
 ~~~~~~~~~~~~
 
