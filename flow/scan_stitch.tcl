@@ -507,6 +507,8 @@ foreach clock $test_clocks {
   set rise [expr {5 * [lsearch $test_clocks $clock]}]
   puts $handle "protocol clock $clock group [lsearch $test_clocks $clock] rise_ns $rise fall_ns [expr {$rise + 10}]"
 }
+puts $handle "protocol scan_in_apply_ns 19"
+puts $handle "protocol scan_out_strobe_ns 19"
 puts $handle "protocol scan_en_change all_test_clocks_stopped_low"
 puts $handle "protocol scan_en_settle_ns 20"
 puts $handle "protocol restart test_clk0 test_clk1 test_clk2 test_clk3"

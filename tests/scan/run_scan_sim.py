@@ -2,6 +2,7 @@
 """Scan shift simulation of the stitched netlist"""
 
 import argparse
+import math
 import os
 import re
 import shlex
@@ -13,7 +14,7 @@ from pathlib import Path
 HERE = Path(__file__).resolve().parent
 BENCH = HERE / "scan_shift_tb.sv"
 TOP = "scan_shift_tb"
-BREAKS = ("none", "swap", "cut", "lockup")
+BREAKS = ("none", "swap", "cut", "lockup", "protocol")
 
 PDK_ROOT = Path(os.environ.get("PDK_ROOT", "/opt/pdk"))
 CELL_DIR = PDK_ROOT / "ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog"
@@ -103,10 +104,32 @@ def read_description(path):
     lengths = [chains[index]["length"] for index in range(count)]
     if max(lengths) - min(lengths) > 1:
         raise DescriptionError(f"{path}: chain lengths {lengths} differ by more than one")
+    check_protocol(path, protocol)
+    return header, protocol, [chains[index] for index in range(count)]
+
+
+def check_protocol(path, protocol):
+    """The testbench drives the protocol of the specification: fail on a description that asks for another"""
+    expected = {
+        "test_mode": [["1"]],
+        "scan_en": [["shift", "1", "capture", "0"]],
+        "period_ns": [["20"]],
+        "clock": [[f"test_clk{group}", "group", str(group), "rise_ns", str(5 * group), "fall_ns", str(5 * group + 10)]
+                  for group in range(4)],
+        "scan_in_apply_ns": [["19"]],
+        "scan_out_strobe_ns": [["19"]],
+        "scan_en_change": [["all_test_clocks_stopped_low"]],
+        "restart": [["test_clk0", "test_clk1", "test_clk2", "test_clk3"]],
+    }
+    for key, value in expected.items():
+        if protocol.get(key) != value:
+            raise DescriptionError(f"{path}: protocol {key} is {protocol.get(key)}, the testbench drives {value}")
     settle = protocol.get("scan_en_settle_ns", [[None]])[0][0]
     if settle is None or float(settle) < 20:
         raise DescriptionError(f"{path}: scan_en settling time {settle} ns, at least 20 needed")
-    return header, protocol, [chains[index] for index in range(count)]
+    unknown = set(protocol) - set(expected) - {"scan_en_settle_ns"}
+    if unknown:
+        raise DescriptionError(f"{path}: unknown protocol lines {sorted(unknown)}")
 
 
 def write_description(path, header, protocol, chains):
@@ -183,6 +206,8 @@ def break_inputs(kind, chains, netlist_text):
                 return (f"netlist: {latch} bypassed into {follower}",
                         set_pin(netlist_text, follower, "SCD", bypass))
         raise DescriptionError("no lockup latch to bypass")
+    if kind == "protocol":
+        return "testbench: scan_en changed with test_clk0 high", netlist_text
     return "none", netlist_text
 
 
@@ -230,7 +255,7 @@ def memory_tasks(macros):
     return preset + ["endtask", ""] + compare + ["  return count;", "endfunction", ""]
 
 
-def chain_include(path, chains, reference_cells, data_wires, macros):
+def chain_include(path, chains, protocol, reference_cells, data_wires, macros):
     names = [name for chain in chains for name, _ in chain["flops"]]
     offsets = []
     total = 0
@@ -241,7 +266,7 @@ def chain_include(path, chains, reference_cells, data_wires, macros):
         f"localparam int CHAINS = {len(chains)};",
         f"localparam int FLOPS = {len(names)};",
         f"localparam int MAX_LENGTH = {max(chain['length'] for chain in chains)};",
-        "localparam int SETTLE_NS = 20;",
+        f"localparam int SETTLE_NS = {math.ceil(float(protocol['scan_en_settle_ns'][0][0]))};",
         f"localparam int CHAIN_LENGTH [CHAINS] = '{{{', '.join(str(chain['length']) for chain in chains)}}};",
         f"localparam int CHAIN_OFFSET [CHAINS] = '{{{', '.join(str(offset) for offset in offsets)}}};",
         "string FLOP_NAMES [FLOPS] = '{",
@@ -327,7 +352,7 @@ def main():
         macros = {name: cell for name, cell in netlist_cells.items() if cell.startswith("RM_IHPSG13_")}
         if any(reference_cells.get(name) != cell for name, cell in macros.items()):
             raise DescriptionError("the macros of the two netlists differ")
-        chain_include(work / "scan_chains.svh", chains, reference_cells, data_wires, macros)
+        chain_include(work / "scan_chains.svh", chains, protocol, reference_cells, data_wires, macros)
 
         masters = sorted(set(macros.values()))
         files = ["+define+FUNCTIONAL", f"+incdir+{work}", str(work / "cells.v"), str(CELL_DIR / "sg13g2_udp.v")]
@@ -343,7 +368,7 @@ def main():
         print("scan simulation: FAIL")
         return 1
 
-    run = command.format(files=shlex.quote(str(work / "files.f")), top=TOP, plusargs=f"+seed={args.seed}",
+    run = command.format(files=shlex.quote(str(work / "files.f")), top=TOP, plusargs=f"+seed={args.seed}" + (" +break_protocol" if args.damage == "protocol" else ""),
                          work=shlex.quote(str(work)))
     print(f"scan: {run}", flush=True)
     log_path = work / "simulation.log"

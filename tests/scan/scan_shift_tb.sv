@@ -85,7 +85,7 @@ module scan_shift_tb;
 
   function automatic void fault(string message);
     errors++;
-    $display("ERROR %0t ns: %s", $realtime, message);
+    $display("ERROR at %0.1f ns: %s", $realtime, message);
   endfunction
 
   // Hold the test protocol: scan_en changes only while every test clock is
@@ -101,14 +101,19 @@ module scan_shift_tb;
     restarting = 1'b1;
   end
 
-  always @(posedge test_clk[0] or posedge test_clk[1] or posedge test_clk[2] or posedge test_clk[3]) begin
+  logic [3:0] previous_clk = '0;
+
+  always @(test_clk) begin
     if ($realtime - scan_en_changed < SETTLE_NS) begin
-      fault($sformatf("test clock edge %0.1f ns after a scan_en change", $realtime - scan_en_changed));
+      fault($sformatf("test clocks changed to %b %0.1f ns after scan_en", test_clk, $realtime - scan_en_changed));
     end
-    if (restarting && test_clk !== 4'b0001) begin
-      fault($sformatf("clocks restarted as %b, not with test_clk0 alone", test_clk));
+    if (restarting && (test_clk & ~previous_clk) != 4'b0000) begin
+      if (test_clk !== 4'b0001) begin
+        fault($sformatf("clocks restarted as %b, not with test_clk0 alone", test_clk));
+      end
+      restarting = 1'b0;
     end
-    restarting = 1'b0;
+    previous_clk = test_clk;
   end
 
   // Run one test clock period. scan_in is applied, and scan_out sampled,
@@ -140,10 +145,19 @@ module scan_shift_tb;
     #5;
   endtask
 
+  // +break_protocol changes scan_en in a test_clk0 pulse, to see the monitor catch it
   task automatic set_scan_en(input logic dut_value, input logic reference_value);
     #5;
+    if ($test$plusargs("break_protocol")) begin
+      test_clk[0] = 1'b1;
+      #1;
+    end
     dut_scan_en = dut_value;
     reference_scan_en = reference_value;
+    if ($test$plusargs("break_protocol")) begin
+      #2;
+      test_clk[0] = 1'b0;
+    end
     #(SETTLE_NS + 5);
   endtask
 

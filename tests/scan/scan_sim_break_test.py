@@ -14,6 +14,7 @@ EXPECTED = {
     "swap": "order",
     "cut": "flush",
     "lockup": "flush",
+    "protocol": "protocol",
 }
 
 
