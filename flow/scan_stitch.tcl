@@ -4,7 +4,6 @@ source flow/common.tcl
 
 load_stage 4_global_place
 set block [ord::get_db_block]
-set db [ord::get_db]
 set scan_dir [expr {[info exists ::env(SCAN_DIR)] ? $::env(SCAN_DIR) : "[file dirname $layout_dir]/scan"}]
 file mkdir $scan_dir
 
@@ -129,7 +128,6 @@ foreach port [concat $scan_enable_port $test_mode_port $test_clocks] {
 
 # Sort the scan flops into groups by the test clock that reaches them
 set flops {}
-set group_of {}
 set mux_flops {}
 set gates 0
 foreach inst [$block getInsts] {
@@ -174,7 +172,6 @@ foreach inst [$block getInsts] {
   }
   lassign [centre $inst] x y
   lappend flops [list $name $inst $group $x $y [$mux getName]]
-  dict set group_of $name $group
   dict lappend mux_flops $group [$mux getName]
 }
 if {[llength $flops] == 0} {
