@@ -2,10 +2,29 @@
   "top": "organza_icr",
   "files": [
     "rtl/organza_pkg.sv",
+    "rtl/app_store.sv",
+    "rtl/backward_recursion.sv",
+    "rtl/branch_buffer.sv",
     "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",
+    "rtl/detector_lane.sv",
+    "rtl/extrinsic_port.sv",
+    "rtl/extrinsic_store.sv",
+    "rtl/forward_recursion.sv",
+    "rtl/frame_store.sv",
     "rtl/gain_estimator.sv",
+    "rtl/input_unit.sv",
+    "rtl/ldpc_decoder.sv",
+    "rtl/llr_unit.sv",
+    "rtl/matched_filter.sv",
+    "rtl/organza_icr.sv",
+    "rtl/output_unit.sv",
+    "rtl/pass_sequencer.sv",
+    "rtl/regenerator.sv",
     "rtl/reset_sync.sv",
+    "rtl/rotator.sv",
+    "rtl/row_unit.sv",
+    "rtl/sample_fifo.sv",
     "rtl/sram_1p_256x64.sv",
     "rtl/sram_1p_64x64.sv",
     "rtl/sram_2p_256x32.sv",
@@ -87,7 +106,7 @@
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "flow/settings.tcl",
     "sdc": [
       "flow/constraints/func.sdc"
     ]

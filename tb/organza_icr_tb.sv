@@ -19,6 +19,11 @@ module organza_icr_tb;
   // Assert a reset 9 ns before a sample edge, away from every clock edge
   localparam realtime RESET_SKEW_NS = 11.0;
 
+  // Change inputs shortly after the clock edge. The simulator may apply a
+  // change made at the edge itself before flip-flops behind the clock
+  // multiplexers have sampled.
+  localparam realtime DRIVE_DELAY_NS = 1.0;
+
   // A core reset reaches the sample side through a two-flop synchronizer and
   // a register, so s_axis_tready must be low from the fifth sample edge on.
   // The whole handshake ends within 8 sample cycles.
@@ -224,17 +229,17 @@ module organza_icr_tb;
 
   // Drive noise while idle, so that the data path must look at tvalid
   task automatic go_idle();
-    s_axis_tvalid <= 1'b0;
-    s_axis_tdata <= 16'($urandom);
-    s_axis_tlast <= 1'($urandom);
-    s_axis_tuser <= 1'($urandom);
+    s_axis_tvalid = 1'b0;
+    s_axis_tdata = 16'($urandom);
+    s_axis_tlast = 1'($urandom);
+    s_axis_tuser = 1'($urandom);
   endtask
 
   task automatic offer(input int index);
-    s_axis_tvalid <= 1'b1;
-    s_axis_tdata <= input_words[index][15:0];
-    s_axis_tlast <= input_words[index][16];
-    s_axis_tuser <= input_words[index][17];
+    s_axis_tvalid = 1'b1;
+    s_axis_tdata = input_words[index][15:0];
+    s_axis_tlast = input_words[index][16];
+    s_axis_tuser = input_words[index][17];
   endtask
 
   function automatic bit at_core_marker();
@@ -242,12 +247,10 @@ module organza_icr_tb;
   endfunction
 
   // Hold one or both resets for RESET_CYCLES full sample cycles. The task
-  // returns at the edge where the resets are released, with the next beat
-  // offered.
-  task automatic hold_reset(input bit core, input bit sample, input int next, input realtime skew);
+  // returns just after the edge where the resets are released.
+  task automatic hold_reset(input bit core, input bit sample, input int next);
     string kind;
     kind = core && sample ? "full" : core ? "core" : "sample";
-    #(skew);
     $display("%0s reset at %0.1f ns after %0d packets", kind, $realtime, packets_in);
     if (core)
       core_rst_n = 1'b0;
@@ -264,14 +267,17 @@ module organza_icr_tb;
         core_reset_settled = 1'b1;
 
         // Offer the next beat while the sample side is live but held off
-        if (!sample && next <= input_count && !is_marker(next))
+        if (!sample && next <= input_count && !is_marker(next)) begin
+          #(DRIVE_DELAY_NS);
           offer(next);
+        end
       end
     end
 
+    #(DRIVE_DELAY_NS);
     core_reset_settled = 1'b0;
-    core_rst_n <= 1'b1;
-    sample_rst_n <= 1'b1;
+    core_rst_n = 1'b1;
+    sample_rst_n = 1'b1;
     resets_done++;
     ready_wait = 0;
     beats_in_packet = 0;
@@ -280,7 +286,8 @@ module organza_icr_tb;
 
   initial begin
     go_idle();
-    hold_reset(1'b1, 1'b1, 1, 1.0);
+    #1.0;
+    hold_reset(1'b1, 1'b1, 1);
 
     forever begin
       // Offer the next entry at once after a reset, else at the chosen duty
@@ -289,13 +296,14 @@ module organza_icr_tb;
           go_idle();
 
           // Let every output before a core reset come out first
-          while (input_words[entry][21] && !at_core_marker()) begin
-            if (out_index > expected_count)
-              fail("expected.hex has no marker for the core reset in input.hex");
+          do begin
             @(posedge sample_clk);
-          end
+            if (input_words[entry][21] && out_index > expected_count)
+              fail("expected.hex has no marker for the core reset in input.hex");
+          end while (input_words[entry][21] && !at_core_marker());
 
-          hold_reset(input_words[entry][21], input_words[entry][20], entry + 1, RESET_SKEW_NS);
+          #(RESET_SKEW_NS);
+          hold_reset(input_words[entry][21], input_words[entry][20], entry + 1);
           entry++;
         end
         if (entry > input_count)
@@ -334,6 +342,7 @@ module organza_icr_tb;
         end
         entry++;
       end
+      #(DRIVE_DELAY_NS);
     end
 
     go_idle();
@@ -433,6 +442,11 @@ module organza_icr_tb;
   endfunction
 
   always @(posedge core_clk) begin
+    #(DRIVE_DELAY_NS);
+    m_axis_tready = $urandom_range(99) < ready_pct;
+  end
+
+  always @(posedge core_clk) begin
     if (reset_started && !core_rst_n) begin
       // Pass the core-reset marker; the outputs before it are all in
       if (at_core_marker()) begin
@@ -453,7 +467,6 @@ module organza_icr_tb;
       held = m_axis_tvalid && !m_axis_tready;
       held_word = {m_axis_tuser, m_axis_tlast, m_axis_tdata};
     end
-    m_axis_tready <= $urandom_range(99) < ready_pct;
 
     // Stop a run that makes no progress
     if (progress != last_progress) begin
