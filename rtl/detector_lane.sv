@@ -1,0 +1,725 @@
+// Detector lane
+
+module detector_lane #(
+  parameter int LANE = 0
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  input  logic        start,
+  input  logic        kind,
+  input  logic        first_pass,
+  input  logic        cancel,
+  input  logic [15:0] gain_self,
+  input  logic [15:0] gain_other,
+  input  logic [3:0]  isi,
+  output logic        done,
+  output logic [25:0] corr_real,
+  output logic [25:0] corr_imag,
+  output logic [22:0] energy,
+
+  output logic        sample_read,
+  output logic [9:0]  sample_word,
+  input  logic        sample_valid,
+  input  logic [63:0] sample_data,
+
+  output logic        x_request,
+  output logic        x_write,
+  output logic [7:0]  x_word,
+  output logic [63:0] x_write_data,
+  output logic [63:0] x_write_mask,
+  input  logic        x_ready,
+  input  logic        x_read_valid,
+  input  logic [63:0] x_read_data,
+
+  output logic        app_read,
+  output logic [10:0] app_read_bit,
+  input  logic        app_read_valid,
+  input  logic [7:0]  app_read_value,
+  output logic        app_write,
+  output logic [10:0] app_write_bit,
+  output logic [7:0]  app_write_value,
+
+  output logic        handoff_valid,
+  output logic [29:0] handoff_metric,
+  input  logic        handoff_in_valid,
+  input  logic [29:0] handoff_in_metric
+);
+
+  // Lane 1 starts its forward recursion 752 bits later and reads one word earlier
+  localparam int PAIR_FIRST  = (LANE == 0) ? -6 : 746;
+  localparam int WORD_FIRST  = (LANE == 0) ? 0 : 375;
+  localparam int WORD_LAST   = (LANE == 0) ? 392 : 767;
+  localparam int CORR_FIRST  = (LANE == 0) ? 0 : 784;
+  localparam int CORR_LAST   = (LANE == 0) ? 783 : 1535;
+  localparam int BIT_OFFSET  = (LANE == 0) ? 0 : 752;
+  localparam int SOFT_FIRST  = PAIR_FIRST + 2;
+  localparam int XWORD_FIRST = (SOFT_FIRST < 0) ? 255 : SOFT_FIRST / 6;
+  localparam int XPOS_FIRST  = (SOFT_FIRST < 0) ? SOFT_FIRST + 6 : SOFT_FIRST % 6;
+  localparam int OUT_WORD_FIRST = BIT_OFFSET / 6;
+  localparam int OUT_POS_FIRST  = BIT_OFFSET % 6;
+
+  // The first schedule cycle leaves time to prefill the extrinsic words
+  localparam logic [5:0] CYCLE_START = 6'd12;
+  localparam logic signed [5:0] SLOT_FIRST = -6'sd1;
+  localparam logic signed [5:0] SLOT_SHORT = 6'sd25;
+  localparam logic signed [5:0] SLOT_DRAIN = 6'sd26;
+
+  // Capture the detection set-up
+  logic        start_q;
+  logic        kind_q;
+  logic        first_pass_q;
+  logic        cancel_q;
+  logic [15:0] gain_self_q;
+  logic [15:0] gain_other_q;
+  logic [3:0]  isi_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_q      <= 1'b0;
+      kind_q       <= 1'b0;
+      first_pass_q <= 1'b0;
+      cancel_q     <= 1'b0;
+      gain_self_q  <= '0;
+      gain_other_q <= '0;
+      isi_q        <= '0;
+    end else begin
+      start_q <= start;
+      if (start) begin
+        kind_q       <= kind;
+        first_pass_q <= first_pass;
+        cancel_q     <= cancel;
+        gain_self_q  <= gain_self;
+        gain_other_q <= gain_other;
+        isi_q        <= isi;
+      end
+    end
+  end
+
+  // Count slots of 34 cycles: two stalls, then 32 steps of both recursions
+  logic              running;
+  logic signed [5:0] slot;
+  logic [5:0]        cycle;
+  logic              slot_end;
+  logic              finish;
+
+  assign slot_end = (slot == SLOT_SHORT) ? (cycle == 6'd17) : (cycle == 6'd33);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+      slot    <= SLOT_FIRST;
+      cycle   <= '0;
+    end else if (start_q) begin
+      running <= 1'b1;
+      slot    <= SLOT_FIRST;
+      cycle   <= CYCLE_START;
+    end else if (finish) begin
+      running <= 1'b0;
+    end else if (running) begin
+      if (slot_end) begin
+        slot  <= slot + 6'sd1;
+        cycle <= '0;
+      end else begin
+        cycle <= cycle + 6'd1;
+      end
+    end
+  end
+
+  // Decode the schedule
+  logic       forward_slot;
+  logic       backward_slot;
+  logic       short_slot;
+  logic       forward_step;
+  logic       backward_step;
+  logic [4:0] forward_index;
+  logic [4:0] backward_top;
+  logic [4:0] backward_bit;
+  logic [4:0] backward_next_bit;
+  logic       output_step;
+
+  assign forward_slot      = running & (slot >= 6'sd0) & (slot <= 6'sd24);
+  assign backward_slot     = running & (slot >= 6'sd1) & (slot <= SLOT_SHORT);
+  assign short_slot        = slot == SLOT_SHORT;
+  assign forward_step      = forward_slot & (cycle >= 6'd2);
+  assign backward_step     = backward_slot & (cycle >= 6'd2);
+  assign forward_index     = 5'(cycle - 6'd2);
+  assign backward_top      = short_slot ? 5'd15 : 5'd31;
+  assign backward_bit      = backward_top - 5'(cycle - 6'd2);
+  assign backward_next_bit = (cycle <= 6'd1) ? backward_top : backward_top - 5'(cycle - 6'd1);
+  assign output_step       = backward_step & (slot >= 6'sd1 + 6'(LANE));
+
+  // Request tokens run 11 cycles ahead of the forward steps they feed
+  logic token;
+  logic token_window;
+
+  always_comb begin
+    if (slot == SLOT_FIRST) begin
+      token_window = cycle >= 6'd15;
+    end else if (slot == 6'sd24) begin
+      token_window = cycle <= 6'd21;
+    end else begin
+      token_window = (slot >= 6'sd0) & (slot <= 6'sd23);
+    end
+  end
+
+  assign token = running & token_window & (cycle != 6'd22) & (cycle != 6'd23);
+
+  // Follow the pair of each token and the soft-value bit two ahead of it
+  logic signed [11:0] pair;
+  logic [2:0]         soft_position;
+  logic signed [11:0] soft_bit;
+  logic signed [11:0] extrinsic_bit;
+  logic               x_reads;
+
+  assign soft_bit      = pair + 12'sd2;
+  assign extrinsic_bit = pair - 12'sd1;
+  assign x_reads       = kind_q & (cancel_q | ~first_pass_q);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair          <= '0;
+      soft_position <= '0;
+    end else if (start_q) begin
+      pair          <= 12'(PAIR_FIRST);
+      soft_position <= 3'(XPOS_FIRST);
+    end else if (token) begin
+      pair          <= pair + 12'sd1;
+      soft_position <= (soft_position == 3'd5) ? 3'd0 : soft_position + 3'd1;
+    end
+  end
+
+  logic pair_word_in;
+  logic soft_in_frame;
+  logic extrinsic_in_frame;
+  logic pair_correlated;
+
+  assign pair_word_in       = (pair >= 12'sd2 * 12'(WORD_FIRST)) & (pair <= 12'sd2 * 12'(WORD_LAST) + 12'sd1);
+  assign soft_in_frame      = (soft_bit >= 12'sd0) & (soft_bit <= 12'sd1535);
+  assign extrinsic_in_frame = (extrinsic_bit >= 12'sd0) & (extrinsic_bit <= 12'sd1535);
+  assign pair_correlated    = (pair >= 12'(CORR_FIRST)) & (pair <= 12'(CORR_LAST));
+
+  // Issue the reads of each token
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_read  <= 1'b0;
+      sample_word  <= '0;
+      app_read     <= 1'b0;
+      app_read_bit <= '0;
+    end else begin
+      sample_read  <= token & ~pair[0] & pair_word_in;
+      sample_word  <= 10'(pair >>> 1);
+      app_read     <= token & (kind_q ? (~first_pass_q & extrinsic_in_frame) : (cancel_q & soft_in_frame));
+      app_read_bit <= 11'(kind_q ? extrinsic_bit : soft_bit);
+    end
+  end
+
+  // Carry each token to its front step, four cycles later with its data
+  typedef struct packed {
+    logic       valid;
+    logic       odd;
+    logic       outside;
+    logic       soft_zero;
+    logic       soft_negative;
+    logic       extrinsic_zero;
+    logic       correlate;
+    logic       move;
+    logic [2:0] position;
+    logic [1:0] rotation;
+  } token_t;
+
+  token_t token_new;
+  token_t token_delay [4];
+
+  assign token_new = '{
+    valid:          token,
+    odd:            pair[0],
+    outside:        ~pair_word_in,
+    soft_zero:      ~cancel_q | ~soft_in_frame,
+    soft_negative:  ~pair[1],
+    extrinsic_zero: ~kind_q | first_pass_q | ~extrinsic_in_frame,
+    correlate:      cancel_q & pair_correlated,
+    move:           soft_position == 3'd5,
+    position:       soft_position,
+    rotation:       2'(pair + 12'sd3)
+  };
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      token_delay <= '{default: '0};
+    end else begin
+      token_delay[0] <= token_new;
+      token_delay[1] <= token_delay[0];
+      token_delay[2] <= token_delay[1];
+      token_delay[3] <= token_delay[2];
+    end
+  end
+
+  token_t front;
+  assign front = token_delay[3];
+
+  // Capture the returned samples and a-posteriori LLR
+  logic [63:0]       samples_in;
+  logic signed [7:0] posterior;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      samples_in <= '0;
+      posterior  <= '0;
+    end else begin
+      if (sample_valid) begin
+        samples_in <= sample_data;
+      end
+      if (app_read_valid) begin
+        posterior <= signed'(app_read_value);
+      end
+    end
+  end
+
+  // Extrinsic store port
+  logic [3:0] x_soft;
+  logic [5:0] x_extrinsic;
+  logic       out_valid;
+  logic [5:0] out_value;
+  logic       x_idle;
+
+  localparam int OUTPUT_TAG_WIDTH = 24;
+
+  typedef struct packed {
+    logic        app;
+    logic [10:0] bit_index;
+    logic [7:0]  word;
+    logic [2:0]  position;
+    logic        flush;
+  } output_tag_t;
+
+  output_tag_t output_tag;
+  output_tag_t out_tag;
+
+  extrinsic_port port (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .start           (start_q),
+    .read_enable     (x_reads),
+    .first_word      (8'(XWORD_FIRST)),
+    .kind            (kind_q),
+    .read_due        (token & x_reads & (soft_position == 3'd5)),
+    .move            (front.valid & front.move),
+    .position        (front.position),
+    .soft_value      (x_soft),
+    .extrinsic_value (x_extrinsic),
+    .out_valid       (out_valid),
+    .out_value       (out_value),
+    .out_word        (out_tag.word),
+    .out_position    (out_tag.position),
+    .out_flush       (out_tag.flush),
+    .idle            (x_idle),
+    .x_request       (x_request),
+    .x_write         (x_write),
+    .x_word          (x_word),
+    .x_write_data    (x_write_data),
+    .x_write_mask    (x_write_mask),
+    .x_ready         (x_ready),
+    .x_read_valid    (x_read_valid),
+    .x_read_data     (x_read_data)
+  );
+
+  // Form the other signal's rail value and the a-priori LLR at the front step
+  logic signed [3:0] soft_from_posterior;
+  logic signed [3:0] soft_selected;
+  logic signed [3:0] rail_soft;
+  logic signed [8:0] apriori_full;
+  logic signed [5:0] apriori;
+
+  always_comb begin
+    if ((posterior >>> 2) > 8'sd7) begin
+      soft_from_posterior = 4'sd7;
+    end else if ((posterior >>> 2) < -8'sd7) begin
+      soft_from_posterior = -4'sd7;
+    end else begin
+      soft_from_posterior = 4'(posterior >>> 2);
+    end
+    soft_selected = kind_q ? signed'(x_soft) : soft_from_posterior;
+    if (front.soft_zero) begin
+      rail_soft = '0;
+    end else if (front.soft_negative) begin
+      rail_soft = -soft_selected;
+    end else begin
+      rail_soft = soft_selected;
+    end
+    apriori_full = 9'(posterior) - 9'(signed'(x_extrinsic));
+    if (front.extrinsic_zero) begin
+      apriori = '0;
+    end else if (apriori_full > 9'sd31) begin
+      apriori = 6'sd31;
+    end else if (apriori_full < -9'sd31) begin
+      apriori = -6'sd31;
+    end else begin
+      apriori = 6'(apriori_full);
+    end
+  end
+
+  // Regenerator, with the a-priori LLR and derotation index alongside
+  logic             clean_valid;
+  logic [1:0][17:0] clean_samples;
+  logic [3:0][7:0]  side_delay;
+
+  regenerator regen (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .clear       (start_q),
+    .gain_other  (gain_other_q),
+    .step        (front.valid),
+    .samples     (front.odd ? samples_in[63:32] : samples_in[31:0]),
+    .outside     (front.outside),
+    .odd         (front.odd),
+    .correlate   (front.correlate),
+    .rail_soft   (rail_soft),
+    .out_valid   (clean_valid),
+    .out_samples (clean_samples),
+    .corr_real   (corr_real),
+    .corr_imag   (corr_imag),
+    .energy      (energy)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      side_delay <= '0;
+    end else begin
+      side_delay <= {side_delay[2:0], {apriori, front.rotation}};
+    end
+  end
+
+  // Matched filter
+  logic       branch_valid;
+  logic [6:0] branch_input;
+  logic [5:0] branch_apriori;
+
+  matched_filter filter (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .gain_self   (gain_self_q),
+    .valid       (clean_valid),
+    .samples     (clean_samples),
+    .rotation    (side_delay[3][1:0]),
+    .apriori     (side_delay[3][7:2]),
+    .out_valid   (branch_valid),
+    .out_branch  (branch_input),
+    .out_apriori (branch_apriori)
+  );
+
+  // Branch metrics u + c, u - c, -u - c, -u + c
+  function automatic logic [3:0][7:0] branches(input logic [6:0] u, input logic [3:0] c);
+    logic signed [7:0] value;
+    logic signed [7:0] coefficient;
+    logic [3:0][7:0]   result;
+    value       = 8'(signed'(u));
+    coefficient = 8'(c);
+    result[0]   = value + coefficient;
+    result[1]   = value - coefficient;
+    result[2]   = -value - coefficient;
+    result[3]   = -value + coefficient;
+    return result;
+  endfunction
+
+  function automatic logic [3:0][9:0] widen(input logic [3:0][7:0] branch);
+    logic [3:0][9:0] result;
+    for (int b = 0; b < 4; b++) begin
+      result[b] = 10'(signed'(branch[b]));
+    end
+    return result;
+  endfunction
+
+  // Keep the window's branch inputs, written in alternate directions
+  logic [4:0]  buffer_write_address;
+  logic [4:0]  buffer_read_address;
+  logic [12:0] buffer_read_data;
+  logic        buffer_write;
+
+  assign buffer_write         = branch_valid & forward_slot & (cycle >= 6'd1) & (cycle <= 6'd32);
+  assign buffer_write_address = slot[0] ? 5'd31 - 5'(cycle - 6'd1) : 5'(cycle - 6'd1);
+  assign buffer_read_address  = slot[0] ? backward_next_bit : 5'd31 - backward_next_bit;
+
+  branch_buffer buffer (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .write         (buffer_write),
+    .write_address (buffer_write_address),
+    .write_data    ({branch_apriori, branch_input}),
+    .read_address  (buffer_read_address),
+    .read_data     (buffer_read_data)
+  );
+
+  logic [3:0][7:0] forward_branch;
+  logic [3:0][7:0] backward_branch;
+  logic [5:0]      backward_apriori;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      forward_branch   <= '0;
+      backward_branch  <= '0;
+      backward_apriori <= '0;
+    end else begin
+      forward_branch   <= branches(branch_input, isi_q);
+      backward_branch  <= branches(buffer_read_data[6:0], isi_q);
+      backward_apriori <= buffer_read_data[12:7];
+    end
+  end
+
+  // Forward and backward recursions
+  logic [3:0][9:0] alpha;
+  logic [3:0][9:0] beta;
+  logic [3:0][9:0] beta_load_metric;
+  logic [59:0]     window_read;
+  logic            beta_load;
+  logic            beta_zero;
+  logic [29:0]     saved_metric;
+
+  assign beta_load        = backward_slot & (cycle == 6'd1);
+  assign beta_zero        = first_pass_q | ((LANE == 1) & short_slot);
+  assign saved_metric     = kind_q ? window_read[59:30] : window_read[29:0];
+  assign beta_load_metric = beta_zero ? '0 : {saved_metric[29:20], saved_metric[19:10], saved_metric[9:0], 10'd0};
+
+  forward_recursion forward (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .clear  (start_q),
+    .step   (forward_step),
+    .branch (widen(forward_branch)),
+    .metric (alpha)
+  );
+
+  backward_recursion backward (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .load        (beta_load),
+    .load_metric (beta_load_metric),
+    .step        (backward_step),
+    .branch      (widen(backward_branch)),
+    .metric      (beta)
+  );
+
+  // Normalize a metric set for storing: m(s) - m(0) for s = 1, 2, 3
+  function automatic logic [29:0] normalize(input logic [3:0][9:0] metric);
+    return {metric[3] - metric[0], metric[2] - metric[0], metric[1] - metric[0]};
+  endfunction
+
+  logic [29:0] alpha_stored;
+  logic [29:0] beta_stored;
+  logic [29:0] alpha_even;
+
+  assign alpha_stored = normalize(alpha);
+  assign beta_stored  = normalize(beta);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      alpha_even <= '0;
+    end else if (forward_step & ~forward_index[0]) begin
+      alpha_even <= alpha_stored;
+    end
+  end
+
+  // Hand lane 1's beta at bit 784 to lane 0, which keeps it for its last window
+  logic        handoff_send;
+  logic        handoff_store;
+  logic [29:0] handoff_hold;
+
+  assign handoff_send  = (LANE == 1) & running & (slot == 6'sd3) & (cycle == 6'd1);
+  assign handoff_store = (LANE == 0) & running & short_slot & (cycle == 6'd3);
+
+  generate
+    if (LANE == 1) begin : sender
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          handoff_valid  <= 1'b0;
+          handoff_metric <= '0;
+        end else begin
+          handoff_valid <= handoff_send;
+          if (handoff_send) begin
+            handoff_metric <= beta_stored;
+          end
+        end
+      end
+      assign handoff_hold = '0;
+    end else begin : receiver
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          handoff_hold <= '0;
+        end else if (handoff_in_valid) begin
+          handoff_hold <= handoff_in_metric;
+        end
+      end
+      assign handoff_valid  = 1'b0;
+      assign handoff_metric = '0;
+    end
+  endgenerate
+
+  // Window store: one access a cycle, forward writes on odd cycles, backward reads on even
+  logic        forward_write;
+  logic        backward_read;
+  logic        saved_read;
+  logic        saved_write;
+  logic [3:0]  forward_word;
+  logic [3:0]  backward_word;
+  logic        window_enable;
+  logic        window_write;
+  logic [5:0]  window_address;
+  logic [63:0] window_write_data;
+  logic [63:0] window_write_mask;
+  logic [63:0] window_read_data;
+  logic [59:0] half_mask;
+
+  assign forward_write = forward_step & forward_index[0];
+  assign backward_read = backward_slot & ~cycle[0] & (cycle <= (short_slot ? 6'd14 : 6'd30));
+  assign saved_read    = forward_slot & (cycle == 6'd32);
+  assign saved_write   = running & (cycle == 6'd1) & (slot >= 6'sd3 + 6'(LANE)) & (slot <= SLOT_DRAIN);
+  assign forward_word  = slot[0] ? 4'd15 - forward_index[4:1] : forward_index[4:1];
+  assign backward_word = slot[0] ? 4'((backward_top - 5'(cycle)) >> 1) : 4'd15 - 4'((backward_top - 5'(cycle)) >> 1);
+  assign half_mask     = kind_q ? {{30{1'b1}}, 30'd0} : {30'd0, {30{1'b1}}};
+
+  always_comb begin
+    window_enable     = forward_write | backward_read | saved_read | saved_write | handoff_store;
+    window_write      = forward_write | saved_write | handoff_store;
+    window_address    = '0;
+    window_write_data = '0;
+    window_write_mask = '0;
+    if (forward_write) begin
+      window_address    = {2'b00, forward_word};
+      window_write_data = {4'd0, alpha_stored, alpha_even};
+      window_write_mask = {4'd0, {60{1'b1}}};
+    end else if (backward_read) begin
+      window_address = {2'b00, backward_word};
+    end else if (saved_read) begin
+      window_address = 6'(slot + 6'sd16 - 6'(LANE));
+    end else if (saved_write) begin
+      window_address    = 6'(slot + 6'sd13 - 6'(LANE));
+      window_write_data = {4'd0, beta_stored, beta_stored};
+      window_write_mask = {4'd0, half_mask};
+    end else if (handoff_store) begin
+      window_address    = 6'd40;
+      window_write_data = {4'd0, handoff_hold, handoff_hold};
+      window_write_mask = {4'd0, half_mask};
+    end
+  end
+
+  sram_1p_64x64 window_store (
+    .clk        (clk),
+    .scan_en    (scan_en),
+    .enable     (window_enable),
+    .write      (window_write),
+    .address    (window_address),
+    .write_data (window_write_data),
+    .write_mask (window_write_mask),
+    .read_data  (window_read_data)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_read <= '0;
+    end else begin
+      window_read <= window_read_data[59:0];
+    end
+  end
+
+  // Follow the extrinsic word and position of each output bit
+  logic [7:0] window_first_word;
+  logic [2:0] window_first_position;
+  logic [7:0] top_word;
+  logic [2:0] top_position;
+  logic [7:0] output_word;
+  logic [2:0] output_position;
+
+  always_comb begin
+    if (short_slot) begin
+      top_word     = window_first_word + ((window_first_position >= 3'd3) ? 8'd3 : 8'd2);
+      top_position = (window_first_position >= 3'd3) ? window_first_position - 3'd3 : window_first_position + 3'd3;
+    end else begin
+      top_word     = window_first_word + ((window_first_position >= 3'd5) ? 8'd6 : 8'd5);
+      top_position = (window_first_position >= 3'd5) ? window_first_position - 3'd5 : window_first_position + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_first_word     <= '0;
+      window_first_position <= '0;
+      output_word           <= '0;
+      output_position       <= '0;
+    end else if (start_q) begin
+      window_first_word     <= 8'(OUT_WORD_FIRST);
+      window_first_position <= 3'(OUT_POS_FIRST);
+    end else if (beta_load) begin
+      output_word     <= top_word;
+      output_position <= top_position;
+      window_first_word     <= window_first_word + ((window_first_position >= 3'd4) ? 8'd6 : 8'd5);
+      window_first_position <= (window_first_position >= 3'd4) ? window_first_position - 3'd4 : window_first_position + 3'd2;
+    end else if (backward_step) begin
+      output_word     <= (output_position == 3'd0) ? output_word - 8'd1 : output_word;
+      output_position <= (output_position == 3'd0) ? 3'd5 : output_position - 3'd1;
+    end
+  end
+
+  // Output LLR
+  logic [10:0] output_bit;
+
+  assign output_bit = 11'({slot - 6'sd1, backward_bit}) + 11'(BIT_OFFSET);
+  assign output_tag = '{
+    app:       output_step & kind_q,
+    bit_index: output_bit,
+    word:      output_word,
+    position:  output_position,
+    flush:     (output_position == 3'd0) | (backward_bit == 5'd0)
+  };
+
+  llr_unit #(
+    .TAG_WIDTH (OUTPUT_TAG_WIDTH)
+  ) output_llr (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .kind       (kind_q),
+    .first_pass (first_pass_q),
+    .valid      (output_step),
+    .alpha      (backward_bit[0] ? window_read[59:30] : window_read[29:0]),
+    .beta       (beta),
+    .branch     (backward_branch),
+    .apriori    (backward_apriori),
+    .tag        (output_tag),
+    .out_valid  (out_valid),
+    .out_value  (out_value),
+    .out_tag    (out_tag)
+  );
+
+  assign app_write       = out_tag.app;
+  assign app_write_bit   = out_tag.bit_index;
+  assign app_write_value = {{2{out_value[5]}}, out_value};
+
+  // Finish once the last outputs have left
+  assign finish = running & (slot == SLOT_DRAIN) & (cycle >= 6'd4) & x_idle & ~out_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      done <= 1'b0;
+    end else begin
+      done <= finish;
+    end
+  end
+
+  // Schedule checks
+  logic [2:0] window_accesses;
+  logic       branch_expected;
+
+  assign window_accesses = 3'(forward_write) + 3'(backward_read) + 3'(saved_read) + 3'(saved_write) + 3'(handoff_store);
+  assign branch_expected = running & (((slot == SLOT_FIRST) & (cycle >= 6'd26) & (cycle <= 6'd32))
+                                      | (forward_slot & (cycle >= 6'd1) & (cycle <= 6'd32)));
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      window_one_access: assert (window_accesses <= 3'd1);
+      branch_on_time: assert (!running || branch_valid == branch_expected);
+      samples_on_time: assert (sample_valid == (token_delay[2].valid && !token_delay[2].odd && !token_delay[2].outside));
+      posterior_on_time: assert (!app_read_valid || token_delay[2].valid);
+    end
+  end
+
+endmodule

@@ -1,0 +1,226 @@
+// Lane port to the extrinsic store
+
+module extrinsic_port (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        start,
+  input  logic        read_enable,
+  input  logic [7:0]  first_word,
+  input  logic        kind,
+
+  input  logic        read_due,
+  input  logic        move,
+  input  logic [2:0]  position,
+  output logic [3:0]  soft_value,
+  output logic [5:0]  extrinsic_value,
+
+  input  logic        out_valid,
+  input  logic [5:0]  out_value,
+  input  logic [7:0]  out_word,
+  input  logic [2:0]  out_position,
+  input  logic        out_flush,
+  output logic        idle,
+
+  output logic        x_request,
+  output logic        x_write,
+  output logic [7:0]  x_word,
+  output logic [63:0] x_write_data,
+  output logic [63:0] x_write_mask,
+  input  logic        x_ready,
+  input  logic        x_read_valid,
+  input  logic [63:0] x_read_data
+);
+
+  // Read words: the next one, the current one and the e half of the previous one
+  logic [59:0]      next_word;
+  logic [59:0]      current_word;
+  logic [5:0][5:0]  previous_extrinsic;
+  logic             prefill_pending;
+  logic             prefill_move;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_word <= '0;
+    end else if (x_read_valid) begin
+      next_word <= x_read_data[59:0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prefill_pending    <= 1'b0;
+      prefill_move       <= 1'b0;
+      current_word       <= '0;
+      previous_extrinsic <= '0;
+    end else begin
+      prefill_move <= prefill_pending & x_read_valid;
+      if (start) begin
+        prefill_pending <= read_enable;
+      end else if (x_read_valid) begin
+        prefill_pending <= 1'b0;
+      end
+      if (move | prefill_move) begin
+        current_word <= next_word;
+        for (int q = 0; q < 6; q++) begin
+          previous_extrinsic[q] <= current_word[10 * q +: 6];
+        end
+      end
+    end
+  end
+
+  // Soft value of bit j and extrinsic LLR of bit j - 3, j mod 6 being the position
+  always_comb begin
+    soft_value = current_word[10 * position + 6 +: 4];
+    if (position >= 3'd3) begin
+      extrinsic_value = current_word[10 * (position - 3'd3) +: 6];
+    end else begin
+      extrinsic_value = previous_extrinsic[position + 3'd3];
+    end
+  end
+
+  // Count the reads owed and their words
+  logic [1:0] reads_owed;
+  logic [7:0] read_word;
+  logic       issue_read;
+  logic       issue_write;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reads_owed <= '0;
+      read_word  <= '0;
+    end else if (start) begin
+      reads_owed <= read_enable ? 2'd2 : 2'd0;
+      read_word  <= first_word;
+    end else begin
+      reads_owed <= reads_owed + 2'(read_due) - 2'(issue_read);
+      if (issue_read) begin
+        read_word <= read_word + 8'd1;
+      end
+    end
+  end
+
+  // Collect the outputs of one word
+  logic [5:0][5:0] collected_value;
+  logic [5:0]      collected_mask;
+  logic [5:0][5:0] merged_value;
+  logic [5:0]      merged_mask;
+
+  always_comb begin
+    merged_value = collected_value;
+    merged_mask  = collected_mask;
+    merged_value[out_position] = out_value;
+    merged_mask[out_position]  = 1'b1;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      collected_value <= '0;
+      collected_mask  <= '0;
+    end else if (out_valid) begin
+      collected_value <= merged_value;
+      collected_mask  <= out_flush ? 6'd0 : merged_mask;
+    end
+  end
+
+  // Queue finished words for writing
+  typedef struct packed {
+    logic [7:0]      word;
+    logic [5:0]      mask;
+    logic [5:0][5:0] value;
+  } pending_t;
+
+  pending_t   queue [2];
+  logic [1:0] queue_count;
+  logic       push;
+  pending_t   pushed;
+
+  assign push   = out_valid & out_flush;
+  assign pushed = '{word: out_word, mask: merged_mask, value: merged_value};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue       <= '{default: '0};
+      queue_count <= '0;
+    end else begin
+      case ({push, issue_write})
+        2'b10: begin
+          queue[queue_count[0]] <= pushed;
+          queue_count <= queue_count + 2'd1;
+        end
+        2'b01: begin
+          queue[0]    <= queue[1];
+          queue_count <= queue_count - 2'd1;
+        end
+        2'b11: begin
+          if (queue_count == 2'd1) begin
+            queue[0] <= pushed;
+          end else begin
+            queue[0] <= queue[1];
+            queue[1] <= pushed;
+          end
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  // Load the request register, reads first
+  logic           request_free;
+  logic [5:0]     request_value [6];
+  logic [5:0]     request_mask_extrinsic;
+  logic [5:0]     request_mask_soft;
+
+  assign request_free = ~x_request | x_ready;
+  assign issue_read   = request_free & (reads_owed != 2'd0);
+  assign issue_write  = request_free & (reads_owed == 2'd0) & (queue_count != 2'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      x_request              <= 1'b0;
+      x_write                <= 1'b0;
+      x_word                 <= '0;
+      request_value          <= '{default: '0};
+      request_mask_extrinsic <= '0;
+      request_mask_soft      <= '0;
+    end else if (issue_read) begin
+      x_request <= 1'b1;
+      x_write   <= 1'b0;
+      x_word    <= read_word;
+    end else if (issue_write) begin
+      x_request <= 1'b1;
+      x_write   <= 1'b1;
+      x_word    <= queue[0].word;
+      for (int q = 0; q < 6; q++) begin
+        request_value[q] <= queue[0].value[q];
+      end
+      request_mask_extrinsic <= kind ? queue[0].mask : 6'd0;
+      request_mask_soft      <= kind ? 6'd0 : queue[0].mask;
+    end else if (request_free) begin
+      x_request <= 1'b0;
+    end
+  end
+
+  // Place each bit's value and mask in both fields
+  always_comb begin
+    x_write_data = '0;
+    x_write_mask = '0;
+    for (int q = 0; q < 6; q++) begin
+      x_write_data[10 * q +: 6]     = request_value[q];
+      x_write_data[10 * q + 6 +: 4] = request_value[q][3:0];
+      x_write_mask[10 * q +: 6]     = {6{request_mask_extrinsic[q]}};
+      x_write_mask[10 * q + 6 +: 4] = {4{request_mask_soft[q]}};
+    end
+  end
+
+  assign idle = ~x_request & (queue_count == 2'd0) & (collected_mask == 6'd0) & (reads_owed == 2'd0);
+
+  // Neither queue nor owed reads may overflow
+  always @(posedge clk) begin
+    if (rst_n) begin
+      queue_overflow: assert (!(push && !issue_write && queue_count == 2'd2));
+      reads_overflow: assert (!(read_due && !issue_read && reads_owed == 2'd3));
+    end
+  end
+
+endmodule

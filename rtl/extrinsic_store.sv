@@ -1,0 +1,66 @@
+// Extrinsic store shared by the two lanes
+
+module extrinsic_store (
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            scan_en,
+  input  logic [1:0]      x_request,
+  input  logic [1:0]      x_write,
+  input  logic [1:0][7:0] x_word,
+  input  logic [1:0][63:0] x_write_data,
+  input  logic [1:0][63:0] x_write_mask,
+  output logic [1:0]      x_ready,
+  output logic [1:0]      x_read_valid,
+  output logic [63:0]     x_read_data
+);
+
+  // Give the port to lane 0 and lane 1 on alternate cycles
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      x_ready <= 2'b01;
+    end else begin
+      x_ready <= {x_ready[0], x_ready[1]};
+    end
+  end
+
+  // Drive the macro from the lane that has the port
+  logic       enable;
+  logic       write;
+  logic [7:0] address;
+  logic [63:0] write_data;
+  logic [63:0] write_mask;
+  logic [63:0] read_data;
+
+  assign enable     = x_ready[1] ? x_request[1] : x_request[0];
+  assign write      = x_ready[1] ? x_write[1] : x_write[0];
+  assign address    = x_ready[1] ? x_word[1] : x_word[0];
+  assign write_data = x_ready[1] ? x_write_data[1] : x_write_data[0];
+  assign write_mask = x_ready[1] ? x_write_mask[1] : x_write_mask[0];
+
+  sram_1p_256x64 macro (
+    .clk        (clk),
+    .scan_en    (scan_en),
+    .enable     (enable),
+    .write      (write),
+    .address    (address),
+    .write_data (write_data),
+    .write_mask (write_mask),
+    .read_data  (read_data)
+  );
+
+  // Capture every read in the macro's read register and flag its lane
+  logic [1:0] read_issued;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_issued  <= '0;
+      x_read_valid <= '0;
+      x_read_data  <= '0;
+    end else begin
+      read_issued  <= x_ready & x_request & ~x_write;
+      x_read_valid <= read_issued;
+      x_read_data  <= read_data;
+    end
+  end
+
+endmodule
