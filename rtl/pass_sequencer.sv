@@ -284,7 +284,9 @@ module pass_sequencer #(
 
         DETECT_RUN: begin
           if (detect_finished) begin
-            if (lane_cancel) begin
+            // Keep the gains through pass 1, whose interferer soft values still
+            // carry the uncancelled desired signal
+            if (lane_cancel && !lane_first_pass) begin
               gain_update_desired <= !lane_kind;
               gain_update_interferer <= lane_kind;
               gain_pending <= 1'b1;

@@ -354,7 +354,7 @@ module pass_sequencer_tb;
       if (lane_start && $test$plusargs("trace"))
         $display("trace %0d: start kind %b", cycle, lane_kind);
       if (lane_done != 2'b00 && lanes_busy && lane_done_both_seen()) begin
-        if (detect_cancel) begin
+        if (detect_cancel && pass_number != 0) begin
           numerator_real = longint'($signed(corr_real[0])) + longint'($signed(corr_real[1]));
           numerator_imag = longint'($signed(corr_imag[0])) + longint'($signed(corr_imag[1]));
           denominator = longint'(energy[0]) + longint'(energy[1]);
