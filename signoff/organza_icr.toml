@@ -15,6 +15,16 @@ hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
 reason = "the scan chains are stitched after placement; functional mode holds scan_en and test_mode low"
 
+# Kit SRAMs, simulated from the kit's models
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
 # Timing modes, each read in its own session
 [[mode]]
 name = "func"
