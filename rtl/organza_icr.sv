@@ -113,7 +113,7 @@ module organza_icr (
   logic [LANES-1:0][63:0]  x_write_mask;
   logic [LANES-1:0]        x_ready;
   logic [LANES-1:0]        x_read_valid;
-  logic [LANES-1:0][63:0]  x_read_data;
+  logic [63:0]             x_read_data;
   logic [LANES-1:0]        app_read;
   logic [LANES-1:0][10:0]  app_read_bit;
   logic [LANES-1:0]        app_read_valid;
@@ -245,7 +245,7 @@ module organza_icr (
     .x_write_mask    (x_write_mask[0]),
     .x_ready         (x_ready[0]),
     .x_read_valid    (x_read_valid[0]),
-    .x_read_data     (x_read_data[0]),
+    .x_read_data     (x_read_data),
     .app_read        (app_read[0]),
     .app_read_bit    (app_read_bit[0]),
     .app_read_valid  (app_read_valid[0]),
@@ -253,10 +253,10 @@ module organza_icr (
     .app_write       (app_write[0]),
     .app_write_bit   (app_write_bit[0]),
     .app_write_value (app_write_value[0]),
-    .handoff_valid_in  (handoff_valid),
-    .handoff_metric_in (handoff_metric),
     .handoff_valid     (),
-    .handoff_metric    ()
+    .handoff_metric    (),
+    .handoff_in_valid  (handoff_valid),
+    .handoff_in_metric (handoff_metric)
   );
 
   // Group 2: lane 1 and the extrinsic store
@@ -286,7 +286,7 @@ module organza_icr (
     .x_write_mask    (x_write_mask[1]),
     .x_ready         (x_ready[1]),
     .x_read_valid    (x_read_valid[1]),
-    .x_read_data     (x_read_data[1]),
+    .x_read_data     (x_read_data),
     .app_read        (app_read[1]),
     .app_read_bit    (app_read_bit[1]),
     .app_read_valid  (app_read_valid[1]),
@@ -294,10 +294,10 @@ module organza_icr (
     .app_write       (app_write[1]),
     .app_write_bit   (app_write_bit[1]),
     .app_write_value (app_write_value[1]),
-    .handoff_valid_in  (1'b0),
-    .handoff_metric_in ('0),
     .handoff_valid     (handoff_valid),
-    .handoff_metric    (handoff_metric)
+    .handoff_metric    (handoff_metric),
+    .handoff_in_valid  (1'b0),
+    .handoff_in_metric (30'd0)
   );
 
   extrinsic_store u_extrinsic (
