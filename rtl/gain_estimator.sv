@@ -127,7 +127,7 @@ module gain_estimator #(
   logic [REMAINDER_WIDTH-2:0] kept;
   logic                       energy_enough;
 
-  assign part_total = part ? imag_total : real_total;
+  assign part_total = (state == WRITE) ? imag_total : real_total;
   assign part_negative = part_total[TOTAL_WIDTH-1];
   assign part_magnitude = part_negative ? -part_total : part_total;
   assign difference = {1'b0, remainder} - (REMAINDER_WIDTH + 1)'(energy_total);
@@ -141,6 +141,11 @@ module gain_estimator #(
 
   assign quotient_limited = quotient[7] ? 8'd127 : quotient;
   assign component = negative ? -quotient_limited : quotient_limited;
+
+  // Square each part as it is written
+  logic [7:0] component_magnitude;
+
+  assign component_magnitude = quotient_limited;
 
   // Magnitudes for the squarer
   logic [15:0] target_gain;
@@ -171,11 +176,11 @@ module gain_estimator #(
           state_next = SUM;
       end
       SUM: begin
-        if (!feed_active && !add_active)
+        if (feed_active && feed_quantity == QUANTITY_IMAG && feed_lane == '0)
           state_next = LOAD;
       end
       LOAD: begin
-        if (!part && !energy_enough)
+        if (!energy_enough)
           state_next = IDLE;
         else
           state_next = DIVIDE;
@@ -186,9 +191,9 @@ module gain_estimator #(
       end
       WRITE: begin
         if (part)
-          state_next = SQUARE_IMAG;
+          state_next = ISI_WRITE;
         else
-          state_next = LOAD;
+          state_next = DIVIDE;
       end
       SQUARE_REAL: begin
         state_next = SQUARE_IMAG;
@@ -307,19 +312,18 @@ module gain_estimator #(
         IDLE: begin
           part <= 1'b0;
         end
-        LOAD: begin
+        LOAD, WRITE: begin
           remainder <= part_magnitude[TOTAL_WIDTH-1:1];
           low_bit <= part_magnitude[0];
           negative <= part_negative;
           step <= '0;
+          if (state == WRITE)
+            part <= 1'b1;
         end
         DIVIDE: begin
           remainder <= {kept, (step == 3'd0) && low_bit};
           quotient <= {quotient[6:0], fits};
           step <= step + 3'd1;
-        end
-        WRITE: begin
-          part <= 1'b1;
         end
         default: begin
         end
@@ -338,10 +342,11 @@ module gain_estimator #(
       multiplier <= square_magnitude;
       if (state == SQUARE_REAL)
         square_sum <= '0;
-    end else if (state == WRITE && !part) begin
-      multiplicand <= {7'd0, component[7] ? -component : component};
-      multiplier <= component[7] ? -component : component;
-      square_sum <= '0;
+    end else if (state == WRITE) begin
+      multiplicand <= {7'd0, component_magnitude};
+      multiplier <= component_magnitude;
+      if (!part)
+        square_sum <= '0;
     end else if (square_busy) begin
       if (multiplier[0])
         square_sum <= square_sum + {1'b0, multiplicand};
@@ -378,5 +383,9 @@ module gain_estimator #(
       end
     end
   end
+
+  // The real part's square ends within the imaginary division
+  square_idle_at_write : assert property (@(posedge clk) disable iff (!rst_n)
+    state == WRITE |-> !square_busy);
 
 endmodule

@@ -157,6 +157,9 @@ module pass_sequencer #(
   // Gain estimator handshake
   logic gain_pending;
   logic gain_seen_busy;
+  logic gain_idle;
+
+  assign gain_idle = !gain_pending || (gain_seen_busy && !gain_busy_q);
 
   // Output unit handshake
   logic payload_pending;
@@ -169,13 +172,13 @@ module pass_sequencer #(
 
   assign detect_kind = desired_stage || !interferer_enable;
   assign detect_cancel = detect_kind ? interferer_enable : pass_index != 2'd0;
-  assign detect_ready = !gain_pending && !((detect_kind || detect_cancel) && payload_pending);
+  assign detect_ready = gain_idle && !((detect_kind || detect_cancel) && payload_pending);
 
   // Lane completion
   logic [LANE_COUNT-1:0] lane_finished;
   logic                  detect_finished;
 
-  assign detect_finished = &lane_finished;
+  assign detect_finished = &(lane_finished | lane_done_q);
 
   // Sequence the passes
   always_ff @(posedge clk or negedge rst_n) begin
@@ -320,7 +323,7 @@ module pass_sequencer #(
         end
 
         FRAME_END: begin
-          if (!gain_pending && !packet_pending) begin
+          if (gain_idle && !packet_pending) begin
             output_start <= 1'b1;
             payload_pending <= 1'b1;
             packet_pending <= 1'b1;
