@@ -163,7 +163,8 @@ proc read_checked_sdc {path} {
       set result [::checked_QUERY {*}$args]
       set caller [info frame -1]
       if {[llength $result] == 0 && "-quiet" ni $args && ![dict exists $caller proc]} {
-        set where [expr {[dict exists $caller file] ? "[file tail [dict get $caller file]]:[dict get $caller line]" : "?"}]
+        set where [expr {[dict exists $caller file] ? "[file tail [dict get $caller file]]:[dict get $caller line]"
+                         : [file tail [info script]]}]
         lappend ::unmatched_queries "$where: QUERY $args"
       }
       return $result

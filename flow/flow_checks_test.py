@@ -6,17 +6,17 @@ import os
 import subprocess
 import sys
 
-# Each case and whether the flow must stop on it
+# Each case and the line that must stop the flow on it (None: it must pass)
 CASES = [
-    ("none", False),
-    ("sdc_unmatched", True),
-    ("sdc_unconstrained", True),
-    ("macro_rotated", True),
-    ("macro_overlap", True),
-    ("macro_off_grid", True),
-    ("macro_outside", True),
-    ("supply_pin_loose", True),
-    ("supply_grid_cut", True),
+    ("none", None),
+    ("sdc_unmatched", "get_ports no_such_port"),
+    ("sdc_unconstrained", "timing setup has gaps"),
+    ("macro_rotated", "orientation R180"),
+    ("macro_overlap", "overlaps"),
+    ("macro_off_grid", "off the manufacturing grid"),
+    ("macro_outside", "outside the core"),
+    ("supply_pin_loose", "supply pins unconnected"),
+    ("supply_grid_cut", "power grid VDD"),
 ]
 
 
@@ -29,7 +29,7 @@ def main():
 
     print("flow_checks_test: each broken design must stop the flow, the unbroken one must pass", flush=True)
     passed = failed = 0
-    for case, must_fail in CASES:
+    for case, expected in CASES:
         log = os.path.join(arguments.logs, f"{case}.log")
         with open(log, "w") as handle:
             run = subprocess.run([arguments.exe, "-exit", "flow/flow_checks_test.tcl"], stdout=handle,
@@ -37,9 +37,11 @@ def main():
         with open(log) as handle:
             lines = handle.read().splitlines()
         stops = [line for line in lines if line.startswith("FLOW FAIL")]
-        if must_fail:
-            good = run.returncode != 0 and bool(stops)
-            detail = stops[0] if stops else f"exit {run.returncode} without a flow failure"
+        if expected:
+            found = [line for line in lines if expected in line]
+            good = run.returncode != 0 and bool(stops) and bool(found)
+            detail = f"{found[0]}; {stops[0]}" if found and stops else \
+                f"exit {run.returncode}, {stops[0] if stops else 'no flow failure'}, no line with '{expected}'"
         else:
             good = run.returncode == 0 and any("no fault found" in line for line in lines)
             detail = f"exit {run.returncode}" + (f", {stops[0]}" if stops else "")

@@ -22,8 +22,8 @@ switch $case {
     check_supply check_test -floorplanning
   }
   sdc_unmatched {
-    file copy -force $constraints_func $broken_sdc
-    set handle [open $broken_sdc a]
+    set handle [open $broken_sdc w]
+    puts $handle "source [file normalize $constraints_func]"
     puts $handle "set_false_path -from \[get_ports no_such_port\]"
     close $handle
     read_checked_sdc $broken_sdc

@@ -72,7 +72,7 @@ set mouth_depth 50.0
 # Floorplan: channel weights, by the macros above and below (1 if not listed).
 # Each channel gets its minimum plus its weight's share of the column's spare
 # height; set them from the congestion map.
-set channel_weights {}
+set channel_weights {F1/F2 2 F3/F4 2 A2/A3 2}
 
 # Floorplan: pins
 set pin_layer_horizontal Metal3
