@@ -96,7 +96,7 @@ module frame_store (
       end
     end
 
-    always_comb begin
+    always_ff @(posedge clk) begin
       assert (!(lane_hit[0][macro_index] && lane_hit[1][macro_index]));
       assert (!(fill_hit && (lane_hit[0][macro_index] || lane_hit[1][macro_index])));
     end

@@ -138,7 +138,6 @@ module input_unit (
   logic        beat_valid;
   logic [19:0] beat;
   logic        beat_take;
-  logic        backlog;
 
   sample_fifo fifo (
     .sample_clk   (sample_clk),
@@ -153,8 +152,7 @@ module input_unit (
     .read_clear   (!reading),
     .read_ready   (beat_take),
     .read_valid   (beat_valid),
-    .read_data    (beat),
-    .read_backlog (backlog)
+    .read_data    (beat)
   );
 
   // Core side: follow the restart handshake
@@ -323,7 +321,7 @@ module input_unit (
     if (!rst_n) begin
       packet_dropped <= 1'b0;
     end else begin
-      packet_dropped <= packet_bad || (flush && (in_packet || beat_valid || backlog));
+      packet_dropped <= packet_bad || (flush && (in_packet || beat_valid));
     end
   end
 

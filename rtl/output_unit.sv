@@ -110,7 +110,7 @@ module output_unit (
       column_bits <= 128'd0;
     end else begin
       for (int m = 0; m < 16; m++) begin
-        column_bits[8 * m +: 8] <= {word_data[32 * (m % 4) + 8 * (m / 4) + 7], column_bits[8 * m + 1 +: 7]};
+        column_bits[8 * m +: 8] <= {word_data[8 * m + 7], column_bits[8 * m + 1 +: 7]};
       end
     end
   end

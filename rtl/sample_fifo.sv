@@ -13,8 +13,7 @@ module sample_fifo (
   input  logic        read_clear,
   input  logic        read_ready,
   output logic        read_valid,
-  output logic [19:0] read_data,
-  output logic        read_backlog
+  output logic [19:0] read_data
 );
 
   function automatic logic [4:0] to_gray(input logic [4:0] binary);
@@ -36,8 +35,6 @@ module sample_fifo (
   logic [4:0]  read_gray;
   logic [4:0]  read_gray_seen;
   logic [4:0]  write_gray_seen;
-  logic [4:0]  write_gray_late;
-  logic [4:0]  write_gray_older;
   logic [19:0] storage [16];
 
   // Write side
@@ -122,23 +119,5 @@ module sample_fifo (
       read_valid <= pop || (read_valid && !read_ready);
     end
   end
-
-  // Keep the write pointer as it was two cycles ago. A reset of the
-  // write side moves several pointer bits at once, and that jump can
-  // reach the read side as early as the restart request does, so the
-  // backlog at a restart is taken from the older copy.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      write_gray_late <= 5'd0;
-      write_gray_older <= 5'd0;
-    end else begin
-      write_gray_late <= write_gray_seen;
-      write_gray_older <= write_gray_late;
-    end
-  end
-
-  logic [4:0] backlog_count;
-  assign backlog_count = to_binary(write_gray_older) - read_pointer;
-  assign read_backlog = backlog_count != 5'd0 && (!backlog_count[4] || backlog_count == 5'd16);
 
 endmodule
