@@ -65,6 +65,7 @@ module detector_lane #(
   localparam logic signed [5:0] SLOT_FIRST = -6'sd1;
   localparam logic signed [5:0] SLOT_SHORT = 6'sd25;
   localparam logic signed [5:0] SLOT_DRAIN = 6'sd26;
+  localparam logic [5:0] FINISH_CYCLE = 6'd7;
 
   // Capture the detection set-up
   logic        start_q;
@@ -694,8 +695,9 @@ module detector_lane #(
   assign app_write_bit   = out_tag.bit_index;
   assign app_write_value = {{2{out_value[5]}}, out_value};
 
-  // Finish once the last outputs have left
-  assign finish = running & (slot == SLOT_DRAIN) & (cycle >= 6'd4) & x_idle & ~out_valid;
+  // Finish at a fixed cycle so that both lanes report together; the last
+  // extrinsic writes have always left by then
+  assign finish = running & (slot == SLOT_DRAIN) & (cycle == FINISH_CYCLE);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -716,6 +718,7 @@ module detector_lane #(
   always @(posedge clk) begin
     if (rst_n) begin
       window_one_access: assert (window_accesses <= 3'd1);
+      drained_at_finish: assert (!finish || (x_idle && !out_valid));
       branch_on_time: assert (!running || branch_valid == branch_expected);
       samples_on_time: assert (sample_valid == (token_delay[2].valid && !token_delay[2].odd && !token_delay[2].outside));
       posterior_on_time: assert (!app_read_valid || token_delay[2].valid);

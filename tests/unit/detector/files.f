@@ -1,0 +1,13 @@
+rtl/organza_pkg.sv
+rtl/sram_1p_64x64.sv
+rtl/sram_1p_256x64.sv
+rtl/forward_recursion.sv
+rtl/backward_recursion.sv
+rtl/branch_buffer.sv
+rtl/llr_unit.sv
+rtl/matched_filter.sv
+rtl/regenerator.sv
+rtl/extrinsic_port.sv
+rtl/detector_lane.sv
+rtl/extrinsic_store.sv
+tests/unit/detector/detector_tb.sv
