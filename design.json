@@ -91,7 +91,7 @@
       "+case=workload +duty=80 +ready=50 +seed=2",
       "+case=passes",
       "+case=nointerferer +duty=90 +ready=90 +seed=3",
-      "+case=malformed",
+      "+case=malformed +drops=300",
       "+case=drift +duty=70 +ready=75 +seed=4",
       "+case=reset_sample",
       "+case=reset_core +duty=80"

@@ -19,10 +19,14 @@ module organza_icr_tb;
   // Assert a reset 9 ns before a sample edge, away from every clock edge
   localparam realtime RESET_SKEW_NS = 11.0;
 
-  // Change inputs shortly after the clock edge. The simulator may apply a
-  // change made at the edge itself before flip-flops behind the clock
-  // multiplexers have sampled.
-  localparam realtime DRIVE_DELAY_NS = 1.0;
+  // Change the sample-side inputs after the falling edge. A change at the
+  // rising edge itself can reach flip-flops behind the clock multiplexers
+  // before they sample, and a register that samples on the wrong edge then
+  // still sees the previous beat.
+  localparam realtime SAMPLE_DRIVE_NS = 12.0;
+
+  // Change m_axis_tready after the core clock's falling edge, likewise
+  localparam real CORE_DRIVE_FRACTION = 0.6;
 
   // A core reset reaches the sample side through a two-flop synchronizer and
   // a register, so s_axis_tready must be low from the fifth sample edge on.
@@ -104,6 +108,7 @@ module organza_icr_tb;
   int      ready_pct = 100;
   int      seed = 1;
   bit      no_stall = 1'b0;
+  int      extra_drops = 0;
   realtime core_period_ns = 7.14;
 
   // Case contents
@@ -139,6 +144,7 @@ module organza_icr_tb;
     void'($value$plusargs("ready=%d", ready_pct));
     void'($value$plusargs("seed=%d", seed));
     no_stall = $test$plusargs("nostall");
+    void'($value$plusargs("drops=%d", extra_drops));
     void'($urandom(seed));
 
     input_words[0] = '0;
@@ -149,11 +155,51 @@ module organza_icr_tb;
     expected_count = int'(expected_words[0]);
     $display("case %0s: %0d input entries, %0d expected entries, duty %0d%%, ready %0d%%, seed %0d",
              case_name, input_count, expected_count, duty_pct, ready_pct, seed);
-    if (input_count == 0 || input_count >= INPUT_DEPTH)
+    if (input_count == 0 || input_count + 2 * extra_drops >= INPUT_DEPTH)
       fail($sformatf("input.hex holds %0d entries", input_count));
     else if (expected_count == 0 || expected_count >= EXPECTED_DEPTH)
       fail($sformatf("expected.hex holds %0d entries", expected_count));
+    else if (extra_drops > 0)
+      add_drops();
   end
+
+  // Put short configuration packets ahead of the first sample packet. Each is
+  // dropped, so the first status packet counts them too.
+  task automatic add_drops();
+    int first = 0;
+    int status = 0;
+    bit packet_start = 1'b1;
+    logic [15:0] count;
+
+    for (int index = 1; index <= input_count && first == 0; index++) begin
+      if (input_words[index][21:20] == 2'b00) begin
+        if (packet_start && !input_words[index][17])
+          first = index;
+        packet_start = input_words[index][16];
+      end
+    end
+    for (int index = 1; index + 1 <= expected_count && status == 0; index++)
+      if (expected_words[index][33] && !expected_words[index - 1][33])
+        status = index + 1;
+    if (first == 0 || status == 0) begin
+      fail("no sample packet or status packet to count extra drops against");
+      return;
+    end
+
+    for (int index = input_count; index >= first; index--)
+      input_words[index + 2 * extra_drops] = input_words[index];
+    for (int packet = 0; packet < extra_drops; packet++) begin
+      input_words[first + 2 * packet] = {4'b0000, 2'b10, 16'($urandom)};
+      input_words[first + 2 * packet + 1] = {4'b0000, 2'b11, 16'($urandom)};
+    end
+    input_count += 2 * extra_drops;
+
+    count = expected_words[status][15:0];
+    count = 32'(count) + extra_drops > 32'hffff ? 16'hffff : count + 16'(extra_drops);
+    expected_words[status][15:0] = count;
+    $display("%0d two-beat configuration packets put before entry %0d, expected drop count %0d",
+             extra_drops, first, count);
+  endtask
 
   // Generate the core clock from the run's period
   initial begin
@@ -268,13 +314,13 @@ module organza_icr_tb;
 
         // Offer the next beat while the sample side is live but held off
         if (!sample && next <= input_count && !is_marker(next)) begin
-          #(DRIVE_DELAY_NS);
+          #(SAMPLE_DRIVE_NS);
           offer(next);
         end
       end
     end
 
-    #(DRIVE_DELAY_NS);
+    #(SAMPLE_DRIVE_NS);
     core_reset_settled = 1'b0;
     core_rst_n = 1'b1;
     sample_rst_n = 1'b1;
@@ -342,7 +388,7 @@ module organza_icr_tb;
         end
         entry++;
       end
-      #(DRIVE_DELAY_NS);
+      #(SAMPLE_DRIVE_NS);
     end
 
     go_idle();
@@ -352,14 +398,14 @@ module organza_icr_tb;
 
   // Sample-side checks
 
-  // Check at the falling edge, where the values match those of the next rising edge
+  always @(posedge sample_clk) begin
+    if (reset_started && s_axis_tvalid && s_axis_tready && (!sample_rst_n || !core_rst_n))
+      fail("beat taken while a reset is asserted");
+  end
+
   always @(negedge sample_clk) begin
-    if (reset_started) begin
-      if (s_axis_tvalid && s_axis_tready && (!sample_rst_n || !core_rst_n))
-        fail("beat offered to a ready input while a reset is asserted");
-      if (!sample_rst_n && s_axis_tready)
-        fail("s_axis_tready high during the sample reset");
-    end
+    if (reset_started && !sample_rst_n && s_axis_tready)
+      fail("s_axis_tready high during the sample reset");
   end
 
   always @(s_axis_tready) begin
@@ -442,7 +488,7 @@ module organza_icr_tb;
   endfunction
 
   always @(posedge core_clk) begin
-    #(DRIVE_DELAY_NS);
+    #(CORE_DRIVE_FRACTION * core_period_ns);
     m_axis_tready = $urandom_range(99) < ready_pct;
   end
 
