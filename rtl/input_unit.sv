@@ -296,18 +296,21 @@ module input_unit (
     end
   end
 
-  // Hand the frame over and wait for the banks to swap
+  // Hand the frame over and wait for the banks to swap. The configuration
+  // registers cannot change while the packer waits, so they serve as the
+  // frame's copy until the sequencer has taken it.
+  logic frame_fresh;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_ready <= 1'b0;
-      frame_config <= 37'd0;
+      frame_fresh <= 1'b0;
       waiting <= 1'b0;
       handed_bank <= 1'b0;
     end else begin
       frame_ready <= frame_done;
       if (frame_done) begin
-        frame_config <= {config_new, config_seed_interferer, config_seed_desired,
-                         config_interferer, config_passes};
+        frame_fresh <= config_new;
         waiting <= 1'b1;
         handed_bank <= fill_bank_held;
       end else if (fill_bank_held != handed_bank) begin
@@ -315,6 +318,9 @@ module input_unit (
       end
     end
   end
+
+  assign frame_config = {frame_fresh, config_seed_interferer, config_seed_desired,
+                         config_interferer, config_passes};
 
   // Count a bad packet at its tlast, and the open packet at a restart
   always_ff @(posedge clk or negedge rst_n) begin
