@@ -20,6 +20,7 @@ LEF_FILES := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdc
 
 # Layout
 OPENROAD_EXE ?= laypnr
+SCAN_SIM_COMMAND ?= poppy sim -nospecify -f {files} --top {top} {plusargs}
 
 # Synthesis
 SYNTH_DIR ?= $(BUILD)/$(TOP)/synth
