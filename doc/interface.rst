@@ -133,25 +133,60 @@ the input path (parser, crossing FIFO, packer) is in reset.
 
 Sample reset alone
   ``s_axis_tready`` falls at once. The parser and the FIFO's write side are
-  reset. Through the reset handshake the core side empties the FIFO and drops the
-  packet in flight, which is counted with the next accepted frame. Frames already
-  complete in a bank, and the frame being decoded, are kept. ``s_axis_tready``
-  rises again within 8 sample-clock cycles after ``sample_rst_n`` rises, and the
-  first beat then taken starts a new packet.
+  reset. Within three core cycles the core side sees that the sample side has
+  restarted. It then clears the FIFO's read side and drops the packet in flight,
+  which is counted with the next accepted frame, and reports the FIFO empty.
+  After ``sample_rst_n`` rises, the sample side waits for that report, tells the
+  core side that it runs again, and waits until the core side reads the FIFO
+  again before it raises ``s_axis_tready``. Frames already complete in a bank,
+  and the frame being decoded, are kept. The first beat then taken starts a new
+  packet.
 
 Core reset alone
-  The core reset request reaches the sample domain through a synchronizer, and
-  ``s_axis_tready`` falls on a sample-clock edge. Only when the sample side has
-  acknowledged, with ``s_axis_tready`` low, is the reset applied to the core
-  logic; both clocks must run while ``core_rst_n`` is low, for at least 8
-  sample-clock cycles. All core state is cleared: frames in the banks and the
-  output are lost, the frame number and drop count restart at zero, and the
-  configuration returns to its reset values. ``m_axis_tvalid`` is low from the
-  reset until the next frame's payload. ``s_axis_tready`` rises again within 8
-  sample-clock cycles after the core reset has been released.
+  ``core_rst_n`` reaches the sample domain through a synchronizer.
+  ``s_axis_tready`` falls on a sample-clock edge, and on the same edge the parser
+  and the FIFO's write side are cleared. On the next edge the sample side
+  acknowledges, and only from then on is the reset applied to the core logic.
+  Both clocks must run while ``core_rst_n`` is low, for at least 8 sample-clock
+  cycles. A shorter pulse can restart the input path like a sample reset without
+  resetting the core, or go unseen. All core state is cleared: frames in the
+  banks and the output are lost, the frame number and drop count restart at
+  zero, and the configuration returns to its reset values. ``m_axis_tvalid`` is
+  low from the reset until the next frame's payload. The core reset ends as soon
+  as ``core_rst_n`` rises, through the core's synchronizer, and the sample side
+  then runs the same handshake as after a sample reset.
+
+Both resets
+  While the sample side is in reset, ``s_axis_tready`` is already low, so
+  ``core_rst_n`` resets the core at once. At power-up you can therefore hold both
+  resets low and release them in either order.
+
+The table gives the sample-clock edge on which each event follows a reset pin.
+The counts follow from the synchronizer stages, and each can grow by one for
+every synchronizer on the way that resolves late. The input unit testbench
+(``tests/unit/io/run.sh``, tests ``sample_reset`` and ``core_reset``, seeds 1 to
+40) saw exactly the values given.
+
+=====================================================  ==============================================
+Event                                                  Sample-clock edge after the pin changes
+=====================================================  ==============================================
+``s_axis_tready`` low after ``core_rst_n`` falls       3rd
+Core logic in reset after ``core_rst_n`` falls         4th, or 3rd if ``s_axis_tready`` was already low
+``s_axis_tready`` high after ``sample_rst_n`` rises    8th or 9th
+``s_axis_tready`` high after ``core_rst_n`` rises      6th to 8th
+=====================================================  ==============================================
+
+A restart counts one dropped packet when the packer had begun a packet, or when
+a beat was waiting for it in the FIFO. Beats that the core side had not yet
+seen, because they were taken within about three core cycles before the
+restart, are lost without a count if they begin a packet, and the ends of two
+packets lost in one restart count as one.
 
 A beat offered in the first cycle after either reset ends is held by the source
 until ``s_axis_tready`` rises, and is then taken as the first beat of a packet.
+
+With ``test_mode`` high, ``core_rst_n`` resets the core directly, without the
+handshake.
 
 Requests that meet
 ------------------

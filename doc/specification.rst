@@ -426,7 +426,8 @@ From                        To                          Signals                 
 ==========================  ==========================  ===============================================  ========
 input_unit                  frame_store                 fill_write, fill_word[9:0], fill_data[63:0]
 pass_sequencer              frame_store, input_unit     fill_bank, fill_bank_free, process_bank
-input_unit                  pass_sequencer              frame_ready, frame_config, packet_dropped
+input_unit                  pass_sequencer              frame_ready, frame_config[36:0],
+                                                        packet_dropped
 detector_lane               frame_store                 sample_read, sample_word[9:0]                    3
 frame_store                 detector_lane               sample_valid, sample_data[63:0]
 detector_lane               extrinsic_store             x_request, x_write, x_word[7:0],                 up to 4
@@ -449,7 +450,12 @@ pass_sequencer              ldpc_decoder                start, first_iteration_z
 ldpc_decoder                pass_sequencer              done, unsatisfied[9:0]
 output_unit                 app_store                   word_read, word_address[6:0]                     3
 app_store                   output_unit                 word_valid, word_data[127:0]
-pass_sequencer              output_unit                 start, status fields
+pass_sequencer              output_unit                 start, status_frame[15:0],
+                                                        status_passes[2:0], status_interferer,
+                                                        status_unsatisfied[9:0], status_dropped[15:0],
+                                                        status_gain_desired[15:0],
+                                                        status_gain_interferer[15:0],
+                                                        status_cycles[15:0]
 output_unit                 pass_sequencer              payload_done, packet_done
 ==========================  ==========================  ===============================================  ========
 
@@ -459,6 +465,25 @@ detection. ``cancel`` is 1 when the regenerator rebuilds the other signal.
 The pass sequencer adds up the ``packet_dropped`` pulses and latches the sum
 into each frame's copy at its ``frame_ready``, then clears it, so that a drop is
 reported with the next frame in input order.
+
+``frame_config`` holds the pass count in bits 2:0, the interferer enable in bit 3,
+the desired and interferer gain seeds in bits 19:4 and 35:20, and in bit 36 a
+flag that the frame is the first after a configuration packet or a core reset.
+It is valid from ``frame_ready`` until the banks swap. After ``frame_ready`` the
+input unit writes nothing into the frame store until ``fill_bank`` has changed
+and ``fill_bank_free`` is high.
+
+The frame store takes the two lanes' requests as vectors indexed by lane
+(``sample_read[1:0]``, ``sample_word[1:0][9:0]``) and returns ``sample_valid[1:0]``
+and ``sample_data[1:0][63:0]``. ``word_data`` holds entry m of an a-posteriori
+word in bits 8m + 7 to 8m. The output unit captures the status fields in the
+cycle of ``start``, which the pass sequencer raises only after the previous
+frame's ``packet_done``.
+
+The input unit also takes ``core_rst_n`` and ``test_mode`` from the pins and
+returns ``core_reset_request_n``, which a ``reset_sync`` on the core clock turns
+into ``rst_n`` of every core unit, the input unit's core side included. Its
+``sample_rst_n`` is the pin after a ``reset_sync`` on the sample side's clock.
 
 Test
 ----
