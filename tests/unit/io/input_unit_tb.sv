@@ -468,6 +468,37 @@ module input_unit_tb;
     end
   end
 
+  // Count sample edges from the core reset pin's fall to tready low and to the core reset
+  int   fall_edges = 0;
+  logic measuring_fall = 1'b0;
+  logic ready_fell = 1'b0;
+
+  always @(negedge core_rst_pin_n) begin
+    if ($realtime > 0 && !test_mode) begin
+      fall_edges = 0;
+      measuring_fall = 1'b1;
+      ready_fell = !s_axis_tready;
+    end
+  end
+
+  always @(posedge sample_clk) begin
+    if (measuring_fall) fall_edges++;
+  end
+
+  always @(negedge sample_clk) begin
+    if (measuring_fall && !ready_fell && !s_axis_tready) begin
+      ready_fell = 1'b1;
+      $display("%t s_axis_tready fell on sample edge %0d after core_rst_n fell", $realtime, fall_edges);
+    end
+  end
+
+  always @(negedge rst_n) begin
+    if (measuring_fall) begin
+      $display("%t core reset applied after sample edge %0d from the core_rst_n fall", $realtime, fall_edges);
+      measuring_fall = 1'b0;
+    end
+  end
+
   // ------------------------------------------------------------------
   // Scenario steps
   task automatic wait_sample(input int cycles);
