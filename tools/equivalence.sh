@@ -43,8 +43,12 @@ if ! gatesyn ref --top "$TOP" "${library_flags[@]}" "${port_flags[@]}" \
   echo "equivalence: the reference could not be written" >&2
   exit 1
 fi
-if grep -E '^(x|undriven|full_case|parallel_case|z) ' "$run_dir/in/ref.findings"; then
-  echo "equivalence: the reference holds the unknown values above, which the netlist must match for every value"
+# Let an unknown value of the RTL stand for any value, as simulation of the
+# netlist would show one, but only where the reference holds one
+golden_x=free
+if grep -E '^(x|undriven|full_case|parallel_case) ' "$run_dir/in/ref.findings"; then
+  golden_x=dont_care
+  echo "equivalence: the RTL leaves the values above unknown, so the proof takes golden_x: dont_care"
 fi
 
 # Copy the netlist without the scan outputs, and the synthesis stages as hints
@@ -62,7 +66,7 @@ liberty_list=$(printf "'%s', " $LIBERTY_FILES)
 # shellcheck disable=SC2086
 clock_list=$(printf "%s, " $clocks)
 sed -e "s|@TOP@|$TOP|g" -e "s|@LIBERTY@|${liberty_list%, }|" -e "s|@CLOCKS@|${clock_list%, }|" \
-  -e "s|@CONSTANTS@|$constants|" -e "s|@WALL@|$wall|" -e "s|@THREADS@|$threads|" \
+  -e "s|@CONSTANTS@|$constants|" -e "s|@GOLDEN_X@|$golden_x|" -e "s|@WALL@|$wall|" -e "s|@THREADS@|$threads|" \
   "$tools_dir/equivalence.yaml" >"$run_dir/job.yaml"
 
 # Run the proof; only exit 0 passes

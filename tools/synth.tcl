@@ -44,14 +44,8 @@ set_design_rules -same_polarity
 read_rtl -top $top {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
-# Hold the instantiated clock gates and clock multiplexers, which the
-# clock_gate and clock_mux wrappers name cell
-set kept_cells {}
-foreach cell [get_cells -quiet -hierarchical *.cell] {
-  if {[get_property $cell ref_name] in {sg13g2_slgcp_1 sg13g2_mux2_2}} {
-    lappend kept_cells $cell
-  }
-}
+# Hold the instantiated clock gates and clock multiplexers
+set kept_cells [get_cells -quiet -hierarchical -filter "ref_name == sg13g2_slgcp_1 || ref_name == sg13g2_mux2_2"]
 puts "synth: holding [llength $kept_cells] clock gate and clock multiplexer cells"
 if {[llength $kept_cells]} {
   set_dont_touch $kept_cells
