@@ -61,11 +61,11 @@ module detector_lane #(
   localparam int OUT_POS_FIRST  = BIT_OFFSET % 6;
 
   // The first schedule cycle leaves time to prefill the extrinsic words
-  localparam logic [5:0] CYCLE_START = 6'd12;
+  localparam logic [5:0] CYCLE_START = 6'd14;
   localparam logic signed [5:0] SLOT_FIRST = -6'sd1;
   localparam logic signed [5:0] SLOT_SHORT = 6'sd25;
   localparam logic signed [5:0] SLOT_DRAIN = 6'sd26;
-  localparam logic [5:0] FINISH_CYCLE = 6'd7;
+  localparam logic [5:0] FINISH_CYCLE = 6'd6;
 
   // Capture the detection set-up
   logic        start_q;
@@ -151,21 +151,22 @@ module detector_lane #(
   assign backward_next_bit = (cycle <= 6'd1) ? backward_top : backward_top - 5'(cycle - 6'd1);
   assign output_step       = backward_step & (slot >= 6'sd1 + 6'(LANE));
 
-  // Request tokens run 11 cycles ahead of the forward steps they feed
+  // Request tokens run 10 cycles ahead of the forward steps they feed: 4 to
+  // the front step and 6 through the regenerator and matched filter
   logic token;
   logic token_window;
 
   always_comb begin
     if (slot == SLOT_FIRST) begin
-      token_window = cycle >= 6'd15;
+      token_window = cycle >= 6'd17;
     end else if (slot == 6'sd24) begin
-      token_window = cycle <= 6'd21;
+      token_window = cycle <= 6'd23;
     end else begin
       token_window = (slot >= 6'sd0) & (slot <= 6'sd23);
     end
   end
 
-  assign token = running & token_window & (cycle != 6'd22) & (cycle != 6'd23);
+  assign token = running & token_window & (cycle != 6'd24) & (cycle != 6'd25);
 
   // Follow the pair of each token and the soft-value bit two ahead of it
   logic signed [11:0] pair;
@@ -364,7 +365,7 @@ module detector_lane #(
   // Regenerator, with the a-priori LLR and derotation index alongside
   logic             clean_valid;
   logic [1:0][17:0] clean_samples;
-  logic [3:0][7:0]  side_delay;
+  logic [2:0][7:0]  side_delay;
 
   regenerator regen (
     .clk         (clk),
@@ -388,7 +389,7 @@ module detector_lane #(
     if (!rst_n) begin
       side_delay <= '0;
     end else begin
-      side_delay <= {side_delay[2:0], {apriori, front.rotation}};
+      side_delay <= {side_delay[1:0], {apriori, front.rotation}};
     end
   end
 
@@ -403,34 +404,12 @@ module detector_lane #(
     .gain_self   (gain_self_q),
     .valid       (clean_valid),
     .samples     (clean_samples),
-    .rotation    (side_delay[3][1:0]),
-    .apriori     (side_delay[3][7:2]),
+    .rotation    (side_delay[2][1:0]),
+    .apriori     (side_delay[2][7:2]),
     .out_valid   (branch_valid),
     .out_branch  (branch_input),
     .out_apriori (branch_apriori)
   );
-
-  // Branch metrics u + c, u - c, -u - c, -u + c
-  function automatic logic [3:0][7:0] branches(input logic [6:0] u, input logic [3:0] c);
-    logic signed [7:0] value;
-    logic signed [7:0] coefficient;
-    logic [3:0][7:0]   result;
-    value       = 8'(signed'(u));
-    coefficient = 8'(c);
-    result[0]   = value + coefficient;
-    result[1]   = value - coefficient;
-    result[2]   = -value - coefficient;
-    result[3]   = -value + coefficient;
-    return result;
-  endfunction
-
-  function automatic logic [3:0][9:0] widen(input logic [3:0][7:0] branch);
-    logic [3:0][9:0] result;
-    for (int b = 0; b < 4; b++) begin
-      result[b] = 10'(signed'(branch[b]));
-    end
-    return result;
-  endfunction
 
   // Keep the window's branch inputs, written in alternate directions
   logic [4:0]  buffer_write_address;
@@ -438,8 +417,8 @@ module detector_lane #(
   logic [12:0] buffer_read_data;
   logic        buffer_write;
 
-  assign buffer_write         = branch_valid & forward_slot & (cycle >= 6'd1) & (cycle <= 6'd32);
-  assign buffer_write_address = slot[0] ? 5'd31 - 5'(cycle - 6'd1) : 5'(cycle - 6'd1);
+  assign buffer_write         = branch_valid & forward_step;
+  assign buffer_write_address = slot[0] ? 5'd31 - forward_index : forward_index;
   assign buffer_read_address  = slot[0] ? backward_next_bit : 5'd31 - backward_next_bit;
 
   branch_buffer buffer (
@@ -452,18 +431,15 @@ module detector_lane #(
     .read_data     (buffer_read_data)
   );
 
-  logic [3:0][7:0] forward_branch;
-  logic [3:0][7:0] backward_branch;
-  logic [5:0]      backward_apriori;
+  logic [6:0] backward_input;
+  logic [5:0] backward_apriori;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      forward_branch   <= '0;
-      backward_branch  <= '0;
+      backward_input   <= '0;
       backward_apriori <= '0;
     end else begin
-      forward_branch   <= branches(branch_input, isi_q);
-      backward_branch  <= branches(buffer_read_data[6:0], isi_q);
+      backward_input   <= buffer_read_data[6:0];
       backward_apriori <= buffer_read_data[12:7];
     end
   end
@@ -483,22 +459,24 @@ module detector_lane #(
   assign beta_load_metric = beta_zero ? '0 : {saved_metric[29:20], saved_metric[19:10], saved_metric[9:0], 10'd0};
 
   forward_recursion forward (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .clear  (start_q),
-    .step   (forward_step),
-    .branch (widen(forward_branch)),
-    .metric (alpha)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .clear        (start_q),
+    .step         (forward_step),
+    .branch_input (branch_input),
+    .isi          (isi_q),
+    .metric       (alpha)
   );
 
   backward_recursion backward (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .load        (beta_load),
-    .load_metric (beta_load_metric),
-    .step        (backward_step),
-    .branch      (widen(backward_branch)),
-    .metric      (beta)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .load         (beta_load),
+    .load_metric  (beta_load_metric),
+    .step         (backward_step),
+    .branch_input (backward_input),
+    .isi          (isi_q),
+    .metric       (beta)
   );
 
   // Normalize a metric set for storing: m(s) - m(0) for s = 1, 2, 3
@@ -676,19 +654,20 @@ module detector_lane #(
   llr_unit #(
     .TAG_WIDTH (OUTPUT_TAG_WIDTH)
   ) output_llr (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .kind       (kind_q),
-    .first_pass (first_pass_q),
-    .valid      (output_step),
-    .alpha      (backward_bit[0] ? window_read[59:30] : window_read[29:0]),
-    .beta       (beta),
-    .branch     (backward_branch),
-    .apriori    (backward_apriori),
-    .tag        (output_tag),
-    .out_valid  (out_valid),
-    .out_value  (out_value),
-    .out_tag    (out_tag)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .kind         (kind_q),
+    .first_pass   (first_pass_q),
+    .isi          (isi_q),
+    .valid        (output_step),
+    .alpha        (backward_bit[0] ? window_read[59:30] : window_read[29:0]),
+    .beta         (beta),
+    .branch_input (backward_input),
+    .apriori      (backward_apriori),
+    .tag          (output_tag),
+    .out_valid    (out_valid),
+    .out_value    (out_value),
+    .out_tag      (out_tag)
   );
 
   assign app_write       = out_tag.app;
@@ -712,8 +691,7 @@ module detector_lane #(
   logic       branch_expected;
 
   assign window_accesses = 3'(forward_write) + 3'(backward_read) + 3'(saved_read) + 3'(saved_write) + 3'(handoff_store);
-  assign branch_expected = running & (((slot == SLOT_FIRST) & (cycle >= 6'd26) & (cycle <= 6'd32))
-                                      | (forward_slot & (cycle >= 6'd1) & (cycle <= 6'd32)));
+  assign branch_expected = running & (((slot == SLOT_FIRST) & (cycle >= 6'd27)) | forward_step);
 
   always @(posedge clk) begin
     if (rst_n) begin

@@ -47,17 +47,38 @@ module extrinsic_port (
     end
   end
 
+  logic read_enable_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_enable_q <= 1'b0;
+    end else if (start) begin
+      read_enable_q <= read_enable;
+    end
+  end
+
+  // Note each arrival, so that the prefill moves the first word on
+  logic word_arrived;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_arrived <= 1'b0;
+    end else begin
+      word_arrived <= x_read_valid;
+    end
+  end
+
+  assign prefill_move = prefill_pending & word_arrived;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       prefill_pending    <= 1'b0;
-      prefill_move       <= 1'b0;
       current_word       <= '0;
       previous_extrinsic <= '0;
     end else begin
-      prefill_move <= prefill_pending & x_read_valid;
       if (start) begin
         prefill_pending <= read_enable;
-      end else if (x_read_valid) begin
+      end else if (prefill_move) begin
         prefill_pending <= 1'b0;
       end
       if (move | prefill_move) begin
@@ -165,13 +186,27 @@ module extrinsic_port (
     end
   end
 
-  // Load the request register, reads first
+  // Load the request register, reads first. The port is granted on every
+  // other cycle, so a request is known taken one cycle after x_ready and is
+  // never taken twice.
+  logic           x_granted;
+  logic           request_fresh;
   logic           request_free;
   logic [5:0]     request_value [6];
   logic [5:0]     request_mask_extrinsic;
   logic [5:0]     request_mask_soft;
 
-  assign request_free = ~x_request | x_ready;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      x_granted     <= 1'b0;
+      request_fresh <= 1'b0;
+    end else begin
+      x_granted     <= x_ready;
+      request_fresh <= issue_read | issue_write;
+    end
+  end
+
+  assign request_free = ~x_request | (x_granted & ~request_fresh);
   assign issue_read   = request_free & (reads_owed != 2'd0);
   assign issue_write  = request_free & (reads_owed == 2'd0) & (queue_count != 2'd0);
 
@@ -213,11 +248,29 @@ module extrinsic_port (
     end
   end
 
-  assign idle = ~x_request & (queue_count == 2'd0) & (collected_mask == 6'd0) & (reads_owed == 2'd0);
+  assign idle = request_free & (queue_count == 2'd0) & (collected_mask == 6'd0) & (reads_owed == 2'd0);
+
+  // Each read word is used once, and is there before its move
+  logic next_full;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_full <= 1'b0;
+    end else if (start) begin
+      next_full <= 1'b0;
+    end else if (x_read_valid) begin
+      next_full <= 1'b1;
+    end else if (move | prefill_move) begin
+      next_full <= 1'b0;
+    end
+  end
 
   // Neither queue nor owed reads may overflow
   always @(posedge clk) begin
     if (rst_n) begin
+      port_alternates: assert (!(x_ready && x_granted));
+      word_ready_at_move: assert (!(move && read_enable_q && (!next_full || prefill_pending || prefill_move)));
+      word_not_overwritten: assert (!(x_read_valid && next_full && !move && !prefill_move));
       queue_overflow: assert (!(push && !issue_write && queue_count == 2'd2));
       reads_overflow: assert (!(read_due && !issue_read && reads_owed == 2'd3));
     end

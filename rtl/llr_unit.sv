@@ -7,10 +7,11 @@ module llr_unit #(
   input  logic                 rst_n,
   input  logic                 kind,
   input  logic                 first_pass,
+  input  logic [3:0]           isi,
   input  logic                 valid,
   input  logic [29:0]          alpha,
   input  logic [3:0][9:0]      beta,
-  input  logic [3:0][7:0]      branch,
+  input  logic [6:0]           branch_input,
   input  logic [5:0]           apriori,
   input  logic [TAG_WIDTH-1:0] tag,
   output logic                 out_valid,
@@ -18,111 +19,85 @@ module llr_unit #(
   output logic [TAG_WIDTH-1:0] out_tag
 );
 
-  // Capture the normalized metrics of both sides
-  logic                 valid_0;
-  logic [TAG_WIDTH-1:0] tag_0;
-  logic [3:1][9:0]      alpha_0;
-  logic [3:1][9:0]      beta_0;
-  logic [3:0][7:0]      branch_0;
-  logic [5:0]           apriori_0;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      valid_0   <= 1'b0;
-      tag_0     <= '0;
-      alpha_0   <= '0;
-      beta_0    <= '0;
-      branch_0  <= '0;
-      apriori_0 <= '0;
-    end else begin
-      valid_0   <= valid;
-      tag_0     <= tag;
-      alpha_0   <= alpha;
-      beta_0[1] <= beta[1] - beta[0];
-      beta_0[2] <= beta[2] - beta[0];
-      beta_0[3] <= beta[3] - beta[0];
-      branch_0  <= branch;
-      apriori_0 <= apriori;
-    end
-  end
-
-  // Sum the eight transitions, state 0 of each side being zero
-  logic signed [11:0] a1, a2, a3, b1, b2, b3;
-  logic signed [11:0] g00, g01, g10, g11;
-  assign a1  = 12'(signed'(alpha_0[1]));
-  assign a2  = 12'(signed'(alpha_0[2]));
-  assign a3  = 12'(signed'(alpha_0[3]));
-  assign b1  = 12'(signed'(beta_0[1]));
-  assign b2  = 12'(signed'(beta_0[2]));
-  assign b3  = 12'(signed'(beta_0[3]));
-  assign g00 = 12'(signed'(branch_0[0]));
-  assign g01 = 12'(signed'(branch_0[1]));
-  assign g10 = 12'(signed'(branch_0[2]));
-  assign g11 = 12'(signed'(branch_0[3]));
-
-  logic                     valid_1;
-  logic [TAG_WIDTH-1:0]     tag_1;
-  logic [5:0]               apriori_1;
   typedef logic signed [11:0] sum_t;
-  sum_t [7:0]               sum_1;
+
+  function automatic sum_t maximum(input sum_t x, input sum_t y);
+    return (x < y) ? y : x;
+  endfunction
+
+  // Candidates of each bit value without the branch input, which is added
+  // last: zero holds u + c + ..., one holds -u - c + ..., and A(0) = B(0) = 0
+  logic [9:0] beta_1, beta_2, beta_3;
+  sum_t       a1, a2, a3, b1, b2, b3, c;
+
+  assign beta_1 = beta[1] - beta[0];
+  assign beta_2 = beta[2] - beta[0];
+  assign beta_3 = beta[3] - beta[0];
+  assign a1     = 12'(signed'(alpha[9:0]));
+  assign a2     = 12'(signed'(alpha[19:10]));
+  assign a3     = 12'(signed'(alpha[29:20]));
+  assign b1     = 12'(signed'(beta_1));
+  assign b2     = 12'(signed'(beta_2));
+  assign b3     = 12'(signed'(beta_3));
+  assign c      = 12'(isi);
+
+  // Keep the better of each pair of candidates
+  logic                 valid_1;
+  logic [TAG_WIDTH-1:0] tag_1;
+  logic [6:0]           branch_1;
+  logic [5:0]           apriori_1;
+  sum_t                 zero_low, zero_high, one_low, one_high;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_1   <= 1'b0;
       tag_1     <= '0;
+      branch_1  <= '0;
       apriori_1 <= '0;
-      sum_1     <= '0;
+      zero_low  <= '0;
+      zero_high <= '0;
+      one_low   <= '0;
+      one_high  <= '0;
     end else begin
-      valid_1   <= valid_0;
-      tag_1     <= tag_0;
-      apriori_1 <= apriori_0;
-      sum_1[0]  <= g00;
-      sum_1[1]  <= a1 + g01;
-      sum_1[2]  <= a2 + g00 + b1;
-      sum_1[3]  <= a3 + g01 + b1;
-      sum_1[4]  <= g10 + b2;
-      sum_1[5]  <= a1 + g11 + b2;
-      sum_1[6]  <= a2 + g10 + b3;
-      sum_1[7]  <= a3 + g11 + b3;
+      valid_1   <= valid;
+      tag_1     <= tag;
+      branch_1  <= branch_input;
+      apriori_1 <= apriori;
+      zero_low  <= maximum(c, a1 - c);
+      zero_high <= maximum(a2 + b1 + c, a3 + b1 - c);
+      one_low   <= maximum(b2 - c, a1 + b2 + c);
+      one_high  <= maximum(a2 + b3 - c, a3 + b3 + c);
     end
   end
 
-  // Take the best transition for each value of the bit
-  function automatic logic signed [11:0] maximum(input logic signed [11:0] x, input logic signed [11:0] y);
-    return (x < y) ? y : x;
-  endfunction
-
+  // The LLR is 2u plus the difference of the two best candidates
   logic                 valid_2;
   logic [TAG_WIDTH-1:0] tag_2;
   logic [5:0]           apriori_2;
-  logic signed [11:0]   best_zero;
-  logic signed [11:0]   best_one;
+  logic signed [12:0]   llr;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_2   <= 1'b0;
       tag_2     <= '0;
       apriori_2 <= '0;
-      best_zero <= '0;
-      best_one  <= '0;
+      llr       <= '0;
     end else begin
       valid_2   <= valid_1;
       tag_2     <= tag_1;
       apriori_2 <= apriori_1;
-      best_zero <= maximum(maximum(sum_1[0], sum_1[1]), maximum(sum_1[2], sum_1[3]));
-      best_one  <= maximum(maximum(sum_1[4], sum_1[5]), maximum(sum_1[6], sum_1[7]));
+      llr       <= 13'(maximum(zero_low, zero_high)) - 13'(maximum(one_low, one_high))
+                 + 13'(signed'({branch_1, 1'b0}));
     end
   end
 
   // Quantize the LLR for the store of its kind
-  logic signed [12:0] llr;
   logic signed [12:0] extrinsic_full;
   logic signed [10:0] soft_full;
   logic signed [11:0] extrinsic_shifted;
   logic [5:0]         soft_value;
   logic [5:0]         extrinsic_value;
 
-  assign llr               = 13'(best_zero) - 13'(best_one);
   assign extrinsic_full    = llr - 13'(signed'({apriori_2, 1'b0}));
   assign extrinsic_shifted = 12'(extrinsic_full >>> 1);
 

@@ -15,7 +15,6 @@ module matched_filter (
 
   typedef logic signed [8:0]  clean_t;
   typedef logic signed [13:0] filtered_t;
-  typedef logic signed [21:0] product_t;
 
   // Hold the five older samples of the seven taps, per rail
   clean_t [1:0][4:0] taps;
@@ -49,79 +48,75 @@ module matched_filter (
     end
   end
 
-  logic            valid_0;
-  filtered_t [1:0] filtered_0;
-  logic [1:0]      rotation_0;
-  logic [5:0]      apriori_0;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      valid_0    <= 1'b0;
-      filtered_0 <= '0;
-      rotation_0 <= '0;
-      apriori_0  <= '0;
-    end else begin
-      valid_0    <= valid;
-      filtered_0 <= filtered;
-      rotation_0 <= rotation;
-      apriori_0  <= apriori;
-    end
-  end
-
-  // Derotate by j^-n and weight with the detected gain
+  // Derotate by j^-n
   filtered_t derotated_real, derotated_imag;
 
   always_comb begin
-    case (rotation_0)
+    case (rotation)
       2'd0: begin
-        derotated_real = filtered_0[0];
-        derotated_imag = filtered_0[1];
+        derotated_real = filtered[0];
+        derotated_imag = filtered[1];
       end
       2'd1: begin
-        derotated_real = filtered_0[1];
-        derotated_imag = -filtered_0[0];
+        derotated_real = filtered[1];
+        derotated_imag = -filtered[0];
       end
       2'd2: begin
-        derotated_real = -filtered_0[0];
-        derotated_imag = -filtered_0[1];
+        derotated_real = -filtered[0];
+        derotated_imag = -filtered[1];
       end
       default: begin
-        derotated_real = -filtered_0[1];
-        derotated_imag = filtered_0[0];
+        derotated_real = -filtered[1];
+        derotated_imag = filtered[0];
       end
     endcase
   end
 
+  logic      valid_0;
+  filtered_t derotated_0_real, derotated_0_imag;
+  logic [5:0] apriori_0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_0          <= 1'b0;
+      derotated_0_real <= '0;
+      derotated_0_imag <= '0;
+      apriori_0        <= '0;
+    end else begin
+      valid_0          <= valid;
+      derotated_0_real <= derotated_real;
+      derotated_0_imag <= derotated_imag;
+      apriori_0        <= apriori;
+    end
+  end
+
+  // Weight with the detected gain
   logic signed [7:0] gain_real, gain_imag;
   assign gain_real = signed'(gain_self[7:0]);
   assign gain_imag = signed'(gain_self[15:8]);
 
-  logic       valid_1;
-  product_t   product_real, product_imag;
-  logic [5:0] apriori_1;
+  logic               valid_1;
+  logic signed [22:0] correlation;
+  logic [5:0]         apriori_1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      valid_1      <= 1'b0;
-      product_real <= '0;
-      product_imag <= '0;
-      apriori_1    <= '0;
+      valid_1     <= 1'b0;
+      correlation <= '0;
+      apriori_1   <= '0;
     end else begin
-      valid_1      <= valid_0;
-      product_real <= 22'(gain_real * derotated_real);
-      product_imag <= 22'(gain_imag * derotated_imag);
-      apriori_1    <= apriori_0;
+      valid_1     <= valid_0;
+      correlation <= 23'(gain_real * derotated_0_real) + 23'(gain_imag * derotated_0_imag);
+      apriori_1   <= apriori_0;
     end
   end
 
   // Scale, saturate and add the a-priori term
-  logic signed [22:0] correlation;
   logic signed [13:0] scaled;
   logic signed [6:0]  metric;
   logic signed [8:0]  branch_full;
 
-  assign correlation = 23'(product_real) + 23'(product_imag);
-  assign scaled      = 14'(correlation >>> organza_pkg::SCALE_MATCHED);
+  assign scaled = 14'(correlation >>> organza_pkg::SCALE_MATCHED);
 
   always_comb begin
     if (scaled > 14'sd63) begin

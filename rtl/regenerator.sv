@@ -20,71 +20,54 @@ module regenerator (
 
   typedef logic signed [6:0]  rebuilt_t;
   typedef logic signed [7:0]  sample_t;
-  typedef logic signed [15:0] scaled_t;
+  typedef logic signed [8:0]  scaled_t;
 
-  // Capture the pair and shift its soft value in
-  logic             valid_0;
-  logic [31:0]      samples_0;
-  logic             outside_0;
-  logic             odd_0;
-  logic             correlate_0;
-  logic [3:0][3:0]  window;
+  // Rail values of bits p - 1, p and p + 1, before the new one of p + 2
+  logic [2:0][3:0] window;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window <= '0;
+    end else if (step) begin
+      window <= {rail_soft, window[2:1]};
+    end
+  end
+
+  // Rebuild the pair 2p, 2p + 1 with the pulse taps 2 5 2 and 1 4 4 1
+  rebuilt_t v_before, v_centre, v_after, v_next;
+  rebuilt_t centre_even, side_even, centre_odd, side_odd;
+
+  assign v_before    = 7'(signed'(window[0]));
+  assign v_centre    = 7'(signed'(window[1]));
+  assign v_after     = 7'(signed'(window[2]));
+  assign v_next      = 7'(signed'(rail_soft));
+  assign centre_even = 7'sd5 * v_centre;
+  assign side_even   = 7'sd2 * (v_before + v_after);
+  assign centre_odd  = 7'sd4 * v_centre + v_next;
+  assign side_odd    = v_before + 7'sd4 * v_after;
+
+  logic                valid_0;
+  logic [31:0]         samples_0;
+  logic                outside_0;
+  logic                correlate_0;
+  rebuilt_t [1:0][1:0] rebuilt_0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_0     <= 1'b0;
       samples_0   <= '0;
       outside_0   <= 1'b0;
-      odd_0       <= 1'b0;
       correlate_0 <= 1'b0;
-      window      <= '0;
+      rebuilt_0   <= '0;
     end else begin
       valid_0     <= step;
-      if (step) begin
-        samples_0   <= samples;
-        outside_0   <= outside;
-        odd_0       <= odd;
-        correlate_0 <= correlate;
-        window      <= {rail_soft, window[3:1]};
-      end
-    end
-  end
-
-  // Rebuild the pair from the rail values of bits p - 1 to p + 2
-  logic signed [6:0] v_before, v_centre, v_after, v_next;
-  logic signed [6:0] centre_even, side_even, centre_odd, side_odd;
-
-  assign v_before    = 7'(signed'(window[0]));
-  assign v_centre    = 7'(signed'(window[1]));
-  assign v_after     = 7'(signed'(window[2]));
-  assign v_next      = 7'(signed'(window[3]));
-  assign centre_even = 7'sd5 * v_centre;
-  assign side_even   = 7'sd2 * (v_before + v_after);
-  assign centre_odd  = 7'sd4 * v_centre + v_next;
-  assign side_odd    = v_before + 7'sd4 * v_after;
-
-  logic                   valid_1;
-  logic [31:0]            samples_1;
-  logic                   outside_1;
-  logic                   correlate_1;
-  rebuilt_t [1:0][1:0]    rebuilt_1;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      valid_1     <= 1'b0;
-      samples_1   <= '0;
-      outside_1   <= 1'b0;
-      correlate_1 <= 1'b0;
-      rebuilt_1   <= '0;
-    end else begin
-      valid_1     <= valid_0;
-      samples_1   <= samples_0;
-      outside_1   <= outside_0;
-      correlate_1 <= correlate_0 & valid_0;
-      rebuilt_1[0][0] <= odd_0 ? side_even : centre_even;
-      rebuilt_1[0][1] <= odd_0 ? centre_even : side_even;
-      rebuilt_1[1][0] <= odd_0 ? side_odd : centre_odd;
-      rebuilt_1[1][1] <= odd_0 ? centre_odd : side_odd;
+      samples_0   <= samples;
+      outside_0   <= outside;
+      correlate_0 <= correlate & step;
+      rebuilt_0[0][0] <= odd ? side_even : centre_even;
+      rebuilt_0[0][1] <= odd ? centre_even : side_even;
+      rebuilt_0[1][0] <= odd ? side_odd : centre_odd;
+      rebuilt_0[1][1] <= odd ? centre_odd : side_odd;
     end
   end
 
@@ -99,12 +82,12 @@ module regenerator (
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
-      sample_i[k]  = signed'(samples_1[16 * k +: 8]);
-      sample_q[k]  = signed'(samples_1[16 * k + 8 +: 8]);
-      rebuilt_i[k] = rebuilt_1[k][0];
-      rebuilt_q[k] = rebuilt_1[k][1];
-      scaled_i[k]  = 16'(gain_real * rebuilt_i[k]) - 16'(gain_imag * rebuilt_q[k]);
-      scaled_q[k]  = 16'(gain_real * rebuilt_q[k]) + 16'(gain_imag * rebuilt_i[k]);
+      sample_i[k]  = signed'(samples_0[16 * k +: 8]);
+      sample_q[k]  = signed'(samples_0[16 * k + 8 +: 8]);
+      rebuilt_i[k] = rebuilt_0[k][0];
+      rebuilt_q[k] = rebuilt_0[k][1];
+      scaled_i[k]  = 9'((16'(gain_real * rebuilt_i[k]) - 16'(gain_imag * rebuilt_q[k])) >>> 6);
+      scaled_q[k]  = 9'((16'(gain_real * rebuilt_q[k]) + 16'(gain_imag * rebuilt_i[k])) >>> 6);
     end
   end
 
@@ -117,39 +100,36 @@ module regenerator (
   assign term_energy = 14'(rebuilt_i[0] * rebuilt_i[0]) + 14'(rebuilt_q[0] * rebuilt_q[0])
                      + 14'(rebuilt_i[1] * rebuilt_i[1]) + 14'(rebuilt_q[1] * rebuilt_q[1]);
 
-  logic                    valid_2;
-  logic [31:0]             samples_2;
-  logic                    outside_2;
-  logic                    correlate_2;
-  scaled_t [1:0]           scaled_2_i, scaled_2_q;
-  logic signed [16:0]      term_real_2, term_imag_2;
-  logic        [13:0]      term_energy_2;
+  logic               valid_1;
+  logic [31:0]        samples_1;
+  logic               outside_1;
+  scaled_t [1:0]      scaled_1_i, scaled_1_q;
+  logic signed [16:0] term_real_1, term_imag_1;
+  logic        [13:0] term_energy_1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      valid_2       <= 1'b0;
-      samples_2     <= '0;
-      outside_2     <= 1'b0;
-      correlate_2   <= 1'b0;
-      scaled_2_i    <= '0;
-      scaled_2_q    <= '0;
-      term_real_2   <= '0;
-      term_imag_2   <= '0;
-      term_energy_2 <= '0;
+      valid_1       <= 1'b0;
+      samples_1     <= '0;
+      outside_1     <= 1'b0;
+      scaled_1_i    <= '0;
+      scaled_1_q    <= '0;
+      term_real_1   <= '0;
+      term_imag_1   <= '0;
+      term_energy_1 <= '0;
     end else begin
-      valid_2       <= valid_1;
-      samples_2     <= samples_1;
-      outside_2     <= outside_1;
-      correlate_2   <= correlate_1;
-      scaled_2_i    <= scaled_i;
-      scaled_2_q    <= scaled_q;
-      term_real_2   <= term_real;
-      term_imag_2   <= term_imag;
-      term_energy_2 <= term_energy;
+      valid_1       <= valid_0;
+      samples_1     <= samples_0;
+      outside_1     <= outside_0;
+      scaled_1_i    <= scaled_i;
+      scaled_1_q    <= scaled_q;
+      term_real_1   <= correlate_0 ? term_real : '0;
+      term_imag_1   <= correlate_0 ? term_imag : '0;
+      term_energy_1 <= correlate_0 ? term_energy : '0;
     end
   end
 
-  // Accumulate the lane's correlation sums
+  // Accumulate the lane's correlation sums; terms outside the lane's samples are zero
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       corr_real <= '0;
@@ -159,20 +139,20 @@ module regenerator (
       corr_real <= '0;
       corr_imag <= '0;
       energy    <= '0;
-    end else if (correlate_2) begin
-      corr_real <= corr_real + 26'(term_real_2);
-      corr_imag <= corr_imag + 26'(term_imag_2);
-      energy    <= energy + 23'(term_energy_2);
+    end else begin
+      corr_real <= corr_real + 26'(term_real_1);
+      corr_imag <= corr_imag + 26'(term_imag_1);
+      energy    <= energy + 23'(term_energy_1);
     end
   end
 
   // Subtract the rebuilt signal, zero outside the frame
-  function automatic logic [8:0] clean(input logic signed [7:0] sample, input logic signed [15:0] scaled);
-    logic signed [10:0] difference;
-    difference = 11'(sample) - 11'(scaled >>> 6);
-    if (difference > 11'sd255) begin
+  function automatic logic [8:0] clean(input sample_t sample, input scaled_t scaled);
+    logic signed [9:0] difference;
+    difference = 10'(sample) - 10'(scaled);
+    if (difference > 10'sd255) begin
       return 9'd255;
-    end else if (difference < -11'sd255) begin
+    end else if (difference < -10'sd255) begin
       return -9'sd255;
     end else begin
       return 9'(difference);
@@ -184,13 +164,13 @@ module regenerator (
       out_valid   <= 1'b0;
       out_samples <= '0;
     end else begin
-      out_valid <= valid_2;
+      out_valid <= valid_1;
       for (int k = 0; k < 2; k++) begin
-        if (outside_2) begin
+        if (outside_1) begin
           out_samples[k] <= '0;
         end else begin
-          out_samples[k][8:0]  <= clean(signed'(samples_2[16 * k +: 8]), scaled_2_i[k]);
-          out_samples[k][17:9] <= clean(signed'(samples_2[16 * k + 8 +: 8]), scaled_2_q[k]);
+          out_samples[k][8:0]  <= clean(signed'(samples_1[16 * k +: 8]), scaled_1_i[k]);
+          out_samples[k][17:9] <= clean(signed'(samples_1[16 * k + 8 +: 8]), scaled_1_q[k]);
         end
       end
     end

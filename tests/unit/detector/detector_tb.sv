@@ -182,10 +182,10 @@ module detector_tb;
 
   task automatic check_branch(int l, logic valid, logic signed [5:0] slot, logic [5:0] cycle, logic [6:0] value);
     int n;
-    if (!valid || slot < 0 || slot > 24) begin
+    if (!valid || slot < 0 || slot > 24 || cycle < 2) begin
       return;
     end
-    n = 32 * int'(slot) + int'(cycle) - 1 + ((l == 0) ? 0 : 752);
+    n = 32 * int'(slot) + int'(cycle) - 2 + ((l == 0) ? 0 : 752);
     if (n >= lane_end(l)) begin
       return;
     end
