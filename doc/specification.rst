@@ -432,16 +432,20 @@ detector_lane               frame_store                 sample_read, sample_word
 frame_store                 detector_lane               sample_valid, sample_data[63:0]
 detector_lane               extrinsic_store             x_request, x_write, x_word[7:0],                 up to 4
                                                         x_write_data[63:0], x_write_mask[63:0]
-extrinsic_store             detector_lane               x_ready, x_read_valid, x_read_data[63:0]
+                                                        (one of each per lane at the store)
+extrinsic_store             detector_lane               x_ready (per lane, high on alternate cycles),
+                                                        x_read_valid (per lane), x_read_data[63:0]
 detector_lane               app_store                   app_read, app_read_bit[10:0]                     3
 app_store                   detector_lane               app_read_valid, app_read_value[7:0]
 detector_lane               app_store                   app_write, app_write_bit[10:0],
                                                         app_write_value[7:0]
-detector_lane 1             detector_lane 0             handoff_valid, handoff_metric[29:0]
+detector_lane 1             detector_lane 0             handoff_valid, handoff_metric[29:0] (lane 0's
+                                                        handoff_in_valid, handoff_in_metric[29:0])
 pass_sequencer              detector_lane               start, kind, first_pass, cancel,
                                                         gain_self[15:0], gain_other[15:0], isi[3:0]
-detector_lane               pass_sequencer,             done, corr_real[25:0], corr_imag[25:0],
-                            gain_estimator              energy[22:0]
+detector_lane               pass_sequencer,             done (one-cycle pulse, both lanes together),
+                            gain_estimator              corr_real[25:0], corr_imag[25:0],
+                                                        energy[22:0]
 pass_sequencer              gain_estimator              load_seeds, seeds, update_desired,
                                                         update_interferer
 gain_estimator              pass_sequencer              gain_desired[15:0], gain_interferer[15:0],

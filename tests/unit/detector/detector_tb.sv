@@ -230,8 +230,16 @@ module detector_tb;
   int last_request = 0;
   int margin_least = 1000;
 
+  int queue_most = 0;
+
   always @(posedge clk) begin
     clock_count++;
+    if (int'(lane0.port.queue_count) > queue_most) begin
+      queue_most = int'(lane0.port.queue_count);
+    end
+    if (int'(lane1.port.queue_count) > queue_most) begin
+      queue_most = int'(lane1.port.queue_count);
+    end
     if (x_request != 2'b00) begin
       last_request = clock_count;
     end
@@ -397,6 +405,7 @@ module detector_tb;
 
     $display("FIGURE detection_cycles %0d", longest);
     $display("FIGURE drain_margin_cycles %0d", margin_least);
+    $display("FIGURE write_queue_most %0d", queue_most);
     if (errors == 0) begin
       $display("PASS %0d detections, %0d output bits compared", detection_count, total_bits);
     end else begin
