@@ -35,21 +35,20 @@ set_false_path -hold -from [get_clocks sample_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks sample_clk]
 
 # Scan chains
+# A chain end carries data only in the test modes. With scan_en low no
+# register samples scan_in, and scan_out follows a register that nothing reads
+# in this mode, so a stitched end is timed as an asynchronous port: bounded to
+# one core period, with no hold check. A false path would leave the first flop
+# of each chain with no constraint at all. Unstitched ends reach no register.
 foreach port [get_ports {scan_in* scan_out*}] {
-  set clock [port_clock $port ""]
-  if {$clock eq ""} {
+  if {[port_clock $port ""] eq ""} {
     continue
   }
-
-  # Time the stitched chain end against its clock, then release it
-  set_port_budget $clock 0.0 $port
-
-  # A stitched chain end carries data only in the test modes. With scan_en
-  # low no register samples scan_in, and scan_out follows a register that
-  # nothing reads in this mode.
   if {[get_property $port direction] eq "input"} {
-    set_false_path -from $port
+    set_max_delay 7.14 -ignore_clock_latency -from $port
+    set_false_path -hold -from $port
   } else {
-    set_false_path -to $port
+    set_max_delay 7.14 -ignore_clock_latency -to $port
+    set_false_path -hold -to $port
   }
 }
