@@ -96,7 +96,7 @@ module detector_tb;
   // Vectors
   string       folder;
   int          detection_count;
-  int          setup [DETECTIONS_MAX][12];
+  int          setup [DETECTIONS_MAX][13];
   logic [63:0] frame [768];
   logic [7:0]  posterior [BITS];
   logic [5:0]  expected_output [BITS];
@@ -234,10 +234,10 @@ module detector_tb;
 
   always @(posedge clk) begin
     clock_count++;
-    if (int'(lane0.port.queue_count) > queue_most) begin
+    if (rst_n && int'(lane0.port.queue_count) > queue_most) begin
       queue_most = int'(lane0.port.queue_count);
     end
-    if (int'(lane1.port.queue_count) > queue_most) begin
+    if (rst_n && int'(lane1.port.queue_count) > queue_most) begin
       queue_most = int'(lane1.port.queue_count);
     end
     if (x_request != 2'b00) begin
@@ -302,14 +302,11 @@ module detector_tb;
     end
     void'($fscanf(file, "%d", detection_count));
     for (int d = 0; d < detection_count; d++) begin
-      for (int i = 0; i < 12; i++) begin
+      for (int i = 0; i < 13; i++) begin
         void'($fscanf(file, "%d", setup[d][i]));
       end
     end
     $fclose(file);
-    $readmemh({folder, "/frame.hex"}, frame);
-    soft_known = 1'b0;
-    extrinsic_known = 1'b0;
     total_bits = 0;
     longest = 0;
 
@@ -318,6 +315,12 @@ module detector_tb;
     repeat (4) @(posedge clk);
 
     for (int d = 0; d < detection_count; d++) begin
+      if (d == 0 || setup[d][0] != setup[d - 1][0]) begin
+        $display("frame %0d", setup[d][0]);
+        $readmemh($sformatf("%s/frame_%0d.hex", folder, setup[d][0]), frame);
+        soft_known = 1'b0;
+        extrinsic_known = 1'b0;
+      end
       $readmemh($sformatf("%s/posterior_%0d.hex", folder, d), posterior);
       $readmemh($sformatf("%s/output_%0d.hex", folder, d), expected_output);
       $readmemh($sformatf("%s/branch_%0d.hex", folder, d), expected_branch);
@@ -336,12 +339,12 @@ module detector_tb;
       // Vary the gap so that detections start on both phases of the store's port
       repeat (1 + d % 3) @(posedge clk);
       start      <= 1'b1;
-      kind       <= setup[d][0][0];
-      first_pass <= setup[d][1][0];
-      cancel     <= setup[d][2][0];
-      gain_self  <= 16'(setup[d][3]);
-      gain_other <= 16'(setup[d][4]);
-      isi        <= 4'(setup[d][5]);
+      kind       <= setup[d][1][0];
+      first_pass <= setup[d][2][0];
+      cancel     <= setup[d][3][0];
+      gain_self  <= 16'(setup[d][4]);
+      gain_other <= 16'(setup[d][5]);
+      isi        <= 4'(setup[d][6]);
       @(posedge clk);
       start <= 1'b0;
       cycles = 1;
@@ -373,11 +376,11 @@ module detector_tb;
       check_memories(d);
 
       for (int l = 0; l < 2; l++) begin
-        if ($signed(corr_real[l]) != setup[d][6 + 3 * l] || $signed(corr_imag[l]) != setup[d][7 + 3 * l]
-            || int'(energy[l]) != setup[d][8 + 3 * l]) begin
+        if ($signed(corr_real[l]) != setup[d][7 + 3 * l] || $signed(corr_imag[l]) != setup[d][8 + 3 * l]
+            || int'(energy[l]) != setup[d][9 + 3 * l]) begin
           $error("detection %0d lane %0d: sums %0d %0d %0d, model %0d %0d %0d", d, l,
                  $signed(corr_real[l]), $signed(corr_imag[l]), energy[l],
-                 setup[d][6 + 3 * l], setup[d][7 + 3 * l], setup[d][8 + 3 * l]);
+                 setup[d][7 + 3 * l], setup[d][8 + 3 * l], setup[d][9 + 3 * l]);
           errors++;
         end
       end

@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
 """Detector lane unit vectors from the reference model.
 
-Writes one folder per case with the frame words, and for every detection
-its set-up, the a-posteriori LLRs the lanes read, and the expected branch
-inputs, outputs, correlation sums and saved metric sets.
+Writes one folder per case with the words of each frame, and for every
+detection its frame and set-up, the a-posteriori LLRs the lanes read, and the
+expected branch inputs, outputs, correlation sums and saved metric sets.
 """
 
 import argparse
@@ -16,10 +16,13 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[3] / "model"))
 import organza_model as om  # noqa: E402
 
 CASES = {
-    # name: (seed, passes, interferer on, desired gain, interferer gain, noise, seeds)
-    "strong_interferer": (11, 4, True, (100, 20), (70, 200), 3.0, ((96, 0), (64, 0))),
-    "weak_interferer": (23, 3, True, (90, -30), (35, 100), 5.0, ((90, -30), (20, 20))),
-    "no_interferer": (37, 2, False, (80, 50), (0, 0), 8.0, ((80, 50), (64, 0))),
+    # name: frames, each (seed, passes, interferer on, desired gain, interferer gain, noise, gain seeds)
+    "strong_interferer": [(11, 4, True, (100, 20), (70, 200), 3.0, ((96, 0), (64, 0)))],
+    "weak_interferer": [(23, 3, True, (90, -30), (35, 100), 5.0, ((90, -30), (20, 20)))],
+    "no_interferer": [(37, 2, False, (80, 50), (0, 0), 8.0, ((80, 50), (64, 0)))],
+    # a second frame must start from zero saved sets whatever the first left
+    "two_frames": [(41, 2, True, (-60, 110), (90, -40), 4.0, ((-60, 110), (90, -40))),
+                   (43, 2, True, (127, -128), (-128, 60), 2.0, ((127, -128), (-128, 60)))],
 }
 
 
@@ -39,11 +42,10 @@ def frame(seed, interferer, gain_desired, gain_interferer, noise):
     return om.channel(signals, noise, rng)
 
 
-def run_case(name, folder):
-    seed, passes, interferer, gain_desired, gain_interferer, noise, seeds = CASES[name]
+def run_frame(number, frame_setup, folder, rows):
+    seed, passes, interferer, gain_desired, gain_interferer, noise, seeds = frame_setup
     sample_i, sample_q = frame(seed, interferer, gain_desired, gain_interferer, noise)
-    folder.mkdir(parents=True, exist_ok=True)
-    (folder / "frame.hex").write_text(hex_lines(om.frame_words(sample_i, sample_q), 64))
+    (folder / f"frame_{number}.hex").write_text(hex_lines(om.frame_words(sample_i, sample_q), 64))
 
     # Follow the model's pass loop, keeping what every detection saw
     estimate_desired, estimate_interferer = seeds
@@ -51,7 +53,6 @@ def run_case(name, folder):
     extrinsic = np.zeros(om.FRAME_BITS, dtype=np.int64)
     soft_interferer = None
     saved = {om.INTERFERER: om.zero_saved(), om.DESIRED: om.zero_saved()}
-    rows = []
     for index in range(passes):
         first = index == 0
         steps = []
@@ -69,15 +70,15 @@ def run_case(name, folder):
                 apriori = np.zeros(om.FRAME_BITS, dtype=np.int64) if first else om.sat_array(app - extrinsic, 6)
             detection = om.detect(kind, first, sample_i, sample_q, gain_self, gain_other, other, apriori, saved[kind])
             saved[kind] = detection.saved
-            number = len(rows)
-            (folder / f"posterior_{number}.hex").write_text(hex_lines(app, 8))
-            (folder / f"output_{number}.hex").write_text(hex_lines(detection.output, 6))
-            (folder / f"branch_{number}.hex").write_text(hex_lines(detection.branch, 7))
+            count = len(rows)
+            (folder / f"posterior_{count}.hex").write_text(hex_lines(app, 8))
+            (folder / f"output_{count}.hex").write_text(hex_lines(detection.output, 6))
+            (folder / f"branch_{count}.hex").write_text(hex_lines(detection.branch, 7))
             sets = [om.pack_metric_set(s) for s in detection.saved[0]] + [om.pack_metric_set(s) for s in detection.saved[1]]
-            (folder / f"saved_{number}.hex").write_text(hex_lines(sets, 30))
+            (folder / f"saved_{count}.hex").write_text(hex_lines(sets, 30))
             sums = [value for lane in detection.lanes for value in lane.correlation]
-            rows.append([kind, int(first), int(other is not None), om.gain_byte(gain_self), om.gain_byte(gain_other),
-                         detection.isi] + sums)
+            rows.append([number, kind, int(first), int(other is not None), om.gain_byte(gain_self),
+                         om.gain_byte(gain_other), detection.isi] + sums)
             if kind == om.INTERFERER:
                 estimate_desired = detection.gain_other
                 soft_interferer = np.array(detection.output, dtype=np.int64)
@@ -87,6 +88,12 @@ def run_case(name, folder):
                 extrinsic = np.array(detection.output, dtype=np.int64)
         app = om.decode(extrinsic, 2).app[-1]
 
+
+def run_case(name, folder):
+    folder.mkdir(parents=True, exist_ok=True)
+    rows = []
+    for number, frame_setup in enumerate(CASES[name]):
+        run_frame(number, frame_setup, folder, rows)
     lines = [f"{len(rows)}\n"] + [" ".join(str(v) for v in row) + "\n" for row in rows]
     (folder / "detections.txt").write_text("".join(lines))
     print(f"{name}: {len(rows)} detections written to {folder}")

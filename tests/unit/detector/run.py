@@ -26,6 +26,7 @@ def build(build_dir, jobs):
     sources = [str(SRAM_MODELS / name) for name in SRAM_SOURCES]
     sources += [str(ROOT / line.strip()) for line in (HERE / "files.f").read_text().splitlines() if line.strip()]
     command = ["verilator", "--binary", "--timing", "--assert", "-Wno-fatal", "-j", str(jobs),
+               "--x-assign", "unique", "--x-initial", "unique",
                "+define+FUNCTIONAL", "--Mdir", str(build_dir / "obj"), "--top-module", "detector_tb",
                "-o", "detector_tb"] + sources
     print("build detector_tb", flush=True)
@@ -36,8 +37,10 @@ def build(build_dir, jobs):
     return build_dir / "obj" / "detector_tb"
 
 
-def run(binary, vectors):
-    result = subprocess.run([str(binary), f"+vectors={vectors}", "+verilator+error+limit+100000"], cwd=ROOT,
+def run(binary, vectors, seed):
+    # Start every register and memory word from random values
+    result = subprocess.run([str(binary), f"+vectors={vectors}", "+verilator+error+limit+100000",
+                             "+verilator+rand+reset+2", f"+verilator+seed+{seed}"], cwd=ROOT,
                             capture_output=True, text=True, timeout=900)
     lines = result.stdout.splitlines() + result.stderr.splitlines()
     passed = result.returncode == 0 and any(line.startswith("PASS") for line in lines)
@@ -49,6 +52,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default=str(ROOT / "build" / "unit" / "detector"))
     parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
     build_dir = Path(args.build).resolve()
     vectors = build_dir / "vectors"
@@ -60,9 +64,9 @@ def main():
 
     failures = 0
     for case in sorted(path.name for path in vectors.iterdir() if path.is_dir()):
-        passed, lines = run(binary, vectors / case)
+        passed, lines = run(binary, vectors / case, args.seed)
         for line in lines:
-            if line.startswith(("detection ", "FIGURE", "PASS", "FAIL")) or "%Error" in line:
+            if line.startswith(("frame ", "detection ", "FIGURE", "PASS", "FAIL")) or "%Error" in line:
                 print(f"  {line}", flush=True)
         print(f"{'pass' if passed else 'FAIL'} {case}", flush=True)
         failures += not passed
@@ -76,7 +80,7 @@ def main():
         lines = (broken / file_name).read_text().splitlines()
         lines[line_number] = f"{int(lines[line_number], 16) ^ 1:0{len(lines[line_number])}x}"
         (broken / file_name).write_text("\n".join(lines) + "\n")
-        passed, _ = run(binary, broken)
+        passed, _ = run(binary, broken, args.seed)
         print(f"{'FAIL' if passed else 'pass'} broken {name} vector is reported", flush=True)
         failures += passed
 
