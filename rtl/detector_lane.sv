@@ -307,6 +307,7 @@ module detector_lane #(
     .first_word      (8'(XWORD_FIRST)),
     .kind            (kind_q),
     .read_due        (token & x_reads & (soft_position == 3'd5)),
+    .step            (front.valid),
     .move            (front.valid & front.move),
     .position        (front.position),
     .soft_value      (x_soft),

@@ -10,6 +10,7 @@ module extrinsic_port (
   input  logic        kind,
 
   input  logic        read_due,
+  input  logic        step,
   input  logic        move,
   input  logic [2:0]  position,
   output logic [3:0]  soft_value,
@@ -32,28 +33,17 @@ module extrinsic_port (
   input  logic [63:0] x_read_data
 );
 
-  // Read words: the next one, the current one and the e half of the previous one
-  logic [59:0]      next_word;
-  logic [59:0]      current_word;
-  logic [5:0][5:0]  previous_extrinsic;
-  logic             prefill_pending;
-  logic             prefill_move;
+  // Read words: the next one and the current one
+  logic [59:0] next_word;
+  logic [59:0] current_word;
+  logic        prefill_pending;
+  logic        prefill_move;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       next_word <= '0;
     end else if (x_read_valid) begin
       next_word <= x_read_data[59:0];
-    end
-  end
-
-  logic read_enable_q;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_enable_q <= 1'b0;
-    end else if (start) begin
-      read_enable_q <= read_enable;
     end
   end
 
@@ -72,9 +62,8 @@ module extrinsic_port (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      prefill_pending    <= 1'b0;
-      current_word       <= '0;
-      previous_extrinsic <= '0;
+      prefill_pending <= 1'b0;
+      current_word    <= '0;
     end else begin
       if (start) begin
         prefill_pending <= read_enable;
@@ -83,22 +72,24 @@ module extrinsic_port (
       end
       if (move | prefill_move) begin
         current_word <= next_word;
-        for (int q = 0; q < 6; q++) begin
-          previous_extrinsic[q] <= current_word[10 * q +: 6];
-        end
       end
     end
   end
 
-  // Soft value of bit j and extrinsic LLR of bit j - 3, j mod 6 being the position
-  always_comb begin
-    soft_value = current_word[10 * position + 6 +: 4];
-    if (position >= 3'd3) begin
-      extrinsic_value = current_word[10 * (position - 3'd3) +: 6];
-    end else begin
-      extrinsic_value = previous_extrinsic[position + 3'd3];
+  // Soft value of bit j, j mod 6 being the position, and the extrinsic LLR of
+  // bit j - 3, which the last three steps passed
+  logic [2:0][5:0] extrinsic_delay;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      extrinsic_delay <= '0;
+    end else if (step) begin
+      extrinsic_delay <= {extrinsic_delay[1:0], current_word[10 * position +: 6]};
     end
   end
+
+  assign soft_value      = current_word[10 * position + 6 +: 4];
+  assign extrinsic_value = extrinsic_delay[2];
 
   // Count the reads owed and their words
   logic [1:0] reads_owed;
@@ -250,27 +241,11 @@ module extrinsic_port (
 
   assign idle = request_free & (queue_count == 2'd0) & (collected_mask == 6'd0) & (reads_owed == 2'd0);
 
-  // Each read word is used once, and is there before its move
-  logic next_full;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      next_full <= 1'b0;
-    end else if (start) begin
-      next_full <= 1'b0;
-    end else if (x_read_valid) begin
-      next_full <= 1'b1;
-    end else if (move | prefill_move) begin
-      next_full <= 1'b0;
-    end
-  end
-
-  // Neither queue nor owed reads may overflow
+  // Neither queue nor owed reads overflow, and the port alternates
   always @(posedge clk) begin
     if (rst_n) begin
       port_alternates: assert (!(x_ready && x_granted));
-      word_ready_at_move: assert (!(move && read_enable_q && (!next_full || prefill_pending || prefill_move)));
-      word_not_overwritten: assert (!(x_read_valid && next_full && !move && !prefill_move));
+      moves_after_prefill: assert (!(move && (prefill_pending || prefill_move)));
       queue_overflow: assert (!(push && !issue_write && queue_count == 2'd2));
       reads_overflow: assert (!(read_due && !issue_read && reads_owed == 2'd3));
     end

@@ -48,19 +48,23 @@ module extrinsic_store (
     .read_data  (read_data)
   );
 
-  // Capture every read in the macro's read register and flag its lane
-  logic [1:0] read_issued;
+  // Capture every read in the macro's read register and flag its lane. Bits
+  // 63:60 hold no field and are never written.
+  logic [1:0]  read_issued;
+  logic [59:0] read_register;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_issued  <= '0;
-      x_read_valid <= '0;
-      x_read_data  <= '0;
+      read_issued   <= '0;
+      x_read_valid  <= '0;
+      read_register <= '0;
     end else begin
-      read_issued  <= x_ready & x_request & ~x_write;
-      x_read_valid <= read_issued;
-      x_read_data  <= read_data;
+      read_issued   <= x_ready & x_request & ~x_write;
+      x_read_valid  <= read_issued;
+      read_register <= read_data[59:0];
     end
   end
+
+  assign x_read_data = {4'd0, read_register};
 
 endmodule
