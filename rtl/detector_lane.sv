@@ -48,17 +48,17 @@ module detector_lane #(
 );
 
   // Lane 1 starts its forward recursion 752 bits later and reads one word earlier
-  localparam int PAIR_FIRST  = (LANE == 0) ? -6 : 746;
-  localparam int WORD_FIRST  = (LANE == 0) ? 0 : 375;
-  localparam int WORD_LAST   = (LANE == 0) ? 392 : 767;
-  localparam int CORR_FIRST  = (LANE == 0) ? 0 : 784;
-  localparam int CORR_LAST   = (LANE == 0) ? 783 : 1535;
-  localparam int BIT_OFFSET  = (LANE == 0) ? 0 : 752;
-  localparam int SOFT_FIRST  = PAIR_FIRST + 2;
-  localparam int XWORD_FIRST = (SOFT_FIRST < 0) ? 255 : SOFT_FIRST / 6;
-  localparam int XPOS_FIRST  = (SOFT_FIRST < 0) ? SOFT_FIRST + 6 : SOFT_FIRST % 6;
-  localparam int OUT_WORD_FIRST = BIT_OFFSET / 6;
-  localparam int OUT_POS_FIRST  = BIT_OFFSET % 6;
+  localparam int PAIR_FIRST            = (LANE == 0) ? -6 : 746;
+  localparam int WORD_FIRST            = (LANE == 0) ? 0 : 375;
+  localparam int WORD_LAST             = (LANE == 0) ? 392 : 767;
+  localparam int CORR_FIRST            = (LANE == 0) ? 0 : 784;
+  localparam int CORR_LAST             = (LANE == 0) ? 783 : 1535;
+  localparam int BIT_OFFSET            = (LANE == 0) ? 0 : 752;
+  localparam int SOFT_FIRST            = PAIR_FIRST + 2;
+  localparam int READ_WORD_FIRST       = (SOFT_FIRST < 0) ? 255 : SOFT_FIRST / 6;
+  localparam int READ_POSITION_FIRST   = (SOFT_FIRST < 0) ? SOFT_FIRST + 6 : SOFT_FIRST % 6;
+  localparam int OUTPUT_WORD_FIRST     = BIT_OFFSET / 6;
+  localparam int OUTPUT_POSITION_FIRST = BIT_OFFSET % 6;
 
   // The first schedule cycle leaves time to prefill the extrinsic words
   localparam logic [5:0] CYCLE_START = 6'd14;
@@ -185,7 +185,7 @@ module detector_lane #(
       soft_position <= '0;
     end else if (start_q) begin
       pair          <= 12'(PAIR_FIRST);
-      soft_position <= 3'(XPOS_FIRST);
+      soft_position <= 3'(READ_POSITION_FIRST);
     end else if (token) begin
       pair          <= pair + 12'sd1;
       soft_position <= (soft_position == 3'd5) ? 3'd0 : soft_position + 3'd1;
@@ -304,7 +304,7 @@ module detector_lane #(
     .rst_n           (rst_n),
     .start           (start_q),
     .read_enable     (x_reads),
-    .first_word      (8'(XWORD_FIRST)),
+    .first_word      (8'(READ_WORD_FIRST)),
     .kind            (kind_q),
     .read_due        (token & x_reads & (soft_position == 3'd5)),
     .step            (front.valid),
@@ -335,13 +335,17 @@ module detector_lane #(
   logic signed [8:0] apriori_full;
   logic signed [5:0] apriori;
 
+  logic signed [7:0] posterior_shifted;
+
+  assign posterior_shifted = posterior >>> organza_pkg::SHIFT_DESIRED_SOFT;
+
   always_comb begin
-    if ((posterior >>> 2) > 8'sd7) begin
+    if (posterior_shifted > 8'sd7) begin
       soft_from_posterior = 4'sd7;
-    end else if ((posterior >>> 2) < -8'sd7) begin
+    end else if (posterior_shifted < -8'sd7) begin
       soft_from_posterior = -4'sd7;
     end else begin
-      soft_from_posterior = 4'(posterior >>> 2);
+      soft_from_posterior = 4'(posterior_shifted);
     end
     soft_selected = kind_q ? signed'(x_soft) : soft_from_posterior;
     if (front.soft_zero) begin
@@ -535,7 +539,12 @@ module detector_lane #(
     end
   endgenerate
 
-  // Window store: one access a cycle, forward writes on odd cycles, backward reads on even
+  // Window store, one access a cycle. In every slot the backward recursion
+  // reads the previous window's words on even cycles 0 to 30, the forward
+  // recursion writes on odd cycles 3 to 33, the next window's saved set is
+  // read on cycle 32 and the finished window's saved set is written on cycle
+  // 1. A read word must survive the write that follows it in the macro's
+  // output, which the kit's macros do: only a read changes A_DOUT.
   logic        forward_write;
   logic        backward_read;
   logic        saved_read;
@@ -627,8 +636,8 @@ module detector_lane #(
       output_word           <= '0;
       output_position       <= '0;
     end else if (start_q) begin
-      window_first_word     <= 8'(OUT_WORD_FIRST);
-      window_first_position <= 3'(OUT_POS_FIRST);
+      window_first_word     <= 8'(OUTPUT_WORD_FIRST);
+      window_first_position <= 3'(OUTPUT_POSITION_FIRST);
     end else if (beta_load) begin
       output_word     <= top_word;
       output_position <= top_position;
