@@ -135,45 +135,30 @@ module extrinsic_port (
     end
   end
 
-  // Queue finished words for writing
+  // Hold a finished word until the request register takes it. One word is
+  // enough: the writes and reads follow the schedule alone, and the unit test
+  // runs both phases of the store's port with and without reads.
   typedef struct packed {
     logic [7:0]      word;
     logic [5:0]      mask;
     logic [5:0][5:0] value;
   } pending_t;
 
-  pending_t   queue [2];
-  logic [1:0] queue_count;
-  logic       push;
-  pending_t   pushed;
+  pending_t pending;
+  logic     pending_valid;
+  logic     push;
 
-  assign push   = out_valid & out_flush;
-  assign pushed = '{word: out_word, mask: merged_mask, value: merged_value};
+  assign push = out_valid & out_flush;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue       <= '{default: '0};
-      queue_count <= '0;
-    end else begin
-      case ({push, issue_write})
-        2'b10: begin
-          queue[queue_count[0]] <= pushed;
-          queue_count <= queue_count + 2'd1;
-        end
-        2'b01: begin
-          queue[0]    <= queue[1];
-          queue_count <= queue_count - 2'd1;
-        end
-        2'b11: begin
-          if (queue_count == 2'd1) begin
-            queue[0] <= pushed;
-          end else begin
-            queue[0] <= queue[1];
-            queue[1] <= pushed;
-          end
-        end
-        default: ;
-      endcase
+      pending       <= '0;
+      pending_valid <= 1'b0;
+    end else if (push) begin
+      pending       <= '{word: out_word, mask: merged_mask, value: merged_value};
+      pending_valid <= 1'b1;
+    end else if (issue_write) begin
+      pending_valid <= 1'b0;
     end
   end
 
@@ -199,7 +184,7 @@ module extrinsic_port (
 
   assign request_free = ~x_request | (x_granted & ~request_fresh);
   assign issue_read   = request_free & (reads_owed != 2'd0);
-  assign issue_write  = request_free & (reads_owed == 2'd0) & (queue_count != 2'd0);
+  assign issue_write  = request_free & (reads_owed == 2'd0) & pending_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -216,12 +201,12 @@ module extrinsic_port (
     end else if (issue_write) begin
       x_request <= 1'b1;
       x_write   <= 1'b1;
-      x_word    <= queue[0].word;
+      x_word    <= pending.word;
       for (int q = 0; q < 6; q++) begin
-        request_value[q] <= queue[0].value[q];
+        request_value[q] <= pending.value[q];
       end
-      request_mask_extrinsic <= kind ? queue[0].mask : 6'd0;
-      request_mask_soft      <= kind ? 6'd0 : queue[0].mask;
+      request_mask_extrinsic <= kind ? pending.mask : 6'd0;
+      request_mask_soft      <= kind ? 6'd0 : pending.mask;
     end else if (request_free) begin
       x_request <= 1'b0;
     end
@@ -239,14 +224,14 @@ module extrinsic_port (
     end
   end
 
-  assign idle = request_free & (queue_count == 2'd0) & (collected_mask == 6'd0) & (reads_owed == 2'd0);
+  assign idle = request_free & ~pending_valid & (collected_mask == 6'd0) & (reads_owed == 2'd0);
 
-  // Neither queue nor owed reads overflow, and the port alternates
+  // Neither the pending word nor the owed reads overflow, and the port alternates
   always @(posedge clk) begin
     if (rst_n) begin
       port_alternates: assert (!(x_ready && x_granted));
       moves_after_prefill: assert (!(move && (prefill_pending || prefill_move)));
-      queue_overflow: assert (!(push && !issue_write && queue_count == 2'd2));
+      pending_overflow: assert (!(push && pending_valid && !issue_write));
       reads_overflow: assert (!(read_due && !issue_read && reads_owed == 2'd3));
     end
   end

@@ -230,16 +230,8 @@ module detector_tb;
   int last_request = 0;
   int margin_least = 1000;
 
-  int queue_most = 0;
-
   always @(posedge clk) begin
     clock_count++;
-    if (rst_n && int'(lane0.port.queue_count) > queue_most) begin
-      queue_most = int'(lane0.port.queue_count);
-    end
-    if (rst_n && int'(lane1.port.queue_count) > queue_most) begin
-      queue_most = int'(lane1.port.queue_count);
-    end
     if (x_request != 2'b00) begin
       last_request = clock_count;
     end
@@ -289,6 +281,7 @@ module detector_tb;
   // Run every detection of the case
   int file;
   int cycles;
+  logic phase;
   int total_bits;
   int longest;
 
@@ -347,6 +340,7 @@ module detector_tb;
       isi        <= 4'(setup[d][6]);
       @(posedge clk);
       start <= 1'b0;
+      phase = x_ready[0];
       cycles = 1;
       while (done != 2'b11 && cycles < DETECTION_CYCLES_MAX) begin
         @(posedge clk);
@@ -401,14 +395,13 @@ module detector_tb;
       if (cycles > longest) begin
         longest = cycles;
       end
-      $display("detection %0d (%s, pass %s, cancel %0d): %0d cycles, %0d output and %0d branch mismatches",
-               d, kind ? "desired" : "interferer", first_pass ? "1" : "later", cancel, cycles,
+      $display("detection %0d (%s, pass %s, cancel %0d, port phase %0d): %0d cycles, %0d output and %0d branch mismatches",
+               d, kind ? "desired" : "interferer", first_pass ? "1" : "later", cancel, phase, cycles,
                output_errors, branch_errors);
     end
 
     $display("FIGURE detection_cycles %0d", longest);
     $display("FIGURE drain_margin_cycles %0d", margin_least);
-    $display("FIGURE write_queue_most %0d", queue_most);
     if (errors == 0) begin
       $display("PASS %0d detections, %0d output bits compared", detection_count, total_bits);
     end else begin
