@@ -51,6 +51,10 @@ if {[llength $kept_cells]} {
   set_dont_touch $kept_cells
 }
 
+# Aim 5% beyond the constraints' late derate, as room for what placement and
+# the clock tree take from register-to-register paths
+set_layout_estimate -figures {derate 0.05}
+
 # Build
 puts "synth: building $top with $threads threads"
 synthesize -stages $stages
