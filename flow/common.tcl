@@ -198,17 +198,74 @@ proc set_timing_conditions {} {
   set_routing_layers -signal [join $signal_layers -]
 }
 
-# Fail on endpoints that no constraint reaches and on registers without a clock
+# Find the pin or port that a timing report names
+proc timing_object {name} {
+  set object [get_pins -quiet $name]
+  if {[llength $object] == 0} {
+    set object [get_ports -quiet $name]
+  }
+  if {[llength $object] == 0} {
+    set object [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  }
+  return $object
+}
+
+# Fail on endpoints that no constraint reaches and on registers without a clock.
+# check_setup also lists an endpoint reached only from an unclocked input, such
+# as a reset pin that feeds a synchronizer, even where a set_max_delay bounds
+# that path. Such an endpoint is kept when the timer finds a path with a finite
+# required time to it, and is listed in the bounded report.
 proc check_timing_setup {stage} {
   set path $::report_dir/${stage}_check_setup.rpt
   check_setup -verbose -unconstrained_endpoints -no_clock > $path
   report_checks -unconstrained -path_delay max -group_path_count 1 -format end > $::report_dir/${stage}_unconstrained.rpt
   set handle [open $path]
-  set text [string trim [read $handle]]
+  set lines [split [string trim [read $handle]] "\n"]
   close $handle
-  if {$text ne ""} {
-    puts $text
+
+  # Sort the listed endpoints into bounded and open ones
+  set section ""
+  set gaps {}
+  set bounded {}
+  foreach line $lines {
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    if {![string match " *" $line]} {
+      set section $line
+      if {![string match "*unconstrained endpoint*" $line]} {
+        lappend gaps $line
+      }
+      continue
+    }
+    set name [string trim $line]
+    if {![string match "*unconstrained endpoint*" $section]} {
+      lappend gaps $line
+      continue
+    }
+    set object [timing_object $name]
+    set slack 1e30
+    if {[llength $object] == 1} {
+      foreach end [find_timing_paths -to $object -path_delay max] {
+        set slack [expr {min($slack, [$end slack])}]
+      }
+    }
+    if {$slack < 1e20} {
+      lappend bounded [format "%s slack %.3f ns" $name [expr {$slack * 1e9}]]
+    } else {
+      lappend gaps "  $name"
+    }
+  }
+
+  set handle [open $::report_dir/${stage}_bounded_endpoints.rpt w]
+  puts $handle [join $bounded "\n"]
+  close $handle
+  if {[llength $gaps] > 0} {
+    puts [join $gaps "\n"]
     flow_fail "timing setup has gaps, see $path"
+  }
+  if {[llength $bounded] > 0} {
+    puts "timing setup: [llength $bounded] endpoints bounded only by a path delay, such as [lindex $bounded 0]"
   }
   puts "timing setup: every endpoint constrained and clocked"
 }

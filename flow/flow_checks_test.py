@@ -11,6 +11,7 @@ CASES = [
     ("none", None),
     ("sdc_unmatched", "get_ports no_such_port"),
     ("sdc_unconstrained", "timing setup has gaps"),
+    ("sdc_reset_unbounded", "u_input.core_reset_sync.stage1"),
     ("macro_rotated", "orientation R180"),
     ("macro_overlap", "overlaps"),
     ("macro_off_grid", "off the manufacturing grid"),

@@ -35,6 +35,15 @@ switch $case {
     read_checked_sdc $broken_sdc
     check_timing_setup check_test
   }
+  sdc_reset_unbounded {
+    # Lift the bound on the reset input, which leaves its synchronizer input open
+    set handle [open $broken_sdc w]
+    puts $handle "source [file normalize $constraints_func]"
+    puts $handle "set_false_path -from \[get_ports core_rst_n\]"
+    close $handle
+    read_checked_sdc $broken_sdc
+    check_timing_setup check_test
+  }
   macro_rotated {
     $first setPlacementStatus PLACED
     $first setOrient R180
