@@ -34,6 +34,8 @@ SOUTH_CENTRE_PINS = ["core_clk", "core_rst_n"]
 WEST_GROUPS = ["F", "X", "W0", "W1"]
 EAST_GROUPS = ["A", "C"]
 SCAN_CHAINS = 8
+SCAN_PORTS = ["scan_in*", "scan_out*"]
+LOCKUP_LATCH = "sg13g2_dllrq_1"
 CLOCK_GATE = "sg13g2_slgcp_1"
 EPSILON = 0.01
 
@@ -150,12 +152,11 @@ def read_def(path, sizes):
             kind = "soft" if "SOFT" in statement else "hard"
             design["blockages"].append((kind, [int(value) / scale for value in rect.groups()]))
 
-    design["chains"] = None
-    if "SCANCHAINS" in sections:
-        design["chains"] = {}
-        for statement in sections["SCANCHAINS"]:
-            name = statement.split()[1]
-            design["chains"][name] = len(re.findall(r"\(\s*IN\s+\S+\s*\)", statement))
+    design["nets"] = {}
+    for statement in sections.get("NETS", []):
+        name = statement.split()[1].replace("\\", "")
+        design["nets"][name] = [(owner.replace("\\", ""), pin.replace("\\", ""))
+                                for owner, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement.split("+")[0])]
 
     design["signal_layers"] = set(re.findall(r"(?:ROUTED|NEW|FIXED|COVER)\s+(\w+)", " ".join(sections.get("NETS", []))))
     design["supply_layers"] = set(re.findall(r"(?:ROUTED|NEW|FIXED|COVER|SHIELD)\s+(\w+)",
@@ -378,12 +379,97 @@ def check_scan(start, placed, settings):
     gates = [cell for cell, _ in start["components"].values() if cell == CLOCK_GATE]
     kept = [cell for cell, _ in placed["components"].values() if cell == CLOCK_GATE]
     check("clock gates kept", len(gates) == len(kept), f"{len(kept)} of {len(gates)} {CLOCK_GATE}")
-    if placed["chains"] is None:
-        notes.append("no scan chains yet: chain count and balance not checked")
+    chains = trace_chains(placed, twins.values())
+    if chains is None:
+        notes.append("no scan_in port drives a scan input yet: chains not stitched, chain count and balance not checked")
         return
-    lengths = sorted(placed["chains"].values())
-    check("scan chain count", len(lengths) == SCAN_CHAINS, f"{len(lengths)} chains, {SCAN_CHAINS} planned")
-    check("scan chain balance", lengths and lengths[-1] - lengths[0] <= 1, f"lengths {lengths[0]} to {lengths[-1]}")
+    traced = {index: chain for index, chain in chains.items() if chain["end"] == f"scan_out[{index}]"}
+    broken = [f"{index}: {chain['end']}" for index, chain in sorted(chains.items()) if index not in traced]
+    check("scan chain count", len(traced) == SCAN_CHAINS and len(chains) == SCAN_CHAINS,
+          f"{len(traced)} chains traced from scan_in to scan_out of {len(chains)} started, {SCAN_CHAINS} planned"
+          + (f", broken {broken[:3]}" if broken else ""))
+    lengths = [len(chain["flops"]) for _, chain in sorted(traced.items())]
+    check("scan chain balance", bool(lengths) and max(lengths) - min(lengths) <= 1,
+          f"lengths {lengths}, within one of each other")
+    stitched = sum(lengths)
+    check("scan chains complete", stitched == len(scan), f"{stitched} of {len(scan)} scan flops in the chains")
+    lockups = sum(chain["lockups"] for chain in traced.values())
+    notes.append(f"{lockups} lockup latches in the chains")
+    die = placed["die"]
+    ports = sorted(name for name in placed["pins"] if any(fnmatch.fnmatchcase(name, pattern) for pattern in SCAN_PORTS))
+    off = [f"{name} on {port_side(placed['pins'][name], die) if placed['pins'][name] else 'unplaced'}"
+           for name in ports if not placed["pins"][name] or port_side(placed["pins"][name], die) != "south"]
+    check("scan ports south", len(ports) == 2 * SCAN_CHAINS and not off,
+          f"{len(ports)} scan ports, {len(off)} off the south edge {off[:3]}")
+
+
+def trace_chains(placed, scan_masters):
+    """Follow each chain from scan_in through scan inputs and lockup latches to a scan_out port.
+    Buffers and inverter pairs that timing repair put on a chain's wire are followed."""
+    pin_net = {}
+    for net, members in placed["nets"].items():
+        for member in members:
+            pin_net[member] = net
+    cells = {name: cell for name, (cell, _) in placed["components"].items()}
+    scan_masters = set(scan_masters)
+
+    def successors(net):
+        found = []
+        frontier = [(net, False)]
+        seen = set()
+        while frontier:
+            current, inverted = frontier.pop()
+            if current is None or (current, inverted) in seen:
+                continue
+            seen.add((current, inverted))
+            for owner, pin in placed["nets"].get(current, []):
+                cell = cells.get(owner, "")
+                if pin == "SCD" and cell in scan_masters:
+                    found.append(("flop", owner, inverted))
+                elif pin == "D" and cell == LOCKUP_LATCH:
+                    found.append(("latch", owner, inverted))
+                elif owner == "PIN" and pin.startswith("scan_out"):
+                    found.append(("port", pin, inverted))
+                elif pin == "A" and cell.startswith(("sg13g2_buf", "sg13g2_dlygate")):
+                    frontier.append((pin_net.get((owner, "X")), inverted))
+                elif pin == "A" and cell.startswith("sg13g2_inv"):
+                    frontier.append((pin_net.get((owner, "Y")), not inverted))
+        return found
+
+    chains = {}
+    for index in range(SCAN_CHAINS * 2):
+        net = pin_net.get(("PIN", f"scan_in[{index}]"))
+        if net is None:
+            continue
+        chain = {"flops": [], "lockups": 0, "end": "no scan input on the net of scan_in"}
+        visited = set()
+        while True:
+            if net in visited:
+                chain["end"] = f"a loop at net {net}"
+                break
+            visited.add(net)
+            found = successors(net)
+            if len(found) != 1:
+                chain["end"] = f"{len(found)} scan successors of net {net}"
+                break
+            kind, name, inverted = found[0]
+            if inverted:
+                chain["end"] = f"an inverted link into {name}"
+                break
+            if kind == "port":
+                chain["end"] = name
+                break
+            if kind == "flop":
+                chain["flops"].append(name)
+            else:
+                chain["lockups"] += 1
+            net = pin_net.get((name, "Q"))
+            if net is None:
+                chain["end"] = f"{name} has no output net"
+                break
+        if chain["flops"] or chain["end"].startswith("scan_out"):
+            chains[index] = chain
+    return chains if chains else None
 
 
 def main():

@@ -60,6 +60,83 @@ def unscan_flop(text):
     return broken if count else None
 
 
+def net_statements(text):
+    """The NETS section as a list of statements, and a function that puts them back"""
+    section = re.search(r"^NETS \d+ ;\n(.*?)^END NETS", text, re.S | re.M)
+    if not section:
+        return None, None
+    statements = section.group(1).split(";")
+
+    def rebuild(changed):
+        return text[:section.start(1)] + ";".join(changed) + text[section.end(1):]
+    return statements, rebuild
+
+
+def find_net(statements, entry):
+    for index, statement in enumerate(statements):
+        if entry in statement:
+            return index
+    return None
+
+
+def move_entry(statements, entry, target):
+    """Move a pin entry such as '( NAME SCD )' from its net to the net at index target"""
+    source = find_net(statements, entry)
+    statements[source] = statements[source].replace(" " + entry, "", 1)
+    head, plus, tail = statements[target].partition(" +")
+    statements[target] = head + " " + entry + plus + tail
+
+
+def cut_chain(text):
+    """Take the scan input of a flop in the middle of a chain off its net"""
+    statements, rebuild = net_statements(text)
+    if statements is None:
+        return None
+    for index, statement in enumerate(statements):
+        if "( PIN scan_in" in statement:
+            continue
+        match = re.search(r" \( \S+ SCD \)", statement)
+        if match:
+            statements[index] = statement[:match.start()] + statement[match.end():]
+            return rebuild(statements)
+    return None
+
+
+def shorten_chain(text):
+    """Take the first three flops out of chain 0, each shifting its own output back in"""
+    statements, rebuild = net_statements(text)
+    if statements is None:
+        return None
+    start = find_net(statements, "( PIN scan_in[0] )")
+    if start is None:
+        return None
+    flops = []
+    net = start
+    for _ in range(4):
+        match = re.search(r"\( (\S+) SCD \)", statements[net])
+        if not match:
+            return None
+        flops.append(match.group(1))
+        net = find_net(statements, f"( {match.group(1)} Q )")
+        if net is None:
+            return None
+    outputs = [find_net(statements, f"( {flop} Q )") for flop in flops[:3]]
+    for flop, output in zip(flops[:3], outputs):
+        move_entry(statements, f"( {flop} SCD )", output)
+    move_entry(statements, f"( {flops[3]} SCD )", start)
+    return rebuild(statements)
+
+
+def move_scan_port(text):
+    """Put scan_out[5] on the east edge"""
+    die = re.search(r"^DIEAREA\s+\(\s*-?\d+\s+-?\d+\s*\)\s+\(\s*(-?\d+)\s+-?\d+\s*\)", text, re.M)
+    pattern = r"(- scan_out\[5\] .*?\+ PLACED \( )(-?\d+)( -?\d+ \))"
+    if not die:
+        return None
+    broken, count = re.subn(pattern, r"\g<1>" + die.group(1) + r"\g<3>", text, count=1, flags=re.S)
+    return broken if count else None
+
+
 def raise_utilization(text):
     """Aim the settings at 60% utilization"""
     broken, count = re.subn(r"^set target_utilization \S+", "set target_utilization 0.60", text, flags=re.M)
@@ -73,6 +150,9 @@ CASES = [
     ("no soft blockages", "placed", drop_blockages, "channel mouth"),
     ("row inside a halo", "placed", row_in_halo, "halo"),
     ("plain flop left", "placed", unscan_flop, "scan flops"),
+    ("scan chain cut", "placed", cut_chain, "scan chain count"),
+    ("scan chain shortened", "placed", shorten_chain, "scan chain balance"),
+    ("scan port off the south edge", "placed", move_scan_port, "scan ports south"),
     ("utilization target", "settings", raise_utilization, "settings: utilization target"),
 ]
 
