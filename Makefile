@@ -10,24 +10,34 @@ include tools/tools.mk
 PYTHON ?= python3
 PICTURE_EXE ?= openroad
 LAYOUT_DIR ?= $(BUILD)/$(TOP)/layout
+SCAN_DIR ?= $(BUILD)/$(TOP)/scan
 NETLIST ?= $(SYNTH_NETLIST)
+SCAN_NETLIST := $(SCAN_DIR)/$(TOP)_scan.v
+SCAN_CHAINS := $(SCAN_DIR)/chains.txt
 FUNC_SDC ?= flow/constraints/func.sdc
 PICTURE ?= doc/layout_placed.png
-export LAYOUT_DIR NETLIST FUNC_SDC
+export LAYOUT_DIR SCAN_DIR NETLIST FUNC_SDC
 
-.PHONY: help synth floorplan place congestion ci-flow picture check-floorplan check-floorplan-test check-flow-test \
-  clean-layout test function-signoff FORCE
+.PHONY: help synth floorplan stitch place congestion ci-flow picture check-floorplan check-floorplan-test \
+  check-flow-test check-stitch-test scan-sim scan-sim-test equivalence-flow early-signoff clean-layout test \
+  function-signoff FORCE
 
 help:
 	@echo "make synth                synthesize $(TOP) into $(SYNTH_NETLIST)"
 	@echo "make floorplan            outline, macros, pins, scan flops and power grid"
-	@echo "make place                global and detailed placement, with reports"
+	@echo "make stitch               global placement and scan chain stitching"
+	@echo "make place                placement with timing repair, and its reports"
 	@echo "make congestion           global-route overflow in each macro channel"
-	@echo "make ci-flow              synthesis through global placement with every check"
+	@echo "make ci-flow              synthesis through scan stitching with every check"
 	@echo "make picture              $(PICTURE) from the placed DEF"
 	@echo "make check-floorplan      hold the placed DEF and settings to the floorplan targets"
 	@echo "make check-floorplan-test show that the floorplan check fails on broken inputs"
 	@echo "make check-flow-test      show that the flow's checks stop it on broken designs"
+	@echo "make check-stitch-test    show that the stitching checks stop it on broken designs"
+	@echo "make scan-sim             shift, load, capture and unload of the stitched netlist"
+	@echo "make scan-sim-test        show that the scan simulation fails on broken chains"
+	@echo "make equivalence-flow     equivalence of the stitched netlist with the RTL"
+	@echo "make early-signoff        sign-off of the constraints and taps on the stitched layout"
 	@echo "make test                 every check that continuous integration runs"
 	@echo "make function-signoff     sign-off of the lock, design, bench and mutants"
 
@@ -49,7 +59,7 @@ define run_stage
 @echo "layout: $(1), log in $(LAYOUT_DIR)/$(1).log"
 @$(OPENROAD_EXE) -exit flow/$(1).tcl > $(LAYOUT_DIR)/$(1).log 2>&1 || { \
   tail -30 $(LAYOUT_DIR)/$(1).log; echo "layout: $(1) FAILED" >&2; exit 1; }
-@grep -E '^(outline|column|channel|macro check|scan|supply|taps|constraints|timing setup|placed|stage|congestion)|timing: WNS|GRT-9010' \
+@grep -E '^(outline|column|channel|macro check|scan|supply|taps|constraints|timing setup|placed|repair|stage|congestion)|timing: WNS|GRT-9010' \
   $(LAYOUT_DIR)/$(1).log || true
 endef
 
@@ -74,7 +84,15 @@ $(LAYOUT_DIR)/global_place.stamp: $(LAYOUT_DIR)/3_pdn.odb $(FLOW_SHARED) flow/gl
 $(LAYOUT_DIR)/4_global_place.odb: $(LAYOUT_DIR)/global_place.stamp
 	$(call run_stage,global_place)
 
-$(LAYOUT_DIR)/detail_place.stamp: $(LAYOUT_DIR)/4_global_place.odb $(FLOW_SHARED) flow/detail_place.tcl \
+# Scan chains, stitched by location after global placement
+$(LAYOUT_DIR)/scan_stitch.stamp: $(LAYOUT_DIR)/4_global_place.odb $(FLOW_SHARED) flow/scan_stitch.tcl FORCE
+	$(stamp)
+$(LAYOUT_DIR)/4_1_scan_stitch.odb: $(LAYOUT_DIR)/scan_stitch.stamp
+	$(call run_stage,scan_stitch)
+$(LAYOUT_DIR)/4_1_scan_stitch.def $(SCAN_NETLIST) $(SCAN_CHAINS): $(LAYOUT_DIR)/4_1_scan_stitch.odb
+	@test -f $@ || { echo "layout: $@ is missing after scan_stitch" >&2; exit 1; }
+
+$(LAYOUT_DIR)/detail_place.stamp: $(LAYOUT_DIR)/4_1_scan_stitch.odb $(FLOW_SHARED) flow/detail_place.tcl \
     $(FUNC_SDC) $(wildcard flow/constraints/*.tcl) FORCE
 	$(stamp)
 $(LAYOUT_DIR)/5_detail_place.odb: $(LAYOUT_DIR)/detail_place.stamp
@@ -82,25 +100,52 @@ $(LAYOUT_DIR)/5_detail_place.odb: $(LAYOUT_DIR)/detail_place.stamp
 
 floorplan: $(LAYOUT_DIR)/3_pdn.odb
 
+stitch: $(LAYOUT_DIR)/4_1_scan_stitch.odb
+
 place: $(LAYOUT_DIR)/5_detail_place.odb
 	@$(PYTHON) flow/check_floorplan.py --settings flow/settings.tcl \
 	  --floorplan $(LAYOUT_DIR)/1_floorplan.def $(LAYOUT_DIR)/placed.def
 	@cat $(LAYOUT_DIR)/reports/detail_place_summary.rpt $(LAYOUT_DIR)/reports/detail_place_area.rpt
 
-# Floorplan check on the globally placed design, and the check's own test
-check-floorplan: $(LAYOUT_DIR)/4_global_place.odb
-	$(PYTHON) flow/check_floorplan.py --settings flow/settings.tcl \
-	  --floorplan $(LAYOUT_DIR)/1_floorplan.def $(LAYOUT_DIR)/4_global_place.def
+# Floorplan and chain check on the stitched design, and the check's own test
+STITCHED_DEF := $(LAYOUT_DIR)/4_1_scan_stitch.def
 
-check-floorplan-test: $(LAYOUT_DIR)/4_global_place.odb
+check-floorplan: $(STITCHED_DEF)
+	$(PYTHON) flow/check_floorplan.py --settings flow/settings.tcl \
+	  --floorplan $(LAYOUT_DIR)/1_floorplan.def $(STITCHED_DEF)
+
+check-floorplan-test: $(STITCHED_DEF)
 	$(PYTHON) flow/check_floorplan_test.py --settings flow/settings.tcl \
-	  --floorplan $(LAYOUT_DIR)/1_floorplan.def --work $(LAYOUT_DIR)/check_test $(LAYOUT_DIR)/4_global_place.def
+	  --floorplan $(LAYOUT_DIR)/1_floorplan.def --work $(LAYOUT_DIR)/check_test $(STITCHED_DEF)
 
 # The flow's own checks on broken copies of the grid stage
 check-flow-test: $(LAYOUT_DIR)/3_pdn.odb
 	$(PYTHON) flow/flow_checks_test.py --exe $(OPENROAD_EXE) --logs $(LAYOUT_DIR)/check_test
 
-ci-flow: check-floorplan check-floorplan-test check-flow-test
+# The stitching checks on broken copies of the globally placed design
+check-stitch-test: $(LAYOUT_DIR)/4_1_scan_stitch.odb
+	$(PYTHON) tests/scan/stitch_checks_test.py --exe $(OPENROAD_EXE) --layout $(LAYOUT_DIR) \
+	  --work $(LAYOUT_DIR)/stitch_check
+
+# Scan simulation of the stitched netlist against the synthesized one
+SCAN_SIM_ARGUMENTS = --chains $(SCAN_CHAINS) --netlist $(SCAN_NETLIST) --reference $(NETLIST)
+export SCAN_SIM_COMMAND
+
+scan-sim: $(SCAN_NETLIST) $(SCAN_CHAINS)
+	$(PYTHON) tests/scan/run_scan_sim.py $(SCAN_SIM_ARGUMENTS) --work $(SCAN_DIR)/sim
+
+scan-sim-test: $(SCAN_NETLIST) $(SCAN_CHAINS)
+	$(PYTHON) tests/scan/scan_sim_break_test.py $(SCAN_SIM_ARGUMENTS) --work $(SCAN_DIR)/sim_break
+
+ci-flow: check-floorplan check-floorplan-test check-flow-test check-stitch-test
+
+# Equivalence of the flow's last netlist with the RTL
+equivalence-flow: $(SCAN_NETLIST)
+	$(MAKE) equivalence EQUIV_NETLIST=$(SCAN_NETLIST) EQUIV_NAME=scan_stitch
+
+# Constraints and taps of the flow's last stage, as sign-off reads them
+early-signoff: $(STITCHED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(STITCHED_DEF) --out $(BUILD)/signoff/early
 
 # Global-route congestion in each macro channel, for sizing the channels
 $(LAYOUT_DIR)/congestion.stamp: $(LAYOUT_DIR)/5_detail_place.odb $(FLOW_SHARED) flow/congestion.tcl FORCE

@@ -543,3 +543,4 @@ foreach lockup $lockups {
 }
 puts "scan description $path, netlist $scan_dir/${design_top}_scan.v"
 save_stage 4_1_scan_stitch
+write_def $layout_dir/4_1_scan_stitch.def
