@@ -2,7 +2,7 @@
 
 source flow/common.tcl
 
-load_stage 4_global_place
+load_stage 4_1_scan_stitch
 set_timing_conditions
 set block [ord::get_db_block]
 
@@ -13,6 +13,12 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports $scan_enable_port]
 repair_design
 set_case_analysis 0 [get_ports $scan_enable_port]
+detailed_placement
+
+# Repair setup on the legal placement, then legalize the new cells
+estimate_parasitics -placement
+puts [format "repair: setup WNS %.3f ns, TNS %.3f ns before timing repair" [sta::worst_slack -max] [sta::total_negative_slack -max]]
+repair_timing -setup -setup_margin $setup_repair_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose -report_file_name $report_dir/detail_place_placement.rpt

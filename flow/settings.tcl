@@ -114,6 +114,9 @@ set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4-Metal5 0.15}
 # Placement
 set place_density 0.68
 
+# Timing repair at placement
+set setup_repair_margin 0.0
+
 # Timing at placement
 set constraints_func [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "flow/constraints/func.sdc"}]
 set ocv_late 1.05
