@@ -18,6 +18,12 @@ hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
 reason = "the scan chains are stitched after placement; functional mode holds scan_en and test_mode low"
 
+# Lockup latches that the layout puts between scan groups
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each lockup latch holds a chain's bit for the next scan group's later test clock edge"
+
 # Kit SRAMs, simulated from the kit's models
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
