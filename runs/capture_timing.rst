@@ -53,6 +53,24 @@ selects), but it delays every lane write by a cycle and first needs a meeting
 pattern in the decoder unit test that still hits the held path. It was not
 made in this run, so capture mode fails here by 0.30 ns.
 
+Two trial repairs in capture mode, each in a session of its own on a copy of
+the placement, show how the miss can be closed in the flow. Neither was added
+to the flow, since the clock tree will change these paths again:
+
+=====================================  ===========  ===========  ==============
+Trial                                  Capture WNS  Func WNS     Changes
+=====================================  ===========  ===========  ==============
+None (the placed design)               -0.300 ns    +0.614 ns    \-
+``repair_timing -setup``               +1.321 ns    -0.277 ns    24 buffers,
+                                                                 3,233 resized
+The same with ``-skip_size_down``,     +1.103 ns    +0.614 ns    14 buffers,
+``-skip_buffer_removal`` and                                     800 sized up,
+``-skip_pin_swap``                                               +4,493 um2
+=====================================  ===========  ===========  ==============
+
+A free repair in one mode shrinks cells that the other mode needs, so a later
+repair of capture mode must keep to sizing up and adding buffers.
+
 The frame store's path to lane 0 meets by only 0.17 ns: the lane select picks
 one of the read registers in the west column's channels and crosses the
 middle to lane 0 in one level, as the rule allows.
@@ -96,5 +114,5 @@ lockup latches, have 13 ns or more.
 Not checked
 -----------
 
-- No repair was run for capture mode, and no clock tree exists, so the -0.30 ns
-  is a placement estimate on functional sizing.
+- The flow repairs functional mode only, and no clock tree exists, so the
+  -0.30 ns is a placement estimate on functional sizing.
