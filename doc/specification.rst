@@ -389,6 +389,40 @@ measured from the start of a frame's first pass to the end of its last decoder
 iteration. At 140 MHz that is 71.4 us, against 76.8 us for a frame of a
 20 Mb/s coded link.
 
+Size and lane count
+-------------------
+
+The lane count is the parameter ``LANES`` of the RTL package. It was set from
+the first synthesis of the full design (slow corner, functional constraints,
+commit 8f94829), whose units synthesize separately as follows.
+
+=====================================  ===========  ===========
+Unit                                   Cells        Plan
+=====================================  ===========  ===========
+Detector lane with regenerator (each)  14,429       9,500
+Decoder                                8,742        9,500 with
+A-posteriori store                     1,378        its stores
+Input unit and FIFO                    1,668        1,400
+Gain estimator                         1,641        700
+Frame store                            1,260        1,200
+Pass sequencer                         738          600
+Output unit                            579          800
+Extrinsic store                        398          500
+=====================================  ===========  ===========
+
+The whole design synthesized to 49,283 cells, and placement added 10,121 more
+(ties for unused SRAM pins, fanout buffers and repair buffers), 59,231 in all.
+From these figures one lane would give about 34,900 synthesized and 42,000 to
+45,000 placed cells, and three lanes about 64,000 synthesized and 77,000
+placed.
+No lane count comes near the planned 32,000 placed cells, so the planned size is
+corrected to about 59,000 placed cells with two lanes. Two lanes are kept
+because only they meet the frame-cycle limit of 10,000 cycles for four passes:
+one lane would take about 15,000 cycles a frame (1,600 a detection), which
+misses the limit and the 20 Mb/s coded link that it serves. The lanes are
+larger than planned mainly because each rebuilds two samples a cycle, scales
+them by a complex gain and correlates them with the stored samples.
+
 Units and clocks
 ----------------
 
