@@ -23,9 +23,14 @@ set_load 0.020 [get_ports *]
 source /opt/signoff/sdc.tcl
 
 # Set a budget on the inputs and outputs among ports, from the mean arrival
-# of the clock at its registers
+# of the clock at its registers, measured once for each clock
+set port_references {}
 proc set_port_budget {clock budget ports} {
-  set reference [at_mean_arrival $clock]
+  global port_references
+  if {![dict exists $port_references $clock]} {
+    dict set port_references $clock [at_mean_arrival $clock]
+  }
+  set reference [dict get $port_references $clock]
   set inputs [get_ports -quiet $ports -filter "direction == input"]
   set outputs [get_ports -quiet $ports -filter "direction == output"]
   if {[llength $inputs]} {
