@@ -52,6 +52,43 @@ module detector_tb;
   logic              handoff_valid;
   logic [29:0]       handoff_metric;
 
+  // Lanes as RTL, or as synthesized netlists with GATE defined
+`ifdef GATE
+  detector_lane_gate0 lane0 (
+    .clk (clk), .rst_n (rst_n), .scan_en (1'b0),
+    .start (start), .kind (kind), .first_pass (first_pass), .cancel (cancel),
+    .gain_self (gain_self), .gain_other (gain_other), .isi (isi),
+    .done (done[0]), .corr_real (corr_real[0]), .corr_imag (corr_imag[0]), .energy (energy[0]),
+    .sample_read (sample_read[0]), .sample_word (sample_word[0]),
+    .sample_valid (sample_valid[0]), .sample_data (sample_data[0]),
+    .x_request (x_request[0]), .x_write (x_write[0]), .x_word (x_word[0]),
+    .x_write_data (x_write_data[0]), .x_write_mask (x_write_mask[0]),
+    .x_ready (x_ready[0]), .x_read_valid (x_read_valid[0]), .x_read_data (x_read_data),
+    .app_read (app_read[0]), .app_read_bit (app_read_bit[0]),
+    .app_read_valid (app_read_valid[0]), .app_read_value (app_read_value[0]),
+    .app_write (app_write[0]), .app_write_bit (app_write_bit[0]), .app_write_value (app_write_value[0]),
+    .handoff_valid (), .handoff_metric (),
+    .handoff_in_valid (handoff_valid), .handoff_in_metric (handoff_metric)
+  );
+
+  detector_lane_gate1 lane1 (
+    .clk (clk), .rst_n (rst_n), .scan_en (1'b0),
+    .start (start), .kind (kind), .first_pass (first_pass), .cancel (cancel),
+    .gain_self (gain_self), .gain_other (gain_other), .isi (isi),
+    .done (done[1]), .corr_real (corr_real[1]), .corr_imag (corr_imag[1]), .energy (energy[1]),
+    .sample_read (sample_read[1]), .sample_word (sample_word[1]),
+    .sample_valid (sample_valid[1]), .sample_data (sample_data[1]),
+    .x_request (x_request[1]), .x_write (x_write[1]), .x_word (x_word[1]),
+    .x_write_data (x_write_data[1]), .x_write_mask (x_write_mask[1]),
+    .x_ready (x_ready[1]), .x_read_valid (x_read_valid[1]), .x_read_data (x_read_data),
+    .app_read (app_read[1]), .app_read_bit (app_read_bit[1]),
+    .app_read_valid (app_read_valid[1]), .app_read_value (app_read_value[1]),
+    .app_write (app_write[1]), .app_write_bit (app_write_bit[1]), .app_write_value (app_write_value[1]),
+    .handoff_valid (handoff_valid), .handoff_metric (handoff_metric),
+    .handoff_in_valid (1'b0), .handoff_in_metric (30'd0)
+  );
+
+`else
   detector_lane #(.LANE(0)) lane0 (
     .clk (clk), .rst_n (rst_n), .scan_en (1'b0),
     .start (start), .kind (kind), .first_pass (first_pass), .cancel (cancel),
@@ -85,6 +122,8 @@ module detector_tb;
     .handoff_valid (handoff_valid), .handoff_metric (handoff_metric),
     .handoff_in_valid (1'b0), .handoff_in_metric (30'd0)
   );
+
+`endif
 
   extrinsic_store store (
     .clk (clk), .rst_n (rst_n), .scan_en (1'b0),
@@ -200,10 +239,12 @@ module detector_tb;
 
   always @(posedge clk) begin
     if (rst_n) begin
+`ifndef GATE
       check_output(0, lane0.out_valid, lane0.out_tag, lane0.out_value);
       check_output(1, lane1.out_valid, lane1.out_tag, lane1.out_value);
       check_branch(0, lane0.branch_valid, lane0.slot, lane0.cycle, lane0.branch_input);
       check_branch(1, lane1.branch_valid, lane1.slot, lane1.cycle, lane1.branch_input);
+`endif
       for (int l = 0; l < 2; l++) begin
         if (app_write[l]) begin
           app_write_count++;
@@ -241,6 +282,8 @@ module detector_tb;
   end
 
   // Check the memories after a detection
+  int store_fields = 0;
+
   task automatic check_memories(int d);
     logic [63:0] word;
     logic [63:0] window_word;
@@ -255,19 +298,28 @@ module detector_tb;
         mismatches++;
       end
     end
+    store_fields += BITS;
     if (mismatches != 0) begin
       $error("detection %0d: %0d extrinsic store fields differ from the model", d, mismatches);
       errors += mismatches;
     end
     mismatches = 0;
     for (int w = 0; w < 25; w++) begin
+`ifdef GATE
+      window_word = lane0.\window_store.macro .i_SRAM_1P_behavioral_bm_bist.memory[16 + w];
+`else
       window_word = lane0.window_store.macro.i_SRAM_1P_behavioral_bm_bist.memory[16 + w];
+`endif
       if ((kind ? window_word[59:30] : window_word[29:0]) !== expected_saved[w]) begin
         mismatches++;
       end
     end
     for (int w = 0; w < 23; w++) begin
+`ifdef GATE
+      window_word = lane1.\window_store.macro .i_SRAM_1P_behavioral_bm_bist.memory[16 + w];
+`else
       window_word = lane1.window_store.macro.i_SRAM_1P_behavioral_bm_bist.memory[16 + w];
+`endif
       if ((kind ? window_word[59:30] : window_word[29:0]) !== expected_saved[25 + w]) begin
         mismatches++;
       end
@@ -378,6 +430,7 @@ module detector_tb;
           errors++;
         end
       end
+`ifndef GATE
       if (output_count[0] != 784 || output_count[1] != 752) begin
         $error("detection %0d: %0d and %0d outputs", d, output_count[0], output_count[1]);
         errors++;
@@ -386,6 +439,7 @@ module detector_tb;
         $error("detection %0d: %0d and %0d branch inputs", d, branch_count[0], branch_count[1]);
         errors++;
       end
+`endif
       if (kind && app_write_count != BITS) begin
         $error("detection %0d: %0d a-posteriori writes", d, app_write_count);
         errors++;
@@ -403,7 +457,8 @@ module detector_tb;
     $display("FIGURE detection_cycles %0d", longest);
     $display("FIGURE drain_margin_cycles %0d", margin_least);
     if (errors == 0) begin
-      $display("PASS %0d detections, %0d output bits compared", detection_count, total_bits);
+      $display("PASS %0d detections, %0d output bits and %0d extrinsic store fields compared",
+               detection_count, total_bits, store_fields);
     end else begin
       $display("FAIL %0d errors", errors);
     end
