@@ -143,10 +143,10 @@ Sample reset alone
   packet.
 
 Core reset alone
-  ``core_rst_n`` reaches the sample domain through a synchronizer.
-  ``s_axis_tready`` falls on a sample-clock edge, and on the same edge the parser
-  and the FIFO's write side are cleared. On the next edge the sample side
-  acknowledges, and only from then on is the reset applied to the core logic.
+  ``core_rst_n`` reaches the sample domain through a synchronizer, and
+  ``s_axis_tready`` falls on a sample-clock edge. On the next edge the parser and
+  the FIFO's write side are cleared and the sample side acknowledges, and only
+  from then on is the reset applied to the core logic.
   Both clocks must run while ``core_rst_n`` is low, for at least 8 sample-clock
   cycles. A shorter pulse can restart the input path like a sample reset without
   resetting the core, or go unseen. All core state is cleared: frames in the

@@ -88,7 +88,7 @@ module input_unit (
     end
   end
 
-  assign restart = !core_active_seen || !resumed;
+  assign restart = !resumed;
 
   // Register tready with room for the beat taken at this edge
   always_ff @(posedge sample_clk or negedge sample_rst_n) begin

@@ -687,6 +687,48 @@ module input_unit_tb;
         push_frame();
         wait_drained(25000);
       end
+      "overlap": begin
+        // Overlapping resets in both orders; the core must end up reset each time
+        valid_percent = 100;
+        push_config(3'd1, 1'b0, 16'h0A0B, 16'h0C0D);
+        push_frame();
+        wait_accepted(1500);
+        core_rst_pin_n = 1'b0;
+        wait_sample(5);
+        source_abort = 1'b1;
+        sample_rst_pin_n = 1'b0;
+        abort_packet();
+        model_core_reset();
+        wait_sample(6);
+        core_rst_pin_n = 1'b1;
+        wait_sample(4);
+        sample_rst_pin_n = 1'b1;
+        wait_sample(1);
+        source_abort = 1'b0;
+        push_frame();
+        wait_drained();
+        if (frames_seen != 1) fail("the frame after the first overlap is missing");
+        push_config(3'd3, 1'b1, 16'h1A1B, 16'h1C1D);
+        push_frame();
+        wait_accepted(1500);
+        #(7ns);
+        sample_rst_pin_n = 1'b0;
+        source_abort = 1'b1;
+        abort_packet();
+        model_core_reset();
+        wait_sample(3);
+        core_rst_pin_n = 1'b0;
+        #(1ns);
+        if (rst_n !== 1'b0) fail("core reset not applied at once while the sample side is in reset");
+        wait_sample(5);
+        sample_rst_pin_n = 1'b1;
+        wait_sample(6);
+        core_rst_pin_n = 1'b1;
+        wait_sample(1);
+        source_abort = 1'b0;
+        push_frame();
+        wait_drained();
+      end
       "slow_core": begin
         // A 5 MHz core clock: the handshake, not the clock ratio, must order the restart
         valid_percent = 100;

@@ -57,6 +57,7 @@ if build_bench input_unit rtl/sync_cell.sv rtl/reset_sync.sv rtl/clock_gate.sv \
   done
   for seed in 1 2; do
     run_test input_unit "slow_core.$seed" +test=slow_core +seed=$seed
+    run_test input_unit "overlap.$seed" +test=overlap +seed=$seed
   done
   run_test input_unit test_mode.1 +test=test_mode +seed=1
 fi
