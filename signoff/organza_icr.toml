@@ -5,11 +5,39 @@ design = "design.json"
 related_clocks = [["test_clk0", "test_clk1", "test_clk2", "test_clk3"]]
 
 # Functional power over the sustained workload, from the first complete frame
-# to the last result word
+# to the last result word. The workload is the bench's first run named
+# workload (+case=workload +duty=80 +nostall). It is left to that default so
+# that the shift variant can name its own run.
 [power]
-workload = "+case=workload +duty=80 +nostall"
 from_ns = "busy_from_ns"
 to_ns = "busy_to_ns"
+
+# Supply taps on TopMetal1, five per net on the north and south edges, as
+# the power grid stage places them (its power_taps.toml)
+sources.VDD = [
+  ["TopMetal1", 277.20, 10.00],
+  ["TopMetal1", 277.20, 1641.86],
+  ["TopMetal1", 761.04, 10.00],
+  ["TopMetal1", 761.04, 1641.86],
+  ["TopMetal1", 1244.88, 10.00],
+  ["TopMetal1", 1244.88, 1641.86],
+  ["TopMetal1", 1728.72, 10.00],
+  ["TopMetal1", 1728.72, 1641.86],
+  ["TopMetal1", 2212.56, 10.00],
+  ["TopMetal1", 2212.56, 1641.86],
+]
+sources.VSS = [
+  ["TopMetal1", 307.44, 10.00],
+  ["TopMetal1", 307.44, 1641.86],
+  ["TopMetal1", 791.28, 10.00],
+  ["TopMetal1", 791.28, 1641.86],
+  ["TopMetal1", 1275.12, 10.00],
+  ["TopMetal1", 1275.12, 1641.86],
+  ["TopMetal1", 1758.96, 10.00],
+  ["TopMetal1", 1758.96, 1641.86],
+  ["TopMetal1", 2242.80, 10.00],
+  ["TopMetal1", 2242.80, 1641.86],
+]
 
 # Scan ports stand in the RTL with their outputs tied low until the chains are stitched
 [[inserted]]
@@ -50,7 +78,7 @@ sdc = ["flow/constraints/shift.sdc"]
 # Flow results
 [files]
 synth = "build/organza_icr/synth/organza_icr.v"
-def = "build/organza_icr/final.def"
+def = "build/organza_icr/layout/final.def"
 gds = "build/organza_icr/final.gds"
 
 # Crossings between the sample and core clocks
