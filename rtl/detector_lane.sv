@@ -98,7 +98,7 @@ module detector_lane #(
     end
   end
 
-  // Count slots of 34 cycles: two stalls, then 32 steps of both recursions
+  // Count slots of 34 cycles, two stalls and then 32 steps of both recursions
   logic              running;
   logic signed [5:0] slot;
   logic [5:0]        cycle;
@@ -151,7 +151,7 @@ module detector_lane #(
   assign backward_next_bit = (cycle <= 6'd1) ? backward_top : backward_top - 5'(cycle - 6'd1);
   assign output_step       = backward_step & (slot >= 6'sd1 + 6'(LANE));
 
-  // Request tokens run 10 cycles ahead of the forward steps they feed: 4 to
+  // Run request tokens 10 cycles ahead of the forward steps they feed, 4 to
   // the front step and 6 through the regenerator and matched filter
   logic token;
   logic token_window;
@@ -484,7 +484,7 @@ module detector_lane #(
     .metric       (beta)
   );
 
-  // Normalize a metric set for storing: m(s) - m(0) for s = 1, 2, 3
+  // Normalize a metric set to m(s) - m(0) for s = 1, 2, 3
   function automatic logic [29:0] normalize(input logic [3:0][9:0] metric);
     return {metric[3] - metric[0], metric[2] - metric[0], metric[1] - metric[0]};
   endfunction
@@ -544,7 +544,7 @@ module detector_lane #(
   // recursion writes on odd cycles 3 to 33, the next window's saved set is
   // read on cycle 32 and the finished window's saved set is written on cycle
   // 1. A read word must survive the write that follows it in the macro's
-  // output, which the kit's macros do: only a read changes A_DOUT.
+  // output, which the kit's macros do, because only a read changes A_DOUT.
   logic        forward_write;
   logic        backward_read;
   logic        saved_read;
@@ -684,8 +684,8 @@ module detector_lane #(
   assign app_write_bit   = out_tag.bit_index;
   assign app_write_value = {{2{out_value[5]}}, out_value};
 
-  // Finish at a fixed cycle so that both lanes report together; the last
-  // extrinsic writes have always left by then
+  // Finish at a fixed cycle so that both lanes report together. The last
+  // extrinsic writes have always left by then.
   assign finish = running & (slot == SLOT_DRAIN) & (cycle == FINISH_CYCLE);
 
   always_ff @(posedge clk or negedge rst_n) begin

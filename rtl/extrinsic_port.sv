@@ -136,8 +136,8 @@ module extrinsic_port (
   end
 
   // Hold a finished word until the request register takes it. One word is
-  // enough: the writes and reads follow the schedule alone, and the unit test
-  // runs both phases of the store's port with and without reads.
+  // enough, because the writes and reads follow the schedule alone and the
+  // unit test runs both phases of the store's port with and without reads.
   typedef struct packed {
     logic [7:0]      word;
     logic [5:0]      mask;

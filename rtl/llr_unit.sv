@@ -25,8 +25,8 @@ module llr_unit #(
     return (x < y) ? y : x;
   endfunction
 
-  // Candidates of each bit value without the branch input, which is added
-  // last: zero holds u + c + ..., one holds -u - c + ..., and A(0) = B(0) = 0
+  // Form the candidates of each bit value without the branch input, which
+  // is added last. A(0) and B(0) are zero.
   logic [9:0] beta_1, beta_2, beta_3;
   sum_t       a1, a2, a3, b1, b2, b3, c;
 

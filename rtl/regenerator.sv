@@ -129,7 +129,7 @@ module regenerator (
     end
   end
 
-  // Accumulate the lane's correlation sums; terms outside the lane's samples are zero
+  // Accumulate the lane's correlation sums, whose terms are zero outside its samples
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       corr_real <= '0;
