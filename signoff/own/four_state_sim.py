@@ -109,8 +109,7 @@ def main():
             raise SetupError(f"missing {', '.join(missing)}")
         (work / "files.f").write_text("\n".join(files) + "\n")
     except (SetupError, OSError, KeyError, ValueError) as error:
-        print(f"four-state: {error}")
-        print("four-state: FAIL")
+        print(f"four-state: FAIL, {error}")
         return 1
 
     print(f"four-state: {subject}, {len(macros)} SRAM models, cell models with a {CLOCK_TO_Q_NS} ns "

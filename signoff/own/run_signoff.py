@@ -1,0 +1,175 @@
+#!/usr/bin/env python3
+"""Sign-off of the finished layout: the sign-off command and the project's own checks"""
+
+import argparse
+import json
+import re
+import shlex
+import subprocess
+import sys
+import time
+import tomllib
+from pathlib import Path
+
+HERE = Path(__file__).resolve().parent
+ROOT = HERE.parents[1]
+PENDING = ROOT / "signoff" / "pending"
+
+STEPS = ("signoff", "signoff_shift", "power_taps", "four_state_rtl", "four_state_final", "dump_floorplan",
+         "dump_final", "utilization", "group_skew", "hold_area", "sram_clock", "scan_sim")
+
+
+def own_rows():
+    """Pending rows of the project's own checks: own:STEP reason"""
+    rows = {}
+    if PENDING.is_file():
+        for line in PENDING.read_text().splitlines():
+            words = line.split(None, 1)
+            if words and words[0].startswith("own:"):
+                rows[words[0][4:]] = words[1].strip() if len(words) > 1 else ""
+    return rows
+
+
+def run(step, command, log_dir):
+    """Run a command, show its progress lines, and return (exit status, output lines)"""
+    log = log_dir / f"{step}.log"
+    print(f"step {step}: {command if isinstance(command, str) else shlex.join(map(str, command))}", flush=True)
+    lines = []
+    with open(log, "w") as stream:
+        process = subprocess.Popen(command, shell=isinstance(command, str), cwd=ROOT, stdout=subprocess.PIPE,
+                                   stderr=subprocess.STDOUT, text=True)
+        for line in process.stdout:
+            stream.write(line)
+            lines.append(line.rstrip("\n"))
+            if re.match(r"(own |four-state|scan|SIGNOFF|FAIL|ERROR|PASS|OPEN|dump:)", line):
+                print(f"  {line.rstrip()}", flush=True)
+        status = process.wait()
+    return status, lines
+
+
+def last_verdict(lines, prefix):
+    return next((line for line in reversed(lines) if line.startswith(prefix)), "")
+
+
+def signoff_outcome(report_path, wanted):
+    """(passed, text) from a sign-off report: its verdict, or the status of each wanted check"""
+    if not report_path.is_file():
+        return False, f"no report {report_path}"
+    report = json.loads(report_path.read_text())
+    missed = []
+    for name, result in report["checks"].items():
+        for item in result["items"]:
+            if item["status"] != "pass":
+                missed.append(f"{name}:{item['name']}" + (" (open)" if "pending" in item else ""))
+    if wanted:
+        statuses = {name: report["checks"].get(name, {}).get("status", "not run") for name in wanted}
+        passed = all(status == "pass" for status in statuses.values())
+        text = ", ".join(f"{name} {status}" for name, status in statuses.items())
+    else:
+        passed = report["verdict"] == "PASS"
+        text = f"verdict {report['verdict']}"
+    if missed:
+        text += f"; {len(missed)} items missed: {', '.join(missed[:6])}" + (" ..." if len(missed) > 6 else "")
+    return passed, text
+
+
+def compare_taps(config_path, taps_path):
+    """The configuration's power sources against the taps that the power grid stage wrote"""
+    if not taps_path.is_file():
+        return False, f"no {taps_path}"
+    configured = tomllib.loads(config_path.read_text()).get("power", {}).get("sources", {})
+    placed = tomllib.loads(taps_path.read_text()).get("sources", {})
+    if not placed:
+        return False, f"{taps_path} lists no sources"
+    differ = [net for net in sorted(set(configured) | set(placed)) if configured.get(net) != placed.get(net)]
+    if differ:
+        return False, f"power.sources of {', '.join(differ)} in {config_path} differ from {taps_path}"
+    return True, f"{sum(len(points) for points in placed.values())} taps of {', '.join(sorted(placed))} as placed"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--config", default="signoff/organza_icr.toml")
+    parser.add_argument("--shift-config", default="signoff/organza_icr_shift.toml")
+    parser.add_argument("--out", default="build/signoff", help="folder of the sign-off runs")
+    parser.add_argument("--work", default="build/organza_icr/own", help="folder of the own checks")
+    parser.add_argument("--layout-exe", default="", help="layout program that runs OpenROAD scripts")
+    parser.add_argument("--floorplan-def", default="build/organza_icr/layout/1_floorplan.def")
+    parser.add_argument("--final-def", default="build/organza_icr/layout/final.def")
+    parser.add_argument("--final-netlist", default="build/organza_icr/layout/final.v")
+    parser.add_argument("--taps", default="build/organza_icr/layout/power_taps.toml")
+    parser.add_argument("--sdc", default="flow/constraints/func.sdc")
+    parser.add_argument("--spef", help="slow-corner parasitics; default the main sign-off run's")
+    parser.add_argument("--scan-sim", default="", help="command of the scan simulation of the final netlist")
+    parser.add_argument("--steps", nargs="*", choices=STEPS, default=list(STEPS), help="run only these steps")
+    args = parser.parse_args()
+
+    start = time.monotonic()
+    work = (ROOT / args.work).resolve()
+    log_dir = work / "logs"
+    log_dir.mkdir(parents=True, exist_ok=True)
+    main_out = Path(args.out) / Path(args.config).stem
+    shift_out = Path(args.out) / Path(args.shift_config).stem
+    spef = args.spef or str(main_out / "parasitics" / "slow_1p08V_125C.spef")
+    own = [sys.executable]
+    results = {}
+
+    def record(step, passed, text):
+        results[step] = (passed, text)
+        print(f"step {step}: {'PASS' if passed else 'FAIL'}, {text}", flush=True)
+
+    def own_step(step, arguments, prefix):
+        status, lines = run(step, [*own, *arguments], log_dir)
+        line = last_verdict(lines, prefix) or f"exit {status}, no verdict line"
+        record(step, status == 0, line)
+
+    for step in args.steps:
+        if step == "signoff":
+            run(step, ["signoff", "run", args.config, "--out", str(main_out)], log_dir)
+            record(step, *signoff_outcome(ROOT / main_out / "report.json", None))
+        elif step == "signoff_shift":
+            run(step, ["signoff", "run", args.shift_config, "--only", "power,ir", "--out", str(shift_out)], log_dir)
+            record(step, *signoff_outcome(ROOT / shift_out / "report.json", ["power", "ir"]))
+        elif step == "power_taps":
+            record(step, *compare_taps(ROOT / args.config, ROOT / args.taps))
+        elif step == "four_state_rtl":
+            own_step(step, [HERE / "four_state_sim.py", "--work", work / "four_state_rtl"], "four-state: ")
+        elif step == "four_state_final":
+            own_step(step, [HERE / "four_state_sim.py", "--work", work / "four_state_final",
+                            "--netlist", args.final_netlist], "four-state: ")
+        elif step == "dump_floorplan":
+            own_step(step, [HERE / "layout_targets.py", "dump", "--exe", args.layout_exe, "--def", args.floorplan_def,
+                            "--out", work / "floorplan.dump"], "own ")
+        elif step == "dump_final":
+            own_step(step, [HERE / "layout_targets.py", "dump", "--exe", args.layout_exe, "--def", args.final_def,
+                            "--sdc", args.sdc, "--spef", spef, "--out", work / "final.dump"], "own ")
+        elif step == "utilization":
+            own_step(step, [HERE / "layout_targets.py", "utilization", "--floorplan", work / "floorplan.dump",
+                            "--final", work / "final.dump"], "own ")
+        elif step in ("group_skew", "hold_area", "sram_clock"):
+            own_step(step, [HERE / "layout_targets.py", step.replace("_", "-"), work / "final.dump"], "own ")
+        elif step == "scan_sim":
+            if not args.scan_sim:
+                record(step, False, "no scan simulation command given (--scan-sim)")
+                continue
+            status, lines = run(step, args.scan_sim, log_dir)
+            record(step, status == 0, last_verdict(lines, "scan simulation:") or f"exit {status}")
+
+    rows = own_rows()
+    failed = [step for step, (passed, _) in results.items() if not passed]
+    print(f"\nsign-off summary, {time.monotonic() - start:.0f} s, logs in {log_dir}")
+    for step, (passed, text) in results.items():
+        note = ""
+        if not passed and step in rows:
+            note = f" [listed as open: {rows[step]}]"
+        print(f"  {'PASS' if passed else 'FAIL'}  {step:<17} {text}{note}")
+    stale = [step for step in rows if step in results and results[step][0]]
+    for step in stale:
+        print(f"  the pending row own:{step} covers a step that passed: remove the row")
+    print(f"sign-off: {len(results) - len(failed)} of {len(results)} steps passed")
+    print("SIGN-OFF PASS" if not failed and not stale else "SIGN-OFF FAIL")
+    return 1 if failed or stale else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,68 @@
+#!/usr/bin/env python3
+"""Bad-input test of the sign-off runner's own verdicts"""
+
+import argparse
+import json
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import run_signoff  # noqa: E402
+
+results = []
+
+
+def expect(name, outcome, want_pass, says=""):
+    passed, text = outcome
+    good = passed == want_pass and says in text
+    wanted = "a pass" if want_pass else f"a failure that says '{says}'"
+    print(f"test {name}: {'ok' if good else 'WRONG'}, expected {wanted}, got: {'PASS' if passed else 'FAIL'}, {text}",
+          flush=True)
+    results.append(good)
+
+
+def report(path, verdict, statuses):
+    checks = {name: {"status": status, "items": [{"name": "total", "status": "pass" if status == "pass" else "fail"}]}
+              for name, status in statuses.items()}
+    path.write_text(json.dumps({"verdict": verdict, "checks": checks}))
+    return path
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--taps", default="build/organza_icr/layout/power_taps.toml")
+    args = parser.parse_args()
+
+    work = Path(args.work).resolve()
+    work.mkdir(parents=True, exist_ok=True)
+    config = run_signoff.ROOT / "signoff/organza_icr.toml"
+    taps = run_signoff.ROOT / args.taps
+
+    # Power sources against the grid stage's taps
+    expect("taps_as_placed", run_signoff.compare_taps(config, taps), True)
+    moved = work / "moved_taps.toml"
+    moved.write_text(taps.read_text().replace("277.20", "287.28", 1))
+    expect("taps_moved", run_signoff.compare_taps(config, moved), False, "differ from")
+    expect("taps_missing", run_signoff.compare_taps(config, work / "none.toml"), False, "no ")
+
+    # Verdicts of the sign-off command's reports
+    expect("main_pass", run_signoff.signoff_outcome(report(work / "pass.json", "PASS", {"slack": "pass"}), None), True)
+    expect("main_open", run_signoff.signoff_outcome(report(work / "open.json", "OPEN", {"slack": "open"}), None),
+           False, "verdict OPEN")
+    expect("main_missing", run_signoff.signoff_outcome(work / "none.json", None), False, "no report")
+    shift = report(work / "shift.json", "PARTIAL", {"power": "pass", "ir": "pass"})
+    expect("shift_pass", run_signoff.signoff_outcome(shift, ["power", "ir"]), True)
+    shift = report(work / "shift_ir.json", "PARTIAL", {"power": "pass", "ir": "fail"})
+    expect("shift_ir_fails", run_signoff.signoff_outcome(shift, ["power", "ir"]), False, "ir fail")
+    shift = report(work / "shift_no_ir.json", "PARTIAL", {"power": "pass"})
+    expect("shift_ir_not_run", run_signoff.signoff_outcome(shift, ["power", "ir"]), False, "ir not run")
+
+    wrong = results.count(False)
+    print(f"runner test: {len(results) - wrong} of {len(results)} as expected")
+    print("runner test: PASS" if not wrong else "runner test: FAIL")
+    return 1 if wrong else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
