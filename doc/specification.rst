@@ -584,7 +584,9 @@ Clock tree
 ~~~~~~~~~~
 
 Each group multiplexer output gets its own tree, and the four trees are balanced
-to each other in functional mode. The SRAM read data arrives 5.2 to 5.4 ns after
+to each other in functional mode: the mean clock arrivals at the registers of
+the four groups lie within 2% of the period (143 ps) of each other at the slow
+corner. The SRAM read data arrives 5.2 to 5.4 ns after
 the clock at the slow corner, and its inputs need about 1 ns of hold, so the
 tree reaches every SRAM clock pin 0.5 to 0.8 ns before the registers around it.
 Fanout is at most 8 on every net, clocks included.
