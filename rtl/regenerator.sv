@@ -71,14 +71,52 @@ module regenerator (
     end
   end
 
-  // Scale by the other gain and form the correlation terms
-  logic signed [7:0] gain_real, gain_imag;
-  assign gain_real = signed'(gain_other[7:0]);
-  assign gain_imag = signed'(gain_other[15:8]);
+  // Scale each new rail value by the other gain once, as g v for an even bit
+  // and j g v for an odd one, and keep the four that reach the pair
+  typedef logic signed [11:0] weighted_t;
 
+  logic signed [7:0] gain_real, gain_imag;
+  weighted_t         product_real, product_imag;
+  weighted_t [1:0]   weighted_new;
+  weighted_t [3:0][1:0] weighted;
+
+  assign gain_real       = signed'(gain_other[7:0]);
+  assign gain_imag       = signed'(gain_other[15:8]);
+  assign product_real    = 12'(gain_real * signed'(rail_soft));
+  assign product_imag    = 12'(gain_imag * signed'(rail_soft));
+  assign weighted_new[0] = odd ? -product_imag : product_real;
+  assign weighted_new[1] = odd ? product_real : product_imag;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      weighted <= '0;
+    end else if (step) begin
+      weighted <= {weighted_new, weighted[3:1]};
+    end
+  end
+
+  // Rebuild the scaled pair with the pulse taps, each rail from its own parts
+  typedef logic signed [15:0] scaled_full_t;
+
+  scaled_full_t [1:0] scaled_even, scaled_odd;
+  scaled_t      [1:0] scaled_i, scaled_q;
+
+  always_comb begin
+    for (int rail = 0; rail < 2; rail++) begin
+      scaled_even[rail] = 16'(weighted[0][rail]) * 16'sd2 + 16'(weighted[1][rail]) * 16'sd5
+                        + 16'(weighted[2][rail]) * 16'sd2;
+      scaled_odd[rail]  = 16'(weighted[0][rail]) + 16'(weighted[1][rail]) * 16'sd4
+                        + 16'(weighted[2][rail]) * 16'sd4 + 16'(weighted[3][rail]);
+    end
+    scaled_i[0] = 9'(scaled_even[0] >>> 6);
+    scaled_q[0] = 9'(scaled_even[1] >>> 6);
+    scaled_i[1] = 9'(scaled_odd[0] >>> 6);
+    scaled_q[1] = 9'(scaled_odd[1] >>> 6);
+  end
+
+  // Form the correlation terms
   sample_t  [1:0] sample_i, sample_q;
   rebuilt_t [1:0] rebuilt_i, rebuilt_q;
-  scaled_t  [1:0] scaled_i, scaled_q;
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
@@ -86,8 +124,6 @@ module regenerator (
       sample_q[k]  = signed'(samples_0[16 * k + 8 +: 8]);
       rebuilt_i[k] = rebuilt_0[k][0];
       rebuilt_q[k] = rebuilt_0[k][1];
-      scaled_i[k]  = 9'((16'(gain_real * rebuilt_i[k]) - 16'(gain_imag * rebuilt_q[k])) >>> 6);
-      scaled_q[k]  = 9'((16'(gain_real * rebuilt_q[k]) + 16'(gain_imag * rebuilt_i[k])) >>> 6);
     end
   end
 
