@@ -179,3 +179,6 @@ clean-layout:
 	rm -rf $(LAYOUT_DIR)
 
 FORCE:
+
+# Clock tree, routing and finishing stages
+-include flow/backend.mk
