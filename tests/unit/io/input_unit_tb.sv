@@ -116,6 +116,7 @@ module input_unit_tb;
   int    packet_count = 0;
   int    valid_percent = 100;
   logic  source_abort = 1'b0;
+  logic  offer_now = 1'b0;
   int    accepted_beats = 0;
 
   task automatic push_packet(input int length, input logic user, input int mixed_at,
@@ -151,7 +152,7 @@ module input_unit_tb;
 
   // Drop the rest of the packet being sent, as a source would after a reset
   task automatic abort_packet();
-    if (stream.size() > 0) begin
+    if (stream.size() > 0 && open_length > 0) begin
       int id;
       id = stream[0].packet;
       while (stream.size() > 0 && stream[0].packet == id) begin
@@ -225,7 +226,7 @@ module input_unit_tb;
     if (source_abort) begin
       s_axis_tvalid <= 1'b0;
     end else if (!(s_axis_tvalid && !taken)) begin
-      if (stream.size() > 0 && $urandom_range(99) < valid_percent) begin
+      if (stream.size() > 0 && (offer_now || $urandom_range(99) < valid_percent)) begin
         s_axis_tvalid <= 1'b1;
         s_axis_tdata <= stream[0].data;
         s_axis_tuser <= stream[0].user;
@@ -534,11 +535,12 @@ module input_unit_tb;
     abort_packet();
     model_sample_reset();
     #(length);
+    source_abort = 1'b0;
+    offer_now = 1'b1;
     sample_rst_pin_n = 1'b1;
     measuring_sample = 1'b1;
     release_edges = 0;
-    @(posedge sample_clk);
-    source_abort = 1'b0;
+    check_first_offer();
   endtask
 
   task automatic pulse_core_reset(input int sample_cycles);
@@ -551,11 +553,20 @@ module input_unit_tb;
     abort_packet();
     model_core_reset();
     #(real'($urandom_range(19000)) * 1ps);
+    source_abort = 1'b0;
+    offer_now = 1'b1;
     core_rst_pin_n = 1'b1;
     measuring_core = 1'b1;
     release_edges = 0;
+    check_first_offer();
+  endtask
+
+  // The next packet's first beat is offered in the first cycle after the reset ends
+  task automatic check_first_offer();
     @(posedge sample_clk);
-    source_abort = 1'b0;
+    #(1ps);
+    offer_now = 1'b0;
+    if (stream.size() > 0 && !s_axis_tvalid) fail("no beat offered in the first cycle after the reset");
   endtask
 
   task automatic push_mixed_set();
@@ -625,13 +636,13 @@ module input_unit_tb;
         push_frame();
         push_frame();
         wait_accepted(FRAME_BEATS + 1000);
-        pulse_sample_reset(37ns);
         push_frame();
+        pulse_sample_reset(37ns);
         wait_drained();
         push_config(3'd2, 1'b1, 16'h4455, 16'h6677);
         wait_drained();
-        pulse_sample_reset(3ns);
         push_frame();
+        pulse_sample_reset(3ns);
         wait_drained();
         hold_cycles = 40000;
         push_frame();
@@ -640,9 +651,9 @@ module input_unit_tb;
         push_frame();
         wait_accepted(3 * FRAME_BEATS + 12);
         wait_sample(200);
+        push_frame();
         pulse_sample_reset(120ns);
         hold_cycles = 200;
-        push_frame();
         wait_drained(50000);
       end
       "core_reset": begin
@@ -653,12 +664,13 @@ module input_unit_tb;
         push_frame(10);
         push_frame();
         wait_accepted(FRAME_BEATS + 3 + 10 + 1500);
-        pulse_core_reset(10);
         push_frame();
+        pulse_core_reset(10);
         wait_drained();
         pulse_core_reset(8);
         push_frame(50);
         push_frame();
+        pulse_core_reset(8);
         wait_drained();
         hold_cycles = 40000;
         push_frame();
@@ -666,9 +678,9 @@ module input_unit_tb;
         push_frame();
         wait_accepted(2 * FRAME_BEATS + 100);
         wait_sample(100);
+        push_frame();
         pulse_core_reset(12);
         hold_cycles = 200;
-        push_frame();
         wait_drained();
       end
       "random": begin
@@ -737,19 +749,19 @@ module input_unit_tb;
         core_half = 100ns;
         push_frame();
         wait_accepted(700);
-        pulse_sample_reset(30ns);
         push_frame();
+        pulse_sample_reset(30ns);
         @(posedge s_axis_tready);
         wait_sample(10);
-        pulse_sample_reset(30ns);
         push_frame();
+        pulse_sample_reset(30ns);
         wait_accepted(500);
-        pulse_core_reset(10);
         push_frame();
+        pulse_core_reset(10);
         @(posedge s_axis_tready);
         wait_sample(10);
-        pulse_sample_reset(30ns);
         push_frame();
+        pulse_sample_reset(30ns);
         wait_accepted(FRAME_BEATS);
         core_half = 3.571ns;
         wait_drained();
