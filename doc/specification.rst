@@ -513,7 +513,9 @@ and ``fill_bank_free`` is high.
 
 The frame store takes the two lanes' requests as vectors indexed by lane
 (``sample_read[1:0]``, ``sample_word[1:0][9:0]``) and returns ``sample_valid[1:0]``
-and ``sample_data[1:0][63:0]``. ``word_data`` holds entry m of an a-posteriori
+and ``sample_data[1:0][63:0]``. ``sample_data`` has passed its multiplexer
+inside the frame store, so a lane takes it straight into a register.
+``word_data`` holds entry m of an a-posteriori
 word in bits 8m + 7 to 8m. The output unit captures the status fields in the
 cycle of ``start``, which the pass sequencer raises only after the previous
 frame's ``packet_done``.
