@@ -68,8 +68,9 @@ module input_unit (
     end
   end
 
-  // Apply the core reset only while the pin and the consent are both low.
-  // The pin alone releases it, so a sample reset never starts or ends one.
+  // Apply the core reset only while the pin is low and the sample side consents.
+  // The consent stands while the sample side is in reset, where tready is low
+  // anyway, and the pin alone releases the core reset.
   assign core_reset_request_n = test_mode ? core_rst_n : (core_rst_n || !core_hold);
 
   // Restart handshake: request a flush, wait for it, then wait for the core to resume
