@@ -94,7 +94,8 @@
       "+case=malformed +drops=300",
       "+case=drift +duty=70 +ready=75 +seed=4",
       "+case=reset_sample",
-      "+case=reset_core +duty=80"
+      "+case=reset_core +duty=80",
+      "+case=shift"
     ]
   },
   "spec": "doc/specification.rst",

@@ -9,6 +9,11 @@ module organza_icr_tb;
 
   localparam realtime SAMPLE_PERIOD_NS = 20.0;
   localparam realtime TEST_PERIOD_NS = 20.0;
+  localparam realtime SCAN_SETTLE_NS = 40.0;
+
+  // The run case=shift shifts this many cycles and then decodes SHIFT_CASE
+  localparam int SHIFT_CYCLES = 1500;
+  localparam string SHIFT_CASE = "nointerferer";
 
   // Keep the sample clock off the core clock's 10 ps grid so that no edges coincide
   localparam realtime SAMPLE_PHASE_NS = 3.333;
@@ -109,6 +114,7 @@ module organza_icr_tb;
   int      seed = 1;
   bit      no_stall = 1'b0;
   int      extra_drops = 0;
+  int      shift_cycles = 0;
   realtime core_period_ns = 7.14;
 
   // Case contents
@@ -127,6 +133,7 @@ module organza_icr_tb;
   realtime sample_edge_time = 0.0;
   realtime busy_from_ns = -1.0;
   realtime busy_to_ns = 0.0;
+  bit      busy_window_set = 1'b0;
 
   task automatic fail(input string message);
     if (!failed) begin
@@ -145,6 +152,12 @@ module organza_icr_tb;
     void'($value$plusargs("seed=%d", seed));
     no_stall = $test$plusargs("nostall");
     void'($value$plusargs("drops=%d", extra_drops));
+    void'($value$plusargs("shift=%d", shift_cycles));
+    if (case_name == "shift") begin
+      case_name = SHIFT_CASE;
+      if (shift_cycles == 0)
+        shift_cycles = SHIFT_CYCLES;
+    end
     void'($urandom(seed));
 
     input_words[0] = '0;
@@ -223,43 +236,64 @@ module organza_icr_tb;
     end
   end
 
-  // Generate the test clocks, rising at 0, 5, 10 and 15 ns
+  // Generate the test clocks, rising at 0, 5, 10 and 15 ns of each cycle.
+  // A stop lets the cycle finish, so that all four end low after test_clk3.
+  bit test_clocks_run = 1'b1;
+  bit test_clocks_stopped = 1'b0;
+
   initial forever begin
-    test_clk0 = 1'b1;
-    #(TEST_PERIOD_NS / 2.0);
-    test_clk0 = 1'b0;
-    #(TEST_PERIOD_NS / 2.0);
-  end
-
-  initial begin
-    #5.0;
-    forever begin
-      test_clk1 = 1'b1;
-      #(TEST_PERIOD_NS / 2.0);
-      test_clk1 = 1'b0;
-      #(TEST_PERIOD_NS / 2.0);
-    end
-  end
-
-  initial begin
-    #10.0;
-    forever begin
-      test_clk2 = 1'b1;
-      #(TEST_PERIOD_NS / 2.0);
+    if (test_clocks_run) begin
+      test_clk0 = 1'b1;
       test_clk2 = 1'b0;
-      #(TEST_PERIOD_NS / 2.0);
+      #(TEST_PERIOD_NS / 4.0);
+      test_clk1 = 1'b1;
+      test_clk3 = 1'b0;
+      #(TEST_PERIOD_NS / 4.0);
+      test_clk0 = 1'b0;
+      test_clk2 = 1'b1;
+      #(TEST_PERIOD_NS / 4.0);
+      test_clk1 = 1'b0;
+      test_clk3 = 1'b1;
+      #(TEST_PERIOD_NS / 4.0);
+    end else begin
+      test_clk2 = 1'b0;
+      #(TEST_PERIOD_NS / 4.0);
+      test_clk3 = 1'b0;
+      test_clocks_stopped = 1'b1;
+      wait (test_clocks_run);
+      test_clocks_stopped = 1'b0;
     end
   end
 
-  initial begin
-    #15.0;
-    forever begin
-      test_clk3 = 1'b1;
-      #(TEST_PERIOD_NS / 2.0);
-      test_clk3 = 1'b0;
-      #(TEST_PERIOD_NS / 2.0);
+  // Change the test controls only with the test clocks stopped low, and let
+  // them settle before the clocks restart with test_clk0
+  task automatic set_test_controls(input bit mode, input bit enable);
+    test_clocks_run = 1'b0;
+    wait (test_clocks_stopped);
+    test_mode = mode;
+    scan_en = enable;
+    #(SCAN_SETTLE_NS);
+    test_clocks_run = 1'b1;
+  endtask
+
+  // Shift random data through the scan chains, with scan_in applied at 19 ns
+  // of each test clock cycle
+  task automatic shift_random(input int cycles);
+    $display("shifting %0d cycles from %0.1f ns", cycles, $realtime);
+    set_test_controls(1'b1, 1'b1);
+    busy_from_ns = $realtime;
+    for (int cycle = 0; cycle < cycles; cycle++) begin
+      @(posedge test_clk3);
+      #(TEST_PERIOD_NS / 4.0 - 1.0);
+      scan_in = 8'($urandom);
     end
-  end
+    @(posedge test_clk3);
+    busy_to_ns = $realtime;
+    busy_window_set = 1'b1;
+    set_test_controls(1'b0, 1'b0);
+    scan_in = '0;
+    $display("shifting done at %0.1f ns", $realtime);
+  endtask
 
   // Input driver
 
@@ -333,6 +367,8 @@ module organza_icr_tb;
   initial begin
     go_idle();
     #1.0;
+    if (shift_cycles > 0)
+      shift_random(shift_cycles);
     hold_reset(1'b1, 1'b1, 1);
 
     forever begin
@@ -382,7 +418,7 @@ module organza_icr_tb;
           packets_in++;
           $display("input packet %0d taken at %0.1f ns: %0d beats, %0s",
                    packets_in, $realtime, beats_in_packet, s_axis_tuser ? "configuration" : "samples");
-          if (!s_axis_tuser && busy_from_ns < 0.0)
+          if (!s_axis_tuser && !busy_window_set && busy_from_ns < 0.0)
             busy_from_ns = $realtime;
           beats_in_packet = 0;
         end
@@ -477,7 +513,8 @@ module organza_icr_tb;
 
     out_index++;
     progress++;
-    busy_to_ns = $realtime;
+    if (!busy_window_set)
+      busy_to_ns = $realtime;
   endtask
 
   // Read a field of an earlier word of the status packet being taken
