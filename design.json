@@ -85,7 +85,7 @@
       "tests/cases"
     ],
     "timescale": "1ns/1ps",
-    "seconds": 10,
+    "seconds": 15,
     "plusargs": [
       "+case=workload +duty=80 +nostall",
       "+case=workload +duty=80 +ready=50 +seed=2",
