@@ -228,7 +228,12 @@ module input_unit (
     end else begin
       if (sample_take) begin
         slot <= beat_slot + 2'd1;
-        fill_data[16 * beat_slot +: 16] <= beat_data;
+        case (beat_slot)
+          2'd0: fill_data[15:0] <= beat_data;
+          2'd1: fill_data[31:16] <= beat_data;
+          2'd2: fill_data[47:32] <= beat_data;
+          default: fill_data[63:48] <= beat_data;
+        endcase
       end
       fill_write <= sample_take && beat_slot == 2'd3 && fill_word != WORD_OVER;
       if (beat_take && beat_is_first) begin
