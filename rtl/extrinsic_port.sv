@@ -76,6 +76,40 @@ module extrinsic_port (
     end
   end
 
+  // Pick the fields of one position; positions 6 and 7 never occur and read
+  // as position 5, so that no read falls outside the word
+  logic [5:0] word_extrinsic;
+  logic [3:0] word_soft;
+
+  always_comb begin
+    case (position)
+      3'd0: begin
+        word_extrinsic = current_word[5:0];
+        word_soft = current_word[9:6];
+      end
+      3'd1: begin
+        word_extrinsic = current_word[15:10];
+        word_soft = current_word[19:16];
+      end
+      3'd2: begin
+        word_extrinsic = current_word[25:20];
+        word_soft = current_word[29:26];
+      end
+      3'd3: begin
+        word_extrinsic = current_word[35:30];
+        word_soft = current_word[39:36];
+      end
+      3'd4: begin
+        word_extrinsic = current_word[45:40];
+        word_soft = current_word[49:46];
+      end
+      default: begin
+        word_extrinsic = current_word[55:50];
+        word_soft = current_word[59:56];
+      end
+    endcase
+  end
+
   // Soft value of bit j, j mod 6 being the position, and the extrinsic LLR of
   // bit j - 3, which the last three steps passed
   logic [2:0][5:0] extrinsic_delay;
@@ -84,11 +118,11 @@ module extrinsic_port (
     if (!rst_n) begin
       extrinsic_delay <= '0;
     end else if (step) begin
-      extrinsic_delay <= {extrinsic_delay[1:0], current_word[10 * position +: 6]};
+      extrinsic_delay <= {extrinsic_delay[1:0], word_extrinsic};
     end
   end
 
-  assign soft_value      = current_word[10 * position + 6 +: 4];
+  assign soft_value      = word_soft;
   assign extrinsic_value = extrinsic_delay[2];
 
   // Count the reads owed and their words
