@@ -21,6 +21,8 @@ LEF_FILES := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdc
 # Layout
 OPENROAD_EXE ?= laypnr
 SCAN_SIM_COMMAND ?= poppy sim -nospecify -f {files} --top {top} {plusargs}
+FOUR_STATE_SIM_COMMAND ?= poppy sim -nospecify -f {files} --top {top} --seed {seed} {plusargs}
+export FOUR_STATE_SIM_COMMAND
 
 # Synthesis
 SYNTH_DIR ?= $(BUILD)/$(TOP)/synth
