@@ -21,6 +21,9 @@ HOLD_AREA_LIMIT = 0.10
 SRAM_LEAD_NS = (0.5, 0.8)
 GROUPS = ("group0", "group1", "group2", "group3")
 
+# Balance of the group trees: 2% of the 7.14 ns period
+GROUP_SPREAD_NS = 0.143
+
 # Cells that hold repair inserts, by the repair's instance names
 HOLD_PATTERN = r"^hold\d+$"
 
@@ -173,10 +176,9 @@ def check_group_skew(args):
         return verdict("group_skew", False, "; ".join(faults))
     means = {group: sum(values) / len(values) for group, values in groups.items()}
     spread = max(means.values()) - min(means.values())
-    tightest = min(max(values) - min(values) for values in groups.values())
-    return verdict("group_skew", spread <= tightest,
-                   f"spread of the groups' mean arrivals {1000 * spread:.0f} ps, at most the skew inside the "
-                   f"best-balanced group, {1000 * tightest:.0f} ps")
+    return verdict("group_skew", spread <= GROUP_SPREAD_NS,
+                   f"spread of the groups' mean arrivals {1000 * spread:.0f} ps, limit "
+                   f"{1000 * GROUP_SPREAD_NS:.0f} ps")
 
 
 def check_hold_area(args):
