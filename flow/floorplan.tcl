@@ -178,6 +178,29 @@ proc block_mouths {placed side} {
 block_mouths $west east
 block_mouths $east west
 
+# Keep logic off a strip thinner than a channel between a column's end macro
+# and the core edge, because the macro cuts it off from the unit it serves
+proc block_column_ends {placed} {
+  global macro_halo channel_min core_y1 core_height row_height
+  set block [ord::get_db_block]
+  set north [lindex [dict keys $placed] 0]
+  set south [lindex [dict keys $placed] end]
+  lassign [dict get $placed $north] x1 y1 x2 y2
+  set strips [list $north [list $x1 [expr {$y2 + $macro_halo}] $x2 [expr {$core_y1 + $core_height}]]]
+  lassign [dict get $placed $south] x1 y1 x2 y2
+  lappend strips $south [list $x1 $core_y1 $x2 [expr {$y1 - $macro_halo}]]
+  foreach {key strip} $strips {
+    lassign $strip strip_x1 strip_y1 strip_x2 strip_y2
+    set height [expr {$strip_y2 - $strip_y1}]
+    if {$height >= $row_height && $height < $channel_min} {
+      odb::dbBlockage_create $block [dbu $strip_x1] [dbu $strip_y1] [dbu $strip_x2] [dbu $strip_y2]
+      puts [format "column end blocked: %.1f um behind %s" $height $key]
+    }
+  }
+}
+block_column_ends $west
+block_column_ends $east
+
 # Place the pins: sample side west, results east, clock, reset and test south
 constrain_pins
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
