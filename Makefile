@@ -59,7 +59,7 @@ define run_stage
 @echo "layout: $(1), log in $(LAYOUT_DIR)/$(1).log"
 @$(OPENROAD_EXE) -exit flow/$(1).tcl > $(LAYOUT_DIR)/$(1).log 2>&1 || { \
   tail -30 $(LAYOUT_DIR)/$(1).log; echo "layout: $(1) FAILED" >&2; exit 1; }
-@grep -E '^(outline|column|channel|macro check|scan|supply|taps|constraints|timing setup|placed|repair|stage|congestion)|timing: WNS|GRT-9010' \
+@grep -E '^(outline|column|channel|macro check|scan|supply|taps|constraints|timing setup|placed|read registers|repair|stage|congestion)|timing: WNS|GRT-9010' \
   $(LAYOUT_DIR)/$(1).log || true
 endef
 

@@ -7,6 +7,46 @@ set_timing_conditions
 check_timing_setup global_place
 check_macros
 
+# Fence each macro's read registers into the channel in front of its pins
+set block [ord::get_db_block]
+set macro_names [find_macro_groups]
+set register_names {}
+foreach inst [$block getInsts] {
+  set name [string map [list {\[} {[} {\]} {]}] [$inst getName]]
+  if {[regexp {^(.*)\[([0-9]+)\](\$.*)?$} $name -> bus bit]} {
+    dict lappend register_names $bus [list $bit $inst]
+  }
+}
+foreach {key query} $read_registers {
+  lassign $query bus first last
+  set macro [$block findInst [dict get $macro_names $key]]
+  set box [$macro getBBox]
+  if {[$macro getOrient] eq "R0"} {
+    set y2 [expr {[$box yMin] - [dbu $macro_halo]}]
+    set y1 [expr {$y2 - [dbu $read_register_depth]}]
+  } else {
+    set y1 [expr {[$box yMax] + [dbu $macro_halo]}]
+    set y2 [expr {$y1 + [dbu $read_register_depth]}]
+  }
+  set region [odb::dbRegion_create $block "read_$key"]
+  odb::dbBox_create $region [$box xMin] $y1 [$box xMax] $y2
+  set group [odb::dbGroup_create $region "read_$key"]
+  set members 0
+  if {[dict exists $register_names $bus]} {
+    foreach entry [dict get $register_names $bus] {
+      lassign $entry bit inst
+      if {$bit >= $first && $bit <= $last} {
+        $group addInst $inst
+        incr members
+      }
+    }
+  }
+  if {$members == 0} {
+    flow_fail "read registers of $key: no register of $bus\[$first:$last\]"
+  }
+  puts "read registers of $key: $members of $bus fenced into the channel"
+}
+
 # Place once with the pins free on their edges, then pin to the cells and place again
 global_placement -skip_io -density $place_density
 constrain_pins

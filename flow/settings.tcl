@@ -114,6 +114,29 @@ set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4-Metal5 0.15}
 # Placement
 set place_density 0.68
 
+# Placement: the read registers of each macro, by bus name and bits. They are
+# kept in the channel in front of the macro's pins, within this depth of the
+# halo, so that they stay beside the pins that drive them.
+set read_register_depth 15.0
+set read_registers {
+  W0 {u_lane0.window_read 0 63}
+  F0 {u_frame_store.gen_macro[0].read_value 0 63}
+  F1 {u_frame_store.gen_macro[1].read_value 0 63}
+  F2 {u_frame_store.gen_macro[2].read_value 0 63}
+  F3 {u_frame_store.gen_macro[3].read_value 0 63}
+  F4 {u_frame_store.gen_macro[4].read_value 0 63}
+  F5 {u_frame_store.gen_macro[5].read_value 0 63}
+  X {u_extrinsic.read_register 0 63}
+  W1 {u_lane1.window_read 0 63}
+  A0 {u_app.read_data 0 31}
+  A1 {u_app.read_data 32 63}
+  A2 {u_app.read_data 64 95}
+  A3 {u_app.read_data 96 127}
+  C0 {u_decoder.message_old 0 31}
+  C1 {u_decoder.message_old 32 63}
+  C2 {u_decoder.message_old 64 95}
+}
+
 # Timing repair at placement
 set setup_repair_margin 0.0
 
