@@ -1,0 +1,85 @@
+# Clock tree and timing repair
+
+source flow/backend.tcl
+
+load_corners 5_detail_place
+set_timing_conditions
+hook wire_estimates
+set block [ord::get_db_block]
+
+# Take the SRAM clock pins off the group clocks. The tree builder would
+# balance them with the registers, and they must lead them instead.
+set sram_clocks {}
+foreach iterm [sram_clock_iterms] {
+  dict set sram_clocks [iterm_name $iterm] [[$iterm getNet] getName]
+  $iterm disconnect
+}
+puts "clocks: [dict size $sram_clocks] SRAM clock pins taken off the tree"
+
+# Build the trees. Every multiplexer keeps its one tree, so no gate is copied,
+# and the sink clusters keep to the cells' fanout limit of 8.
+set max_fanout 8
+clock_tree_synthesis -sink_clustering_size $max_fanout {*}[hook tree_options]
+report_cts -out_file $report_dir/cts_tree.rpt
+set_tree_timing
+estimate_parasitics -placement
+report_clock_trees cts_registers
+
+# Give each group's SRAM clock pins a tree of their own, hung on the
+# multiplexer output, so that they can lead the registers
+set sram_root_buffer sg13g2_buf_8
+set buffer_master [[ord::get_db] findMaster $sram_root_buffer]
+set group_of_net {}
+foreach {group root} $clock_roots {
+  dict set group_of_net [[[$block findInst $root] findITerm X] getNet] $group
+}
+set sram_groups {}
+foreach iterm [sram_clock_iterms] {
+  set group [dict get $group_of_net [$block findNet [dict get $sram_clocks [iterm_name $iterm]]]]
+  if {![dict exists $sram_groups $group]} {
+    set mux [$block findInst [dict get $clock_roots $group]]
+    set buffer [odb::dbInst_create $block $buffer_master sram_clock_root_$group]
+    set net [odb::dbNet_create $block sram_clock_$group]
+    lassign [$mux getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [[$mux findITerm X] getNet]
+    [$buffer findITerm X] connect $net
+    dict set sram_groups $group $net
+  }
+  $iterm connect [dict get $sram_groups $group]
+}
+connect_supplies
+detailed_placement
+clock_tree_synthesis -clk_nets [lmap net [dict values $sram_groups] {$net getName}] \
+  -sink_clustering_size $max_fanout {*}[hook tree_options]
+estimate_parasitics -placement
+
+tune_clock_trees cts
+
+# Keep the hand-made clock cells through the repairs
+foreach group [dict keys $sram_groups] {
+  set_dont_touch sram_clock_root_$group
+}
+detailed_placement
+
+# Repair setup and hold at both corners
+set_tree_timing
+set_hold_margins
+estimate_parasitics -placement
+report_clock_trees cts_tree
+report_corner_timing cts_tree
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose -report_file_name $report_dir/cts_placement.rpt
+estimate_parasitics -placement
+
+# Report with the constraints alone
+clear_hold_margins
+check_supply cts
+check_timing_setup cts
+report_clock_trees cts
+report_corner_timing cts
+report_cell_area cts
+save_stage 6_cts
