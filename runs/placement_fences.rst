@@ -84,6 +84,13 @@ mode the design ends at -0.411 ns WNS and -1.815 ns TNS, again on lane 1's
 read word into the a-posteriori store's write enable (see the capture-mode
 record); the frame store's path to lane 0 now meets with +1.36 ns.
 
+The same flow on the RTL of commit 27ed1eb, whose regenerators had changed,
+placed with +0.816 ns of setup slack (-0.036 ns before the repair), TNS 0,
+-0.630 ns of hold with ideal clocks, 54,775 cells of 933,893 um2 and an
+overflow of 595 tracks on 483 gcell edges. Capture mode there ends at
+-0.092 ns on the same path into the a-posteriori store. The placed picture
+in the documents comes from that run.
+
 Notes
 -----
 
