@@ -182,3 +182,20 @@ FORCE:
 
 # Clock tree, routing and finishing stages
 -include flow/backend.mk
+
+# Sign-off of the finished layout: the sign-off command, the shift variant's
+# power and drop, the own checks and the scan simulation
+OWN_DIR ?= $(BUILD)/$(TOP)/own
+.PHONY: signoff own-test
+
+signoff: $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NETLIST)
+	$(PYTHON) signoff/own/run_signoff.py --out $(BUILD)/signoff --work $(OWN_DIR) --layout-exe $(OPENROAD_EXE) \
+	  --floorplan-def $(LAYOUT_DIR)/1_floorplan.def --final-def $(FINAL_DEF) --final-netlist $(FINAL_NETLIST) \
+	  --taps $(LAYOUT_DIR)/power_taps.toml --scan-sim "$(MAKE) scan-sim SCAN_NETLIST=$(FINAL_NETLIST)"
+
+# Bad-input tests of the own checks
+own-test: $(LAYOUT_DIR)/5_detail_place.odb $(SYNTH_NETLIST)
+	$(PYTHON) signoff/own/four_state_sim_test.py --work $(OWN_DIR)/four_state_test --netlist $(SYNTH_NETLIST)
+	$(PYTHON) signoff/own/layout_targets_test.py --exe $(OPENROAD_EXE) --floorplan $(LAYOUT_DIR)/1_floorplan.def \
+	  --placed $(LAYOUT_DIR)/placed.def --work $(OWN_DIR)/layout_test
+	$(PYTHON) signoff/own/run_signoff_test.py --work $(OWN_DIR)/runner_test --taps $(LAYOUT_DIR)/power_taps.toml
