@@ -39,3 +39,73 @@ area without the macros.
      - n/a
      - 1,006,923
      - 59,231
+   * - Placement with repair (placement_repair.rst)
+     - 9e5d010
+     - detailed placement
+     - -1.118 before repair, +0.538 after
+     - 0
+     - -0.674 (ideal clocks)
+     - not run
+     - n/a
+     - 992,453
+     - 58,273
+   * - Placement with repair (placement_repair.rst)
+     - f2a9bc1
+     - detailed placement
+     - +0.614
+     - 0
+     - -0.669 (ideal clocks)
+     - 149 / 140
+     - n/a
+     - 942,579
+     - 56,497
+   * - Stitched flow (stitched_flow.rst)
+     - f2a9bc1
+     - scan stitching
+     - -0.294 (global placement)
+     - -0.502
+     - -0.648 (ideal clocks)
+     - not run
+     - n/a
+     - 926,396
+     - 54,203
+   * - Capture mode (capture_timing.rst)
+     - f2a9bc1
+     - detailed placement, capture mode
+     - -0.300
+     - -0.725
+     - -0.669 (ideal clocks)
+     - n/a
+     - n/a
+     - 942,579
+     - 56,497
+   * - Placement guidance, none (placement_fences.rst)
+     - 78c9b51
+     - detailed placement
+     - +0.152
+     - 0
+     - -0.652 (ideal clocks)
+     - 337 / 283
+     - n/a
+     - 934,244
+     - 56,199
+   * - Placement guidance, kept (placement_fences.rst)
+     - 78c9b51
+     - detailed placement
+     - +0.417
+     - 0
+     - -0.631 (ideal clocks)
+     - 690 / 495
+     - n/a
+     - 936,232
+     - 56,181
+   * - Placement guidance, confirmed (placement_fences.rst)
+     - 27ed1eb
+     - detailed placement
+     - +0.816
+     - 0
+     - -0.630 (ideal clocks)
+     - 595 / 483
+     - n/a
+     - 933,893
+     - 54,775
