@@ -36,24 +36,47 @@ module app_store #(
     return {left[10:7], left[4:0]} == {right[10:7], right[4:0]};
   endfunction
 
-  // Held lane writes. A write that meets a read of its own word waits one
-  // cycle in the hold register, and later writes of that lane queue behind it
-  // until the lane leaves a gap. The read wants other bytes of the word. The
-  // lanes work some 700 bits apart, several block columns from each other, so
-  // a lane can only meet its own read; the port checks below catch any other
-  // meeting.
+  // Register the lane write requests. Only the read word of the lane enters
+  // the write port without a register, and only through the meeting check.
+  logic [LANES-1:0]       request_valid;
+  logic [LANES-1:0][10:0] request_bit;
+  logic [LANES-1:0][7:0]  request_value;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_valid <= '0;
+      request_bit <= '0;
+      request_value <= '0;
+    end else begin
+      request_valid <= app_write;
+      request_bit <= app_write_bit;
+      request_value <= app_write_value;
+    end
+  end
+
+  // Held lane writes. A write that meets a read of its own word in the same
+  // cycle waits one cycle in the hold register, and later writes of that lane
+  // queue behind it until the lane leaves a gap. The read wants other bytes of
+  // the word. The lanes work some 700 bits apart, several block columns from
+  // each other, so a lane can only meet its own read; the port checks below
+  // catch any other meeting.
   logic [LANES-1:0]       held_valid;
   logic [LANES-1:0][10:0] held_bit;
   logic [LANES-1:0][7:0]  held_value;
-  logic [LANES-1:0]       meets_held;
-  logic [LANES-1:0]       meets_new;
+  logic [LANES-1:0]       lane_write;
+  logic [LANES-1:0][10:0] lane_write_bit;
+  logic [LANES-1:0][7:0]  lane_write_value;
+  logic [LANES-1:0]       meets_read;
   logic [LANES-1:0]       write_issue;
 
+  // Compare the waiting write with the read that reaches the macro with it
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      meets_held[lane] = app_read[lane] && same_word(app_read_bit[lane], held_bit[lane]);
-      meets_new[lane] = app_read[lane] && same_word(app_read_bit[lane], app_write_bit[lane]);
-      write_issue[lane] = held_valid[lane] ? !meets_held[lane] : (app_write[lane] && !meets_new[lane]);
+      lane_write[lane] = held_valid[lane] | request_valid[lane];
+      lane_write_bit[lane] = held_valid[lane] ? held_bit[lane] : request_bit[lane];
+      lane_write_value[lane] = held_valid[lane] ? held_value[lane] : request_value[lane];
+      meets_read[lane] = app_read[lane] && same_word(app_read_bit[lane], lane_write_bit[lane]);
+      write_issue[lane] = lane_write[lane] && !meets_read[lane];
     end
   end
 
@@ -64,16 +87,10 @@ module app_store #(
       held_value <= '0;
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
-        if (held_valid[lane]) begin
-          if (write_issue[lane]) begin
-            held_valid[lane] <= app_write[lane];
-            held_bit[lane] <= app_write_bit[lane];
-            held_value[lane] <= app_write_value[lane];
-          end
-        end else begin
-          held_valid[lane] <= app_write[lane] && meets_new[lane];
-          held_bit[lane] <= app_write_bit[lane];
-          held_value[lane] <= app_write_value[lane];
+        if (!held_valid[lane] || write_issue[lane]) begin
+          held_valid[lane] <= request_valid[lane] && (held_valid[lane] || meets_read[lane]);
+          held_bit[lane] <= request_bit[lane];
+          held_value[lane] <= request_value[lane];
         end
       end
     end
@@ -90,8 +107,7 @@ module app_store #(
   logic [MACROS-1:0][31:0] write_data;
   logic [MACROS-1:0][31:0] write_mask;
   logic [MACROS-1:0][LANES-1:0] lane_read_select;
-  logic [MACROS-1:0][LANES-1:0] lane_held_select;
-  logic [MACROS-1:0][LANES-1:0] lane_new_select;
+  logic [MACROS-1:0][LANES-1:0] lane_write_select;
 
   always_comb begin
     for (int i = 0; i < MACROS; i++) begin
@@ -106,22 +122,16 @@ module app_store #(
 
       for (int lane = 0; lane < LANES; lane++) begin
         lane_read_select[i][lane] = app_read[lane] && (app_read_bit[lane][4:3] == 2'(i));
-        lane_held_select[i][lane] = held_valid[lane] && (held_bit[lane][4:3] == 2'(i));
-        lane_new_select[i][lane] = !held_valid[lane] && app_write[lane] && (app_write_bit[lane][4:3] == 2'(i));
+        lane_write_select[i][lane] = lane_write[lane] && (lane_write_bit[lane][4:3] == 2'(i));
 
         read_enable[i] = read_enable[i] | lane_read_select[i][lane];
         read_address[i] = read_address[i] | ({7{lane_read_select[i][lane]}} & bit_address(app_read_bit[lane]));
 
-        write_enable[i] = write_enable[i] | ((lane_held_select[i][lane] | lane_new_select[i][lane]) & write_issue[lane]);
-        write_address[i] = write_address[i]
-                         | ({7{lane_held_select[i][lane]}} & bit_address(held_bit[lane]))
-                         | ({7{lane_new_select[i][lane]}} & bit_address(app_write_bit[lane]));
-        write_data[i] = write_data[i]
-                      | ({32{lane_held_select[i][lane]}} & {4{held_value[lane]}})
-                      | ({32{lane_new_select[i][lane]}} & {4{app_write_value[lane]}});
+        write_enable[i] = write_enable[i] | (lane_write_select[i][lane] & !meets_read[lane]);
+        write_address[i] = write_address[i] | ({7{lane_write_select[i][lane]}} & bit_address(lane_write_bit[lane]));
+        write_data[i] = write_data[i] | ({32{lane_write_select[i][lane]}} & {4{lane_write_value[lane]}});
         write_mask[i] = write_mask[i]
-                      | ({32{lane_held_select[i][lane]}} & (32'hff << {held_bit[lane][6:5], 3'b000}))
-                      | ({32{lane_new_select[i][lane]}} & (32'hff << {app_write_bit[lane][6:5], 3'b000}));
+                      | ({32{lane_write_select[i][lane]}} & (32'hff << {lane_write_bit[lane][6:5], 3'b000}));
       end
     end
   end
@@ -202,7 +212,7 @@ module app_store #(
       $onehot0({decoder_read, word_read, lane_read_select[i]}));
 
     assert property (@(posedge clk) disable iff (!rst_n)
-      $onehot0({decoder_write, lane_held_select[i], lane_new_select[i]}));
+      $onehot0({decoder_write, lane_write_select[i]}));
 
     assert property (@(posedge clk) disable iff (!rst_n)
       !(read_enable[i] && write_enable[i] && (read_address[i] == write_address[i])));
@@ -211,7 +221,12 @@ module app_store #(
   // A held write must leave before the lane sends another
   for (genvar lane = 0; lane < LANES; lane++) begin : g_hold_check
     assert property (@(posedge clk) disable iff (!rst_n)
-      !(held_valid[lane] && !write_issue[lane] && app_write[lane]));
+      !(held_valid[lane] && !write_issue[lane] && request_valid[lane]));
   end
+
+  // Lane writes land a cycle or two after the lane sends them. Every one must
+  // have landed before the decoder or the output unit touches the store.
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !((|lane_write) && (decoder_read || decoder_write || word_read)));
 
 endmodule

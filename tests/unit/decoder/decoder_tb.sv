@@ -178,13 +178,27 @@ module decoder_tb;
     end
   end
 
+  // Count the lane writes that wait for a read of their word
+  int waits [2] = '{0, 0};
+
+  always @(posedge clk) begin
+    for (int lane = 0; lane < 2; lane++) begin
+      if (rst_n && store.lane_write[lane] && !store.write_issue[lane]) begin
+        waits[lane]++;
+      end
+    end
+  end
+
   // Load the channel LLRs through the lane write ports, lane 0 from bit 0 and
   // lane 1 from bit 784, 752 bits apart as in a detection. With traffic, each
-  // lane also reads the bit it wrote 32 cycles before, which shares a word
-  // with the bit it writes, and both lanes pause every 97 cycles.
+  // lane also reads the bit it wrote 33 cycles before, and both lanes pause
+  // every 97 cycles. The store registers each write, so a write reaches its
+  // macro together with the next read, which shares its word. The held path
+  // must therefore be taken on both lanes.
   task automatic load_channel(int number, bit traffic);
     int step;
     step = 0;
+    waits = '{0, 0};
     for (int t = 0; t < 784; t++) begin
       if (traffic && (step % 97) == 96) begin
         next_cycle();
@@ -200,16 +214,16 @@ module decoder_tb;
       app_write[1] <= (t >= 32);
       app_write_bit[1] <= 11'(LANE_OFFSET + t);
       app_write_value[1] <= channel_llr(number, (LANE_OFFSET + t) % BITS);
-      app_read[0] <= traffic && (t >= 32);
-      app_read_bit[0] <= 11'(t - 32);
-      app_read[1] <= traffic && (t >= 64);
-      app_read_bit[1] <= 11'(LANE_OFFSET + t - 32);
-      if (traffic && t >= 32) begin
-        lane_expect[0].push_back(channel_llr(number, t - 32));
+      app_read[0] <= traffic && (t >= 33);
+      app_read_bit[0] <= 11'(t - 33);
+      app_read[1] <= traffic && (t >= 65);
+      app_read_bit[1] <= 11'(LANE_OFFSET + t - 33);
+      if (traffic && t >= 33) begin
+        lane_expect[0].push_back(channel_llr(number, t - 33));
         lane_due[0].push_back(cycle + READ_LATENCY);
       end
-      if (traffic && t >= 64) begin
-        lane_expect[1].push_back(channel_llr(number, LANE_OFFSET + t - 32));
+      if (traffic && t >= 65) begin
+        lane_expect[1].push_back(channel_llr(number, LANE_OFFSET + t - 33));
         lane_due[1].push_back(cycle + READ_LATENCY);
       end
     end
@@ -217,6 +231,10 @@ module decoder_tb;
     app_write <= '0;
     app_read <= '0;
     repeat (4) next_cycle();
+    $display("run %0d: load, %0d and %0d lane writes waited", number, waits[0], waits[1]);
+    if (traffic && (waits[0] == 0 || waits[1] == 0)) begin
+      fail("the meeting traffic never held a lane write");
+    end
   endtask
 
   // Read every word through the output port and compare it, entry by entry
