@@ -471,7 +471,7 @@ extrinsic_store             detector_lane               x_ready (per lane, high 
                                                         x_read_valid (per lane), x_read_data[63:0]
 detector_lane               app_store                   app_read, app_read_bit[10:0]                     3
 app_store                   detector_lane               app_read_valid, app_read_value[7:0]
-detector_lane               app_store                   app_write, app_write_bit[10:0],
+detector_lane               app_store                   app_write, app_write_bit[10:0],                  2 or 3
                                                         app_write_value[7:0]
 detector_lane 1             detector_lane 0             handoff_valid, handoff_metric[29:0] (lane 0's
                                                         handoff_in_valid, handoff_in_metric[29:0])
@@ -496,6 +496,10 @@ pass_sequencer              output_unit                 start, status_frame[15:0
                                                         status_cycles[15:0]
 output_unit                 pass_sequencer              payload_done, packet_done
 ==========================  ==========================  ===============================================  ========
+
+A lane write lands in its macro 2 cycles after the lane's output register,
+or 3 when it waits for a read of its word by the same lane. The lanes raise
+``done`` 5 cycles after their last write, so every write has landed by then.
 
 A gain travels as 16 bits, the real part in bits 7:0 and the imaginary part in
 bits 15:8. ``kind`` is 0 for an interferer detection and 1 for a desired
