@@ -87,8 +87,15 @@ module app_store #(
       held_value <= '0;
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
-        if (!held_valid[lane] || write_issue[lane]) begin
-          held_valid[lane] <= request_valid[lane] && (held_valid[lane] || meets_read[lane]);
+        if (held_valid[lane]) begin
+          held_valid[lane] <= meets_read[lane] || request_valid[lane];
+        end else begin
+          held_valid[lane] <= meets_read[lane] && request_valid[lane];
+        end
+
+        // Load every request. A waiting write never has a request behind it,
+        // so the meeting check stays out of the load enable.
+        if (request_valid[lane]) begin
           held_bit[lane] <= request_bit[lane];
           held_value[lane] <= request_value[lane];
         end
