@@ -24,6 +24,8 @@ INTERFERER = om.WORKLOAD_INTERFERER_GAIN
 SIGMA = om.WORKLOAD_NOISE_SIGMA
 DESIRED_SEED = (90, 30)
 INTERFERER_SEED = (-24, 72)
+STRONG = om.gain_components(165, 225)
+STRONG_SEED = (-117, -117)
 
 
 class Stream:
@@ -87,6 +89,12 @@ def case_passes():
     stream.frame()
     stream.config(2, True)
     stream.frame()
+
+    # Seeds of |g|^2 above 24,966 clamp the ISI coefficient at 15, and an
+    # enabled interferer with a zero seed leaves its soft values at zero, so
+    # the desired detection of pass 2 finds too little energy to update its gain
+    stream.config(2, True, STRONG_SEED, (0, 0))
+    stream.frame(desired=STRONG, interferer=None)
     return stream
 
 
