@@ -88,8 +88,8 @@
     "seconds": 15,
     "plusargs": [
       "+case=workload +duty=80 +nostall",
-      "+case=workload +duty=80 +ready=50 +seed=2",
-      "+case=passes",
+      "+case=workload +duty=80 +ready=50 +seed=2 +hold=14000",
+      "+case=passes +pulses",
       "+case=nointerferer +duty=90 +ready=90 +seed=3",
       "+case=malformed +drops=300",
       "+case=drift +duty=70 +ready=75 +seed=4",

@@ -18,6 +18,7 @@ module organza_icr_tb;
   // Keep the sample clock off the core clock's 10 ps grid so that no edges coincide
   localparam realtime SAMPLE_PHASE_NS = 3.333;
 
+  localparam int FRAME_BEATS = 3072;
   localparam int RESET_CYCLES = 10;
   localparam int READY_RISE_CYCLES = 8;
 
@@ -38,6 +39,14 @@ module organza_icr_tb;
   // The whole handshake ends within 8 sample cycles.
   localparam int CORE_ACK_CYCLES = 4;
   localparam int CORE_SETTLE_CYCLES = 8;
+
+  // A core_rst_n pulse that spans no sample edge is never seen by the
+  // sample side, so it must not reset the core. The bench sends one only
+  // between packets, with at most one frame not yet returned and the crossing
+  // FIFO drained, so a block that did see it would drop no packet either.
+  localparam int PULSE_DRAIN_CYCLES = 4;
+  localparam realtime PULSE_START_NS = 4.0;
+  localparam realtime PULSE_WIDTH_NS = 3.0;
 
   localparam int FRAME_CYCLE_LIMIT = 10000;
   localparam int FULL_PASSES = 4;
@@ -115,6 +124,8 @@ module organza_icr_tb;
   bit      no_stall = 1'b0;
   int      extra_drops = 0;
   int      shift_cycles = 0;
+  bit      reset_pulses = 1'b0;
+  int      status_hold = 0;
   realtime core_period_ns = 7.14;
 
   // Case contents
@@ -128,8 +139,12 @@ module organza_icr_tb;
   bit      input_done = 1'b0;
   bit      reset_started = 1'b0;
   bit      core_reset_settled = 1'b0;
+  bit      core_reset_held = 1'b0;
   int      progress = 0;
   int      out_index = 1;
+  int      frames_in = 0;
+  int      status_out = 0;
+  int      hold_left = -1;
   realtime sample_edge_time = 0.0;
   realtime busy_from_ns = -1.0;
   realtime busy_to_ns = 0.0;
@@ -153,6 +168,8 @@ module organza_icr_tb;
     no_stall = $test$plusargs("nostall");
     void'($value$plusargs("drops=%d", extra_drops));
     void'($value$plusargs("shift=%d", shift_cycles));
+    reset_pulses = $test$plusargs("pulses");
+    void'($value$plusargs("hold=%d", status_hold));
     if (case_name == "shift") begin
       case_name = SHIFT_CASE;
       if (shift_cycles == 0)
@@ -168,6 +185,10 @@ module organza_icr_tb;
     expected_count = int'(expected_words[0]);
     $display("case %0s: %0d input entries, %0d expected entries, duty %0d%%, ready %0d%%, seed %0d",
              case_name, input_count, expected_count, duty_pct, ready_pct, seed);
+    if (reset_pulses)
+      $display("short core_rst_n pulses between packets");
+    if (status_hold > 0)
+      $display("first status packet held back for %0d core cycles", status_hold);
     if (input_count == 0 || input_count + 2 * extra_drops >= INPUT_DEPTH)
       fail($sformatf("input.hex holds %0d entries", input_count));
     else if (expected_count == 0 || expected_count >= EXPECTED_DEPTH)
@@ -302,6 +323,8 @@ module organza_icr_tb;
   int  packets_in = 0;
   int  resets_done = 0;
   int  ready_wait = -1;
+  int  pulses_sent = 0;
+  int  pulsed_entry = 0;
 
   function automatic bit is_marker(input int index);
     return input_words[index][21] | input_words[index][20];
@@ -332,8 +355,10 @@ module organza_icr_tb;
     string kind;
     kind = core && sample ? "full" : core ? "core" : "sample";
     $display("%0s reset at %0.1f ns after %0d packets", kind, $realtime, packets_in);
-    if (core)
+    if (core) begin
       core_rst_n = 1'b0;
+      core_reset_held = 1'b1;
+    end
     if (sample)
       sample_rst_n = 1'b0;
     reset_started = 1'b1;
@@ -357,12 +382,31 @@ module organza_icr_tb;
     #(SAMPLE_DRIVE_NS);
     core_reset_settled = 1'b0;
     core_rst_n = 1'b1;
+    core_reset_held = 1'b0;
     sample_rst_n = 1'b1;
     resets_done++;
     ready_wait = 0;
     beats_in_packet = 0;
     progress++;
   endtask
+
+  // Pulse core_rst_n low between two sample edges. The task starts and
+  // returns at the drive time after a sample edge.
+  task automatic pulse_core_reset();
+    go_idle();
+    repeat (PULSE_DRAIN_CYCLES) @(posedge sample_clk);
+    #(PULSE_START_NS);
+    core_rst_n = 1'b0;
+    #(PULSE_WIDTH_NS);
+    core_rst_n = 1'b1;
+    pulses_sent++;
+    #(SAMPLE_DRIVE_NS - PULSE_START_NS - PULSE_WIDTH_NS);
+  endtask
+
+  function automatic bit pulse_due();
+    return reset_pulses && beats_in_packet == 0 && ready_wait < 0 && pulsed_entry != entry
+           && entry <= input_count && !is_marker(entry) && frames_in - status_out <= 1;
+  endfunction
 
   initial begin
     go_idle();
@@ -390,6 +434,10 @@ module organza_icr_tb;
         end
         if (entry > input_count)
           break;
+        if (pulse_due()) begin
+          pulsed_entry = entry;
+          pulse_core_reset();
+        end
         offer(entry);
       end else begin
         go_idle();
@@ -420,6 +468,8 @@ module organza_icr_tb;
                    packets_in, $realtime, beats_in_packet, s_axis_tuser ? "configuration" : "samples");
           if (!s_axis_tuser && !busy_window_set && busy_from_ns < 0.0)
             busy_from_ns = $realtime;
+          if (!s_axis_tuser && beats_in_packet == FRAME_BEATS)
+            frames_in++;
           beats_in_packet = 0;
         end
         entry++;
@@ -429,7 +479,7 @@ module organza_icr_tb;
 
     go_idle();
     input_done = 1'b1;
-    $display("input done at %0.1f ns: %0d packets", $realtime, packets_in);
+    $display("input done at %0.1f ns: %0d packets, %0d core_rst_n pulses", $realtime, packets_in, pulses_sent);
   end
 
   // Sample-side checks
@@ -437,6 +487,8 @@ module organza_icr_tb;
   always @(posedge sample_clk) begin
     if (reset_started && s_axis_tvalid && s_axis_tready && (!sample_rst_n || !core_rst_n))
       fail("beat taken while a reset is asserted");
+    if (reset_started && !core_reset_held && !core_rst_n)
+      fail("core_rst_n pulse reached a sample edge");
   end
 
   always @(negedge sample_clk) begin
@@ -500,11 +552,18 @@ module organza_icr_tb;
     if (expected[33] && packet_word == 0)
       status_passes = int'(got[18:16]);
 
+    if (expected[32] && !expected[33] && status_hold > 0 && hold_left < 0) begin
+      hold_left = status_hold;
+      $display("holding the status packet from %0.1f ns", $realtime);
+    end
+
     if (expected[32]) begin
-      if (expected[33])
+      if (expected[33]) begin
+        status_out++;
         $display("status packet at %0.1f ns: frame %0d, %0d passes, %0d unsatisfied, %0d dropped, %0d cycles",
                  $realtime, status_field(0, 0, 16), status_passes, status_field(0, 20, 10),
                  status_field(1, 0, 16), got[15:0]);
+      end
       packets_out++;
       packet_word = 0;
     end else begin
@@ -524,13 +583,18 @@ module organza_icr_tb;
     return int'((data >> low) & ((32'd1 << width) - 32'd1));
   endfunction
 
+  // Drive m_axis_tready, low throughout a status hold
   always @(posedge core_clk) begin
+    bit ready;
     #(CORE_DRIVE_FRACTION * core_period_ns);
-    m_axis_tready = $urandom_range(99) < ready_pct;
+    ready = $urandom_range(99) < ready_pct;
+    if (hold_left > 0)
+      hold_left--;
+    m_axis_tready = ready && hold_left <= 0;
   end
 
   always @(posedge core_clk) begin
-    if (reset_started && !core_rst_n) begin
+    if (reset_started && core_reset_held) begin
       // Pass the core-reset marker; the outputs before it are all in
       if (at_core_marker()) begin
         out_index++;
