@@ -1,7 +1,7 @@
 # Clock tree, routing and finishing stages
 
 BACKEND_SHARED := $(FLOW_SHARED) flow/backend.tcl $(wildcard tools/layout_hooks.tcl)
-BACKEND_CONSTRAINTS := $(FUNC_SDC) $(wildcard flow/constraints/*.tcl)
+BACKEND_CONSTRAINTS := $(wildcard flow/constraints/*.sdc flow/constraints/*.tcl)
 FINAL_DEF := $(LAYOUT_DIR)/final.def
 FINAL_NETLIST := $(LAYOUT_DIR)/final.v
 FINAL_GDS := $(BUILD)/$(TOP)/final.gds
@@ -11,7 +11,7 @@ GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 .PHONY: cts route final signoff-timing routed-picture
 
 define backend_report
-@grep -E '^(clocks: [a-z_]+ group|clocks: group balance|clocks: .* within|timing: |area: |route: |antenna: |drc: |final: )' \
+@grep -E '^(parasitics: |clocks: [a-z_]+ group|clocks: group balance|clocks: .* within|timing: |area: |route: |antenna: |drc: |final: )' \
   $(LAYOUT_DIR)/$(1).log || true
 endef
 
@@ -35,8 +35,15 @@ $(LAYOUT_DIR)/8_drt.odb: $(LAYOUT_DIR)/detail_route.stamp
 	$(call run_stage,detail_route)
 	$(call backend_report,detail_route)
 
+# Clock tuning and repair on the extracted routes
+$(LAYOUT_DIR)/eco.stamp: $(LAYOUT_DIR)/8_drt.odb $(BACKEND_SHARED) flow/eco.tcl $(BACKEND_CONSTRAINTS) FORCE
+	$(stamp)
+$(LAYOUT_DIR)/8_1_eco.odb: $(LAYOUT_DIR)/eco.stamp
+	$(call run_stage,eco)
+	$(call backend_report,eco)
+
 # Fill, final DEF and netlist
-$(LAYOUT_DIR)/finish.stamp: $(LAYOUT_DIR)/8_drt.odb $(BACKEND_SHARED) flow/finish.tcl $(BACKEND_CONSTRAINTS) FORCE
+$(LAYOUT_DIR)/finish.stamp: $(LAYOUT_DIR)/8_1_eco.odb $(BACKEND_SHARED) flow/finish.tcl $(BACKEND_CONSTRAINTS) FORCE
 	$(stamp)
 $(LAYOUT_DIR)/9_final.odb: $(LAYOUT_DIR)/finish.stamp
 	$(call run_stage,finish)

@@ -18,6 +18,7 @@ set corner_fast fast_1p32V_m40C
 set macro_corner_fast fast_1p32V_m55C
 set cell_lib_fast $platform_dir/lib/sg13g2_stdcell_$corner_fast.lib
 set timing_corners {slow fast}
+set corner_libraries [list slow *_$corner_slow fast *_fast_1p32V_*]
 
 # Clock trees, one a group multiplexer
 set clock_roots {
@@ -39,6 +40,8 @@ proc load_corners {name} {
     read_liberty -corner fast [macro_view $master _$macro_corner_fast.lib]
   }
   read_db $::layout_dir/$name.odb
+  # Make the functional mode the first, so that the test modes join it
+  set_mode func
   puts "stage $name loaded with corners $::timing_corners"
 }
 
@@ -52,11 +55,29 @@ proc connect_supplies {} {
 }
 
 # Timing with the built tree: the constraints are read again, so that the port
-# budgets count from the tree's mean arrivals
+# budgets count from the tree's mean arrivals. The test modes join the
+# functional one, each at both corners, so that the repairs cover all three.
+set test_modes {capture shift}
+set timing_scenes {slow fast}
 proc set_tree_timing {} {
+  global test_modes timing_scenes
   set ::clock_tree_built 1
   set_timing_conditions
   hook wire_estimates
+  foreach mode $test_modes {
+    set_mode $mode
+    if {"${mode}_slow" ni $timing_scenes} {
+      foreach corner $::timing_corners {
+        set libraries [lmap library [get_libs [dict get $::corner_libraries $corner]] {get_name $library}]
+        define_scene ${mode}_$corner -mode $mode -liberty $libraries
+        lappend timing_scenes ${mode}_$corner
+      }
+    }
+    read_checked_sdc [file join [file dirname $::constraints_func] $mode.sdc]
+    source $::platform_dir/setRC.tcl
+    hook wire_estimates
+    set_mode func
+  }
 }
 
 # Hold margins of the repairs. SRAM inputs keep a larger one, as extra hold
@@ -66,11 +87,20 @@ set hold_margin 0.03
 set sram_hold_margin 0.1
 proc set_hold_margins {} {
   set pins [lmap iterm [sram_clock_iterms] {sta_pin $iterm}]
-  set_clock_uncertainty -hold [expr {0.05 + $::sram_hold_margin}] $pins
+  foreach mode [concat func $::test_modes] {
+    set_mode $mode
+    set_clock_uncertainty -hold [expr {0.05 + $::sram_hold_margin}] $pins
+  }
+  set_mode func
 }
 
 proc clear_hold_margins {} {
-  unset_clock_uncertainty -hold [lmap iterm [sram_clock_iterms] {sta_pin $iterm}]
+  set pins [lmap iterm [sram_clock_iterms] {sta_pin $iterm}]
+  foreach mode [concat func $::test_modes] {
+    set_mode $mode
+    unset_clock_uncertainty -hold $pins
+  }
+  set_mode func
 }
 
 proc sram_clock_iterms {} {
@@ -256,7 +286,7 @@ proc sram_neighbours {inst} {
 proc report_corner_timing {stage} {
   set handle [open $::report_dir/${stage}_summary.rpt w]
   set summary {}
-  foreach corner $::timing_corners {
+  foreach corner $::timing_scenes {
     foreach {kind delay} {setup max hold min} {
       set worst 1e30
       set total 0.0
@@ -425,7 +455,9 @@ proc delay_clock {pins amount} {
       $load setDoNotTouch 1
     }
     set_dont_touch $inst
-    estimate_parasitics -$::parasitics
+    if {$::parasitics ne "extracted"} {
+      estimate_parasitics -$::parasitics
+    }
   }
   return [expr {[mid_arrival $probe] - $start}]
 }
@@ -504,4 +536,32 @@ proc count_drc {path} {
   set count [regexp -all -line {^\s*violation type:} [read $handle]]
   close $handle
   return $count
+}
+
+# Extract the routed wires and give each corner its own capacitance, 12%
+# over and under the rules' as sign-off takes them, in every mode's scene
+set corner_capacitance {slow 1.12 fast 0.88}
+proc read_extracted {stage} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  set path $::layout_dir/$stage.spef
+  write_spef $path
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  file delete $path
+  if {![regexp {\*C_UNIT\s+([0-9.eE+-]+)\s+(\S+)} $text unit value scale_unit]} {
+    flow_fail "no capacitance unit in the parasitics of $stage"
+  }
+  foreach {corner scale} $::corner_capacitance {
+    set scaled $::layout_dir/${stage}_$corner.spef
+    set handle [open $scaled w]
+    puts -nonewline $handle [string map [list $unit "*C_UNIT [expr {$value * $scale}] $scale_unit"] $text]
+    close $handle
+    foreach scene $::timing_scenes {
+      if {$scene eq $corner || [string match *_$corner $scene]} {
+        read_spef -corner $scene $scaled
+      }
+    }
+  }
+  puts "parasitics: $stage extracted, capacitance scaled by $::corner_capacitance"
 }

@@ -7,6 +7,12 @@ set_timing_conditions
 hook wire_estimates
 set block [ord::get_db_block]
 
+# Buffer the ports that switch. Clock ports get their trees instead, and
+# constant ports are left out.
+estimate_parasitics -placement
+buffer_ports -buffer_cell sg13g2_buf_4
+detailed_placement
+
 # Take the SRAM clock pins off the group clocks. The tree builder would
 # balance them with the registers, and they must lead them instead.
 set sram_clocks {}

@@ -17,7 +17,7 @@ save_stage 8_drt
 
 # Time the extracted wires. The database is saved first, because
 # extraction drops the router's patches.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+read_extracted detail_route
 report_clock_trees detail_route
 report_corner_timing detail_route
 report_cell_area detail_route

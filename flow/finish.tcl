@@ -2,7 +2,7 @@
 
 source flow/backend.tcl
 
-load_corners 8_drt
+load_corners 8_1_eco
 set_tree_timing
 
 # Fill the rows with filler cells alone, because the kit's decap cells break
@@ -25,7 +25,7 @@ write_def $layout_dir/final.def
 write_verilog -remove_cells $fill_cells $layout_dir/final.v
 puts "final: $layout_dir/final.def and $layout_dir/final.v written"
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+read_extracted finish
 check_timing_setup finish
 report_clock_trees finish
 report_corner_timing finish
