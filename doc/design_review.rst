@@ -26,7 +26,8 @@ Plan review
      - Macro i holds m = i, i + 4, i + 8, i + 12, so bit n lies in macro
        (n div 8) mod 4 and the lanes stay two macros apart.
      - Assertion in ``app_store`` that no macro port gets two requests in one
-       cycle, live in every bench run; ``FIGURE frame_cycles`` of the run
+       cycle, live in the decoder unit test and in every bench run built with
+       assertions (``tests/run_bench_assertions.py``); ``FIGURE frame_cycles`` of the run
        ``case=workload``.
    * - R2
      - The first row group of block row r + 1 reads a word that block row r
