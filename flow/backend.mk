@@ -11,7 +11,7 @@ GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 .PHONY: cts route final signoff-timing routed-picture
 
 define backend_report
-@grep -E '^(parasitics: |clocks: [a-z_]+ group|clocks: group balance|clocks: .* within|timing: |area: |route: |antenna: |drc: |final: )' \
+@grep -E '^(parasitics: |clocks: [a-z_]+ group|clocks: group balance|clocks: clock pin slew|clocks: .* within|timing: |area: |route: |antenna: |drc: |final: )' \
   $(LAYOUT_DIR)/$(1).log || true
 endef
 

@@ -186,6 +186,8 @@ proc report_clock_trees {stage} {
   set handle [open $::report_dir/${stage}_clocks.rpt w]
   set means {}
   set group_of {}
+  set slew_worst 0.0
+  set slew_pin ""
   foreach {group root} $clock_roots {
     lassign [tree_sinks $root] sinks nets
     set depth_max 0
@@ -208,6 +210,15 @@ proc report_clock_trees {stage} {
           lappend registers $value
         }
       }
+      if {$corner eq "slow"} {
+        dict for {iterm depth} $sinks {
+          set slew [get_property [sta_pin $iterm] slew_max_rise]
+          if {$slew > $slew_worst} {
+            set slew_worst $slew
+            set slew_pin [iterm_name $iterm]
+          }
+        }
+      }
       set sorted [lsort -real $registers]
       set line [format "%-7s %-5s registers %5d  macros %2d  levels %2d  mean %.3f  least %.3f  most %.3f  range %.3f ns" \
         $group $corner [llength $registers] [llength $macros] $depth_max [mean $registers] \
@@ -228,6 +239,9 @@ proc report_clock_trees {stage} {
     puts $handle $line
     puts "clocks: $line"
   }
+  set line [format "clock pin slew at most %.3f ns at the slow corner, at %s" $slew_worst $slew_pin]
+  puts $handle $line
+  puts "clocks: $line"
   file delete $::report_dir/${stage}_clock_skew.rpt
   foreach corner $timing_corners {
     report_clock_skew -scenes $corner -digits 3 >> $::report_dir/${stage}_clock_skew.rpt

@@ -22,10 +22,14 @@ foreach iterm [sram_clock_iterms] {
 }
 puts "clocks: [dict size $sram_clocks] SRAM clock pins taken off the tree"
 
-# Build the trees. Every multiplexer keeps its one tree, so no gate is copied,
-# and the sink clusters keep to the cells' fanout limit of 8.
+# Build the trees. The sink clusters keep to the cells' fanout limit of 8,
+# and to 100 um across, because a lone register far from its cluster
+# otherwise gets a leaf wire of 300 um and more, and a clock edge over the
+# slew limit.
 set max_fanout 8
-clock_tree_synthesis -sink_clustering_size $max_fanout {*}[hook tree_options]
+set cluster_diameter 100
+clock_tree_synthesis -sink_clustering_size $max_fanout -sink_clustering_max_diameter $cluster_diameter \
+  {*}[hook tree_options]
 report_cts -out_file $report_dir/cts_tree.rpt
 set_tree_timing
 estimate_parasitics -placement
@@ -58,7 +62,7 @@ foreach iterm [sram_clock_iterms] {
 connect_supplies
 detailed_placement
 clock_tree_synthesis -clk_nets [lmap net [dict values $sram_groups] {$net getName}] \
-  -sink_clustering_size $max_fanout {*}[hook tree_options]
+  -sink_clustering_size $max_fanout -sink_clustering_max_diameter $cluster_diameter {*}[hook tree_options]
 estimate_parasitics -placement
 
 tune_clock_trees cts
