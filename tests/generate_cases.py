@@ -64,9 +64,110 @@ class Stream:
         _, frame = self.samples()
         self.entries += [(int(k >= at), last, data) for k, (_, last, data) in enumerate(frame)]
 
+    def soft_frame(self, soft, payload, gain):
+        sample_i, sample_q = noise_free_samples(soft, gain)
+        self.payloads.append(payload)
+        self.entries += om.sample_packet(sample_i, sample_q)
+
     def bad_config(self, beats, passes):
         words = [passes | 8, (DESIRED_SEED[0] & 0xFF), (INTERFERER_SEED[0] & 0xFF), 0]
         self.entries += [(1, int(k == beats - 1), words[k % 4]) for k in range(beats)]
+
+
+def noise_free_samples(soft, gain):
+    rebuilt_i, rebuilt_q = om.rebuild(np.asarray(soft, dtype=np.int64))
+    total = complex(*gain) * (rebuilt_i + 1j * rebuilt_q) / 64
+    return (np.clip(np.rint(total.real), -128, 127).astype(np.int64),
+            np.clip(np.rint(total.imag), -128, 127).astype(np.int64))
+
+
+# Frame for the saturation of the decoder's LLR update
+
+# Bit 23 sits in block column 0, the only column with four checks, and its
+# check in block row 3 is row 117, which the row unit of rows 112 to 119 serves
+SATURATION_BIT = 23
+SATURATION_SEARCH_SEED = 5
+SATURATION_STEPS = 6000
+
+
+def check_rows(bit):
+    """(block row, row, circulant index) of every check on a bit"""
+    rows = []
+    for block_row in range(4):
+        for index, (column, shift) in enumerate(om.circulants(block_row)):
+            if column == bit // om.CIRCULANT:
+                rows.append((block_row, (bit % om.CIRCULANT - shift) % om.CIRCULANT, index))
+    return rows
+
+
+def row_bits(block_row, row):
+    return [column * om.CIRCULANT + (row + shift) % om.CIRCULANT for column, shift in om.circulants(block_row)]
+
+
+def saturation_miss(channel_llr, bit):
+    """Distance from a decoder run in which the bit's LLR sums to exactly -128
+
+    The sum is reached at the bit's last check of iteration 1 and saturates
+    to -127. In iteration 2 the first three checks then raise the bit by 127
+    in all, so that it enters its last check at exactly 0. An update that
+    saturated at -128 would enter it at -1 and flip that check's parity.
+    """
+    decoded = om.decode(channel_llr, 2)
+    rows = check_rows(bit)
+    first = [int(decoded.messages[0][block_row][index][row]) for block_row, row, index in rows]
+    second = [int(decoded.messages[1][block_row][index][row]) for block_row, row, index in rows]
+    own = int(channel_llr[bit])
+    rising = sum(max(0, 1 - (second[k] - first[k])) for k in range(3))
+    return abs(own + sum(first) + 128) + abs(own + sum(second[:3]) + 1) + rising
+
+
+def saturation_frame(stream, gain):
+    """Soft values of a noise-free frame whose pass-1 decoder run is exact for SATURATION_BIT
+
+    A random search changes the soft values of bits within two checks of the
+    bit, starting from a full-strength codeword, and then puts back every
+    change that the result does not need.
+    """
+    payload = stream.rng.integers(0, 2, om.PAYLOAD_BITS)
+    base = 7 * (1 - 2 * om.encode(payload))
+    rng = np.random.default_rng(SATURATION_SEARCH_SEED)
+
+    def miss(soft):
+        sample_i, sample_q = noise_free_samples(soft, gain)
+        detection = om.detect(om.DESIRED, True, sample_i, sample_q, gain, (0, 0), None, None, om.zero_saved())
+        return saturation_miss(np.array(detection.output, dtype=np.int64), SATURATION_BIT)
+
+    nearby = {SATURATION_BIT}
+    for block_row, row, _ in check_rows(SATURATION_BIT):
+        for bit in row_bits(block_row, row):
+            for next_row, next_index, _ in check_rows(bit):
+                nearby.update(row_bits(next_row, next_index))
+    nearby = sorted(nearby)
+
+    # Search
+    soft = base.copy()
+    distance = miss(soft)
+    for step in range(SATURATION_STEPS):
+        if distance == 0:
+            break
+        trial = soft.copy()
+        for _ in range(int(rng.integers(1, 3))):
+            trial[nearby[int(rng.integers(len(nearby)))]] = int(rng.integers(-7, 8))
+        trial_distance = miss(trial)
+        if trial_distance <= distance:
+            soft, distance = trial, trial_distance
+    if distance:
+        raise RuntimeError(f"no saturation frame for bit {SATURATION_BIT} within {SATURATION_STEPS} steps")
+
+    # Put back the changes that are not needed
+    for bit in np.nonzero(soft != base)[0]:
+        trial = soft.copy()
+        trial[bit] = base[bit]
+        if miss(trial) == 0:
+            soft = trial
+    changed = int(np.sum(soft != base))
+    print(f"  saturation frame for bit {SATURATION_BIT}: found after {step} steps, {changed} soft values changed", flush=True)
+    return soft, payload
 
 
 # Cases
@@ -144,6 +245,7 @@ def case_reset_sample():
     stream.cut_frame(1200, interferer=None)
     stream.entries.append(om.SAMPLE_RESET)
     stream.frame(interferer=None)
+    stream.soft_frame(*saturation_frame(stream, DESIRED_SEED), DESIRED_SEED)
     return stream
 
 
