@@ -41,6 +41,16 @@ set rows [expr {round(($die_height - 2*$my) / $row_height)}]
 set sites [expr {round(($a*$die_height - 2*$mx) / $site_width)}]
 set die_width [expr {$sites * $site_width + 2*$mx}]
 set die_height [expr {$rows * $row_height + 2*$my}]
+puts [format "outline: %.2f x %.2f um sized from %.0f%% utilization" $die_width $die_height [expr {100*$target_utilization}]]
+if {[info exists fixed_die]} {
+  lassign $fixed_die die_width die_height
+  set rows [expr {($die_height - 2*$my) / $row_height}]
+  set sites [expr {($die_width - 2*$mx) / $site_width}]
+  if {abs($rows - round($rows)) > 1e-6 || abs($sites - round($sites)) > 1e-6} {
+    error "outline: the fixed die $fixed_die is not on the rows and sites"
+  }
+  puts [format "outline: fixed die %.2f x %.2f um used" $die_width $die_height]
+}
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $mx $my [expr {$die_width - $mx}] [expr {$die_height - $my}]]

@@ -32,6 +32,11 @@ proc macro_view {master suffix} {
 # Floorplan: outline
 set target_utilization 0.56
 set die_aspect 1.5
+# The fixed outline of the frozen RTL: sized by the floorplan stage from the
+# target utilization and aspect on the synthesized netlist of the freeze
+# (750,046 um2 of cells and 1,427,108 um2 of macros, 56.06% of the core).
+# The floorplan uses it as it stands and reports the utilization it gives.
+set fixed_die {2469.12 1644.30}
 # The margins keep the core origin on the cells' grid: 0.48 um sites, 3.78 um
 # rows and 0.42 um horizontal tracks
 set core_margin_x 20.16

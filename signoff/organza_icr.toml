@@ -16,27 +16,27 @@ to_ns = "busy_to_ns"
 # the power grid stage places them (its power_taps.toml)
 sources.VDD = [
   ["TopMetal1", 277.20, 10.00],
-  ["TopMetal1", 277.20, 1641.86],
+  ["TopMetal1", 277.20, 1634.30],
   ["TopMetal1", 761.04, 10.00],
-  ["TopMetal1", 761.04, 1641.86],
+  ["TopMetal1", 761.04, 1634.30],
   ["TopMetal1", 1244.88, 10.00],
-  ["TopMetal1", 1244.88, 1641.86],
+  ["TopMetal1", 1244.88, 1634.30],
   ["TopMetal1", 1728.72, 10.00],
-  ["TopMetal1", 1728.72, 1641.86],
+  ["TopMetal1", 1728.72, 1634.30],
   ["TopMetal1", 2212.56, 10.00],
-  ["TopMetal1", 2212.56, 1641.86],
+  ["TopMetal1", 2212.56, 1634.30],
 ]
 sources.VSS = [
   ["TopMetal1", 307.44, 10.00],
-  ["TopMetal1", 307.44, 1641.86],
+  ["TopMetal1", 307.44, 1634.30],
   ["TopMetal1", 791.28, 10.00],
-  ["TopMetal1", 791.28, 1641.86],
+  ["TopMetal1", 791.28, 1634.30],
   ["TopMetal1", 1275.12, 10.00],
-  ["TopMetal1", 1275.12, 1641.86],
+  ["TopMetal1", 1275.12, 1634.30],
   ["TopMetal1", 1758.96, 10.00],
-  ["TopMetal1", 1758.96, 1641.86],
+  ["TopMetal1", 1758.96, 1634.30],
   ["TopMetal1", 2242.80, 10.00],
-  ["TopMetal1", 2242.80, 1641.86],
+  ["TopMetal1", 2242.80, 1634.30],
 ]
 
 # Scan ports stand in the RTL with their outputs tied low until the chains are stitched
