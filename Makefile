@@ -39,7 +39,7 @@ help:
 	@echo "make equivalence-flow     equivalence of the stitched netlist with the RTL"
 	@echo "make early-signoff        sign-off of the constraints and taps on the stitched layout"
 	@echo "make test                 every check that continuous integration runs"
-	@echo "make function-signoff     sign-off of the lock, design, bench and mutants"
+	@echo "make function-signoff     sign-off of the lock, design, bench, coverage and mutants"
 
 synth: $(SYNTH_NETLIST)
 
@@ -171,7 +171,7 @@ test:
 
 # Sign-off of the lock, the design description, the bench and the mutants
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 function-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function
 
