@@ -72,7 +72,10 @@ module four_state_tb;
   bit    checking = 1'b0;
   int    checks = 0;
 
-  wire [12:0] controls = {s_axis_tready, m_axis_tvalid, m_axis_tlast, m_axis_tuser, scan_out};
+  // Leave scan_out out of the controls. In a stitched netlist it follows the
+  // last flop of its chain, a data register that may hold an SRAM's unwritten
+  // word, and the scan simulation checks it in the test modes.
+  wire [3:0] controls = {s_axis_tready, m_axis_tvalid, m_axis_tlast, m_axis_tuser};
 
   function automatic string unknown_outputs();
     string names = "";
@@ -80,8 +83,6 @@ module four_state_tb;
     if ($isunknown(m_axis_tvalid)) names = {names, " m_axis_tvalid"};
     if ($isunknown(m_axis_tlast)) names = {names, " m_axis_tlast"};
     if ($isunknown(m_axis_tuser)) names = {names, " m_axis_tuser"};
-    for (int bit_index = 0; bit_index < 8; bit_index++)
-      if ($isunknown(scan_out[bit_index])) names = {names, $sformatf(" scan_out[%0d]", bit_index)};
     return names;
   endfunction
 
