@@ -13,10 +13,10 @@ Placement in the chip
 The block is a 3:2 rectangle, wider east to west. The sample stream and its
 clock and reset enter on the west edge, the result stream leaves on the east
 edge, and the core clock, core reset and every test port sit on the south edge,
-the core clock and reset at its centre. The outline is computed from the
+the core clock and reset at its centre. The outline is fixed at
+2,469.12 x 1,644.30 um (4,059,974 um2), sized at RTL freeze from the
 synthesized area at 56% starting utilization (see the specification's
-Floorplan section) and is fixed at RTL freeze. Until then the figures in the
-run table are the latest.
+Floorplan section).
 
 Place the block so that the front end (which drives ``s_axis_*`` across the
 die) is west of it and the frame synchronizer (which takes ``m_axis_*``) is

@@ -416,7 +416,8 @@ From these figures one lane would give about 34,900 synthesized and 42,000 to
 45,000 placed cells, and three lanes about 64,000 synthesized and 77,000
 placed.
 No lane count comes near the planned 32,000 placed cells, so the planned size is
-corrected to about 59,000 placed cells with two lanes. Two lanes are kept
+corrected to about 59,000 placed cells with two lanes. The frozen RTL
+synthesizes to 45,781 cells and the routed layout holds 57,075. Two lanes are kept
 because only they meet the frame-cycle limit of 10,000 cycles for four passes:
 one lane would take about 15,000 cycles a frame (1,600 a detection), which
 misses the limit and the 20 Mb/s coded link that it serves. The lanes are
@@ -559,9 +560,18 @@ Floorplan
 ---------
 
 The die is a 3:2 rectangle, wide east to west. The starting utilization is 56%
-with the macros. The macros take 1.43 mm2 and the cells about 0.72 mm2, so the
-first outline is about 2,460 x 1,640 um, with the core 20 um inside the die.
-The outline is fixed at RTL freeze from the synthesized area.
+with the macros. The outline was fixed at RTL freeze (commit 39afd6d) from
+the synthesized netlist of the frozen RTL, whose 45,781 cells take
+750,046 um2 and whose macros take 1,427,108 um2. At 56% this gives:
+
+==================  ==========================
+Die                 2,469.12 x 1,644.30 um
+Die area            4,059,974 um2
+Core                2,428.80 x 1,598.94 um, 20.16 um and 22.68 um inside the die
+Utilization         56.06% at the floorplan
+==================  ==========================
+
+The core edges keep the cells' grid of 0.48 um sites and 3.78 um rows.
 
 The macros keep their pins on one long edge and stay unrotated (R0 or MX), so
 their Metal4 supply pins run upright and the Metal5 straps cross them. They
