@@ -3,8 +3,10 @@ Runs
 
 Each row is one run of the flow that decided something; its record is the file
 named in the first column. Slack is at the slow corner in functional mode.
-WNS and TNS are setup, hold is the worst hold slack. Area is standard-cell
-area without the macros.
+WNS and TNS are setup, hold is the worst hold slack. Overflow is global
+routing's tracks over capacity and the gcell edges they fall on. Area is
+standard-cell area without the macros. The routed row gives the sign-off
+command's figures from extracted parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -109,3 +111,33 @@ area without the macros.
      - n/a
      - 933,893
      - 54,775
+   * - A-posteriori store input register (app_store_capture.rst)
+     - a589a64
+     - detailed placement, capture mode
+     - +0.760 (capture +0.111)
+     - 0
+     - -0.643 (ideal clocks)
+     - 214 / 190
+     - n/a
+     - 935,171
+     - 54,583
+   * - Held write loads on request (app_store_capture.rst)
+     - 39afd6d
+     - detailed placement, capture mode
+     - +0.872 (capture -0.251)
+     - 0 (capture -0.508)
+     - -0.645 (ideal clocks)
+     - 837 / 648
+     - n/a
+     - 931,488
+     - 54,556
+   * - First full pass, routed (first_full_pass.rst)
+     - a5a80a9
+     - GDS and sign-off
+     - +0.553 (capture and shift +0.257)
+     - 0
+     - +0.070 (fast corner)
+     - 999 / 626 (adjusted capacity)
+     - 0
+     - 965,123
+     - 57,075
