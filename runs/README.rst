@@ -8,6 +8,11 @@ routing's tracks over capacity and the gcell edges they fall on. Area is
 standard-cell area without the macros. The routed row gives the sign-off
 command's figures from extracted parasitics.
 
+``signoff.csv`` is generated: ``signoff run signoff/organza_icr.toml
+--record`` writes the main figures of a full sign-off run into it, and later
+runs must stay within 2% of them. It was written from the first full pass's
+layout (a5a80a9).
+
 .. list-table::
    :header-rows: 1
 
