@@ -1,0 +1,98 @@
+# Hand-off check on broken folders
+
+if {[llength $argv] != 3} {
+  puts stderr "usage: tclsh flow/handoff_check_test.tcl FOLDER TOP WORK"
+  exit 2
+}
+lassign $argv folder top work
+set folder [file normalize $folder]
+set files [list $top.lef ${top}_slow.lib ${top}_fast.lib ${top}_slow.spef ${top}_fast.spef \
+  func.sdc capture.sdc shift.sdc final.gds final.v chains.txt]
+
+proc read_text {path} {
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  return $text
+}
+
+proc write_text {path text} {
+  file delete $path
+  set handle [open $path w]
+  puts -nonewline $handle $text
+  close $handle
+}
+
+# Break one view of a linked copy of the folder
+proc break_case {case dir} {
+  global folder top
+  switch $case {
+    intact {}
+    lef_port {
+      set lef [read_text $folder/$top.lef]
+      if {![regsub {\n  PIN m_axis_tdata\[5\]\n.*?\n  END m_axis_tdata\[5\]\n} $lef "\n" lef]} {
+        error "no pin m_axis_tdata\[5\] to take out"
+      }
+      write_text $dir/$top.lef $lef
+    }
+    lef_supply {
+      set lef [read_text $folder/$top.lef]
+      if {![regsub {(\n  PIN VDD\n.*?)LAYER TopMetal1 ;(.*?\n  END VDD\n)} $lef {\1LAYER Metal5 ;\2} lef]} {
+        error "no VDD shape on TopMetal1 to move"
+      }
+      write_text $dir/$top.lef $lef
+    }
+    empty_sdc {
+      write_text $dir/capture.sdc ""
+    }
+    fast_as_slow {
+      file delete $dir/${top}_fast.lib
+      file link -symbolic $dir/${top}_fast.lib $folder/${top}_slow.lib
+    }
+    fast_period {
+      set pattern {(pin\("core_clk"\).*?timing_type : minimum_period.*?values\(")([0-9.]+)"}
+      regexp $pattern [read_text $folder/${top}_slow.lib] -> head slow_period
+      if {![regsub $pattern [read_text $folder/${top}_fast.lib] "\\1$slow_period\"" fast]} {
+        error "no minimum period of core_clk in the fast model"
+      }
+      write_text $dir/${top}_fast.lib $fast
+    }
+    no_chains {
+      file delete $dir/chains.txt
+    }
+  }
+}
+
+set wrong 0
+foreach {case expected} {
+  intact pass
+  lef_port fail
+  lef_supply fail
+  empty_sdc fail
+  fast_as_slow fail
+  fast_period fail
+  no_chains fail
+} {
+  set dir $work/$case
+  file delete -force $dir
+  file mkdir $dir
+  foreach name $files {
+    file link -symbolic $dir/$name $folder/$name
+  }
+  break_case $case $dir
+  set status [catch {exec tclsh flow/handoff_check.tcl $dir $top 2>@1} output]
+  set outcome [expr {$status ? "fail" : "pass"}]
+  set faults [lsearch -all -inline [split $output "\n"] "*FAULT*"]
+  set reason [expr {[llength $faults] ? [lindex $faults 0] : [lindex [split $output "\n"] end]}]
+  if {$outcome ne $expected} {
+    puts "handoff check test: $case should $expected but did $outcome: $reason"
+    incr wrong
+  } else {
+    puts "handoff check test: $case ${outcome}ed as it should: $reason"
+  }
+}
+if {$wrong > 0} {
+  puts "handoff check test: FAILED, $wrong cases"
+  exit 1
+}
+puts "handoff check test: passed, the check stopped every broken folder"
