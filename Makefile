@@ -40,6 +40,7 @@ help:
 	@echo "make early-signoff        sign-off of the constraints and taps on the stitched layout"
 	@echo "make test                 every check that continuous integration runs"
 	@echo "make function-signoff     sign-off of the lock, design, bench, coverage and mutants"
+	@echo "make handoff              LEF, Liberty, SPEF, SDC, GDS and netlist in $(BUILD)/$(TOP)/handoff"
 
 synth: $(SYNTH_NETLIST)
 
@@ -199,3 +200,5 @@ own-test: $(LAYOUT_DIR)/5_detail_place.odb $(SYNTH_NETLIST)
 	$(PYTHON) signoff/own/layout_targets_test.py --exe $(OPENROAD_EXE) --floorplan $(LAYOUT_DIR)/1_floorplan.def \
 	  --placed $(LAYOUT_DIR)/placed.def --work $(OWN_DIR)/layout_test
 	$(PYTHON) signoff/own/run_signoff_test.py --work $(OWN_DIR)/runner_test --taps $(LAYOUT_DIR)/power_taps.toml
+
+include flow/handoff.mk
