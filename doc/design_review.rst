@@ -28,7 +28,7 @@ Plan review
      - Assertion in ``app_store`` that no macro port gets two requests in one
        cycle, live in the decoder unit test and in every bench run built with
        assertions (``tests/run_bench_assertions.py``); ``FIGURE frame_cycles`` of the run
-       ``case=workload``.
+       ``case=workload,duty=80,nostall``.
    * - R2
      - The first row group of block row r + 1 reads a word that block row r
        still has to write. Stalling only the read side writes messages from
@@ -53,14 +53,14 @@ Plan review
      - First-beat flag on every FIFO entry, the packer restarts on it and never
        writes past word 767, a frame needs 768 words and a good tlast, and either
        reset empties both FIFO sides through the handshake.
-     - Runs ``case=reset_sample`` and ``case=reset_core``, each with a beat
+     - Runs ``case=reset_sample`` and ``case=reset_core,duty=80``, each with a beat
        offered in the first cycle after the reset ends.
    * - R5
      - A configuration with pass count 0 runs no pass and repeats the previous
        payload.
      - serious
      - A pass count outside 1 to 4 drops the packet and counts it.
-     - Run ``case=passes`` (pass counts 1, 0, 5 and 2).
+     - Run ``case=passes,pulses`` (pass counts 1, 0, 5 and 2).
    * - R6
      - Lane 0's last window never gets a saved backward metric at bit 784.
      - minor
@@ -71,7 +71,7 @@ Plan review
        accesses a window.
      - minor
      - 900 cycles budgeted per detection, 9,660 per frame.
-     - ``FIGURE frame_cycles`` of the run ``case=workload``.
+     - ``FIGURE frame_cycles`` of the run ``case=workload,duty=80,nostall``.
    * - R8
      - Planned counts are synthesis figures; placement adds ties, buffer trees
        and hold cells.
@@ -124,7 +124,7 @@ Second review
      - The core reset request is synchronized into the sample domain,
        ``s_axis_tready`` falls on a sample-clock edge, and the core logic is
        reset only after the sample side acknowledges.
-     - Run ``case=reset_core``, which checks that ``s_axis_tready`` changes only
+     - Run ``case=reset_core,duty=80``, which checks that ``s_axis_tready`` changes only
        on sample-clock edges and that no beat is taken during the reset.
    * - S2
      - Whether gain estimates carry over between frames was open. With a phase
@@ -133,7 +133,7 @@ Second review
      - serious
      - The first frame after a configuration starts from its seeds; every other
        frame starts from the previous frame's final estimates.
-     - Run ``case=drift`` (10 degrees a frame, then a new configuration).
+     - Run ``case=drift,duty=70,ready=75,seed=4`` (10 degrees a frame, then a new configuration).
    * - S3
      - ``scan_en`` falls 8 ns after test_clk0 in the last shift cycle: groups 2
        and 3 capture functional data instead of their last scan bit. No timing
@@ -141,5 +141,6 @@ Second review
      - serious
      - ``scan_en`` changes only while all test clocks are stopped low, with 20 ns
        of settling, as the plan's Test section states.
-     - Not built yet: the scan simulation of the final netlist with a full load,
-       capture and unload, once the chains are stitched.
+     - The scan simulation of the final netlist (``make signoff``, step
+       ``scan_sim``): a full load, capture and unload, failing if ``scan_en``
+       changes with a test clock high or inside the settling time.
