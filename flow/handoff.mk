@@ -48,8 +48,17 @@ $(HANDOFF_COPIES):
 
 handoff: $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NETLIST) $(HANDOFF_LEF) $(HANDOFF_SDC) $(HANDOFF_SPEF) $(HANDOFF_LIBERTY) \
     $(HANDOFF_COPIES)
+	$(call run_handoff,sdc_check,,handoff_sdc_check)
 	tclsh flow/handoff_check.tcl $(HANDOFF_DIR) $(TOP)
 
 # The folder check on broken copies of the hand-off folder
+HANDOFF_SDC_TEST := $(HANDOFF_DIR)/check_test/sdc
+
 handoff-check-test: handoff
 	tclsh flow/handoff_check_test.tcl $(HANDOFF_DIR) $(TOP) $(HANDOFF_DIR)/check_test
+	@rm -rf $(HANDOFF_SDC_TEST) && mkdir -p $(HANDOFF_SDC_TEST)
+	@sed 's/get_ports {m_axis_tvalid}/get_ports {m_axis_tvalid_absent}/' $(HANDOFF_DIR)/func.sdc > $(HANDOFF_SDC_TEST)/func.sdc
+	@if HANDOFF_DIR=$(HANDOFF_SDC_TEST) $(OPENROAD_EXE) -exit flow/handoff_sdc_check.tcl > $(HANDOFF_SDC_TEST)/check.log 2>&1; then \
+	  echo "handoff check test: the read-back passed an SDC naming a missing port" >&2; exit 1; fi
+	@grep -E '^(matches nothing|FLOW FAIL)' $(HANDOFF_SDC_TEST)/check.log
+	@echo "handoff check test: the read-back stopped an SDC naming a missing port"
