@@ -7,6 +7,9 @@ SHELL := bash
 
 include tools/tools.mk
 
+# The layout scripts read the kit and platform folders from the environment
+export PDK_ROOT FLOW_HOME
+
 PYTHON ?= python3
 PICTURE_EXE ?= openroad
 LAYOUT_DIR ?= $(BUILD)/$(TOP)/layout
