@@ -73,16 +73,75 @@ so the tester program must keep to it.
 Hand-off views
 --------------
 
-============  ===============================================  ==========================
-View          File (under ``build/organza_icr/``)              Made by
-============  ===============================================  ==========================
-GDS           ``final.gds``                                    ``make final``
-Netlist       ``layout/final.v``                               ``make final``
-DEF           ``layout/final.def``                             ``make final``
-SDC           ``flow/constraints/*.sdc`` in the repository     committed
-SPEF          the sign-off run's parasitics                    ``make signoff``
-LEF, Liberty  not written yet                                  not written yet
-============  ===============================================  ==========================
+``make handoff`` writes the views of the finished block into
+``build/organza_icr/handoff/`` from the final layout database, copies the
+stream, the netlist and the chain description beside them, and checks the
+folder. It runs after the final GDS, DEF and netlist, and writes a view again
+only when the content of its inputs changes. ``make handoff-check-test``
+shows that the checks stop a folder with a missing pin, a missing supply pin,
+an empty or unreadable SDC, a fast model no faster than the slow one, or a
+missing file.
+
+=============  ================================  =================================  ==============================================
+View           File in ``handoff/``              Written by                         Checked for
+=============  ================================  =================================  ==============================================
+GDS            ``final.gds``                     a copy of ``make final``'s stream  present, non-empty, GDSII header record
+Netlist        ``final.v``                       a copy of the final netlist        present, non-empty, 82 port bits read
+Scan chains    ``chains.txt``                    a copy of the stitching's file     present, names ``organza_icr``
+Abstract       ``organza_icr.lef``               ``write_abstract_lef``             every port of ``final.v`` a pin and no other
+                                                                                    signal pin, VDD and VSS on TopMetal1
+Liberty        ``organza_icr_slow.lib``,         ``write_timing_model``, one        every port a pin, the slow model slower
+               ``organza_icr_fast.lib``          session a corner                   than the fast one in the minimum period of
+                                                                                    core_clk and in clock-to-output
+SPEF           ``organza_icr_slow.spef``,        extraction and ``write_spef``      names the design, has nets, the slow
+               ``organza_icr_fast.spef``                                            capacitance unit above the fast one
+SDC            ``func.sdc``, ``capture.sdc``,    ``write_sdc`` after reading        creates each mode's clocks, read back on the
+               ``shift.sdc``                     each mode on the final netlist     final netlist with every query matched
+=============  ================================  =================================  ==============================================
+
+The abstract closes Metal1 to Metal5 and TopMetal1 over the whole block, so
+route over it only on TopMetal2. The signal pins lie on Metal2 and Metal3 at
+the block's edges. The VDD and VSS pins are the grid's TopMetal1 straps, 121
+shapes each, where your TopMetal2 rails connect.
+
+Each Liberty model is written in a session that loads only its own corner's
+libraries. In a trial session outside ``make handoff`` with both corners
+loaded, the fast model took the slow corner's minimum period of core_clk
+(6.554 ns). The session reads the functional constraints with the clock
+tree's propagated clocks, leaves out their input driving cell so that your
+own drivers are timed into the ports, and reads that corner's parasitics.
+The writer warns that it leaves out exceptions given with ``-through`` or
+``-to``. At the ports these are the bounds and hold waivers on the scan
+outputs, so the models may be tighter there than the block's constraints.
+
+The parasitics are extracted with the platform's rules and scaled as the
+layout flow times them, by 1.12 at the slow corner and 0.88 at the fast one,
+through the capacitance unit. The SDC files hold each mode as the flow reads
+it once the tree is built, with the port budgets referred to a register clock
+pin, the slow library's input driving cell and the port loads.
+
+The figures below come from ``make handoff`` at f74cff4 on the final layout
+of the first full pass. The abstract is 2,469.12 by 1,644.30 um in a file of
+45,875 bytes, with 84 pins for the 82 port bits, VDD and VSS.
+
+======================================================  ==============  ==============
+Figure                                                  Slow            Fast
+======================================================  ==============  ==============
+Minimum period of core_clk                              6.554 ns        2.609 ns
+core_clk to m_axis_tvalid rising, least slew and load   3.561 ns        1.362 ns
+core_clk to m_axis_tvalid falling, least slew and load  3.401 ns        1.308 ns
+SPEF file                                               87,039,905 B    87,039,905 B
+SPEF nets                                               57,897          57,897
+======================================================  ==============  ==============
+
+The Liberty models and the abstract have not been read by a top-level flow,
+and no top has been timed or routed against them. The models have not been
+compared with flat timing of the block, and the abstract has not been compared
+with the GDS or run through DRC. For core_clk to m_axis_tvalid the early
+and late tables differ by 3 ps or less, so the models appear to carry no
+on-chip variation derate. Apply your own derates to the block's arcs. The
+final DEF stays in
+``build/organza_icr/layout/final.def`` and is not copied into the folder.
 
 The block is not signed off. The README's targets table says what has been
 measured and by which run.
