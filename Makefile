@@ -192,7 +192,7 @@ FORCE:
 OWN_DIR ?= $(BUILD)/$(TOP)/own
 .PHONY: signoff own-test
 
-signoff: $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NETLIST)
+signoff: $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NETLIST) handoff
 	$(PYTHON) signoff/own/run_signoff.py --out $(BUILD)/signoff --work $(OWN_DIR) --layout-exe $(OPENROAD_EXE) \
 	  --floorplan-def $(LAYOUT_DIR)/1_floorplan.def --final-def $(FINAL_DEF) --final-netlist $(FINAL_NETLIST) \
 	  --taps $(LAYOUT_DIR)/power_taps.toml --scan-sim "$(MAKE) scan-sim SCAN_NETLIST=$(FINAL_NETLIST)"

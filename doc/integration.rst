@@ -143,5 +143,6 @@ on-chip variation derate. Apply your own derates to the block's arcs. The
 final DEF stays in
 ``build/organza_icr/layout/final.def`` and is not copied into the folder.
 
-The block is not signed off. The README's targets table says what has been
-measured and by which run.
+``make signoff`` builds this folder before it runs the sign-off. The
+README's targets table gives the sign-off figures and the run that made
+them.
