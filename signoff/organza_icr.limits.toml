@@ -72,3 +72,10 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_frame_cycles"
 max = 10000
+
+# Outline fixed at RTL freeze from the starting utilization of 56% with the
+# macros: 2,469.12 x 1,644.30 um = 4,059,974 um2, here rounded up to the next
+# 1,000 um2. A larger outline, even by one row or one site, exceeds it.
+[[goal]]
+figure = "die_area_um2"
+max = 4060000
