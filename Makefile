@@ -43,6 +43,7 @@ help:
 	@echo "make early-signoff        sign-off of the constraints and taps on the stitched layout"
 	@echo "make test                 every check that continuous integration runs"
 	@echo "make function-signoff     sign-off of the lock, design, bench, coverage and mutants"
+	@echo "make margins              worst slack of each path class, clock insertion and slew, from the sign-off run"
 	@echo "make handoff              LEF, Liberty, SPEF, SDC, GDS and netlist in $(BUILD)/$(TOP)/handoff"
 
 synth: $(SYNTH_NETLIST)
@@ -196,6 +197,17 @@ signoff: $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NETLIST) handoff
 	$(PYTHON) signoff/own/run_signoff.py --out $(BUILD)/signoff --work $(OWN_DIR) --layout-exe $(OPENROAD_EXE) \
 	  --floorplan-def $(LAYOUT_DIR)/1_floorplan.def --final-def $(FINAL_DEF) --final-netlist $(FINAL_NETLIST) \
 	  --taps $(LAYOUT_DIR)/power_taps.toml --scan-sim "$(MAKE) scan-sim SCAN_NETLIST=$(FINAL_NETLIST)"
+	$(MAKE) margins
+
+# Margins by path class, from the sign-off command's timing tables
+MARGINS_SOURCE ?= $(BUILD)/signoff/$(TOP)
+.PHONY: margins margins-test
+margins:
+	$(PYTHON) flow/margins.py $(MARGINS_SOURCE) > $(BUILD)/signoff/margins.txt
+	@echo "margins: $(BUILD)/signoff/margins.txt"
+
+margins-test:
+	$(PYTHON) flow/margins_test.py $(MARGINS_SOURCE)
 
 # Bad-input tests of the own checks
 own-test: $(LAYOUT_DIR)/5_detail_place.odb $(SYNTH_NETLIST)
