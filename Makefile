@@ -45,6 +45,7 @@ help:
 	@echo "make function-signoff     sign-off of the lock, design, bench, coverage and mutants"
 	@echo "make margins              worst slack of each path class, clock insertion and slew, from the sign-off run"
 	@echo "make handoff              LEF, Liberty, SPEF, SDC, GDS and netlist in $(BUILD)/$(TOP)/handoff"
+	@echo "make hold-classes         hold cells of the final layout by the endpoints they feed"
 
 synth: $(SYNTH_NETLIST)
 
@@ -217,3 +218,4 @@ own-test: $(LAYOUT_DIR)/5_detail_place.odb $(SYNTH_NETLIST)
 	$(PYTHON) signoff/own/run_signoff_test.py --work $(OWN_DIR)/runner_test --taps $(LAYOUT_DIR)/power_taps.toml
 
 include flow/handoff.mk
+include flow/reports.mk
