@@ -46,6 +46,7 @@ help:
 	@echo "make margins              worst slack of each path class, clock insertion and slew, from the sign-off run"
 	@echo "make handoff              LEF, Liberty, SPEF, SDC, GDS and netlist in $(BUILD)/$(TOP)/handoff"
 	@echo "make hold-classes         hold cells of the final layout by the endpoints they feed"
+	@echo "make clock-gating         clock-gated share of the registers and the sign-off power split"
 
 synth: $(SYNTH_NETLIST)
 
