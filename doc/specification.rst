@@ -556,6 +556,75 @@ test clock, so this rule, not timing analysis, covers the change. The chain
 description lists it, and the scan simulation of the final netlist runs a full
 load, capture and unload with it.
 
+Clock gating and power
+~~~~~~~~~~~~~~~~~~~~~~
+
+A register counts as clock-gated when a clock gate lies on the path from its
+clock pin back to its functional clock port. ``make clock-gating`` follows
+that path in the final netlist through buffers, inverters, clock gates and the
+functional input of each group multiplexer, takes the cell kinds from the
+Liberty views, and counts the flip-flops per top-level unit. It then prints
+the power check's split from a sign-off report. The figures below come from
+``make signoff`` at commit c0adf03, from the final netlist of that run and its
+sign-off report.
+
+=============================================  ==========  ===========  =======
+Unit                                           Flip-flops  Clock-gated  Share
+=============================================  ==========  ===========  =======
+``u_input``                                    550         320          58.2%
+``u_frame_store``                              420         384          91.4%
+``u_lane0``                                    1,913       0            0%
+``u_lane1``                                    1,914       0            0%
+``u_extrinsic``                                66          0            0%
+``u_gain``                                     241         0            0%
+``u_sequencer``                                192         0            0%
+``u_decoder``                                  2,379       2,048        86.1%
+``u_app``                                      230         0            0%
+``u_output``                                   282         222          78.7%
+``u_reset_core`` and ``u_reset_sample``        4           0            0%
+Total                                          8,191       2,974        36.3%
+=============================================  ==========  ===========  =======
+
+All 25 gates are ``sg13g2_slgcp_1``. Each of the 16 entries of the input FIFO
+has one for its 20 flip-flops, each frame-store macro one for its 64 read
+registers, the decoder one for 2,048 datapath flip-flops, and the output unit
+two, for 94 and 128 flip-flops. The three lockup latches and the 23 SRAM clock
+pins have no gate. The two lanes hold almost half of the flip-flops and run
+ungated.
+
+The power check of the same run gives the split below, for the workload
+``case=workload,duty=80,nostall`` in functional mode at ``typ_1p20V_25C``
+with extracted parasitics.
+
+===========================  =====  =======
+Group                        mW     Share
+===========================  =====  =======
+Clock network                12.97  16.4%
+Registers (sequential)       37.31  47.1%
+Combinational logic          13.20  16.7%
+Macros                       15.67  19.8%
+Pads                         0      0%
+Total                        79.15  100%
+===========================  =====  =======
+
+Internal power is 57.40 mW, switching power 21.73 mW and leakage 0.015 mW.
+Note what the report does not separate:
+
+- The clock gates, group multiplexers, clock buffers and clock delay cells all
+  count in the clock network, so the gates' own share is not given.
+- Each instance counts whole in one group. A register's clock pin power is
+  therefore part of the registers, not the clock network, and an SRAM's clock
+  power is part of the macros.
+- Internal, switching and leakage power are given for the whole block only,
+  not per group, and no group is split by unit.
+- Hold cells and scan logic are part of the combinational logic.
+
+Glitch power is left out, because the activity comes from a simulation without
+cell delays. ``make clock-gating-test`` shows that the count stops on a removed,
+unknown or bypassed gate, on a group multiplexer with another select and on a
+cut or missing netlist, and that the power split stops on a report without its
+groups, without a power check or with a failed one.
+
 Floorplan
 ---------
 
@@ -606,6 +675,52 @@ corner. The SRAM read data arrives 5.2 to 5.4 ns after
 the clock at the slow corner, and its inputs need about 1 ns of hold, so the
 tree reaches every SRAM clock pin 0.5 to 0.8 ns before the registers around it.
 Fanout is at most 8 on every net, clocks included.
+
+Hold cells by class
+~~~~~~~~~~~~~~~~~~~
+
+The hold repair inserts buffers and delay cells named ``hold<N>``. ``make
+hold-classes`` follows each one forward, through further hold cells and any
+other logic, to the timing endpoints that it reaches, and classes it by them.
+A cell whose endpoints fall in several classes counts in the first of them in
+the table. A register's group is the scan group whose test clock reaches it,
+so the sample side belongs to group 0. A data endpoint is in the same group
+when every register in its fan-in belongs to its own group. The class
+therefore names the registers that can launch into the endpoint, not the path
+that needed the delay.
+
+The figures come from the final layout of ``make signoff`` at commit c0adf03.
+The share is of the standard-cell area without fill, decap and taps
+(965,123 um2), the same base as the own check ``hold_area`` with its bar of
+10%.
+
+============================  ===============================================  =====  ========  ======
+Class                         Endpoint                                         Cells  Area um2  Share
+============================  ===============================================  =====  ========  ======
+SRAM input                    Any input pin of a macro                         589    6,009.3   0.623%
+Scan shift within a group     ``SCD`` after a flip-flop of its group           1      16.3      0.002%
+Scan shift at a lockup latch  A lockup latch's ``D``, or the ``SCD`` after it  0      0         0%
+Scan shift across groups      ``SCD`` after a flip-flop of another group       0      0         0%
+Data, same group              ``D`` with its whole fan-in in its group         33     466.3     0.048%
+Data, other group             ``D`` with fan-in from another group             0      0         0%
+Output port                   An output port                                   0      0         0%
+Other                         Reset, scan enable, gate enable or latch ``D``   0      0         0%
+Total                                                                          623    6,491.9   0.673%
+============================  ===============================================  =====  ========  ======
+
+Of the SRAM cells, 549 sit on data inputs, 21 on address inputs and 19 on mask
+inputs. They serve C0 to C2 (149), F0 to F5 (146), X (131), A0 to A3 (90), W1
+(58) and W0 (15), and 51 of them also reach a flip-flop's ``D`` or ``SCD``. All
+33 data cells feed group-0 flip-flops of the input unit from its sample side:
+the read data of the crossing FIFO (21) and the first stages of the unit's
+synchronizers (12). Both sides shift and capture on ``test_clk0``, so these
+paths lie within one group, although in functional mode they cross from
+``sample_clk`` to ``core_clk``.
+
+``make hold-classes-test`` shows that the report stops when the hold cells are
+renamed, when one drives nothing or also drives a gate whose output goes
+nowhere, when the finish stage's area report counts another number of hold
+cells, and when the database is missing or cut short.
 
 Power grid
 ----------
