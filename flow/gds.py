@@ -82,7 +82,10 @@ def main():
     if empty:
         fail(f"{len(empty)} empty cells, such as {', '.join(empty[:5])}")
 
-    top.write(args.output)
+    # Write without the library's dates, so that a rebuild gives the same file
+    save_options = db.SaveLayoutOptions()
+    save_options.gds2_write_timestamps = False
+    top.write(args.output, save_options)
     print(f"gds: {args.output} written, {top.cells()} cells, top {args.top}", flush=True)
 
 
