@@ -119,6 +119,15 @@ proc sram_clock_iterms {} {
   return $iterms
 }
 
+proc sram_clock_driver {iterm} {
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      return $other
+    }
+  }
+  flow_fail "clocks: no driver on the clock net of [iterm_name $iterm]"
+}
+
 proc iterm_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
@@ -160,15 +169,35 @@ proc tree_sinks {root} {
   return [list $sinks $nets]
 }
 
-# Rising clock arrival at a pin, early and late, in ns at one corner
+# Rising clock arrival at a pin, early and late, in ns at one corner, counted
+# from the clock's own rising edge, since the test clocks rise 5 ns apart
 proc clock_arrival {pin corner} {
   sta::with_output_to_variable text {report_arrival -scene $corner -digits 5 $pin}
   foreach line [split $text "\n"] {
     if {[regexp {^\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $line -> clock early late]} {
-      return [list $early $late]
+      set edge [clock_edge $clock $corner]
+      return [list [expr {$early - $edge}] [expr {$late - $edge}]]
     }
   }
   return {}
+}
+
+# Rising edge of a clock, from the mode of a scene such as capture_slow
+set clock_edges {}
+proc clock_edge {clock scene} {
+  if {![dict exists $::clock_edges $clock]} {
+    set mode [expr {[string match *_* $scene] ? [lindex [split $scene _] 0] : "func"}]
+    set_mode $mode
+    set found [sta::find_clock $clock]
+    if {$found eq "NULL"} {
+      set_mode func
+      flow_fail "no clock $clock in mode $mode"
+    }
+    # The waveform comes in seconds
+    dict set ::clock_edges $clock [expr {[lindex [$found waveform] 0] * 1e9}]
+    set_mode func
+  }
+  return [dict get $::clock_edges $clock]
 }
 
 proc mean {values} {
@@ -391,8 +420,8 @@ proc report_overflow {stage} {
   return [list $tracks $edges $worst]
 }
 
-proc mid_arrival {pin} {
-  set arrival [clock_arrival $pin slow]
+proc mid_arrival {pin {scene slow}} {
+  set arrival [clock_arrival $pin $scene]
   if {[llength $arrival] != 2} {
     flow_fail "no rising clock arrival at [get_full_name $pin]"
   }
@@ -434,15 +463,31 @@ proc measure_groups {} {
 }
 set sram_neighbour_cache {}
 
+# Mean register arrival behind each multiplexer, the sample clock's too, in
+# capture mode at the slow corner, where the test clocks drive them
+proc measure_test_groups {} {
+  set found {}
+  foreach {group root} $::clock_roots {
+    set registers {}
+    dict for {iterm depth} [lindex [tree_sinks $root] 0] {
+      if {![[[$iterm getInst] getMaster] isBlock]} {
+        lappend registers [mid_arrival [sta_pin $iterm] capture_slow]
+      }
+    }
+    dict set found $group [mean $registers]
+  }
+  return $found
+}
+
 # Put delay cells ahead of the given load pins until their clock arrives the
 # amount later. Delays at the slow corner are about 0.13 ns (buf_2), 0.23
 # (dlygate4sd1), 0.31 (dlygate4sd2) and 0.60 ns (dlygate4sd3) in these trees.
 set clock_delay_index 0
-proc delay_clock {pins amount} {
+proc delay_clock {pins amount {scene slow}} {
   set probe [lindex $pins 0]
-  set start [mid_arrival $probe]
+  set start [mid_arrival $probe $scene]
   while 1 {
-    set remaining [expr {$amount - ([mid_arrival $probe] - $start)}]
+    set remaining [expr {$amount - ([mid_arrival $probe $scene] - $start)}]
     if {$remaining < 0.07} {
       break
     }
@@ -473,7 +518,7 @@ proc delay_clock {pins amount} {
       estimate_parasitics -$::parasitics
     }
   }
-  return [expr {[mid_arrival $probe] - $start}]
+  return [expr {[mid_arrival $probe $scene] - $start}]
 }
 
 # Bring each group's SRAM lead into its window and the group means together.
@@ -538,6 +583,26 @@ proc tune_clock_trees {stage} {
     puts [format "clocks: %s %s registers %.3f ns, SRAM lead %s" $stage $group $registers [lead_text $lead]]
   }
   puts [format "clocks: %s group means within %.3f ns" $stage \
+    [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}]]
+
+  # Earlier test clocks later, up to the latest, at the multiplexers' test
+  # inputs. Each test clock enters from its own port, so without this the
+  # staggered capture edges lose up to 0.4 ns of their 5 ns between groups,
+  # and the sample registers of group 0 run 0.7 ns ahead of its core ones.
+  set figures [measure_test_groups]
+  set latest [tcl::mathfunc::max {*}[dict values $figures]]
+  dict for {group mean} $figures {
+    set gap [expr {$latest - $mean}]
+    if {$gap > $group_balance_tolerance} {
+      delay_clock [get_pins [dict get $clock_roots $group]/A1] $gap capture_slow
+    }
+  }
+  set figures [measure_test_groups]
+  set means [dict values $figures]
+  dict for {group mean} $figures {
+    puts [format "clocks: %s capture %s registers %.3f ns" $stage $group $mean]
+  }
+  puts [format "clocks: %s capture means within %.3f ns" $stage \
     [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}]]
 }
 

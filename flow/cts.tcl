@@ -63,6 +63,35 @@ connect_supplies
 detailed_placement
 clock_tree_synthesis -clk_nets [lmap net [dict values $sram_groups] {$net getName}] \
   -sink_clustering_size $max_fanout -sink_clustering_max_diameter $cluster_diameter {*}[hook tree_options]
+
+# Move each SRAM clock leaf into the channel in front of its pins, beyond the
+# read-register fence. The tree builder leaves some leaves in the next
+# channel over, and their wire then runs round the macro's end (1.1 mm to
+# the frame store's outer macros, and the worst clock pin slew of the die).
+set leaf_offset [expr {$macro_halo + $read_register_depth + 5.0}]
+set moved_leaves {}
+foreach iterm [sram_clock_iterms] {
+  set driver [sram_clock_driver $iterm]
+  set leaf [$driver getInst]
+  if {[dict exists $moved_leaves [$leaf getName]] || [string match sram_clock_root_* [$leaf getName]]} {
+    continue
+  }
+  set macro [$iterm getInst]
+  set pin_box [$iterm getBBox]
+  set macro_box [$macro getBBox]
+  if {[$macro getOrient] eq "R0"} {
+    set y [expr {[$macro_box yMin] - [dbu $leaf_offset]}]
+  } else {
+    set y [expr {[$macro_box yMax] + [dbu $leaf_offset]}]
+  }
+  set x [$pin_box xCenter]
+  lassign [$leaf getLocation] old_x old_y
+  $leaf setLocation $x $y
+  set distance [expr {(abs($x - $old_x) + abs($y - $old_y)) / 1000.0}]
+  dict set moved_leaves [$leaf getName] $distance
+  puts [format "clocks: SRAM leaf %s moved %.1f um to the channel of %s" [$leaf getName] $distance [iterm_name $iterm]]
+}
+detailed_placement
 estimate_parasitics -placement
 
 tune_clock_trees cts
