@@ -144,3 +144,91 @@ Second review
      - The scan simulation of the final netlist (``make signoff``, step
        ``scan_sim``): a full load, capture and unload, failing if ``scan_en``
        changes with a test clock high or inside the settling time.
+
+Mutant survivors
+----------------
+
+The sign-off command's mutant check (``make function-signoff``) left six
+survivors at the frozen RTL. Each row below names the survivor as the check
+reports it and explains why no input sequence at the ports can tell it apart
+from the design. The rows are arguments from the RTL. They are not proofs, and
+no run shows them. Because no input can show these mutants, no bench run was
+added for them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 65
+
+   * - Id
+     - Survivor
+     - Why no input at the ports shows it
+   * - M1
+     - ``u_lane1.backward_apriori`` is never reset (``detector_lane``, line 442)
+     - The register loads the branch buffer's read data on every edge of the
+       lane clock, which has no clock gate. In functional mode the core clock
+       runs while the core reset is asserted, because the reset synchronizer
+       releases it only after two edges, and the branch buffer reads zero in
+       reset. The register therefore holds its reset value when the reset
+       ends. In test mode the tester can release the reset with the clocks
+       stopped. The first edge then overwrites the old value, and the only
+       register that takes it at that edge is the output LLR unit's
+       ``apriori_1``. Two edges later it reaches ``out_value`` while
+       ``out_valid`` and the write tag are low, and neither the extrinsic port
+       nor the a-posteriori store takes ``out_value`` without them.
+   * - M2
+     - ``u_decoder.g_row[12].row.min_index`` is never reset (``row_unit``,
+       line 107)
+     - Apart from ``min_index`` itself, the only register that reads it is
+       ``result_index``, which loads it only on the ``last`` strobe of a row
+       group. Every row group
+       starts with the ``first`` strobe seven cycles earlier, and that edge
+       loads ``min_index`` with the circulant index whatever it held before.
+       Both strobes come from the read sequence, which restarts at index 0
+       after a reset and after every decoder start, and the row units' clock
+       runs throughout a decoder run. A reset inside a row group clears the
+       strobe pipeline, so that group never reaches its ``last`` strobe.
+   * - M3
+     - ``'!m_axis_tuser'`` stuck at 1 in ``u_output.payload_done``
+       (``output_unit``, line 174)
+     - The mutant adds a ``payload_done`` pulse at the last word of every
+       status packet. The pass sequencer uses ``payload_done`` only to clear
+       ``payload_pending``, which the payload's own last word has already
+       cleared. ``payload_pending`` is set again only with ``output_start``,
+       which waits for ``packet_pending`` to fall. ``packet_pending`` falls on
+       the same edge as the extra pulse clears ``payload_pending``, so the next
+       ``output_start`` comes one cycle after the extra pulse has passed.
+   * - M4
+     - Bit 7 of ``u_lane0.output_word`` inverted in the branch that is not
+       ``start_q`` (``detector_lane``, line 638)
+     - The mutant inverts bit 7 of the extrinsic word number on every edge
+       outside ``start_q``, so from each window's ``beta_load`` the number is
+       wrong on even cycles of the slot and right on odd ones, because
+       subtracting one commutes with inverting bit 7. The number is used only
+       when a bit with a flush leaves the lane (``output_position`` 0, or the
+       window's bit 0). Both need an even frame bit, because lane 0's bits
+       start at 0 and each window holds 32. The backward step of bit
+       ``backward_bit`` falls in cycle 33 - ``backward_bit``, or
+       17 - ``backward_bit`` in the short window, so every flush falls on an
+       odd cycle and writes the right word. The slot lengths are fixed by the
+       schedule and no input moves them.
+   * - M5
+     - ``u_lane0.regen.out_valid`` is never reset (``regenerator``, line 198)
+     - The register loads ``valid_1`` on every edge of the ungated lane clock,
+       and ``valid_1`` is zero in reset, so in functional mode it holds its
+       reset value when the reset ends. In test mode with the clocks stopped, a
+       stale 1 reaches the matched filter at the first edge after the
+       release. The filter's taps then shift in the cleaned samples, which are
+       zero after reset, so the taps stay zero. One cycle of ``branch_valid``
+       follows, which writes the branch buffer only together with
+       ``forward_step``, and that stays low until the pass sequencer starts a
+       detection.
+   * - M6
+     - ``start && !running`` inverted as the condition of ``count_last``
+       (``ldpc_decoder``, line 102)
+     - With the mutant, ``count_last`` follows ``last_pass`` on every edge
+       except the start edge, so it takes the new value one cycle after the
+       start instead of at it. The pass sequencer sets ``last_pass`` on the
+       same edge as ``start`` and changes it only at the next start, and the
+       decoder ignores a start while it runs. ``count_last`` is read only in
+       the second iteration, some 256 cycles after the start, when both
+       versions hold the same value.
