@@ -556,6 +556,29 @@ test clock, so this rule, not timing analysis, covers the change. The chain
 description lists it, and the scan simulation of the final netlist runs a full
 load, capture and unload with it.
 
+Mutant survivors
+~~~~~~~~~~~~~~~~
+
+The sign-off command's mutant check (``make function-signoff``) catches 27 of
+30 mutants over all modules, with 3 more proved equivalent and 1 set aside, and
+17 of 20 in the control logic, in the run at commit 4e17bff. Six mutants
+survive. No bench run or unit test kills any of them, and none was added,
+because each is equivalent to the design at the ports. Section Mutant
+survivors of the ORGANZA-ICR design review gives the argument from the RTL
+for each one (rows M1 to M6). It is an argument, not a proof or a run.
+
+================================================  ====  ===============================
+Survivor                                          Row   Why it cannot show
+================================================  ====  ===============================
+``u_lane1.backward_apriori`` never reset          M1    Overwritten before it is used
+``g_row[12].row.min_index`` never reset           M2    Reloaded at every row group
+``payload_done`` with ``!m_axis_tuser`` at 1      M3    Extra pulse clears a clear flag
+Bit 7 of ``u_lane0.output_word`` inverted         M4    Wrong only on cycles without a
+                                                        write
+``u_lane0.regen.out_valid`` never reset           M5    Overwritten before it is used
+``count_last`` condition inverted                 M6    Settles long before it is read
+================================================  ====  ===============================
+
 Clock gating and power
 ~~~~~~~~~~~~~~~~~~~~~~
 
