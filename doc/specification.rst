@@ -699,6 +699,15 @@ the clock at the slow corner, and its inputs need about 1 ns of hold, so the
 tree reaches every SRAM clock pin 0.5 to 0.8 ns before the registers around it.
 Fanout is at most 8 on every net, clocks included.
 
+Each SRAM clock leaf is placed in the channel in front of the macro's pins,
+just beyond the read-register fence, so that its wire stays short. The test
+clocks are balanced too. Each enters from its own port on the south edge, so
+the flow delays the earlier ones at the multiplexers' test inputs (the sample
+multiplexer's included) until the mean arrivals behind the five multiplexers
+agree within 0.06 ns in capture mode. This keeps the full 5 ns between the
+staggered edges of two groups, and keeps the sample registers of group 0 in
+step with its core registers. Functional mode does not see these delays.
+
 Hold cells by class
 ~~~~~~~~~~~~~~~~~~~
 
