@@ -10,6 +10,7 @@ threads=${EQUIV_THREADS:-4}
 clocks=${EQUIV_CLOCKS:?}
 constants=${EQUIV_CONSTANTS-}
 removed_ports=${EQUIV_REMOVED_PORTS-}
+inert_cells=${EQUIV_INERT_CELLS-}
 tools_dir=$(cd "$(dirname "$0")" && pwd)
 
 # Refuse inputs that are missing, since a check that can't run fails
@@ -74,8 +75,23 @@ echo "equivalence: proving with $threads threads, at most $wall s"
 status=0
 (cd "$run_dir" && eqcheck --config job.yaml >run.log 2>&1) || status=$?
 grep -h 'Verdict' "$run_dir/run.log" || tail -20 "$run_dir/run.log"
-if [ "$status" -ne 0 ]; then
-  echo "equivalence: FAILED with exit $status (1 differs, 2 no answer, 3 to 5 refused or not run); see $run_dir/run.log" >&2
+case $status in
+  0) ;;
+  1) echo "equivalence: FAILED, the netlist differs from the RTL (exit 1); see $run_dir/run.log" >&2 ;;
+  2) echo "equivalence: FAILED, no answer within $wall s or points left undecided (exit 2); see $run_dir/run.log" >&2 ;;
+  *) echo "equivalence: FAILED, an input was refused or the checker did not run (exit $status); see $run_dir/run.log" >&2 ;;
+esac
+
+# Print the figures, and hold a pass to every point compared and the let-off cells
+summary=0
+# shellcheck disable=SC2086
+if [ -f "$run_dir/report.json" ]; then
+  python3 "$tools_dir/equivalence_summary.py" "$run_dir/report.json" "$run_dir/in/net.v" $inert_cells || summary=$?
+else
+  echo "equivalence: no report in $run_dir" >&2
+  summary=1
+fi
+if [ "$status" -ne 0 ] || [ "$summary" -ne 0 ]; then
   exit 1
 fi
 echo "equivalence: PASSED"

@@ -62,7 +62,9 @@ EQUIV_THREADS ?= 4
 EQUIV_CLOCKS ?= core_clk sample_clk test_clk0 test_clk1 test_clk2 test_clk3
 EQUIV_CONSTANTS ?= scan_en: 0
 EQUIV_REMOVED_PORTS ?= scan_out
-export EQUIV_WALL_S EQUIV_THREADS EQUIV_CLOCKS EQUIV_CONSTANTS EQUIV_REMOVED_PORTS
+# Antenna diodes only load a net; the checker lets them off, and only them
+EQUIV_INERT_CELLS ?= sg13g2_antennanp
+export EQUIV_WALL_S EQUIV_THREADS EQUIV_CLOCKS EQUIV_CONSTANTS EQUIV_REMOVED_PORTS EQUIV_INERT_CELLS
 
 define check_equivalence
 tools/equivalence.sh $(1) $(EQUIV_ROOT)/$(2)
