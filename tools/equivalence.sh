@@ -75,12 +75,6 @@ echo "equivalence: proving with $threads threads, at most $wall s"
 status=0
 (cd "$run_dir" && eqcheck --config job.yaml >run.log 2>&1) || status=$?
 grep -h 'Verdict' "$run_dir/run.log" || tail -20 "$run_dir/run.log"
-case $status in
-  0) ;;
-  1) echo "equivalence: FAILED, the netlist differs from the RTL (exit 1); see $run_dir/run.log" >&2 ;;
-  2) echo "equivalence: FAILED, no answer within $wall s or points left undecided (exit 2); see $run_dir/run.log" >&2 ;;
-  *) echo "equivalence: FAILED, an input was refused or the checker did not run (exit $status); see $run_dir/run.log" >&2 ;;
-esac
 
 # Print the figures, and hold a pass to every point compared and the let-off cells
 summary=0
@@ -88,10 +82,15 @@ summary=0
 if [ -f "$run_dir/report.json" ]; then
   python3 "$tools_dir/equivalence_summary.py" "$run_dir/report.json" "$run_dir/in/net.v" $inert_cells || summary=$?
 else
-  echo "equivalence: no report in $run_dir" >&2
+  echo "equivalence: no report in $run_dir"
   summary=1
 fi
+case $status in
+  0) ;;
+  1) echo "equivalence: FAILED, the netlist differs from the RTL (exit 1); see $run_dir/run.log" ;;
+  2) echo "equivalence: FAILED, no answer within $wall s or points left undecided (exit 2); see $run_dir/run.log" ;;
+  *) echo "equivalence: FAILED, an input was refused or the checker did not run (exit $status); see $run_dir/run.log" ;;
+esac
 if [ "$status" -ne 0 ] || [ "$summary" -ne 0 ]; then
   exit 1
 fi
-echo "equivalence: PASSED"

@@ -44,7 +44,7 @@ def main():
     print(f"equivalence: {compared:,} of {comparable:,} compare points compared, "
           f"{points['top_outputs']} output bits, {counted['box_pins_compared']:,} macro pins, "
           f"{points['sequential_inputs']} inputs of sequential cells of the reference")
-    print(f"equivalence: {open_points} points open or one-sided, {differences} differences")
+    print(f"equivalence: points open or one-sided {open_points}, points that differ {differences}")
     for assumption in report.get("assumes", []):
         print(f"equivalence: assumes {assumption}")
 
@@ -52,7 +52,9 @@ def main():
     failures = []
     if verdict != "EQUIVALENT":
         failures.append(f"verdict {verdict}")
-    if compared != comparable or comparable == 0:
+    if comparable == 0:
+        failures.append("no compare points compared")
+    elif compared != comparable:
         failures.append(f"{comparable - compared} compare points not compared")
     if open_points:
         failures.append(f"{open_points} compare points open")
@@ -60,14 +62,15 @@ def main():
     # Allow the checker to let off only the listed cells without function
     inert = count_instances(netlist, inert_cells)
     listed = sum(inert.values())
-    print(f"equivalence: {let_off} cells that only load a net let off, "
-          f"{listed} instances of {' '.join(inert_cells) or 'no listed cell'} in the netlist")
+    listing = f"{listed} instances of {' '.join(inert_cells)} in the netlist" if inert_cells else "none listed"
+    print(f"equivalence: {let_off} cells that only load a net let off, {listing}")
     if let_off != listed:
         failures.append(f"{let_off} cells let off where the netlist holds {listed} cells without function")
 
     if failures:
         print(f"equivalence: FAILED, {'; '.join(failures)}")
         return 1
+    print(f"equivalence: PASSED, {compared:,} compare points proved, none open, {wall:.0f} s")
     return 0
 
 
