@@ -23,7 +23,7 @@ export LAYOUT_DIR SCAN_DIR NETLIST FUNC_SDC
 
 .PHONY: help synth floorplan stitch place congestion ci-flow picture check-floorplan check-floorplan-test \
   check-flow-test check-stitch-test scan-sim scan-sim-test equivalence-flow early-signoff clean-layout test \
-  function-signoff FORCE
+  function-signoff equivalence-final FORCE
 
 help:
 	@echo "make synth                synthesize $(TOP) into $(SYNTH_NETLIST)"
@@ -40,6 +40,7 @@ help:
 	@echo "make scan-sim             shift, load, capture and unload of the stitched netlist"
 	@echo "make scan-sim-test        show that the scan simulation fails on broken chains"
 	@echo "make equivalence-flow     equivalence of the stitched netlist with the RTL"
+	@echo "make equivalence-final    equivalence of the final netlist with the RTL"
 	@echo "make early-signoff        sign-off of the constraints and taps on the stitched layout"
 	@echo "make test                 every check that continuous integration runs"
 	@echo "make function-signoff     sign-off of the lock, design, bench, coverage and mutants"
@@ -198,8 +199,15 @@ OWN_DIR ?= $(BUILD)/$(TOP)/own
 signoff: $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NETLIST) handoff
 	$(PYTHON) signoff/own/run_signoff.py --out $(BUILD)/signoff --work $(OWN_DIR) --layout-exe $(OPENROAD_EXE) \
 	  --floorplan-def $(LAYOUT_DIR)/1_floorplan.def --final-def $(FINAL_DEF) --final-netlist $(FINAL_NETLIST) \
-	  --taps $(LAYOUT_DIR)/power_taps.toml --scan-sim "$(MAKE) scan-sim SCAN_NETLIST=$(FINAL_NETLIST)"
+	  --taps $(LAYOUT_DIR)/power_taps.toml --scan-sim "$(MAKE) scan-sim SCAN_NETLIST=$(FINAL_NETLIST)" \
+	  --equivalence "$(call final_equivalence,$(FINAL_NETLIST),final)"
 	$(MAKE) margins
+
+# Equivalence of the final netlist with the RTL, as the sign-off runs it
+final_equivalence = $(MAKE) equivalence EQUIV_NETLIST=$(1) EQUIV_NAME=$(2)
+
+equivalence-final: $(FINAL_NETLIST)
+	$(call final_equivalence,$(FINAL_NETLIST),final)
 
 # Margins by path class, from the sign-off command's timing tables
 MARGINS_SOURCE ?= $(BUILD)/signoff/$(TOP)

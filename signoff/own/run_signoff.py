@@ -16,7 +16,7 @@ ROOT = HERE.parents[1]
 PENDING = ROOT / "signoff" / "pending"
 
 STEPS = ("signoff", "signoff_shift", "power_taps", "four_state_rtl", "four_state_final", "dump_floorplan",
-         "dump_final", "utilization", "group_skew", "hold_area", "sram_clock", "scan_sim")
+         "dump_final", "utilization", "group_skew", "hold_area", "sram_clock", "scan_sim", "equivalence_final")
 
 
 def own_rows():
@@ -41,7 +41,7 @@ def run(step, command, log_dir):
         for line in process.stdout:
             stream.write(line)
             lines.append(line.rstrip("\n"))
-            if re.match(r"(own |four-state|scan|SIGNOFF|FAIL|ERROR|PASS|OPEN|dump:)", line):
+            if re.match(r"(own |four-state|scan|equivalence|SIGNOFF|FAIL|ERROR|PASS|OPEN|dump:)", line):
                 print(f"  {line.rstrip()}", flush=True)
         status = process.wait()
     return status, lines
@@ -101,6 +101,7 @@ def main():
     parser.add_argument("--sdc", default="flow/constraints/func.sdc")
     parser.add_argument("--spef", help="slow-corner parasitics; default the main sign-off run's")
     parser.add_argument("--scan-sim", default="", help="command of the scan simulation of the final netlist")
+    parser.add_argument("--equivalence", default="", help="command of the equivalence proof of the final netlist")
     parser.add_argument("--steps", nargs="*", choices=STEPS, default=list(STEPS), help="run only these steps")
     args = parser.parse_args()
 
@@ -154,6 +155,12 @@ def main():
                 continue
             status, lines = run(step, args.scan_sim, log_dir)
             record(step, status == 0, last_verdict(lines, "scan simulation:") or f"exit {status}")
+        elif step == "equivalence_final":
+            if not args.equivalence:
+                record(step, False, "no equivalence command given (--equivalence)")
+                continue
+            status, lines = run(step, args.equivalence, log_dir)
+            record(step, status == 0, last_verdict(lines, "equivalence:") or f"exit {status}")
 
     rows = own_rows()
     failed = [step for step, (passed, _) in results.items() if not passed]
