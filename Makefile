@@ -23,7 +23,7 @@ export LAYOUT_DIR SCAN_DIR NETLIST FUNC_SDC
 
 .PHONY: help synth floorplan stitch place congestion ci-flow picture check-floorplan check-floorplan-test \
   check-flow-test check-stitch-test scan-sim scan-sim-test equivalence-flow early-signoff clean-layout test \
-  function-signoff equivalence-final FORCE
+  function-signoff equivalence-final equivalence-final-test FORCE
 
 help:
 	@echo "make synth                synthesize $(TOP) into $(SYNTH_NETLIST)"
@@ -41,6 +41,7 @@ help:
 	@echo "make scan-sim-test        show that the scan simulation fails on broken chains"
 	@echo "make equivalence-flow     equivalence of the stitched netlist with the RTL"
 	@echo "make equivalence-final    equivalence of the final netlist with the RTL"
+	@echo "make equivalence-final-test show that the final equivalence step fails on a changed gate"
 	@echo "make early-signoff        sign-off of the constraints and taps on the stitched layout"
 	@echo "make test                 every check that continuous integration runs"
 	@echo "make function-signoff     sign-off of the lock, design, bench, coverage and mutants"
@@ -208,6 +209,11 @@ final_equivalence = $(MAKE) equivalence EQUIV_NETLIST=$(1) EQUIV_NAME=$(2)
 
 equivalence-final: $(FINAL_NETLIST)
 	$(call final_equivalence,$(FINAL_NETLIST),final)
+
+# The same step on copies of the final netlist, one with a gate changed
+equivalence-final-test: $(FINAL_NETLIST)
+	$(PYTHON) tests/equivalence/final_break_test.py --netlist $(FINAL_NETLIST) --work $(BUILD)/$(TOP)/equiv_break \
+	  --equivalence "$(call final_equivalence,{netlist},{name})"
 
 # Margins by path class, from the sign-off command's timing tables
 MARGINS_SOURCE ?= $(BUILD)/signoff/$(TOP)
