@@ -10,8 +10,11 @@ command's figures from extracted parasitics.
 
 ``signoff.csv`` is generated: ``signoff run signoff/organza_icr.toml
 --record`` writes the main figures of a full sign-off run into it, and later
-runs must stay within 2% of them. It was written from the first full pass's
-layout (a5a80a9).
+runs must stay within 2% of them. It was first written from the first full
+pass's layout (a5a80a9), and written again from the layout of 91308d6, whose
+balanced test clocks moved the worst setup slack (capture mode, groups 0 to 1)
+from +0.257 to +0.538 ns, more than 2% of the period. The other figures moved
+by less than 1%.
 
 .. list-table::
    :header-rows: 1

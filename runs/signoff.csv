@@ -2,16 +2,16 @@ name,figure,value
 organza_icr,bench_busy_from_ns,76283
 organza_icr,bench_busy_to_ns,529449
 organza_icr,bench_frame_cycles,9455
-organza_icr,cell_area_um2,965123
+organza_icr,cell_area_um2,964415
 organza_icr,core_area_um2,3.88351e+06
 organza_icr,die_area_um2,4.05997e+06
 organza_icr,excepted_endpoints,32894
 organza_icr,exceptions,16
-organza_icr,hold_slack_ns,0.06994
+organza_icr,hold_slack_ns,0.068747
 organza_icr,max_delays_ns,7.14
 organza_icr,period_ns,7.14
-organza_icr,power_mw,79.1473
-organza_icr,setup_slack_ns,0.257224
+organza_icr,power_mw,79.0468
+organza_icr,setup_slack_ns,0.53752
 organza_icr,synth_cells,45781
 organza_icr,timed_endpoints,76561
-organza_icr,wire_length_um,3.81465e+06
+organza_icr,wire_length_um,3.82641e+06
