@@ -561,7 +561,8 @@ Mutant survivors
 
 The sign-off command's mutant check (``make function-signoff``) catches 27 of
 30 mutants over all modules, with 3 more proved equivalent and 1 set aside, and
-17 of 20 in the control logic, in the run at commit 4e17bff. Six mutants
+17 of 20 in the control logic, in the run at commit 4e17bff and again in
+``make signoff`` at 6c83ca4, with the same six survivors. Six mutants
 survive. No bench run or unit test kills any of them, and none was added,
 because each is equivalent to the design at the ports. Section Mutant
 survivors of the ORGANZA-ICR design review gives the argument from the RTL
@@ -588,8 +589,9 @@ that path in the final netlist through buffers, inverters, clock gates and the
 functional input of each group multiplexer, takes the cell kinds from the
 Liberty views, and counts the flip-flops per top-level unit. It then prints
 the power check's split from a sign-off report. The figures below come from
-``make signoff`` at commit c0adf03, from the final netlist of that run and its
-sign-off report.
+``make signoff`` at commit 6c83ca4 in a clean checkout, from the final netlist
+of that run and its sign-off report. The gating share is the same as in the
+run at c0adf03, before the clock tree changes of 91308d6.
 
 =============================================  ==========  ===========  =======
 Unit                                           Flip-flops  Clock-gated  Share
@@ -622,15 +624,15 @@ with extracted parasitics.
 ===========================  =====  =======
 Group                        mW     Share
 ===========================  =====  =======
-Clock network                12.97  16.4%
-Registers (sequential)       37.31  47.1%
-Combinational logic          13.20  16.7%
+Clock network                13.00  16.4%
+Registers (sequential)       37.26  47.1%
+Combinational logic          13.11  16.6%
 Macros                       15.67  19.8%
 Pads                         0      0%
-Total                        79.15  100%
+Total                        79.05  100%
 ===========================  =====  =======
 
-Internal power is 57.40 mW, switching power 21.73 mW and leakage 0.015 mW.
+Internal power is 57.39 mW, switching power 21.64 mW and leakage 0.015 mW.
 Note what the report does not separate:
 
 - The clock gates, group multiplexers, clock buffers and clock delay cells all
@@ -721,33 +723,34 @@ when every register in its fan-in belongs to its own group. The class
 therefore names the registers that can launch into the endpoint, not the path
 that needed the delay.
 
-The figures come from the final layout of ``make signoff`` at commit c0adf03.
-The share is of the standard-cell area without fill, decap and taps
-(965,123 um2), the same base as the own check ``hold_area`` with its bar of
+The figures come from the final layout of ``make signoff`` at commit 6c83ca4
+in a clean checkout. The share is of the standard-cell area without fill,
+decap and taps (964,415 um2), the same base as the own check ``hold_area`` with its bar of
 10%.
 
 ============================  ===============================================  =====  ========  ======
 Class                         Endpoint                                         Cells  Area um2  Share
 ============================  ===============================================  =====  ========  ======
-SRAM input                    Any input pin of a macro                         589    6,009.3   0.623%
-Scan shift within a group     ``SCD`` after a flip-flop of its group           1      16.3      0.002%
+SRAM input                    Any input pin of a macro                         525    5,778.9   0.599%
+Scan shift within a group     ``SCD`` after a flip-flop of its group           0      0         0%
 Scan shift at a lockup latch  A lockup latch's ``D``, or the ``SCD`` after it  0      0         0%
 Scan shift across groups      ``SCD`` after a flip-flop of another group       0      0         0%
-Data, same group              ``D`` with its whole fan-in in its group         33     466.3     0.048%
+Data, same group              ``D`` with its whole fan-in in its group         6      43.5      0.005%
 Data, other group             ``D`` with fan-in from another group             0      0         0%
 Output port                   An output port                                   0      0         0%
 Other                         Reset, scan enable, gate enable or latch ``D``   0      0         0%
-Total                                                                          623    6,491.9   0.673%
+Total                                                                          531    5,822.4   0.604%
 ============================  ===============================================  =====  ========  ======
 
-Of the SRAM cells, 549 sit on data inputs, 21 on address inputs and 19 on mask
-inputs. They serve C0 to C2 (149), F0 to F5 (146), X (131), A0 to A3 (90), W1
-(58) and W0 (15), and 51 of them also reach a flip-flop's ``D`` or ``SCD``. All
-33 data cells feed group-0 flip-flops of the input unit from its sample side:
-the read data of the crossing FIFO (21) and the first stages of the unit's
-synchronizers (12). Both sides shift and capture on ``test_clk0``, so these
-paths lie within one group, although in functional mode they cross from
-``sample_clk`` to ``core_clk``.
+Of the SRAM cells, 491 sit on data inputs, 22 on address inputs and 12 on mask
+inputs. They serve F0 to F5 (173), C0 to C2 (146), A0 to A3 (86), X (63), W1
+(43) and W0 (14), and 22 of them also reach a flip-flop's ``D`` or ``SCD``. All
+6 data cells feed first stages of the input unit's synchronizers from its
+sample side. Both sides shift and capture on ``test_clk0``, so these paths lie
+within one group, although in functional mode they cross from ``sample_clk``
+to ``core_clk``. Before the test clocks were balanced (c0adf03), the sample
+registers ran 0.7 ns ahead of group 0's core registers in capture mode, and
+these paths took 33 cells.
 
 ``make hold-classes-test`` shows that the report stops when the hold cells are
 renamed, when one drives nothing or also drives a gate whose output goes

@@ -149,3 +149,23 @@ by less than 1%.
      - 0
      - 965,123
      - 57,075
+   * - Clean run before closure (closure.rst)
+     - c0adf03
+     - GDS and sign-off, SIGNOFF PASS
+     - +0.553 (capture and shift +0.257)
+     - 0
+     - +0.070 (fast corner)
+     - 999 / 626 (adjusted capacity)
+     - 0
+     - 965,123
+     - 57,075
+   * - Closure, clean run (closure.rst)
+     - 6c83ca4
+     - GDS and sign-off, SIGNOFF PASS
+     - +0.601 (capture and shift +0.538)
+     - 0
+     - +0.069 (fast corner)
+     - 980 / 613 (adjusted capacity)
+     - 0
+     - 964,415
+     - 57,004
