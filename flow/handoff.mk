@@ -9,6 +9,7 @@ HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(mode).sdc)
 HANDOFF_MODEL_STAMPS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/model_$(corner).stamp)
 HANDOFF_LIBERTY := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib)
 HANDOFF_COPIES := $(HANDOFF_DIR)/final.gds $(HANDOFF_DIR)/final.v $(HANDOFF_DIR)/chains.txt
+HANDOFF_CHAINS_DOC := $(HANDOFF_DIR)/chains.rst
 HANDOFF_INPUTS := $(LAYOUT_DIR)/9_final.odb $(BACKEND_SHARED) $(BACKEND_CONSTRAINTS)
 export HANDOFF_DIR
 
@@ -46,15 +47,20 @@ $(HANDOFF_COPIES):
 	@mkdir -p $(@D)
 	cp $< $@
 
+# Chain description from the stitching's list, the final netlist and the test clocks
+$(HANDOFF_CHAINS_DOC): $(HANDOFF_DIR)/chains.txt $(HANDOFF_DIR)/final.v flow/constraints/test.tcl flow/handoff_chains.py
+	$(PYTHON) flow/handoff_chains.py --chains $(HANDOFF_DIR)/chains.txt --netlist $(HANDOFF_DIR)/final.v \
+	  --constraints flow/constraints/test.tcl --top $(TOP) --out $@
+
 handoff: $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NETLIST) $(HANDOFF_LEF) $(HANDOFF_SDC) $(HANDOFF_SPEF) $(HANDOFF_LIBERTY) \
-    $(HANDOFF_COPIES)
+    $(HANDOFF_COPIES) $(HANDOFF_CHAINS_DOC)
 	$(call run_handoff,sdc_check,,handoff_sdc_check)
 	tclsh flow/handoff_check.tcl $(HANDOFF_DIR) $(TOP)
 
 # The folder check on broken copies of the hand-off folder
 HANDOFF_SDC_TEST := $(HANDOFF_DIR)/check_test/sdc
 
-handoff-check-test: handoff
+handoff-check-test: handoff-package
 	tclsh flow/handoff_check_test.tcl $(HANDOFF_DIR) $(TOP) $(HANDOFF_DIR)/check_test
 	@rm -rf $(HANDOFF_SDC_TEST) && mkdir -p $(HANDOFF_SDC_TEST)
 	@sed 's/get_ports {m_axis_tvalid}/get_ports {m_axis_tvalid_absent}/' $(HANDOFF_DIR)/func.sdc > $(HANDOFF_SDC_TEST)/func.sdc
@@ -62,3 +68,55 @@ handoff-check-test: handoff
 	  echo "handoff check test: the read-back passed an SDC naming a missing port" >&2; exit 1; fi
 	@grep -E '^(matches nothing|FLOW FAIL)' $(HANDOFF_SDC_TEST)/check.log
 	@echo "handoff check test: the read-back stopped an SDC naming a missing port"
+
+# The package: the views read by a top at each corner and compared with the
+# flat sign-off timing, the documents and sign-off reports, and the manifest.
+# It needs the sign-off output, so it runs after make signoff.
+.PHONY: handoff-top handoff-package handoff-package-test handoff-top-run handoff-top-once
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
+HANDOFF_SIGNOFF_SHIFT ?= $(BUILD)/signoff/$(TOP)_shift
+HANDOFF_TOP_DIR := $(HANDOFF_DIR)/top
+HANDOFF_TOP_WORK := $(HANDOFF_DIR)/top_work
+HANDOFF_TAPS ?= $(LAYOUT_DIR)/power_taps.toml
+HANDOFF_DOCUMENTS := doc/specification.rst doc/interface.rst doc/integration.rst
+handoff_flat_corner = $(if $(filter slow,$(1)),slow_1p08V_125C,fast_1p32V_m40C)
+
+# Run the top at one corner: corner, model, comparison output
+define handoff_top
+@test -n "$(OPENROAD_EXE)" || { echo "handoff: OPENROAD_EXE is not set (tools/tools.mk)" >&2; exit 1; }
+@test -d $(HANDOFF_SIGNOFF) || { echo "handoff: no sign-off output in $(HANDOFF_SIGNOFF)" >&2; exit 1; }
+@mkdir -p $(HANDOFF_TOP_WORK) $(dir $(3))
+@echo "handoff: top at corner $(1), log in $(HANDOFF_TOP_WORK)/top_$(1).log"
+@HANDOFF_CORNER=$(1) HANDOFF_MODEL=$(2) HANDOFF_TOP_DIR=$(HANDOFF_TOP_WORK) HANDOFF_TAPS=$(HANDOFF_TAPS) \
+  HANDOFF_FLAT_TIMING=$(HANDOFF_SIGNOFF)/timing/func/$(call handoff_flat_corner,$(1))/sta.tsv \
+  $(OPENROAD_EXE) -exit flow/handoff_top.tcl > $(HANDOFF_TOP_WORK)/top_$(1).log 2>&1 || { \
+  tail -20 $(HANDOFF_TOP_WORK)/top_$(1).log; echo "handoff: top at corner $(1) FAILED" >&2; exit 1; }
+@grep -E '^top: ' $(HANDOFF_TOP_WORK)/top_$(1).log
+$(PYTHON) flow/handoff_compare.py --model $(HANDOFF_TOP_WORK)/ports_$(1).tsv \
+  --flat $(HANDOFF_SIGNOFF)/timing/func/$(call handoff_flat_corner,$(1))/sta.tsv --corner $(1) --out $(3)
+endef
+
+handoff-top: handoff
+	$(call handoff_top,slow,$(HANDOFF_DIR)/$(TOP)_slow.lib,$(HANDOFF_TOP_DIR)/ports_slow.tsv)
+	$(call handoff_top,fast,$(HANDOFF_DIR)/$(TOP)_fast.lib,$(HANDOFF_TOP_DIR)/ports_fast.tsv)
+
+handoff-package: handoff-top
+	$(PYTHON) flow/handoff_package.py --folder $(HANDOFF_DIR) --top $(TOP) --signoff $(HANDOFF_SIGNOFF) \
+	  --signoff-shift $(HANDOFF_SIGNOFF_SHIFT) --documents $(HANDOFF_DOCUMENTS)
+	tclsh flow/handoff_check.tcl $(HANDOFF_DIR) $(TOP) --package
+
+# The package's scripts on broken inputs
+HANDOFF_TEST_DIR := $(HANDOFF_DIR)/package_test
+
+handoff-package-test: handoff-package
+	$(PYTHON) flow/handoff_package_test.py --folder $(HANDOFF_DIR) --top $(TOP) --work $(HANDOFF_TEST_DIR) \
+	  --signoff $(HANDOFF_SIGNOFF) --signoff-shift $(HANDOFF_SIGNOFF_SHIFT) --documents $(HANDOFF_DOCUMENTS) \
+	  --taps $(HANDOFF_TAPS) --top-command "$(MAKE) --no-print-directory handoff-top-run HANDOFF_RUN_CORNER=slow HANDOFF_RUN_MODEL={model} \
+	  HANDOFF_RUN_TAPS={taps} HANDOFF_RUN_OUT={out}"
+
+# One top session with a given model and taps, for the test
+handoff-top-run:
+	$(MAKE) --no-print-directory handoff-top-once HANDOFF_TAPS=$(HANDOFF_RUN_TAPS) \
+	  HANDOFF_TOP_WORK=$(dir $(HANDOFF_RUN_OUT))work
+handoff-top-once:
+	$(call handoff_top,$(HANDOFF_RUN_CORNER),$(HANDOFF_RUN_MODEL),$(HANDOFF_RUN_OUT))
