@@ -1,10 +1,10 @@
 # Hand-off folder check
 
-if {[llength $argv] != 2} {
-  puts stderr "usage: tclsh flow/handoff_check.tcl FOLDER TOP"
+if {[llength $argv] ni {2 3} || ([llength $argv] == 3 && [lindex $argv 2] ne "--package")} {
+  puts stderr "usage: tclsh flow/handoff_check.tcl FOLDER TOP ?--package?"
   exit 2
 }
-lassign $argv folder top
+lassign $argv folder top package
 set corners {slow fast}
 set mode_clocks {
   func {core_clk sample_clk}
@@ -43,6 +43,67 @@ proc group_text {text start} {
     }
   }
   return ""
+}
+
+# Check the package's own files and every line of its manifest
+proc check_package {folder top} {
+  set required [list README.txt chains.rst signoff/summary.rst signoff/$top.report.json \
+    signoff/${top}_shift.report.json doc/specification.rst top/ports_slow.tsv top/ports_fast.tsv]
+  foreach name $required {
+    if {![file isfile $folder/$name] || [file size $folder/$name] == 0} {
+      fault "package file $name is missing or empty"
+    }
+  }
+  set manifest $folder/MANIFEST.sha256
+  if {![file isfile $manifest]} {
+    fault "MANIFEST.sha256 is missing"
+    return
+  }
+  set listed {}
+  set newest 0
+  foreach line [split [string trimright [read_text $manifest] "\n"] "\n"] {
+    if {![regexp {^([0-9a-f]{64})  (\S.*)$} $line -> digest name]} {
+      fault "MANIFEST.sha256 has an unreadable line: $line"
+      continue
+    }
+    dict set listed $name 1
+    if {![file isfile $folder/$name]} {
+      fault "$name is listed in the manifest but missing"
+      continue
+    }
+    set newest [expr {max($newest, [file mtime $folder/$name])}]
+    if {[lindex [exec sha256sum $folder/$name] 0] ne $digest} {
+      fault "$name does not match its SHA-256 in the manifest"
+    }
+  }
+  if {$newest > [file mtime $manifest]} {
+    fault "MANIFEST.sha256 is older than a file it lists"
+  }
+
+  # Every file of the package is listed, bookkeeping and work folders aside
+  set pending [list $folder]
+  set unlisted {}
+  while {[llength $pending]} {
+    set pending [lassign $pending dir]
+    foreach path [lsort [glob -nocomplain -directory $dir *]] {
+      set name [string range $path [string length $folder/] end]
+      if {[file isdirectory $path]} {
+        if {$name ni {check_test package_test top_test top_work}} {
+          lappend pending $path
+        }
+      } elseif {[file extension $path] ni {.log .stamp .new} && $name ne "MANIFEST.sha256"
+                && ![dict exists $listed $name]} {
+        lappend unlisted $name
+      }
+    }
+  }
+  if {[llength $unlisted]} {
+    fault "files not in the manifest: [lrange $unlisted 0 9]"
+  }
+  puts "handoff check: MANIFEST.sha256 lists [dict size $listed] files, every hash matched"
+  if {![regexp -line {^IR reports: } [read_text $folder/README.txt]]} {
+    fault "README.txt does not say whether the IR reports were built"
+  }
 }
 
 # Check every file is there and non-empty
@@ -271,6 +332,10 @@ if {$record ne "00060002"} {
 }
 if {![regexp -line "^design\\s+$top\$" [read_text $folder/chains.txt]]} {
   fault "chains.txt describes no design $top"
+}
+
+if {$package ne ""} {
+  check_package $folder $top
 }
 
 if {$faults > 0} {

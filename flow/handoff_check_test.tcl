@@ -60,6 +60,26 @@ proc break_case {case dir} {
     no_chains {
       file delete $dir/chains.txt
     }
+    package_intact {}
+    package_changed {
+      write_text $dir/chains.rst "[read_text $folder/chains.rst]\nA line added after the manifest.\n"
+    }
+    package_unlisted {
+      write_text $dir/notes.txt "A file that the manifest does not list.\n"
+    }
+    package_no_manifest {
+      file delete $dir/MANIFEST.sha256
+    }
+  }
+}
+
+# Link the whole package, work folders aside
+proc link_package {dir} {
+  global folder
+  foreach path [glob -directory $folder *] {
+    if {[file tail $path] ni {check_test package_test top_work}} {
+      file link -symbolic $dir/[file tail $path] $path
+    }
   }
 }
 
@@ -72,15 +92,25 @@ foreach {case expected} {
   fast_as_slow fail
   fast_period fail
   no_chains fail
+  package_intact pass
+  package_changed fail
+  package_unlisted fail
+  package_no_manifest fail
 } {
   set dir $work/$case
   file delete -force $dir
   file mkdir $dir
-  foreach name $files {
-    file link -symbolic $dir/$name $folder/$name
+  set mode {}
+  if {[string match package_* $case]} {
+    link_package $dir
+    set mode --package
+  } else {
+    foreach name $files {
+      file link -symbolic $dir/$name $folder/$name
+    }
   }
   break_case $case $dir
-  set status [catch {exec tclsh flow/handoff_check.tcl $dir $top 2>@1} output]
+  set status [catch {exec tclsh flow/handoff_check.tcl $dir $top {*}$mode 2>@1} output]
   set outcome [expr {$status ? "fail" : "pass"}]
   set faults [lsearch -all -inline [split $output "\n"] "*FAULT*"]
   set reason [expr {[llength $faults] ? [lindex $faults 0] : [lindex [split $output "\n"] end]}]

@@ -1,0 +1,147 @@
+#!/usr/bin/env python3
+"""Hand-off package scripts on broken inputs"""
+
+import argparse
+import re
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+
+def linked_copy(source, target, skip=()):
+    if target.exists():
+        shutil.rmtree(target)
+    target.mkdir(parents=True)
+    for path in source.iterdir():
+        if path.name not in skip:
+            (target / path.name).symlink_to(path.resolve())
+
+
+def run(command, log):
+    result = subprocess.run(command, shell=isinstance(command, str), capture_output=True, text=True)
+    log.write_text(result.stdout + result.stderr)
+    lines = [line for line in (result.stdout + result.stderr).splitlines() if line.strip()]
+    reason = next((line for line in lines if re.search(r"FAIL|MISMATCH", line)), lines[-1] if lines else "")
+    return result.returncode, reason
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--folder", required=True)
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--signoff", required=True)
+    parser.add_argument("--signoff-shift", required=True)
+    parser.add_argument("--documents", nargs="+", required=True)
+    parser.add_argument("--taps", required=True, help="the power grid's tap list")
+    parser.add_argument("--top-command", required=True, help="top session with {model}, {taps} and {out}")
+    args = parser.parse_args()
+    folder = Path(args.folder).resolve()
+    work = Path(args.work).resolve()
+    signoff = Path(args.signoff).resolve()
+    top = args.top
+    work.mkdir(parents=True, exist_ok=True)
+    python = sys.executable
+    cases = []
+
+    # Gather into a linked copy of the views
+    def package_case(name, signoff_dir, expected, shift_dir=None):
+        target = work / name / "handoff"
+        linked_copy(folder, target, skip=("signoff", "doc", "README.txt", "MANIFEST.sha256", "top_work",
+                                          "package_test", "check_test"))
+        command = [python, "flow/handoff_package.py", "--folder", str(target), "--top", top,
+                   "--signoff", str(signoff_dir), "--signoff-shift", str(shift_dir or Path(args.signoff_shift)),
+                   "--documents", *args.documents]
+        cases.append((name, expected, *run(command, work / name / "package.log")))
+
+    def broken_signoff(name, skip=(), edit=None):
+        target = work / name / "signoff" / signoff.name
+        linked_copy(signoff, target, skip=skip)
+        if edit:
+            edit(target)
+        return target
+
+    package_case("package_intact", signoff, "pass")
+    package_case("package_no_signoff", work / "absent" / signoff.name, "fail")
+    package_case("package_no_report", broken_signoff("package_no_report", skip=("report.json",)), "fail")
+
+    def drop_setup(target):
+        timing = target / "timing"
+        timing.unlink()
+        shutil.copytree(signoff / "timing", timing, symlinks=True)
+        (timing / "capture" / "fast_1p32V_m40C" / "setup.rpt").unlink()
+    package_case("package_no_setup_report", broken_signoff("package_no_setup_report", edit=drop_setup), "fail")
+
+    def failed_verdict(target):
+        (target / "report.json").unlink()
+        text = (signoff / "report.json").read_text().replace('"verdict": "PASS"', '"verdict": "FAIL"', 1)
+        (target / "report.json").write_text(text)
+    package_case("package_failed_verdict", broken_signoff("package_failed_verdict", edit=failed_verdict), "fail")
+
+    def other_gds(target):
+        (target / "report.json").unlink()
+        text = re.sub(r'("build/[^"]*final\.gds": ")[0-9a-f]{64}', r"\g<1>" + "0" * 64,
+                      (signoff / "report.json").read_text())
+        (target / "report.json").write_text(text)
+    package_case("package_other_gds", broken_signoff("package_other_gds", edit=other_gds), "fail")
+
+    # Chain description on a broken list, a renamed flop and a moved clock edge
+    chains = (folder / "chains.txt").read_text()
+    constraints = Path("flow/constraints/test.tcl").read_text()
+    chain_cases = {
+        "chains_intact": (chains, constraints, "pass"),
+        "chains_lockup_removed": (re.sub(r"^lockup 2 .*\n", "", chains, flags=re.M), constraints, "fail"),
+        "chains_flop_renamed": (chains.replace("u_app.read_data[4]$_DFF_PP0_", "u_app.read_data_gone[4]"),
+                                constraints, "fail"),
+        "chains_clock_moved": (chains, constraints.replace("5.0 * $group", "4.0 * $group"), "fail"),
+    }
+    for name, (chain_text, constraint_text, expected) in chain_cases.items():
+        case_dir = work / name
+        case_dir.mkdir(parents=True, exist_ok=True)
+        (case_dir / "chains.txt").write_text(chain_text)
+        (case_dir / "test.tcl").write_text(constraint_text)
+        command = [python, "flow/handoff_chains.py", "--chains", str(case_dir / "chains.txt"),
+                   "--netlist", str(folder / "final.v"), "--constraints", str(case_dir / "test.tcl"),
+                   "--top", top, "--out", str(case_dir / "chains.rst")]
+        cases.append((name, expected, *run(command, case_dir / "chains.log")))
+
+    # Top at the slow corner with one arc moved and with a tap off its strap
+    model = (folder / f"{top}_slow.lib").read_text()
+    layout_taps = Path(args.taps)
+    start = model.index('pin("s_axis_tdata[0]")')
+    setup = model.index("timing_type : setup_rising;", start)
+    end = model.index("timing()", setup) if "timing()" in model[setup:] else len(model)
+    shifted = re.sub(r"-?\d+\.\d+", lambda match: f"{float(match.group()) + 0.5:.5f}", model[setup:end])
+    top_cases = {
+        "top_intact": (model, layout_taps.read_text(), "pass"),
+        "top_arc_moved": (model[:setup] + shifted + model[end:], layout_taps.read_text(), "fail"),
+        "top_tap_moved": (model, layout_taps.read_text().replace('["TopMetal1", 277.20, 10.00]',
+                                                                 '["TopMetal1", 290.00, 10.00]'), "fail"),
+    }
+    for name, (model_text, taps_text, expected) in top_cases.items():
+        case_dir = work / name
+        case_dir.mkdir(parents=True, exist_ok=True)
+        (case_dir / f"{top}_slow.lib").write_text(model_text)
+        (case_dir / "power_taps.toml").write_text(taps_text)
+        command = args.top_command.format(model=case_dir / f"{top}_slow.lib", taps=case_dir / "power_taps.toml",
+                                          out=case_dir / "ports_slow.tsv")
+        cases.append((name, expected, *run(command, case_dir / "top.log")))
+
+    wrong = 0
+    for name, expected, status, reason in cases:
+        outcome = "fail" if status else "pass"
+        if outcome != expected:
+            wrong += 1
+            print(f"handoff package test: {name} should {expected} but did {outcome}: {reason}")
+        else:
+            print(f"handoff package test: {name} {outcome}ed as it should: {reason}")
+    if wrong:
+        print(f"handoff package test: FAILED, {wrong} of {len(cases)} cases")
+        return 1
+    print(f"handoff package test: passed, {len(cases)} cases")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
