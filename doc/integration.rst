@@ -61,14 +61,33 @@ Test
 
 In the test modes ``test_mode`` is 1 and each of the four scan groups runs on
 its own test clock. Eight chains run from ``scan_in[7:0]`` to
-``scan_out[7:0]``. The layout flow writes the chain description
+``scan_out[7:0]``. The layout flow writes the chain list
 (``build/organza_icr/scan/chains.txt``): the chains, their flip-flops in
-order with their groups, the lockup latches and the ports.
+order with their groups, the lockup latches and the ports. ``make handoff``
+turns it into the chain description ``chains.rst``, which gives for each
+chain its ports, length, the groups and test clock of each segment, each
+lockup latch, the test clock waveforms and the ``scan_en`` protocol. The
+script fails if a flip-flop or latch of the list is missing from the final
+netlist, if a change of group has no latch, or if a waveform of the list
+differs from the test constraints.
 
 ``scan_en`` may change only while all four test clocks are stopped low. Stop
 the clocks after the last shift edge, change ``scan_en``, wait at least 20 ns,
 and restart the clocks with test_clk0 first. No timing mode checks this change,
 so the tester program must keep to it.
+
+What the block does not test
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The SRAM arrays. The BIST ports of all 16 macros are tied off in the RTL,
+  and scan reaches only the registers around the macros, not the arrays.
+  The chip must test the memories by its own means, for example through the
+  functional ports.
+- The macros' own input and output paths are covered by capture only as far
+  as the registers around them reach. No memory test pattern is provided.
+- The change of ``scan_en`` is not timed (see above), and the hand-off
+  models are functional-mode models, so the scan ports' test budgets are
+  not in them.
 
 Hand-off views
 --------------
@@ -79,8 +98,9 @@ stream, the netlist and the chain description beside them, and checks the
 folder. It runs after the final GDS, DEF and netlist, and writes a view again
 only when the content of its inputs changes. ``make handoff-check-test``
 shows that the checks stop a folder with a missing pin, a missing supply pin,
-an empty or unreadable SDC, a fast model no faster than the slow one, or a
-missing file.
+an empty or unreadable SDC, a fast model no faster than the slow one, a
+missing file, and a package with a changed, unlisted or missing manifest
+entry. It runs after ``make handoff-package``.
 
 =============  ================================  =================================  ==============================================
 View           File in ``handoff/``              Written by                         Checked for
@@ -88,6 +108,8 @@ View           File in ``handoff/``              Written by                     
 GDS            ``final.gds``                     a copy of ``make final``'s stream  present, non-empty, GDSII header record
 Netlist        ``final.v``                       a copy of the final netlist        present, non-empty, 82 port bits read
 Scan chains    ``chains.txt``                    a copy of the stitching's file     present, names ``organza_icr``
+Chain notes    ``chains.rst``                    ``flow/handoff_chains.py``         every flop and latch found in ``final.v``,
+                                                                                    waveforms equal to the test constraints
 Abstract       ``organza_icr.lef``               ``write_abstract_lef``             every port of ``final.v`` a pin and no other
                                                                                     signal pin, VDD and VSS on TopMetal1
 Liberty        ``organza_icr_slow.lib``,         ``write_timing_model``, one        every port a pin, the slow model slower
@@ -120,29 +142,129 @@ through the capacitance unit. The SDC files hold each mode as the flow reads
 it once the tree is built, with the port budgets referred to a register clock
 pin, the slow library's input driving cell and the port loads.
 
-The figures below come from ``make handoff`` at f74cff4 on the final layout
-of the first full pass. The abstract is 2,469.12 by 1,644.30 um in a file of
-45,875 bytes, with 84 pins for the 82 port bits, VDD and VSS.
+The figures below come from ``make handoff-package`` on the closure build of
+commit 6c83ca4. The abstract is 2,469.12 by 1,644.30 um in a file of
+46,111 bytes, with 84 pins for the 82 port bits, VDD and VSS.
 
 ======================================================  ==============  ==============
 Figure                                                  Slow            Fast
 ======================================================  ==============  ==============
-Minimum period of core_clk                              6.554 ns        2.609 ns
-core_clk to m_axis_tvalid rising, least slew and load   3.561 ns        1.362 ns
-core_clk to m_axis_tvalid falling, least slew and load  3.401 ns        1.308 ns
-SPEF file                                               87,039,905 B    87,039,905 B
-SPEF nets                                               57,897          57,897
+Minimum period of core_clk                              6.491 ns        2.587 ns
+core_clk to m_axis_tvalid rising, least slew and load   3.605 ns        1.389 ns
+core_clk to m_axis_tvalid falling, least slew and load  3.459 ns        1.337 ns
+SPEF file                                               87,179,579 B    87,179,579 B
+SPEF nets                                               57,826          57,826
 ======================================================  ==============  ==============
 
-The Liberty models and the abstract have not been read by a top-level flow,
-and no top has been timed or routed against them. The models have not been
-compared with flat timing of the block, and the abstract has not been compared
-with the GDS or run through DRC. For core_clk to m_axis_tvalid the early
-and late tables differ by 3 ps or less, so the models appear to carry no
-on-chip variation derate. Apply your own derates to the block's arcs. The
-final DEF stays in
-``build/organza_icr/layout/final.def`` and is not copied into the folder.
+On-chip variation
+-----------------
 
-``make signoff`` builds this folder before it runs the sign-off. The
+The Liberty models carry no on-chip-variation derate. Their early and late
+tables for core_clk to m_axis_tvalid differ by 2 ps or less. The block was
+signed off with 5% derates, early and late, on every cell and net
+(``set_timing_derate -early 0.95`` and ``-late 1.05`` on cell and net
+delays), so apply the same derates to the block's arcs in your own timing.
+
+Reading the block from the chip's side
+--------------------------------------
+
+``make handoff-package`` runs after ``make signoff``, because it compares
+the models with the sign-off timing and gathers the sign-off reports. For
+each corner, a session of the layout tool builds a small top, ``chip_top``,
+from the hand-off files alone:
+
+1. It reads the technology and cell LEF, the hand-off abstract, the cell
+   library and that corner's model, and links a top whose ports carry every
+   block port to a top port of the same name.
+2. It places the block at (160, 180) um in a die of 2,800 by 2,000 um,
+   connects VDD and VSS, and draws a TopMetal2 rail from the south to the
+   north edge over each column of taps in ``power_taps.toml``, with a
+   TopMetal1 to TopMetal2 via at each of the 20 taps. It fails when a tap
+   is not on a TopMetal1 shape of its own supply pin in the abstract, or when
+   a tap lies under a rail of the other supply.
+3. It times the ports with the specification's budgets: 9.0 ns on the
+   sample stream against ``sample_clk``, 2.5 ns on the result stream against
+   ``core_clk``, with the block's clock uncertainty, driving cell and load,
+   propagated clocks and the 5% derates. The block refers each budget to the
+   mean clock arrival at its registers (the ``reference`` rows of the
+   sign-off timing tables), so the top moves each budget by that arrival.
+4. It writes the worst setup and hold slack of each of the 56 port bits of
+   the two streams, and ``flow/handoff_compare.py`` compares them with the
+   worst slack of the same port in the sign-off command's functional timing
+   tables of the same corner.
+
+The tolerance is 10% of the clock's reference arrival plus 0.05 ns, which
+is 0.175 ns on ``sample_clk`` and 0.264 ns on ``core_clk`` at the slow corner,
+and 0.105 ns and 0.142 ns at the fast corner. A model's setup or hold arc
+folds the block's clock insertion in without derate, while the flat timing
+derates the insertion to the reference registers and to the port's own
+register by 5% in opposite directions, which together give up to 10% of the
+insertion. The 0.05 ns covers the 5% derate of the short port-to-register
+data paths and the difference between the flow's extraction, from which the
+models were written, and the sign-off command's own. A difference beyond the
+tolerance fails the target.
+
+==========================  ===============  ===============
+Comparison                  Slow             Fast
+==========================  ===============  ===============
+Port checks compared        111              111
+Beyond tolerance            0                0
+Largest difference          0.169 ns         0.109 ns
+Not compared                1                1
+==========================  ===============  ===============
+
+The largest differences are on hold. At the inputs the model's hold slack is
+up to 0.16 ns higher than the flat one, and at the outputs up to 0.17 ns
+lower, so keep a hold margin of at least the tolerance at the block's inputs.
+The hold check of ``s_axis_tvalid`` is not compared, because the sign-off
+tables hold only each endpoint's worst path and no endpoint's worst hold
+path starts at that port. The rows of each corner are written to
+``top/ports_CORNER.tsv``.
+
+``make handoff-package-test`` shows that the comparison fails when one arc
+of the slow model (the setup of ``s_axis_tdata[0]``) is moved by 0.5 ns,
+that the top fails with a tap moved off its strap, that the gathering fails
+with the sign-off output missing, its ``report.json`` missing, a timing
+report missing, a verdict other than PASS or a report of another GDS, and
+that the chain description fails on a missing lockup latch, a renamed
+flip-flop or a moved test clock edge.
+
+Package contents
+----------------
+
+``make handoff-package`` then gathers the package into the hand-off folder
+and writes ``MANIFEST.sha256`` last, with the SHA-256 of every file of the
+package, one line each. Build logs, stamps and the tests' work folders are
+left out. The folder check (``flow/handoff_check.tcl`` with ``--package``)
+fails when a listed file is missing or differs from its hash, when a file is
+not listed, or when the manifest is older than a file it lists.
+
+=====================  ============================================================
+Path in ``handoff/``   Contents
+=====================  ============================================================
+``doc/``               The specification, the interface document and these notes
+``chains.rst``         The chain description
+``signoff/``           Both ``report.json`` files, ``summary.rst`` (verdicts, figures,
+                       DRC, LVS, antenna and timing items), the setup and hold reports
+                       of each mode and corner, the antenna report and the DRC
+                       marker databases
+``top/``               The port comparison of each corner
+``ir/``                The IR reports, when they have been built
+``README.txt``         Says whether the IR reports and comparisons are included
+=====================  ============================================================
+
+The gathering fails when the sign-off output of the main run or of the shift
+variant is missing, when the main run's verdict is not PASS, when the shift
+variant's power or IR check did not pass, or when the main run's report lists
+another ``final.gds`` than the package holds. In the package built from the
+closure build, the IR reports had not been built, and ``README.txt`` says
+``IR reports: not built``.
+
+What was not done: the abstract has not been compared with the GDS or run
+through DRC, the top is not routed, and only the functional mode is modelled.
+The final DEF stays in ``build/organza_icr/layout/final.def`` and is not
+copied into the folder.
+
+``make signoff`` builds the views before it runs the sign-off. The
 README's targets table gives the sign-off figures and the run that made
 them.
