@@ -233,4 +233,5 @@ own-test: $(LAYOUT_DIR)/5_detail_place.odb $(SYNTH_NETLIST)
 	$(PYTHON) signoff/own/run_signoff_test.py --work $(OWN_DIR)/runner_test --taps $(LAYOUT_DIR)/power_taps.toml
 
 include flow/handoff.mk
+include flow/ir_reports.mk
 include flow/reports.mk
