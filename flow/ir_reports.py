@@ -163,7 +163,7 @@ def read_case(cases, name):
     if not signed:
         fail(f"{path} has no samples")
     return {
-        "configs": [(words[0] & 7, bool(words[0] >> 3 & 1)) for words in configs if len(words) == 3],
+        "configs": [(beats[0] & 7, bool(beats[0] >> 3 & 1)) for beats in configs if len(beats) == 3],
         "beats": len(signed) // 2,
         "peak": max(abs(value) for value in signed),
         "rms": math.sqrt(sum(value * value for value in signed) / len(signed)),
@@ -231,10 +231,13 @@ def worst_node(rows, level):
 
 
 def draw_map(rows, level, net, title, die, taps, worst, path, note):
-    import matplotlib
-    matplotlib.use("Agg")
-    import matplotlib.pyplot as plt
-    import numpy as np
+    try:
+        import matplotlib
+        matplotlib.use("Agg")
+        import matplotlib.pyplot as plt
+        import numpy as np
+    except ImportError as error:
+        fail(f"no drop map without matplotlib and numpy ({error})")
 
     width, height = die
     columns, lines = int(math.ceil(width / BIN_UM)), int(math.ceil(height / BIN_UM))
