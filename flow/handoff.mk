@@ -8,6 +8,8 @@ HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corn
 HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(mode).sdc)
 HANDOFF_MODEL_STAMPS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/model_$(corner).stamp)
 HANDOFF_LIBERTY := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib)
+HANDOFF_SHIFT_STAMPS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/model_shift_$(corner).stamp)
+HANDOFF_SHIFT_LIBERTY := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_shift_$(corner).lib)
 HANDOFF_COPIES := $(HANDOFF_DIR)/final.gds $(HANDOFF_DIR)/final.v $(HANDOFF_DIR)/chains.txt
 HANDOFF_CHAINS_DOC := $(HANDOFF_DIR)/chains.rst
 HANDOFF_INPUTS := $(LAYOUT_DIR)/9_final.odb $(BACKEND_SHARED) $(BACKEND_CONSTRAINTS)
@@ -39,6 +41,14 @@ $(HANDOFF_MODEL_STAMPS): $(HANDOFF_DIR)/model_%.stamp: $(HANDOFF_DIR)/$(TOP)_%.s
 $(HANDOFF_LIBERTY): $(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_DIR)/model_%.stamp
 	$(call run_handoff,model_$*,HANDOFF_CORNER=$*,handoff_model)
 
+# Shift-mode model of each corner. Capture gives the same port slacks in the
+# flat sign-off timing, so it has no model of its own.
+$(HANDOFF_SHIFT_STAMPS): $(HANDOFF_DIR)/model_shift_%.stamp: $(HANDOFF_DIR)/$(TOP)_%.spef $(HANDOFF_INPUTS) \
+    flow/handoff_model.tcl FORCE
+	$(stamp)
+$(HANDOFF_SHIFT_LIBERTY): $(HANDOFF_DIR)/$(TOP)_shift_%.lib: $(HANDOFF_DIR)/model_shift_%.stamp
+	$(call run_handoff,model_shift_$*,HANDOFF_CORNER=$* HANDOFF_MODE=shift,handoff_model)
+
 # Stream, netlist and chain description as the layout flow wrote them
 $(HANDOFF_DIR)/final.gds: $(FINAL_GDS)
 $(HANDOFF_DIR)/final.v: $(FINAL_NETLIST)
@@ -53,7 +63,7 @@ $(HANDOFF_CHAINS_DOC): $(HANDOFF_DIR)/chains.txt $(HANDOFF_DIR)/final.v flow/con
 	  --constraints flow/constraints/test.tcl --top $(TOP) --out $@
 
 handoff: $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NETLIST) $(HANDOFF_LEF) $(HANDOFF_SDC) $(HANDOFF_SPEF) $(HANDOFF_LIBERTY) \
-    $(HANDOFF_COPIES) $(HANDOFF_CHAINS_DOC)
+    $(HANDOFF_SHIFT_LIBERTY) $(HANDOFF_COPIES) $(HANDOFF_CHAINS_DOC)
 	$(call run_handoff,sdc_check,,handoff_sdc_check)
 	tclsh flow/handoff_check.tcl $(HANDOFF_DIR) $(TOP)
 
@@ -81,24 +91,41 @@ HANDOFF_TAPS ?= $(LAYOUT_DIR)/power_taps.toml
 HANDOFF_DOCUMENTS := doc/specification.rst doc/interface.rst doc/integration.rst
 handoff_flat_corner = $(if $(filter slow,$(1)),slow_1p08V_125C,fast_1p32V_m40C)
 
-# Run the top at one corner: corner, model, comparison output
+# Run the top at one corner and mode: corner, model, comparison output, mode
+handoff_mode = $(or $(1),func)
+handoff_view = $(if $(filter func,$(call handoff_mode,$(2))),$(1),$(2)_$(1))
 define handoff_top
 @test -n "$(OPENROAD_EXE)" || { echo "handoff: OPENROAD_EXE is not set (tools/tools.mk)" >&2; exit 1; }
 @test -d $(HANDOFF_SIGNOFF) || { echo "handoff: no sign-off output in $(HANDOFF_SIGNOFF)" >&2; exit 1; }
 @mkdir -p $(HANDOFF_TOP_WORK) $(dir $(3))
-@echo "handoff: top at corner $(1), log in $(HANDOFF_TOP_WORK)/top_$(1).log"
-@HANDOFF_CORNER=$(1) HANDOFF_MODEL=$(2) HANDOFF_TOP_DIR=$(HANDOFF_TOP_WORK) HANDOFF_TAPS=$(HANDOFF_TAPS) \
-  HANDOFF_FLAT_TIMING=$(HANDOFF_SIGNOFF)/timing/func/$(call handoff_flat_corner,$(1))/sta.tsv \
-  $(OPENROAD_EXE) -exit flow/handoff_top.tcl > $(HANDOFF_TOP_WORK)/top_$(1).log 2>&1 || { \
-  tail -20 $(HANDOFF_TOP_WORK)/top_$(1).log; echo "handoff: top at corner $(1) FAILED" >&2; exit 1; }
-@grep -E '^top: ' $(HANDOFF_TOP_WORK)/top_$(1).log
-$(PYTHON) flow/handoff_compare.py --model $(HANDOFF_TOP_WORK)/ports_$(1).tsv \
-  --flat $(HANDOFF_SIGNOFF)/timing/func/$(call handoff_flat_corner,$(1))/sta.tsv --corner $(1) --out $(3)
+@echo "handoff: top at corner $(1) in mode $(call handoff_mode,$(4)), log in $(HANDOFF_TOP_WORK)/top_$(call handoff_view,$(1),$(4)).log"
+@HANDOFF_CORNER=$(1) HANDOFF_MODE=$(call handoff_mode,$(4)) HANDOFF_MODEL=$(2) HANDOFF_TOP_DIR=$(HANDOFF_TOP_WORK) \
+  HANDOFF_TAPS=$(HANDOFF_TAPS) \
+  HANDOFF_FLAT_TIMING=$(HANDOFF_SIGNOFF)/timing/$(call handoff_mode,$(4))/$(call handoff_flat_corner,$(1))/sta.tsv \
+  $(OPENROAD_EXE) -exit flow/handoff_top.tcl > $(HANDOFF_TOP_WORK)/top_$(call handoff_view,$(1),$(4)).log 2>&1 || { \
+  tail -20 $(HANDOFF_TOP_WORK)/top_$(call handoff_view,$(1),$(4)).log; \
+  echo "handoff: top at corner $(1) in mode $(call handoff_mode,$(4)) FAILED" >&2; exit 1; }
+@grep -E '^top: ' $(HANDOFF_TOP_WORK)/top_$(call handoff_view,$(1),$(4)).log
+$(PYTHON) flow/handoff_compare.py --model $(HANDOFF_TOP_WORK)/ports_$(call handoff_view,$(1),$(4)).tsv \
+  --flat $(HANDOFF_SIGNOFF)/timing/$(call handoff_mode,$(4))/$(call handoff_flat_corner,$(1))/sta.tsv \
+  --corner $(1) --mode $(call handoff_mode,$(4)) --out $(3)
 endef
 
 handoff-top: handoff
 	$(call handoff_top,slow,$(HANDOFF_DIR)/$(TOP)_slow.lib,$(HANDOFF_TOP_DIR)/ports_slow.tsv)
 	$(call handoff_top,fast,$(HANDOFF_DIR)/$(TOP)_fast.lib,$(HANDOFF_TOP_DIR)/ports_fast.tsv)
+	$(call handoff_top,slow,$(HANDOFF_DIR)/$(TOP)_shift_slow.lib,$(HANDOFF_TOP_DIR)/ports_shift_slow.tsv,shift)
+	$(call handoff_top,fast,$(HANDOFF_DIR)/$(TOP)_shift_fast.lib,$(HANDOFF_TOP_DIR)/ports_shift_fast.tsv,shift)
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_capture,$(corner)))
+
+# Hold the capture mode's flat port slacks to the shift model at the top,
+# which stands for both test modes
+define handoff_capture
+$(PYTHON) flow/handoff_compare.py --model $(HANDOFF_TOP_WORK)/ports_shift_$(1).tsv \
+  --flat $(HANDOFF_SIGNOFF)/timing/capture/$(call handoff_flat_corner,$(1))/sta.tsv --corner $(1) --mode capture \
+  --out $(HANDOFF_TOP_DIR)/ports_capture_$(1).tsv
+
+endef
 
 handoff-package: handoff-top
 	$(PYTHON) flow/handoff_package.py --folder $(HANDOFF_DIR) --top $(TOP) --signoff $(HANDOFF_SIGNOFF) \
@@ -112,11 +139,11 @@ handoff-package-test: handoff-package
 	$(PYTHON) flow/handoff_package_test.py --folder $(HANDOFF_DIR) --top $(TOP) --work $(HANDOFF_TEST_DIR) \
 	  --signoff $(HANDOFF_SIGNOFF) --signoff-shift $(HANDOFF_SIGNOFF_SHIFT) --documents $(HANDOFF_DOCUMENTS) \
 	  --taps $(HANDOFF_TAPS) --top-command "$(MAKE) --no-print-directory handoff-top-run HANDOFF_RUN_CORNER=slow HANDOFF_RUN_MODEL={model} \
-	  HANDOFF_RUN_TAPS={taps} HANDOFF_RUN_OUT={out}"
+	  HANDOFF_RUN_TAPS={taps} HANDOFF_RUN_OUT={out} HANDOFF_RUN_MODE={mode}"
 
 # One top session with a given model and taps, for the test
 handoff-top-run:
 	$(MAKE) --no-print-directory handoff-top-once HANDOFF_TAPS=$(HANDOFF_RUN_TAPS) \
 	  HANDOFF_TOP_WORK=$(dir $(HANDOFF_RUN_OUT))work
 handoff-top-once:
-	$(call handoff_top,$(HANDOFF_RUN_CORNER),$(HANDOFF_RUN_MODEL),$(HANDOFF_RUN_OUT))
+	$(call handoff_top,$(HANDOFF_RUN_CORNER),$(HANDOFF_RUN_MODEL),$(HANDOFF_RUN_OUT),$(HANDOFF_RUN_MODE))

@@ -13,6 +13,7 @@ set mode_clocks {
 }
 set probe_output m_axis_tvalid
 set probe_clock core_clk
+set scan_arcs {scan_in {setup_rising hold_rising} scan_out {rising_edge}}
 
 set faults 0
 proc fault {message} {
@@ -48,7 +49,8 @@ proc group_text {text start} {
 # Check the package's own files and every line of its manifest
 proc check_package {folder top} {
   set required [list README.txt chains.rst signoff/summary.rst signoff/$top.report.json \
-    signoff/${top}_shift.report.json doc/specification.rst top/ports_slow.tsv top/ports_fast.tsv]
+    signoff/${top}_shift.report.json doc/specification.rst top/ports_slow.tsv top/ports_fast.tsv \
+    top/ports_shift_slow.tsv top/ports_shift_fast.tsv top/ports_capture_slow.tsv top/ports_capture_fast.tsv]
   foreach name $required {
     if {![file isfile $folder/$name] || [file size $folder/$name] == 0} {
       fault "package file $name is missing or empty"
@@ -109,7 +111,7 @@ proc check_package {folder top} {
 # Check every file is there and non-empty
 set files [list $top.lef final.gds final.v chains.txt]
 foreach corner $corners {
-  lappend files ${top}_$corner.lib ${top}_$corner.spef
+  lappend files ${top}_$corner.lib ${top}_shift_$corner.lib ${top}_$corner.spef
 }
 foreach mode [dict keys $mode_clocks] {
   lappend files $mode.sdc
@@ -268,6 +270,48 @@ foreach corner $corners {
     puts [format "handoff check: %s %s to %s %s: rise %.3f ns, fall %.3f ns (least slew and load)" $name \
       $probe_clock $probe_output $side [dict get $edges rise] [dict get $edges fall]]
   }
+}
+
+# Check each shift model has every port and times each scan port on a test clock
+foreach corner $corners {
+  set name ${top}_shift_$corner.lib
+  set liberty [read_text $folder/$name]
+  if {![regexp "cell\\s*\\(\\s*\"?$top\"?\\s*\\)" $liberty]} {
+    fault "$name has no cell $top"
+    continue
+  }
+  set missing {}
+  set timed 0
+  foreach port $ports {
+    set start [string first "pin(\"$port\")" $liberty]
+    if {$start < 0} {
+      lappend missing $port
+      continue
+    }
+    if {![regexp {^(scan_in|scan_out)\[} $port -> kind]} {
+      continue
+    }
+    set pin [group_text $liberty $start]
+    set found {}
+    set at 0
+    while {[set at [string first "timing()" $pin $at]] >= 0} {
+      set timing [group_text $pin $at]
+      incr at [string length "timing()"]
+      if {[regexp {related_pin\s*:\s*"test_clk[0-3]"} $timing] && [regexp {timing_type\s*:\s*(\w+)} $timing -> type]} {
+        lappend found $type
+      }
+    }
+    foreach type [dict get $scan_arcs $kind] {
+      if {$type ni $found} {
+        fault "$name: $port has no $type arc on a test clock"
+      }
+    }
+    incr timed
+  }
+  if {[llength $missing] > 0} {
+    fault "$name lacks [llength $missing] ports: [lrange $missing 0 9]"
+  }
+  puts "handoff check: $name times $timed scan ports on the test clocks"
 }
 
 # A fast model as slow as the slow one was written with the slow corner loaded

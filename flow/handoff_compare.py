@@ -22,12 +22,20 @@ class CompareError(Exception):
 def read_flat(path):
     slacks = {}
     references = {}
+    clocks = {}
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
         fields = line.split("\t")
         if fields[0] == "reference":
             if len(fields) != 4:
                 raise CompareError(f"{path}:{number}: reference row of {len(fields)} fields")
             references[fields[1]] = float(fields[3])
+        elif fields[0] == "sdc" and fields[1] in ("set_input_delay", "set_output_delay"):
+            if "-clock" not in fields or not fields[-1].startswith("ports:"):
+                raise CompareError(f"{path}:{number}: port delay row without a clock or port")
+            clock = fields[fields.index("-clock") + 1].removeprefix("clocks:")
+            port = fields[-1].removeprefix("ports:")
+            if clocks.setdefault(port, clock) != clock:
+                raise CompareError(f"{path}:{number}: {port} has delays on {clocks[port]} and {clock}")
         elif fields[0] == "slack" and fields[2] in CHECKS:
             if len(fields) < 7:
                 raise CompareError(f"{path}:{number}: slack row of {len(fields)} fields")
@@ -37,7 +45,7 @@ def read_flat(path):
             slacks[key] = min(slacks.get(key, float("inf")), float(fields[4]))
     if not references:
         raise CompareError(f"{path} has no reference rows")
-    return slacks, references
+    return slacks, references, clocks
 
 
 def main():
@@ -45,13 +53,14 @@ def main():
     parser.add_argument("--model", required=True, help="port slacks from the top-level session")
     parser.add_argument("--flat", required=True, help="the sign-off command's sta.tsv of the same corner")
     parser.add_argument("--corner", required=True)
+    parser.add_argument("--mode", default="func")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     try:
         for path in (args.model, args.flat):
             if not Path(path).is_file():
                 raise CompareError(f"{path} is missing")
-        flat, references = read_flat(args.flat)
+        flat, references, port_clocks = read_flat(args.flat)
         rows = []
         for number, line in enumerate(Path(args.model).read_text().splitlines(), 1):
             fields = line.split("\t")
@@ -64,14 +73,16 @@ def main():
         print(f"compare: FAILED, {error}", file=sys.stderr)
         return 1
 
-    clock_of = lambda port: "sample_clk" if port.startswith("s_axis") else "core_clk"
-    lines = [f"# Port slacks at corner {args.corner}: model at the top against {args.flat}",
+    lines = [f"# Port slacks at corner {args.corner} in mode {args.mode}: {args.model} against {args.flat}",
              "# port\tcheck\tmodel_ns\tflat_ns\tdifference_ns\ttolerance_ns\tverdict"]
     compared = mismatched = 0
     missing = []
     worst = 0.0
     for port, check, slack in rows:
-        clock = clock_of(port)
+        if port not in port_clocks:
+            print(f"compare: FAILED, the flat timing sets no delay on port {port}", file=sys.stderr)
+            return 1
+        clock = port_clocks[port]
         if clock not in references:
             print(f"compare: FAILED, no reference arrival of {clock} in {args.flat}", file=sys.stderr)
             return 1
@@ -96,7 +107,8 @@ def main():
     Path(args.out).write_text("\n".join(lines) + "\n")
     for item in missing:
         print(f"compare: not compared, no flat path from the port as an endpoint's worst: {item}")
-    summary = (f"{compared} port checks compared at corner {args.corner}, {mismatched} beyond tolerance, "
+    summary = (f"{compared} port checks compared at corner {args.corner} in mode {args.mode}, "
+               f"{mismatched} beyond tolerance, "
                f"largest difference {worst:.4f} ns, {len(missing)} not compared")
     if mismatched:
         print(f"compare: FAILED, {summary}", file=sys.stderr)

@@ -180,6 +180,7 @@ def main():
         # Check the views are in place
         views = [f"{top}.lef", "final.gds", "final.v", "chains.txt", "chains.rst"]
         views += [f"{top}_{corner}.{kind}" for corner in VIEW_CORNERS for kind in ("lib", "spef")]
+        views += [f"{top}_shift_{corner}.lib" for corner in VIEW_CORNERS]
         views += [f"{mode}.sdc" for mode in MODES]
         for name in views:
             if not (folder / name).is_file() or (folder / name).stat().st_size == 0:

@@ -9,13 +9,19 @@ proc top_fail {message} {
 
 set handoff_dir $::env(HANDOFF_DIR)
 set corner $::env(HANDOFF_CORNER)
+set mode [expr {[info exists ::env(HANDOFF_MODE)] ? $::env(HANDOFF_MODE) : "func"}]
+if {$mode ni {func shift}} {
+  top_fail "no top timing for mode $mode"
+}
+set view [expr {$mode eq "func" ? $corner : "${mode}_$corner"}]
 set work_dir $::env(HANDOFF_TOP_DIR)
 set taps_path $::env(HANDOFF_TAPS)
 set flat_timing $::env(HANDOFF_FLAT_TIMING)
-set model [expr {[info exists ::env(HANDOFF_MODEL)] ? $::env(HANDOFF_MODEL) : "$handoff_dir/${design_top}_$corner.lib"}]
+set model [expr {[info exists ::env(HANDOFF_MODEL)] ? $::env(HANDOFF_MODEL) : "$handoff_dir/${design_top}_$view.lib"}]
 set cell_lib [dict get {slow sg13g2_stdcell_slow_1p08V_125C fast sg13g2_stdcell_fast_1p32V_m40C} $corner]
 file mkdir $work_dir
-foreach path [list $model $handoff_dir/$design_top.lef $handoff_dir/final.v $taps_path $flat_timing] {
+foreach path [list $model $handoff_dir/$design_top.lef $handoff_dir/final.v $handoff_dir/$mode.sdc $taps_path \
+    $flat_timing] {
   if {![file isfile $path]} {
     top_fail "$path is missing"
   }
@@ -56,7 +62,7 @@ read_liberty $platform_dir/lib/$cell_lib.lib
 read_liberty $model
 read_verilog $top_netlist
 link_design chip_top
-puts "top: $model read at corner $corner"
+puts "top: $model read at corner $corner in mode $mode"
 
 # Place the block in a larger die
 set block_x 160.0
@@ -189,7 +195,47 @@ dict for {supply points} $taps {
   }
 }
 puts "top: every tap lies under a rail of its own supply and on its pin shape"
-write_def $work_dir/chip_top_$corner.def
+write_def $work_dir/chip_top_$view.def
+
+# Clocks, case analysis and port budgets of the mode. The functional budgets
+# are the specification's, in groups of ports. In shift, every port has the
+# 10 ns budget on the test clock that the hand-off SDC gives it.
+if {$mode eq "func"} {
+  set clocks {core_clk {7.14 {0 3.57}} sample_clk {20.0 {0 10.0}}}
+  set case_values {test_mode 0 scan_en 0}
+  set budgets {
+    sample_clk 9.0 {s_axis_tdata* s_axis_tvalid s_axis_tlast s_axis_tuser s_axis_tready}
+    core_clk 2.5 {m_axis_tdata* m_axis_tvalid m_axis_tlast m_axis_tuser m_axis_tready}
+  }
+} else {
+  set clocks {}
+  foreach group {0 1 2 3} {
+    dict set clocks test_clk$group [list 20.0 [list [expr {5.0 * $group}] [expr {5.0 * $group + 10.0}]]]
+  }
+  set case_values {test_mode 1 scan_en 1}
+  set port_clocks {}
+  set handle [open $handoff_dir/$mode.sdc]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^set_(input|output)_delay\s.*-clock \[get_clocks \{(\w+)\}\].* -max .*\[get_ports \{([^\}]+)\}\]$} \
+        $line -> direction clock port]} {
+      dict lappend port_clocks $clock $port
+    }
+  }
+  close $handle
+  set budgets {}
+  dict for {clock ports} $port_clocks {
+    if {![dict exists $clocks $clock]} {
+      top_fail "$handoff_dir/$mode.sdc budgets ports on $clock, which is no test clock"
+    }
+    lappend budgets $clock 10.0 [lsort -unique $ports]
+  }
+  foreach pattern {scan_in* scan_out*} {
+    set named [concat {*}[lmap {clock budget ports} $budgets {lsearch -all -inline -glob $ports $pattern}]]
+    if {[llength $named] != 8} {
+      top_fail "$handoff_dir/$mode.sdc budgets [llength $named] ports $pattern, not 8"
+    }
+  }
+}
 
 # Read the reference arrivals of the block's port budgets from the flat timing
 set references {}
@@ -201,7 +247,7 @@ while {[gets $handle line] >= 0} {
   }
 }
 close $handle
-foreach clock {core_clk sample_clk} {
+foreach {clock budget patterns} $budgets {
   if {![dict exists $references $clock]} {
     top_fail "$flat_timing gives no reference arrival of $clock"
   }
@@ -211,38 +257,42 @@ foreach clock {core_clk sample_clk} {
 # The block refers each budget to the mean clock arrival at its registers,
 # which the top sees as the block's insertion delay, so each budget is moved
 # by that arrival.
-create_clock -name core_clk -period 7.14 [get_ports core_clk]
-create_clock -name sample_clk -period 20.0 [get_ports sample_clk]
+dict for {clock shape} $clocks {
+  lassign $shape period waveform
+  create_clock -name $clock -period $period -waveform $waveform [get_ports $clock]
+}
 set_clock_uncertainty -setup 0.21 [all_clocks]
 # Propagate the clocks, so that the model's clock tree arcs add the block's
 # insertion delay as the flat timing does
 set_propagated_clock [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
-set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
+dict for {port value} $case_values {
+  set_case_analysis $value [get_ports $port]
+}
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [get_ports *]
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-set budgets {
-  sample_clk 9.0 {s_axis_tdata* s_axis_tvalid s_axis_tlast s_axis_tuser s_axis_tready}
-  core_clk 2.5 {m_axis_tdata* m_axis_tvalid m_axis_tlast m_axis_tuser m_axis_tready}
-}
 foreach {clock budget patterns} $budgets {
   set reference [dict get $references $clock]
   set inputs [get_ports $patterns -filter "direction == input"]
   set outputs [get_ports $patterns -filter "direction == output"]
-  set_input_delay -clock $clock -max [expr {$budget + $reference}] $inputs
-  set_input_delay -clock $clock -min $reference $inputs
-  set_output_delay -clock $clock -max [expr {$budget - $reference}] $outputs
-  set_output_delay -clock $clock -min [expr {-$reference}] $outputs
-  puts [format "top: %s budget %.1f ns, reference arrival %.6f ns" $clock $budget $reference]
+  if {[llength $inputs]} {
+    set_input_delay -clock $clock -max [expr {$budget + $reference}] $inputs
+    set_input_delay -clock $clock -min $reference $inputs
+  }
+  if {[llength $outputs]} {
+    set_output_delay -clock $clock -max [expr {$budget - $reference}] $outputs
+    set_output_delay -clock $clock -min [expr {-$reference}] $outputs
+  }
+  puts [format "top: %s budget %.1f ns on %d ports, reference arrival %.6f ns" $clock $budget \
+    [expr {[llength $inputs] + [llength $outputs]}] $reference]
 }
 
 # Write the worst slack of each port and check
-set out $work_dir/ports_$corner.tsv
+set out $work_dir/ports_$view.tsv
 set handle [open $out w]
 set count 0
 foreach {clock budget patterns} $budgets {
@@ -266,4 +316,4 @@ foreach {clock budget patterns} $budgets {
   }
 }
 close $handle
-puts "top: $count port slacks at corner $corner in $out"
+puts "top: $count port slacks at corner $corner in mode $mode in $out"
