@@ -6,8 +6,8 @@ if {[llength $argv] != 3} {
 }
 lassign $argv folder top work
 set folder [file normalize $folder]
-set files [list $top.lef ${top}_slow.lib ${top}_fast.lib ${top}_slow.spef ${top}_fast.spef \
-  func.sdc capture.sdc shift.sdc final.gds final.v chains.txt]
+set files [list $top.lef ${top}_slow.lib ${top}_fast.lib ${top}_shift_slow.lib ${top}_shift_fast.lib \
+  ${top}_slow.spef ${top}_fast.spef func.sdc capture.sdc shift.sdc final.gds final.v chains.txt]
 
 proc read_text {path} {
   set handle [open $path]
@@ -60,6 +60,20 @@ proc break_case {case dir} {
     no_chains {
       file delete $dir/chains.txt
     }
+    shift_scan_arc {
+      set model [read_text $folder/${top}_shift_slow.lib]
+      set start [string first {pin("scan_out[0]")} $model]
+      set end [string first {pin("} $model [expr {$start + 1}]]
+      if {$end < 0} {
+        set end [string length $model]
+      }
+      set pin [string range $model $start [expr {$end - 1}]]
+      set moved [regsub -all {related_pin : "test_clk[0-3]"} $pin {related_pin : "core_clk"} pin]
+      if {$start < 0 || $moved == 0} {
+        error "no test clock arc at scan_out\[0\] in the shift model"
+      }
+      write_text $dir/${top}_shift_slow.lib [string replace $model $start [expr {$end - 1}] $pin]
+    }
     package_intact {}
     package_changed {
       write_text $dir/chains.rst "[read_text $folder/chains.rst]\nA line added after the manifest.\n"
@@ -92,6 +106,7 @@ foreach {case expected} {
   fast_as_slow fail
   fast_period fail
   no_chains fail
+  shift_scan_arc fail
   package_intact pass
   package_changed fail
   package_unlisted fail

@@ -35,7 +35,7 @@ def main():
     parser.add_argument("--signoff-shift", required=True)
     parser.add_argument("--documents", nargs="+", required=True)
     parser.add_argument("--taps", required=True, help="the power grid's tap list")
-    parser.add_argument("--top-command", required=True, help="top session with {model}, {taps} and {out}")
+    parser.add_argument("--top-command", required=True, help="top session with {model}, {taps}, {out} and {mode}")
     args = parser.parse_args()
     folder = Path(args.folder).resolve()
     work = Path(args.work).resolve()
@@ -106,27 +106,57 @@ def main():
                    "--top", top, "--out", str(case_dir / "chains.rst")]
         cases.append((name, expected, *run(command, case_dir / "chains.log")))
 
-    # Top at the slow corner with one arc moved and with a tap off its strap
+    # Top at the slow corner with one arc moved and with a tap off its strap,
+    # and in shift with one scan port arc moved
+    # Move every number of a port's setup group by 0.5, up to the group's
+    # closing brace, so that the next pin's capacitance stays as it was
+    def moved_arc(model, port):
+        start = model.index(f'pin("{port}")')
+        setup = model.index("timing_type : setup_rising;", start)
+        depth = 1
+        end = setup
+        while depth:
+            end += 1
+            depth += {"{": 1, "}": -1}.get(model[end], 0)
+        shifted = re.sub(r"-?\d+\.\d+", lambda match: f"{float(match.group()) + 0.5:.5f}", model[setup:end])
+        return model[:setup] + shifted + model[end:]
+
     model = (folder / f"{top}_slow.lib").read_text()
+    shift_model = (folder / f"{top}_shift_slow.lib").read_text()
     layout_taps = Path(args.taps)
-    start = model.index('pin("s_axis_tdata[0]")')
-    setup = model.index("timing_type : setup_rising;", start)
-    end = model.index("timing()", setup) if "timing()" in model[setup:] else len(model)
-    shifted = re.sub(r"-?\d+\.\d+", lambda match: f"{float(match.group()) + 0.5:.5f}", model[setup:end])
     top_cases = {
-        "top_intact": (model, layout_taps.read_text(), "pass"),
-        "top_arc_moved": (model[:setup] + shifted + model[end:], layout_taps.read_text(), "fail"),
+        "top_intact": (model, layout_taps.read_text(), "func", "pass"),
+        "top_arc_moved": (moved_arc(model, "s_axis_tdata[0]"), layout_taps.read_text(), "func", "fail"),
         "top_tap_moved": (model, layout_taps.read_text().replace('["TopMetal1", 277.20, 10.00]',
-                                                                 '["TopMetal1", 290.00, 10.00]'), "fail"),
+                                                                 '["TopMetal1", 290.00, 10.00]'), "func", "fail"),
+        "top_scan_arc_moved": (moved_arc(shift_model, "scan_in[3]"), layout_taps.read_text(), "shift", "fail"),
     }
-    for name, (model_text, taps_text, expected) in top_cases.items():
+    required_reasons = {"top_scan_arc_moved": "MISMATCH scan_in[3] input setup"}
+    for name, (model_text, taps_text, mode, expected) in top_cases.items():
         case_dir = work / name
         case_dir.mkdir(parents=True, exist_ok=True)
-        (case_dir / f"{top}_slow.lib").write_text(model_text)
+        model_path = case_dir / (f"{top}_slow.lib" if mode == "func" else f"{top}_{mode}_slow.lib")
+        model_path.write_text(model_text)
         (case_dir / "power_taps.toml").write_text(taps_text)
-        command = args.top_command.format(model=case_dir / f"{top}_slow.lib", taps=case_dir / "power_taps.toml",
-                                          out=case_dir / "ports_slow.tsv")
-        cases.append((name, expected, *run(command, case_dir / "top.log")))
+        command = args.top_command.format(model=model_path, taps=case_dir / "power_taps.toml",
+                                          out=case_dir / "ports_slow.tsv", mode=mode)
+        status, reason = run(command, case_dir / "top.log")
+        if name in required_reasons and required_reasons[name] not in reason:
+            reason = f"failed, but not with {required_reasons[name]}: {reason}"
+            status = 0
+        cases.append((name, expected, status, reason))
+
+    # Shift comparison against flat timing that sets no delay on one scan port
+    flat = signoff / "timing" / "shift" / "slow_1p08V_125C" / "sta.tsv"
+    case_dir = work / "compare_scan_delay_missing"
+    case_dir.mkdir(parents=True, exist_ok=True)
+    kept = [line for line in flat.read_text().splitlines(keepends=True)
+            if not (line.startswith("sdc\tset_input_delay") and line.rstrip("\n").endswith("\tports:scan_in[3]"))]
+    (case_dir / "sta.tsv").write_text("".join(kept))
+    command = [python, "flow/handoff_compare.py", "--model", str(folder / "top_work" / "ports_shift_slow.tsv"),
+               "--flat", str(case_dir / "sta.tsv"), "--corner", "slow", "--mode", "shift",
+               "--out", str(case_dir / "ports_shift_slow.tsv")]
+    cases.append(("compare_scan_delay_missing", "fail", *run(command, case_dir / "compare.log")))
 
     wrong = 0
     for name, expected, status, reason in cases:
