@@ -85,9 +85,9 @@ What the block does not test
   functional ports.
 - The macros' own input and output paths are covered by capture only as far
   as the registers around them reach. No memory test pattern is provided.
-- The change of ``scan_en`` is not timed (see above), and the hand-off
-  models are functional-mode models, so the scan ports' test budgets are
-  not in them.
+- The change of ``scan_en`` is not timed (see above). ``scan_en`` and
+  ``test_mode`` are constant in each test mode, so no model has arcs at
+  them.
 
 Hand-off views
 --------------
@@ -99,7 +99,8 @@ folder. It runs after the final GDS, DEF and netlist, and writes a view again
 only when the content of its inputs changes. ``make handoff-check-test``
 shows that the checks stop a folder with a missing pin, a missing supply pin,
 an empty or unreadable SDC, a fast model no faster than the slow one, a
-missing file, and a package with a changed, unlisted or missing manifest
+shift model whose ``scan_out[0]`` has no arc on a test clock, a missing file,
+and a package with a changed, unlisted or missing manifest
 entry. It runs after ``make handoff-package``.
 
 =============  ================================  =================================  ==============================================
@@ -115,6 +116,9 @@ Abstract       ``organza_icr.lef``               ``write_abstract_lef``         
 Liberty        ``organza_icr_slow.lib``,         ``write_timing_model``, one        every port a pin, the slow model slower
                ``organza_icr_fast.lib``          session a corner                   than the fast one in the minimum period of
                                                                                     core_clk and in clock-to-output
+Liberty,       ``organza_icr_shift_slow.lib``,   ``write_timing_model``, one        every port a pin, setup and hold arcs at
+shift          ``organza_icr_shift_fast.lib``    session a corner                   each ``scan_in`` and a clock-to-output arc
+                                                                                    at each ``scan_out`` on a test clock
 SPEF           ``organza_icr_slow.spef``,        extraction and ``write_spef``      names the design, has nets, the slow
                ``organza_icr_fast.spef``                                            capacitance unit above the fast one
 SDC            ``func.sdc``, ``capture.sdc``,    ``write_sdc`` after reading        creates each mode's clocks, read back on the
@@ -135,6 +139,15 @@ own drivers are timed into the ports, and reads that corner's parasitics.
 The writer warns that it leaves out exceptions given with ``-through`` or
 ``-to``. At the ports these are the bounds and hold waivers on the scan
 outputs, so the models may be tighter there than the block's constraints.
+
+The shift models are written in the same way from the shift constraints,
+with ``test_mode`` and ``scan_en`` at 1, the four test clocks and the 10 ns
+budget on every stream and scan port. Use them for the scan ports and for
+the stream ports in the test modes. The writer gives no warning for them.
+Capture has no model of its own. Its port slacks in the sign-off timing
+tables agree with the shift model at the top as closely as the shift slacks
+do (see the comparison below), so the shift model stands for both test
+modes at the ports.
 
 The parasitics are extracted with the platform's rules and scaled as the
 layout flow times them, by 1.12 at the slow corner and 0.88 at the fast one,
@@ -193,36 +206,61 @@ from the hand-off files alone:
    worst slack of the same port in the sign-off command's functional timing
    tables of the same corner.
 
+A second session at each corner reads the shift model instead. It sets
+``test_mode`` and ``scan_en`` to 1, creates the four test clocks with a
+period of 20 ns, rising at 0, 5, 10 and 15 ns, and gives every port that the
+hand-off ``shift.sdc`` budgets a 10 ns budget on the test clock named there.
+These are the 16 scan ports and the 56 stream bits, 72 ports in all, with
+the stream inputs on test_clk0, the result stream on test_clk3 and the scan
+ports on the clock of the group at their end of the chain. The slacks are
+compared with the sign-off command's shift tables, and again with its
+capture tables. The comparison takes each port's clock, and so its reference
+arrival, from the port delays in the sign-off tables. The setup and hold
+reports of the test modes list only each clock group's worst paths and hold
+no path at a scan port, so the tables are the only source for them.
+
 The tolerance is 10% of the clock's reference arrival plus 0.05 ns, which
 is 0.175 ns on ``sample_clk`` and 0.264 ns on ``core_clk`` at the slow corner,
-and 0.105 ns and 0.142 ns at the fast corner. A model's setup or hold arc
+and 0.105 ns and 0.142 ns at the fast corner. On the test clocks it is 0.267
+to 0.272 ns at the slow corner and 0.141 to 0.145 ns at the fast one. A model's setup or hold arc
 folds the block's clock insertion in without derate, while the flat timing
 derates the insertion to the reference registers and to the port's own
 register by 5% in opposite directions, which together give up to 10% of the
 insertion. The 0.05 ns covers the 5% derate of the short port-to-register
 data paths and the difference between the flow's extraction, from which the
 models were written, and the sign-off command's own. A difference beyond the
-tolerance fails the target.
+tolerance fails the target. The test clocks need no other tolerance,
+because their insertion is derated in the same way and the test-mode
+differences stay within the same share of it.
 
-==========================  ===============  ===============
-Comparison                  Slow             Fast
-==========================  ===============  ===============
-Port checks compared        111              111
-Beyond tolerance            0                0
-Largest difference          0.169 ns         0.109 ns
-Not compared                1                1
-==========================  ===============  ===============
+=========================  =========  =========  =========  =========  =========  =========
+Comparison                 Func       Func       Shift      Shift      Capture    Capture
+                           slow       fast       slow       fast       slow       fast
+=========================  =========  =========  =========  =========  =========  =========
+Port checks compared       111        111        143        143        143        143
+Of these, scan ports       0          0          32         32         32         32
+Beyond tolerance           0          0          0          0          0          0
+Largest difference (ns)    0.169      0.109      0.185      0.130      0.185      0.130
+Largest at a scan port     \-         \-         0.170      0.130      0.170      0.130
+Not compared               1          1          1          1          1          1
+=========================  =========  =========  =========  =========  =========  =========
 
 The largest differences are on hold. At the inputs the model's hold slack is
 up to 0.16 ns higher than the flat one, and at the outputs up to 0.17 ns
 lower, so keep a hold margin of at least the tolerance at the block's inputs.
-The hold check of ``s_axis_tvalid`` is not compared, because the sign-off
-tables hold only each endpoint's worst path and no endpoint's worst hold
-path starts at that port. The rows of each corner are written to
-``top/ports_CORNER.tsv``.
+In the test modes the closest to its tolerance is the hold of ``scan_out[6]``
+at the fast corner, 0.130 ns lower in the model against 0.141 ns, the same
+share of the tolerance (92%) as the hold of ``s_axis_tdata[3]`` in the
+functional mode at the slow corner. The hold check of ``s_axis_tvalid`` is
+not compared in any mode, because the sign-off tables hold only each
+endpoint's worst path and no endpoint's worst hold path starts at that port.
+The rows are written to ``top/ports_CORNER.tsv``,
+``top/ports_shift_CORNER.tsv`` and ``top/ports_capture_CORNER.tsv``.
 
 ``make handoff-package-test`` shows that the comparison fails when one arc
-of the slow model (the setup of ``s_axis_tdata[0]``) is moved by 0.5 ns,
+of the slow model (the setup of ``s_axis_tdata[0]``) or of the slow shift
+model (the setup of ``scan_in[3]``, then 0.411 ns off against 0.272 ns) is
+moved by 0.5 ns, and when the sign-off table sets no delay on a scan port,
 that the top fails with a tap moved off its strap, that the gathering fails
 with the sign-off output missing, its ``report.json`` missing, a timing
 report missing, a verdict other than PASS or a report of another GDS, and
@@ -248,7 +286,7 @@ Path in ``handoff/``   Contents
                        DRC, LVS, antenna and timing items), the setup and hold reports
                        of each mode and corner, the antenna report and the DRC
                        marker databases
-``top/``               The port comparison of each corner
+``top/``               The port comparison of each mode and corner
 ``ir/``                The IR reports, when they have been built
 ``README.txt``         Says whether the IR reports and comparisons are included
 =====================  ============================================================
@@ -261,7 +299,9 @@ closure build, the IR reports had not been built, and ``README.txt`` says
 ``IR reports: not built``.
 
 What was not done: the abstract has not been compared with the GDS or run
-through DRC, the top is not routed, and only the functional mode is modelled.
+through DRC, and the top is not routed. Capture is compared through the
+shift models rather than a model of its own, and the change of ``scan_en``
+is not timed.
 The final DEF stays in ``build/organza_icr/layout/final.def`` and is not
 copied into the folder.
 
