@@ -131,7 +131,12 @@ def main():
                                                                  '["TopMetal1", 290.00, 10.00]'), "func", "fail"),
         "top_scan_arc_moved": (moved_arc(shift_model, "scan_in[3]"), layout_taps.read_text(), "shift", "fail"),
     }
-    required_reasons = {"top_scan_arc_moved": "MISMATCH scan_in[3] input setup"}
+    # and with a hand-off shift.sdc that budgets no scan_in[3]
+    shift_sdc = [line for line in (folder / "shift.sdc").read_text().splitlines(keepends=True)
+                 if not line.rstrip().endswith("[get_ports {scan_in[3]}]")]
+    top_cases["top_scan_budget_missing"] = (shift_model, layout_taps.read_text(), "shift", "fail")
+    required_reasons = {"top_scan_arc_moved": "MISMATCH scan_in[3] input setup",
+                        "top_scan_budget_missing": "budgets 7 ports scan_in*"}
     for name, (model_text, taps_text, mode, expected) in top_cases.items():
         case_dir = work / name
         case_dir.mkdir(parents=True, exist_ok=True)
@@ -140,6 +145,11 @@ def main():
         (case_dir / "power_taps.toml").write_text(taps_text)
         command = args.top_command.format(model=model_path, taps=case_dir / "power_taps.toml",
                                           out=case_dir / "ports_slow.tsv", mode=mode)
+        if name == "top_scan_budget_missing":
+            views = case_dir / "handoff"
+            linked_copy(folder, views, skip=("shift.sdc",))
+            (views / "shift.sdc").write_text("".join(shift_sdc))
+            command = f"HANDOFF_DIR={views} {command}"
         status, reason = run(command, case_dir / "top.log")
         if name in required_reasons and required_reasons[name] not in reason:
             reason = f"failed, but not with {required_reasons[name]}: {reason}"
@@ -157,6 +167,18 @@ def main():
                "--flat", str(case_dir / "sta.tsv"), "--corner", "slow", "--mode", "shift",
                "--out", str(case_dir / "ports_shift_slow.tsv")]
     cases.append(("compare_scan_delay_missing", "fail", *run(command, case_dir / "compare.log")))
+
+    # and against flat timing that puts scan_in[3]'s early delay on another clock
+    case_dir = work / "compare_scan_two_clocks"
+    case_dir.mkdir(parents=True, exist_ok=True)
+    moved = [line.replace("clocks:test_clk2", "clocks:test_clk1")
+             if line.startswith("sdc\tset_input_delay") and "\t-min\t" in line and line.rstrip("\n").endswith(
+                 "\tports:scan_in[3]") else line
+             for line in flat.read_text().splitlines(keepends=True)]
+    (case_dir / "sta.tsv").write_text("".join(moved))
+    command[command.index("--flat") + 1] = str(case_dir / "sta.tsv")
+    command[command.index("--out") + 1] = str(case_dir / "ports_shift_slow.tsv")
+    cases.append(("compare_scan_two_clocks", "fail", *run(command, case_dir / "compare.log")))
 
     wrong = 0
     for name, expected, status, reason in cases:
