@@ -257,15 +257,20 @@ endpoint's worst path and no endpoint's worst hold path starts at that port.
 The rows are written to ``top/ports_CORNER.tsv``,
 ``top/ports_shift_CORNER.tsv`` and ``top/ports_capture_CORNER.tsv``.
 
-``make handoff-package-test`` shows that the comparison fails when one arc
-of the slow model (the setup of ``s_axis_tdata[0]``) or of the slow shift
-model (the setup of ``scan_in[3]``, then 0.411 ns off against 0.272 ns) is
-moved by 0.5 ns, and when the sign-off table sets no delay on a scan port,
-that the top fails with a tap moved off its strap, that the gathering fails
-with the sign-off output missing, its ``report.json`` missing, a timing
-report missing, a verdict other than PASS or a report of another GDS, and
-that the chain description fails on a missing lockup latch, a renamed
-flip-flop or a moved test clock edge.
+``make handoff-package-test`` shows that each step fails on a broken input:
+
+- the comparison, when one arc of the slow model (the setup of
+  ``s_axis_tdata[0]``) or of the slow shift model (the setup of
+  ``scan_in[3]``, then 0.411 ns off against 0.272 ns) is moved by 0.5 ns, and
+  when the sign-off table sets no delay on a scan port or puts its delays on
+  two clocks
+- the top, with a tap moved off its strap or with a hand-off ``shift.sdc``
+  that budgets only seven scan inputs
+- the gathering, with the sign-off output missing, its ``report.json``
+  missing, a timing report missing, a verdict other than PASS or a report of
+  another GDS
+- the chain description, on a missing lockup latch, a renamed flip-flop or a
+  moved test clock edge.
 
 Package contents
 ----------------
