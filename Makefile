@@ -203,6 +203,8 @@ signoff: $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NETLIST) handoff
 	  --taps $(LAYOUT_DIR)/power_taps.toml --scan-sim "$(MAKE) scan-sim SCAN_NETLIST=$(FINAL_NETLIST)" \
 	  --equivalence "$(call final_equivalence,$(FINAL_NETLIST),final)"
 	$(MAKE) margins
+	$(MAKE) ir-reports
+	$(MAKE) handoff-package
 
 # Equivalence of the final netlist with the RTL, as the sign-off runs it
 final_equivalence = $(MAKE) equivalence EQUIV_NETLIST=$(1) EQUIV_NAME=$(2)
