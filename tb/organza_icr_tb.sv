@@ -150,6 +150,16 @@ module organza_icr_tb;
   realtime busy_to_ns = 0.0;
   bit      busy_window_set = 1'b0;
 
+  // Desired detection of the second pass of frame 2, the highest-power stretch
+  // of the workload. Its edges lie a fixed number of core cycles before the
+  // frame's status packet (6,317 to 6,319 and 5,383 to 5,385 cycles in the
+  // power sampling record), so the window is taken just inside them.
+  localparam int PEAK_FRAME = 2;
+  localparam int PEAK_FROM_CYCLES = 6316;
+  localparam int PEAK_TO_CYCLES = 5386;
+  realtime peak_from_ns = -1.0;
+  realtime peak_to_ns = -1.0;
+
   task automatic fail(input string message);
     if (!failed) begin
       failed = 1'b1;
@@ -560,6 +570,10 @@ module organza_icr_tb;
     if (expected[32]) begin
       if (expected[33]) begin
         status_out++;
+        if (status_out == PEAK_FRAME + 1) begin
+          peak_from_ns = $realtime - PEAK_FROM_CYCLES * core_period_ns;
+          peak_to_ns = $realtime - PEAK_TO_CYCLES * core_period_ns;
+        end
         $display("status packet at %0.1f ns: frame %0d, %0d passes, %0d unsatisfied, %0d dropped, %0d cycles",
                  $realtime, status_field(0, 0, 16), status_passes, status_field(0, 20, 10),
                  status_field(1, 0, 16), got[15:0]);
@@ -632,6 +646,10 @@ module organza_icr_tb;
         $display("FIGURE frame_cycles %0d", frame_cycles_max);
         $display("FIGURE busy_from_ns %0d", longint'(busy_from_ns));
         $display("FIGURE busy_to_ns %0d", longint'(busy_to_ns));
+        if (peak_from_ns >= 0.0) begin
+          $display("FIGURE peak_from_ns %0d", longint'(peak_from_ns));
+          $display("FIGURE peak_to_ns %0d", longint'(peak_to_ns));
+        end
         $display("BENCH PASS");
         $finish;
       end
