@@ -73,3 +73,7 @@ endef
 .PHONY: equivalence
 equivalence: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	$(call check_equivalence,$(EQUIV_NETLIST),$(EQUIV_NAME))
+
+# Simulation of the RTL bench with a value dump, for the power log
+POWER_ACTIVITY_BUILD_COMMAND ?= poppy verilate --binary --timing --trace -Wno-fatal -Wno-lint -Wno-style -j 4 \
+  --timescale 1ns/1ps --Mdir {work} --top-module {top} -o {program} {files}
