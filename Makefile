@@ -236,4 +236,5 @@ own-test: $(LAYOUT_DIR)/5_detail_place.odb $(SYNTH_NETLIST)
 
 include flow/handoff.mk
 include flow/ir_reports.mk
+include flow/power_sampling.mk
 include flow/reports.mk
