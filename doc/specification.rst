@@ -774,3 +774,75 @@ with random fill. Activity windows may be chosen by sampling cycles across like
 units (the two lanes, the sixteen row units, the macros), as described in the
 paper on cluster-based statistical sampling for system power estimation,
 Section 3.
+
+Activity windows
+~~~~~~~~~~~~~~~~
+
+The functional drop is judged twice: over the whole workload, and over the
+stretch with the highest power, which the workload average hides. The stretch
+is found by the method of the paper "Cluster-based statistical sampling for
+system power estimation" (Section 3, mix-and-stratify).
+
+``make power-sampling`` runs the workload (``case=workload,duty=80,nostall``)
+on the RTL and counts the bit toggles of 37 units in every core cycle. The
+zero-delay power of a unit in a cycle is its power in the main sign-off
+report (the sum of its instances) times its toggles in that cycle over its
+mean toggles per cycle in the sign-off's activity window. The 26.10 mW outside
+the units (clock trees, the group multiplexers and top-level cells) is taken
+as constant. Like units form one cluster:
+
+==========  =====================================================  =======
+Cluster     Units                                                  Modules
+==========  =====================================================  =======
+Lanes       ``u_lane0`` and ``u_lane1`` with their regenerators    2
+Row units   ``u_decoder.g_row[0]`` to ``[15]``                     16
+Macros      F0 to F5, X and A0 to A3                               11
+Others      Input, frame store, extrinsic store, gain estimator,   1 each
+            decoder, a-posteriori store, sequencer and output
+            logic
+==========  =====================================================  =======
+
+Each cycle is given the phase of the pass sequencer: interferer detection,
+desired detection, decoding, output (result words while no pass runs), or
+idle. For each phase and cluster, the cycle-module units are scaled by the
+cluster's module count, sorted by their zero-delay power, cut into 30 equal
+strata and sampled one per stratum. The bound is 2.576 standard errors (99%
+confidence), with the variance taken from neighbouring strata in pairs. The
+model's mean over the bench's busy window is 79.30 mW, 0.32% above the main
+sign-off run's 79.05 mW, and the script fails if the two differ by more than
+2%. The figures below come from ``make power-sampling`` on the frozen RTL, with
+the sign-off report of ``make signoff`` at 6c83ca4 (the closure run).
+
+====================  ======  ==========  =========  ======  =============
+Phase                 Cycles  Full log    Sampled    Bound   Units drawn
+====================  ======  ==========  =========  ======  =============
+Interferer detection  21,633  84.18 mW    84.21 mW   1.92    330
+Desired detection     22,210  91.63 mW    91.76 mW   1.74    330
+Decoding              12,720  72.09 mW    72.56 mW   0.82    330
+Output                216     52.81 mW    52.43 mW   0.34    330
+Idle                  6,367   35.01 mW    35.31 mW   1.77    330
+====================  ======  ==========  =========  ======  =============
+
+The output estimate lies 0.38 mW from the full log, outside its bound, because
+its 216 cycles give strata of fewer than two units in the small clusters. For
+comparison, simple random sampling of whole cycles would need 85 cycles for
+the desired detection at 5% error and 99% confidence.
+
+The desired detection is the highest phase. Both lanes detect in it, as in the
+interferer detection, but with the interferer cancelled and both gains
+applied. Its hottest stretches are those of passes 2 to 4, at 91.6 to
+94.2 mW, and the bench marks the desired detection of pass 2 of frame 2 with
+``FIGURE peak_from_ns`` and ``peak_to_ns`` (930 cycles, 94.41 mW in the
+model, of which the lanes take 47.89 mW). The configuration variant
+``signoff/organza_icr_peak.toml`` signs off power and drop over that window.
+Its run on the closure layout gave 92.39 mW and a drop of 0.581% on VSS
+(0.451% on VDD), against 1.6% (the power sampling record).
+
+The shift variant's window spans the whole shifting of random data, which is
+one phase of uniform activity. Its per-cycle activity was not logged,
+because the scan chains exist only in the netlist, so it is not shown that no
+shorter stretch of it is higher.
+
+The sampled units were not simulated with cell delays. The simulator can
+annotate SDF, but no SDF was written from the layout, so the ratio of timed to
+zero-delay power, and with it glitch power, is not known.
