@@ -836,7 +836,8 @@ applied. Its hottest stretches are those of passes 2 to 4, at 91.6 to
 model, of which the lanes take 47.89 mW). The configuration variant
 ``signoff/organza_icr_peak.toml`` signs off power and drop over that window.
 Its run on the closure layout gave 92.39 mW and a drop of 0.581% on VSS
-(0.451% on VDD), against 1.6% (the power sampling record).
+(0.451% on VDD), against 1.6% (the power sampling record), and ``make
+signoff`` runs it as the own step ``signoff_peak``.
 
 The shift variant's window spans the whole shifting of random data, which is
 one phase of uniform activity. Its per-cycle activity was not logged,

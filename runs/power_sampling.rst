@@ -66,12 +66,19 @@ Drop, VDD                   0.400%       0.451%
 ==========================  ===========  ===========
 
 Both drops lie at ``clkbuf_0__001056_``, against the bar of 1.6%. The model
-put the window at 94.41 mW, 2.2% above the sign-off's 92.39 mW. The power
-check took 178 s and the drop 277 s, about 9 minutes with the simulation and
-extraction, so the variant is not a step of ``make signoff``. Run it by hand
-on a finished layout::
+put the window at 94.41 mW, 2.2% above the sign-off's 92.39 mW. The run took
+4 min 36 s from start to report, by the times of its output files (the report
+gives 178 s for power and 277 s for the drop), under the 6 minutes allowed for a step, so
+``make signoff`` runs it as the own step ``signoff_peak``. To run it alone on
+a finished layout::
 
    signoff run signoff/organza_icr_peak.toml --only power,ir --out build/signoff/organza_icr_peak
+
+The runner alone (``run_signoff.py --steps signoff_peak``) passed in 292 s
+with the same figures::
+
+   step signoff_peak: PASS, power pass, ir pass
+   sign-off: 1 of 1 steps passed
 
 Checks
 ------

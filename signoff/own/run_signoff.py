@@ -15,7 +15,7 @@ HERE = Path(__file__).resolve().parent
 ROOT = HERE.parents[1]
 PENDING = ROOT / "signoff" / "pending"
 
-STEPS = ("signoff", "signoff_shift", "power_taps", "four_state_rtl", "four_state_final", "dump_floorplan",
+STEPS = ("signoff", "signoff_shift", "signoff_peak", "power_taps", "four_state_rtl", "four_state_final", "dump_floorplan",
          "dump_final", "utilization", "group_skew", "hold_area", "sram_clock", "scan_sim", "equivalence_final")
 
 
@@ -91,6 +91,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--config", default="signoff/organza_icr.toml")
     parser.add_argument("--shift-config", default="signoff/organza_icr_shift.toml")
+    parser.add_argument("--peak-config", default="signoff/organza_icr_peak.toml")
     parser.add_argument("--out", default="build/signoff", help="folder of the sign-off runs")
     parser.add_argument("--work", default="build/organza_icr/own", help="folder of the own checks")
     parser.add_argument("--layout-exe", default="", help="layout program that runs OpenROAD scripts")
@@ -111,6 +112,7 @@ def main():
     log_dir.mkdir(parents=True, exist_ok=True)
     main_out = Path(args.out) / Path(args.config).stem
     shift_out = Path(args.out) / Path(args.shift_config).stem
+    peak_out = Path(args.out) / Path(args.peak_config).stem
     spef = args.spef or str(main_out / "parasitics" / "slow_1p08V_125C.spef")
     own = [sys.executable]
     results = {}
@@ -131,6 +133,9 @@ def main():
         elif step == "signoff_shift":
             run(step, ["signoff", "run", args.shift_config, "--only", "power,ir", "--out", str(shift_out)], log_dir)
             record(step, *signoff_outcome(ROOT / shift_out / "report.json", ["power", "ir"]))
+        elif step == "signoff_peak":
+            run(step, ["signoff", "run", args.peak_config, "--only", "power,ir", "--out", str(peak_out)], log_dir)
+            record(step, *signoff_outcome(ROOT / peak_out / "report.json", ["power", "ir"]))
         elif step == "power_taps":
             record(step, *compare_taps(ROOT / args.config, ROOT / args.taps))
         elif step == "four_state_rtl":
