@@ -87,6 +87,7 @@
     "timescale": "1ns/1ps",
     "seconds": 15,
     "plusargs": [
+      "+case=sustained +duty=100",
       "+case=workload +duty=80 +nostall",
       "+case=workload +duty=80 +ready=50 +seed=2 +hold=14000",
       "+case=passes +pulses",

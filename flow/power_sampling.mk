@@ -2,7 +2,7 @@
 
 POWER_DIR ?= $(BUILD)/power_sampling
 POWER_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
-POWER_RUN ?= +case=workload +duty=80 +nostall +period_ns=7.14
+POWER_RUN ?= +case=sustained +duty=100 +period_ns=7.14
 POWER_UNITS := flow/power/units.txt
 POWER_PHASE_SIGNALS := u_sequencer.state,u_sequencer.desired_stage,m_axis_tvalid
 POWER_LOG := $(POWER_DIR)/power_log.tsv

@@ -1,10 +1,11 @@
 include = "signoff/organza_icr.block.toml"
 
 # Functional power over the sustained workload, from the first complete frame
-# to the last result word. The workload is the bench's first run named
-# workload (+case=workload +duty=80 +nostall). It is left to that default so
-# that the shift variant can name its own run.
+# to the last result word: the run +case=sustained +duty=100, four passes with
+# both signals at the reference gain of 100 and the input offered faster than
+# the core takes it, so the core never waits.
 [power]
+workload = "case=sustained"
 from_ns = "busy_from_ns"
 to_ns = "busy_to_ns"
 

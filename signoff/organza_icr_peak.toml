@@ -3,12 +3,13 @@
 include = "signoff/organza_icr.block.toml"
 
 # Functional power over the desired detection of the second pass of frame 2
-# in the workload run, the phase with the highest mean power in the power
+# in the sustained workload run, the phase with the highest mean power in the power
 # sampling record. The bench prints its edges as FIGUREs peak_from_ns and
 # peak_to_ns. The window keys cannot be set again over an included file, so
 # this variant includes the shared settings and repeats the main
 # configuration's supply taps.
 [power]
+workload = "case=sustained"
 from_ns = "peak_from_ns"
 to_ns = "peak_to_ns"
 

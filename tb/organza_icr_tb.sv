@@ -11,8 +11,10 @@ module organza_icr_tb;
   localparam realtime TEST_PERIOD_NS = 20.0;
   localparam realtime SCAN_SETTLE_NS = 40.0;
 
-  // The run case=shift shifts this many cycles and then decodes SHIFT_CASE
-  localparam int SHIFT_CYCLES = 1500;
+  // The run case=shift shifts this many cycles and then decodes SHIFT_CASE.
+  // Its power window starts once the longest chain holds random data.
+  localparam int SHIFT_CYCLES = 2524;
+  localparam int CHAIN_FILL_CYCLES = 1024;
   localparam string SHIFT_CASE = "nointerferer";
 
   // Keep the sample clock off the core clock's 10 ps grid so that no edges coincide
@@ -312,9 +314,10 @@ module organza_icr_tb;
   task automatic shift_random(input int cycles);
     $display("shifting %0d cycles from %0.1f ns", cycles, $realtime);
     set_test_controls(1'b1, 1'b1);
-    busy_from_ns = $realtime;
     for (int cycle = 0; cycle < cycles; cycle++) begin
       @(posedge test_clk3);
+      if (cycle == CHAIN_FILL_CYCLES || (cycle == 0 && cycles <= CHAIN_FILL_CYCLES))
+        busy_from_ns = $realtime;
       #(TEST_PERIOD_NS / 4.0 - 1.0);
       scan_in = 8'($urandom);
     end

@@ -25,6 +25,7 @@ SIGMA = om.WORKLOAD_NOISE_SIGMA
 DESIRED_SEED = (90, 30)
 INTERFERER_SEED = (-24, 72)
 STRONG = om.gain_components(165, 225)
+FULL_INTERFERER = om.gain_components(100, 110)
 STRONG_SEED = (-117, -117)
 
 
@@ -180,6 +181,15 @@ def case_workload():
     return stream
 
 
+def case_sustained():
+    # Both signals at the reference gain of 100, for the power workload
+    stream = Stream(108)
+    stream.config(4, True)
+    for _ in range(6):
+        stream.frame(interferer=FULL_INTERFERER)
+    return stream
+
+
 def case_passes():
     stream = Stream(102)
     stream.config(1, True)
@@ -265,6 +275,7 @@ def case_reset_core():
 
 CASES = {
     "workload": case_workload,
+    "sustained": case_sustained,
     "passes": case_passes,
     "nointerferer": case_nointerferer,
     "malformed": case_malformed,
