@@ -137,7 +137,11 @@ def main():
             run(step, ["signoff", "run", args.peak_config, "--only", "power,ir", "--out", str(peak_out)], log_dir)
             record(step, *signoff_outcome(ROOT / peak_out / "report.json", ["power", "ir"]))
         elif step == "power_taps":
-            record(step, *compare_taps(ROOT / args.config, ROOT / args.taps))
+            # Every configuration that judges a drop carries its own copy of the taps
+            outcomes = [compare_taps(ROOT / config, ROOT / args.taps)
+                        for config in (args.config, args.shift_config, args.peak_config)]
+            failed = [text for passed, text in outcomes if not passed]
+            record(step, not failed, "; ".join(failed) if failed else f"{outcomes[0][1]}, in all three configurations")
         elif step == "four_state_rtl":
             own_step(step, [HERE / "four_state_sim.py", "--work", work / "four_state_rtl"], "four-state: ")
         elif step == "four_state_final":
