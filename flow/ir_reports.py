@@ -24,6 +24,9 @@ VOLTAGE_HEADER = ["Instance", "Terminal", "Layer", "X location", "Y location", "
 BIN_UM = 10.0
 
 
+# Bench FIGUREs that bound the power window, busy_from_ns and busy_to_ns unless named
+WINDOW = ["busy_from_ns", "busy_to_ns"]
+
 def fail(message):
     print(f"ir reports: FAILED, {message}", file=sys.stderr)
     sys.exit(1)
@@ -135,7 +138,7 @@ def read_bench(source):
         fail(f"{path} does not end in BENCH PASS")
     if bench["case"] is None:
         fail(f"{path} names no case")
-    for name in ("busy_from_ns", "busy_to_ns"):
+    for name in WINDOW:
         if name not in bench["figures"]:
             fail(f"{path} has no FIGURE {name}")
     return bench
@@ -324,7 +327,10 @@ def main():
     parser.add_argument("--config", type=Path, default=Path("signoff/organza_icr.toml"), help="supply taps")
     parser.add_argument("--cases", type=Path, default=Path("tests/cases"))
     parser.add_argument("--note", default="make ir-reports", help="what the pictures say generated them")
+    parser.add_argument("--window", nargs=2, default=list(WINDOW), metavar=("FROM", "TO"),
+                        help="the bench FIGUREs that bound the power window")
     args = parser.parse_args()
+    WINDOW[:] = args.window
     source, label = args.source, args.workload
 
     # Read the sign-off figures and the bench run
@@ -338,10 +344,10 @@ def main():
     case = read_case(args.cases, bench["case"])
 
     # Check the power window against the bench figures
-    start, end = bench["figures"]["busy_from_ns"], bench["figures"]["busy_to_ns"]
+    start, end = bench["figures"][WINDOW[0]], bench["figures"][WINDOW[1]]
     if float(plusargs["so_from_ns"]) != start or float(plusargs["so_to_ns"]) != end:
         fail(f"the power window {plusargs['so_from_ns']} to {plusargs['so_to_ns']} ns is not the bench's "
-             f"busy_from_ns {start} and busy_to_ns {end}")
+             f"{WINDOW[0]} {start} and {WINDOW[1]} {end}")
     if end <= start or abs(report["figures"]["workload_ns"] - (end - start)) > 1.0:
         fail(f"the window {start} to {end} ns does not give workload_ns {report['figures']['workload_ns']}")
     if run_name(plusargs, flags) != run:
@@ -403,7 +409,7 @@ def main():
                     ("Bench run", run),
                     ("Mode and corner", f"{mode}, {corner}"),
                     ("Window", f"{start:,} to {end:,} ns ({end - start:,} ns)"),
-                    ("Window figures", f"FIGURE busy_from_ns {start}, FIGURE busy_to_ns {end}"),
+                    ("Window figures", f"FIGURE {WINDOW[0]} {start}, FIGURE {WINDOW[1]} {end}"),
                     ("Core clock period", f"{period} ns")]
                    + workload_rows(bench, case, start, end, period))
     lines += ["", "Power", "-----", ""]
