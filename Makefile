@@ -237,4 +237,5 @@ own-test: $(LAYOUT_DIR)/5_detail_place.odb $(SYNTH_NETLIST)
 include flow/handoff.mk
 include flow/ir_reports.mk
 include flow/power_sampling.mk
+include tests/scan/timed.mk
 include flow/reports.mk
