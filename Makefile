@@ -201,6 +201,7 @@ signoff: $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NETLIST) handoff
 	$(PYTHON) signoff/own/run_signoff.py --out $(BUILD)/signoff --work $(OWN_DIR) --layout-exe $(OPENROAD_EXE) \
 	  --floorplan-def $(LAYOUT_DIR)/1_floorplan.def --final-def $(FINAL_DEF) --final-netlist $(FINAL_NETLIST) \
 	  --taps $(LAYOUT_DIR)/power_taps.toml --scan-sim "$(MAKE) scan-sim SCAN_NETLIST=$(FINAL_NETLIST)" \
+	  --scan-sim-timed "$(MAKE) scan-sim-timed CORNER=fast && $(MAKE) scan-sim-timed CORNER=slow" \
 	  --equivalence "$(call final_equivalence,$(FINAL_NETLIST),final)"
 	$(MAKE) margins
 	$(MAKE) ir-reports

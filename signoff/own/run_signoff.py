@@ -16,7 +16,8 @@ ROOT = HERE.parents[1]
 PENDING = ROOT / "signoff" / "pending"
 
 STEPS = ("signoff", "signoff_shift", "signoff_peak", "power_taps", "four_state_rtl", "four_state_final", "dump_floorplan",
-         "dump_final", "utilization", "group_skew", "hold_area", "sram_clock", "scan_sim", "equivalence_final")
+         "dump_final", "utilization", "group_skew", "hold_area", "sram_clock", "scan_sim", "scan_sim_timed",
+         "equivalence_final")
 
 
 def own_rows():
@@ -41,7 +42,7 @@ def run(step, command, log_dir):
         for line in process.stdout:
             stream.write(line)
             lines.append(line.rstrip("\n"))
-            if re.match(r"(own |four-state|scan|equivalence|SIGNOFF|FAIL|ERROR|PASS|OPEN|dump:)", line):
+            if re.match(r"(own |four-state|scan|timed scan|equivalence|SIGNOFF|FAIL|ERROR|PASS|OPEN|dump:)", line):
                 print(f"  {line.rstrip()}", flush=True)
         status = process.wait()
     return status, lines
@@ -102,6 +103,8 @@ def main():
     parser.add_argument("--sdc", default="flow/constraints/func.sdc")
     parser.add_argument("--spef", help="slow-corner parasitics; default the main sign-off run's")
     parser.add_argument("--scan-sim", default="", help="command of the scan simulation of the final netlist")
+    parser.add_argument("--scan-sim-timed", default="",
+                        help="command of the scan simulation of the final netlist with routed delays")
     parser.add_argument("--equivalence", default="", help="command of the equivalence proof of the final netlist")
     parser.add_argument("--steps", nargs="*", choices=STEPS, default=list(STEPS), help="run only these steps")
     args = parser.parse_args()
@@ -164,6 +167,13 @@ def main():
                 continue
             status, lines = run(step, args.scan_sim, log_dir)
             record(step, status == 0, last_verdict(lines, "scan simulation:") or f"exit {status}")
+        elif step == "scan_sim_timed":
+            if not args.scan_sim_timed:
+                record(step, False, "no timed scan simulation command given (--scan-sim-timed)")
+                continue
+            status, lines = run(step, args.scan_sim_timed, log_dir)
+            verdicts = [line for line in lines if line.startswith("timed scan simulation:")]
+            record(step, status == 0 and len(verdicts) > 0, "; ".join(verdicts) or f"exit {status}")
         elif step == "equivalence_final":
             if not args.equivalence:
                 record(step, False, "no equivalence command given (--equivalence)")
