@@ -36,15 +36,15 @@ def delayed_inputs(match):
     return "".join(f"\tassign delayed_{wire} = {wire};\n" for wire in dict.fromkeys(wires))
 
 
-def reference_cells(path, data_wires_source):
+def reference_cells(path):
     """The zero-delay flop models of the untimed run, renamed for the reference
-    and without specify blocks, so that only the stitched netlist is timed"""
+    and without specify blocks, so that only the final netlist is timed"""
     data_wires = cell_models(path)
     text = Path(path).read_text()
     text = re.sub(r"^\s*specify\b.*?^\s*endspecify\b", delayed_inputs, text, flags=re.M | re.S)
     text, count = re.subn(r"^module\s+(sg13g2_\w+)", rf"module {REFERENCE_PREFIX}\1", text, flags=re.M)
     if count == 0 or "specify" in text:
-        raise DescriptionError(f"cannot make the reference cell models from {data_wires_source}")
+        raise DescriptionError(f"cannot make the reference cell models from {CELL_DIR}")
     Path(path).write_text(text)
     return data_wires
 
@@ -211,7 +211,7 @@ def main():
         reference.write_text(rename_reference(reference_text, design))
 
         # The final netlist runs on the kit's timed models, the reference on renamed untimed ones
-        data_wires = reference_cells(work / "reference_cells.v", CELL_DIR / "sg13g2_stdcell.v")
+        data_wires = reference_cells(work / "reference_cells.v")
         macros = {name: cell for name, cell in netlist_cells.items() if cell.startswith("RM_IHPSG13_")}
         if any(reference_instances.get(name) != cell for name, cell in macros.items()):
             raise DescriptionError("the macros of the two netlists differ")

@@ -3,7 +3,6 @@
 include tools/timed_scan.mk
 
 CORNER ?= fast
-TIMED_CORNERS := fast slow
 TIMED_DIR ?= $(SCAN_DIR)/timed
 TIMED_ARGUMENTS = --chains $(SCAN_CHAINS) --netlist $(FINAL_NETLIST) --reference $(NETLIST) --corner $(CORNER) \
   --sdf $(TIMED_DIR)/$(TOP)_$(CORNER).sdf
