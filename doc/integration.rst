@@ -76,6 +76,16 @@ the clocks after the last shift edge, change ``scan_en``, wait at least 20 ns,
 and restart the clocks with test_clk0 first. No timing mode checks this change,
 so the tester program must keep to it.
 
+This protocol was simulated on the final netlist with the routed delays of
+the fast and the slow corner (``make scan-sim-timed``): a flush, loads of
+every chain, one capture and an unload, with the test clocks 5 ns apart and
+``scan_in`` applied and ``scan_out`` strobed 1 ns before test_clk0 rises. At
+both corners every bit matched and no timing check fired. The clock reaches
+the first flip-flop of each group 0.84 to 0.90 ns after its test clock port
+at the fast corner and 2.06 to 2.15 ns after it at the slow corner, from
+ideal edges at the ports. Add the delay of your test clock and ``scan_out``
+routing to these.
+
 What the block does not test
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

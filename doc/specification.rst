@@ -556,6 +556,18 @@ test clock, so this rule, not timing analysis, covers the change. The chain
 description lists it, and the scan simulation of the final netlist runs a full
 load, capture and unload with it.
 
+The same load, capture and unload also runs on the final netlist with the
+routed delays of one corner (``make scan-sim-timed``), at the fast corner
+with the minimum delays, where the group crossings and lockup latches have
+the least hold margin, and at the slow corner with the maximum delays. The
+delays come from each corner's Liberty views and extracted parasitics,
+without derates. A wrong bit, a delay file that was not annotated in full,
+or any timing check that fires fails the run. The SRAM macros run on the
+kit's timed models. They are idle while shifting, and their timing checks
+only report. On the closure layout of commit 6c83ca4 both corners passed
+with no timing check violation, and ``make signoff`` runs both as the own
+check ``scan_sim_timed``.
+
 Mutant survivors
 ~~~~~~~~~~~~~~~~
 
