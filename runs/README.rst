@@ -14,7 +14,10 @@ runs must stay within 2% of them. It was first written from the first full
 pass's layout (a5a80a9), and written again from the layout of 91308d6, whose
 balanced test clocks moved the worst setup slack (capture mode, groups 0 to 1)
 from +0.257 to +0.538 ns, more than 2% of the period. The other figures moved
-by less than 1%.
+by less than 1%. The bench and power figures were written again
+(``signoff run --only bench,power --record``) once the functional workload
+became the sustained run with both signals at full strength: the power window
+moved and the power rose from 79.05 to 85.07 mW.
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,9 @@
 name,figure,value
-organza_icr,bench_busy_from_ns,76283
-organza_icr,bench_busy_to_ns,529449
+organza_icr,bench_busy_from_ns,61863
+organza_icr,bench_busy_to_ns,466745
 organza_icr,bench_frame_cycles,9455
+organza_icr,bench_peak_from_ns,219787
+organza_icr,bench_peak_to_ns,226427
 organza_icr,cell_area_um2,964415
 organza_icr,core_area_um2,3.88351e+06
 organza_icr,die_area_um2,4.05997e+06
@@ -10,7 +12,7 @@ organza_icr,exceptions,16
 organza_icr,hold_slack_ns,0.068747
 organza_icr,max_delays_ns,7.14
 organza_icr,period_ns,7.14
-organza_icr,power_mw,79.0468
+organza_icr,power_mw,85.0701
 organza_icr,setup_slack_ns,0.53752
 organza_icr,synth_cells,45781
 organza_icr,timed_endpoints,76561

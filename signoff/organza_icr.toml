@@ -5,7 +5,7 @@ include = "signoff/organza_icr.block.toml"
 # both signals at the reference gain of 100 and the input offered faster than
 # the core takes it, so the core never waits.
 [power]
-workload = "case=sustained"
+workload = "case=sustained,duty=100"
 from_ns = "busy_from_ns"
 to_ns = "busy_to_ns"
 

@@ -9,7 +9,7 @@ include = "signoff/organza_icr.block.toml"
 # this variant includes the shared settings and repeats the main
 # configuration's supply taps.
 [power]
-workload = "case=sustained"
+workload = "case=sustained,duty=100"
 from_ns = "peak_from_ns"
 to_ns = "peak_to_ns"
 
