@@ -236,6 +236,7 @@ own-test: $(LAYOUT_DIR)/5_detail_place.odb $(SYNTH_NETLIST)
 	$(PYTHON) signoff/own/run_signoff_test.py --work $(OWN_DIR)/runner_test --taps $(LAYOUT_DIR)/power_taps.toml
 
 include flow/handoff.mk
+include flow/glitch.mk
 include flow/ir_reports.mk
 include flow/power_sampling.mk
 include tests/scan/timed.mk
