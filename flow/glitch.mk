@@ -6,6 +6,7 @@ GLITCH_DIR ?= $(BUILD)/glitch
 GLITCH_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
 GLITCH_SPEF ?= $(GLITCH_SIGNOFF)/parasitics/typ_1p20V_25C.spef
 GLITCH_REPORT ?= $(GLITCH_SIGNOFF)/report.json
+GLITCH_PEAK_REPORT ?= $(GLITCH_SIGNOFF)_peak/report.json
 GLITCH_SDF := $(GLITCH_DIR)/$(TOP)_typ.sdf
 GLITCH_RUN ?= +case=sustained +duty=100 +period_ns=7.14
 GLITCH_TYP_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
@@ -48,7 +49,7 @@ $(GLITCH_DIR)/zero/nets.tsv: $(GLITCH_SIM_INPUTS)
 
 glitch-ratio: $(GLITCH_DIR)/timed/nets.tsv $(GLITCH_DIR)/zero/nets.tsv flow/glitch/glitch_ratio.py
 	$(GLITCH_RATIO) --timed $(GLITCH_DIR)/timed --zero $(GLITCH_DIR)/zero --report $(GLITCH_REPORT) \
-	  --out $(GLITCH_DIR)/ratio.json
+	  $(if $(wildcard $(GLITCH_PEAK_REPORT)),--peak-report $(GLITCH_PEAK_REPORT)) --out $(GLITCH_DIR)/ratio.json
 
 # The ratio on broken toggle logs, and the timed run on a delay file with cells left out
 glitch-ratio-test: $(GLITCH_DIR)/timed/nets.tsv $(GLITCH_DIR)/zero/nets.tsv $(GLITCH_SDF)

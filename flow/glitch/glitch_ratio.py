@@ -9,7 +9,10 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
-# 99% confidence, as in the activity windows
+# Two-sided 99% quantiles of Student's t by degrees of freedom. A count
+# between two rows takes the lower row's value, which is the larger quantile.
+T_QUANTILES = {1: 63.657, 2: 9.925, 3: 5.841, 4: 4.604, 5: 4.032, 6: 3.707, 7: 3.499, 8: 3.355, 9: 3.250,
+               10: 3.169, 12: 3.055, 15: 2.947, 20: 2.845, 30: 2.750, 40: 2.704, 60: 2.660, 120: 2.617}
 CONFIDENCE_Z = 2.576
 DROP_LIMIT_PCT = 1.6
 CLUSTERS = ("lanes", "rows", "others")
@@ -135,7 +138,7 @@ def assign_units(nets, units):
         instances.update(entry["loads"])
         if entry["driver"]:
             instances.add(entry["driver"])
-    for instance in instances:
+    for instance in sorted(instances):
         for scope, name in scopes:
             if instance == scope or instance.startswith(scope + "."):
                 label[instance] = name
@@ -144,7 +147,7 @@ def assign_units(nets, units):
     for net, entry in nets.items():
         for load in entry["loads"]:
             inputs[load].append(net)
-    queue = list(label)
+    queue = sorted(label)
     while queue:
         following = []
         for instance in queue:
@@ -177,7 +180,7 @@ def read_nets(path, stretch_count):
     return rows
 
 
-def read_cycles(path, stretches, period_ns):
+def read_cycles(path, stretches, period_ns, first_edge_ns):
     """Check that the log holds every cycle of every stretch, once and in order"""
     expected = []
     for index, (start, end) in enumerate(stretches):
@@ -204,8 +207,11 @@ def read_cycles(path, stretches, period_ns):
     for index, (start, _end) in enumerate(stretches):
         if index not in first:
             raise RatioError(f"{path} has no cycles of stretch {index}")
-        if abs(first[index][1] - start) > 0.01:
-            raise RatioError(f"{path}: stretch {index} starts at {first[index][1]} ns, not {start} ns")
+        # The log gives the start to six digits, so the cycle number decides
+        cycle = round((start - first_edge_ns) / period_ns)
+        if first[index][0] != cycle or abs(first[index][1] - start) > period_ns / 2:
+            raise RatioError(f"{path}: stretch {index} starts with cycle {first[index][0]} at {first[index][1]} ns, "
+                             f"not cycle {cycle} at {start} ns")
     if seen != expected:
         raise RatioError(f"{path} holds {len(seen)} cycles, the stretches {len(expected)}")
     return len(seen)
@@ -222,6 +228,11 @@ def read_figures(folder):
     return figures
 
 
+def quantile(freedom):
+    rows = [count for count in T_QUANTILES if count <= freedom]
+    return T_QUANTILES[max(rows)] if freedom <= max(T_QUANTILES) else CONFIDENCE_Z
+
+
 def ratio_with_bound(samples):
     """Ratio estimate over (timed, zero-delay) samples with its 99% bound, and
     the residual sum of squares for combining clusters"""
@@ -232,8 +243,40 @@ def ratio_with_bound(samples):
     ratio = timed / zero
     residual = sum((t - ratio * z) ** 2 for t, z in samples) / (len(samples) - 1)
     spread = len(samples) * residual
-    bound = CONFIDENCE_Z * math.sqrt(spread) / zero
+    bound = quantile(len(samples) - 1) * math.sqrt(spread) / zero
     return ratio, bound, spread, timed, zero
+
+
+def apply_ratio(path, overall, label):
+    """Power and drop of one sign-off report with the ratio applied to its dynamic power"""
+    report = json.loads(Path(path).read_text())
+    power = report["checks"]["power"]["figures"]
+    total = power["power_mw"]["value"]
+    leakage = power["leakage_power_mw"]["value"]
+    switching = power["switching_power_mw"]["value"]
+    dynamic = total - leakage
+    corrected = leakage + dynamic * overall["ratio"]
+    upper = leakage + dynamic * (overall["ratio"] + overall["bound"])
+    switching_only = total + switching * (overall["ratio"] - 1)
+    print(f"glitch ratio: {path}: {total:.2f} mW, {dynamic:.2f} mW dynamic, {switching:.2f} mW switching")
+    print(f"glitch ratio: ratio of {label} {overall['ratio']:.4f} +- {overall['bound']:.4f} on the dynamic power: "
+          f"{corrected:.2f} mW, at most {upper:.2f} mW (on the switching power alone {switching_only:.2f} mW)")
+    drops = {}
+    for item in report["checks"]["ir"]["items"]:
+        found = re.match(r"drop/(\w+)$", item["name"])
+        value = re.match(r"([0-9.]+) %", item["text"])
+        if not found or not value:
+            continue
+        measured = float(value.group(1))
+        drops[found.group(1)] = {"measured_pct": measured, "corrected_pct": measured * corrected / total,
+                                 "upper_pct": measured * upper / total}
+        print(f"glitch ratio: drop on {found.group(1)} {measured:.3f}% at {total:.2f} mW, "
+              f"{measured * corrected / total:.3f}% at {corrected:.2f} mW, {measured * upper / total:.3f}% "
+              f"at {upper:.2f} mW (limit {DROP_LIMIT_PCT}%)")
+    if len(drops) != 2:
+        raise RatioError(f"{path} gives {len(drops)} drop items, not one per rail")
+    return {"report": str(path), "power_mw": total, "dynamic_mw": dynamic, "switching_mw": switching,
+            "corrected_mw": corrected, "upper_mw": upper, "switching_only_mw": switching_only, "drops": drops}
 
 
 def main():
@@ -247,6 +290,8 @@ def main():
     parser.add_argument("--report", required=True, help="sign-off report with the power and drop")
     parser.add_argument("--stretches", required=True, help="FROM_NS-TO_NS, comma separated")
     parser.add_argument("--period-ns", type=float, default=7.14)
+    parser.add_argument("--first-edge-ns", type=float, default=3.57, help="first rising core clock edge")
+    parser.add_argument("--peak-report", help="sign-off report of the peak variant, for the peak ratio")
     parser.add_argument("--out", help="ratios and figures as JSON")
     args = parser.parse_args()
 
@@ -268,7 +313,7 @@ def main():
 
         logs = {}
         for label, folder in (("timed", Path(args.timed)), ("zero", Path(args.zero))):
-            cycles = read_cycles(folder / "cycles.tsv", stretches, args.period_ns)
+            cycles = read_cycles(folder / "cycles.tsv", stretches, args.period_ns, args.first_edge_ns)
             rows = read_nets(folder / "nets.tsv", len(stretches))
             missing = [net for net in nets if net not in rows]
             if missing:
@@ -318,7 +363,7 @@ def main():
                       f"{bound:7.4f}")
             ratio = timed_total / zero_total
             spread_total = sum(ratio_with_bound(samples[(cluster, kind)])[2] for cluster in CLUSTERS)
-            bound = CONFIDENCE_Z * math.sqrt(spread_total) / zero_total
+            bound = quantile(len(samples[("all", kind)]) - len(CLUSTERS)) * math.sqrt(spread_total) / zero_total
             results[f"total/{kind}"] = {"ratio": ratio, "bound": bound,
                                         "samples": len(samples[("all", kind)]),
                                         "timed_pf": timed_total, "zero_pf": zero_total}
@@ -326,39 +371,18 @@ def main():
                   f"{zero_total:12.1f} {ratio:7.4f} {bound:7.4f}")
 
         # Functional power and static drop with the ratio applied to the dynamic part
-        report = json.loads(Path(args.report).read_text())
-        power = report["checks"]["power"]["figures"]
-        total = power["power_mw"]["value"]
-        leakage = power["leakage_power_mw"]["value"]
-        dynamic = total - leakage
-        overall = results["total/both"]
-        corrected = leakage + dynamic * overall["ratio"]
-        upper = leakage + dynamic * (overall["ratio"] + overall["bound"])
-        print(f"glitch ratio: sign-off power {total:.2f} mW, of which {dynamic:.2f} mW dynamic; with the ratio "
-              f"{overall['ratio']:.4f} +- {overall['bound']:.4f}: {corrected:.2f} mW, at most {upper:.2f} mW")
-        drops = {}
-        for item in report["checks"]["ir"]["items"]:
-            found = re.match(r"drop/(\w+)$", item["name"])
-            value = re.match(r"([0-9.]+) %", item["text"])
-            if not found or not value:
-                continue
-            measured = float(value.group(1))
-            drops[found.group(1)] = {"measured_pct": measured, "corrected_pct": measured * corrected / total,
-                                     "upper_pct": measured * upper / total}
-            print(f"glitch ratio: drop on {found.group(1)} {measured:.3f}% at {total:.2f} mW, "
-                  f"{measured * corrected / total:.3f}% at {corrected:.2f} mW, {measured * upper / total:.3f}% "
-                  f"at {upper:.2f} mW (limit {DROP_LIMIT_PCT}%)")
-        if not drops:
-            raise RatioError(f"no drop items in {args.report}")
-        worst = max(drop["upper_pct"] for drop in drops.values())
+        applied = {"main": apply_ratio(args.report, results["total/both"], "all six stretches")}
+        if args.peak_report:
+            applied["peak"] = apply_ratio(args.peak_report, results["total/peak"], "the peak stretches")
+        else:
+            print("glitch ratio: no peak variant report given, so the peak ratio is not applied")
+        worst = max(drop["upper_pct"] for entry in applied.values() for drop in entry["drops"].values())
     except (RatioError, OSError, KeyError, ValueError, json.JSONDecodeError) as error:
         print(f"glitch ratio: FAILED, {error}")
         return 1
 
     if args.out:
-        Path(args.out).write_text(json.dumps({"ratios": results, "power_mw": total, "dynamic_mw": dynamic,
-                                              "corrected_mw": corrected, "upper_mw": upper, "drops": drops,
-                                              "report": str(args.report)}, indent=1) + "\n")
+        Path(args.out).write_text(json.dumps({"ratios": results, "applied": applied}, indent=1) + "\n")
     verdict = "within" if worst <= DROP_LIMIT_PCT else "ABOVE"
     print(f"glitch ratio: worst drop at the upper power {worst:.3f}%, {verdict} the {DROP_LIMIT_PCT}% limit")
     return 0 if worst <= DROP_LIMIT_PCT else 1

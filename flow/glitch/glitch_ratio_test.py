@@ -12,7 +12,7 @@ from pathlib import Path
 # Cells whose delays are cut from the delay file
 CUT_CELLS = 40
 
-# Ten core cycles early in the run, so that the damaged run dumps little
+# Ten core cycles early in the run, for the run that stops after the annotation
 SHORT_STRETCH = "9999.57-10070.97"
 
 
@@ -81,9 +81,8 @@ def main():
     damaged.write_text(text[:start] + text[end:])
     print(f"glitch ratio test: {CUT_CELLS} cells cut from a copy of the delay file", flush=True)
     expect("delays not annotated in full",
-           f"{args.sim} --sdf {shlex.quote(str(damaged))} --stretches {SHORT_STRETCH} "
-           f"--work {shlex.quote(str(work / 'cut_sdf'))}", False,
-           "annotation and checks: FAIL")
+           f"{args.sim} --sdf {shlex.quote(str(damaged))} --stretches {SHORT_STRETCH} --annotation-only "
+           f"--work {shlex.quote(str(work / 'cut_sdf'))}", False, f"unannotated {CUT_CELLS}")
 
     passed = sum(results)
     print(f"glitch ratio test: {passed} of {len(results)} {'passed' if passed == len(results) else 'FAILED'}")

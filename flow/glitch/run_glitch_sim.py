@@ -5,6 +5,7 @@ import argparse
 import os
 import re
 import shlex
+import signal
 import subprocess
 import sys
 import time
@@ -64,6 +65,8 @@ def main():
     parser.add_argument("--first-edge-ps", type=int, default=3570)
     parser.add_argument("--sdf", help="routed delays; without it the run has no delays")
     parser.add_argument("--work", required=True, help="folder for run-time files")
+    parser.add_argument("--annotation-only", action="store_true",
+                        help="stop the timed run once the delays are annotated, and judge only that")
     args = parser.parse_args()
 
     start_time = time.monotonic()
@@ -74,7 +77,8 @@ def main():
         (work / name).unlink(missing_ok=True)
     command = os.environ.get("GLITCH_TIMED_SIM_COMMAND" if args.sdf else "GLITCH_ZERO_SIM_COMMAND", "").strip()
     summary = os.environ.get("GLITCH_SIM_SUMMARY", "").strip()
-    if not command or (args.sdf and not summary):
+    annotation_line = os.environ.get("GLITCH_ANNOTATION_LINE", "").strip()
+    if not command or (args.sdf and not (summary and annotation_line)):
         print(f"glitch: {kind} run FAIL, the simulator commands are not set (tools/glitch.mk)")
         return 1
 
@@ -140,11 +144,16 @@ def main():
     figures = []
     with open(log_path, "w") as log:
         process = subprocess.Popen(run, shell=True, cwd=Path.cwd(), stdout=subprocess.PIPE,
-                                   stderr=subprocess.STDOUT, text=True)
+                                   stderr=subprocess.STDOUT, text=True, start_new_session=True)
         for line in process.stdout:
             log.write(line)
-            if line.startswith(("glitch:", "BENCH", "FIGURE", "[sdf]", "[tchk]")) or "rror" in line:
+            if line.startswith(("glitch:", "BENCH", "FIGURE")) or "rror" in line or \
+                    (annotation_line and line.startswith(annotation_line)):
                 print(line.rstrip(), flush=True)
+            if args.annotation_only and line.startswith(annotation_line):
+                os.killpg(process.pid, signal.SIGKILL)
+                counter.kill()
+                break
             if line.strip() == "BENCH PASS":
                 passed = True
             if line.startswith("FIGURE "):
@@ -162,7 +171,9 @@ def main():
         print(line, flush=True)
 
     problems = []
-    if status != 0 or not passed:
+    if args.annotation_only:
+        problems.append("stopped after the annotation, so the bench gave no verdict")
+    elif status != 0 or not passed:
         problems.append(f"the bench ended with exit {status} and {'a' if passed else 'no'} pass line")
     if counter.returncode != 0:
         problems.append("the toggle counter failed")
