@@ -55,4 +55,4 @@ glitch-ratio: $(GLITCH_DIR)/timed/nets.tsv $(GLITCH_DIR)/zero/nets.tsv flow/glit
 glitch-ratio-test: $(GLITCH_DIR)/timed/nets.tsv $(GLITCH_DIR)/zero/nets.tsv $(GLITCH_SDF)
 	$(PYTHON) flow/glitch/glitch_ratio_test.py --ratio "$(GLITCH_RATIO) --report $(GLITCH_REPORT)" \
 	  --timed $(GLITCH_DIR)/timed --zero $(GLITCH_DIR)/zero --sdf $(GLITCH_SDF) \
-	  --sim "$(GLITCH_SIM)" --work $(GLITCH_DIR)/test
+	  --sim '$(GLITCH_SIM)' --work $(GLITCH_DIR)/test

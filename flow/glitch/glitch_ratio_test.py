@@ -67,7 +67,7 @@ def main():
     # A cycle left out of the zero-delay log
     broken = copy_logs(zero, work / "missing_cycle")
     lines = (broken / "cycles.tsv").read_text().splitlines(keepends=True)
-    victim = len(lines) // 2
+    victim = len(lines) // 2 + 100
     print(f"glitch ratio test: cycle {lines[victim].split()[1]} removed from the zero-delay log", flush=True)
     (broken / "cycles.tsv").write_text("".join(lines[:victim] + lines[victim + 1:]))
     expect("a cycle removed", f"{args.ratio} --timed {timed} --zero {broken}", False, "follows cycle")
