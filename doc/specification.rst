@@ -856,6 +856,20 @@ one phase of uniform activity. Its per-cycle activity was not logged,
 because the scan chains exist only in the netlist, so it is not shown that no
 shorter stretch of it is higher.
 
-The sampled units were not simulated with cell delays. The simulator can
-annotate SDF, but no SDF was written from the layout, so the ratio of timed to
-zero-delay power, and with it glitch power, is not known.
+The power check takes its activity from a run without cell delays, so it
+leaves glitches out. ``make glitch-ratio`` measures them on sampled stretches,
+as the paper corrects its zero-delay estimate. It writes an SDF of the final
+layout at the typical corner from the power check's own parasitics, runs the
+sustained workload on the final netlist with those delays and without, and
+counts each net's toggles over the same six stretches of 930 core cycles (the
+desired detection of pass 2 in frames 1 to 3, and half a frame before each).
+Toggles are weighted by wire and load pin capacitance, each unit in each
+stretch is one sample, and the bound is 99%. Both runs ended with BENCH PASS.
+Timed switched capacitance is 1.1911 times the zero-delay one in total (bound
+0.0039), 1.2465 in the lanes, 1.0335 in the row units and 1.0189 in the other
+units. Applied to the whole dynamic power of the release run's sign-off, this
+gives 101.66 mW at the bound for the sustained workload (85.07 mW without
+glitches) with a drop of 0.647% on VSS, and 110.64 mW for the peak window
+(92.34 mW) with 0.695%, both below 1.6% (the glitch ratio record). Clock,
+register and macro power hardly glitch, so these figures are high. On the
+switching power alone the ratio gives 89.49 and 97.19 mW.
