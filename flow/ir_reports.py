@@ -295,8 +295,10 @@ def run_name(plusargs, flags):
 
 def workload_rows(bench, case, start, end, period):
     rows = [("Case printed by the bench", bench["case"])]
-    inside = [item for item in bench["status"] if start < item[0] <= end]
-    taken = [item for item in bench["inputs"] if start < item[0] <= end]
+    # The FIGUREs are whole nanoseconds, cut down, so an event of the last
+    # nanosecond still counts as inside
+    inside = [item for item in bench["status"] if start < item[0] < end + 1]
+    taken = [item for item in bench["inputs"] if start < item[0] < end + 1]
     if bench["shift"]:
         cycles, shift_from = bench["shift"]
         rows.append(("Shift", f"{cycles:,} test clock cycles, {shift_from:,.1f} to {bench['shift_done']:,.1f} ns"))

@@ -12,13 +12,15 @@ drop map of each rail go to ``build/organza_icr/handoff/ir``:
 File                   Contents
 =====================  ======================================================
 ``func.rst``           Functional workload: bench run, window, power, drop
+``peak.rst``           Highest-power phase of the functional workload
 ``shift.rst``          Shift workload, the same items
 ``WORKLOAD_NET.png``   Drop map of VDD or VSS, with the taps and the worst node
 =====================  ======================================================
 
-The sign-off output is read from ``build/signoff/organza_icr`` and
-``build/signoff/organza_icr_shift``. Set ``IR_SOURCE`` and ``IR_SHIFT_SOURCE``
-to read another run. The maps need the Python package matplotlib.
+The sign-off output is read from ``build/signoff/organza_icr``,
+``build/signoff/organza_icr_shift`` and ``build/signoff/organza_icr_peak``.
+Set ``IR_SOURCE``, ``IR_SHIFT_SOURCE`` and ``IR_PEAK_SOURCE`` to read another
+run. The maps need the Python package matplotlib.
 
 Each report gives the bench run and its window, taken from the ``FIGURE``
 lines ``busy_from_ns`` and ``busy_to_ns`` that the run prints. The step
@@ -31,51 +33,53 @@ the nearest cell that is not a fill cell or an antenna diode. A map shows the
 worst drop in each 10 um square, and grey where no cell pin lies (the
 macros).
 
-The run
--------
+The release run
+---------------
 
-The figures below come from the sign-off output of the closure run of commit
-6c83ca4 (the closure run record). Its two sign-off folders were copied
-unchanged into a build folder, and ``make ir-reports`` read them. The bench
-and the two case files it runs are identical in that checkout and in this
-one.
+The figures below come from ``make signoff`` of the release commit 21ed8b6
+in a clean checkout (the release run record), which wrote the reports into its
+hand-off folder. The maps in ``runs/ir_reports/`` were drawn from that run's
+sign-off output by ``make ir-reports``. The layout is the closure run's.
 
 =========  ==============================  ===================  =========  ===========
 Workload   Bench run                       Window (ns)          Power mW   At 1.25x mW
 =========  ==============================  ===================  =========  ===========
-func       ``case=workload,duty=80,``      76,283 to 529,449    79.05      98.81
-           ``nostall``
-shift      ``case=shift``                  65 to 30,080         46.81      58.51
+func       ``case=sustained,duty=100``     61,863 to 466,745    85.07      106.34
+peak       ``case=sustained,duty=100``     219,787 to 226,427   92.34      115.43
+shift      ``case=shift``                  20,560 to 50,560     58.13      72.66
 =========  ==============================  ===================  =========  ===========
 
 =========  ====  ========  =============  ============  ==================  ========================
 Workload   Net   Worst mV  % at measured  % at 1.25x    Place (um)          Instance
 =========  ====  ========  =============  ============  ==================  ========================
-func       VDD   4.797     0.400          0.500         (881.04, 541.05)    ``clkbuf_0__001056_``
-func       VSS   6.328     0.527          0.659         (881.04, 543.93)    ``clkbuf_0__001056_``
-shift      VDD   3.081     0.257          0.321         (1653.08, 751.77)   ``sram_clock_root_group3``
-shift      VSS   3.414     0.2845         0.356         (881.04, 543.93)    ``clkbuf_0__001056_``
+func       VDD   4.96      0.413          0.517         (881.04, 541.05)    ``clkbuf_0__001056_``
+func       VSS   6.50      0.542          0.677         (881.04, 543.93)    ``clkbuf_0__001056_``
+peak       VDD   5.40      0.450          0.562         (881.04, 541.05)    ``clkbuf_0__001056_``
+peak       VSS   6.96      0.580          0.725         (881.04, 543.93)    ``clkbuf_0__001056_``
+shift      VDD   3.66      0.305          0.381         (1653.08, 751.77)   ``sram_clock_root_group3``
+shift      VSS   3.91      0.326          0.407         (881.04, 543.93)    ``clkbuf_0__001056_``
 =========  ====  ========  =============  ============  ==================  ========================
 
-Every rail passes, the worst at 0.659% against the 2% limit. The worst VSS
-node of both workloads and the worst VDD node of the functional one lie under
-the clock buffer ``clkbuf_0__001056_``, at the west edge of the logic column
-between the macro columns. The worst VDD node in shift lies under the buffer
-``sram_clock_root_group3``, at the east edge of that column. These excerpts from ``func.rst`` and ``shift.rst`` show the windows:
+Every rail passes, the worst at 0.725% against the 2% limit, on VSS in the
+peak window. The worst nodes lie under the clock buffer
+``clkbuf_0__001056_``, at the west edge of the logic column between the macro
+columns, except VDD in shift, whose worst node lies under
+``sram_clock_root_group3`` at the east edge of that column. The glitch record
+in ``runs/`` puts the functional power with glitches at 101.66 mW at most,
+which gives 0.647% (0.81% at 1.25 times).
 
 .. code-block:: text
 
-   Window                             76,283 to 529,449 ns (453,166 ns)
-   Window figures                     FIGURE busy_from_ns 76283, FIGURE busy_to_ns 529449
+   Window                             61,863 to 466,745 ns (404,882 ns)
+   Window figures                     FIGURE busy_from_ns 61863, FIGURE busy_to_ns 466745
    Configuration packets of the case  4 passes, interferer on
-   Sample beats of the case           18,432, peak 128, rms 59.3, 452 of 36,864 components at full scale
+   Sample beats of the case           18,432, peak 128, rms 64.8, 1217 of 36,864 components at full scale
    Status packets in the window       6, with 4 passes
-   Frame cycles in the window         56,563 (89.1% of the window)
+   Frame cycles in the window         56,563 (99.7% of the window)
 
-   Window                             65 to 30,080 ns (30,015 ns)
-   Window figures                     FIGURE busy_from_ns 65, FIGURE busy_to_ns 30080
-   Shift                              1,500 test clock cycles, 1.0 to 30,130.0 ns
-   Packets in the window              0 input, 0 status
+   Window                     20,560 to 50,560 ns (30,000 ns)
+   Window figures             FIGURE busy_from_ns 20560, FIGURE busy_to_ns 50560
+   Shift                      2,524 test clock cycles, 1.0 to 50,610.0 ns
 
 .. image:: ir_reports/func_VDD.png
    :width: 600
@@ -84,6 +88,10 @@ between the macro columns. The worst VDD node in shift lies under the buffer
 .. image:: ir_reports/func_VSS.png
    :width: 600
    :alt: VSS drop map of the functional workload
+
+.. image:: ir_reports/peak_VSS.png
+   :width: 600
+   :alt: VSS drop map of the peak window
 
 .. image:: ir_reports/shift_VDD.png
    :width: 600
@@ -96,40 +104,37 @@ between the macro columns. The worst VDD node in shift lies under the buffer
 The workloads
 -------------
 
-The functional workload is the bench's case ``workload``: one configuration
-packet of four passes with the interferer enabled, then six frames of both
-signals with noise. The case generator gives the desired signal a gain of 100
-at 20 degrees, the interferer 80 at 110 degrees and the noise a sigma of 16 on
-each rail. These are the workload levels for which the specification's
-constants were chosen, and 1.2% of the sample components reach full scale.
-The input runs at 80% duty without backpressure, and the results are taken at
-once. The window opens when the first frame has been stored and closes with
-the last status packet. All six frames in it ran four passes.
+The functional workload is the bench's case ``sustained``: one configuration
+packet of four passes with the interferer enabled, then six frames in which
+both signals have the reference gain of 100 (the desired signal at 20 degrees,
+the interferer at 110) with noise of sigma 16 on each rail. The input is
+offered at full duty, faster than the core takes it, so the input waits on
+the core and the core never waits: the status packets come 9,420 to 9,455
+core cycles apart, and the six frames fill 99.7% of the window. 3.3% of the
+sample components reach full scale. The window opens when the first frame has
+been stored and closes with the last status packet.
 
-The input, not the core, sets the pace. A frame of 3,072 beats at 80% duty
-takes about 77 us to arrive, while its four passes take 9,420 to 9,455
-cycles (67.3 to 67.5 us), so the core decodes for 89.1% of the window. A trial with
-the window on the decoding of frame 2 alone (231,900 to 299,150 ns, a copy of
-the main configuration in the build folder, not kept) gave 85.80 mW and a
-worst drop of 0.415% on VDD and 0.544% on VSS, which is 0.68% at 1.25 times
-that power.
+The peak window is the desired detection of the second pass of frame 2, the
+phase of the highest mean power in the power sampling record.
 
 The shift workload is the bench's case ``shift``. The bench stops the test
 clocks, raises ``test_mode`` and ``scan_en``, restarts the four test clocks
 (rising 5 ns apart in a 20 ns period) and drives random data into all eight
-chains for 1,500 cycles. The window spans exactly this shifting. The run
-then decodes the case ``nointerferer`` after the window, so the bench log
-names that case.
+chains for 2,524 cycles. The window opens at shift 1,024, when the longest
+chain holds random data from end to end, and spans the last 1,500 shifts.
 
-The chains are 1,023 and 1,024 flip-flops long and start from the activity
-run's start state, so random data fills them only after 1,024 of the 1,500
-cycles. Averaged over the window, about two thirds of the flip-flop
-cycles shift random data. A trial with the window on the last 474 cycles
-(20,600 to 30,080 ns, a copy of the shift variant's configuration in the
-build folder, not kept) gave 58.08 mW, 24% more than the window of record,
-and a worst drop of 0.303% on VDD and 0.325% on VSS, which is 0.41% at 1.25
-times that power. ``make ir-reports`` refuses that trial's output, because
-its window is not the bench's figures.
+Before the release
+------------------
+
+The closure run of 6c83ca4 judged the earlier workloads. Its functional run
+was the case ``workload`` at 80% duty, whose interferer had a gain of 80 and
+whose core decoded for 89.1% of the window (79.05 mW, worst drop 0.527%, or
+0.659% at 1.25 times). Its shift window began with the first shift, so about a
+third of the flip-flop cycles held the start state (46.81 mW, 0.2845%). Two
+trials on that run's output, not kept, showed what the windows hid: the
+decoding of frame 2 alone gave 85.80 mW and 0.544% on VSS, and the last 474
+shifts gave 58.08 mW and 0.325%. The bench cases were changed to the present
+ones on these findings.
 
 Bad-input test
 --------------
@@ -154,5 +159,6 @@ What was not checked
 The drop is static, at the typical corner, with the supply taps as ideal
 sources. Dynamic drop, current density and electromigration were not
 analysed, although ``ir/NET.current.csv`` holds the current of each segment.
-The macros appear only at their supply pins. The power leaves glitches out,
-because the activity comes from a run without cell delays.
+The macros appear only at their supply pins. The sign-off power leaves glitches out,
+because the activity comes from a run without cell delays; the glitch record
+estimates them.
