@@ -629,22 +629,23 @@ two, for 94 and 128 flip-flops. The three lockup latches and the 23 SRAM clock
 pins have no gate. The two lanes hold almost half of the flip-flops and run
 ungated.
 
-The power check of the same run gives the split below, for the workload
-``case=workload,duty=80,nostall`` in functional mode at ``typ_1p20V_25C``
-with extracted parasitics.
+The power check of the release run (``make signoff`` at 21ed8b6, the release
+run record) gives the split below, for the sustained workload
+``case=sustained,duty=100`` in functional mode at ``typ_1p20V_25C`` with
+extracted parasitics. The layout and netlist are those of the run above.
 
 ===========================  =====  =======
 Group                        mW     Share
 ===========================  =====  =======
-Clock network                13.00  16.4%
-Registers (sequential)       37.26  47.1%
-Combinational logic          13.11  16.6%
-Macros                       15.67  19.8%
+Clock network                13.10  15.4%
+Registers (sequential)       38.54  45.3%
+Combinational logic          14.63  17.2%
+Macros                       18.80  22.1%
 Pads                         0      0%
-Total                        79.05  100%
+Total                        85.07  100%
 ===========================  =====  =======
 
-Internal power is 57.39 mW, switching power 21.64 mW and leakage 0.015 mW.
+Internal power is 61.93 mW, switching power 23.13 mW and leakage 0.015 mW.
 Note what the report does not separate:
 
 - The clock gates, group multiplexers, clock buffers and clock delay cells all
@@ -656,8 +657,9 @@ Note what the report does not separate:
   not per group, and no group is split by unit.
 - Hold cells and scan logic are part of the combinational logic.
 
-Glitch power is left out, because the activity comes from a simulation without
-cell delays. ``make clock-gating-test`` shows that the count stops on a removed,
+Glitch power is left out of this split, because the activity comes from a
+simulation without cell delays (see Activity windows for its estimate).
+``make clock-gating-test`` shows that the count stops on a removed,
 unknown or bypassed gate, on a group multiplexer with another select and on a
 cut or missing netlist, and that the power split stops on a report without its
 groups, without a power check or with a failed one.
@@ -795,11 +797,11 @@ stretch with the highest power, which the workload average hides. The stretch
 is found by the method of the paper "Cluster-based statistical sampling for
 system power estimation" (Section 3, mix-and-stratify).
 
-``make power-sampling`` runs the workload (``case=workload,duty=80,nostall``)
+``make power-sampling`` runs the workload (``case=sustained,duty=100``)
 on the RTL and counts the bit toggles of 37 units in every core cycle. The
 zero-delay power of a unit in a cycle is its power in the main sign-off
 report (the sum of its instances) times its toggles in that cycle over its
-mean toggles per cycle in the sign-off's activity window. The 26.10 mW outside
+mean toggles per cycle in the sign-off's activity window. The 27.72 mW outside
 the units (clock trees, the group multiplexers and top-level cells) is taken
 as constant. Like units form one cluster:
 
@@ -820,39 +822,41 @@ idle. For each phase and cluster, the cycle-module units are scaled by the
 cluster's module count, sorted by their zero-delay power, cut into 30 equal
 strata and sampled one per stratum. The bound is 2.576 standard errors (99%
 confidence), with the variance taken from neighbouring strata in pairs. The
-model's mean over the bench's busy window is 79.30 mW, 0.32% above the main
-sign-off run's 79.05 mW, and the script fails if the two differ by more than
-2%. The figures below come from ``make power-sampling`` on the frozen RTL, with
-the sign-off report of ``make signoff`` at 6c83ca4 (the closure run).
+model's mean over the bench's busy window is 85.07 mW, equal to the main
+sign-off run's 85.07 mW within 0.01%, and the script fails if the two differ
+by more than 2%. The figures below come from ``make power-sampling`` on the
+frozen RTL, with the sign-off report of ``make signoff`` at the release
+commit 21ed8b6 (the release run record).
 
 ====================  ======  ==========  =========  ======  =============
 Phase                 Cycles  Full log    Sampled    Bound   Units drawn
 ====================  ======  ==========  =========  ======  =============
-Interferer detection  21,633  84.18 mW    84.21 mW   1.92    330
-Desired detection     22,210  91.63 mW    91.76 mW   1.74    330
-Decoding              12,720  72.09 mW    72.56 mW   0.82    330
-Output                216     52.81 mW    52.43 mW   0.34    330
-Idle                  6,367   35.01 mW    35.31 mW   1.77    330
+Interferer detection  21,633  85.33 mW    86.17 mW   4.60    330
+Desired detection     22,210  91.15 mW    91.29 mW   1.69    330
+Decoding              12,720  74.23 mW    74.70 mW   0.94    330
+Output                36      53.21 mW    52.72 mW   0.40    330
+Idle                  107     68.42 mW    68.38 mW   0.83    330
 ====================  ======  ==========  =========  ======  =============
 
-The output estimate lies 0.38 mW from the full log, outside its bound, because
-its 216 cycles give strata of fewer than two units in the small clusters. For
-comparison, simple random sampling of whole cycles would need 85 cycles for
-the desired detection at 5% error and 99% confidence.
+The output estimate lies 0.50 mW from the full log, outside its bound, because
+its 36 cycles give strata of fewer than two units in the small clusters. In
+the sustained workload the core never waits, so output and idle cycles are
+few. For comparison, simple random sampling of whole cycles would need 82
+cycles for the desired detection at 5% error and 99% confidence.
 
 The desired detection is the highest phase. Both lanes detect in it, as in the
 interferer detection, but with the interferer cancelled and both gains
-applied. Its hottest stretches are those of passes 2 to 4, at 91.6 to
-94.2 mW, and the bench marks the desired detection of pass 2 of frame 2 with
-``FIGURE peak_from_ns`` and ``peak_to_ns`` (930 cycles, 94.41 mW in the
-model, of which the lanes take 47.89 mW). The configuration variant
-``signoff/organza_icr_peak.toml`` signs off power and drop over that window.
-Its run on the closure layout gave 92.39 mW and a drop of 0.581% on VSS
-(0.451% on VDD), against 1.6% (the power sampling record), and ``make
-signoff`` runs it as the own step ``signoff_peak``.
+applied. Its stretches of passes 2 to 4 lie at 90.6 to 94.1 mW, and the bench
+marks the desired detection of pass 2 of frame 2 with ``FIGURE peak_from_ns``
+and ``peak_to_ns`` (934 cycles, 93.36 mW in the model). The configuration
+variant ``signoff/organza_icr_peak.toml`` signs off power and drop over that
+window. In the release run it gave 92.34 mW and a drop of 0.580% on VSS
+(0.450% on VDD), against 1.6%, and ``make signoff`` runs it as the own step
+``signoff_peak``. The power sampling record gives the same method's figures
+on the closure run's earlier workload.
 
-The shift variant's window spans the whole shifting of random data, which is
-one phase of uniform activity. Its per-cycle activity was not logged,
+The shift variant's window spans the last 1,500 shifts of random data, once
+the chains are full, which is one phase of uniform activity. Its per-cycle activity was not logged,
 because the scan chains exist only in the netlist, so it is not shown that no
 shorter stretch of it is higher.
 
