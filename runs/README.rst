@@ -172,3 +172,13 @@ moved and the power rose from 79.05 to 85.07 mW.
      - 0
      - 964,415
      - 57,004
+   * - Release 1.0 (release.rst)
+     - 21ed8b6
+     - GDS and sign-off, SIGNOFF PASS, --release PASS
+     - +0.601 (capture and shift +0.538)
+     - 0
+     - +0.069 (fast corner)
+     - 980 / 613 (adjusted capacity)
+     - 0
+     - 964,415
+     - 57,004
