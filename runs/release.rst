@@ -7,7 +7,10 @@ side by side. In the first, ``make signoff`` ran end to end. In the second,
 --release`` judged it. Both checkouts built the same final DEF, netlist and
 GDS, byte for byte equal to those of the closure run of 6c83ca4
 (``25614c6d...``, ``966b0fa3...``, ``a46d4d30...``). The RTL is the frozen RTL
-of 39afd6d.
+of 39afd6d. The commits after 21ed8b6 add the glitch measurement and make the
+IR report count a status packet of its window's last nanosecond; the IR
+figures below were written again with that count from this run's sign-off
+output.
 
 What changed since the closure run
 ----------------------------------
