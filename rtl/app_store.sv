@@ -212,28 +212,38 @@ module app_store #(
     end
   end
 
+  // Hold the checks until a clock edge has seen the reset. A reset that is
+  // low from time zero has no falling edge, so in simulation the registers
+  // take their reset values only at that clock edge.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // No macro port takes two requests in one cycle. A lane write counts from
   // the cycle it drives the port's address, whether or not it waits.
   for (genvar i = 0; i < MACROS; i++) begin : g_port_check
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       $onehot0({decoder_read, word_read, lane_read_select[i]}));
 
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       $onehot0({decoder_write, lane_write_select[i]}));
 
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       !(read_enable[i] && write_enable[i] && (read_address[i] == write_address[i])));
   end
 
   // A held write must leave before the lane sends another
   for (genvar lane = 0; lane < LANES; lane++) begin : g_hold_check
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       !(held_valid[lane] && !write_issue[lane] && request_valid[lane]));
   end
 
   // Lane writes land a cycle or two after the lane sends them. Every one must
   // have landed before the decoder or the output unit touches the store.
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !((|lane_write) && (decoder_read || decoder_write || word_read)));
 
 endmodule

@@ -703,8 +703,18 @@ module detector_lane #(
   assign window_accesses = 3'(forward_write) + 3'(backward_read) + 3'(saved_read) + 3'(saved_write) + 3'(handoff_store);
   assign branch_expected = running & (((slot == SLOT_FIRST) & (cycle >= 6'd27)) | forward_step);
 
+  // Hold the checks until a clock edge has seen the reset. A reset that is
+  // low from time zero has no falling edge, so in simulation the registers
+  // take their reset values only at that clock edge.
+  logic reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       window_one_access: assert (window_accesses <= 3'd1);
       drained_at_finish: assert (!finish || (x_idle && !out_valid));
       branch_on_time: assert (!running || branch_valid == branch_expected);

@@ -260,9 +260,19 @@ module extrinsic_port (
 
   assign idle = request_free & ~pending_valid & (collected_mask == 6'd0) & (reads_owed == 2'd0);
 
+  // Hold the checks until a clock edge has seen the reset. A reset that is
+  // low from time zero has no falling edge, so in simulation the registers
+  // take their reset values only at that clock edge.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // Neither the pending word nor the owed reads overflow, and the port alternates
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       port_alternates: assert (!(x_ready && x_granted));
       moves_after_prefill: assert (!(move && (prefill_pending || prefill_move)));
       pending_overflow: assert (!(push && pending_valid && !issue_write));

@@ -35,6 +35,16 @@ module frame_store (
     end
   end
 
+  // Hold the checks until a clock edge has seen the reset. A reset that is
+  // low from time zero has no falling edge, so in simulation the registers
+  // take their reset values only at that clock edge.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // Macro m holds words 256 (m mod 3) to 256 (m mod 3) + 255 of bank m div 3
   for (genvar macro_index = 0; macro_index < 6; macro_index++) begin : gen_macro
     localparam logic       BANK = 1'(macro_index / 3);
@@ -97,8 +107,10 @@ module frame_store (
     end
 
     always_ff @(posedge clk) begin
-      assert (!(lane_hit[0][macro_index] && lane_hit[1][macro_index]));
-      assert (!(fill_hit && (lane_hit[0][macro_index] || lane_hit[1][macro_index])));
+      if (rst_n && reset_seen) begin
+        assert (!(lane_hit[0][macro_index] && lane_hit[1][macro_index]));
+        assert (!(fill_hit && (lane_hit[0][macro_index] || lane_hit[1][macro_index])));
+      end
     end
   end
 

@@ -384,8 +384,18 @@ module gain_estimator #(
     end
   end
 
+  // Hold the checks until a clock edge has seen the reset. A reset that is
+  // low from time zero has no falling edge, so in simulation the registers
+  // take their reset values only at that clock edge.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // The real part's square ends within the imaginary division
-  square_idle_at_write : assert property (@(posedge clk) disable iff (!rst_n)
+  square_idle_at_write : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     state == WRITE |-> !square_busy);
 
 endmodule

@@ -440,22 +440,32 @@ module ldpc_decoder #(
     end
   end
 
+  // Hold the checks until a clock edge has seen the reset. A reset that is
+  // low from time zero has no falling edge, so in simulation the registers
+  // take their reset values only at that clock edge.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // A start while running is ignored, so the sequencer must never send one
-  assert property (@(posedge clk) disable iff (!rst_n) !(start && running));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(start && running));
 
   // A run ends with every word written back and the pipeline empty
-  assert property (@(posedge clk) disable iff (!rst_n) done |-> (pending == '0) && (valid == '0) && !write_valid && !decoder_write);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) done |-> (pending == '0) && (valid == '0) && !write_valid && !decoder_write);
 
   // Every write-back goes to the word read WRITE_DELAY cycles earlier, and no
   // read of that word reaches the macro in between or in the same cycle
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     decoder_write |-> $past(decoder_read, WRITE_DELAY) && ($past(decoder_read_address, WRITE_DELAY) == decoder_write_address));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(decoder_write && decoder_read && (decoder_read_address == decoder_write_address)));
 
   for (genvar k = 1; k < WRITE_DELAY; k++) begin : g_no_stale_read
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       decoder_write |-> !($past(decoder_read, k) && ($past(decoder_read_address, k) == decoder_write_address)));
   end
 

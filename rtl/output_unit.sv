@@ -176,8 +176,19 @@ module output_unit (
     end
   end
 
+  // Hold the checks until a clock edge has seen the reset. A reset that is
+  // low from time zero has no falling edge, so in simulation the registers
+  // take their reset values only at that clock edge.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
-    assert (!(start && busy));
+    if (rst_n && reset_seen)
+      assert (!(start && busy));
   end
 
 endmodule

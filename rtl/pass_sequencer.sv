@@ -354,9 +354,19 @@ module pass_sequencer #(
   // Every decoder start runs both iterations of a pass, the first from zero messages
   assign decoder_first_iteration_zero = 1'b1;
 
+  // Hold the checks until a clock edge has seen the reset. A reset that is
+  // low from time zero has no falling edge, so in simulation the registers
+  // take their reset values only at that clock edge.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // Keep the payload read-out apart from the lanes and the decoder. The decoder
   // needs no check of its own because every pass runs a desired detection first.
-  a_posteriori_turns : assert property (@(posedge clk) disable iff (!rst_n)
+  a_posteriori_turns : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (lane_start && (lane_kind || lane_cancel)) || decoder_start |-> !payload_pending);
 
 endmodule
