@@ -22,6 +22,7 @@ module organza_icr_tb;
 
   localparam int FRAME_BEATS = 3072;
   localparam int RESET_CYCLES = 10;
+  localparam realtime POWER_ON_RESET_NS = 1.0;
   localparam int READY_RISE_CYCLES = 8;
 
   // Assert a reset 9 ns before a sample edge, away from every clock edge
@@ -63,15 +64,16 @@ module organza_icr_tb;
   // Wait longer than one frame's decoding for words that should never come
   localparam int DRAIN_CYCLES = FRAME_CYCLE_LIMIT + 2000;
 
-  // Clocks and resets
+  // Clocks and resets. The resets are unknown until the first drive, as on a
+  // tester after power-up.
   logic core_clk = 1'b0;
   logic sample_clk = 1'b0;
   logic test_clk0 = 1'b0;
   logic test_clk1 = 1'b0;
   logic test_clk2 = 1'b0;
   logic test_clk3 = 1'b0;
-  logic core_rst_n = 1'b1;
-  logic sample_rst_n = 1'b1;
+  logic core_rst_n = 1'bx;
+  logic sample_rst_n = 1'bx;
 
   // Sample stream
   logic [15:0] s_axis_tdata = '0;
@@ -366,7 +368,9 @@ module organza_icr_tb;
   // returns just after the edge where the resets are released.
   task automatic hold_reset(input bit core, input bit sample, input int next);
     string kind;
+    bit power_on;
     kind = core && sample ? "full" : core ? "core" : "sample";
+    power_on = !reset_started;
     $display("%0s reset at %0.1f ns after %0d packets", kind, $realtime, packets_in);
     if (core) begin
       core_rst_n = 1'b0;
@@ -377,9 +381,13 @@ module organza_icr_tb;
     reset_started = 1'b1;
     progress++;
 
+    // Judge the power-on reset from its second sample edge. A register whose
+    // reset is low from time zero sees no falling edge in simulation and takes
+    // its reset value only at its first clock edge, which silicon does at once.
+    // The falling-edge check below still covers the first cycle.
     for (int cycle = 1; cycle <= RESET_CYCLES + 1; cycle++) begin
       @(posedge sample_clk);
-      if (s_axis_tready && (sample || cycle > CORE_ACK_CYCLES))
+      if (s_axis_tready && (sample || cycle > CORE_ACK_CYCLES) && !(power_on && cycle == 1))
         fail($sformatf("s_axis_tready high in sample cycle %0d of a reset", cycle));
       if (core && cycle == CORE_SETTLE_CYCLES) begin
         core_reset_settled = 1'b1;
@@ -423,9 +431,14 @@ module organza_icr_tb;
 
   initial begin
     go_idle();
-    #1.0;
-    if (shift_cycles > 0)
+    #(POWER_ON_RESET_NS);
+
+    // Hold both resets off while the chains shift
+    if (shift_cycles > 0) begin
+      core_rst_n = 1'b1;
+      sample_rst_n = 1'b1;
       shift_random(shift_cycles);
+    end
     hold_reset(1'b1, 1'b1, 1);
 
     forever begin
