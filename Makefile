@@ -44,6 +44,7 @@ help:
 	@echo "make equivalence-final-test show that the final equivalence step fails on a changed gate"
 	@echo "make early-signoff        sign-off of the constraints and taps on the stitched layout"
 	@echo "make test                 every check that continuous integration runs"
+	@echo "make bench-random-start   every bench run from 40 random starts"
 	@echo "make function-signoff     sign-off of the lock, design, bench, coverage and mutants"
 	@echo "make margins              worst slack of each path class, clock insertion and slew, from the sign-off run"
 	@echo "make handoff              LEF, Liberty, SPEF, SDC, GDS and netlist in $(BUILD)/$(TOP)/handoff"
@@ -177,6 +178,13 @@ $(PICTURE): $(LAYOUT_DIR)/5_detail_place.odb flow/picture.tcl
 # Project checks, as continuous integration runs them
 test:
 	$(PYTHON) tests/run_checks.py
+
+# Every bench run from random register and memory contents, one start per seed
+BENCH_RANDOM_SEEDS ?= 40
+.PHONY: bench-random-start
+bench-random-start:
+	$(PYTHON) tests/run_bench_assertions.py --build $(BUILD)/bench_random_start --random-start \
+	  --seeds $(BENCH_RANDOM_SEEDS)
 
 # Sign-off of the lock, the design description, the bench and the mutants
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
