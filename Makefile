@@ -45,6 +45,7 @@ help:
 	@echo "make early-signoff        sign-off of the constraints and taps on the stitched layout"
 	@echo "make test                 every check that continuous integration runs"
 	@echo "make bench-random-start   every bench run from 40 random starts"
+	@echo "make assertion-fire-test  show that each RTL assertion fires on bad values after reset"
 	@echo "make function-signoff     sign-off of the lock, design, bench, coverage and mutants"
 	@echo "make margins              worst slack of each path class, clock insertion and slew, from the sign-off run"
 	@echo "make handoff              LEF, Liberty, SPEF, SDC, GDS and netlist in $(BUILD)/$(TOP)/handoff"
@@ -185,6 +186,11 @@ BENCH_RANDOM_SEEDS ?= 40
 bench-random-start:
 	$(PYTHON) tests/run_bench_assertions.py --build $(BUILD)/bench_random_start --random-start \
 	  --seeds $(BENCH_RANDOM_SEEDS)
+
+# Each RTL assertion forced to fail once after reset
+.PHONY: assertion-fire-test
+assertion-fire-test:
+	$(PYTHON) tests/assertions/fire_test.py --build $(BUILD)/assertion_fire
 
 # Sign-off of the lock, the design description, the bench and the mutants
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
