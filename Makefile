@@ -48,6 +48,8 @@ help:
 	@echo "make assertion-fire-test  show that each RTL assertion fires on bad values after reset"
 	@echo "make function-signoff     sign-off of the lock, design, bench, coverage and mutants"
 	@echo "make margins              worst slack of each path class, clock insertion and slew, from the sign-off run"
+	@echo "make scan-enable-settling settling of scan_en and test_mode at every pin they reach, slow corner"
+	@echo "make scan-enable-settling-test show that the settling check fails with its limit cut to 0.5 ns"
 	@echo "make handoff              LEF, Liberty, SPEF, SDC, GDS and netlist in $(BUILD)/$(TOP)/handoff"
 	@echo "make hold-classes         hold cells of the final layout by the endpoints they feed"
 	@echo "make clock-gating         clock-gated share of the registers and the sign-off power split"
@@ -248,6 +250,21 @@ own-test: $(LAYOUT_DIR)/5_detail_place.odb $(SYNTH_NETLIST)
 	$(PYTHON) signoff/own/layout_targets_test.py --exe $(OPENROAD_EXE) --floorplan $(LAYOUT_DIR)/1_floorplan.def \
 	  --placed $(LAYOUT_DIR)/placed.def --work $(OWN_DIR)/layout_test
 	$(PYTHON) signoff/own/run_signoff_test.py --work $(OWN_DIR)/runner_test --taps $(LAYOUT_DIR)/power_taps.toml
+
+# Settling of scan_en and test_mode at the slow corner, from the sign-off
+# run's parasitics, and its test with the limit cut to 0.5 ns
+SETTLING_DEF ?= $(FINAL_DEF)
+SETTLING_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
+SETTLING_REPORT ?= $(OWN_DIR)/scan_enable_settling.rpt
+SETTLING_INPUTS = --exe $(OPENROAD_EXE) --def $(SETTLING_DEF) \
+  --spef $(SETTLING_SIGNOFF)/parasitics/slow_1p08V_125C.spef --liberty-copies $(SETTLING_SIGNOFF)/liberty
+.PHONY: scan-enable-settling scan-enable-settling-test
+
+scan-enable-settling:
+	$(PYTHON) signoff/own/scan_enable_settling.py $(SETTLING_INPUTS) --out $(SETTLING_REPORT)
+
+scan-enable-settling-test:
+	$(PYTHON) signoff/own/scan_enable_settling_test.py $(SETTLING_INPUTS) --work $(OWN_DIR)/settling_test
 
 include flow/handoff.mk
 include flow/glitch.mk
