@@ -218,7 +218,7 @@ signoff: $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NETLIST) handoff
 	  --floorplan-def $(LAYOUT_DIR)/1_floorplan.def --final-def $(FINAL_DEF) --final-netlist $(FINAL_NETLIST) \
 	  --taps $(LAYOUT_DIR)/power_taps.toml --scan-sim "$(MAKE) scan-sim SCAN_NETLIST=$(FINAL_NETLIST)" \
 	  --scan-sim-timed "$(MAKE) scan-sim-timed CORNER=fast && $(MAKE) scan-sim-timed CORNER=slow" \
-	  --equivalence "$(call final_equivalence,$(FINAL_NETLIST),final)"
+	  --equivalence "$(call final_equivalence,$(FINAL_NETLIST),final)" --settling-report $(SETTLING_REPORT)
 	$(MAKE) margins
 	$(MAKE) ir-reports
 	$(MAKE) handoff-package

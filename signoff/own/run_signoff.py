@@ -16,8 +16,8 @@ ROOT = HERE.parents[1]
 PENDING = ROOT / "signoff" / "pending"
 
 STEPS = ("signoff", "signoff_shift", "signoff_peak", "power_taps", "four_state_rtl", "four_state_final", "dump_floorplan",
-         "dump_final", "utilization", "group_skew", "hold_area", "sram_clock", "scan_sim", "scan_sim_timed",
-         "equivalence_final")
+         "dump_final", "utilization", "group_skew", "hold_area", "sram_clock", "scan_enable_settling", "scan_sim",
+         "scan_sim_timed", "equivalence_final")
 
 
 def own_rows():
@@ -42,7 +42,8 @@ def run(step, command, log_dir):
         for line in process.stdout:
             stream.write(line)
             lines.append(line.rstrip("\n"))
-            if re.match(r"(own |four-state|scan|timed scan|equivalence|SIGNOFF|FAIL|ERROR|PASS|OPEN|dump:)", line):
+            if re.match(r"(own |four-state|scan|timed scan|equivalence|settling|SIGNOFF|FAIL|ERROR|PASS|OPEN|dump:)",
+                        line):
                 print(f"  {line.rstrip()}", flush=True)
         status = process.wait()
     return status, lines
@@ -106,6 +107,7 @@ def main():
     parser.add_argument("--scan-sim-timed", default="",
                         help="command of the scan simulation of the final netlist with routed delays")
     parser.add_argument("--equivalence", default="", help="command of the equivalence proof of the final netlist")
+    parser.add_argument("--settling-report", help="report of the scan enable settling step; default in --work")
     parser.add_argument("--steps", nargs="*", choices=STEPS, default=list(STEPS), help="run only these steps")
     args = parser.parse_args()
 
@@ -161,6 +163,10 @@ def main():
                             "--final", work / "final.dump"], "own ")
         elif step in ("group_skew", "hold_area", "sram_clock"):
             own_step(step, [HERE / "layout_targets.py", step.replace("_", "-"), work / "final.dump"], "own ")
+        elif step == "scan_enable_settling":
+            own_step(step, [HERE / "scan_enable_settling.py", "--exe", args.layout_exe, "--def", args.final_def,
+                            "--spef", spef, "--liberty-copies", main_out / "liberty",
+                            "--out", args.settling_report or work / "scan_enable_settling.rpt"], "own ")
         elif step == "scan_sim":
             if not args.scan_sim:
                 record(step, False, "no scan simulation command given (--scan-sim)")
