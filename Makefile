@@ -238,11 +238,11 @@ equivalence-final-test: $(FINAL_NETLIST)
 MARGINS_SOURCE ?= $(BUILD)/signoff/$(TOP)
 .PHONY: margins margins-test
 margins:
-	$(PYTHON) flow/margins.py $(MARGINS_SOURCE) > $(BUILD)/signoff/margins.txt
+	$(PYTHON) flow/margins.py $(MARGINS_SOURCE) --settling $(SETTLING_REPORT) > $(BUILD)/signoff/margins.txt
 	@echo "margins: $(BUILD)/signoff/margins.txt"
 
 margins-test:
-	$(PYTHON) flow/margins_test.py $(MARGINS_SOURCE)
+	$(PYTHON) flow/margins_test.py $(MARGINS_SOURCE) $(SETTLING_REPORT)
 
 # Bad-input tests of the own checks
 own-test: $(LAYOUT_DIR)/5_detail_place.odb $(SYNTH_NETLIST)

@@ -129,10 +129,45 @@ def clock_summary(table, groups):
     return by_clock
 
 
+def read_settling(path):
+    """Limit, edge rows and verdict of the scan enable settling report"""
+    if not path.is_file():
+        fail(f"no settling report {path}")
+    limit = None
+    edges = []
+    verdict = None
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        fields = line.split("\t")
+        try:
+            if fields[0] == "limit" and len(fields) == 2:
+                limit = float(fields[1])
+            elif fields[0] == "edge" and len(fields) == 16:
+                edges.append((fields[1], fields[2], int(fields[3]), int(fields[4]), fields[5], fields[6],
+                              float(fields[7]), float(fields[8]), float(fields[9]), fields[13], float(fields[14])))
+            elif fields[0] == "verdict" and len(fields) == 3:
+                verdict = fields[1]
+        except ValueError:
+            fail(f"{path}:{number}: unparsed {fields[0]} row")
+    if limit is None or verdict is None or len(edges) != 4:
+        fail(f"{path}: no limit or verdict row, or {len(edges)} edge rows instead of 4")
+    return limit, edges, verdict
+
+
+def print_settling(path):
+    limit, edges, verdict = read_settling(path)
+    print(f"\nSettling of scan_en and test_mode, slow corner, late derate (limit {limit:.1f} ns, {verdict})")
+    print(f"{'port':10} {'edge':5} {'pins':>6} {'ends':>6} {'arrival':>8} {'slew':>6} {'settled':>8}  worst pin; "
+          "largest slew")
+    for port, edge, pins, endpoints, pin, pin_class, arrival, slew, settled, slow_pin, slow in edges:
+        print(f"{port:10} {edge:5} {pins:6d} {endpoints:6d} {arrival:8.3f} {slew:6.3f} {settled:8.3f}  "
+              f"{pin} ({pin_class}); {slow:.3f} at {slow_pin}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("signoff", type=Path, help="the sign-off command's output folder of the design")
     parser.add_argument("--top", type=int, default=1, help="paths shown per class")
+    parser.add_argument("--settling", type=Path, help="report of the scan enable settling step")
     args = parser.parse_args()
 
     timing = args.signoff / "timing"
@@ -184,6 +219,9 @@ def main():
             if not rows:
                 fail(f"{path}: no worst pin")
             print(f"{corner:16} {report:16} {' '.join(rows[0].split())}")
+
+    if args.settling:
+        print_settling(args.settling)
 
 
 if __name__ == "__main__":
