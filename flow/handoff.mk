@@ -57,10 +57,15 @@ $(HANDOFF_COPIES):
 	@mkdir -p $(@D)
 	cp $< $@
 
-# Chain description from the stitching's list, the final netlist and the test clocks
-$(HANDOFF_CHAINS_DOC): $(HANDOFF_DIR)/chains.txt $(HANDOFF_DIR)/final.v flow/constraints/test.tcl flow/handoff_chains.py
+# Chain description from the stitching's list, the final netlist and the test
+# clocks, with the settling of scan_en and test_mode once the sign-off has
+# written it. make signoff writes the description again before the package.
+HANDOFF_SETTLING := $(wildcard $(SETTLING_REPORT))
+$(HANDOFF_CHAINS_DOC): $(HANDOFF_DIR)/chains.txt $(HANDOFF_DIR)/final.v flow/constraints/test.tcl flow/handoff_chains.py \
+    $(HANDOFF_SETTLING)
 	$(PYTHON) flow/handoff_chains.py --chains $(HANDOFF_DIR)/chains.txt --netlist $(HANDOFF_DIR)/final.v \
-	  --constraints flow/constraints/test.tcl --top $(TOP) --out $@
+	  --constraints flow/constraints/test.tcl --top $(TOP) --out $@ \
+	  $(if $(HANDOFF_SETTLING),--settling $(HANDOFF_SETTLING) --layout $(FINAL_DEF))
 
 handoff: $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NETLIST) $(HANDOFF_LEF) $(HANDOFF_SDC) $(HANDOFF_SPEF) $(HANDOFF_LIBERTY) \
     $(HANDOFF_SHIFT_LIBERTY) $(HANDOFF_COPIES) $(HANDOFF_CHAINS_DOC)
