@@ -73,8 +73,18 @@ differs from the test constraints.
 
 ``scan_en`` may change only while all four test clocks are stopped low. Stop
 the clocks after the last shift edge, change ``scan_en``, wait at least 20 ns,
-and restart the clocks with test_clk0 first. No timing mode checks this change,
-so the tester program must keep to it.
+and restart the clocks with test_clk0 first. The same holds for a change of
+``test_mode``. No timing mode checks these changes, so the tester program must
+keep to them.
+
+The settling of both ports was timed on the final layout at the slow corner
+with the 5% late derate, from an edge at the block's pin driven by the
+constraints' driving cell (``make scan-enable-settling``). On the release
+layout ``scan_en`` settles at every pin it reaches within 8.49 ns and
+``test_mode`` within 5.63 ns. The delay of your own routing to the block's
+pins must therefore stay below 11.5 ns for ``scan_en`` and 14.3 ns for
+``test_mode``, or the wait must grow by the difference. These figures assume
+the edge that an ``sg13g2_buf_4`` gives at the pin.
 
 This protocol was simulated on the final netlist with the routed delays of
 the fast and the slow corner (``make scan-sim-timed``): a flush, loads of
@@ -95,9 +105,9 @@ What the block does not test
   functional ports.
 - The macros' own input and output paths are covered by capture only as far
   as the registers around them reach. No memory test pattern is provided.
-- The change of ``scan_en`` is not timed (see above). ``scan_en`` and
-  ``test_mode`` are constant in each test mode, so no model has arcs at
-  them.
+- The change of ``scan_en`` is timed only by the settling step on the flat
+  layout (see above). ``scan_en`` and ``test_mode`` are constant in each test
+  mode, so no model has arcs at them.
 
 Hand-off views
 --------------
@@ -315,8 +325,8 @@ closure build, the IR reports had not been built, and ``README.txt`` says
 
 What was not done: the abstract has not been compared with the GDS or run
 through DRC, and the top is not routed. Capture is compared through the
-shift models rather than a model of its own, and the change of ``scan_en``
-is not timed.
+shift models rather than a model of its own, and the top does not time the
+change of ``scan_en`` (the settling step does, on the flat layout).
 The final DEF stays in ``build/organza_icr/layout/final.def`` and is not
 copied into the folder.
 

@@ -551,10 +551,20 @@ Clock gates are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with
 tester stops the clocks after the last shift edge (test_clk3 at 15 ns), changes
 ``scan_en``, waits at least 20 ns for it to settle at every flip-flop and clock
 gate, and then restarts the clocks with test_clk0 first. The same holds for the
-change back from capture to shift. Neither timing mode relates ``scan_en`` to a
-test clock, so this rule, not timing analysis, covers the change. The chain
-description lists it, and the scan simulation of the final netlist runs a full
-load, capture and unload with it.
+change back from capture to shift, and for a change of ``test_mode``. Every
+timing mode holds both ports constant, so none relates them to a test clock.
+The own sign-off step ``scan_enable_settling`` times the change instead, on
+the final layout at the slow corner with the sign-off run's parasitics and the
+5% late derate, with both ports free. A pin counts as settled at its late
+arrival plus its slew, and the step fails above 20 ns. On the release layout of
+21ed8b6, with the parasitics of the release sign-off run (``make
+scan-enable-settling``, run record Settling of scan_en and test_mode),
+``scan_en`` settles at all 9,759 input pins it reaches within 8.49 ns, last at
+the scan multiplexer select of ``u_frame_store.gen_macro[0].read_value[4]``
+(8.11 ns arrival, 0.37 ns slew), and ``test_mode`` at all 19,521 within
+5.63 ns, last at a register reset in ``u_decoder`` (5.32 ns, 0.31 ns). The
+chain description lists the rule and these figures, and the scan simulation of
+the final netlist runs a full load, capture and unload with it.
 
 The same load, capture and unload also runs on the final netlist with the
 routed delays of one corner (``make scan-sim-timed``), at the fast corner
