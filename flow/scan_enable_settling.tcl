@@ -62,8 +62,8 @@ if {[ord::get_db_block] eq "NULL"} {
 # Read the sign-off run's slow-corner parasitics
 read_spef $spef_path
 
-# Apply the shared derates, port drive and load
-# Only these lines are taken, because the rest of the shared constraints
+# Apply the common derates, port drive and load
+# Only these lines are taken, because the rest of the common constraints
 # needs the modes' clocks. With no case analysis both ports stay free.
 set applied 0
 set stream [open $constraints_path]

@@ -23,8 +23,9 @@ folder) and RELEASE_SIGNOFF (its sign-off output folder)::
    make scan-enable-settling SETTLING_DEF=RELEASE_BUILD/organza_icr/layout/final.def \
      SETTLING_SIGNOFF=RELEASE_SIGNOFF/organza_icr
 
-The step took 3 to 4 s. The derates (late 1.05, early 0.95), the driving cell
-``sg13g2_buf_4`` and the 0.020 pF port load came from the shared constraints.
+The step took 3 to 4 s. The derates (late 1.05, early 0.95), the driving
+cell ``sg13g2_buf_4`` and the 0.020 pF port load came from the constraints of
+every mode.
 The layout tool printed::
 
    settling: 6 lines applied from flow/constraints/common.tcl

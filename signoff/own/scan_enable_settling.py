@@ -226,7 +226,7 @@ def main():
     parser.add_argument("--spef", default="build/signoff/organza_icr/parasitics/slow_1p08V_125C.spef",
                         help="the sign-off run's slow-corner parasitics")
     parser.add_argument("--liberty-copies", help="the sign-off run's folder of corrected Liberty copies")
-    parser.add_argument("--constraints", help="shared constraints with the derates and port drive")
+    parser.add_argument("--constraints", help="constraints of every mode with the derates and port drive")
     parser.add_argument("--ports", nargs="*", help="ports to launch (default scan_en test_mode)")
     parser.add_argument("--limit", type=float, default=LIMIT_NS, help="settling limit in ns")
     parser.add_argument("--out", required=True, help="report; the table goes beside it")
