@@ -194,7 +194,7 @@ def main():
         note = ""
         if not passed and step in rows:
             note = f" [listed as open: {rows[step]}]"
-        print(f"  {'PASS' if passed else 'FAIL'}  {step:<17} {text}{note}")
+        print(f"  {'PASS' if passed else 'FAIL'}  {step:<20} {text}{note}")
     stale = [step for step in rows if step in results and results[step][0]]
     for step in stale:
         print(f"  the pending row own:{step} covers a step that passed: remove the row")
