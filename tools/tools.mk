@@ -24,6 +24,11 @@ SCAN_SIM_COMMAND ?= poppy sim -nospecify -f {files} --top {top} {plusargs}
 FOUR_STATE_SIM_COMMAND ?= poppy sim -nospecify -f {files} --top {top} --seed {seed} {plusargs}
 export FOUR_STATE_SIM_COMMAND
 
+# Programs of the four tools that the build and its sign-off call, for the
+# prerequisite check of make signoff
+TOOL_PROGRAMS = $(sort $(OPENROAD_EXE) gatesyn eqcheck $(foreach command,SCAN_SIM_COMMAND FOUR_STATE_SIM_COMMAND \
+  TIMED_SCAN_SIM_COMMAND,$(firstword $($(command)))))
+
 # Synthesis
 SYNTH_DIR ?= $(BUILD)/$(TOP)/synth
 SYNTH_NETLIST ?= $(SYNTH_DIR)/$(TOP).v
