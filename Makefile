@@ -211,9 +211,32 @@ FORCE:
 # Sign-off of the finished layout: the sign-off command, the shift variant's
 # power and drop, the own checks and the scan simulation
 OWN_DIR ?= $(BUILD)/$(TOP)/own
-.PHONY: signoff own-test
+.PHONY: signoff own-test signoff-prerequisites signoff-prerequisites-test
 
-signoff: $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NETLIST) handoff
+# Programs, Python modules and kit files that make signoff and its later
+# steps call, looked up before the layout and the sign-off start
+fast_view = $(PLATFORM_DIR)/lib/$(1)_fast_1p32V_m55C.lib|$(KIT_SRAM)/lib/$(1)_fast_1p32V_m55C.lib
+SIGNOFF_PROGRAMS = signoff klayout tclsh sha256sum $(TOOL_PROGRAMS)
+SIGNOFF_PYTHON_MODULES = $(PYTHON)=tomllib,numpy,matplotlib $(GDS_PYTHON)=klayout.db python3=json
+SIGNOFF_KIT_FILES = $(LIBERTY_FILES) $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach macro,$(SYNTH_MACROS),$(call fast_view,$(macro))) $(LEF_FILES) $(GDS_LEFS) $(GDS_LAYOUTS) \
+  $(PLATFORM_DIR)/sg13g2.map $(PLATFORM_DIR)/rcx_patterns.rules $(PLATFORM_DIR)/setRC.tcl \
+  $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/,sg13g2_stdcell.v sg13g2_udp.v) \
+  $(addprefix $(KIT_SRAM)/verilog/,RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(addsuffix .v,$(SYNTH_MACROS)))
+SIGNOFF_PREREQUISITES = --target "make signoff" --program $(SIGNOFF_PROGRAMS) --python $(SIGNOFF_PYTHON_MODULES) \
+  --file $(foreach file,$(SIGNOFF_KIT_FILES),'$(file)')
+
+signoff-prerequisites:
+	@$(PYTHON) flow/prerequisites.py $(SIGNOFF_PREREQUISITES)
+
+# The same check with the sign-off command off PATH, a Python without
+# matplotlib and a kit file missing
+signoff-prerequisites-test:
+	$(PYTHON) flow/prerequisites_test.py --work $(BUILD)/prerequisites_test --absent-program signoff \
+	  --absent-module matplotlib -- $(SIGNOFF_PREREQUISITES)
+
+signoff: signoff-prerequisites $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NETLIST) handoff
 	$(PYTHON) signoff/own/run_signoff.py --out $(BUILD)/signoff --work $(OWN_DIR) --layout-exe $(OPENROAD_EXE) \
 	  --floorplan-def $(LAYOUT_DIR)/1_floorplan.def --final-def $(FINAL_DEF) --final-netlist $(FINAL_NETLIST) \
 	  --taps $(LAYOUT_DIR)/power_taps.toml --scan-sim "$(MAKE) scan-sim SCAN_NETLIST=$(FINAL_NETLIST)" \
