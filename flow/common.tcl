@@ -48,6 +48,26 @@ proc dbu {value} {
   return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
+# Instance name without its bus escapes
+proc plain_name {name} {
+  return [string map [list {\[} {[} {\]} {]}] $name]
+}
+
+# Driver of a net: an instance output, else an input port
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [list inst $iterm]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return [list port $bterm]
+    }
+  }
+  return [list none {}]
+}
+
 # Macros as named in the floorplan (F0, X, A3 ...), from the settings' queries
 proc find_macro_groups {} {
   global macro_groups

@@ -1,6 +1,6 @@
 # Hold cells by class
 
-source flow/settings.tcl
+source flow/common.tcl
 
 proc hold_fail {message} {
   puts "HOLD FAIL: $message"
@@ -71,24 +71,6 @@ proc master_kind {master} {
   }
   dict set ::master_kinds $name $kind
   return $kind
-}
-
-proc plain_name {name} {
-  return [string map [list {\[} {[} {\]} {]}] $name]
-}
-
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [list inst $iterm]
-    }
-  }
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "INPUT"} {
-      return [list port $bterm]
-    }
-  }
-  return [list none {}]
 }
 
 # Scan group and clock tree of a clock pin: the test clock that reaches it in

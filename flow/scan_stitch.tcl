@@ -7,27 +7,9 @@ set block [ord::get_db_block]
 set scan_dir [expr {[info exists ::env(SCAN_DIR)] ? $::env(SCAN_DIR) : "[file dirname $layout_dir]/scan"}]
 file mkdir $scan_dir
 
-proc plain_name {name} {
-  return [string map [list {\[} {[} {\]} {]}] $name]
-}
-
 proc centre {inst} {
   set box [$inst getBBox]
   return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-}
-
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [list inst $iterm]
-    }
-  }
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "INPUT"} {
-      return [list port $bterm]
-    }
-  }
-  return [list none {}]
 }
 
 # Follow a net back through buffers, inverters, clock gates and clock
