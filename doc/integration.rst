@@ -120,8 +120,9 @@ only when the content of its inputs changes. ``make handoff-check-test``
 shows that the checks stop a folder with a missing pin, a missing supply pin,
 an empty or unreadable SDC, a fast model no faster than the slow one, a
 shift model whose ``scan_out[0]`` has no arc on a test clock, a missing file,
-and a package with a changed, unlisted or missing manifest
-entry. It runs after ``make handoff-package``.
+a package with a changed, unlisted or missing manifest entry, and a package
+whose manifest is intact but which lacks the peak variant's report or its rows
+in the summary. It runs after ``make handoff-package``.
 
 =============  ================================  =================================  ==============================================
 View           File in ``handoff/``              Written by                         Checked for
@@ -288,7 +289,8 @@ The rows are written to ``top/ports_CORNER.tsv``,
   that budgets only seven scan inputs
 - the gathering, with the sign-off output missing, its ``report.json``
   missing, a timing report missing, a verdict other than PASS or a report of
-  another GDS
+  another GDS, and with the peak variant's output missing, its drop check
+  failed or its report on another ``final.def``
 - the chain description, on a missing lockup latch, a renamed flip-flop or a
   moved test clock edge.
 
@@ -307,21 +309,39 @@ Path in ``handoff/``   Contents
 =====================  ============================================================
 ``doc/``               The specification, the interface document and these notes
 ``chains.rst``         The chain description
-``signoff/``           Both ``report.json`` files, ``summary.rst`` (verdicts, figures,
-                       DRC, LVS, antenna and timing items), the setup and hold reports
-                       of each mode and corner, the antenna report and the DRC
-                       marker databases
+``signoff/``           The ``report.json`` files of the main run and of the shift and
+                       peak variants, ``summary.rst`` (verdicts, power and drop of each
+                       run, figures, DRC, LVS, antenna and timing items, and the
+                       variants' power and IR items), the setup and hold reports of
+                       each mode and corner, the antenna report and the DRC marker
+                       databases
 ``top/``               The port comparison of each mode and corner
 ``ir/``                The IR reports, when they have been built
 ``README.txt``         Says whether the IR reports and comparisons are included
 =====================  ============================================================
 
-The gathering fails when the sign-off output of the main run or of the shift
-variant is missing, when the main run's verdict is not PASS, when the shift
-variant's power or IR check did not pass, or when the main run's report lists
-another ``final.gds`` than the package holds. In the package built from the
-closure build, the IR reports had not been built, and ``README.txt`` says
-``IR reports: not built``.
+The gathering fails when the sign-off output of the main run, the shift
+variant or the peak variant is missing, when the main run's verdict is not
+PASS, when a variant's power or IR check did not pass, when the main run's
+report lists another ``final.gds`` than the package holds, or when a variant's
+report lists another ``final.def`` than the main run's. The folder check also
+fails when a report is missing or when ``summary.rst`` lacks a run's verdict
+or its power and drop.
+
+Built from the release layout and the sign-off output of the release run
+(commit 21ed8b6), the package holds 65 files, the IR reports included, and
+``summary.rst`` gives these verdicts and figures:
+
+=====================  =======  ==========  ==============
+Run                    Verdict  Power (mW)  Worst drop (%)
+=====================  =======  ==========  ==============
+``organza_icr``        PASS     85.07       0.542
+``organza_icr_shift``  PARTIAL  58.13       0.326
+``organza_icr_peak``   PARTIAL  92.34       0.580
+=====================  =======  ==========  ==============
+
+The shift and peak variants run only the power and IR checks, so their
+verdict is PARTIAL.
 
 What was not done: the abstract has not been compared with the GDS or run
 through DRC, and the top is not routed. Capture is compared through the

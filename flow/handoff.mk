@@ -90,6 +90,7 @@ handoff-check-test: handoff-package
 .PHONY: handoff-top handoff-package handoff-package-test handoff-top-run handoff-top-once
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
 HANDOFF_SIGNOFF_SHIFT ?= $(BUILD)/signoff/$(TOP)_shift
+HANDOFF_SIGNOFF_PEAK ?= $(BUILD)/signoff/$(TOP)_peak
 HANDOFF_TOP_DIR := $(HANDOFF_DIR)/top
 HANDOFF_TOP_WORK := $(HANDOFF_DIR)/top_work
 HANDOFF_TAPS ?= $(LAYOUT_DIR)/power_taps.toml
@@ -134,7 +135,7 @@ endef
 
 handoff-package: handoff-top
 	$(PYTHON) flow/handoff_package.py --folder $(HANDOFF_DIR) --top $(TOP) --signoff $(HANDOFF_SIGNOFF) \
-	  --signoff-shift $(HANDOFF_SIGNOFF_SHIFT) --documents $(HANDOFF_DOCUMENTS)
+	  --signoff-shift $(HANDOFF_SIGNOFF_SHIFT) --signoff-peak $(HANDOFF_SIGNOFF_PEAK) --documents $(HANDOFF_DOCUMENTS)
 	tclsh flow/handoff_check.tcl $(HANDOFF_DIR) $(TOP) --package
 
 # The package's scripts on broken inputs
@@ -142,8 +143,8 @@ HANDOFF_TEST_DIR := $(HANDOFF_DIR)/package_test
 
 handoff-package-test: handoff-package
 	$(PYTHON) flow/handoff_package_test.py --folder $(HANDOFF_DIR) --top $(TOP) --work $(HANDOFF_TEST_DIR) \
-	  --signoff $(HANDOFF_SIGNOFF) --signoff-shift $(HANDOFF_SIGNOFF_SHIFT) --documents $(HANDOFF_DOCUMENTS) \
-	  --taps $(HANDOFF_TAPS) --top-command "$(MAKE) --no-print-directory handoff-top-run HANDOFF_RUN_CORNER=slow HANDOFF_RUN_MODEL={model} \
+	  --signoff $(HANDOFF_SIGNOFF) --signoff-shift $(HANDOFF_SIGNOFF_SHIFT) --signoff-peak $(HANDOFF_SIGNOFF_PEAK) \
+	  --documents $(HANDOFF_DOCUMENTS) --taps $(HANDOFF_TAPS) --top-command "$(MAKE) --no-print-directory handoff-top-run HANDOFF_RUN_CORNER=slow HANDOFF_RUN_MODEL={model} \
 	  HANDOFF_RUN_TAPS={taps} HANDOFF_RUN_OUT={out} HANDOFF_RUN_MODE={mode}"
 
 # One top session with a given model and taps, for the test

@@ -48,14 +48,35 @@ proc group_text {text start} {
 
 # Check the package's own files and every line of its manifest
 proc check_package {folder top} {
-  set required [list README.txt chains.rst signoff/summary.rst signoff/$top.report.json \
-    signoff/${top}_shift.report.json doc/specification.rst top/ports_slow.tsv top/ports_fast.tsv \
-    top/ports_shift_slow.tsv top/ports_shift_fast.tsv top/ports_capture_slow.tsv top/ports_capture_fast.tsv]
+  set runs [list $top ${top}_shift ${top}_peak]
+  set required [list README.txt chains.rst signoff/summary.rst doc/specification.rst top/ports_slow.tsv \
+    top/ports_fast.tsv top/ports_shift_slow.tsv top/ports_shift_fast.tsv top/ports_capture_slow.tsv \
+    top/ports_capture_fast.tsv]
+  foreach run $runs {
+    lappend required signoff/$run.report.json
+  }
   foreach name $required {
     if {![file isfile $folder/$name] || [file size $folder/$name] == 0} {
       fault "package file $name is missing or empty"
     }
   }
+
+  # Check the summary gives each run's verdict and power
+  if {[file isfile $folder/signoff/summary.rst]} {
+    set summary [read_text $folder/signoff/summary.rst]
+    foreach run $runs {
+      set verdict [expr {$run eq $top ? "PASS" : "PARTIAL"}]
+      if {![regexp -line "^$run +$verdict +\\d+ +\\d+\$" $summary]} {
+        fault "summary.rst gives no verdict $verdict for $run"
+      }
+      if {![regexp -line "^$run +(\\d+\\.\\d+) +(\\d+\\.\\d+) +(\\d+\\.\\d+)\$" $summary -> power drop millivolts]} {
+        fault "summary.rst gives no power and drop for $run"
+      } else {
+        puts "handoff check: summary.rst $run $verdict, $power mW, worst drop $drop % ($millivolts mV)"
+      }
+    }
+  }
+
   set manifest $folder/MANIFEST.sha256
   if {![file isfile $manifest]} {
     fault "MANIFEST.sha256 is missing"

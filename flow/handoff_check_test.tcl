@@ -84,7 +84,46 @@ proc break_case {case dir} {
     package_no_manifest {
       file delete $dir/MANIFEST.sha256
     }
+    package_no_peak {
+      unlink_signoff $dir
+      file delete $dir/signoff/${top}_peak.report.json
+      rewrite_manifest $dir
+    }
+    package_summary_no_peak {
+      unlink_signoff $dir
+      set summary [read_text $folder/signoff/summary.rst]
+      if {![regsub -all -line "^${top}_peak .*\n" $summary "" summary]} {
+        error "no row of ${top}_peak in summary.rst"
+      }
+      write_text $dir/signoff/summary.rst $summary
+      rewrite_manifest $dir
+    }
   }
+}
+
+# Replace the linked signoff folder by a folder of links, so that one file can go
+proc unlink_signoff {dir} {
+  global folder
+  file delete $dir/signoff
+  file mkdir $dir/signoff
+  foreach path [glob -directory $folder/signoff *] {
+    file link -symbolic $dir/signoff/[file tail $path] $path
+  }
+}
+
+# Write the manifest again for the files left, so that only the package's own
+# rules can stop the folder
+proc rewrite_manifest {dir} {
+  global folder
+  set lines {}
+  foreach line [split [string trimright [read_text $folder/MANIFEST.sha256] "\n"] "\n"] {
+    set name [string range $line 66 end]
+    if {[file isfile $dir/$name]} {
+      lappend lines "[lindex [exec sha256sum $dir/$name] 0]  $name"
+    }
+  }
+  file delete $dir/MANIFEST.sha256
+  write_text $dir/MANIFEST.sha256 "[join $lines "\n"]\n"
 }
 
 # Link the whole package, work folders aside
@@ -111,6 +150,8 @@ foreach {case expected} {
   package_changed fail
   package_unlisted fail
   package_no_manifest fail
+  package_no_peak fail
+  package_summary_no_peak fail
 } {
   set dir $work/$case
   file delete -force $dir

@@ -2,6 +2,7 @@
 """Hand-off package scripts on broken inputs"""
 
 import argparse
+import json
 import re
 import shutil
 import subprocess
@@ -33,6 +34,7 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--signoff", required=True)
     parser.add_argument("--signoff-shift", required=True)
+    parser.add_argument("--signoff-peak", required=True)
     parser.add_argument("--documents", nargs="+", required=True)
     parser.add_argument("--taps", required=True, help="the power grid's tap list")
     parser.add_argument("--top-command", required=True, help="top session with {model}, {taps}, {out} and {mode}")
@@ -40,24 +42,28 @@ def main():
     folder = Path(args.folder).resolve()
     work = Path(args.work).resolve()
     signoff = Path(args.signoff).resolve()
+    peak = Path(args.signoff_peak).resolve()
     top = args.top
     work.mkdir(parents=True, exist_ok=True)
     python = sys.executable
     cases = []
 
     # Gather into a linked copy of the views
-    def package_case(name, signoff_dir, expected, shift_dir=None):
+    def package_case(name, signoff_dir, expected, shift_dir=None, peak_dir=None, reason=None):
         target = work / name / "handoff"
         linked_copy(folder, target, skip=("signoff", "doc", "README.txt", "MANIFEST.sha256", "top_work",
                                           "package_test", "check_test"))
         command = [python, "flow/handoff_package.py", "--folder", str(target), "--top", top,
                    "--signoff", str(signoff_dir), "--signoff-shift", str(shift_dir or Path(args.signoff_shift)),
-                   "--documents", *args.documents]
-        cases.append((name, expected, *run(command, work / name / "package.log")))
+                   "--signoff-peak", str(peak_dir or peak), "--documents", *args.documents]
+        status, found = run(command, work / name / "package.log")
+        if status and reason and reason not in found:
+            status, found = 0, f"failed, but not with {reason}: {found}"
+        cases.append((name, expected, status, found))
 
-    def broken_signoff(name, skip=(), edit=None):
-        target = work / name / "signoff" / signoff.name
-        linked_copy(signoff, target, skip=skip)
+    def broken_signoff(name, skip=(), edit=None, source=signoff):
+        target = work / name / "signoff" / source.name
+        linked_copy(source, target, skip=skip)
         if edit:
             edit(target)
         return target
@@ -85,6 +91,32 @@ def main():
                       (signoff / "report.json").read_text())
         (target / "report.json").write_text(text)
     package_case("package_other_gds", broken_signoff("package_other_gds", edit=other_gds), "fail")
+
+    # Peak variant missing, with a failed drop check, and on another layout
+    package_case("package_no_peak", signoff, "fail", peak_dir=work / "absent" / peak.name,
+                 reason="no sign-off output in")
+
+    def edited_peak(edit):
+        def apply(target):
+            (target / "report.json").unlink()
+            report = json.loads((peak / "report.json").read_text())
+            edit(report)
+            (target / "report.json").write_text(json.dumps(report, indent=1))
+        return apply
+
+    def failed_drop(report):
+        report["checks"]["ir"]["status"] = "fail"
+        report["checks"]["ir"]["items"][-1]["status"] = "fail"
+
+    def other_def(report):
+        for path in report["inputs"]:
+            if path.endswith("final.def"):
+                report["inputs"][path] = "0" * 64
+
+    for name, edit, reason in (("package_peak_drop_failed", failed_drop, "check 'ir' is fail"),
+                               ("package_peak_other_def", other_def, "signed off another final.def")):
+        package_case(name, signoff, "fail", peak_dir=broken_signoff(name, edit=edited_peak(edit), source=peak),
+                     reason=reason)
 
     # Chain description on a broken list, a renamed flop and a moved clock edge
     chains = (folder / "chains.txt").read_text()
