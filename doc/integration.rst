@@ -153,8 +153,10 @@ shapes each, where your TopMetal2 rails connect.
 
 Each Liberty model is written in a session that loads only its own corner's
 libraries. In a trial session outside ``make handoff`` with both corners
-loaded, the fast model took the slow corner's minimum period of core_clk
-(6.554 ns). The session reads the functional constraints with the clock
+loaded, on the release layout, the fast models took the slow corner's minimum
+periods (6.491 ns for core_clk against 2.587 ns, and 5.75 to 6.27 ns for the
+test clocks against 2.22 to 2.59 ns), while their arcs came out as in the
+models of ``make handoff``. The session reads the functional constraints with the clock
 tree's propagated clocks, leaves out their input driving cell so that your
 own drivers are timed into the ports, and reads that corner's parasitics.
 The writer warns that it leaves out exceptions given with ``-through`` or
