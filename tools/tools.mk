@@ -79,6 +79,13 @@ endef
 equivalence: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	$(call check_equivalence,$(EQUIV_NETLIST),$(EQUIV_NAME))
 
+# Synthesis of a mutated copy of the RTL into {synth}, and equivalence of
+# {netlist} with the RTL files {reference}, guided by the stages {stages}
+MUTANT_WALL_S ?= 1800
+MUTANT_SYNTH_COMMAND ?= $(MAKE) -s synth SYNTH_DIR={synth} SYNTH_STAGES={synth}/stages RTL_FILES="{rtl}"
+MUTANT_EQUIV_COMMAND ?= RTL_FILES="{reference}" SYNTH_STAGES={stages} EQUIV_WALL_S=$(MUTANT_WALL_S) \
+  tools/equivalence.sh {netlist} {work}
+
 # Simulation of the RTL bench with a value dump, for the power log
 POWER_ACTIVITY_BUILD_COMMAND ?= poppy verilate --binary --timing --trace -Wno-fatal -Wno-lint -Wno-style -j 4 \
   --timescale 1ns/1ps --Mdir {work} --top-module {top} -o {program} {files}
