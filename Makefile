@@ -42,6 +42,8 @@ help:
 	@echo "make equivalence-flow     equivalence of the stitched netlist with the RTL"
 	@echo "make equivalence-final    equivalence of the final netlist with the RTL"
 	@echo "make equivalence-final-test show that the final equivalence step fails on a changed gate"
+	@echo "make mutant-proofs        prove the surviving mutants equal to the design"
+	@echo "make mutant-proofs-test   show that the mutant proofs fail on mutants that differ"
 	@echo "make early-signoff        sign-off of the constraints and taps on the stitched layout"
 	@echo "make test                 every check that continuous integration runs"
 	@echo "make bench-random-start   every bench run from 40 random starts"
@@ -256,6 +258,22 @@ equivalence-final: $(FINAL_NETLIST)
 equivalence-final-test: $(FINAL_NETLIST)
 	$(PYTHON) tests/equivalence/final_break_test.py --netlist $(FINAL_NETLIST) --work $(BUILD)/$(TOP)/equiv_break \
 	  --equivalence "$(call final_equivalence,{netlist},{name})"
+
+# Proofs that the surviving mutants equal the design, on patched copies of the RTL
+MUTANT_DIR ?= $(BUILD)/$(TOP)/mutants
+MUTANT_JOBS ?= 3
+mutant_proofs = $(PYTHON) tests/mutants/run_mutant_proofs.py --synth '$(MUTANT_SYNTH_COMMAND)' \
+  --equivalence '$(MUTANT_EQUIV_COMMAND)' --netlist $(SYNTH_NETLIST) --stages $(SYNTH_STAGES) --jobs $(MUTANT_JOBS)
+
+.PHONY: mutant-proofs mutant-proofs-test
+mutant-proofs: $(SYNTH_NETLIST)
+	$(mutant_proofs) --work $(MUTANT_DIR)
+
+# The same on a mutant that the bench catches and on a lost reset seen at a port.
+# C1, also caught by the bench, ends without an answer and is left out.
+MUTANT_TEST ?= C0 R1
+mutant-proofs-test: $(SYNTH_NETLIST)
+	$(mutant_proofs) --work $(MUTANT_DIR)/test --expect differs $(MUTANT_TEST)
 
 # Margins by path class, from the sign-off command's timing tables
 MARGINS_SOURCE ?= $(BUILD)/signoff/$(TOP)
