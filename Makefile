@@ -269,11 +269,13 @@ mutant_proofs = $(PYTHON) tests/mutants/run_mutant_proofs.py --synth '$(MUTANT_S
 mutant-proofs: $(SYNTH_NETLIST)
 	$(mutant_proofs) --work $(MUTANT_DIR)
 
-# The same on a mutant that the bench catches and on a lost reset seen at a port.
-# C1, also caught by the bench, ends without an answer and is left out.
+# The same on a mutant that the bench catches, on a lost reset seen at a port
+# and on a rewrite that keeps the function. C1, also caught by the bench, ends
+# without an answer and is left out.
 MUTANT_TEST ?= C0 R1
 mutant-proofs-test: $(SYNTH_NETLIST)
 	$(mutant_proofs) --work $(MUTANT_DIR)/test --expect differs $(MUTANT_TEST)
+	$(mutant_proofs) --work $(MUTANT_DIR)/test --expect equal E1
 
 # Margins by path class, from the sign-off command's timing tables
 MARGINS_SOURCE ?= $(BUILD)/signoff/$(TOP)

@@ -27,7 +27,10 @@ KNOWN_BAD = [
     ("C1", 1, "c1.patch", "index comparison stuck at 1 in u_input.beat_good"),
     ("R1", None, "r1.patch", "u_output.m_axis_tvalid is never reset"),
 ]
-MUTANTS = {entry[0]: entry for entry in SURVIVORS + KNOWN_BAD}
+KNOWN_EQUAL = [
+    ("E1", None, "e1.patch", "u_output.payload_done with '!m_axis_tuser' written as a comparison"),
+]
+MUTANTS = {entry[0]: entry for entry in SURVIVORS + KNOWN_BAD + KNOWN_EQUAL}
 
 
 def design():
