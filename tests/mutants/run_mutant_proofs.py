@@ -62,7 +62,7 @@ def verdict_of(status, output):
 
 def prove(name, args):
     """Patch a copy of the RTL, synthesize it and prove it against the RTL both ways"""
-    _, number, patch, change = MUTANTS[name]
+    patch = MUTANTS[name][2]
     work = (args.work / name).resolve()
     shutil.rmtree(work, ignore_errors=True)
     work.mkdir(parents=True)
