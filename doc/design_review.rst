@@ -151,17 +151,25 @@ Mutant survivors
 The sign-off command's mutant check (``make function-signoff``) left six
 survivors at the frozen RTL. Each row below names the survivor as the check
 reports it and explains why no input sequence at the ports can tell it apart
-from the design. The rows are arguments from the RTL. They are not proofs, and
-no run shows them. Because no input can show these mutants, no bench run was
-added for them.
+from the design. The rows are arguments from the RTL, not proofs.
+
+``make mutant-proofs`` tried to prove each survivor equal to the design with
+the equivalence tool, from any power-up of the mutated netlist, with the
+outputs and the SRAM macro pins compared on every cycle. Every proof ended
+without an answer, on its own and inside its budget of 1,800 s, so no
+survivor is proved equal and none is shown to differ. The last column gives
+the run and its time, and the run record Mutant proofs gives the set-up and
+the other jobs that were tried. Because no counterexample was found, no bench
+run or unit test was added for these mutants.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 30 65
+   :widths: 5 25 50 20
 
    * - Id
      - Survivor
      - Why no input at the ports shows it
+     - Proof
    * - M1
      - ``u_lane1.backward_apriori`` is never reset (``detector_lane``, line 442)
      - The register loads the branch buffer's read data on every edge of the
@@ -175,6 +183,7 @@ added for them.
        ``apriori_1``. Two edges later it reaches ``out_value`` while
        ``out_valid`` and the write tag are low, and neither the extrinsic port
        nor the a-posteriori store takes ``out_value`` without them.
+     - No answer after 865 s (``make mutant-proofs`` at 4371b16)
    * - M2
      - ``u_decoder.g_row[12].row.min_index`` is never reset (``row_unit``,
        line 107)
@@ -187,6 +196,7 @@ added for them.
        after a reset and after every decoder start, and the row units' clock
        runs throughout a decoder run. A reset inside a row group clears the
        strobe pipeline, so that group never reaches its ``last`` strobe.
+     - No answer after 1,110 s (``make mutant-proofs`` at 4371b16)
    * - M3
      - ``'!m_axis_tuser'`` stuck at 1 in ``u_output.payload_done``
        (``output_unit``, line 174)
@@ -197,6 +207,7 @@ added for them.
        which waits for ``packet_pending`` to fall. ``packet_pending`` falls on
        the same edge as the extra pulse clears ``payload_pending``, so the next
        ``output_start`` comes one cycle after the extra pulse has passed.
+     - No answer after 870 s (``make mutant-proofs`` at 4371b16)
    * - M4
      - Bit 7 of ``u_lane0.output_word`` inverted in the branch that is not
        ``start_q`` (``detector_lane``, line 638)
@@ -211,6 +222,7 @@ added for them.
        17 - ``backward_bit`` in the short window, so every flush falls on an
        odd cycle and writes the right word. The slot lengths are fixed by the
        schedule and no input moves them.
+     - No answer after 874 s (``make mutant-proofs`` at 4371b16)
    * - M5
      - ``u_lane0.regen.out_valid`` is never reset (``regenerator``, line 198)
      - The register loads ``valid_1`` on every edge of the ungated lane clock,
@@ -222,6 +234,7 @@ added for them.
        follows, which writes the branch buffer only together with
        ``forward_step``, and that stays low until the pass sequencer starts a
        detection.
+     - No answer after 927 s (``make mutant-proofs`` at 4371b16)
    * - M6
      - ``start && !running`` inverted as the condition of ``count_last``
        (``ldpc_decoder``, line 102)
@@ -232,3 +245,4 @@ added for them.
        decoder ignores a start while it runs. ``count_last`` is read only in
        the second iteration, some 256 cycles after the start, when both
        versions hold the same value.
+     - No answer after 907 s (``make mutant-proofs`` at 4371b16)

@@ -584,23 +584,45 @@ Mutant survivors
 The sign-off command's mutant check (``make function-signoff``) catches 27 of
 30 mutants over all modules, with 3 more proved equivalent and 1 set aside, and
 17 of 20 in the control logic, in the run at commit 4e17bff and again in
-``make signoff`` at 6c83ca4, with the same six survivors. Six mutants
-survive. No bench run or unit test kills any of them, and none was added,
-because each is equivalent to the design at the ports. Section Mutant
-survivors of the ORGANZA-ICR design review gives the argument from the RTL
-for each one (rows M1 to M6). It is an argument, not a proof or a run.
+``make signoff`` at 6c83ca4, with the same six survivors. Section Mutant
+survivors of the ORGANZA-ICR design review argues from the RTL that no input
+at the ports can show any of them (rows M1 to M6).
 
-================================================  ====  ===============================
-Survivor                                          Row   Why it cannot show
-================================================  ====  ===============================
-``u_lane1.backward_apriori`` never reset          M1    Overwritten before it is used
-``g_row[12].row.min_index`` never reset           M2    Reloaded at every row group
-``payload_done`` with ``!m_axis_tuser`` at 1      M3    Extra pulse clears a clear flag
-Bit 7 of ``u_lane0.output_word`` inverted         M4    Wrong only on cycles without a
+``make mutant-proofs`` applies each survivor as a patch to a copy of the RTL,
+synthesizes the copy and proves its netlist against the RTL with the
+equivalence tool. The job is that of ``make equivalence``: registers are not
+paired, every power-up of the mutated netlist must act as some power-up of
+the RTL, ``scan_en`` is held at 0, and the 36 output bits and the 4,686 input
+pins of the SRAM macros are compared on every cycle. A lost reset is
+therefore covered from any start state of its register. A pass would hold on
+every cycle, with no depth. The proofs are not part of ``make test``.
+
+Every proof ended without an answer, on its own and inside its budget of
+1,800 s per proof, so the six mutants are neither proved equal nor shown to
+differ, and ``make mutant-proofs`` fails on all six. No bench run or unit test
+was added, because no proof found a counterexample to build one from. The times
+below come from ``make mutant-proofs`` at commit 4371b16, three proofs side
+by side on a loaded machine. Other jobs tried by hand (a start from a reset,
+both directions at once, a search limited to moved registers and a longer
+search) gave no answer either, as the run record Mutant proofs describes.
+
+================================================  ====  ===============================  =====================
+Survivor                                          Row   Why it cannot show               Proof
+================================================  ====  ===============================  =====================
+``u_lane1.backward_apriori`` never reset          M1    Overwritten before it is used    No answer, 865 s
+``g_row[12].row.min_index`` never reset           M2    Reloaded at every row group      No answer, 1,110 s
+``payload_done`` with ``!m_axis_tuser`` at 1      M3    Extra pulse clears a clear flag  No answer, 870 s
+Bit 7 of ``u_lane0.output_word`` inverted         M4    Wrong only on cycles without a   No answer, 874 s
                                                         write
-``u_lane0.regen.out_valid`` never reset           M5    Overwritten before it is used
-``count_last`` condition inverted                 M6    Settles long before it is read
-================================================  ====  ===============================
+``u_lane0.regen.out_valid`` never reset           M5    Overwritten before it is used    No answer, 927 s
+``count_last`` condition inverted                 M6    Settles long before it is read   No answer, 907 s
+================================================  ====  ===============================  =====================
+
+The same steps can find a difference. ``make mutant-proofs-test`` gives ``differs`` for caught mutant 0 of the sign-off's list and for a lost
+reset of ``m_axis_tvalid``, which shows at the port after a reset, and
+``equal`` for a rewrite of ``payload_done`` that keeps its function. Caught
+mutant 1 ended without an answer after 813 s, so an unanswered proof says
+nothing either way.
 
 Clock gating and power
 ~~~~~~~~~~~~~~~~~~~~~~
