@@ -183,7 +183,7 @@ run or unit test was added for these mutants.
        ``apriori_1``. Two edges later it reaches ``out_value`` while
        ``out_valid`` and the write tag are low, and neither the extrinsic port
        nor the a-posteriori store takes ``out_value`` without them.
-     - No answer after 865 s (``make mutant-proofs`` at 4371b16)
+     - No answer after 865 s (``make mutant-proofs`` at 1d52ad7)
    * - M2
      - ``u_decoder.g_row[12].row.min_index`` is never reset (``row_unit``,
        line 107)
@@ -196,7 +196,7 @@ run or unit test was added for these mutants.
        after a reset and after every decoder start, and the row units' clock
        runs throughout a decoder run. A reset inside a row group clears the
        strobe pipeline, so that group never reaches its ``last`` strobe.
-     - No answer after 1,110 s (``make mutant-proofs`` at 4371b16)
+     - No answer after 1,110 s (``make mutant-proofs`` at 1d52ad7)
    * - M3
      - ``'!m_axis_tuser'`` stuck at 1 in ``u_output.payload_done``
        (``output_unit``, line 174)
@@ -207,7 +207,7 @@ run or unit test was added for these mutants.
        which waits for ``packet_pending`` to fall. ``packet_pending`` falls on
        the same edge as the extra pulse clears ``payload_pending``, so the next
        ``output_start`` comes one cycle after the extra pulse has passed.
-     - No answer after 870 s (``make mutant-proofs`` at 4371b16)
+     - No answer after 870 s (``make mutant-proofs`` at 1d52ad7)
    * - M4
      - Bit 7 of ``u_lane0.output_word`` inverted in the branch that is not
        ``start_q`` (``detector_lane``, line 638)
@@ -222,7 +222,7 @@ run or unit test was added for these mutants.
        17 - ``backward_bit`` in the short window, so every flush falls on an
        odd cycle and writes the right word. The slot lengths are fixed by the
        schedule and no input moves them.
-     - No answer after 874 s (``make mutant-proofs`` at 4371b16)
+     - No answer after 874 s (``make mutant-proofs`` at 1d52ad7)
    * - M5
      - ``u_lane0.regen.out_valid`` is never reset (``regenerator``, line 198)
      - The register loads ``valid_1`` on every edge of the ungated lane clock,
@@ -234,7 +234,7 @@ run or unit test was added for these mutants.
        follows, which writes the branch buffer only together with
        ``forward_step``, and that stays low until the pass sequencer starts a
        detection.
-     - No answer after 927 s (``make mutant-proofs`` at 4371b16)
+     - No answer after 927 s (``make mutant-proofs`` at 1d52ad7)
    * - M6
      - ``start && !running`` inverted as the condition of ``count_last``
        (``ldpc_decoder``, line 102)
@@ -245,4 +245,4 @@ run or unit test was added for these mutants.
        decoder ignores a start while it runs. ``count_last`` is read only in
        the second iteration, some 256 cycles after the start, when both
        versions hold the same value.
-     - No answer after 907 s (``make mutant-proofs`` at 4371b16)
+     - No answer after 907 s (``make mutant-proofs`` at 1d52ad7)

@@ -601,7 +601,7 @@ Every proof ended without an answer, on its own and inside its budget of
 1,800 s per proof, so the six mutants are neither proved equal nor shown to
 differ, and ``make mutant-proofs`` fails on all six. No bench run or unit test
 was added, because no proof found a counterexample to build one from. The times
-below come from ``make mutant-proofs`` at commit 4371b16, three proofs side
+below come from ``make mutant-proofs`` at commit 1d52ad7, three proofs side
 by side on a loaded machine. Other jobs tried by hand (a start from a reset,
 both directions at once, a search limited to moved registers and a longer
 search) gave no answer either, as the run record Mutant proofs describes.

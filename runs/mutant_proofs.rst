@@ -48,12 +48,18 @@ answer found no relation between the registers of the two designs, and the
 tool reports no depth for its search for a difference. Its own wording is in
 the tools notes.
 
-Commands, with the design synthesized first: ``make mutant-proofs`` at
-4371b16, and ``make mutant-proofs-test`` at c4b7253, which added the rewrite
-E1 to the test::
+Commands, with the design synthesized first::
 
     make mutant-proofs
     make mutant-proofs-test
+
+``make mutant-proofs`` ran with the driver and patches of commit 1d52ad7,
+before that branch was rebased onto the RTL whose assertions wait for a
+reset to be seen. After the rebase the synthesized netlists of the design and
+of all six mutated copies were byte for byte those of the run. The six
+proofs were not repeated, so their reference, written from the RTL in each
+proof, is that of the RTL before the rebase. ``make mutant-proofs-test`` ran
+on the rebased branch at 4141bb3.
 
 Results
 -------
@@ -138,10 +144,10 @@ Bad inputs
 differ and expects ``differs``, then on a rewrite that keeps the function and
 expects ``equal``::
 
-    mutant C0 (number 0, u_frame_store.gen_macro[3].fill_hit inverted): differs, 73 s (forward differs in 62 s)
-    mutant R1 (own mutant, u_output.m_axis_tvalid is never reset): differs, 103 s (forward differs in 92 s)
+    mutant C0 (number 0, u_frame_store.gen_macro[3].fill_hit inverted): differs, 62 s (forward differs in 54 s)
+    mutant R1 (own mutant, u_output.m_axis_tvalid is never reset): differs, 89 s (forward differs in 81 s)
     2 passed, 0 failed
-    mutant E1 (own mutant, u_output.payload_done with '!m_axis_tuser' written as a comparison): equal, 44 s (forward equal in 18 s; backward equal in 16 s)
+    mutant E1 (own mutant, u_output.payload_done with '!m_axis_tuser' written as a comparison): equal, 42 s (forward equal in 16 s; backward equal in 16 s)
     1 passed, 0 failed
 
 C0 is number 0 of the sign-off's list (``u_frame_store.gen_macro[3].fill_hit``
@@ -150,7 +156,7 @@ of ``m_axis_tvalid``, which a port shows at once after a reset from a
 power-up with the register at 1, so it checks that the job covers any start
 state of an unreset register. C1 is number 1 (the index comparison of
 ``u_input.beat_good`` stuck at 1), which the bench also catches, but its proof
-ended without an answer after 813 s, so the tool cannot be relied on to find
+ended without an answer after 813 s (before the rebase), so the tool cannot be relied on to find
 every difference either. E1 writes ``!m_axis_tuser`` in ``payload_done`` as
 a comparison with 0, and both proofs passed, which shows that the set-up can
 end in ``equal``. C1 is left out of the default list of the test and
