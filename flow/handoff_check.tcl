@@ -65,9 +65,10 @@ proc check_package {folder top} {
   if {[file isfile $folder/signoff/summary.rst]} {
     set summary [read_text $folder/signoff/summary.rst]
     foreach run $runs {
-      set verdict [expr {$run eq $top ? "PASS" : "PARTIAL"}]
-      if {![regexp -line "^$run +$verdict +\\d+ +\\d+\$" $summary]} {
-        fault "summary.rst gives no verdict $verdict for $run"
+      set wanted [expr {$run eq $top ? "(PASS|OPEN)" : "(PARTIAL)"}]
+      if {![regexp -line "^$run +$wanted +\\d+ +\\d+\$" $summary -> verdict]} {
+        fault "summary.rst gives no verdict $wanted for $run"
+        set verdict none
       }
       if {![regexp -line "^$run +(\\d+\\.\\d+) +(\\d+\\.\\d+) +(\\d+\\.\\d+)\$" $summary -> power drop millivolts]} {
         fault "summary.rst gives no power and drop for $run"

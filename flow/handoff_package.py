@@ -92,8 +92,13 @@ def gather_signoff(folder, main_dir, variant_dirs, design_hashes):
     out.mkdir()
     main = read_report(main_dir)
     variants = [(name, read_report(source), source) for name, source in variant_dirs]
-    if main["verdict"] != "PASS":
-        raise PackageError(f"{main_dir}/report.json gives verdict {main['verdict']}, not PASS")
+    if main["verdict"] not in ("PASS", "OPEN"):
+        raise PackageError(f"{main_dir}/report.json gives verdict {main['verdict']}, not PASS or OPEN")
+    open_items = [(f"{check}:{item.get('name')}", item.get("pending"))
+                  for check, entry in main["checks"].items() for item in entry.get("items", [])
+                  if item.get("status") != "pass"]
+    if main["verdict"] == "OPEN" and (not open_items or any(not reason for _, reason in open_items)):
+        raise PackageError(f"{main_dir}/report.json gives verdict OPEN, but not every miss has a pending reason")
 
     # Hold the reports to the package's own stream and netlist
     runs = [("main", main, main_dir)] + variants
@@ -128,6 +133,10 @@ def gather_signoff(folder, main_dir, variant_dirs, design_hashes):
         rows.append((source.name, report["verdict"], passed, len(report.get("not_run", []))))
     lines += table(rows)
     lines += ["The shift and peak variants run only their power and IR checks, so their verdict is PARTIAL.", ""]
+    if main["verdict"] == "OPEN":
+        lines += ["Open items", "----------", "",
+                  "The main run misses only items on the pending list of the sign-off configuration:", ""]
+        lines += table([("Item", "Reason")] + [(name, str(reason)) for name, reason in open_items])
 
     lines += ["Power and drop", "--------------", ""]
     rows = [("Run", "Power (mW)", "Worst drop (%)", "Worst drop (mV)")]

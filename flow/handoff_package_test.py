@@ -81,9 +81,20 @@ def main():
 
     def failed_verdict(target):
         (target / "report.json").unlink()
-        text = (signoff / "report.json").read_text().replace('"verdict": "PASS"', '"verdict": "FAIL"', 1)
+        text = re.sub(r'"verdict": "[A-Z]+"', '"verdict": "FAIL"', (signoff / "report.json").read_text(), count=1)
         (target / "report.json").write_text(text)
     package_case("package_failed_verdict", broken_signoff("package_failed_verdict", edit=failed_verdict), "fail")
+
+    def open_without_reason(target):
+        (target / "report.json").unlink()
+        report = json.loads((signoff / "report.json").read_text())
+        report["verdict"] = "OPEN"
+        item = next(iter(report["checks"].values()))["items"][0]
+        item["status"] = "fail"
+        item.pop("pending", None)
+        (target / "report.json").write_text(json.dumps(report))
+    package_case("package_open_without_reason", broken_signoff("package_open_without_reason",
+                                                               edit=open_without_reason), "fail")
 
     def other_gds(target):
         (target / "report.json").unlink()

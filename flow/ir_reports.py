@@ -53,7 +53,7 @@ def read_report(source):
     verdict = report.get("verdict")
     if verdict is None:
         fail(f"{path} has no verdict")
-    if verdict not in ("PASS", "PARTIAL"):
+    if verdict not in ("PASS", "PARTIAL", "OPEN"):
         fail(f"{path} has the verdict {verdict}")
     checks = report.get("checks", {})
     for name in ("power", "ir"):

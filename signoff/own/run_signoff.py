@@ -75,6 +75,18 @@ def signoff_outcome(report_path, wanted):
     return passed, text
 
 
+def final_verdict(results, rows, open_steps):
+    """(verdict line, exit status): PASS, OPEN when every miss is listed as open, else FAIL"""
+    missed = [step for step, (passed, _) in results.items() if not passed]
+    opened = [step for step in missed if step in rows or step in open_steps]
+    stale = [step for step in rows if step in results and results[step][0]]
+    if len(opened) < len(missed) or stale:
+        return "SIGN-OFF FAIL", 1
+    if opened:
+        return f"SIGN-OFF OPEN: {', '.join(opened)} listed as open", 0
+    return "SIGN-OFF PASS", 0
+
+
 def compare_taps(config_path, taps_path):
     """The configuration's power sources against the taps that the power grid stage wrote"""
     if not taps_path.is_file():
@@ -121,6 +133,7 @@ def main():
     spef = args.spef or str(main_out / "parasitics" / "slow_1p08V_125C.spef")
     own = [sys.executable]
     results = {}
+    open_steps = set()
 
     def record(step, passed, text):
         results[step] = (passed, text)
@@ -135,6 +148,9 @@ def main():
         if step == "signoff":
             run(step, ["signoff", "run", args.config, "--out", str(main_out)], log_dir)
             record(step, *signoff_outcome(ROOT / main_out / "report.json", None))
+            # An OPEN verdict: every miss is on the sign-off command's pending list
+            if results[step][1].startswith("verdict OPEN"):
+                open_steps.add(step)
         elif step == "signoff_shift":
             run(step, ["signoff", "run", args.shift_config, "--only", "power,ir", "--out", str(shift_out)], log_dir)
             record(step, *signoff_outcome(ROOT / shift_out / "report.json", ["power", "ir"]))
@@ -188,19 +204,22 @@ def main():
             record(step, status == 0, last_verdict(lines, "equivalence:") or f"exit {status}")
 
     rows = own_rows()
-    failed = [step for step, (passed, _) in results.items() if not passed]
     print(f"\nsign-off summary, {time.monotonic() - start:.0f} s, logs in {log_dir}")
     for step, (passed, text) in results.items():
         note = ""
         if not passed and step in rows:
             note = f" [listed as open: {rows[step]}]"
+        elif not passed and step in open_steps:
+            note = " [open: every miss is on the pending list]"
         print(f"  {'PASS' if passed else 'FAIL'}  {step:<20} {text}{note}")
-    stale = [step for step in rows if step in results and results[step][0]]
-    for step in stale:
-        print(f"  the pending row own:{step} covers a step that passed: remove the row")
-    print(f"sign-off: {len(results) - len(failed)} of {len(results)} steps passed")
-    print("SIGN-OFF PASS" if not failed and not stale else "SIGN-OFF FAIL")
-    return 1 if failed or stale else 0
+    for step in rows:
+        if step in results and results[step][0]:
+            print(f"  the pending row own:{step} covers a step that passed: remove the row")
+    passed_count = sum(1 for passed, _ in results.values() if passed)
+    print(f"sign-off: {passed_count} of {len(results)} steps passed")
+    verdict, status = final_verdict(results, rows, open_steps)
+    print(verdict)
+    return status
 
 
 if __name__ == "__main__":

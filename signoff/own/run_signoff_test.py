@@ -58,6 +58,25 @@ def main():
     shift = report(work / "shift_no_ir.json", "PARTIAL", {"power": "pass"})
     expect("shift_ir_not_run", run_signoff.signoff_outcome(shift, ["power", "ir"]), False, "ir not run")
 
+    # Final verdicts: a miss passes only as OPEN, and only when it is listed
+    def verdict(name, outcomes, rows, open_steps, want):
+        line, status = run_signoff.final_verdict(outcomes, rows, open_steps)
+        good = line.startswith(want) and status == (1 if want == "SIGN-OFF FAIL" else 0)
+        print(f"test {name}: {'ok' if good else 'WRONG'}, expected {want}, got: {line}, exit {status}", flush=True)
+        results.append(good)
+
+    clean = {"signoff": (True, "verdict PASS"), "scan_sim": (True, "pass")}
+    verdict("all_pass", clean, {}, set(), "SIGN-OFF PASS")
+    opened = {"signoff": (False, "verdict OPEN"), "scan_sim": (True, "pass")}
+    verdict("signoff_open", opened, {}, {"signoff"}, "SIGN-OFF OPEN")
+    verdict("signoff_fail", {"signoff": (False, "verdict FAIL"), "scan_sim": (True, "pass")}, {}, set(),
+            "SIGN-OFF FAIL")
+    verdict("own_listed", {"signoff": (True, "verdict PASS"), "scan_sim": (False, "exit 1")}, {"scan_sim": "why"},
+            set(), "SIGN-OFF OPEN")
+    verdict("open_and_failed", {"signoff": (False, "verdict OPEN"), "scan_sim": (False, "exit 1")}, {}, {"signoff"},
+            "SIGN-OFF FAIL")
+    verdict("stale_row", clean, {"scan_sim": "why"}, set(), "SIGN-OFF FAIL")
+
     wrong = results.count(False)
     print(f"runner test: {len(results) - wrong} of {len(results)} as expected")
     print("runner test: PASS" if not wrong else "runner test: FAIL")
