@@ -56,6 +56,24 @@ the sign-off configuration reads them as the supply sources. The static-drop
 limit of the specification (2% per rail at 1.25 times each mode's power) is
 shared with the chip's own grid, because the two drops add.
 
+Density fill
+------------
+
+The block's GDS carries its own density fill on Activ, Metal1 to Metal5 and
+TopMetal1. ``make final`` draws it after merging the cell and SRAM layouts
+(``flow/fill.py``), as floating squares on the kit's filler datatype in the
+block's top cell. The DEF, the netlist and the abstract do not contain it.
+
+TopMetal2 is yours. The block draws nothing on it, so the kit's rule TM2.c
+(a global TopMetal2 density of at least 25%) cannot pass on the block alone
+and stays open in the sign-off configuration's pending list. Bring TopMetal2
+over the block to between 25% and 70% with your rails and fill, keeping the
+kit's TopMetal2 fill rules (squares of 5 to 10 um, 3 um apart and 3 um from
+TopMetal2). The block's other density windows of 800 x 800 um pass inside its
+outline. A window that straddles the block's edge also holds your shapes, so
+fill your side of the edge to the same rules. The block keeps its fill 2 um
+inside its outline.
+
 Test
 ----
 

@@ -803,6 +803,62 @@ renamed, when one drives nothing or also drives a gate whose output goes
 nowhere, when the finish stage's area report counts another number of hold
 cells, and when the database is missing or cut short.
 
+Density fill
+------------
+
+The kit asks for a global density of 35% to 55% of Activ, at least 15% of
+GatPoly, 35% to 60% of each metal from Metal1 to Metal5 and 25% to 70% of
+TopMetal1 and TopMetal2, and for 25% to 65% of Activ and 25% to 75% of each
+of Metal1 to Metal5 in every window of 800 x 800 um. The routed block alone
+reaches only the GatPoly figure, so ``make final`` fills the merged GDS
+(``flow/fill.py``). Each layer gets squares on a fixed grid from the die's
+corner, wherever a square keeps its distances:
+
+=========  ===============================  ==========================  ==============
+Layer      Squares (side at pitch, um)      Kept from                   Over macros
+=========  ===============================  ==========================  ==============
+Activ      1.0 at 1.42                      Activ 0.43, GatPoly and     no
+                                            Cont 1.11, NWell 1.01 um
+Metal1     1.6 at 2.02, then 1.0 at 1.42    Metal1 0.45 um              no
+Metal2     1.6 at 2.02, then 1.0 at 1.42    Metal2 0.45 um              no
+           twice, the second shifted
+Metal3     1.6 at 2.02, then 1.0 at 1.42    Metal3 0.5 um               no
+Metal4     1.6 at 2.02, then 1.0 at 1.42    Metal4 0.5 um               no
+Metal5     1.6 at 2.2                       Metal5 0.8 um               yes
+TopMetal1  6.0 at 9.0                       TopMetal1 3.5 um            yes
+=========  ===============================  ==========================  ==============
+
+Each later pass fills the gaps that the one before left, 0.42 um from its
+squares (3 um on TopMetal1). The SRAM macros hold their own Activ and
+Metal1 to Metal4, so fill stays off their outlines there. Every square
+stays 2 um inside the die. TopMetal2 belongs to the chip, which routes and
+fills it over the block, so the block draws none and the global rule TM2.c
+stays open in the sign-off configuration's pending list (integration notes,
+Density fill).
+
+The sign-off command's density rules on the final GDS of the release
+layout with this fill gave:
+
+=========  ==============  ===========  =======
+Layer      Without fill    With fill    Rule
+=========  ==============  ===========  =======
+Activ      31.98%          37.43%       35-55%
+GatPoly    20.48%          20.48%       >= 15%
+Metal1     26.90%          39.76%       35-60%
+Metal2     18.28%          35.92%       35-60%
+Metal3     20.96%          37.55%       35-60%
+Metal4     20.57%          41.47%       35-60%
+Metal5     17.70%          36.28%       35-60%
+TopMetal1  16.61%          35.00%       25-70%
+TopMetal2  0%              0%           25-70%
+=========  ==============  ===========  =======
+
+Without fill, the rules AFil.g, M1.j to M5.j, TM1.c and TM2.c failed, and
+74 windows of Metal1 to Metal5 were under 25%. With it, only TM2.c fails.
+The fill is not part of the extracted parasitics, because extraction reads
+the DEF. Signal metal keeps 0.45 to 0.8 um from the fill to limit the
+coupling that timing does not see.
+
 Power grid
 ----------
 
