@@ -830,24 +830,25 @@ TopMetal1  6.0 at 9.0                       TopMetal1 3.5 um            yes
 
 Each later pass fills the gaps that the one before left, 0.42 um from its
 squares (3 um on TopMetal1). The SRAM macros hold their own Activ and
-Metal1 to Metal4, so fill stays off their outlines there. Every square
-stays 2 um inside the die. TopMetal2 belongs to the chip, which routes and
+Metal1 to Metal4, so fill keeps 1 um from their outlines there, because
+their shapes reach the outline. Every square stays 2 um inside the die. TopMetal2 belongs to the chip, which routes and
 fills it over the block, so the block draws none and the global rule TM2.c
 stays open in the sign-off configuration's pending list (integration notes,
 Density fill).
 
-The sign-off command's density rules on the final GDS of the release
-layout with this fill gave:
+The sign-off command's density rules (``[decks] density`` in the main
+configuration) on the final GDS of release 1.0.1, which is the release 1.0
+layout with this fill, gave:
 
 =========  ==============  ===========  =======
 Layer      Without fill    With fill    Rule
 =========  ==============  ===========  =======
-Activ      31.98%          37.43%       35-55%
+Activ      31.98%          37.05%       35-55%
 GatPoly    20.48%          20.48%       >= 15%
-Metal1     26.90%          39.76%       35-60%
-Metal2     18.28%          35.92%       35-60%
-Metal3     20.96%          37.55%       35-60%
-Metal4     20.57%          41.47%       35-60%
+Metal1     26.90%          39.40%       35-60%
+Metal2     18.28%          35.69%       35-60%
+Metal3     20.96%          37.37%       35-60%
+Metal4     20.57%          41.18%       35-60%
 Metal5     17.70%          36.28%       35-60%
 TopMetal1  16.61%          35.00%       25-70%
 TopMetal2  0%              0%           25-70%

@@ -72,10 +72,12 @@ def check_items(report, check, source):
     if check not in report["checks"]:
         raise PackageError(f"{source} has no check '{check}'")
     entry = report["checks"][check]
-    if entry.get("status") != "pass" or not entry.get("items"):
-        raise PackageError(f"{source}: check '{check}' is {entry.get('status')} with "
-                           f"{len(entry.get('items', []))} items")
-    return entry["items"]
+    items = entry.get("items", [])
+    # An open check is taken only when each of its misses has a pending reason
+    listed = all(item.get("pending") for item in items if item.get("status") != "pass")
+    if entry.get("status") not in ("pass", "open") or not items or (entry.get("status") == "open" and not listed):
+        raise PackageError(f"{source}: check '{check}' is {entry.get('status')} with {len(items)} items")
+    return items
 
 
 def layout_input(report, source):
