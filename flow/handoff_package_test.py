@@ -89,7 +89,7 @@ def main():
         (target / "report.json").unlink()
         report = json.loads((signoff / "report.json").read_text())
         report["verdict"] = "OPEN"
-        item = next(iter(report["checks"].values()))["items"][0]
+        item = report["checks"]["drc"]["items"][0]
         item["status"] = "fail"
         item.pop("pending", None)
         (target / "report.json").write_text(json.dumps(report))
