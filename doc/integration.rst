@@ -341,25 +341,28 @@ Path in ``handoff/``   Contents
 =====================  ============================================================
 
 The gathering fails when the sign-off output of the main run, the shift
-variant or the peak variant is missing, when the main run's verdict is not
-PASS, when a variant's power or IR check did not pass, when the main run's
+variant or the peak variant is missing, when the main run's verdict is
+neither PASS nor OPEN, when an open item of the main run has no pending
+reason, when a variant's power or IR check did not pass, when the main run's
 report lists another ``final.gds`` than the package holds, or when a variant's
 report lists another ``final.def`` than the main run's. The folder check also
 fails when a report is missing or when ``summary.rst`` lacks a run's verdict
 or its power and drop.
 
-Built from the release layout and the sign-off output of the release run
-(commit 21ed8b6), the package holds 65 files, the IR reports included, and
-``summary.rst`` gives these verdicts and figures:
+Built by ``make signoff`` of release 1.0.1 (commit 59370d9), the package
+holds 66 files, the IR reports included, and ``summary.rst`` gives these
+verdicts and figures:
 
 =====================  =======  ==========  ==============
 Run                    Verdict  Power (mW)  Worst drop (%)
 =====================  =======  ==========  ==============
-``organza_icr``        PASS     85.07       0.542
+``organza_icr``        OPEN     85.07       0.542
 ``organza_icr_shift``  PARTIAL  58.13       0.326
 ``organza_icr_peak``   PARTIAL  92.34       0.580
 =====================  =======  ==========  ==============
 
+The main run is OPEN on the density rule TM2.c alone, which ``summary.rst``
+lists with its reason under Open items (see Density fill above).
 The shift and peak variants run only the power and IR checks, so their
 verdict is PARTIAL.
 

@@ -828,6 +828,10 @@ Metal5     1.6 at 2.2                       Metal5 0.8 um               yes
 TopMetal1  6.0 at 9.0                       TopMetal1 3.5 um            yes
 =========  ===============================  ==========================  ==============
 
+.. image:: layout_fill.png
+   :width: 600
+   :alt: Metal2 to Metal4 wires and their fill squares in a 60 x 40 um window
+
 Each later pass fills the gaps that the one before left, 0.42 um from its
 squares (3 um on TopMetal1). The SRAM macros hold their own Activ and
 Metal1 to Metal4, so fill keeps 1 um from their outlines there, because

@@ -182,3 +182,13 @@ moved and the power rose from 79.05 to 85.07 mW.
      - 0
      - 964,415
      - 57,004
+   * - Release 1.0.1 (release.rst), the same layout with density fill
+     - 59370d9
+     - GDS and sign-off, SIGNOFF OPEN (TM2.c open), --release FAIL on TM2.c
+     - +0.601 (capture and shift +0.538)
+     - 0
+     - +0.069 (fast corner)
+     - 980 / 613 (adjusted capacity)
+     - 0
+     - 964,415
+     - 57,004
