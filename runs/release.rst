@@ -1,6 +1,135 @@
 Release run record
 ==================
 
+Release 1.0.1
+-------------
+
+Release 1.0.1 is commit 59370d9. Two clean checkouts of that commit were made
+side by side. In the first, ``make signoff`` ran end to end. In the second,
+``make final`` built the layout and ``signoff run signoff/organza_icr.toml
+--release`` judged it. Both built the same final DEF and netlist as release
+1.0, byte for byte, and the same filled GDS:
+
+===================================  ==================
+File                                 sha256
+===================================  ==================
+``layout/final.def``                 ``25614c6d...``
+``layout/final.v``                   ``966b0fa3...``
+``layout/unfilled.gds`` (merge)      ``a46d4d30...``
+``final.gds`` (with density fill)    ``8f109191...``
+===================================  ==================
+
+The layout scripts changed only by keeping one copy of ``net_driver`` in a
+shared script, and the RTL logic and the constraints did not change. The
+stream without fill is release 1.0's ``final.gds``.
+
+What changed since release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The main configuration runs the kit's density rules (``[decks] density``),
+  and ``make final`` fills the GDS (the specification's Density fill
+  section). TM2.c, a global TopMetal2 density of 25%, fails because the block
+  draws no TopMetal2, and is open in ``signoff/pending``.
+- ``make signoff`` gained the own step ``scan_enable_settling`` (16 steps),
+  ends in ``SIGN-OFF OPEN`` when every miss is on the pending list, checks its
+  prerequisites first, and gathers the peak variant into the hand-off package.
+- The bench drives both resets unknown and then low from 1 ns, and the RTL
+  assertions wait for a clock edge that has seen the reset (random start
+  record). Synthesis gives the same netlist.
+
+Verdicts
+~~~~~~~~
+
+``make signoff`` (checkout one), 61 minutes from 06:03:49 to 07:04:34::
+
+    06:47:24   SIGNOFF OPEN organza_icr (not signed off): 28 passed; open: drc; not applicable: lock, frozen, rebuilt, levels, faults
+    06:51:59   SIGNOFF PARTIAL organza_icr_shift (not signed off): 2 passed; ... (power and ir only)
+    06:57:27   SIGNOFF PARTIAL organza_icr_peak (not signed off): 2 passed; ... (power and ir only)
+    07:04:15 sign-off: 15 of 16 steps passed
+    07:04:15 SIGN-OFF OPEN: signoff listed as open
+    07:04:31 package: 66 files listed in build/organza_icr/handoff/MANIFEST.sha256
+    07:04:34 handoff check: MANIFEST.sha256 lists 66 files, every hash matched
+
+The main run's one miss::
+
+    OPEN  drc          3 of 4 items passed
+            fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (1234.56, 822.15) in organza_icr
+
+The other 15 own steps passed: ``signoff_shift``, ``signoff_peak``,
+``power_taps``, ``four_state_rtl``, ``four_state_final``, ``dump_floorplan``,
+``dump_final``, ``utilization``, ``group_skew`` (74 ps), ``hold_area``
+(0.60%), ``sram_clock`` (0.581 to 0.745 ns), ``scan_enable_settling``,
+``scan_sim``, ``scan_sim_timed`` (fast and slow, 0 timing check violations)
+and ``equivalence_final`` (4,797 of 4,797 points, 15 s).
+
+``signoff run signoff/organza_icr.toml --release`` (checkout two), started
+after its ``make final`` at 06:13:38::
+
+    06:36:14 FAIL  drc          3 of 4 items passed, 1356 s
+    06:36:14         fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (1234.56, 822.15) in organza_icr [open: ...]
+    06:36:14         note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    06:36:14 SIGNOFF FAIL organza_icr (not signed off): 28 passed; failed: drc; not applicable: lock, frozen, rebuilt, levels, faults
+
+The release bars fail an open item, so the release run fails on TM2.c alone.
+``lock`` reads as not applicable in both checkouts, which lie outside the
+project's folder; the lock check passed in ``make function-signoff``, which
+CI runs.
+
+Density
+~~~~~~~
+
+The density report of the main run::
+
+    Activ      Density % = 37.05%  [Min = 35.00%,  Max = 55.00%]
+    GatPoly    Density % = 20.48%  [Min = 15.00%]
+    Metal1     Density % = 39.40%  [Min = 35.00%,  Max = 60.00%]
+    Metal2     Density % = 35.69%  [Min = 35.00%,  Max = 60.00%]
+    Metal3     Density % = 37.37%  [Min = 35.00%,  Max = 60.00%]
+    Metal4     Density % = 41.18%  [Min = 35.00%,  Max = 60.00%]
+    Metal5     Density % = 36.28%  [Min = 35.00%,  Max = 60.00%]
+    TopMetal1  Density % = 35.00%  [Min = 25.00%,  Max = 70.00%]
+    TopMetal2  Density % =  0.00%  [Min = 25.00%,  Max = 70.00%]
+
+Every window rule (AFil.g2, AFil.g3, M1Fil.h to M5Fil.h and M1Fil.k to M5Fil.k) passed. On
+the release 1.0 GDS without fill, a density run (``--only drc``) failed
+AFil.g, M1.j to M5.j, TM1.c, TM2.c and 74 windows of Metal1 to Metal5. The
+first run with fill also failed M1Fil.c to M4Fil.c at 22,944 places, where
+squares abutted the SRAM outlines, whose Metal1 to Metal4 shapes reach the
+outline. The fill now keeps 1 um from the outlines.
+
+Before the runs above, ``make signoff`` of commit 82693b7 in another clean
+checkout built the same files and gave the same sign-off verdicts, then
+stopped at the hand-off package, whose script refused the open ``drc``
+check. Commit 59370d9 takes an open check whose misses all have a pending
+reason.
+
+Margins, IR and package
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The DEF, the netlist and the parasitics are release 1.0's, so the margins by
+class, the IR reports and the port comparison came out as in release 1.0:
+setup +0.601 ns (func) and +0.538 ns (capture and shift, groups 0 to 1),
+hold +0.069 ns, drop 0.542% (functional), 0.580% (peak window) and 0.326%
+(shift) on VSS. The settling step gave 8.486 ns for ``scan_en`` (9,759 pins)
+and 5.630 ns for ``test_mode`` (19,521 pins) against 20 ns.
+
+``signoff run signoff/organza_icr.toml --record``, in a run of its own in
+the second checkout (a release run may not write the record), wrote the same
+18 figures to ``runs/signoff.csv``, which therefore did not change. It ended
+in ``SIGNOFF OPEN`` on TM2.c, with 27 checks passed.
+
+Not run
+~~~~~~~
+
+The release run left out the kit's extra DRC rules (a release of over 10,000
+cells); the plain run of ``make signoff`` ran them, the fill rules among
+them, and passed them. Timing does not see the fill, because extraction reads
+the DEF. The glitch ratio and the power sampling were not run again, since the
+DEF and netlist are release 1.0's.
+
+Release 1.0
+-----------
+
 Release 1.0 is commit 21ed8b6. Two clean checkouts of that commit were made
 side by side. In the first, ``make signoff`` ran end to end. In the second,
 ``make final`` built the layout and ``signoff run signoff/organza_icr.toml
@@ -13,7 +142,7 @@ figures below were written again with that count from this run's sign-off
 output.
 
 What changed since the closure run
-----------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The layout scripts did not change. The bench and the sign-off configurations
 did:
@@ -32,7 +161,7 @@ did:
   from the new workload (85.07 mW).
 
 Verdicts
---------
+~~~~~~~~
 
 ``make signoff`` (checkout one), 52 minutes from 23:42:48 to 00:34:46::
 
@@ -63,7 +192,7 @@ runs; the lock check passed in ``make function-signoff`` of the same
 commit, which CI runs.
 
 Figures
--------
+~~~~~~~
 
 =====================================  ===========================================
 Figure                                 Release run
@@ -84,7 +213,7 @@ drop reports record. The timed against zero-delay activity of the glitch
 record puts the sustained workload at 101.66 mW at most, with 0.647% of drop.
 
 Not run
--------
+~~~~~~~
 
 CI ran on the release commit separately (11 passed, 0 failed, 6 min 56 s in
 a clean clone with an empty HOME). The tests that need a finished layout
