@@ -42,10 +42,38 @@ def unit_of(name, scopes):
     return best[0] if best else None
 
 
-def unit_power(instances_path, units):
-    """Sign-off power of each unit in W, and of everything outside the units"""
+def read_subtrees(path, units):
+    """Clock gates as (gate, signal, unit), and the gate that each subtree cell lies below"""
+    scopes = [(name, scope) for name, _, scope in units]
+    gates, below = {}, {}
+    with open(path) as stream:
+        rows = csv.DictReader(stream, delimiter="\t")
+        if rows.fieldnames is None or not {"gate", "signal", "instance"} <= set(rows.fieldnames):
+            raise LogError(f"{path} has no gate, signal and instance columns")
+        for row in rows:
+            gate = row["gate"]
+            if gate not in gates:
+                unit = unit_of(gate, scopes)
+                if unit is None:
+                    raise LogError(f"{path}: clock gate {gate} lies in no unit")
+                gates[gate] = (row["signal"], unit)
+            if row["instance"] in below:
+                raise LogError(f"{path}: {row['instance']} lies below two gates")
+            below[row["instance"]] = gate
+    if not gates:
+        raise LogError(f"{path} lists no clock gates")
+    return gates, below
+
+
+def unit_power(instances_path, units, below=None):
+    """Sign-off power in W of each unit, of each gate's clock subtree, and of everything outside them;
+    and the power that the subtrees took from outside and from the units"""
     scopes = [(name, scope) for name, _, scope in units]
     power = {name: 0.0 for name, _, _ in units}
+    below = below or {}
+    subtree = {gate: 0.0 for gate in set(below.values())}
+    taken = {gate: {"outside": 0.0, "unit": 0.0} for gate in subtree}
+    seen = set()
     outside = 0.0
     with open(instances_path) as stream:
         rows = csv.DictReader(stream, delimiter="\t")
@@ -54,14 +82,22 @@ def unit_power(instances_path, units):
         for row in rows:
             unit = unit_of(row["instance"], scopes)
             value = float(row["total_w"])
-            if unit is None:
+            gate = below.get(row["instance"])
+            if gate is not None:
+                subtree[gate] += value
+                taken[gate]["outside" if unit is None else "unit"] += value
+                seen.add(row["instance"])
+            elif unit is None:
                 outside += value
             else:
                 power[unit] += value
     empty = [name for name, value in power.items() if value <= 0.0]
     if empty:
         raise LogError(f"no power in {instances_path} for the units {', '.join(empty)}")
-    return power, outside
+    missing = sorted(set(below) - seen)
+    if missing:
+        raise LogError(f"{len(missing)} subtree cells have no power in {instances_path}, first {missing[0]}")
+    return power, subtree, taken, outside
 
 
 def read_report(path):
@@ -81,16 +117,17 @@ def read_report(path):
     return figures, window
 
 
-def read_log(path, units):
-    """Cycles of the log, each (start_ns, phase, toggles per unit); every cycle and unit must be there"""
+def read_log(path, units, signals=()):
+    """Cycles of the log, each (start_ns, phase, toggles per unit, toggles per gated clock);
+    every cycle, unit and gated clock must be there"""
     with open(path) as stream:
         rows = csv.reader(stream, delimiter="\t")
         header = next(rows, None)
         if header is None:
             raise LogError(f"{path} is empty")
         names = [name for name, _, _ in units]
-        missing = [name for name in ["cycle", "start_ns", "state", "desired_stage", "m_axis_tvalid", *names]
-                   if name not in header]
+        missing = [name for name in ["cycle", "start_ns", "state", "desired_stage", "m_axis_tvalid", *names,
+                                     *signals] if name not in header]
         if missing:
             raise LogError(f"{path} has no column for {', '.join(missing)}")
         column = {name: header.index(name) for name in header}
@@ -103,6 +140,7 @@ def read_log(path, units):
                 cycle = int(row[column["cycle"]])
                 start = float(row[column["start_ns"]])
                 counts = [int(row[column[name]]) for name in names]
+                clocks = [int(row[column[name]]) for name in signals]
                 state = int(row[column["state"]], 2)
                 desired = row[column["desired_stage"]] == "1"
                 valid = row[column["m_axis_tvalid"]] == "1"
@@ -119,15 +157,16 @@ def read_log(path, units):
                 phase = "output"
             else:
                 phase = "idle"
-            cycles.append((start, phase, counts))
+            cycles.append((start, phase, counts, clocks))
     if not cycles:
         raise LogError(f"{path} holds no cycles")
     return cycles
 
 
-def model(cycles, units, power, outside, window):
-    """Per-cycle power of each unit in mW, scaled so that each unit's mean over the window is its sign-off power"""
-    inside = [index for index, (start, _, _) in enumerate(cycles) if window[0] <= start < window[1]]
+def model(cycles, units, power, outside, window, subtrees=()):
+    """Per-cycle power of each unit in mW, scaled so that each unit's mean over the window is its sign-off power.
+    Each clock subtree (unit position, sign-off W) follows the toggles of its gated clock."""
+    inside = [index for index, (start, _, _, _) in enumerate(cycles) if window[0] <= start < window[1]]
     if len(inside) < 1000:
         raise LogError(f"the log covers only {len(inside)} cycles of the sign-off window {window}")
     first, last = cycles[0][0], cycles[-1][0]
@@ -137,10 +176,17 @@ def model(cycles, units, power, outside, window):
     for position, (name, _, _) in enumerate(units):
         mean = sum(cycles[index][2][position] for index in inside) / len(inside)
         scale.append(power[name] * 1e3 / mean if mean > 0 else None)
+    clock_scale = []
+    for column, (_, watts) in enumerate(subtrees):
+        mean = sum(cycles[index][3][column] for index in inside) / len(inside)
+        clock_scale.append(watts * 1e3 / mean if mean > 0 else None)
     rows = []
-    for start, phase, counts in cycles:
+    for start, phase, counts, clocks in cycles:
         values = [power[units[position][0]] * 1e3 if factor is None else factor * counts[position]
                   for position, factor in enumerate(scale)]
+        for column, (position, watts) in enumerate(subtrees):
+            factor = clock_scale[column]
+            values[position] += watts * 1e3 if factor is None else factor * clocks[column]
         rows.append((start, phase, values))
     return rows, outside * 1e3
 
@@ -196,12 +242,27 @@ def occurrences(rows, phase):
     return runs
 
 
+def report_subtrees(gates, below, taken):
+    """Power that each unit's clock subtrees took from outside the units and from the unit itself"""
+    print(f"{'unit':<12} {'gates':>5} {'cells':>6} {'from outside mW':>16} {'from unit mW':>13}")
+    moved = {}
+    for unit in sorted({unit for _, unit in gates.values()}):
+        own = [gate for gate, (_, owner) in gates.items() if owner == unit]
+        cells = sum(1 for gate in below.values() if gate in own)
+        outside = sum(taken[gate]["outside"] for gate in own) * 1e3
+        inside = sum(taken[gate]["unit"] for gate in own) * 1e3
+        print(f"{unit:<12} {len(own):>5} {cells:>6} {outside:>16.3f} {inside:>13.3f}")
+        moved[unit] = {"gates": len(own), "cells": cells, "from_outside_mw": outside, "from_unit_mw": inside}
+    return moved
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--log", required=True, help="toggles per unit and cycle (vcd_toggles)")
     parser.add_argument("--units", required=True)
     parser.add_argument("--instances", required=True, help="per-instance power of the sign-off report")
     parser.add_argument("--report", required=True, help="report.json of the sign-off run")
+    parser.add_argument("--subtrees", help="clock subtree cells below each gate (clock_subtrees.py)")
     parser.add_argument("--busy", nargs=2, type=float, metavar=("FROM_NS", "TO_NS"), required=True,
                         help="the bench's busy window in the logged run")
     parser.add_argument("--period-ns", type=float, default=7.14)
@@ -212,15 +273,26 @@ def main():
     try:
         units = read_units(args.units)
         figures, window = read_report(args.report)
-        power, outside = unit_power(args.instances, units)
-        instance_total = (sum(power.values()) + outside) * 1e3
+        gates, below = read_subtrees(args.subtrees, units) if args.subtrees else ({}, {})
+        moved = {}
+        power, subtree, taken, outside = unit_power(args.instances, units, below)
+        instance_total = (sum(power.values()) + sum(subtree.values()) + outside) * 1e3
         if abs(instance_total - figures["power_mw"]) > 0.001 * figures["power_mw"]:
             raise LogError(f"the instances sum to {instance_total:.2f} mW, the report gives {figures['power_mw']:.2f}")
-        print(f"power sampling: {len(units)} units hold {sum(power.values()) * 1e3:.2f} mW, "
-              f"{outside * 1e3:.2f} mW outside them (clock tree and top-level cells)", flush=True)
-        cycles = read_log(args.log, units)
+        if gates:
+            print(f"power sampling: {len(units)} units hold {sum(power.values()) * 1e3:.2f} mW and the clock "
+                  f"subtrees of {len(gates)} gates {sum(subtree.values()) * 1e3:.3f} mW, {outside * 1e3:.2f} mW "
+                  f"lie outside them (ungated clock tree and top-level cells)", flush=True)
+            moved = report_subtrees(gates, below, taken)
+        else:
+            print(f"power sampling: {len(units)} units hold {sum(power.values()) * 1e3:.2f} mW, "
+                  f"{outside * 1e3:.2f} mW outside them (clock tree and top-level cells)", flush=True)
+        ordered = sorted(gates)
+        cycles = read_log(args.log, units, [gates[gate][0] for gate in ordered])
         print(f"power sampling: {len(cycles)} cycles from {cycles[0][0]:.1f} to {cycles[-1][0]:.1f} ns", flush=True)
-        rows, constant = model(cycles, units, power, outside, window)
+        position = {name: index for index, (name, _, _) in enumerate(units)}
+        subtrees = [(position[gates[gate][1]], subtree[gate]) for gate in ordered]
+        rows, constant = model(cycles, units, power, outside, window, subtrees)
     except (LogError, OSError, KeyError, json.JSONDecodeError) as error:
         print(f"power sampling: FAILED, {error}", file=sys.stderr)
         return 1
@@ -266,7 +338,7 @@ def main():
         print(f"  stretch {start:.1f} to {end:.1f} ns, {count} cycles, {mean:.2f} mW")
     if args.table:
         Path(args.table).write_text(json.dumps({"busy_mean_mw": busy_mean, "signoff_mw": figures["power_mw"],
-                                                "phases": results, "peak": peak["phase"],
+                                                "phases": results, "peak": peak["phase"], "subtrees": moved,
                                                 "stretches": stretches}, indent=1))
     print("power sampling: PASSED")
     return 0

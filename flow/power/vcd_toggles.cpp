@@ -23,8 +23,8 @@ static void die(const std::string &message) {
 }
 
 int main(int argc, char **argv) {
-  if (argc != 9)
-    die("usage: vcd_toggles DUMP UNITS ROOT PERIOD_PS FIRST_EDGE_PS FROM_PS TO_PS PHASE_SIGNALS");
+  if (argc != 9 && argc != 10)
+    die("usage: vcd_toggles DUMP UNITS ROOT PERIOD_PS FIRST_EDGE_PS FROM_PS TO_PS PHASE_SIGNALS [CLOCK_SIGNALS]");
   std::ifstream dump(argv[1]);
   std::ifstream units_file(argv[2]);
   if (!dump) die(std::string("cannot read ") + argv[1]);
@@ -60,6 +60,17 @@ int main(int argc, char **argv) {
   }
   std::vector<std::string> phase_ids(phase_names.size());
 
+  // Gated clocks, each counted in a column of its own
+  std::vector<std::string> clock_names;
+  if (argc == 10) {
+    std::stringstream list(argv[9]);
+    std::string name;
+    while (std::getline(list, name, ','))
+      if (!name.empty()) clock_names.push_back(name);
+  }
+  std::unordered_map<std::string, std::vector<size_t>> clock_columns;
+  std::vector<int> clock_found(clock_names.size(), 0);
+
   // Parse the header, giving each code the unit of its deepest declaration
   std::unordered_map<std::string, Signal> signals;
   std::unordered_map<std::string, size_t> depth;
@@ -93,6 +104,11 @@ int main(int argc, char **argv) {
       std::string full = path + name;
       for (size_t index = 0; index < phase_names.size(); index++)
         if (full == phase_names[index]) phase_ids[index] = id;
+      for (size_t index = 0; index < clock_names.size(); index++)
+        if (full == root + "." + clock_names[index] && !clock_found[index]) {
+          clock_columns[id].push_back(index);
+          clock_found[index] = 1;
+        }
       int unit = -1;
       size_t best = 0;
       for (size_t index = 0; index < unit_scopes.size(); index++) {
@@ -116,6 +132,8 @@ int main(int argc, char **argv) {
   }
   for (size_t index = 0; index < phase_names.size(); index++)
     if (phase_ids[index].empty()) die("no phase signal " + phase_names[index]);
+  for (size_t index = 0; index < clock_names.size(); index++)
+    if (!clock_found[index]) die("no clock signal " + root + "." + clock_names[index]);
   std::vector<int> declared(unit_names.size(), 0);
   for (const auto &entry : signals)
     if (entry.second.unit >= 0) declared[entry.second.unit]++;
@@ -125,6 +143,7 @@ int main(int argc, char **argv) {
   // Count toggles per cycle and unit; sample the phase signals at the cycle's end
   const size_t unit_count = unit_names.size();
   std::vector<long long> counts(unit_count, 0);
+  std::vector<long long> clock_counts(clock_names.size(), 0);
   long long current_cycle = -1;
   long long time_ps = 0;
   std::vector<std::string *> phase_values;
@@ -133,6 +152,7 @@ int main(int argc, char **argv) {
   std::cout << "cycle\tstart_ns";
   for (const auto &name : phase_names) std::cout << "\t" << name.substr(name.rfind('.') + 1);
   for (const auto &name : unit_names) std::cout << "\t" << name;
+  for (const auto &name : clock_names) std::cout << "\t" << name;
   std::cout << "\n";
 
   auto flush = [&](long long cycle) {
@@ -141,9 +161,11 @@ int main(int argc, char **argv) {
       std::cout << cycle << "\t" << start / 1000.0;
       for (auto *value : phase_values) std::cout << "\t" << (value->empty() ? "x" : *value);
       for (size_t index = 0; index < unit_count; index++) std::cout << "\t" << counts[index];
+      for (long long count : clock_counts) std::cout << "\t" << count;
       std::cout << "\n";
     }
     std::fill(counts.begin(), counts.end(), 0);
+    std::fill(clock_counts.begin(), clock_counts.end(), 0);
   };
 
   auto change = [&](const std::string &id, const std::string &raw) {
@@ -161,6 +183,9 @@ int main(int argc, char **argv) {
         if (value[bit] != signal.value[bit]) flips++;
       counts[signal.unit] += flips;
     }
+    auto tracked = clock_columns.find(id);
+    if (tracked != clock_columns.end() && !signal.value.empty() && value != signal.value)
+      for (size_t column : tracked->second) clock_counts[column]++;
     signal.value = value;
   };
 
