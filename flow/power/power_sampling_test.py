@@ -37,6 +37,17 @@ def statement_of(text, name):
     return found.span()
 
 
+def subtree_model():
+    """Power of one unit and one subtree of 1 mW whose gate opens in every fourth cycle"""
+    sys.path.insert(0, str(HERE))
+    import power_sampling
+    units = [("probe", "probe", "u_probe")]
+    cycles = [(float(cycle), "idle", [3], [2 if cycle % 4 == 0 else 0]) for cycle in range(2000)]
+    rows, _ = power_sampling.model(cycles, units, {"probe": 0.002}, 0.0, (0.0, 2000.0), [(0, 0.001)])
+    values = sorted({round(row[2][0], 9) for row in rows})
+    return ("subtree power follows its gated clock", values == [2.0, 6.0], f"unit plus subtree mW per cycle {values}")
+
+
 def toggle_counts(args, work):
     """Gated clock column of the toggle counter on a small dump, and its verdict on a missing clock"""
     open_cycles = {2, 3, 7}
@@ -69,7 +80,8 @@ def toggle_counts(args, work):
 
 
 def broken_netlists(args, work):
-    """Netlists with a gate's output unconnected or unloaded, a subtree buffer unloaded, and a stray statement"""
+    """Netlists with a gate's output unconnected or unloaded, a subtree buffer unloaded, a subtree without
+    clock pins, and a stray statement"""
     text = Path(args.netlist).read_text()
     with open(args.subtrees) as stream:
         rows = list(csv.DictReader(stream, delimiter="\t"))
@@ -90,6 +102,22 @@ def broken_netlists(args, work):
     statement = re.sub(r"\.([XY])\s*\([^)]*\)", r".\1(unloaded_clock_net)", text[start:end])
     (work / "buffer_unloaded.v").write_text(text[:start] + statement + text[end:])
     cases.append(("a subtree buffer driving nothing", "buffer_unloaded.v", "drives nothing"))
+
+    statement = re.sub(r"^(\s*)\S+", r"\1unknown_buffer_cell", text[start:end])
+    (work / "unknown_cell.v").write_text(text[:start] + statement + text[end:])
+    cases.append(("a subtree cell without a Liberty view", "unknown_cell.v", "has no Liberty view"))
+
+    smallest = min(sorted({row["gate"] for row in rows}), key=lambda name: sum(row["gate"] == name for row in rows))
+    nets = []
+    for row in rows:
+        if row["gate"] == smallest:
+            start, end = statement_of(text, row["instance"])
+            nets += re.findall(r"\.(?:GCLK|X|Y)\s*\(\s*(\S+?)\s*\)", text[start:end])
+    renamed = text
+    for net in nets:
+        renamed = re.sub(r"\.CLK\(" + re.escape(net) + r"\)", f".CLK_RENAMED({net})", renamed)
+    (work / "no_clock_pin.v").write_text(renamed)
+    cases.append(("a subtree reaching no clock pin", "no_clock_pin.v", "reaches no clock pin"))
 
     position = text.rfind("endmodule")
     (work / "stray_statement.v").write_text(text[:position] + " stray statement here;\n" + text[position:])
@@ -139,6 +167,10 @@ def main():
     subtrees = Path(args.subtrees).read_text().splitlines()
     gate, signal, _, cell = subtrees[1].split("\t")
     (work / "unknown_cell.tsv").write_text("\n".join(subtrees + [f"{gate}\t{signal}\tno_such_cell\t{cell}"]) + "\n")
+    other = next(line.split("\t")[0] for line in subtrees[1:] if line.split("\t")[0] != gate)
+    shared = subtrees[2].split("\t")[2]
+    (work / "shared_cell.tsv").write_text(
+        "\n".join(subtrees + [f"{other}\t{other}.GCLK\t{shared}\t{cell}"]) + "\n")
     (work / "gate_outside.tsv").write_text("\n".join(subtrees + ["top_gate\ttop_gate.GCLK\ttop_gate\t" + cell]) + "\n")
 
     cases = [
@@ -149,6 +181,7 @@ def main():
         ("a gated clock's column removed", work / "missing_clock.tsv", None, False, f"has no column for {clock}"),
         ("a subtree cell without power", Path(args.log), work / "unknown_cell.tsv", False, "have no power"),
         ("a gate outside the units", Path(args.log), work / "gate_outside.tsv", False, "lies in no unit"),
+        ("a cell below two gates", Path(args.log), work / "shared_cell.tsv", False, "lies below two gates"),
     ]
     failed = 0
     for name, log, tree, should_pass, expected in cases:
@@ -171,8 +204,8 @@ def main():
         print(f"power sampling test: {'ok  ' if good else 'MISS'} {name}: exit {status}, {last}", flush=True)
     cases += tracings
 
-    # Count a gated clock in a small dump, and miss one
-    counted = toggle_counts(args, work)
+    # Count a gated clock in a small dump, miss one, and model a subtree
+    counted = toggle_counts(args, work) + [subtree_model()]
     for name, good, detail in counted:
         failed += not good
         print(f"power sampling test: {'ok  ' if good else 'MISS'} {name}: {detail}", flush=True)
