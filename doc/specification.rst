@@ -894,9 +894,31 @@ system power estimation" (Section 3, mix-and-stratify).
 on the RTL and counts the bit toggles of 37 units in every core cycle. The
 zero-delay power of a unit in a cycle is its power in the main sign-off
 report (the sum of its instances) times its toggles in that cycle over its
-mean toggles per cycle in the sign-off's activity window. The 27.72 mW outside
-the units (clock trees, the group multiplexers and top-level cells) is taken
-as constant. Like units form one cluster:
+mean toggles per cycle in the sign-off's activity window.
+
+The clock subtree of each clock gate is counted with the gate's unit. It is
+traced in the final netlist from the gate's ``GCLK`` net through the buffers
+and inverters that the tree builder placed, down to the register clock pins,
+and holds the gate cell and those buffers and inverters. Its power in a cycle
+is its sign-off power times the toggles of the gated clock (the gate's
+``GCLK`` in the value dump) in that cycle over their mean in the activity
+window, so it follows the gate's enable rather than the unit's data toggles.
+The tracing fails on a gate without an output net, a gate or buffer that
+drives nothing, a subtree that reaches no clock pin and any netlist statement
+it cannot parse. The 26.79 mW left outside the units and subtrees (the ungated
+clock trunk, the group multiplexers and top-level cells) is taken as constant.
+The subtrees of release 1.0.1 hold the following power:
+
+===========  =====  =====  ====================  ===================
+Unit         Gates  Cells  From outside          From unit toggles
+===========  =====  =====  ====================  ===================
+Decoder      1      323    0.803 mW              0.003 mW
+Frame store  6      89     0.113 mW              0.021 mW
+Input        16     106    0.016 mW              0.016 mW
+Output       2      39     0.002 mW              0.004 mW
+===========  =====  =====  ====================  ===================
+
+Like units form one cluster:
 
 ==========  =====================================================  =======
 Cluster     Units                                                  Modules
@@ -917,31 +939,32 @@ strata and sampled one per stratum. The bound is 2.576 standard errors (99%
 confidence), with the variance taken from neighbouring strata in pairs. The
 model's mean over the bench's busy window is 85.07 mW, equal to the main
 sign-off run's 85.07 mW within 0.01%, and the script fails if the two differ
-by more than 2%. The figures below come from ``make power-sampling`` on the
-frozen RTL, with the sign-off report of ``make signoff`` at the release
-commit 21ed8b6 (the release run record).
+by more than 2%. The figures in this section come from ``make power-sampling``
+on the frozen RTL, with the sign-off report and final netlist of ``make
+signoff`` at release 1.0.1 (commit 59370d9), which keeps the layout of
+release 1.0.
 
 ====================  ======  ==========  =========  ======  =============
 Phase                 Cycles  Full log    Sampled    Bound   Units drawn
 ====================  ======  ==========  =========  ======  =============
-Interferer detection  21,633  85.33 mW    86.17 mW   4.60    330
-Desired detection     22,210  91.15 mW    91.29 mW   1.69    330
-Decoding              12,720  74.23 mW    74.70 mW   0.94    330
-Output                36      53.21 mW    52.72 mW   0.40    330
-Idle                  107     68.42 mW    68.38 mW   0.83    330
+Interferer detection  21,633  84.57 mW    85.40 mW   4.60    330
+Desired detection     22,210  90.38 mW    90.52 mW   1.70    330
+Decoding              12,720  76.90 mW    77.39 mW   0.94    330
+Output                36      52.05 mW    51.55 mW   0.40    330
+Idle                  107     67.70 mW    67.47 mW   0.83    330
 ====================  ======  ==========  =========  ======  =============
 
 The output estimate lies 0.50 mW from the full log, outside its bound, because
 its 36 cycles give strata of fewer than two units in the small clusters. In
 the sustained workload the core never waits, so output and idle cycles are
-few. For comparison, simple random sampling of whole cycles would need 82
+few. For comparison, simple random sampling of whole cycles would need 83
 cycles for the desired detection at 5% error and 99% confidence.
 
 The desired detection is the highest phase. Both lanes detect in it, as in the
 interferer detection, but with the interferer cancelled and both gains
-applied. Its stretches of passes 2 to 4 lie at 90.6 to 94.1 mW, and the bench
+applied. Its stretches of passes 2 to 4 lie at 89.8 to 93.3 mW, and the bench
 marks the desired detection of pass 2 of frame 2 with ``FIGURE peak_from_ns``
-and ``peak_to_ns`` (934 cycles, 93.36 mW in the model). The configuration
+and ``peak_to_ns`` (934 cycles, 92.57 mW in the model). The configuration
 variant ``signoff/organza_icr_peak.toml`` signs off power and drop over that
 window. In the release run it gave 92.34 mW and a drop of 0.580% on VSS
 (0.450% on VDD), against 1.6%, and ``make signoff`` runs it as the own step

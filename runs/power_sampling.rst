@@ -111,3 +111,90 @@ What was not done
 - The shift window was not logged per cycle (the RTL has no scan chains).
 - The peak variant's supply taps are a copy of the main configuration's, and
   the own check ``power_taps`` compares only the main configuration's.
+
+Clock subtrees of the gates
+---------------------------
+
+The model above held every cell outside the units constant, among them the
+clock trees below the clock gates. A gated subtree draws power only in the
+cycles in which its gate is open, so the constant share raised the phases in
+which the gates are closed and lowered those in which they are open. With the
+lanes gated in release 1.1, this error grows with the subtrees.
+
+``make power-sampling`` now traces the clock subtree of each gate
+(``sg13g2_slgcp_1``) in the final netlist, from its ``GCLK`` net through the
+buffers and inverters to the register clock pins, and writes the cells to
+``clock_subtrees.tsv``. The toggle counter logs each gate's ``GCLK`` per cycle
+beside the units, and the sampling adds each subtree to its gate's unit,
+scaled by its gated clock's toggles. The rest outside the units stays
+constant. The run used the sign-off folder and final netlist of release
+1.0.1 (59370d9), with ``POWER_SIGNOFF`` and ``POWER_NETLIST`` pointed at them,
+and took 29 s from an empty log::
+
+   clock subtrees: u_decoder.datapath_gate.gate: 322 buffers and inverters, 2048 clock pins
+   clock subtrees: 25 gates, 557 cells in build/power_sampling/clock_subtrees.tsv.part
+   power sampling: 37 units hold 57.30 mW and the clock subtrees of 25 gates 0.978 mW, 26.79 mW lie outside them (ungated clock tree and top-level cells)
+   unit         gates  cells  from outside mW  from unit mW
+   decoder          1    323            0.803         0.003
+   frame_store      6     89            0.113         0.021
+   input           16    106            0.016         0.016
+   output           2     39            0.002         0.004
+   power sampling: model mean 85.07 mW over the busy window 61863 to 466745 ns (56706 cycles), sign-off 85.07 mW, -0.00%
+
+In all, 0.934 mW moved from outside the units into them, and 0.044 mW of
+gate cells moved from their units' toggle scaling to their gated clocks. A
+one-off comparison in the same netlist found, for each of the 25 gates, the
+same buffers and inverters as those that the tree builder named after the
+gate's output net (``clkbuf_..._001058_`` for the decoder). The same command
+before the change gave the left column of the table, the figures that the
+specification gave until this change:
+
+====================  ======  ===============  ================
+Phase                 Cycles  Trunk constant   Subtrees gated
+====================  ======  ===============  ================
+Interferer detection  21,633  85.33 mW         84.57 mW
+Desired detection     22,210  91.15 mW         90.38 mW
+Decoding              12,720  74.23 mW         76.90 mW
+Output                36      53.21 mW         52.05 mW
+Idle                  107     68.42 mW         67.70 mW
+====================  ======  ===============  ================
+
+In the log, the decoder's datapath gate is open in 12,624 of the 12,720
+decoding cycles of the busy window and in no other cycle, so its subtree's
+0.806 mW becomes 3.60 mW while decoding and nothing otherwise. The model's
+desired detection of pass 2, frame 2 fell from 93.36 to 92.57 mW, against
+the 92.34 mW that the peak variant signed off over that window in the
+release run.
+
+``make power-sampling-test`` passed 18 of 18 cases. Besides the four log
+cases above, the sampling fails on a log without a gated clock's column, a
+subtree cell without sign-off power, a cell below two gates and a gate
+outside every unit. The tracing passes the unchanged netlist and fails on six
+broken copies. The toggle counter counts a gated clock exactly on a small
+dump and fails where the clock is missing, and on a synthetic log the model
+gives a unit of 2 mW with a 1 mW subtree open in every fourth cycle 6 mW in
+the open cycles and 2 mW in the others (with the subtree held constant, the
+same case gave 3 mW in every cycle and failed)::
+
+   power sampling test: ok   a gate's GCLK net removed: exit 1, clock subtrees: FAILED, clock gate u_decoder.datapath_gate.gate has no net on its GCLK pin
+   power sampling test: ok   a gate driving nothing: exit 1, clock subtrees: FAILED, clock gate u_decoder.datapath_gate.gate drives nothing on unloaded_gated_clock
+   power sampling test: ok   a subtree buffer driving nothing: exit 1, clock subtrees: FAILED, clkbuf_0__001058_ (sg13g2_inv_4) below u_decoder.datapath_gate.gate drives nothing
+   power sampling test: ok   a subtree reaching no clock pin: exit 1, clock subtrees: FAILED, the subtree of u_input.fifo.gen_entry[14].entry_gate.gate reaches no clock pin
+   power sampling test: ok   an unparsed statement: exit 1, clock subtrees: FAILED, build/power_sampling/test/stray_statement.v: unparsed statement 'stray statement here'
+   power sampling test: ok   gated clock toggles of a small dump: exit 0, toggles 0 0 2 2 0 0 0 2 0 0
+   power sampling test: ok   subtree power follows its gated clock: unit plus subtree mW per cycle [2.0, 6.0]
+   power sampling test: 18 of 18 cases as expected
+
+Open points:
+
+- The gated layout of release 1.1 was not run, so the shift of its phases,
+  with the lanes' subtrees counted, is not known.
+- The clock-pin power of the gated registers stays in their units, scaled by
+  the units' data toggles, not by the gated clock.
+- The gate cell's own clock input switches in every cycle, but the cell's
+  whole power follows its gated clock (0.044 mW for all 25 gates).
+- Only cells with one input and one output whose Liberty function is that
+  input or its inverse are traced through. Any other cell ends the subtree,
+  and the log counts it as a sink (release 1.0.1 has none).
+- The input FIFO's gates run on the sample clock, whose pulses straddle core
+  cycles, so their toggles are counted per edge rather than per open cycle.
