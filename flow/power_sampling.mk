@@ -34,8 +34,7 @@ $(POWER_DIR)/obj/activity: $(POWER_SOURCES)
 $(POWER_SUBTREES): $(POWER_NETLIST) flow/power/clock_subtrees.py
 	@mkdir -p $(@D)
 	$(PYTHON) flow/power/clock_subtrees.py --netlist $(POWER_NETLIST) --liberty $(LIBERTY_FILES) \
-	  --gate-cell $(POWER_GATE_CELL) --gate-pin GCLK --out $@.part
-	@mv $@.part $@
+	  --gate-cell $(POWER_GATE_CELL) --gate-pin GCLK --out $@
 
 # Run the workload with its dump into a pipe, and count toggles per unit, gated
 # clock and cycle over a window that holds both the sign-off's and the bench's own

@@ -132,7 +132,7 @@ constant. The run used the sign-off folder and final netlist of release
 and took 29 s from an empty log::
 
    clock subtrees: u_decoder.datapath_gate.gate: 322 buffers and inverters, 2048 clock pins
-   clock subtrees: 25 gates, 557 cells in build/power_sampling/clock_subtrees.tsv.part
+   clock subtrees: 25 gates, 557 cells in build/power_sampling/clock_subtrees.tsv
    power sampling: 37 units hold 57.30 mW and the clock subtrees of 25 gates 0.978 mW, 26.79 mW lie outside them (ungated clock tree and top-level cells)
    unit         gates  cells  from outside mW  from unit mW
    decoder          1    323            0.803         0.003

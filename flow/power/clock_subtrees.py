@@ -193,7 +193,9 @@ def main():
     # Write the rows, naming each gate's clock signal in the value dump
     lines = ["gate\tsignal\tinstance\tcell"]
     lines += [f"{gate}\t{gate}.{args.gate_pin}\t{name}\t{cell}" for gate, name, cell in rows]
-    Path(args.out).write_text("\n".join(lines) + "\n")
+    partial = Path(args.out + ".part")
+    partial.write_text("\n".join(lines) + "\n")
+    partial.replace(args.out)
 
     cells = Counter(gate for gate, _, _ in rows)
     for gate, found in sinks.items():
