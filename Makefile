@@ -55,6 +55,7 @@ help:
 	@echo "make handoff              LEF, Liberty, SPEF, SDC, GDS and netlist in $(BUILD)/$(TOP)/handoff"
 	@echo "make hold-classes         hold cells of the final layout by the endpoints they feed"
 	@echo "make clock-gating         clock-gated share of the registers and the sign-off power split"
+	@echo "make idle-window          idle check of the idle variant's power window"
 
 synth: $(SYNTH_NETLIST)
 
@@ -293,6 +294,19 @@ own-test: $(LAYOUT_DIR)/5_detail_place.odb $(SYNTH_NETLIST)
 	$(PYTHON) signoff/own/layout_targets_test.py --exe $(OPENROAD_EXE) --floorplan $(LAYOUT_DIR)/1_floorplan.def \
 	  --placed $(LAYOUT_DIR)/placed.def --work $(OWN_DIR)/layout_test
 	$(PYTHON) signoff/own/run_signoff_test.py --work $(OWN_DIR)/runner_test --taps $(LAYOUT_DIR)/power_taps.toml
+
+# Idle check of the idle variant's power window, and its test on broken
+# copies of that run and on the peak variant's window
+IDLE_RUN ?= $(BUILD)/signoff/$(TOP)_idle
+IDLE_DETECT_RUNS ?= $(BUILD)/signoff/$(TOP)_peak
+.PHONY: idle-window idle-window-test
+
+idle-window:
+	$(PYTHON) signoff/own/idle_window.py --run $(IDLE_RUN) --config signoff/$(TOP)_idle.toml
+
+idle-window-test:
+	$(PYTHON) signoff/own/idle_window_test.py --run $(IDLE_RUN) --detect-run $(IDLE_DETECT_RUNS) \
+	  --work $(OWN_DIR)/idle_window_test
 
 # Settling of scan_en and test_mode at the slow corner, from the sign-off
 # run's parasitics, and its test with the limit cut to 0.5 ns
