@@ -17,7 +17,7 @@ PENDING = ROOT / "signoff" / "pending"
 
 STEPS = ("signoff", "signoff_shift", "signoff_peak", "power_taps", "four_state_rtl", "four_state_final", "dump_floorplan",
          "dump_final", "utilization", "group_skew", "hold_area", "sram_clock", "scan_enable_settling", "scan_sim",
-         "scan_sim_timed", "equivalence_final")
+         "scan_sim_timed", "equivalence_final", "idle")
 
 
 def own_rows():
@@ -42,8 +42,8 @@ def run(step, command, log_dir):
         for line in process.stdout:
             stream.write(line)
             lines.append(line.rstrip("\n"))
-            if re.match(r"(own |four-state|scan|timed scan|equivalence|settling|SIGNOFF|FAIL|ERROR|PASS|OPEN|dump:)",
-                        line):
+            if re.match(r"(own |four-state|scan|timed scan|equivalence|settling|idle window|SIGNOFF|FAIL|ERROR"
+                        r"|PASS|OPEN|dump:)", line):
                 print(f"  {line.rstrip()}", flush=True)
         status = process.wait()
     return status, lines
@@ -87,6 +87,21 @@ def final_verdict(results, rows, open_steps):
     return "SIGN-OFF PASS", 0
 
 
+def idle_outcome(report_path, window_status, window_line):
+    """(passed, text) of the idle variant: its power and drop checks, its figures and its window's idle check"""
+    passed, text = signoff_outcome(report_path, ["power", "ir"])
+    if report_path.is_file():
+        report = json.loads(report_path.read_text())
+        power = report.get("figures", {}).get("power_mw")
+        drops = [f"{item['name'][5:]} {item['text'].split(' (')[0].replace(' %', '%')}"
+                 for item in report["checks"].get("ir", {}).get("items", []) if item["name"].startswith("drop/")]
+        if power is not None:
+            text += f"; idle power {power:.2f} mW" + (f", drop {', '.join(drops)}" if drops else "")
+    window_passed = window_status == 0 and window_line.startswith("idle window: PASS")
+    text += f"; {window_line or f'window check exit {window_status}, no verdict line'}"
+    return passed and window_passed, text
+
+
 def compare_taps(config_path, taps_path):
     """The configuration's power sources against the taps that the power grid stage wrote"""
     if not taps_path.is_file():
@@ -106,6 +121,7 @@ def main():
     parser.add_argument("--config", default="signoff/organza_icr.toml")
     parser.add_argument("--shift-config", default="signoff/organza_icr_shift.toml")
     parser.add_argument("--peak-config", default="signoff/organza_icr_peak.toml")
+    parser.add_argument("--idle-config", default="signoff/organza_icr_idle.toml")
     parser.add_argument("--out", default="build/signoff", help="folder of the sign-off runs")
     parser.add_argument("--work", default="build/organza_icr/own", help="folder of the own checks")
     parser.add_argument("--layout-exe", default="", help="layout program that runs OpenROAD scripts")
@@ -130,6 +146,7 @@ def main():
     main_out = Path(args.out) / Path(args.config).stem
     shift_out = Path(args.out) / Path(args.shift_config).stem
     peak_out = Path(args.out) / Path(args.peak_config).stem
+    idle_out = Path(args.out) / Path(args.idle_config).stem
     spef = args.spef or str(main_out / "parasitics" / "slow_1p08V_125C.spef")
     own = [sys.executable]
     results = {}
@@ -157,12 +174,17 @@ def main():
         elif step == "signoff_peak":
             run(step, ["signoff", "run", args.peak_config, "--only", "power,ir", "--out", str(peak_out)], log_dir)
             record(step, *signoff_outcome(ROOT / peak_out / "report.json", ["power", "ir"]))
+        elif step == "idle":
+            run(step, ["signoff", "run", args.idle_config, "--only", "power,ir", "--out", str(idle_out)], log_dir)
+            status, lines = run("idle_window", [*own, HERE / "idle_window.py", "--run", idle_out,
+                                                "--config", args.idle_config], log_dir)
+            record(step, *idle_outcome(ROOT / idle_out / "report.json", status, last_verdict(lines, "idle window: ")))
         elif step == "power_taps":
             # Every configuration that judges a drop carries its own copy of the taps
             outcomes = [compare_taps(ROOT / config, ROOT / args.taps)
-                        for config in (args.config, args.shift_config, args.peak_config)]
+                        for config in (args.config, args.shift_config, args.peak_config, args.idle_config)]
             failed = [text for passed, text in outcomes if not passed]
-            record(step, not failed, "; ".join(failed) if failed else f"{outcomes[0][1]}, in all three configurations")
+            record(step, not failed, "; ".join(failed) if failed else f"{outcomes[0][1]}, in all four configurations")
         elif step == "four_state_rtl":
             own_step(step, [HERE / "four_state_sim.py", "--work", work / "four_state_rtl"], "four-state: ")
         elif step == "four_state_final":

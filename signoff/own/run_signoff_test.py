@@ -45,6 +45,9 @@ def main():
     moved.write_text(taps.read_text().replace("277.20", "287.28", 1))
     expect("taps_moved", run_signoff.compare_taps(config, moved), False, "differ from")
     expect("taps_missing", run_signoff.compare_taps(config, work / "none.toml"), False, "no ")
+    idle_config = run_signoff.ROOT / "signoff/organza_icr_idle.toml"
+    expect("idle_taps_as_placed", run_signoff.compare_taps(idle_config, taps), True)
+    expect("idle_taps_moved", run_signoff.compare_taps(idle_config, moved), False, "differ from")
 
     # Verdicts of the sign-off command's reports
     expect("main_pass", run_signoff.signoff_outcome(report(work / "pass.json", "PASS", {"slack": "pass"}), None), True)
@@ -57,6 +60,24 @@ def main():
     expect("shift_ir_fails", run_signoff.signoff_outcome(shift, ["power", "ir"]), False, "ir fail")
     shift = report(work / "shift_no_ir.json", "PARTIAL", {"power": "pass"})
     expect("shift_ir_not_run", run_signoff.signoff_outcome(shift, ["power", "ir"]), False, "ir not run")
+
+    # Idle variant: power and drop, their figures, and the window's idle check
+    idle = report(work / "idle.json", "PARTIAL", {"power": "pass", "ir": "pass"})
+    content = json.loads(idle.read_text())
+    content["figures"] = {"power_mw": 45.83}
+    content["checks"]["ir"]["items"] = [{"name": "drop/VDD", "status": "pass", "text": "0.32 % (at most 1.6), 3.86 mV"},
+                                        {"name": "drop/VSS", "status": "pass", "text": "0.44 % (at most 1.6), 5.33 mV"}]
+    idle.write_text(json.dumps(content))
+    window_pass = "idle window: PASS, the pass sequencer is idle at all 4482 core cycles"
+    expect("idle_pass", run_signoff.idle_outcome(idle, 0, window_pass), True,
+           "idle power 45.83 mW, drop VDD 0.32%, VSS 0.44%")
+    expect("idle_window_fails", run_signoff.idle_outcome(idle, 1, "idle window: FAILED, the window is not idle"),
+           False, "FAILED")
+    expect("idle_window_no_verdict", run_signoff.idle_outcome(idle, 0, ""), False, "no verdict line")
+    expect("idle_window_exit", run_signoff.idle_outcome(idle, 1, window_pass), False, "idle window: PASS")
+    idle_ir = report(work / "idle_ir.json", "PARTIAL", {"power": "pass", "ir": "fail"})
+    expect("idle_ir_fails", run_signoff.idle_outcome(idle_ir, 0, window_pass), False, "ir fail")
+    expect("idle_missing", run_signoff.idle_outcome(work / "none.json", 0, window_pass), False, "no report")
 
     # Final verdicts: a miss passes only as OPEN, and only when it is listed
     def verdict(name, outcomes, rows, open_steps, want):
