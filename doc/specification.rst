@@ -665,19 +665,35 @@ The power check of the release run (``make signoff`` at 21ed8b6, the release
 run record) gives the split below, for the sustained workload
 ``case=sustained,duty=100`` in functional mode at ``typ_1p20V_25C`` with
 extracted parasitics. The layout and netlist are those of the run above.
+The idle columns come from the idle variant on the same layout, described
+below.
 
-===========================  =====  =======
-Group                        mW     Share
-===========================  =====  =======
-Clock network                13.10  15.4%
-Registers (sequential)       38.54  45.3%
-Combinational logic          14.63  17.2%
-Macros                       18.80  22.1%
-Pads                         0      0%
-Total                        85.07  100%
-===========================  =====  =======
+===========================  =====  =======  =======  =======
+Group                        mW     Share    Idle mW  Share
+===========================  =====  =======  =======  =======
+Clock network                13.10  15.4%    12.17    26.6%
+Registers (sequential)       38.54  45.3%    31.57    68.9%
+Combinational logic          14.63  17.2%    0.80     1.7%
+Macros                       18.80  22.1%    1.29     2.8%
+Pads                         0      0%       0        0%
+Total                        85.07  100%     45.83    100%
+===========================  =====  =======  =======  =======
 
 Internal power is 61.93 mW, switching power 23.13 mW and leakage 0.015 mW.
+
+Idle power is taken while the core waits for a frame. The configuration
+variant ``signoff/organza_icr_idle.toml`` runs the bench's
+``case=workload,duty=80,nostall`` with ``+duty=60``, so that each frame takes
+longer to arrive than to decode, and counts activity from 274,000 to
+306,000 ns. That window lies in the wait after frame 1, while the other bank
+fills, and holds 4,482 core cycles in which the pass sequencer is in ``IDLE``
+and no result word is offered. ``make signoff`` runs it as the own step
+``idle``, which fails unless the power and drop checks pass and the window is
+idle. On the release 1.0.1 layout it gave 45.83 mW, with a static drop of
+0.444% on VSS and 0.322% on VDD (the idle power record). The clock network
+and the registers draw 43.74 mW of it, and the two ungated lanes 23.16 mW.
+A layout with more clock gating is compared on the same window, which holds
+as long as the frame schedule is unchanged.
 Note what the report does not separate:
 
 - The clock gates, group multiplexers, clock buffers and clock delay cells all
@@ -957,8 +973,11 @@ Idle                  107     67.70 mW    67.47 mW   0.83    330
 The output estimate lies 0.50 mW from the full log, outside its bound, because
 its 36 cycles give strata of fewer than two units in the small clusters. In
 the sustained workload the core never waits, so output and idle cycles are
-few. For comparison, simple random sampling of whole cycles would need 83
-cycles for the desired detection at 5% error and 99% confidence.
+few. Its idle cycles lie at the ends of frames, not in a wait, and the model
+holds the power outside the units and subtrees constant, so the idle row does
+not give the block's idle power (see Clock gating and power). For
+comparison, simple random sampling of whole cycles would need 83 cycles for
+the desired detection at 5% error and 99% confidence.
 
 The desired detection is the highest phase. Both lanes detect in it, as in the
 interferer detection, but with the interferer cancelled and both gains

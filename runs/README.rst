@@ -192,3 +192,13 @@ moved and the power rose from 79.05 to 85.07 mW.
      - 0
      - 964,415
      - 57,004
+   * - Idle power (idle_power.rst), release 1.0.1 layout
+     - 59370d9
+     - sign-off power and drop of the idle variant: 45.83 mW, drop 0.444% (VSS) and 0.322% (VDD)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
