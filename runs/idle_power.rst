@@ -114,20 +114,21 @@ machine with a load average of about 50, with the same figures::
    step idle: PASS, power pass, ir pass; idle power 45.83 mW, drop VDD 0.32192%, VSS 0.44417%; idle window: PASS, ...
    step power_taps: PASS, 20 taps of VDD, VSS as placed, in all four configurations
 
-The window check was seen to fail on a window that overlaps a detection.
-The same configuration with the window moved to 300,000 to 312,000 ns,
-run with ``--only power`` (54.79 mW), gave::
+The window check was seen to fail on a window that overlaps a detection. A
+copy of the configuration in the build folder, with the window moved to
+300,000 to 312,000 ns and run with ``--only power`` (54.79 mW), gave::
 
    idle window: u_sequencer.state[0]$_DFFE_PP0P_.Q toggles 2 times and is high 0.06% of the window, where IDLE holds it at 0
    idle window: u_sequencer.state[1]$_DFFE_PP0P_.Q toggles 1 time and is high 41.05% of the window, where IDLE holds it at 0
    idle window: FAILED, the window from 300000 to 312000 ns is not idle
 
-``make idle-window-test`` passed 14 of 14 with ``IDLE_DETECT_RUNS`` set to the
-release's peak variant run. It fails the check on the peak window (a desired
-detection) and on copies of the idle run without a report, an activity file,
-a state bit or the window note, with an unparsed value, a cut activity file,
-a failed bench run, a moved window, a window named by a FIGURE, a state bit or
-``m_axis_tvalid`` that toggles, and an RTL copy whose ``IDLE`` code is 6.
+``make idle-window-test`` passed 15 of 15 with ``IDLE_DETECT_RUNS`` set to
+the release's peak variant run and the moved window's run. It fails the check
+on those two windows and on copies of the idle run without a report, an
+activity file, a state bit or the window note, with an unparsed value, a cut
+activity file, a failed bench run, a moved window, a window named by a
+FIGURE, a state bit or ``m_axis_tvalid`` that toggles, and an RTL copy whose
+``IDLE`` code is 6.
 ``run_signoff_test.py`` passed 23 of 23 with the idle step's verdicts and taps.
 
 What was not done
@@ -136,7 +137,7 @@ What was not done
 - Glitch power is left out, as in every sign-off power run. The glitch ratio
   record measured the detection stretches, not a wait.
 - The window check reads the state register by its netlist name
-  (``u_sequencer.state[N]``) and trusts the equivalence proof that it holds
-  the RTL's encoding. A layout that renames or re-encodes it fails the check
-  until ``--register`` is given.
+  (``u_sequencer.state[N]``). A layout that renames it fails the check until
+  ``--register`` names it. A netlist that encoded the state differently would
+  not be caught here, only by the equivalence proof.
 - The idle variant's reports are not part of the hand-off package.
