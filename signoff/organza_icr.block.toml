@@ -42,11 +42,15 @@ sdc = ["flow/constraints/capture.sdc"]
 name = "shift"
 sdc = ["flow/constraints/shift.sdc"]
 
-# Flow results
+# Flow results. The density test points final_gds at a copy with one
+# layer's fill removed (-D final_gds=...).
+[vars]
+final_gds = "build/organza_icr/final.gds"
+
 [files]
 synth = "build/organza_icr/synth/organza_icr.v"
 def = "build/organza_icr/layout/final.def"
-gds = "build/organza_icr/final.gds"
+gds = "$final_gds"
 
 # Crossings between the sample and core clocks
 [[crossing]]

@@ -35,7 +35,3 @@ sources.VSS = [
   ["TopMetal1", 2242.80, 10.00],
   ["TopMetal1", 2242.80, 1634.30],
 ]
-
-# The kit's density rules on the final GDS, with its filler cells
-[decks]
-density = true
