@@ -15,7 +15,7 @@ HERE = Path(__file__).resolve().parent
 ROOT = HERE.parents[1]
 PENDING = ROOT / "signoff" / "pending"
 
-STEPS = ("signoff", "signoff_shift", "signoff_peak", "power_taps", "four_state_rtl", "four_state_final", "dump_floorplan",
+STEPS = ("signoff", "signoff_shift", "signoff_peak", "density", "power_taps", "four_state_rtl", "four_state_final", "dump_floorplan",
          "dump_final", "utilization", "group_skew", "hold_area", "sram_clock", "scan_enable_settling", "scan_sim",
          "scan_sim_timed", "equivalence_final")
 
@@ -75,6 +75,99 @@ def signoff_outcome(report_path, wanted):
     return passed, text
 
 
+# The kit's density rules. Global rules take their figure from the deck's
+# density table (layer, bound), window and slit rules count their markers.
+DENSITY_GLOBAL = {
+    "AFil.g": ("Activ", "Min"), "AFil.g1": ("Activ", "Max"), "GFil.g": ("GatPoly", "Min"),
+    **{f"M{n}.{rule}": (f"Metal{n}", bound) for n in range(1, 6) for rule, bound in (("j", "Min"), ("k", "Max"))},
+    "TM1.c": ("TopMetal1", "Min"), "TM1.d": ("TopMetal1", "Max"),
+    "TM2.c": ("TopMetal2", "Min"), "TM2.d": ("TopMetal2", "Max"), "LBE.i": ("LBE", "Max"),
+}
+DENSITY_WINDOWS = ("AFil.g2", "AFil.g3", *(f"M{n}Fil.{rule}" for n in range(1, 6) for rule in "hk"),
+                   *(f"Slt.i_{metal}" for metal in ("M1", "M2", "M3", "M4", "M5", "TM1", "TM2")))
+DENSITY_OPEN_RULE = "TM2.c"
+
+
+def density_table(log_path):
+    """Rules the density deck ran, and its table of layer: (percent, {bound: percent})"""
+    executed, table, complete = set(), {}, False
+    for line in log_path.read_text(errors="replace").splitlines():
+        match = re.search(r": Executing rule (\S+)$", line)
+        if match:
+            executed.add(match.group(1))
+        match = re.search(r": (\w+)\s+Density % =\s*([\d.]+)%\s*\[(.*)\]", line)
+        if match:
+            bounds = {name: float(value) for name, value in re.findall(r"(Min|Max) = ([\d.]+)%", match.group(3))}
+            table[match.group(1)] = (float(match.group(2)), bounds)
+        if "run for density table completed" in line:
+            complete = True
+    return executed, table, complete
+
+
+def density_outcome(out_dir):
+    """(state, text, rule lines) of the density configuration's drc run: state pass, open or fail"""
+    report_path, log_path = out_dir / "report.json", out_dir / "drc" / "density.log"
+    if not report_path.is_file():
+        return "fail", f"no report {report_path}", []
+    drc = json.loads(report_path.read_text())["checks"].get("drc")
+    if not drc:
+        return "fail", f"no drc check in {report_path}", []
+    if not log_path.is_file():
+        return "fail", f"no density log {log_path}", []
+    executed, table, complete = density_table(log_path)
+    problems = [] if complete else [f"{log_path} ends before the density table"]
+
+    # Every miss of the drc check must be a density rule
+    items = {item["name"]: item for item in drc["items"]}
+    rules = (*DENSITY_GLOBAL, *DENSITY_WINDOWS)
+    others = [name for name, item in items.items()
+              if item["status"] != "pass" and name.removeprefix("rule/") not in rules]
+    if others:
+        problems.append(f"drc misses other than density rules: {', '.join(others)}")
+
+    # One line per rule: figure and verdict
+    lines, failed, opened = [], [], []
+    for rule in rules:
+        item = items.get(f"rule/{rule}")
+        if rule in DENSITY_GLOBAL:
+            layer, bound = DENSITY_GLOBAL[rule]
+            if layer not in table or bound not in table[layer][1]:
+                problems.append(f"no {layer} density with a {bound.lower()}imum in {log_path}")
+                continue
+            figure = f"{layer} {table[layer][0]:.2f}% ({bound.lower()} {table[layer][1][bound]:.2f}%)"
+        else:
+            count = re.match(r"(\d+) of ", item["text"]) if item else None
+            if item and not count:
+                problems.append(f"unparsed item rule/{rule}: {item['text']}")
+                continue
+            unit = "plates" if rule.startswith("Slt.") else "windows"
+            figure = f"{int(count.group(1)) if count else 0} {unit} flagged"
+        if rule not in executed:
+            problems.append(f"rule {rule} not run by the density deck")
+            continue
+        if not item or item["status"] == "pass":
+            verdict = "pass"
+        elif "pending" in item:
+            verdict = "open"
+            opened.append(f"{rule}, {figure}")
+        else:
+            verdict = "FAIL"
+            failed.append(f"{rule}, {figure}")
+        lines.append(f"density {rule:<9} {figure:<48} {verdict}")
+
+    name = out_dir.name
+    if drc["status"] not in ("pass", "open") and not (others or failed):
+        problems.append(f"drc check {drc['status']}")
+    if problems or failed or any(not rule.startswith(DENSITY_OPEN_RULE + ",") for rule in opened):
+        text = "; ".join(problems + [f"failed: {rule}" for rule in failed + opened
+                                     if not rule.startswith(DENSITY_OPEN_RULE + ",")])
+        return "fail", f"{name}: {text}", lines
+    passed = len(lines) - len(opened)
+    if opened:
+        return "open", f"{name} open on {opened[0]}, listed in signoff/pending; {passed} other density rules pass", lines
+    return "pass", f"{name}: all {passed} density rules pass", lines
+
+
 def final_verdict(results, rows, open_steps):
     """(verdict line, exit status): PASS, OPEN when every miss is listed as open, else FAIL"""
     missed = [step for step, (passed, _) in results.items() if not passed]
@@ -106,6 +199,8 @@ def main():
     parser.add_argument("--config", default="signoff/organza_icr.toml")
     parser.add_argument("--shift-config", default="signoff/organza_icr_shift.toml")
     parser.add_argument("--peak-config", default="signoff/organza_icr_peak.toml")
+    parser.add_argument("--density-config", default="signoff/organza_icr_density.toml")
+    parser.add_argument("--density-gds", default="", help="GDS for the density step; default the configuration's")
     parser.add_argument("--out", default="build/signoff", help="folder of the sign-off runs")
     parser.add_argument("--work", default="build/organza_icr/own", help="folder of the own checks")
     parser.add_argument("--layout-exe", default="", help="layout program that runs OpenROAD scripts")
@@ -157,6 +252,18 @@ def main():
         elif step == "signoff_peak":
             run(step, ["signoff", "run", args.peak_config, "--only", "power,ir", "--out", str(peak_out)], log_dir)
             record(step, *signoff_outcome(ROOT / peak_out / "report.json", ["power", "ir"]))
+        elif step == "density":
+            density_out = Path(args.out) / Path(args.density_config).stem
+            command = ["signoff", "run", args.density_config, "--only", "drc", "-j", "4", "--out", str(density_out)]
+            if args.density_gds:
+                command += ["-D", f"final_gds={args.density_gds}"]
+            run(step, command, log_dir)
+            state, text, lines = density_outcome(ROOT / density_out)
+            for line in lines:
+                print(f"  {line}", flush=True)
+            record(step, state == "pass", text)
+            if state == "open":
+                open_steps.add(step)
         elif step == "power_taps":
             # Every configuration that judges a drop carries its own copy of the taps
             outcomes = [compare_taps(ROOT / config, ROOT / args.taps)
