@@ -248,6 +248,22 @@ signoff: signoff-prerequisites $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NETLIST) handof
 	$(MAKE) ir-reports
 	$(MAKE) handoff-package
 
+# The density step on a copy of the final GDS without the Metal3 fill, which
+# must fail M3.j
+DENSITY_TEST_DIR ?= $(BUILD)/density_test
+DENSITY_TEST_LAYER ?= Metal3
+DENSITY_TEST_RULE ?= M3.j
+.PHONY: density-test
+density-test: $(FINAL_GDS) flow/remove_fill.py
+	@mkdir -p $(DENSITY_TEST_DIR)
+	$(GDS_PYTHON) flow/remove_fill.py $(FINAL_GDS) --top $(TOP) --layer $(DENSITY_TEST_LAYER) \
+	  -o $(DENSITY_TEST_DIR)/final.gds
+	@status=0; $(PYTHON) signoff/own/run_signoff.py --steps density --density-gds $(DENSITY_TEST_DIR)/final.gds \
+	  --out $(DENSITY_TEST_DIR)/signoff --work $(DENSITY_TEST_DIR) | tee $(DENSITY_TEST_DIR)/runner.log || status=$$?; \
+	  if [ $$status -eq 1 ] && grep -q '^  FAIL  density .*failed: $(DENSITY_TEST_RULE),' $(DENSITY_TEST_DIR)/runner.log; then \
+	    echo "density test: PASS, the step failed $(DENSITY_TEST_RULE) without the $(DENSITY_TEST_LAYER) fill"; \
+	  else echo "density test: FAIL, the step did not fail $(DENSITY_TEST_RULE) (exit $$status)"; exit 1; fi
+
 # Equivalence of the final netlist with the RTL, as the sign-off runs it
 final_equivalence = $(MAKE) equivalence EQUIV_NETLIST=$(1) EQUIV_NAME=$(2)
 
