@@ -85,6 +85,8 @@ DENSITY_GLOBAL = {
 }
 DENSITY_WINDOWS = ("AFil.g2", "AFil.g3", *(f"M{n}Fil.{rule}" for n in range(1, 6) for rule in "hk"),
                    *(f"Slt.i_{metal}" for metal in ("M1", "M2", "M3", "M4", "M5", "TM1", "TM2")))
+
+# TopMetal2 is the chip's layer, so TM2.c alone may stay open
 DENSITY_OPEN_RULE = "TM2.c"
 
 
@@ -147,7 +149,7 @@ def density_outcome(out_dir):
             continue
         if not item or item["status"] == "pass":
             verdict = "pass"
-        elif "pending" in item:
+        elif "pending" in item and rule == DENSITY_OPEN_RULE:
             verdict = "open"
             opened.append(f"{rule}, {figure}")
         else:
@@ -155,13 +157,12 @@ def density_outcome(out_dir):
             failed.append(f"{rule}, {figure}")
         lines.append(f"density {rule:<9} {figure:<48} {verdict}")
 
+    misses = problems + [f"failed: {rule}" for rule in failed]
+    if not misses and drc["status"] not in ("pass", "open"):
+        misses.append(f"drc check {drc['status']}")
     name = out_dir.name
-    if drc["status"] not in ("pass", "open") and not (others or failed):
-        problems.append(f"drc check {drc['status']}")
-    if problems or failed or any(not rule.startswith(DENSITY_OPEN_RULE + ",") for rule in opened):
-        text = "; ".join(problems + [f"failed: {rule}" for rule in failed + opened
-                                     if not rule.startswith(DENSITY_OPEN_RULE + ",")])
-        return "fail", f"{name}: {text}", lines
+    if misses:
+        return "fail", f"{name}: {'; '.join(misses)}", lines
     passed = len(lines) - len(opened)
     if opened:
         return "open", f"{name} open on {opened[0]}, listed in signoff/pending; {passed} other density rules pass", lines
