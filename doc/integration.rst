@@ -65,8 +65,11 @@ TopMetal1. ``make final`` draws it after merging the cell and SRAM layouts
 block's top cell. The DEF, the netlist and the abstract do not contain it.
 
 TopMetal2 is yours. The block draws nothing on it, so the kit's rule TM2.c
-(a global TopMetal2 density of at least 25%) cannot pass on the block alone
-and stays open in the sign-off configuration's pending list. Bring TopMetal2
+(a global TopMetal2 density of at least 25%) cannot pass on the block alone.
+The block's sign-off therefore checks its GDS twice. The main configuration
+runs the kit's main and extra DRC rules without the density rules, and has
+no open item for TopMetal2. The density configuration runs every density
+rule on the same GDS, and TM2.c is its only open item. Bring TopMetal2
 over the block to between 25% and 70% with your rails and fill, keeping the
 kit's TopMetal2 fill rules (squares of 5 to 10 um, 3 um apart and 3 um from
 TopMetal2). The block's other density windows of 800 x 800 um pass inside its
@@ -362,7 +365,9 @@ Run                    Verdict  Power (mW)  Worst drop (%)
 =====================  =======  ==========  ==============
 
 The main run is OPEN on the density rule TM2.c alone, which ``summary.rst``
-lists with its reason under Open items (see Density fill above).
+lists with its reason under Open items. From release 1.0.2 the density rules
+run in a configuration of their own (see Density fill above), which the
+package does not include.
 The shift and peak variants run only the power and IR checks, so their
 verdict is PARTIAL.
 

@@ -837,12 +837,21 @@ squares (3 um on TopMetal1). The SRAM macros hold their own Activ and
 Metal1 to Metal4, so fill keeps 1 um from their outlines there, because
 their shapes reach the outline. Every square stays 2 um inside the die. TopMetal2 belongs to the chip, which routes and
 fills it over the block, so the block draws none and the global rule TM2.c
-stays open in the sign-off configuration's pending list (integration notes,
-Density fill).
+cannot pass on the block alone (integration notes, Density fill).
 
-The sign-off command's density rules (``[decks] density`` in the main
-configuration) on the final GDS of release 1.0.1, which is the release 1.0
-layout with this fill, gave:
+Two sign-off configurations read the same filled GDS. The main
+configuration checks it with the kit's main and extra DRC rules, as for a
+block, and without the density rules. The density configuration
+(``signoff/organza_icr_density.toml``) includes the same block settings,
+adds the kit's density rules and runs only the drc check. TM2.c stays open
+there alone, under a pending row that names the density configuration. The
+density step of ``make signoff`` prints every density rule with its figure
+and fails when any other density rule fails, so the layers that the block
+fills stay checked at every release. ``make density-test`` removes the
+Metal3 fill from a copy of the GDS, and the step must then fail M3.j.
+
+In release 1.0.1 the main configuration still held the density rules. On
+its final GDS, which is the release 1.0 layout with this fill, they gave:
 
 =========  ==============  ===========  =======
 Layer      Without fill    With fill    Rule
