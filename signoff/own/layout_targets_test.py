@@ -2,43 +2,19 @@
 """Bad-input test of the layout target checks"""
 
 import argparse
-import subprocess
 import sys
 from pathlib import Path
 
+from bad_input import Cases, rewrite_rows
+
 HERE = Path(__file__).resolve().parent
-ROOT = HERE.parents[1]
-SCRIPT = HERE / "layout_targets.py"
-
-results = []
-
-
-def run(name, arguments, expect_pass, says=""):
-    command = [sys.executable, str(SCRIPT), *map(str, arguments)]
-    result = subprocess.run(command, cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
-    lines = result.stdout.splitlines()
-    verdict = next((line for line in reversed(lines) if line.startswith("own ")), "(no verdict line)")
-    if expect_pass:
-        good = result.returncode == 0 and ": PASS" in verdict
-    else:
-        good = result.returncode != 0 and ": FAIL" in verdict and says in verdict
-    wanted = "a pass" if expect_pass else f"a failure that says '{says}'"
-    print(f"test {name}: {'ok' if good else 'WRONG'}, expected {wanted}, got: {verdict}", flush=True)
-    if not good:
-        for line in lines[-10:]:
-            print(f"  {line}")
-    results.append(good)
+cases = Cases(HERE / "layout_targets.py", "layout test")
+run = cases.run
 
 
 def rewrite(source, target, change):
     """Copy a dump, passing each line's fields through change (None drops the line)"""
-    lines = []
-    for line in Path(source).read_text().splitlines():
-        fields = change(line.split("\t"))
-        if fields is not None:
-            lines.append("\t".join(fields))
-    Path(target).write_text("\n".join(lines) + "\n")
-    return target
+    return rewrite_rows(source, target, lambda fields: [] if (kept := change(fields)) is None else [kept])
 
 
 def with_tree(group_offsets, macro_lead):
@@ -125,10 +101,7 @@ def main():
     run("hold_area_large", ["hold-area", rewrite(balanced, work / "many_hold.dump", many_hold)], False,
         "limit under 10%")
 
-    wrong = results.count(False)
-    print(f"layout test: {len(results) - wrong} of {len(results)} as expected")
-    print("layout test: PASS" if not wrong else "layout test: FAIL")
-    return 1 if wrong else 0
+    return cases.verdict()
 
 
 if __name__ == "__main__":

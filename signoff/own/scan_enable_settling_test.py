@@ -3,39 +3,20 @@
 
 import argparse
 import re
-import subprocess
 import sys
 from pathlib import Path
 
+from bad_input import ROOT, Cases, rewrite_rows
+
 HERE = Path(__file__).resolve().parent
-ROOT = HERE.parents[1]
-SCRIPT = HERE / "scan_enable_settling.py"
-
-results = []
-
-
-def run(name, arguments, expect_pass, says=""):
-    command = [sys.executable, str(SCRIPT), *map(str, arguments)]
-    result = subprocess.run(command, cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
-    lines = result.stdout.splitlines()
-    verdict = next((line for line in reversed(lines) if line.startswith("own ")), "(no verdict line)")
-    if expect_pass:
-        good = result.returncode == 0 and ": PASS" in verdict
-    else:
-        good = result.returncode != 0 and ": FAIL" in verdict and says in verdict
-    wanted = "a pass" if expect_pass else f"a failure that says '{says}'"
-    print(f"test {name}: {'ok' if good else 'WRONG'}, expected {wanted}, got: {verdict}", flush=True)
-    if not good:
-        for line in lines[-10:]:
-            print(f"  {line}")
-    results.append(good)
+cases = Cases(HERE / "scan_enable_settling.py", "settling test")
+run = cases.run
 
 
 def rewrite(source, folder, change):
     """Copy a table into folder, replacing each line's fields by the rows that change returns"""
     folder.mkdir(parents=True, exist_ok=True)
-    lines = ["\t".join(row) for line in source.read_text().splitlines() for row in change(line.split("\t"))]
-    (folder / "settling.tsv").write_text("\n".join(lines) + "\n")
+    rewrite_rows(source, folder / "settling.tsv", change)
     return ["--reuse-table", "--out", folder / "settling.rpt"]
 
 
@@ -113,10 +94,7 @@ def main():
         return [fields]
     run("slew_takes_it_over", rewrite(table, work / "late_pin", late_pin), False, "settle after 20 ns")
 
-    wrong = results.count(False)
-    print(f"settling test: {len(results) - wrong} of {len(results)} as expected")
-    print("settling test: PASS" if not wrong else "settling test: FAIL")
-    return 1 if wrong else 0
+    return cases.verdict()
 
 
 if __name__ == "__main__":
