@@ -61,7 +61,7 @@ synth: $(SYNTH_NETLIST)
 
 # Layout stages. Each stage reruns only when the content of its inputs
 # changes: its stamp holds their hash and is rewritten only when that differs.
-FLOW_SHARED := flow/settings.tcl flow/common.tcl
+FLOW_SHARED := flow/settings.tcl flow/common.tcl flow/views.tcl
 FLOW_CONDITIONS := $(OPENROAD_EXE) $(FLOW_HOME) $(PDK_ROOT) $(TOP)
 
 define stamp

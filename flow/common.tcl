@@ -1,6 +1,7 @@
 # Shared layout steps
 
 source flow/settings.tcl
+source flow/views.tcl
 
 set layout_dir $::env(LAYOUT_DIR)
 set report_dir $layout_dir/reports
@@ -10,24 +11,6 @@ set_thread_count $thread_count
 proc flow_fail {message} {
   puts "FLOW FAIL: $message"
   exit 1
-}
-
-proc read_libraries {} {
-  global cell_lib_slow macro_masters
-  read_liberty $cell_lib_slow
-  foreach master $macro_masters {
-    read_liberty [macro_view $master _$::corner_slow.lib]
-  }
-}
-
-proc read_views {} {
-  global tech_lef cell_lef macro_masters
-  read_lef $tech_lef
-  read_lef $cell_lef
-  foreach master $macro_masters {
-    read_lef [macro_view $master .lef]
-  }
-  read_libraries
 }
 
 proc load_stage {name} {

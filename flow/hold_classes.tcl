@@ -19,18 +19,11 @@ if {![file isfile $layout_path] || [file size $layout_path] == 0} {
   hold_fail "cannot read the design: no layout $layout_path"
 }
 set status [catch {
-  read_liberty $cell_lib_slow
-  foreach master $macro_masters {
-    read_liberty [macro_view $master _$corner_slow.lib]
-  }
   if {[file extension $layout_path] eq ".def"} {
-    read_lef $tech_lef
-    read_lef $cell_lef
-    foreach master $macro_masters {
-      read_lef [macro_view $master .lef]
-    }
+    read_views
     read_def $layout_path
   } else {
+    read_libraries
     read_db $layout_path
   }
 } message]

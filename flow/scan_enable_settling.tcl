@@ -1,6 +1,7 @@
 # Settling of scan_en and test_mode
 
 source flow/settings.tcl
+source flow/views.tcl
 set_thread_count $thread_count
 
 proc settle_fail {message} {
@@ -34,23 +35,10 @@ puts $out "layout\t[file normalize $def_path]"
 puts $out "parasitics\t[file normalize $spef_path]"
 
 # Read the views and the layout
-read_lef $tech_lef
-read_lef $cell_lef
-foreach master $macro_masters {
-  read_lef [macro_view $master .lef]
-}
+read_lefs
 
 # Take a Liberty file from the sign-off run's corrected copies where it made one
-set liberty_files [list $cell_lib_slow]
-foreach master $macro_masters {
-  lappend liberty_files [macro_view $master _$corner_slow.lib]
-}
-foreach path $liberty_files {
-  set copy [file join $liberty_copies [string trimleft [file normalize $path] /]]
-  if {$liberty_copies ne "" && [file isfile $copy]} {
-    set path $copy
-  }
-  read_liberty $path
+foreach path [read_libraries $liberty_copies] {
   puts $out "liberty\t$path"
 }
 
