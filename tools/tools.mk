@@ -24,10 +24,17 @@ SCAN_SIM_COMMAND ?= poppy sim -nospecify -f {files} --top {top} {plusargs}
 FOUR_STATE_SIM_COMMAND ?= poppy sim -nospecify -f {files} --top {top} --seed {seed} {plusargs}
 export FOUR_STATE_SIM_COMMAND
 
+# Bench run of a netlist from a random start. -initreg draws the start state
+# of every sequential primitive of the kit's cell models from {seed}.
+NETLIST_RANDOM_START_BUILD_COMMAND ?= poppy elab -nospecify -f {files} --top {top}
+NETLIST_RANDOM_START_SIM_COMMAND ?= poppy sim --threads 1 -nospecify -initreg random:{seed} -f {files} --top {top} \
+  --seed {seed} {plusargs}
+export NETLIST_RANDOM_START_BUILD_COMMAND NETLIST_RANDOM_START_SIM_COMMAND
+
 # Programs of the four tools that the build and its sign-off call, for the
 # prerequisite check of make signoff
 TOOL_PROGRAMS = $(sort $(OPENROAD_EXE) gatesyn eqcheck $(foreach command,SCAN_SIM_COMMAND FOUR_STATE_SIM_COMMAND \
-  TIMED_SCAN_SIM_COMMAND,$(firstword $($(command)))))
+  TIMED_SCAN_SIM_COMMAND NETLIST_RANDOM_START_SIM_COMMAND,$(firstword $($(command)))))
 
 # Synthesis
 SYNTH_DIR ?= $(BUILD)/$(TOP)/synth
