@@ -48,6 +48,8 @@ help:
 	@echo "make test                 every check that continuous integration runs"
 	@echo "make bench-random-start   every bench run from 40 random starts"
 	@echo "make assertion-fire-test  show that each RTL assertion fires on bad values after reset"
+	@echo "make netlist-random-start the reset case on the synthesized netlist from 40 random flop states"
+	@echo "make netlist-random-start-test show that it fails with a reset synchronizer flop's reset tied off"
 	@echo "make function-signoff     sign-off of the lock, design, bench, coverage and mutants"
 	@echo "make margins              worst slack of each path class, clock insertion and slew, from the sign-off run"
 	@echo "make scan-enable-settling settling of scan_en and test_mode at every pin they reach, slow corner"
@@ -244,7 +246,8 @@ signoff: signoff-prerequisites $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NETLIST) handof
 	  --floorplan-def $(LAYOUT_DIR)/1_floorplan.def --final-def $(FINAL_DEF) --final-netlist $(FINAL_NETLIST) \
 	  --taps $(LAYOUT_DIR)/power_taps.toml --scan-sim "$(MAKE) scan-sim SCAN_NETLIST=$(FINAL_NETLIST)" \
 	  --scan-sim-timed "$(MAKE) scan-sim-timed CORNER=fast && $(MAKE) scan-sim-timed CORNER=slow" \
-	  --equivalence "$(call final_equivalence,$(FINAL_NETLIST),final)" --settling-report $(SETTLING_REPORT)
+	  --equivalence "$(call final_equivalence,$(FINAL_NETLIST),final)" --settling-report $(SETTLING_REPORT) \
+	  --random-start "$(MAKE) netlist-random-start RANDOM_START_NETLIST=$(FINAL_NETLIST)"
 	$(MAKE) margins
 	$(MAKE) ir-reports
 	$(MAKE) handoff-package
@@ -307,6 +310,21 @@ idle-window:
 idle-window-test:
 	$(PYTHON) signoff/own/idle_window_test.py --run $(IDLE_RUN) --detect-run $(IDLE_DETECT_RUNS) \
 	  --work $(OWN_DIR)/idle_window_test
+
+# Bench run of a netlist from random flop states, one start per seed, and
+# the same on a copy whose sample reset synchronizer has its second flop's
+# reset pin tied high
+RANDOM_START_NETLIST ?= $(SYNTH_NETLIST)
+RANDOM_START_SEEDS ?= 40
+RANDOM_START_ARGUMENTS = --netlist $(RANDOM_START_NETLIST) --seeds $(RANDOM_START_SEEDS)
+.PHONY: netlist-random-start netlist-random-start-test
+
+netlist-random-start: $(RANDOM_START_NETLIST)
+	$(PYTHON) signoff/own/netlist_random_start.py $(RANDOM_START_ARGUMENTS) \
+	  --work $(OWN_DIR)/random_start_$(basename $(notdir $(RANDOM_START_NETLIST)))
+
+netlist-random-start-test: $(RANDOM_START_NETLIST)
+	$(PYTHON) signoff/own/netlist_random_start_test.py $(RANDOM_START_ARGUMENTS) --work $(OWN_DIR)/random_start_test
 
 # Settling of scan_en and test_mode at the slow corner, from the sign-off
 # run's parasitics, and its test with the limit cut to 0.5 ns

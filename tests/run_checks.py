@@ -23,6 +23,8 @@ CHECKS = [
     ("function", ["make", "function-signoff"], 90),
     ("flow", ["make", "ci-flow"], 60),
     ("equivalence", ["make", "equivalence-flow"], 60),
+    ("netlist-random-start", ["make", "netlist-random-start"], 15),
+    ("netlist-random-start-test", ["make", "netlist-random-start-test"], 10),
     ("early", ["make", "early-signoff"], 30),
 ]
 

@@ -17,7 +17,7 @@ PENDING = ROOT / "signoff" / "pending"
 
 STEPS = ("signoff", "signoff_shift", "signoff_peak", "power_taps", "four_state_rtl", "four_state_final", "dump_floorplan",
          "dump_final", "utilization", "group_skew", "hold_area", "sram_clock", "scan_enable_settling", "scan_sim",
-         "scan_sim_timed", "equivalence_final", "idle")
+         "scan_sim_timed", "equivalence_final", "idle", "netlist_random_start")
 
 
 def own_rows():
@@ -136,6 +136,7 @@ def main():
                         help="command of the scan simulation of the final netlist with routed delays")
     parser.add_argument("--equivalence", default="", help="command of the equivalence proof of the final netlist")
     parser.add_argument("--settling-report", help="report of the scan enable settling step; default in --work")
+    parser.add_argument("--random-start", default="", help="command of the random start runs of the final netlist")
     parser.add_argument("--steps", nargs="*", choices=STEPS, default=list(STEPS), help="run only these steps")
     args = parser.parse_args()
 
@@ -224,6 +225,13 @@ def main():
                 continue
             status, lines = run(step, args.equivalence, log_dir)
             record(step, status == 0, last_verdict(lines, "equivalence:") or f"exit {status}")
+        elif step == "netlist_random_start":
+            if not args.random_start:
+                record(step, False, "no random start command given (--random-start)")
+                continue
+            status, lines = run(step, args.random_start, log_dir)
+            line = last_verdict(lines, "own netlist_random_start:")
+            record(step, status == 0 and ": PASS" in line, line or f"exit {status}, no verdict line")
 
     rows = own_rows()
     print(f"\nsign-off summary, {time.monotonic() - start:.0f} s, logs in {log_dir}")
