@@ -202,3 +202,15 @@ moved and the power rose from 79.05 to 85.07 mW.
      - n/a
      - n/a
      - n/a
+   * - Netlist random start (reset_start.rst)
+     - 705d783
+     - ``case=reset_sample`` from 40 random flop states: synthesized netlist
+       40 of 40, final netlist of release 1.0.1 38 of 40 (simulator fault
+       notes) and 40 of 40, copy with a synchronizer reset cut 0 of 40
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

@@ -115,3 +115,54 @@ What was not run
 
 The netlist runs from a random start above were run by hand and are not a
 make target. No layout was built, and no full sign-off was run.
+
+The netlist run as a make target
+--------------------------------
+
+``make netlist-random-start`` repeats the netlist run above. It simulates the
+bench run ``case=reset_sample`` of the synthesized netlist with the kit's cell
+and SRAM models, from the random flop states of seeds 1 to 40, four runs at a
+time. ``make signoff`` runs the same on the final netlist as its own step
+``netlist_random_start``, and ``make test`` runs it and
+``make netlist-random-start-test`` on the synthesized netlist. The test gives
+the run a missing netlist, a netlist without its last ``endmodule``, and a
+copy in which the ``RESET_B`` pin of ``u_reset_sample.stage2`` is tied high.
+
+==================================  =======================================  ============  =====
+Netlist                             Run                                      Seeds passed  Time
+==================================  =======================================  ============  =====
+Synthesized (``60d403d4...``)       ``make netlist-random-start``            40 of 40      189 s
+The same in ``make test``           ``.ci/run`` on a clean clone             40 of 40      49 s
+Synthesized, one reset cut          ``make netlist-random-start-test``       0 of 40       115 s
+Final netlist of release 1.0.1      the step alone (``run_signoff.py``),     38 of 40      607 s
+                                    first run
+Final netlist of release 1.0.1      the same, second run                     40 of 40      179 s
+==================================  =======================================  ============  =====
+
+Other builds ran beside these runs, at load averages of 23 to 56 on the 15
+cores, so the times are not repeatable. The clean clone's ``make test``
+ended with ``15 passed, 0 failed`` in 643 s, the bad-input test taking 32 s
+of it.
+
+Every seed of the cut copy failed at the sample reset marker::
+
+   BENCH FAIL case reset_sample at 147343.3 ns: s_axis_tready high in sample cycle 1 of a reset
+
+None failed during the power-on reset, although ``u_reset_sample.stage2``
+starts at 1 in 13 of the 40 seeds (a probe of the synthesized netlist at time
+0). The flop then clears at the first sample edge, at 3.3 ns, and the bench
+judges the power-on reset from its second sample edge on. The power-on check
+alone therefore does not see this cut. With the reset of
+``u_reset_core.stage2`` cut instead, ``case=reset_sample`` (seeds 1 and 15)
+and ``case=reset_core +duty=80`` (seeds 1 and 8) passed: a core reset that
+asserts one core edge late is not seen by the bench.
+
+In the first run on the final netlist, seeds 36 and 37 ended with ``BENCH
+PASS``, but the simulator also wrote a note that it had hit an internal fault
+and started the run again without one of its optimizations. The check counts
+an unexpected line as a failure, so the step failed. Both seeds passed without
+the note when run again alone (27 s each).
+
+The step itself was seen to fail with no command given (``no random start
+command given``) and on the cut copy with 4 seeds (``0 of 4 seeds passed``).
+A full ``make signoff`` was not run.
