@@ -192,6 +192,17 @@ moved and the power rose from 79.05 to 85.07 mW.
      - 0
      - 964,415
      - 57,004
+   * - Release 1.0.2 (release.rst), density in its own configuration
+     - 56ab4c6
+     - GDS and sign-off, SIGNOFF PASS, --release PASS, density configuration
+       open on TM2.c alone
+     - +0.601 (capture and shift +0.538)
+     - 0
+     - +0.069 (fast corner)
+     - 980 / 613 (adjusted capacity)
+     - 0
+     - 964,415
+     - 57,004
    * - Idle power (idle_power.rst), release 1.0.1 layout
      - 59370d9
      - sign-off power and drop of the idle variant: 45.83 mW, drop 0.444% (VSS) and 0.322% (VDD)

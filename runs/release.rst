@@ -1,6 +1,99 @@
 Release run record
 ==================
 
+Release 1.0.2
+-------------
+
+Release 1.0.2 is commit 56ab4c6. It takes the kit's density rules out of the
+main configuration into ``signoff/organza_icr_density.toml``, adds the own
+steps ``density``, ``idle`` and ``netlist_random_start`` to ``make signoff``,
+and removes two repeated pieces of script. Neither the RTL nor the layout
+scripts' results changed. Two clean checkouts of the commit were made side by
+side on a new machine, each with ``build/`` under ``/var/cache`` and the
+locked files in place. Both built the same files as release 1.0.1:
+
+===================================  ==================
+File                                 sha256
+===================================  ==================
+``layout/final.def``                 ``25614c6d...``
+``layout/final.v``                   ``966b0fa3...``
+``layout/unfilled.gds`` (merge)      ``a46d4d30...``
+``final.gds`` (with density fill)    ``8f109191...``
+===================================  ==================
+
+Verdicts
+~~~~~~~~
+
+``make signoff`` (checkout one) ran from 08:42:22 to 10:46:48, 124 minutes,
+on a machine that also ran the second checkout and other builds (a load
+average of 40 to 50 for most of the run)::
+
+    SIGNOFF PASS organza_icr: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    step density: FAIL, organza_icr_density open on TM2.c, TopMetal2 0.00% (min 25.00%), listed in signoff/pending; 36 other density rules pass
+    step idle: PASS, power pass, ir pass; idle power 45.83 mW, drop VDD 0.32192%, VSS 0.44417%; ...
+    step netlist_random_start: PASS, own netlist_random_start: PASS, 40 of 40 seeds passed +case=reset_sample on build/organza_icr/layout/final.v, 118 s
+    sign-off: 18 of 19 steps passed
+    SIGN-OFF OPEN: density listed as open
+    handoff check: MANIFEST.sha256 lists 65 files, every hash matched
+
+The main configuration passes with the kit's main and extra DRC rules on the
+filled GDS. The density step is the one open step: its ``drc`` check passed 3
+of 4 items and TM2.c is open for that configuration alone. The step's rule
+lines:
+
+=========  ===========================  =======
+Rule       Figure                       Verdict
+=========  ===========================  =======
+AFil.g     Activ 37.05% (min 35%)       pass
+AFil.g1    Activ 37.05% (max 55%)       pass
+GFil.g     GatPoly 20.48% (min 15%)     pass
+M1.j, .k   Metal1 39.40% (35 to 60%)    pass
+M2.j, .k   Metal2 35.69% (35 to 60%)    pass
+M3.j, .k   Metal3 37.37% (35 to 60%)    pass
+M4.j, .k   Metal4 41.18% (35 to 60%)    pass
+M5.j, .k   Metal5 36.28% (35 to 60%)    pass
+TM1.c, .d  TopMetal1 35.00% (25 to 70%) pass
+TM2.c      TopMetal2 0.00% (min 25%)    open
+TM2.d      TopMetal2 0.00% (max 70%)    pass
+LBE.i      LBE 0.00% (max 20%)          pass
+=========  ===========================  =======
+
+The 19 window and slit rules (AFil.g2, AFil.g3, M1Fil.h to M5Fil.h, M1Fil.k
+to M5Fil.k, Slt.i on Metal1 to TopMetal2) flagged no window or plate.
+
+``make density-test`` in checkout two removed the 290,653 Metal3 fill shapes
+from a copy of the final GDS, and the density step failed as it must, in 30
+minutes::
+
+    FAIL  density              organza_icr_density: failed: M3.j, Metal3 20.96% (min 35.00%); failed: M3Fil.h, 12 windows flagged
+    density test: PASS, the step failed M3.j without the Metal3 fill
+
+In checkout two, ``make final`` built the layout in 9 minutes, and the first
+``signoff run signoff/organza_icr.toml --release`` was killed by the kernel
+for want of memory after 14 minutes, with three sign-off runs and several
+builds on the machine. The second ran from 09:06:58 to 09:39:07, 32 minutes::
+
+    PASS  drc          3 of 3 items passed, 1920 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS organza_icr: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+``lock`` reads as not applicable because the checkouts lie outside the
+project's folder; continuous integration runs it.
+
+The idle step gave the same figures as the idle power record: 45.83 mW over
+4,482 idle core cycles from 274,000 to 306,000 ns of
+``case=workload,duty=80,nostall`` at ``+duty=60``, with a drop of 0.444% on
+VSS and 0.322% on VDD. ``make netlist-random-start-test`` was not repeated
+in these checkouts; its failure on a cut synchronizer reset is in the random
+start record.
+
+Not run
+~~~~~~~
+
+The release run left out the kit's extra DRC rules (a release of over 10,000
+cells); ``make signoff`` ran them. The glitch ratio and the power sampling
+were not run again, since the DEF and netlist are release 1.0's.
+
 Release 1.0.1
 -------------
 
