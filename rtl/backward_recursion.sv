@@ -43,13 +43,22 @@ module backward_recursion (
   assign next[2] = difference_13_plus[9] ? branch[2] + metric[3] : branch[0] + metric[1];
   assign next[3] = difference_13_minus[9] ? branch[3] + metric[3] : branch[1] + metric[1];
 
+  logic [3:0][9:0] metric_next;
+
+  always_comb begin
+    metric_next = metric;
+    if (load) begin
+      metric_next = load_metric;
+    end else if (step) begin
+      metric_next = next;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       metric <= '0;
-    end else if (load) begin
-      metric <= load_metric;
-    end else if (step) begin
-      metric <= next;
+    end else begin
+      metric <= metric_next;
     end
   end
 

@@ -11,12 +11,20 @@ module branch_buffer (
 );
 
   logic [31:0][12:0] entries;
+  logic [31:0][12:0] entries_next;
+
+  always_comb begin
+    entries_next = entries;
+    if (write) begin
+      entries_next[write_address] = write_data;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entries <= '0;
-    end else if (write) begin
-      entries[write_address] <= write_data;
+    end else begin
+      entries <= entries_next;
     end
   end
 

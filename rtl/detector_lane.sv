@@ -67,7 +67,10 @@ module detector_lane #(
   localparam logic signed [5:0] SLOT_DRAIN = 6'sd26;
   localparam logic [5:0] FINISH_CYCLE = 6'd6;
 
-  // Capture the detection set-up
+  // Capture the detection set-up. These registers load on start, which the
+  // pass sequencer drives from scan group 3, so they stay on the free clock
+  // and decide the lane gate's enable instead of sitting behind it.
+  logic        resetting;
   logic        start_q;
   logic        kind_q;
   logic        first_pass_q;
@@ -78,6 +81,7 @@ module detector_lane #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      resetting    <= 1'b1;
       start_q      <= 1'b0;
       kind_q       <= 1'b0;
       first_pass_q <= 1'b0;
@@ -86,7 +90,8 @@ module detector_lane #(
       gain_other_q <= '0;
       isi_q        <= '0;
     end else begin
-      start_q <= start;
+      resetting <= 1'b0;
+      start_q   <= start;
       if (start) begin
         kind_q       <= kind;
         first_pass_q <= first_pass;
@@ -98,33 +103,58 @@ module detector_lane #(
     end
   end
 
+  // Gate the lane from the first set-up cycle to the cycle after done. The
+  // gate also stays open through the reset and one cycle after it, so that
+  // the registers behind it take their reset values at a clock edge even
+  // where the reset has no falling edge, as in simulation from power-up.
+  logic running;
+  logic lane_enable;
+  logic lane_clk;
+
+  assign lane_enable = resetting | start_q | running | done;
+
+  clock_gate lane_gate (.clk (clk), .enable (lane_enable), .scan_en (scan_en), .gated_clk (lane_clk));
+
   // Count slots of 34 cycles, two stalls and then 32 steps of both recursions
-  logic              running;
   logic signed [5:0] slot;
   logic [5:0]        cycle;
   logic              slot_end;
   logic              finish;
+  logic              running_next;
+  logic signed [5:0] slot_next;
+  logic [5:0]        cycle_next;
 
   assign slot_end = (slot == SLOT_SHORT) ? (cycle == 6'd17) : (cycle == 6'd33);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_comb begin
+    running_next = running;
+    slot_next    = slot;
+    cycle_next   = cycle;
+    if (start_q) begin
+      running_next = 1'b1;
+      slot_next    = SLOT_FIRST;
+      cycle_next   = CYCLE_START;
+    end else if (finish) begin
+      running_next = 1'b0;
+    end else if (running) begin
+      if (slot_end) begin
+        slot_next  = slot + 6'sd1;
+        cycle_next = '0;
+      end else begin
+        cycle_next = cycle + 6'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
       slot    <= SLOT_FIRST;
       cycle   <= '0;
-    end else if (start_q) begin
-      running <= 1'b1;
-      slot    <= SLOT_FIRST;
-      cycle   <= CYCLE_START;
-    end else if (finish) begin
-      running <= 1'b0;
-    end else if (running) begin
-      if (slot_end) begin
-        slot  <= slot + 6'sd1;
-        cycle <= '0;
-      end else begin
-        cycle <= cycle + 6'd1;
-      end
+    end else begin
+      running <= running_next;
+      slot    <= slot_next;
+      cycle   <= cycle_next;
     end
   end
 
@@ -175,20 +205,32 @@ module detector_lane #(
   logic signed [11:0] extrinsic_bit;
   logic               x_reads;
 
+  logic signed [11:0] pair_next;
+  logic [2:0]         soft_position_next;
+
   assign soft_bit      = pair + 12'sd2;
   assign extrinsic_bit = pair - 12'sd1;
   assign x_reads       = kind_q & (cancel_q | ~first_pass_q);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_comb begin
+    pair_next          = pair;
+    soft_position_next = soft_position;
+    if (start_q) begin
+      pair_next          = 12'(PAIR_FIRST);
+      soft_position_next = 3'(READ_POSITION_FIRST);
+    end else if (token) begin
+      pair_next          = pair + 12'sd1;
+      soft_position_next = (soft_position == 3'd5) ? 3'd0 : soft_position + 3'd1;
+    end
+  end
+
+  always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
       pair          <= '0;
       soft_position <= '0;
-    end else if (start_q) begin
-      pair          <= 12'(PAIR_FIRST);
-      soft_position <= 3'(READ_POSITION_FIRST);
-    end else if (token) begin
-      pair          <= pair + 12'sd1;
-      soft_position <= (soft_position == 3'd5) ? 3'd0 : soft_position + 3'd1;
+    end else begin
+      pair          <= pair_next;
+      soft_position <= soft_position_next;
     end
   end
 
@@ -202,18 +244,35 @@ module detector_lane #(
   assign extrinsic_in_frame = (extrinsic_bit >= 12'sd0) & (extrinsic_bit <= 12'sd1535);
   assign pair_correlated    = (pair >= 12'(CORR_FIRST)) & (pair <= 12'(CORR_LAST));
 
-  // Issue the reads of each token
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Issue the reads of each token. The addresses load with tokens only, so
+  // that they hold while the lane is idle.
+  logic       sample_read_next;
+  logic [9:0] sample_word_next;
+  logic       app_read_next;
+  logic [10:0] app_read_bit_next;
+
+  always_comb begin
+    sample_read_next  = token & ~pair[0] & pair_word_in;
+    sample_word_next  = sample_word;
+    app_read_next     = token & (kind_q ? (~first_pass_q & extrinsic_in_frame) : (cancel_q & soft_in_frame));
+    app_read_bit_next = app_read_bit;
+    if (token) begin
+      sample_word_next  = 10'(pair >>> 1);
+      app_read_bit_next = 11'(kind_q ? extrinsic_bit : soft_bit);
+    end
+  end
+
+  always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_read  <= 1'b0;
       sample_word  <= '0;
       app_read     <= 1'b0;
       app_read_bit <= '0;
     end else begin
-      sample_read  <= token & ~pair[0] & pair_word_in;
-      sample_word  <= 10'(pair >>> 1);
-      app_read     <= token & (kind_q ? (~first_pass_q & extrinsic_in_frame) : (cancel_q & soft_in_frame));
-      app_read_bit <= 11'(kind_q ? extrinsic_bit : soft_bit);
+      sample_read  <= sample_read_next;
+      sample_word  <= sample_word_next;
+      app_read     <= app_read_next;
+      app_read_bit <= app_read_bit_next;
     end
   end
 
@@ -231,8 +290,9 @@ module detector_lane #(
     logic [1:0] rotation;
   } token_t;
 
-  token_t token_new;
-  token_t token_delay [4];
+  token_t       token_new;
+  token_t [3:0] token_delay;
+  token_t [3:0] token_delay_next;
 
   assign token_new = '{
     valid:          token,
@@ -247,14 +307,27 @@ module detector_lane #(
     rotation:       2'(pair + 12'sd3)
   };
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Move a token's fields only with the token, and clear the valid bit behind it
+  always_comb begin
+    token_delay_next = token_delay;
+    for (int stage = 0; stage < 4; stage++) begin
+      token_delay_next[stage].valid = 1'b0;
+    end
+    if (token) begin
+      token_delay_next[0] = token_new;
+    end
+    for (int stage = 1; stage < 4; stage++) begin
+      if (token_delay[stage - 1].valid) begin
+        token_delay_next[stage] = token_delay[stage - 1];
+      end
+    end
+  end
+
+  always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
-      token_delay <= '{default: '0};
+      token_delay <= '0;
     end else begin
-      token_delay[0] <= token_new;
-      token_delay[1] <= token_delay[0];
-      token_delay[2] <= token_delay[1];
-      token_delay[3] <= token_delay[2];
+      token_delay <= token_delay_next;
     end
   end
 
@@ -264,18 +337,27 @@ module detector_lane #(
   // Capture the returned samples and a-posteriori LLR
   logic [63:0]       samples_in;
   logic signed [7:0] posterior;
+  logic [63:0]       samples_in_next;
+  logic signed [7:0] posterior_next;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_comb begin
+    samples_in_next = samples_in;
+    posterior_next  = posterior;
+    if (sample_valid) begin
+      samples_in_next = sample_data;
+    end
+    if (app_read_valid) begin
+      posterior_next = signed'(app_read_value);
+    end
+  end
+
+  always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
       samples_in <= '0;
       posterior  <= '0;
     end else begin
-      if (sample_valid) begin
-        samples_in <= sample_data;
-      end
-      if (app_read_valid) begin
-        posterior <= signed'(app_read_value);
-      end
+      samples_in <= samples_in_next;
+      posterior  <= posterior_next;
     end
   end
 
@@ -301,6 +383,7 @@ module detector_lane #(
 
   extrinsic_port port (
     .clk             (clk),
+    .lane_clk        (lane_clk),
     .rst_n           (rst_n),
     .start           (start_q),
     .read_enable     (x_reads),
@@ -373,7 +456,7 @@ module detector_lane #(
   logic [2:0][7:0]  side_delay;
 
   regenerator regen (
-    .clk         (clk),
+    .clk         (lane_clk),
     .rst_n       (rst_n),
     .clear       (start_q),
     .gain_other  (gain_other_q),
@@ -390,11 +473,15 @@ module detector_lane #(
     .energy      (energy)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic [2:0][7:0] side_delay_next;
+
+  assign side_delay_next = {side_delay[1:0], {apriori, front.rotation}};
+
+  always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
       side_delay <= '0;
     end else begin
-      side_delay <= {side_delay[1:0], {apriori, front.rotation}};
+      side_delay <= side_delay_next;
     end
   end
 
@@ -404,7 +491,7 @@ module detector_lane #(
   logic [5:0] branch_apriori;
 
   matched_filter filter (
-    .clk         (clk),
+    .clk         (lane_clk),
     .rst_n       (rst_n),
     .gain_self   (gain_self_q),
     .valid       (clean_valid),
@@ -427,7 +514,7 @@ module detector_lane #(
   assign buffer_read_address  = slot[0] ? backward_next_bit : 5'd31 - backward_next_bit;
 
   branch_buffer buffer (
-    .clk           (clk),
+    .clk           (lane_clk),
     .rst_n         (rst_n),
     .write         (buffer_write),
     .write_address (buffer_write_address),
@@ -438,14 +525,25 @@ module detector_lane #(
 
   logic [6:0] backward_input;
   logic [5:0] backward_apriori;
+  logic [6:0] backward_input_next;
+  logic [5:0] backward_apriori_next;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_comb begin
+    backward_input_next   = backward_input;
+    backward_apriori_next = backward_apriori;
+    if (running) begin
+      backward_input_next   = buffer_read_data[6:0];
+      backward_apriori_next = buffer_read_data[12:7];
+    end
+  end
+
+  always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
       backward_input   <= '0;
       backward_apriori <= '0;
     end else begin
-      backward_input   <= buffer_read_data[6:0];
-      backward_apriori <= buffer_read_data[12:7];
+      backward_input   <= backward_input_next;
+      backward_apriori <= backward_apriori_next;
     end
   end
 
@@ -464,7 +562,7 @@ module detector_lane #(
   assign beta_load_metric = beta_zero ? '0 : {saved_metric[29:20], saved_metric[19:10], saved_metric[9:0], 10'd0};
 
   forward_recursion forward (
-    .clk          (clk),
+    .clk          (lane_clk),
     .rst_n        (rst_n),
     .clear        (start_q),
     .step         (forward_step),
@@ -474,7 +572,7 @@ module detector_lane #(
   );
 
   backward_recursion backward (
-    .clk          (clk),
+    .clk          (lane_clk),
     .rst_n        (rst_n),
     .load         (beta_load),
     .load_metric  (beta_load_metric),
@@ -492,15 +590,23 @@ module detector_lane #(
   logic [29:0] alpha_stored;
   logic [29:0] beta_stored;
   logic [29:0] alpha_even;
+  logic [29:0] alpha_even_next;
 
   assign alpha_stored = normalize(alpha);
   assign beta_stored  = normalize(beta);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_comb begin
+    alpha_even_next = alpha_even;
+    if (forward_step & ~forward_index[0]) begin
+      alpha_even_next = alpha_stored;
+    end
+  end
+
+  always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
       alpha_even <= '0;
-    end else if (forward_step & ~forward_index[0]) begin
-      alpha_even <= alpha_stored;
+    end else begin
+      alpha_even <= alpha_even_next;
     end
   end
 
@@ -508,34 +614,56 @@ module detector_lane #(
   logic        handoff_send;
   logic        handoff_store;
   logic [29:0] handoff_hold;
+  logic        handoff_valid_next;
+  logic [29:0] handoff_metric_next;
+  logic [29:0] handoff_hold_next;
 
   assign handoff_send  = (LANE == 1) & running & (slot == 6'sd3) & (cycle == 6'd1);
   assign handoff_store = (LANE == 0) & running & short_slot & (cycle == 6'd3);
 
   generate
     if (LANE == 1) begin : sender
-      always_ff @(posedge clk or negedge rst_n) begin
+      always_comb begin
+        handoff_valid_next  = handoff_send;
+        handoff_metric_next = handoff_metric;
+        if (handoff_send) begin
+          handoff_metric_next = beta_stored;
+        end
+      end
+
+      always_ff @(posedge lane_clk or negedge rst_n) begin
         if (!rst_n) begin
           handoff_valid  <= 1'b0;
           handoff_metric <= '0;
         end else begin
-          handoff_valid <= handoff_send;
-          if (handoff_send) begin
-            handoff_metric <= beta_stored;
-          end
+          handoff_valid  <= handoff_valid_next;
+          handoff_metric <= handoff_metric_next;
         end
       end
-      assign handoff_hold = '0;
+
+      assign handoff_hold      = '0;
+      assign handoff_hold_next = '0;
     end else begin : receiver
-      always_ff @(posedge clk or negedge rst_n) begin
+      // Lane 1 sends in its slot 3, while this lane runs, so the lane gate is open
+      always_comb begin
+        handoff_hold_next = handoff_hold;
+        if (handoff_in_valid) begin
+          handoff_hold_next = handoff_in_metric;
+        end
+      end
+
+      always_ff @(posedge lane_clk or negedge rst_n) begin
         if (!rst_n) begin
           handoff_hold <= '0;
-        end else if (handoff_in_valid) begin
-          handoff_hold <= handoff_in_metric;
+        end else begin
+          handoff_hold <= handoff_hold_next;
         end
       end
-      assign handoff_valid  = 1'b0;
-      assign handoff_metric = '0;
+
+      assign handoff_valid       = 1'b0;
+      assign handoff_metric      = '0;
+      assign handoff_valid_next  = 1'b0;
+      assign handoff_metric_next = '0;
     end
   endgenerate
 
@@ -603,11 +731,28 @@ module detector_lane #(
     .read_data  (window_read_data)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Take the macro's output in the cycle after each read. The output holds
+  // until the next read, so this gives the same words as a load on every
+  // cycle, and holds while the lane is idle.
+  logic        window_returned;
+  logic        window_returned_next;
+  logic [59:0] window_read_next;
+
+  always_comb begin
+    window_returned_next = window_enable & ~window_write;
+    window_read_next     = window_read;
+    if (window_returned) begin
+      window_read_next = window_read_data[59:0];
+    end
+  end
+
+  always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
-      window_read <= '0;
+      window_returned <= 1'b0;
+      window_read     <= '0;
     end else begin
-      window_read <= window_read_data[59:0];
+      window_returned <= window_returned_next;
+      window_read     <= window_read_next;
     end
   end
 
@@ -618,6 +763,10 @@ module detector_lane #(
   logic [2:0] top_position;
   logic [7:0] output_word;
   logic [2:0] output_position;
+  logic [7:0] window_first_word_next;
+  logic [2:0] window_first_position_next;
+  logic [7:0] output_word_next;
+  logic [2:0] output_position_next;
 
   always_comb begin
     if (short_slot) begin
@@ -629,42 +778,57 @@ module detector_lane #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_comb begin
+    window_first_word_next     = window_first_word;
+    window_first_position_next = window_first_position;
+    output_word_next           = output_word;
+    output_position_next       = output_position;
+    if (start_q) begin
+      window_first_word_next     = 8'(OUTPUT_WORD_FIRST);
+      window_first_position_next = 3'(OUTPUT_POSITION_FIRST);
+    end else if (beta_load) begin
+      output_word_next           = top_word;
+      output_position_next       = top_position;
+      window_first_word_next     = window_first_word + ((window_first_position >= 3'd4) ? 8'd6 : 8'd5);
+      window_first_position_next = (window_first_position >= 3'd4) ? window_first_position - 3'd4 : window_first_position + 3'd2;
+    end else if (backward_step) begin
+      output_word_next     = (output_position == 3'd0) ? output_word - 8'd1 : output_word;
+      output_position_next = (output_position == 3'd0) ? 3'd5 : output_position - 3'd1;
+    end
+  end
+
+  always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
       window_first_word     <= '0;
       window_first_position <= '0;
       output_word           <= '0;
       output_position       <= '0;
-    end else if (start_q) begin
-      window_first_word     <= 8'(OUTPUT_WORD_FIRST);
-      window_first_position <= 3'(OUTPUT_POSITION_FIRST);
-    end else if (beta_load) begin
-      output_word     <= top_word;
-      output_position <= top_position;
-      window_first_word     <= window_first_word + ((window_first_position >= 3'd4) ? 8'd6 : 8'd5);
-      window_first_position <= (window_first_position >= 3'd4) ? window_first_position - 3'd4 : window_first_position + 3'd2;
-    end else if (backward_step) begin
-      output_word     <= (output_position == 3'd0) ? output_word - 8'd1 : output_word;
-      output_position <= (output_position == 3'd0) ? 3'd5 : output_position - 3'd1;
+    end else begin
+      window_first_word     <= window_first_word_next;
+      window_first_position <= window_first_position_next;
+      output_word           <= output_word_next;
+      output_position       <= output_position_next;
     end
   end
 
   // Output LLR
   logic [10:0] output_bit;
 
+  // Send a zero tag between output steps, so that the tag pipeline holds
+  // while the lane is idle
   assign output_bit = 11'({slot - 6'sd1, backward_bit}) + 11'(BIT_OFFSET);
-  assign output_tag = '{
-    app:       output_step & kind_q,
+  assign output_tag = output_step ? '{
+    app:       kind_q,
     bit_index: output_bit,
     word:      output_word,
     position:  output_position,
     flush:     (output_position == 3'd0) | (backward_bit == 5'd0)
-  };
+  } : '0;
 
   llr_unit #(
     .TAG_WIDTH (OUTPUT_TAG_WIDTH)
   ) output_llr (
-    .clk          (clk),
+    .clk          (lane_clk),
     .rst_n        (rst_n),
     .kind         (kind_q),
     .first_pass   (first_pass_q),
@@ -688,11 +852,15 @@ module detector_lane #(
   // extrinsic writes have always left by then.
   assign finish = running & (slot == SLOT_DRAIN) & (cycle == FINISH_CYCLE);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic done_next;
+
+  assign done_next = finish;
+
+  always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
       done <= 1'b0;
     end else begin
-      done <= finish;
+      done <= done_next;
     end
   end
 
@@ -705,10 +873,11 @@ module detector_lane #(
 
   // Hold the checks until a clock edge has seen the reset. A reset that is
   // low from time zero has no falling edge, so in simulation the registers
-  // take their reset values only at that clock edge.
+  // take their reset values only at that clock edge. The edge must be one of
+  // the lane clock, which the registers behind the lane gate see.
   logic reset_seen = 1'b0;
 
-  always @(posedge clk) begin
+  always @(posedge lane_clk) begin
     if (!rst_n)
       reset_seen <= 1'b1;
   end
@@ -722,5 +891,55 @@ module detector_lane #(
       posterior_on_time: assert (!app_read_valid || token_delay[2].valid);
     end
   end
+
+  // Gates closed only while their registers hold
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !lane_enable && !scan_en |->
+    {running_next, slot_next, cycle_next, pair_next, soft_position_next, sample_read_next, sample_word_next,
+     app_read_next, app_read_bit_next, token_delay_next, samples_in_next, posterior_next, side_delay_next,
+     backward_input_next, backward_apriori_next, alpha_even_next, handoff_valid_next, handoff_metric_next,
+     handoff_hold_next, window_returned_next, window_read_next, window_first_word_next,
+     window_first_position_next, output_word_next, output_position_next, done_next,
+     port.next_word_next, port.word_arrived_next, port.prefill_pending_next, port.current_word_next,
+     port.extrinsic_delay_next, port.reads_owed_next, port.read_word_next, port.collected_value_next,
+     port.collected_mask_next, port.pending_next, port.pending_valid_next, port.request_fresh_next,
+     port.x_request_next, port.x_write_next, port.x_word_next, port.request_value_next,
+     port.request_mask_extrinsic_next, port.request_mask_soft_next,
+     regen.window_next, regen.valid_0_next, regen.samples_0_next, regen.outside_0_next,
+     regen.correlate_0_next, regen.rebuilt_0_next, regen.weighted_next, regen.valid_1_next,
+     regen.samples_1_next, regen.outside_1_next, regen.scaled_1_i_next, regen.scaled_1_q_next,
+     regen.term_real_1_next, regen.term_imag_1_next, regen.term_energy_1_next, regen.corr_real_next,
+     regen.corr_imag_next, regen.energy_next, regen.out_valid_next, regen.out_samples_next,
+     filter.taps_next, filter.valid_0_next, filter.derotated_0_real_next, filter.derotated_0_imag_next,
+     filter.apriori_0_next, filter.valid_1_next, filter.correlation_next, filter.apriori_1_next,
+     filter.out_valid_next, filter.out_branch_next, filter.out_apriori_next,
+     buffer.entries_next,
+     forward.metric_next,
+     backward.metric_next,
+     output_llr.valid_1_next, output_llr.tag_1_next, output_llr.branch_1_next, output_llr.apriori_1_next,
+     output_llr.zero_low_next, output_llr.zero_high_next, output_llr.one_low_next, output_llr.one_high_next,
+     output_llr.valid_2_next, output_llr.tag_2_next, output_llr.apriori_2_next, output_llr.llr_next,
+     output_llr.out_valid_next, output_llr.out_tag_next, output_llr.out_value_next}
+    == {running, slot, cycle, pair, soft_position, sample_read, sample_word, app_read, app_read_bit,
+        token_delay, samples_in, posterior, side_delay, backward_input, backward_apriori, alpha_even,
+        handoff_valid, handoff_metric, handoff_hold, window_returned, window_read, window_first_word,
+        window_first_position, output_word, output_position, done,
+        port.next_word, port.word_arrived, port.prefill_pending, port.current_word, port.extrinsic_delay,
+        port.reads_owed, port.read_word, port.collected_value, port.collected_mask, port.pending,
+        port.pending_valid, port.request_fresh, port.x_request, port.x_write, port.x_word, port.request_value,
+        port.request_mask_extrinsic, port.request_mask_soft,
+        regen.window, regen.valid_0, regen.samples_0, regen.outside_0, regen.correlate_0, regen.rebuilt_0,
+        regen.weighted, regen.valid_1, regen.samples_1, regen.outside_1, regen.scaled_1_i, regen.scaled_1_q,
+        regen.term_real_1, regen.term_imag_1, regen.term_energy_1, regen.corr_real, regen.corr_imag,
+        regen.energy, regen.out_valid, regen.out_samples,
+        filter.taps, filter.valid_0, filter.derotated_0_real, filter.derotated_0_imag, filter.apriori_0,
+        filter.valid_1, filter.correlation, filter.apriori_1, filter.out_valid, filter.out_branch,
+        filter.out_apriori,
+        buffer.entries,
+        forward.metric,
+        backward.metric,
+        output_llr.valid_1, output_llr.tag_1, output_llr.branch_1, output_llr.apriori_1, output_llr.zero_low,
+        output_llr.zero_high, output_llr.one_low, output_llr.one_high, output_llr.valid_2, output_llr.tag_2,
+        output_llr.apriori_2, output_llr.llr, output_llr.out_valid, output_llr.out_tag, output_llr.out_value})
+    else $error("lane_gate closed while its registers load");
 
 endmodule

@@ -2,6 +2,7 @@
 
 module extrinsic_port (
   input  logic        clk,
+  input  logic        lane_clk,
   input  logic        rst_n,
 
   input  logic        start,
@@ -38,41 +39,44 @@ module extrinsic_port (
   logic [59:0] current_word;
   logic        prefill_pending;
   logic        prefill_move;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      next_word <= '0;
-    end else if (x_read_valid) begin
-      next_word <= x_read_data[59:0];
-    end
-  end
-
-  // Note each arrival, so that the prefill moves the first word on
-  logic word_arrived;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      word_arrived <= 1'b0;
-    end else begin
-      word_arrived <= x_read_valid;
-    end
-  end
+  logic        word_arrived;
+  logic [59:0] next_word_next;
+  logic [59:0] current_word_next;
+  logic        prefill_pending_next;
+  logic        word_arrived_next;
 
   assign prefill_move = prefill_pending & word_arrived;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Note each arrival, so that the prefill moves the first word on
+  always_comb begin
+    next_word_next       = next_word;
+    word_arrived_next    = x_read_valid;
+    prefill_pending_next = prefill_pending;
+    current_word_next    = current_word;
+    if (x_read_valid) begin
+      next_word_next = x_read_data[59:0];
+    end
+    if (start) begin
+      prefill_pending_next = read_enable;
+    end else if (prefill_move) begin
+      prefill_pending_next = 1'b0;
+    end
+    if (move | prefill_move) begin
+      current_word_next = next_word;
+    end
+  end
+
+  always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
+      next_word       <= '0;
+      word_arrived    <= 1'b0;
       prefill_pending <= 1'b0;
       current_word    <= '0;
     end else begin
-      if (start) begin
-        prefill_pending <= read_enable;
-      end else if (prefill_move) begin
-        prefill_pending <= 1'b0;
-      end
-      if (move | prefill_move) begin
-        current_word <= next_word;
-      end
+      next_word       <= next_word_next;
+      word_arrived    <= word_arrived_next;
+      prefill_pending <= prefill_pending_next;
+      current_word    <= current_word_next;
     end
   end
 
@@ -113,12 +117,20 @@ module extrinsic_port (
   // Soft value of bit j, j mod 6 being the position, and the extrinsic LLR of
   // bit j - 3, which the last three steps passed
   logic [2:0][5:0] extrinsic_delay;
+  logic [2:0][5:0] extrinsic_delay_next;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_comb begin
+    extrinsic_delay_next = extrinsic_delay;
+    if (step) begin
+      extrinsic_delay_next = {extrinsic_delay[1:0], word_extrinsic};
+    end
+  end
+
+  always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
       extrinsic_delay <= '0;
-    end else if (step) begin
-      extrinsic_delay <= {extrinsic_delay[1:0], word_extrinsic};
+    end else begin
+      extrinsic_delay <= extrinsic_delay_next;
     end
   end
 
@@ -130,19 +142,29 @@ module extrinsic_port (
   logic [7:0] read_word;
   logic       issue_read;
   logic       issue_write;
+  logic [1:0] reads_owed_next;
+  logic [7:0] read_word_next;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_comb begin
+    read_word_next = read_word;
+    if (start) begin
+      reads_owed_next = read_enable ? 2'd2 : 2'd0;
+      read_word_next  = first_word;
+    end else begin
+      reads_owed_next = reads_owed + 2'(read_due) - 2'(issue_read);
+      if (issue_read) begin
+        read_word_next = read_word + 8'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
       reads_owed <= '0;
       read_word  <= '0;
-    end else if (start) begin
-      reads_owed <= read_enable ? 2'd2 : 2'd0;
-      read_word  <= first_word;
     end else begin
-      reads_owed <= reads_owed + 2'(read_due) - 2'(issue_read);
-      if (issue_read) begin
-        read_word <= read_word + 8'd1;
-      end
+      reads_owed <= reads_owed_next;
+      read_word  <= read_word_next;
     end
   end
 
@@ -151,6 +173,8 @@ module extrinsic_port (
   logic [5:0]      collected_mask;
   logic [5:0][5:0] merged_value;
   logic [5:0]      merged_mask;
+  logic [5:0][5:0] collected_value_next;
+  logic [5:0]      collected_mask_next;
 
   always_comb begin
     merged_value = collected_value;
@@ -159,13 +183,22 @@ module extrinsic_port (
     merged_mask[out_position]  = 1'b1;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_comb begin
+    collected_value_next = collected_value;
+    collected_mask_next  = collected_mask;
+    if (out_valid) begin
+      collected_value_next = merged_value;
+      collected_mask_next  = out_flush ? 6'd0 : merged_mask;
+    end
+  end
+
+  always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
       collected_value <= '0;
       collected_mask  <= '0;
-    end else if (out_valid) begin
-      collected_value <= merged_value;
-      collected_mask  <= out_flush ? 6'd0 : merged_mask;
+    end else begin
+      collected_value <= collected_value_next;
+      collected_mask  <= collected_mask_next;
     end
   end
 
@@ -181,38 +214,49 @@ module extrinsic_port (
   pending_t pending;
   logic     pending_valid;
   logic     push;
+  pending_t pending_next;
+  logic     pending_valid_next;
 
   assign push = out_valid & out_flush;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_comb begin
+    pending_next       = pending;
+    pending_valid_next = pending_valid;
+    if (push) begin
+      pending_next       = '{word: out_word, mask: merged_mask, value: merged_value};
+      pending_valid_next = 1'b1;
+    end else if (issue_write) begin
+      pending_valid_next = 1'b0;
+    end
+  end
+
+  always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
       pending       <= '0;
       pending_valid <= 1'b0;
-    end else if (push) begin
-      pending       <= '{word: out_word, mask: merged_mask, value: merged_value};
-      pending_valid <= 1'b1;
-    end else if (issue_write) begin
-      pending_valid <= 1'b0;
+    end else begin
+      pending       <= pending_next;
+      pending_valid <= pending_valid_next;
     end
   end
 
   // Load the request register, reads first. The port is granted on every
   // other cycle, so a request is known taken one cycle after x_ready and is
   // never taken twice.
-  logic           x_granted;
-  logic           request_fresh;
-  logic           request_free;
-  logic [5:0]     request_value [6];
-  logic [5:0]     request_mask_extrinsic;
-  logic [5:0]     request_mask_soft;
+  logic            x_granted;
+  logic            request_fresh;
+  logic            request_free;
+  logic [5:0][5:0] request_value;
+  logic [5:0]      request_mask_extrinsic;
+  logic [5:0]      request_mask_soft;
 
+  // Follow the store's grant on the free clock, because it alternates while
+  // the lane is idle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      x_granted     <= 1'b0;
-      request_fresh <= 1'b0;
+      x_granted <= 1'b0;
     end else begin
-      x_granted     <= x_ready;
-      request_fresh <= issue_read | issue_write;
+      x_granted <= x_ready;
     end
   end
 
@@ -220,29 +264,55 @@ module extrinsic_port (
   assign issue_read   = request_free & (reads_owed != 2'd0);
   assign issue_write  = request_free & (reads_owed == 2'd0) & pending_valid;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic            request_fresh_next;
+  logic            x_request_next;
+  logic            x_write_next;
+  logic [7:0]      x_word_next;
+  logic [5:0][5:0] request_value_next;
+  logic [5:0]      request_mask_extrinsic_next;
+  logic [5:0]      request_mask_soft_next;
+
+  always_comb begin
+    request_fresh_next          = issue_read | issue_write;
+    x_request_next              = x_request;
+    x_write_next                = x_write;
+    x_word_next                 = x_word;
+    request_value_next          = request_value;
+    request_mask_extrinsic_next = request_mask_extrinsic;
+    request_mask_soft_next      = request_mask_soft;
+    if (issue_read) begin
+      x_request_next = 1'b1;
+      x_write_next   = 1'b0;
+      x_word_next    = read_word;
+    end else if (issue_write) begin
+      x_request_next              = 1'b1;
+      x_write_next                = 1'b1;
+      x_word_next                 = pending.word;
+      request_value_next          = pending.value;
+      request_mask_extrinsic_next = kind ? pending.mask : 6'd0;
+      request_mask_soft_next      = kind ? 6'd0 : pending.mask;
+    end else if (request_free) begin
+      x_request_next = 1'b0;
+    end
+  end
+
+  always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
+      request_fresh          <= 1'b0;
       x_request              <= 1'b0;
       x_write                <= 1'b0;
       x_word                 <= '0;
-      request_value          <= '{default: '0};
+      request_value          <= '0;
       request_mask_extrinsic <= '0;
       request_mask_soft      <= '0;
-    end else if (issue_read) begin
-      x_request <= 1'b1;
-      x_write   <= 1'b0;
-      x_word    <= read_word;
-    end else if (issue_write) begin
-      x_request <= 1'b1;
-      x_write   <= 1'b1;
-      x_word    <= pending.word;
-      for (int q = 0; q < 6; q++) begin
-        request_value[q] <= pending.value[q];
-      end
-      request_mask_extrinsic <= kind ? pending.mask : 6'd0;
-      request_mask_soft      <= kind ? 6'd0 : pending.mask;
-    end else if (request_free) begin
-      x_request <= 1'b0;
+    end else begin
+      request_fresh          <= request_fresh_next;
+      x_request              <= x_request_next;
+      x_write                <= x_write_next;
+      x_word                 <= x_word_next;
+      request_value          <= request_value_next;
+      request_mask_extrinsic <= request_mask_extrinsic_next;
+      request_mask_soft      <= request_mask_soft_next;
     end
   end
 

@@ -42,13 +42,22 @@ module forward_recursion (
   assign next[2] = difference_01_minus[9] ? metric[1] + branch[3] : metric[0] + branch[2];
   assign next[3] = difference_23_minus[9] ? metric[3] + branch[3] : metric[2] + branch[2];
 
+  logic [3:0][9:0] metric_next;
+
+  always_comb begin
+    metric_next = metric;
+    if (clear) begin
+      metric_next = '0;
+    end else if (step) begin
+      metric_next = next;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       metric <= '0;
-    end else if (clear) begin
-      metric <= '0;
-    end else if (step) begin
-      metric <= next;
+    end else begin
+      metric <= metric_next;
     end
   end
 

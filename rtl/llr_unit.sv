@@ -47,6 +47,32 @@ module llr_unit #(
   logic [6:0]           branch_1;
   logic [5:0]           apriori_1;
   sum_t                 zero_low, zero_high, one_low, one_high;
+  logic                 valid_1_next;
+  logic [TAG_WIDTH-1:0] tag_1_next;
+  logic [6:0]           branch_1_next;
+  logic [5:0]           apriori_1_next;
+  sum_t                 zero_low_next, zero_high_next, one_low_next, one_high_next;
+
+  // Move the values only with a valid bit, so that they hold between
+  // outputs. The tag moves on every cycle and is zero between outputs.
+  always_comb begin
+    valid_1_next   = valid;
+    tag_1_next     = tag;
+    branch_1_next  = branch_1;
+    apriori_1_next = apriori_1;
+    zero_low_next  = zero_low;
+    zero_high_next = zero_high;
+    one_low_next   = one_low;
+    one_high_next  = one_high;
+    if (valid) begin
+      branch_1_next  = branch_input;
+      apriori_1_next = apriori;
+      zero_low_next  = maximum(c, a1 - c);
+      zero_high_next = maximum(a2 + b1 + c, a3 + b1 - c);
+      one_low_next   = maximum(b2 - c, a1 + b2 + c);
+      one_high_next  = maximum(a2 + b3 - c, a3 + b3 + c);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -59,14 +85,14 @@ module llr_unit #(
       one_low   <= '0;
       one_high  <= '0;
     end else begin
-      valid_1   <= valid;
-      tag_1     <= tag;
-      branch_1  <= branch_input;
-      apriori_1 <= apriori;
-      zero_low  <= maximum(c, a1 - c);
-      zero_high <= maximum(a2 + b1 + c, a3 + b1 - c);
-      one_low   <= maximum(b2 - c, a1 + b2 + c);
-      one_high  <= maximum(a2 + b3 - c, a3 + b3 + c);
+      valid_1   <= valid_1_next;
+      tag_1     <= tag_1_next;
+      branch_1  <= branch_1_next;
+      apriori_1 <= apriori_1_next;
+      zero_low  <= zero_low_next;
+      zero_high <= zero_high_next;
+      one_low   <= one_low_next;
+      one_high  <= one_high_next;
     end
   end
 
@@ -75,6 +101,22 @@ module llr_unit #(
   logic [TAG_WIDTH-1:0] tag_2;
   logic [5:0]           apriori_2;
   logic signed [12:0]   llr;
+  logic                 valid_2_next;
+  logic [TAG_WIDTH-1:0] tag_2_next;
+  logic [5:0]           apriori_2_next;
+  logic signed [12:0]   llr_next;
+
+  always_comb begin
+    valid_2_next   = valid_1;
+    tag_2_next     = tag_1;
+    apriori_2_next = apriori_2;
+    llr_next       = llr;
+    if (valid_1) begin
+      apriori_2_next = apriori_1;
+      llr_next       = 13'(maximum(zero_low, zero_high)) - 13'(maximum(one_low, one_high))
+                     + 13'(signed'({branch_1, 1'b0}));
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -83,11 +125,10 @@ module llr_unit #(
       apriori_2 <= '0;
       llr       <= '0;
     end else begin
-      valid_2   <= valid_1;
-      tag_2     <= tag_1;
-      apriori_2 <= apriori_1;
-      llr       <= 13'(maximum(zero_low, zero_high)) - 13'(maximum(one_low, one_high))
-                 + 13'(signed'({branch_1, 1'b0}));
+      valid_2   <= valid_2_next;
+      tag_2     <= tag_2_next;
+      apriori_2 <= apriori_2_next;
+      llr       <= llr_next;
     end
   end
 
@@ -123,15 +164,28 @@ module llr_unit #(
     end
   end
 
+  logic                 out_valid_next;
+  logic [TAG_WIDTH-1:0] out_tag_next;
+  logic [5:0]           out_value_next;
+
+  always_comb begin
+    out_valid_next = valid_2;
+    out_tag_next   = tag_2;
+    out_value_next = out_value;
+    if (valid_2) begin
+      out_value_next = kind ? extrinsic_value : soft_value;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
       out_tag   <= '0;
       out_value <= '0;
     end else begin
-      out_valid <= valid_2;
-      out_tag   <= tag_2;
-      out_value <= kind ? extrinsic_value : soft_value;
+      out_valid <= out_valid_next;
+      out_tag   <= out_tag_next;
+      out_value <= out_value_next;
     end
   end
 

@@ -18,18 +18,26 @@ module matched_filter (
 
   // Hold the five older samples of the seven taps, per rail
   clean_t [1:0][4:0] taps;
+  clean_t [1:0][4:0] taps_next;
+
+  always_comb begin
+    taps_next = taps;
+    if (valid) begin
+      for (int rail = 0; rail < 2; rail++) begin
+        taps_next[rail][0] = taps[rail][2];
+        taps_next[rail][1] = taps[rail][3];
+        taps_next[rail][2] = taps[rail][4];
+        taps_next[rail][3] = samples[0][9 * rail +: 9];
+        taps_next[rail][4] = samples[1][9 * rail +: 9];
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       taps <= '0;
-    end else if (valid) begin
-      for (int rail = 0; rail < 2; rail++) begin
-        taps[rail][0] <= taps[rail][2];
-        taps[rail][1] <= taps[rail][3];
-        taps[rail][2] <= taps[rail][4];
-        taps[rail][3] <= samples[0][9 * rail +: 9];
-        taps[rail][4] <= samples[1][9 * rail +: 9];
-      end
+    end else begin
+      taps <= taps_next;
     end
   end
 
@@ -75,6 +83,14 @@ module matched_filter (
   logic      valid_0;
   filtered_t derotated_0_real, derotated_0_imag;
   logic [5:0] apriori_0;
+  logic      valid_0_next;
+  filtered_t derotated_0_real_next, derotated_0_imag_next;
+  logic [5:0] apriori_0_next;
+
+  assign valid_0_next          = valid;
+  assign derotated_0_real_next = derotated_real;
+  assign derotated_0_imag_next = derotated_imag;
+  assign apriori_0_next        = apriori;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -83,10 +99,10 @@ module matched_filter (
       derotated_0_imag <= '0;
       apriori_0        <= '0;
     end else begin
-      valid_0          <= valid;
-      derotated_0_real <= derotated_real;
-      derotated_0_imag <= derotated_imag;
-      apriori_0        <= apriori;
+      valid_0          <= valid_0_next;
+      derotated_0_real <= derotated_0_real_next;
+      derotated_0_imag <= derotated_0_imag_next;
+      apriori_0        <= apriori_0_next;
     end
   end
 
@@ -98,6 +114,13 @@ module matched_filter (
   logic               valid_1;
   logic signed [22:0] correlation;
   logic [5:0]         apriori_1;
+  logic               valid_1_next;
+  logic signed [22:0] correlation_next;
+  logic [5:0]         apriori_1_next;
+
+  assign valid_1_next     = valid_0;
+  assign correlation_next = 23'(gain_real * derotated_0_real) + 23'(gain_imag * derotated_0_imag);
+  assign apriori_1_next   = apriori_0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -105,9 +128,9 @@ module matched_filter (
       correlation <= '0;
       apriori_1   <= '0;
     end else begin
-      valid_1     <= valid_0;
-      correlation <= 23'(gain_real * derotated_0_real) + 23'(gain_imag * derotated_0_imag);
-      apriori_1   <= apriori_0;
+      valid_1     <= valid_1_next;
+      correlation <= correlation_next;
+      apriori_1   <= apriori_1_next;
     end
   end
 
@@ -129,21 +152,31 @@ module matched_filter (
     branch_full = 9'(metric) + 9'(signed'(apriori_1));
   end
 
+  logic       out_valid_next;
+  logic [6:0] out_branch_next;
+  logic [5:0] out_apriori_next;
+
+  always_comb begin
+    out_valid_next   = valid_1;
+    out_apriori_next = apriori_1;
+    if (branch_full > 9'sd63) begin
+      out_branch_next = 7'd63;
+    end else if (branch_full < -9'sd63) begin
+      out_branch_next = 7'(-7'sd63);
+    end else begin
+      out_branch_next = 7'(branch_full);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid   <= 1'b0;
       out_branch  <= '0;
       out_apriori <= '0;
     end else begin
-      out_valid   <= valid_1;
-      out_apriori <= apriori_1;
-      if (branch_full > 9'sd63) begin
-        out_branch <= 7'd63;
-      end else if (branch_full < -9'sd63) begin
-        out_branch <= 7'(-7'sd63);
-      end else begin
-        out_branch <= 7'(branch_full);
-      end
+      out_valid   <= out_valid_next;
+      out_branch  <= out_branch_next;
+      out_apriori <= out_apriori_next;
     end
   end
 

@@ -24,12 +24,20 @@ module regenerator (
 
   // Rail values of bits p - 1, p and p + 1, before the new one of p + 2
   logic [2:0][3:0] window;
+  logic [2:0][3:0] window_next;
+
+  always_comb begin
+    window_next = window;
+    if (step) begin
+      window_next = {rail_soft, window[2:1]};
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window <= '0;
-    end else if (step) begin
-      window <= {rail_soft, window[2:1]};
+    end else begin
+      window <= window_next;
     end
   end
 
@@ -51,6 +59,28 @@ module regenerator (
   logic                outside_0;
   logic                correlate_0;
   rebuilt_t [1:0][1:0] rebuilt_0;
+  logic                valid_0_next;
+  logic [31:0]         samples_0_next;
+  logic                outside_0_next;
+  logic                correlate_0_next;
+  rebuilt_t [1:0][1:0] rebuilt_0_next;
+
+  // Move the pair's samples and rebuilt values only with a step
+  always_comb begin
+    valid_0_next     = step;
+    correlate_0_next = correlate & step;
+    samples_0_next   = samples_0;
+    outside_0_next   = outside_0;
+    rebuilt_0_next   = rebuilt_0;
+    if (step) begin
+      samples_0_next       = samples;
+      outside_0_next       = outside;
+      rebuilt_0_next[0][0] = odd ? side_even : centre_even;
+      rebuilt_0_next[0][1] = odd ? centre_even : side_even;
+      rebuilt_0_next[1][0] = odd ? side_odd : centre_odd;
+      rebuilt_0_next[1][1] = odd ? centre_odd : side_odd;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -60,14 +90,11 @@ module regenerator (
       correlate_0 <= 1'b0;
       rebuilt_0   <= '0;
     end else begin
-      valid_0     <= step;
-      samples_0   <= samples;
-      outside_0   <= outside;
-      correlate_0 <= correlate & step;
-      rebuilt_0[0][0] <= odd ? side_even : centre_even;
-      rebuilt_0[0][1] <= odd ? centre_even : side_even;
-      rebuilt_0[1][0] <= odd ? side_odd : centre_odd;
-      rebuilt_0[1][1] <= odd ? centre_odd : side_odd;
+      valid_0     <= valid_0_next;
+      samples_0   <= samples_0_next;
+      outside_0   <= outside_0_next;
+      correlate_0 <= correlate_0_next;
+      rebuilt_0   <= rebuilt_0_next;
     end
   end
 
@@ -79,6 +106,7 @@ module regenerator (
   weighted_t         product_real, product_imag;
   weighted_t [1:0]   weighted_new;
   weighted_t [3:0][1:0] weighted;
+  weighted_t [3:0][1:0] weighted_next;
 
   assign gain_real       = signed'(gain_other[7:0]);
   assign gain_imag       = signed'(gain_other[15:8]);
@@ -87,11 +115,18 @@ module regenerator (
   assign weighted_new[0] = odd ? -product_imag : product_real;
   assign weighted_new[1] = odd ? product_real : product_imag;
 
+  always_comb begin
+    weighted_next = weighted;
+    if (step) begin
+      weighted_next = {weighted_new, weighted[3:1]};
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       weighted <= '0;
-    end else if (step) begin
-      weighted <= {weighted_new, weighted[3:1]};
+    end else begin
+      weighted <= weighted_next;
     end
   end
 
@@ -142,6 +177,29 @@ module regenerator (
   scaled_t [1:0]      scaled_1_i, scaled_1_q;
   logic signed [16:0] term_real_1, term_imag_1;
   logic        [13:0] term_energy_1;
+  logic               valid_1_next;
+  logic [31:0]        samples_1_next;
+  logic               outside_1_next;
+  scaled_t [1:0]      scaled_1_i_next, scaled_1_q_next;
+  logic signed [16:0] term_real_1_next, term_imag_1_next;
+  logic        [13:0] term_energy_1_next;
+
+  always_comb begin
+    valid_1_next       = valid_0;
+    samples_1_next     = samples_1;
+    outside_1_next     = outside_1;
+    scaled_1_i_next    = scaled_1_i;
+    scaled_1_q_next    = scaled_1_q;
+    term_real_1_next   = correlate_0 ? term_real : '0;
+    term_imag_1_next   = correlate_0 ? term_imag : '0;
+    term_energy_1_next = correlate_0 ? term_energy : '0;
+    if (valid_0) begin
+      samples_1_next  = samples_0;
+      outside_1_next  = outside_0;
+      scaled_1_i_next = scaled_i;
+      scaled_1_q_next = scaled_q;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -154,31 +212,43 @@ module regenerator (
       term_imag_1   <= '0;
       term_energy_1 <= '0;
     end else begin
-      valid_1       <= valid_0;
-      samples_1     <= samples_0;
-      outside_1     <= outside_0;
-      scaled_1_i    <= scaled_i;
-      scaled_1_q    <= scaled_q;
-      term_real_1   <= correlate_0 ? term_real : '0;
-      term_imag_1   <= correlate_0 ? term_imag : '0;
-      term_energy_1 <= correlate_0 ? term_energy : '0;
+      valid_1       <= valid_1_next;
+      samples_1     <= samples_1_next;
+      outside_1     <= outside_1_next;
+      scaled_1_i    <= scaled_1_i_next;
+      scaled_1_q    <= scaled_1_q_next;
+      term_real_1   <= term_real_1_next;
+      term_imag_1   <= term_imag_1_next;
+      term_energy_1 <= term_energy_1_next;
     end
   end
 
   // Accumulate the lane's correlation sums, whose terms are zero outside its samples
+  logic signed [25:0] corr_real_next;
+  logic signed [25:0] corr_imag_next;
+  logic [22:0]        energy_next;
+
+  always_comb begin
+    if (clear) begin
+      corr_real_next = '0;
+      corr_imag_next = '0;
+      energy_next    = '0;
+    end else begin
+      corr_real_next = corr_real + 26'(term_real_1);
+      corr_imag_next = corr_imag + 26'(term_imag_1);
+      energy_next    = energy + 23'(term_energy_1);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       corr_real <= '0;
       corr_imag <= '0;
       energy    <= '0;
-    end else if (clear) begin
-      corr_real <= '0;
-      corr_imag <= '0;
-      energy    <= '0;
     end else begin
-      corr_real <= corr_real + 26'(term_real_1);
-      corr_imag <= corr_imag + 26'(term_imag_1);
-      energy    <= energy + 23'(term_energy_1);
+      corr_real <= corr_real_next;
+      corr_imag <= corr_imag_next;
+      energy    <= energy_next;
     end
   end
 
@@ -195,20 +265,31 @@ module regenerator (
     end
   endfunction
 
+  logic             out_valid_next;
+  logic [1:0][17:0] out_samples_next;
+
+  always_comb begin
+    out_valid_next   = valid_1;
+    out_samples_next = out_samples;
+    if (valid_1) begin
+      for (int k = 0; k < 2; k++) begin
+        if (outside_1) begin
+          out_samples_next[k] = '0;
+        end else begin
+          out_samples_next[k][8:0]  = clean(signed'(samples_1[16 * k +: 8]), scaled_1_i[k]);
+          out_samples_next[k][17:9] = clean(signed'(samples_1[16 * k + 8 +: 8]), scaled_1_q[k]);
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid   <= 1'b0;
       out_samples <= '0;
     end else begin
-      out_valid <= valid_1;
-      for (int k = 0; k < 2; k++) begin
-        if (outside_1) begin
-          out_samples[k] <= '0;
-        end else begin
-          out_samples[k][8:0]  <= clean(signed'(samples_1[16 * k +: 8]), scaled_1_i[k]);
-          out_samples[k][17:9] <= clean(signed'(samples_1[16 * k + 8 +: 8]), scaled_1_q[k]);
-        end
-      end
+      out_valid   <= out_valid_next;
+      out_samples <= out_samples_next;
     end
   end
 

@@ -1,6 +1,8 @@
 rtl/organza_pkg.sv
 rtl/sram_1p_64x64.sv
 rtl/sram_1p_256x64.sv
+tests/unit/models/sg13g2_slgcp_1.sv
+rtl/clock_gate.sv
 rtl/forward_recursion.sv
 rtl/backward_recursion.sv
 rtl/branch_buffer.sv
