@@ -514,8 +514,10 @@ module detector_lane #(
   assign buffer_read_address  = slot[0] ? backward_next_bit : 5'd31 - backward_next_bit;
 
   branch_buffer buffer (
-    .clk           (lane_clk),
+    .clk           (clk),
+    .lane_clk      (lane_clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .write         (buffer_write),
     .write_address (buffer_write_address),
     .write_data    ({branch_apriori, branch_input}),
