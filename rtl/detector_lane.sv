@@ -67,9 +67,9 @@ module detector_lane #(
   localparam logic signed [5:0] SLOT_DRAIN = 6'sd26;
   localparam logic [5:0] FINISH_CYCLE = 6'd6;
 
-  // Capture the detection set-up. These registers load on start, which the
-  // pass sequencer drives from scan group 3, so they stay on the free clock
-  // and decide the lane gate's enable instead of sitting behind it.
+  // Capture the detection set-up on the free clock. These registers load on
+  // start, which comes from the pass sequencer in scan group 3, so no gate
+  // enable in this group may use it. start_q and resetting open the lane gate.
   logic        resetting;
   logic        start_q;
   logic        kind_q;
@@ -334,18 +334,39 @@ module detector_lane #(
   token_t front;
   assign front = token_delay[3];
 
-  // Capture the returned samples and a-posteriori LLR
-  logic [63:0]       samples_in;
-  logic signed [7:0] posterior;
-  logic [63:0]       samples_in_next;
-  logic signed [7:0] posterior_next;
+  // Capture the returned samples on the lane's own strobe, which the check
+  // samples_on_time holds equal to sample_valid. The frame store drives
+  // sample_valid from scan group 0, so it stays out of the enable.
+  logic        sample_enable;
+  logic        sample_clk;
+  logic [63:0] samples_in;
+  logic [63:0] samples_in_next;
+
+  assign sample_enable = token_delay[2].valid & ~token_delay[2].odd & ~token_delay[2].outside;
+
+  clock_gate sample_gate (.clk (lane_clk), .enable (sample_enable), .scan_en (scan_en), .gated_clk (sample_clk));
 
   always_comb begin
     samples_in_next = samples_in;
-    posterior_next  = posterior;
     if (sample_valid) begin
       samples_in_next = sample_data;
     end
+  end
+
+  always_ff @(posedge sample_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      samples_in <= '0;
+    end else begin
+      samples_in <= samples_in_next;
+    end
+  end
+
+  // Capture the a-posteriori LLR
+  logic signed [7:0] posterior;
+  logic signed [7:0] posterior_next;
+
+  always_comb begin
+    posterior_next = posterior;
     if (app_read_valid) begin
       posterior_next = signed'(app_read_value);
     end
@@ -353,11 +374,9 @@ module detector_lane #(
 
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
-      samples_in <= '0;
-      posterior  <= '0;
+      posterior <= '0;
     end else begin
-      samples_in <= samples_in_next;
-      posterior  <= posterior_next;
+      posterior <= posterior_next;
     end
   end
 
@@ -943,5 +962,7 @@ module detector_lane #(
         output_llr.zero_high, output_llr.one_low, output_llr.one_high, output_llr.valid_2, output_llr.tag_2,
         output_llr.apriori_2, output_llr.llr, output_llr.out_valid, output_llr.out_tag, output_llr.out_value})
     else $error("lane_gate closed while its registers load");
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !sample_enable && !scan_en |-> {samples_in_next} == {samples_in}) else $error("sample_gate closed while its registers load");
 
 endmodule
