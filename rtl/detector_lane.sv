@@ -404,6 +404,7 @@ module detector_lane #(
     .clk             (clk),
     .lane_clk        (lane_clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .start           (start_q),
     .read_enable     (x_reads),
     .first_word      (8'(READ_WORD_FIRST)),
@@ -612,9 +613,16 @@ module detector_lane #(
   logic [29:0] beta_stored;
   logic [29:0] alpha_even;
   logic [29:0] alpha_even_next;
+  logic        alpha_enable;
+  logic        alpha_clk;
 
   assign alpha_stored = normalize(alpha);
   assign beta_stored  = normalize(beta);
+
+  // Keep the even forward step's metrics for the write of the odd one
+  assign alpha_enable = forward_step & ~forward_index[0];
+
+  clock_gate alpha_gate (.clk (lane_clk), .enable (alpha_enable), .scan_en (scan_en), .gated_clk (alpha_clk));
 
   always_comb begin
     alpha_even_next = alpha_even;
@@ -623,7 +631,7 @@ module detector_lane #(
     end
   end
 
-  always_ff @(posedge lane_clk or negedge rst_n) begin
+  always_ff @(posedge alpha_clk or negedge rst_n) begin
     if (!rst_n) begin
       alpha_even <= '0;
     end else begin
@@ -644,6 +652,13 @@ module detector_lane #(
 
   generate
     if (LANE == 1) begin : sender
+      logic handoff_enable;
+      logic handoff_clk;
+
+      assign handoff_enable = handoff_send;
+
+      clock_gate handoff_gate (.clk (lane_clk), .enable (handoff_enable), .scan_en (scan_en), .gated_clk (handoff_clk));
+
       always_comb begin
         handoff_valid_next  = handoff_send;
         handoff_metric_next = handoff_metric;
@@ -654,10 +669,16 @@ module detector_lane #(
 
       always_ff @(posedge lane_clk or negedge rst_n) begin
         if (!rst_n) begin
-          handoff_valid  <= 1'b0;
+          handoff_valid <= 1'b0;
+        end else begin
+          handoff_valid <= handoff_valid_next;
+        end
+      end
+
+      always_ff @(posedge handoff_clk or negedge rst_n) begin
+        if (!rst_n) begin
           handoff_metric <= '0;
         end else begin
-          handoff_valid  <= handoff_valid_next;
           handoff_metric <= handoff_metric_next;
         end
       end
@@ -758,6 +779,12 @@ module detector_lane #(
   logic        window_returned;
   logic        window_returned_next;
   logic [59:0] window_read_next;
+  logic        readback_enable;
+  logic        readback_clk;
+
+  assign readback_enable = window_returned;
+
+  clock_gate readback_gate (.clk (lane_clk), .enable (readback_enable), .scan_en (scan_en), .gated_clk (readback_clk));
 
   always_comb begin
     window_returned_next = window_enable & ~window_write;
@@ -770,10 +797,16 @@ module detector_lane #(
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
       window_returned <= 1'b0;
-      window_read     <= '0;
     end else begin
       window_returned <= window_returned_next;
-      window_read     <= window_read_next;
+    end
+  end
+
+  always_ff @(posedge readback_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_read <= '0;
+    end else begin
+      window_read <= window_read_next;
     end
   end
 
@@ -964,5 +997,13 @@ module detector_lane #(
     else $error("lane_gate closed while its registers load");
 
   assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !sample_enable && !scan_en |-> {samples_in_next} == {samples_in}) else $error("sample_gate closed while its registers load");
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !alpha_enable && !scan_en |-> {alpha_even_next} == {alpha_even}) else $error("alpha_gate closed while its registers load");
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !readback_enable && !scan_en |-> {window_read_next} == {window_read}) else $error("readback_gate closed while its registers load");
+
+  if (LANE == 1) begin : sender_check
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !sender.handoff_enable && !scan_en |-> {handoff_metric_next} == {handoff_metric}) else $error("handoff_gate closed while its registers load");
+  end
 
 endmodule

@@ -4,6 +4,7 @@ module extrinsic_port (
   input  logic        clk,
   input  logic        lane_clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        start,
   input  logic        read_enable,
@@ -44,8 +45,15 @@ module extrinsic_port (
   logic [59:0] current_word_next;
   logic        prefill_pending_next;
   logic        word_arrived_next;
+  logic        current_enable;
+  logic        current_clk;
 
   assign prefill_move = prefill_pending & word_arrived;
+
+  // Move to the next word at the last position of a word or at the prefill
+  assign current_enable = move | prefill_move;
+
+  clock_gate current_gate (.clk (lane_clk), .enable (current_enable), .scan_en (scan_en), .gated_clk (current_clk));
 
   // Note each arrival, so that the prefill moves the first word on
   always_comb begin
@@ -71,12 +79,18 @@ module extrinsic_port (
       next_word       <= '0;
       word_arrived    <= 1'b0;
       prefill_pending <= 1'b0;
-      current_word    <= '0;
     end else begin
       next_word       <= next_word_next;
       word_arrived    <= word_arrived_next;
       prefill_pending <= prefill_pending_next;
-      current_word    <= current_word_next;
+    end
+  end
+
+  always_ff @(posedge current_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      current_word <= '0;
+    end else begin
+      current_word <= current_word_next;
     end
   end
 
@@ -216,8 +230,15 @@ module extrinsic_port (
   logic     push;
   pending_t pending_next;
   logic     pending_valid_next;
+  logic     pending_enable;
+  logic     pending_clk;
 
   assign push = out_valid & out_flush;
+
+  // Take a finished word only when it is pushed
+  assign pending_enable = push;
+
+  clock_gate pending_gate (.clk (lane_clk), .enable (pending_enable), .scan_en (scan_en), .gated_clk (pending_clk));
 
   always_comb begin
     pending_next       = pending;
@@ -232,11 +253,17 @@ module extrinsic_port (
 
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
-      pending       <= '0;
       pending_valid <= 1'b0;
     end else begin
-      pending       <= pending_next;
       pending_valid <= pending_valid_next;
+    end
+  end
+
+  always_ff @(posedge pending_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending <= '0;
+    end else begin
+      pending <= pending_next;
     end
   end
 
@@ -271,6 +298,13 @@ module extrinsic_port (
   logic [5:0][5:0] request_value_next;
   logic [5:0]      request_mask_extrinsic_next;
   logic [5:0]      request_mask_soft_next;
+  logic            request_enable;
+  logic            request_clk;
+
+  // Load the write data and masks only with a write request
+  assign request_enable = issue_write;
+
+  clock_gate request_gate (.clk (lane_clk), .enable (request_enable), .scan_en (scan_en), .gated_clk (request_clk));
 
   always_comb begin
     request_fresh_next          = issue_read | issue_write;
@@ -298,18 +332,24 @@ module extrinsic_port (
 
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
-      request_fresh          <= 1'b0;
-      x_request              <= 1'b0;
-      x_write                <= 1'b0;
-      x_word                 <= '0;
+      request_fresh <= 1'b0;
+      x_request     <= 1'b0;
+      x_write       <= 1'b0;
+      x_word        <= '0;
+    end else begin
+      request_fresh <= request_fresh_next;
+      x_request     <= x_request_next;
+      x_write       <= x_write_next;
+      x_word        <= x_word_next;
+    end
+  end
+
+  always_ff @(posedge request_clk or negedge rst_n) begin
+    if (!rst_n) begin
       request_value          <= '0;
       request_mask_extrinsic <= '0;
       request_mask_soft      <= '0;
     end else begin
-      request_fresh          <= request_fresh_next;
-      x_request              <= x_request_next;
-      x_write                <= x_write_next;
-      x_word                 <= x_word_next;
       request_value          <= request_value_next;
       request_mask_extrinsic <= request_mask_extrinsic_next;
       request_mask_soft      <= request_mask_soft_next;
@@ -349,5 +389,12 @@ module extrinsic_port (
       reads_overflow: assert (!(read_due && !issue_read && reads_owed == 2'd3));
     end
   end
+
+  // Gates closed only while their registers hold
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !current_enable && !scan_en |-> {current_word_next} == {current_word}) else $error("current_gate closed while its registers load");
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !pending_enable && !scan_en |-> {pending_next} == {pending}) else $error("pending_gate closed while its registers load");
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !request_enable && !scan_en |-> {request_value_next, request_mask_extrinsic_next, request_mask_soft_next} == {request_value, request_mask_extrinsic, request_mask_soft}) else $error("request_gate closed while its registers load");
 
 endmodule
