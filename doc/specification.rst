@@ -658,8 +658,8 @@ All 25 gates are ``sg13g2_slgcp_1``. Each of the 16 entries of the input FIFO
 has one for its 20 flip-flops, each frame-store macro one for its 64 read
 registers, the decoder one for 2,048 datapath flip-flops, and the output unit
 two, for 94 and 128 flip-flops. The three lockup latches and the 23 SRAM clock
-pins have no gate. The two lanes hold almost half of the flip-flops and run
-ungated.
+pins have no gate. In that netlist the two lanes, which hold almost half of
+the flip-flops, ran ungated. Their gates are described in Lane gates below.
 
 The power check of the release run (``make signoff`` at 21ed8b6, the release
 run record) gives the split below, for the sustained workload
@@ -711,6 +711,91 @@ simulation without cell delays (see Activity windows for its estimate).
 unknown or bypassed gate, on a group multiplexer with another select and on a
 cut or missing netlist, and that the power split stops on a report without its
 groups, without a power check or with a failed one.
+
+Lane gates
+^^^^^^^^^^
+
+Each lane has one gate for the whole lane, fed by its group clock, and eight
+more kinds of gate behind it, each for a group of registers that loads on a
+strobe of its own. Every enable is the OR of the load conditions of the
+registers behind its gate, and is formed from registers of the lane's own
+scan group, so gating adds no path between groups.
+
+=====================  ==============================================  ==========  ==========
+Gate                   Enable                                          Lane 0      Lane 1
+=====================  ==============================================  ==========  ==========
+``lane_gate``          ``resetting``, ``start_q``, ``running`` or      1,145       1,116
+                       ``done``
+``entry_gate``, 32     ``write`` with ``write_address`` equal to the   32 x 13     32 x 13
+                       entry
+``sample_gate``        ``token_delay[2]`` valid, even and inside the   64          64
+                       lane's words
+``readback_gate``      ``window_returned``, the cycle after a window   60          60
+                       read
+``alpha_gate``         An even forward step                            30          30
+``handoff_gate``       ``handoff_send``                                \-          30
+``current_gate``       ``move`` or ``prefill_move`` of the port        60          60
+``pending_gate``       ``push`` of a finished word                     50          50
+``request_gate``       ``issue_write``                                 48          48
+=====================  ==============================================  ==========  ==========
+
+The columns give the flip-flops behind each gate and no other gate. The lane
+gate opens in the cycle after ``start``, when ``start_q`` loads the counters,
+stays open while ``running`` and closes after the cycle of ``done``, when
+``done`` falls. It also stays open through a reset and the cycle after it,
+through the register ``resetting``. An asynchronous reset needs no clock in
+silicon, but in simulation a reset that is low from power-up has no falling
+edge, and the registers behind a closed gate would keep their start values.
+
+The sample gate takes the lane's own strobe instead of ``sample_valid``,
+which comes from the frame store in scan group 0. The frame store returns a
+word two edges after the access, in the cycle in which ``token_delay[2]``
+holds the token that asked for it, and the check ``samples_on_time`` holds the
+two equal. The registers behind the lane gate that load on a strobe from
+another unit (``posterior``, the port's ``next_word`` and lane 0's
+``handoff_hold``) take it only in answer to a request of their lane, or from
+lane 1 in its slot 3, so only while the lane runs.
+
+A closed gate must find its registers holding. Registers that loaded on every
+cycle and whose input moves while the lane is idle therefore load with their
+valid bit or strobe: the token fields, the read addresses (with a token), the
+regenerator's pair registers, the values of the LLR unit, ``window_read`` and
+the backward recursion's input (while ``running``). The output tag is zero
+between output steps. None of this moves a cycle: the workload's frame takes
+9,455 cycles, as before.
+
+The 42 flip-flops of each lane below stay on the group clock, because they
+decide the lane gate's enable or load on a signal from another scan group.
+
+========================================================  ==========  ==============================================
+Registers                                                 Flip-flops  Reason
+========================================================  ==========  ==============================================
+``start_q``                                               1           Takes ``start`` on every cycle and opens the
+                                                                      lane gate
+``kind_q``, ``first_pass_q``, ``cancel_q``,               39          Load on ``start``, from the pass sequencer in
+``gain_self_q``, ``gain_other_q``, ``isi_q``                          scan group 3
+``resetting``                                             1           Holds the lane gate open through a reset
+``port.x_granted``                                        1           Follows ``x_ready``, which alternates while
+                                                                      the lane is idle
+========================================================  ==========  ==============================================
+
+These figures come from the synthesized netlist of the commit that adds this
+section (``make synth``, then the count of ``make clock-gating`` on that
+netlist), not from a final netlist. Lane 0 has 1,873 of its 1,915 flip-flops behind a gate
+(97.8%), and lane 1 1,874 of 1,916 (97.8%). The whole netlist has 6,721 of
+8,195 (82.0%), with the other units as in release 1.0. Synthesis keeps all
+79 lane gates. The power of the gated lanes has not been measured, because
+no layout or power check has run on them.
+
+Every gate has an assertion, in simulation only, that fails when the gate is
+closed while the next state of any register behind it differs from its value.
+The lane gate's assertion covers every register behind it, those behind the
+other lane gates included. Each assertion was shown to fire by a copy of the
+RTL, made by hand for each gate, whose enable opens one cycle late: in the
+bench run ``case=reset_sample``
+at the first detection for the lane, entry, sample, readback, alpha, handoff,
+pending and request gates, and in ``case=passes +pulses`` for the current
+gate, whose first detection in ``case=reset_sample`` reads no extrinsic words.
 
 Floorplan
 ---------
