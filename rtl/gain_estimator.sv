@@ -5,6 +5,7 @@ module gain_estimator #(
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
 
   input  logic                        load_seeds,
   input  logic [31:0]                 seeds,
@@ -216,81 +217,103 @@ module gain_estimator #(
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      state <= IDLE;
-      busy <= 1'b0;
-    end else begin
-      state <= state_next;
-      busy <= state_next != IDLE;
-    end
-  end
+  // Work clock, running while a request waits, the estimator is busy or the
+  // last sum is added. Only the request, busy and add_active registers stay
+  // on the free clock, because they decide the enable.
+  logic work_enable;
+  logic work_clk;
+
+  assign work_enable = load_request || update_desired_request || update_interferer_request || busy || add_active;
+
+  clock_gate work_gate (
+    .clk       (clk),
+    .enable    (work_enable),
+    .scan_en   (scan_en),
+    .gated_clk (work_clk)
+  );
+
+  // Next state of the work registers
+  logic                       target_next;
+  logic                       seeding_next;
+  logic                       feed_active_next;
+  logic [1:0]                 feed_quantity_next;
+  logic [LANE_BITS-1:0]       feed_lane_next;
+  logic [TOTAL_WIDTH-1:0]     sample_next;
+  logic [1:0]                 add_quantity_next;
+  logic                       add_first_next;
+  logic [ENERGY_WIDTH-1:0]    energy_total_next;
+  logic [TOTAL_WIDTH-1:0]     real_total_next;
+  logic [TOTAL_WIDTH-1:0]     imag_total_next;
+  logic                       part_next;
+  logic [REMAINDER_WIDTH-1:0] remainder_next;
+  logic                       low_bit_next;
+  logic [7:0]                 quotient_next;
+  logic [2:0]                 step_next;
+  logic                       negative_next;
+  logic [14:0]                multiplicand_next;
+  logic [7:0]                 multiplier_next;
+  logic [15:0]                square_sum_next;
+  logic [15:0]                gain_desired_next;
+  logic [15:0]                gain_interferer_next;
+  logic [3:0]                 isi_desired_next;
+  logic [3:0]                 isi_interferer_next;
+
 
   // Request bookkeeping
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      target <= 1'b0;
-      seeding <= 1'b0;
-    end else if (state == IDLE) begin
+  always_comb begin
+    target_next = target;
+    seeding_next = seeding;
+    if (state == IDLE) begin
       if (load_request) begin
-        target <= 1'b0;
-        seeding <= 1'b1;
+        target_next = 1'b0;
+        seeding_next = 1'b1;
       end else if (update_desired_request || update_interferer_request) begin
-        target <= update_interferer_request;
-        seeding <= 1'b0;
+        target_next = update_interferer_request;
+        seeding_next = 1'b0;
       end
     end else if (state == ISI_WRITE && !square_busy && seeding) begin
-      target <= 1'b1;
+      target_next = 1'b1;
     end
   end
 
-  // Feed the lane sums one per cycle
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      feed_active <= 1'b0;
-      feed_quantity <= QUANTITY_ENERGY;
-      feed_lane <= '0;
-      sample <= '0;
-    end else if (state == IDLE) begin
-      feed_active <= update_desired_request || update_interferer_request;
-      feed_quantity <= QUANTITY_ENERGY;
-      feed_lane <= '0;
+  // Feed the lane sums one per cycle. The feed registers load in the idle
+  // state only with an update request, so they hold while the clock is off.
+  always_comb begin
+    feed_active_next = feed_active;
+    feed_quantity_next = feed_quantity;
+    feed_lane_next = feed_lane;
+    sample_next = sample;
+    if (state == IDLE) begin
+      if (update_desired_request || update_interferer_request) begin
+        feed_active_next = 1'b1;
+        feed_quantity_next = QUANTITY_ENERGY;
+        feed_lane_next = '0;
+      end
     end else if (feed_active) begin
-      sample <= feed_value;
+      sample_next = feed_value;
       if (feed_last)
-        feed_active <= 1'b0;
+        feed_active_next = 1'b0;
       if (feed_lane == LANE_BITS'(LANE_COUNT - 1)) begin
-        feed_lane <= '0;
-        feed_quantity <= feed_quantity + 2'd1;
+        feed_lane_next = '0;
+        feed_quantity_next = feed_quantity + 2'd1;
       end else begin
-        feed_lane <= feed_lane + 1'b1;
+        feed_lane_next = feed_lane + 1'b1;
       end
     end
   end
 
   // Add each sample one cycle after it was taken
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      add_active <= 1'b0;
-      add_quantity <= QUANTITY_ENERGY;
-      add_first <= 1'b0;
-    end else begin
-      add_active <= feed_active;
-      add_quantity <= feed_quantity;
-      add_first <= feed_lane == '0;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      energy_total <= '0;
-      real_total <= '0;
-      imag_total <= '0;
-    end else if (add_active) begin
+  always_comb begin
+    add_quantity_next = feed_quantity;
+    add_first_next = feed_lane == '0;
+    energy_total_next = energy_total;
+    real_total_next = real_total;
+    imag_total_next = imag_total;
+    if (add_active) begin
       case (add_quantity)
-        QUANTITY_ENERGY: energy_total <= add_sum[ENERGY_WIDTH-1:0];
-        QUANTITY_REAL:   real_total <= add_sum;
-        default:         imag_total <= add_sum;
+        QUANTITY_ENERGY: energy_total_next = add_sum[ENERGY_WIDTH-1:0];
+        QUANTITY_REAL:   real_total_next = add_sum;
+        default:         imag_total_next = add_sum;
       endcase
     end
   end
@@ -298,89 +321,151 @@ module gain_estimator #(
   // Restoring division of 64 |N| by D, one quotient bit a cycle. The first
   // step compares |N| / 2 with D, which is 64 |N| against 128 D, and a quotient
   // bit there saturates the result. The dividend's remaining bits are the low
-  // bit of |N| and six zeros, shifted in after each step.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // bit of |N| and six zeros, shifted in after each step. The part flag clears
+  // at LOAD rather than in the idle state, so it holds while the clock is off.
+  always_comb begin
+    part_next = part;
+    remainder_next = remainder;
+    low_bit_next = low_bit;
+    quotient_next = quotient;
+    step_next = step;
+    negative_next = negative;
+    case (state)
+      LOAD, WRITE: begin
+        remainder_next = part_magnitude[TOTAL_WIDTH-1:1];
+        low_bit_next = part_magnitude[0];
+        negative_next = part_negative;
+        step_next = '0;
+        part_next = state == WRITE;
+      end
+      DIVIDE: begin
+        remainder_next = {kept, (step == 3'd0) && low_bit};
+        quotient_next = {quotient[6:0], fits};
+        step_next = step + 3'd1;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // Squarer, one multiplier bit a cycle
+  always_comb begin
+    multiplicand_next = multiplicand;
+    multiplier_next = multiplier;
+    square_sum_next = square_sum;
+    if (state == SQUARE_REAL || (state == SQUARE_IMAG && !square_busy)) begin
+      multiplicand_next = {7'd0, square_magnitude};
+      multiplier_next = square_magnitude;
+      if (state == SQUARE_REAL)
+        square_sum_next = '0;
+    end else if (state == WRITE) begin
+      multiplicand_next = {7'd0, component_magnitude};
+      multiplier_next = component_magnitude;
+      if (!part)
+        square_sum_next = '0;
+    end else if (square_busy) begin
+      if (multiplier[0])
+        square_sum_next = square_sum + {1'b0, multiplicand};
+      multiplicand_next = multiplicand << 1;
+      multiplier_next = multiplier >> 1;
+    end
+  end
+
+  // Gains and coefficients
+  always_comb begin
+    gain_desired_next = gain_desired;
+    gain_interferer_next = gain_interferer;
+    isi_desired_next = isi_desired;
+    isi_interferer_next = isi_interferer;
+    if (state == IDLE && load_request) begin
+      gain_desired_next = seeds[15:0];
+      gain_interferer_next = seeds[31:16];
+    end
+    if (state == WRITE) begin
+      case ({target, part})
+        2'b00: gain_desired_next[7:0] = component;
+        2'b01: gain_desired_next[15:8] = component;
+        2'b10: gain_interferer_next[7:0] = component;
+        default: gain_interferer_next[15:8] = component;
+      endcase
+    end
+    if (state == ISI_WRITE && !square_busy) begin
+      if (target)
+        isi_interferer_next = isi_value;
+      else
+        isi_desired_next = isi_value;
+    end
+  end
+
+  // Work registers. add_first resets to 1, the value it takes from the
+  // reset state of the feed, so the closed gate holds it.
+  always_ff @(posedge work_clk or negedge rst_n) begin
     if (!rst_n) begin
+      state <= IDLE;
+      target <= 1'b0;
+      seeding <= 1'b0;
+      feed_active <= 1'b0;
+      feed_quantity <= QUANTITY_ENERGY;
+      feed_lane <= '0;
+      sample <= '0;
+      add_quantity <= QUANTITY_ENERGY;
+      add_first <= 1'b1;
+      energy_total <= '0;
+      real_total <= '0;
+      imag_total <= '0;
       part <= 1'b0;
       remainder <= '0;
       low_bit <= 1'b0;
       quotient <= '0;
       step <= '0;
       negative <= 1'b0;
-    end else begin
-      case (state)
-        IDLE: begin
-          part <= 1'b0;
-        end
-        LOAD, WRITE: begin
-          remainder <= part_magnitude[TOTAL_WIDTH-1:1];
-          low_bit <= part_magnitude[0];
-          negative <= part_negative;
-          step <= '0;
-          if (state == WRITE)
-            part <= 1'b1;
-        end
-        DIVIDE: begin
-          remainder <= {kept, (step == 3'd0) && low_bit};
-          quotient <= {quotient[6:0], fits};
-          step <= step + 3'd1;
-        end
-        default: begin
-        end
-      endcase
-    end
-  end
-
-  // Squarer, one multiplier bit a cycle
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
       multiplicand <= '0;
       multiplier <= '0;
       square_sum <= '0;
-    end else if (state == SQUARE_REAL || (state == SQUARE_IMAG && !square_busy)) begin
-      multiplicand <= {7'd0, square_magnitude};
-      multiplier <= square_magnitude;
-      if (state == SQUARE_REAL)
-        square_sum <= '0;
-    end else if (state == WRITE) begin
-      multiplicand <= {7'd0, component_magnitude};
-      multiplier <= component_magnitude;
-      if (!part)
-        square_sum <= '0;
-    end else if (square_busy) begin
-      if (multiplier[0])
-        square_sum <= square_sum + {1'b0, multiplicand};
-      multiplicand <= multiplicand << 1;
-      multiplier <= multiplier >> 1;
-    end
-  end
-
-  // Gains and coefficients
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
       gain_desired <= 16'h0040;
       gain_interferer <= 16'h0040;
       isi_desired <= RESET_ISI;
       isi_interferer <= RESET_ISI;
     end else begin
-      if (state == IDLE && load_request) begin
-        gain_desired <= seeds[15:0];
-        gain_interferer <= seeds[31:16];
-      end
-      if (state == WRITE) begin
-        case ({target, part})
-          2'b00: gain_desired[7:0] <= component;
-          2'b01: gain_desired[15:8] <= component;
-          2'b10: gain_interferer[7:0] <= component;
-          default: gain_interferer[15:8] <= component;
-        endcase
-      end
-      if (state == ISI_WRITE && !square_busy) begin
-        if (target)
-          isi_interferer <= isi_value;
-        else
-          isi_desired <= isi_value;
-      end
+      state <= state_next;
+      target <= target_next;
+      seeding <= seeding_next;
+      feed_active <= feed_active_next;
+      feed_quantity <= feed_quantity_next;
+      feed_lane <= feed_lane_next;
+      sample <= sample_next;
+      add_quantity <= add_quantity_next;
+      add_first <= add_first_next;
+      energy_total <= energy_total_next;
+      real_total <= real_total_next;
+      imag_total <= imag_total_next;
+      part <= part_next;
+      remainder <= remainder_next;
+      low_bit <= low_bit_next;
+      quotient <= quotient_next;
+      step <= step_next;
+      negative <= negative_next;
+      multiplicand <= multiplicand_next;
+      multiplier <= multiplier_next;
+      square_sum <= square_sum_next;
+      gain_desired <= gain_desired_next;
+      gain_interferer <= gain_interferer_next;
+      isi_desired <= isi_desired_next;
+      isi_interferer <= isi_interferer_next;
+    end
+  end
+
+  // Control on the free clock. add_active resets to 1 to hold the work gate
+  // open through the reset: a reset that is low from power-up has no falling
+  // edge in simulation, so the gated registers take their reset values only
+  // at a work clock edge. The one add after the reset adds a zero sample.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+      add_active <= 1'b1;
+    end else begin
+      busy <= state_next != IDLE;
+      add_active <= feed_active;
     end
   end
 
@@ -397,5 +482,19 @@ module gain_estimator #(
   // The real part's square ends within the imaginary division
   square_idle_at_write : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     state == WRITE |-> !square_busy);
+
+  // The closed work gate hides no load
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    !work_enable && !scan_en |-> {state_next, target_next, seeding_next, feed_active_next, feed_quantity_next,
+                                  feed_lane_next, sample_next, add_quantity_next, add_first_next,
+                                  energy_total_next, real_total_next, imag_total_next, part_next,
+                                  remainder_next, low_bit_next, quotient_next, step_next, negative_next,
+                                  multiplicand_next, multiplier_next, square_sum_next, gain_desired_next,
+                                  gain_interferer_next, isi_desired_next, isi_interferer_next}
+                              == {state, target, seeding, feed_active, feed_quantity, feed_lane, sample,
+                                  add_quantity, add_first, energy_total, real_total, imag_total, part,
+                                  remainder, low_bit, quotient, step, negative, multiplicand, multiplier,
+                                  square_sum, gain_desired, gain_interferer, isi_desired, isi_interferer})
+    else $error("work_gate closed while its registers load");
 
 endmodule

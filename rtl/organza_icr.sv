@@ -318,6 +318,7 @@ module organza_icr (
   gain_estimator #(.LANE_COUNT(LANES)) u_gain (
     .clk               (group3_clk),
     .rst_n             (core_reset_n),
+    .scan_en           (scan_en),
     .load_seeds        (gain_load_seeds),
     .seeds             (gain_seeds),
     .update_desired    (gain_update_desired),

@@ -20,6 +20,7 @@ module gain_estimator_tb;
   gain_estimator #(.LANE_COUNT(2)) dut (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (1'b0),
     .load_seeds        (load_seeds),
     .seeds             (seeds),
     .update_desired    (update_desired),

@@ -58,6 +58,7 @@ module pass_sequencer_tb;
   gain_estimator #(.LANE_COUNT(2)) u_gain (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (1'b0),
     .load_seeds        (gain_load_seeds),
     .seeds             (gain_seeds),
     .update_desired    (gain_update_desired),

@@ -9,9 +9,11 @@ ROOT = Path(__file__).resolve().parents[3]
 HERE = Path(__file__).resolve().parent
 
 BENCHES = {
-    "gain_estimator_tb": ["rtl/organza_pkg.sv", "rtl/gain_estimator.sv",
+    "gain_estimator_tb": ["rtl/organza_pkg.sv", "rtl/clock_gate.sv", "tests/unit/models/sg13g2_slgcp_1.sv",
+                          "rtl/gain_estimator.sv",
                           "tests/unit/control/gain_estimator_tb.sv"],
-    "pass_sequencer_tb": ["rtl/organza_pkg.sv", "rtl/gain_estimator.sv", "rtl/pass_sequencer.sv",
+    "pass_sequencer_tb": ["rtl/organza_pkg.sv", "rtl/clock_gate.sv", "tests/unit/models/sg13g2_slgcp_1.sv",
+                          "rtl/gain_estimator.sv", "rtl/pass_sequencer.sv",
                           "tests/unit/control/pass_sequencer_tb.sv"],
 }
 
