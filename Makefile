@@ -49,6 +49,8 @@ help:
 	@echo "make bench-random-start   every bench run from 40 random starts"
 	@echo "make assertion-fire-test  show that each RTL assertion fires on bad values after reset"
 	@echo "make function-signoff     sign-off of the lock, design, bench, coverage and mutants"
+	@echo "make gate-cut-test        open each clock gate one cycle late and see its assertion fire"
+	@echo "make gate-cut-break-test  show that the gate cut test fails on a removed assertion or gate"
 	@echo "make margins              worst slack of each path class, clock insertion and slew, from the sign-off run"
 	@echo "make scan-enable-settling settling of scan_en and test_mode at every pin they reach, slow corner"
 	@echo "make scan-enable-settling-test show that the settling check fails with its limit cut to 0.5 ns"
@@ -195,6 +197,15 @@ bench-random-start:
 .PHONY: assertion-fire-test
 assertion-fire-test:
 	$(PYTHON) tests/assertions/fire_test.py --build $(BUILD)/assertion_fire
+
+# Each clock gate's enable cut, and the cut test on broken inputs
+GATE_CUT_PARALLEL ?= 4
+.PHONY: gate-cut-test gate-cut-break-test
+gate-cut-test:
+	$(PYTHON) tests/gates/run_gate_cuts.py --build $(BUILD)/gate_cuts --parallel $(GATE_CUT_PARALLEL)
+
+gate-cut-break-test:
+	$(PYTHON) tests/gates/cut_break_test.py --build $(BUILD)/gate_cuts_break
 
 # Sign-off of the lock, the design description, the bench and the mutants
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
