@@ -83,8 +83,6 @@ module app_store #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       held_valid <= '0;
-      held_bit <= '0;
-      held_value <= '0;
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
         if (held_valid[lane]) begin
@@ -92,13 +90,44 @@ module app_store #(
         end else begin
           held_valid[lane] <= meets_read[lane] && request_valid[lane];
         end
+      end
+    end
+  end
 
-        // Load every request. A waiting write never has a request behind it,
-        // so the meeting check stays out of the load enable.
-        if (request_valid[lane]) begin
-          held_bit[lane] <= request_bit[lane];
-          held_value[lane] <= request_value[lane];
-        end
+  // Load every request. A waiting write never has a request behind it, so
+  // the meeting check stays out of the load enable.
+  logic [LANES-1:0][10:0] held_bit_next;
+  logic [LANES-1:0][7:0]  held_value_next;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_held
+    logic held_enable;
+    logic held_clk;
+
+    assign held_enable = request_valid[lane];
+
+    clock_gate held_gate (
+      .clk       (clk),
+      .enable    (held_enable),
+      .scan_en   (scan_en),
+      .gated_clk (held_clk)
+    );
+
+    always_comb begin
+      held_bit_next[lane] = held_bit[lane];
+      held_value_next[lane] = held_value[lane];
+      if (request_valid[lane]) begin
+        held_bit_next[lane] = request_bit[lane];
+        held_value_next[lane] = request_value[lane];
+      end
+    end
+
+    always_ff @(posedge held_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        held_bit[lane] <= '0;
+        held_value[lane] <= '0;
+      end else begin
+        held_bit[lane] <= held_bit_next[lane];
+        held_value[lane] <= held_value_next[lane];
       end
     end
   end
@@ -157,14 +186,44 @@ module app_store #(
     );
   end
 
-  // Read registers
+  // Read registers, clocked only in the cycle after an access of their macro
+  logic [MACROS-1:0]       read_late;
   logic [MACROS-1:0][31:0] read_data;
+  logic [MACROS-1:0][31:0] read_data_next;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_data <= '0;
+      read_late <= '0;
     end else begin
-      read_data <= macro_data;
+      read_late <= read_enable;
+    end
+  end
+
+  for (genvar i = 0; i < MACROS; i++) begin : g_read
+    logic read_data_enable;
+    logic read_data_clk;
+
+    assign read_data_enable = read_late[i];
+
+    clock_gate read_data_gate (
+      .clk       (clk),
+      .enable    (read_data_enable),
+      .scan_en   (scan_en),
+      .gated_clk (read_data_clk)
+    );
+
+    always_comb begin
+      read_data_next[i] = read_data[i];
+      if (read_late[i])
+        read_data_next[i] = macro_data[i];
+    end
+
+    always_ff @(posedge read_data_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        read_data[i] <= '0;
+      end else begin
+        read_data[i] <= read_data_next[i];
+      end
     end
   end
 
@@ -233,6 +292,20 @@ module app_store #(
 
     assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       !(read_enable[i] && write_enable[i] && (read_address[i] == write_address[i])));
+  end
+
+  // No closed gate hides a load
+  for (genvar i = 0; i < MACROS; i++) begin : g_read_check
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+      !g_read[i].read_data_enable && !scan_en |-> read_data_next[i] == read_data[i])
+      else $error("read_data_gate closed while its registers load");
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_held_gate_check
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+      !g_held[lane].held_enable && !scan_en |-> {held_bit_next[lane], held_value_next[lane]}
+                                                == {held_bit[lane], held_value[lane]})
+      else $error("held_gate closed while its registers load");
   end
 
   // A held write must leave before the lane sends another

@@ -52,19 +52,60 @@ module extrinsic_store (
   // 63:60 hold no field and are never written.
   logic [1:0]  read_issued;
   logic [59:0] read_register;
+  logic [59:0] read_register_next;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_issued   <= '0;
       x_read_valid  <= '0;
-      read_register <= '0;
     end else begin
       read_issued   <= x_ready & x_request & ~x_write;
       x_read_valid  <= read_issued;
-      read_register <= read_data[59:0];
+    end
+  end
+
+  // Clock the read register only in the cycle after a read
+  logic read_register_enable;
+  logic read_register_clk;
+
+  assign read_register_enable = |read_issued;
+
+  clock_gate read_register_gate (
+    .clk       (clk),
+    .enable    (read_register_enable),
+    .scan_en   (scan_en),
+    .gated_clk (read_register_clk)
+  );
+
+  always_comb begin
+    read_register_next = read_register;
+    if (|read_issued)
+      read_register_next = read_data[59:0];
+  end
+
+  always_ff @(posedge read_register_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_register <= '0;
+    end else begin
+      read_register <= read_register_next;
     end
   end
 
   assign x_read_data = {4'd0, read_register};
+
+  // Hold the checks until a clock edge has seen the reset. A reset that is
+  // low from time zero has no falling edge, so in simulation the registers
+  // take their reset values only at that clock edge.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  // The closed gate hides no load
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    !read_register_enable && !scan_en |-> read_register_next == read_register)
+    else $error("read_register_gate closed while its registers load");
 
 endmodule
