@@ -49,69 +49,140 @@ module output_unit (
   assign load_payload = column_ready && output_free;
   assign load_status = sending_status && output_free;
 
+  // Hold the issue and stream gates open through the reset. A reset that is
+  // low from power-up has no falling edge in simulation, so the gated
+  // registers would take their reset values only at a gated clock edge.
+  logic reset_open;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_open <= 1'b1;
+    end else begin
+      reset_open <= 1'b0;
+    end
+  end
+
   // Capture the status fields at the start
+  logic         capture_enable;
+  logic [93:0]  status_next;
+
+  assign capture_enable = capture;
+
   clock_gate capture_gate (
     .clk       (clk),
-    .enable    (capture),
+    .enable    (capture_enable),
     .scan_en   (scan_en),
     .gated_clk (capture_clk)
   );
+
+  always_comb begin
+    status_next = status;
+    if (capture)
+      status_next = {status_cycles, status_gain_interferer, status_gain_desired, status_dropped,
+                     status_unsatisfied, status_interferer, status_passes, status_frame};
+  end
 
   always_ff @(posedge capture_clk or negedge rst_n) begin
     if (!rst_n) begin
       status <= 94'd0;
     end else begin
-      status <= {status_cycles, status_gain_interferer, status_gain_desired, status_dropped,
-                 status_unsatisfied, status_interferer, status_passes, status_frame};
+      status <= status_next;
     end
   end
 
   // Read one block column, word 8c + j in cycle j
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic       issue_enable;
+  logic       issue_clk;
+  logic [2:0] column_next;
+  logic       issuing_next;
+  logic [2:0] issue_index_next;
+  logic       word_read_next;
+  logic [6:0] word_address_next;
+
+  assign issue_enable = start || busy || reset_open;
+
+  clock_gate issue_gate (
+    .clk       (clk),
+    .enable    (issue_enable),
+    .scan_en   (scan_en),
+    .gated_clk (issue_clk)
+  );
+
+  always_comb begin
+    column_next = column;
+    issuing_next = issuing;
+    issue_index_next = issue_index;
+    if (capture) begin
+      column_next = 3'd0;
+      issuing_next = 1'b1;
+    end else if (load_payload && send_index == 2'd3) begin
+      column_next = column + 3'd1;
+      issuing_next = column != 3'd7;
+    end else if (issuing && issue_index == 3'd7) begin
+      issuing_next = 1'b0;
+    end
+    word_read_next = issuing;
+    word_address_next = {1'b0, column, issue_index};
+    if (issuing)
+      issue_index_next = issue_index + 3'd1;
+  end
+
+  always_ff @(posedge issue_clk or negedge rst_n) begin
     if (!rst_n) begin
-      busy <= 1'b0;
       column <= 3'd0;
       issuing <= 1'b0;
       issue_index <= 3'd0;
       word_read <= 1'b0;
       word_address <= 7'd0;
     end else begin
+      column <= column_next;
+      issuing <= issuing_next;
+      issue_index <= issue_index_next;
+      word_read <= word_read_next;
+      word_address <= word_address_next;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+    end else begin
       if (capture) begin
         busy <= 1'b1;
-        column <= 3'd0;
-        issuing <= 1'b1;
-      end else if (load_payload && send_index == 2'd3) begin
-        column <= column + 3'd1;
-        issuing <= column != 3'd7;
-      end else if (issuing && issue_index == 3'd7) begin
-        issuing <= 1'b0;
       end
       if (packet_done) begin
         busy <= 1'b0;
-      end
-      word_read <= issuing;
-      word_address <= {1'b0, column, issue_index};
-      if (issuing) begin
-        issue_index <= issue_index + 3'd1;
       end
     end
   end
 
   // Shift the sign bits in: after eight words, bit j + 8m is word j's LLR m
+  logic         column_enable;
+  logic [127:0] column_bits_next;
+
+  assign column_enable = word_valid;
+
   clock_gate column_gate (
     .clk       (clk),
-    .enable    (word_valid),
+    .enable    (column_enable),
     .scan_en   (scan_en),
     .gated_clk (column_clk)
   );
+
+  always_comb begin
+    column_bits_next = column_bits;
+    if (word_valid) begin
+      for (int m = 0; m < 16; m++) begin
+        column_bits_next[8 * m +: 8] = {word_data[8 * m + 7], column_bits[8 * m + 1 +: 7]};
+      end
+    end
+  end
 
   always_ff @(posedge column_clk or negedge rst_n) begin
     if (!rst_n) begin
       column_bits <= 128'd0;
     end else begin
-      for (int m = 0; m < 16; m++) begin
-        column_bits[8 * m +: 8] <= {word_data[8 * m + 7], column_bits[8 * m + 1 +: 7]};
-      end
+      column_bits <= column_bits_next;
     end
   end
 
@@ -151,25 +222,57 @@ module output_unit (
     endcase
   end
 
-  // Register the stream outputs
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Stream data, clocked while a column or the status words wait to go out.
+  // The enable leaves out m_axis_tready, an input port.
+  logic        stream_enable;
+  logic        stream_clk;
+  logic [31:0] m_axis_tdata_next;
+  logic        m_axis_tlast_next;
+  logic        m_axis_tuser_next;
+
+  assign stream_enable = column_ready || sending_status || reset_open;
+
+  clock_gate stream_gate (
+    .clk       (clk),
+    .enable    (stream_enable),
+    .scan_en   (scan_en),
+    .gated_clk (stream_clk)
+  );
+
+  always_comb begin
+    m_axis_tdata_next = m_axis_tdata;
+    m_axis_tlast_next = m_axis_tlast;
+    m_axis_tuser_next = m_axis_tuser;
+    if (load_payload) begin
+      m_axis_tdata_next = column_bits[32 * send_index +: 32];
+      m_axis_tlast_next = send_index == 2'd3 && column == 3'd7;
+      m_axis_tuser_next = 1'b0;
+    end else if (load_status) begin
+      m_axis_tdata_next = status_word;
+      m_axis_tlast_next = send_index == 2'd3;
+      m_axis_tuser_next = 1'b1;
+    end
+  end
+
+  always_ff @(posedge stream_clk or negedge rst_n) begin
     if (!rst_n) begin
       m_axis_tdata <= 32'd0;
-      m_axis_tvalid <= 1'b0;
       m_axis_tlast <= 1'b0;
       m_axis_tuser <= 1'b0;
+    end else begin
+      m_axis_tdata <= m_axis_tdata_next;
+      m_axis_tlast <= m_axis_tlast_next;
+      m_axis_tuser <= m_axis_tuser_next;
+    end
+  end
+
+  // Stream strobes
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      m_axis_tvalid <= 1'b0;
       payload_done <= 1'b0;
       packet_done <= 1'b0;
     end else begin
-      if (load_payload) begin
-        m_axis_tdata <= column_bits[32 * send_index +: 32];
-        m_axis_tlast <= send_index == 2'd3 && column == 3'd7;
-        m_axis_tuser <= 1'b0;
-      end else if (load_status) begin
-        m_axis_tdata <= status_word;
-        m_axis_tlast <= send_index == 2'd3;
-        m_axis_tuser <= 1'b1;
-      end
       m_axis_tvalid <= load_payload || load_status || !output_free;
       payload_done <= m_axis_tvalid && m_axis_tready && m_axis_tlast && !m_axis_tuser;
       packet_done <= m_axis_tvalid && m_axis_tready && m_axis_tlast && m_axis_tuser;
@@ -190,5 +293,24 @@ module output_unit (
     if (rst_n && reset_seen)
       assert (!(start && busy));
   end
+
+  // No closed gate hides a load
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    !capture_enable && !scan_en |-> status_next == status)
+    else $error("capture_gate closed while its registers load");
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    !issue_enable && !scan_en |-> {column_next, issuing_next, issue_index_next, word_read_next, word_address_next}
+                                  == {column, issuing, issue_index, word_read, word_address})
+    else $error("issue_gate closed while its registers load");
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    !column_enable && !scan_en |-> column_bits_next == column_bits)
+    else $error("column_gate closed while its registers load");
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    !stream_enable && !scan_en |-> {m_axis_tdata_next, m_axis_tlast_next, m_axis_tuser_next}
+                                   == {m_axis_tdata, m_axis_tlast, m_axis_tuser})
+    else $error("stream_gate closed while its registers load");
 
 endmodule
