@@ -55,7 +55,9 @@ module frame_store (
     logic [7:0] address;
     logic [63:0] read_data;
     logic [63:0] read_value;
+    logic       hold_enable;
     logic       hold_clk;
+    logic [63:0] read_value_next;
 
     assign fill_hit = fill_write && fill_word[9:8] == PART && fill_bank_held == BANK;
 
@@ -81,18 +83,26 @@ module frame_store (
     );
 
     // Register the macro output, clocked only in the cycle after a read
+    assign hold_enable = read_any_late[macro_index];
+
     clock_gate hold_gate (
       .clk       (clk),
-      .enable    (read_any_late[macro_index]),
+      .enable    (hold_enable),
       .scan_en   (scan_en),
       .gated_clk (hold_clk)
     );
+
+    always_comb begin
+      read_value_next = read_value;
+      if (read_any_late[macro_index])
+        read_value_next = read_data;
+    end
 
     always_ff @(posedge hold_clk or negedge rst_n) begin
       if (!rst_n) begin
         read_value <= 64'd0;
       end else begin
-        read_value <= read_data;
+        read_value <= read_value_next;
       end
     end
 
@@ -112,6 +122,10 @@ module frame_store (
         assert (!(fill_hit && (lane_hit[0][macro_index] || lane_hit[1][macro_index])));
       end
     end
+
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+      !hold_enable && !scan_en |-> read_value_next == read_value)
+      else $error("hold_gate closed while its registers load");
   end
 
   // Follow each lane's request to its macro's read register

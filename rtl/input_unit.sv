@@ -219,21 +219,46 @@ module input_unit (
   assign beat_slot = beat_is_first ? 2'd0 : slot;
   assign sample_take = beat_take && !beat_is_user;
 
+  // Each 16-bit slot of the word has its own clock, running only for the
+  // sample it takes
+  logic [3:0][15:0] fill_slot_next;
+
+  for (genvar index = 0; index < 4; index++) begin : gen_slot
+    logic fill_slot_enable;
+    logic fill_slot_clk;
+
+    assign fill_slot_enable = sample_take && beat_slot == 2'(index);
+
+    clock_gate fill_slot_gate (
+      .clk       (clk),
+      .enable    (fill_slot_enable),
+      .scan_en   (scan_en),
+      .gated_clk (fill_slot_clk)
+    );
+
+    always_comb begin
+      fill_slot_next[index] = fill_data[16 * index +: 16];
+      if (sample_take && beat_slot == 2'(index))
+        fill_slot_next[index] = beat_data;
+    end
+
+    always_ff @(posedge fill_slot_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        fill_data[16 * index +: 16] <= 16'd0;
+      end else begin
+        fill_data[16 * index +: 16] <= fill_slot_next[index];
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot <= 2'd0;
-      fill_data <= 64'd0;
       fill_write <= 1'b0;
       fill_word <= 10'd0;
     end else begin
       if (sample_take) begin
         slot <= beat_slot + 2'd1;
-        case (beat_slot)
-          2'd0: fill_data[15:0] <= beat_data;
-          2'd1: fill_data[31:16] <= beat_data;
-          2'd2: fill_data[47:32] <= beat_data;
-          default: fill_data[63:48] <= beat_data;
-        endcase
       end
       fill_write <= sample_take && beat_slot == 2'd3 && fill_word != WORD_OVER;
       if (beat_take && beat_is_first) begin
@@ -270,35 +295,103 @@ module input_unit (
                        && pending_mode[2:0] != 3'd0 && pending_mode[2:0] <= 3'd4;
   assign packet_bad = beat_take && beat_is_last && !frame_done && !config_done;
 
+  // Hold the configuration gates open through the reset. A reset that is low
+  // from power-up has no falling edge in simulation, so the gated registers
+  // would take their reset values only at a gated clock edge.
+  logic reset_open;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pending_mode <= 4'd0;
-      pending_seed <= 16'd0;
-    end else if (beat_take && beat_is_user && !beat_is_last) begin
+      reset_open <= 1'b1;
+    end else begin
+      reset_open <= 1'b0;
+    end
+  end
+
+  logic        pending_enable;
+  logic        pending_clk;
+  logic [3:0]  pending_mode_next;
+  logic [15:0] pending_seed_next;
+
+  assign pending_enable = (beat_take && beat_is_user) || reset_open;
+
+  clock_gate pending_gate (
+    .clk       (clk),
+    .enable    (pending_enable),
+    .scan_en   (scan_en),
+    .gated_clk (pending_clk)
+  );
+
+  always_comb begin
+    pending_mode_next = pending_mode;
+    pending_seed_next = pending_seed;
+    if (beat_take && beat_is_user && !beat_is_last) begin
       if (beat_is_first) begin
-        pending_mode <= beat_data[3:0];
+        pending_mode_next = beat_data[3:0];
       end else begin
-        pending_seed <= beat_data;
+        pending_seed_next = beat_data;
       end
     end
   end
 
+  always_ff @(posedge pending_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_mode <= 4'd0;
+      pending_seed <= 16'd0;
+    end else begin
+      pending_mode <= pending_mode_next;
+      pending_seed <= pending_seed_next;
+    end
+  end
+
   // Keep the current configuration; the next frame takes the new flag
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic        config_enable;
+  logic        config_clk;
+  logic [2:0]  config_passes_next;
+  logic        config_interferer_next;
+  logic [15:0] config_seed_desired_next;
+  logic [15:0] config_seed_interferer_next;
+  logic        config_new_next;
+
+  assign config_enable = (beat_take && beat_is_last) || reset_open;
+
+  clock_gate config_gate (
+    .clk       (clk),
+    .enable    (config_enable),
+    .scan_en   (scan_en),
+    .gated_clk (config_clk)
+  );
+
+  always_comb begin
+    config_passes_next = config_passes;
+    config_interferer_next = config_interferer;
+    config_seed_desired_next = config_seed_desired;
+    config_seed_interferer_next = config_seed_interferer;
+    config_new_next = config_new;
+    if (config_done) begin
+      config_passes_next = pending_mode[2:0];
+      config_interferer_next = pending_mode[3];
+      config_seed_desired_next = pending_seed;
+      config_seed_interferer_next = beat_data;
+      config_new_next = 1'b1;
+    end else if (frame_done) begin
+      config_new_next = 1'b0;
+    end
+  end
+
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       config_passes <= 3'd4;
       config_interferer <= 1'b1;
       config_seed_desired <= 16'h0040;
       config_seed_interferer <= 16'h0040;
       config_new <= 1'b1;
-    end else if (config_done) begin
-      config_passes <= pending_mode[2:0];
-      config_interferer <= pending_mode[3];
-      config_seed_desired <= pending_seed;
-      config_seed_interferer <= beat_data;
-      config_new <= 1'b1;
-    end else if (frame_done) begin
-      config_new <= 1'b0;
+    end else begin
+      config_passes <= config_passes_next;
+      config_interferer <= config_interferer_next;
+      config_seed_desired <= config_seed_desired_next;
+      config_seed_interferer <= config_seed_interferer_next;
+      config_new <= config_new_next;
     end
   end
 
@@ -336,5 +429,33 @@ module input_unit (
       packet_dropped <= packet_bad || (flush && (in_packet || beat_valid));
     end
   end
+
+  // Hold the checks until a clock edge has seen the reset. A reset that is
+  // low from time zero has no falling edge, so in simulation the registers
+  // take their reset values only at that clock edge.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  // No closed gate hides a load
+  for (genvar index = 0; index < 4; index++) begin : gen_slot_check
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+      !gen_slot[index].fill_slot_enable && !scan_en |-> fill_slot_next[index] == fill_data[16 * index +: 16])
+      else $error("fill_slot_gate closed while its registers load");
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    !pending_enable && !scan_en |-> {pending_mode_next, pending_seed_next} == {pending_mode, pending_seed})
+    else $error("pending_gate closed while its registers load");
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    !config_enable && !scan_en |-> {config_passes_next, config_interferer_next, config_seed_desired_next,
+                                    config_seed_interferer_next, config_new_next}
+                                   == {config_passes, config_interferer, config_seed_desired,
+                                       config_seed_interferer, config_new})
+    else $error("config_gate closed while its registers load");
 
 endmodule

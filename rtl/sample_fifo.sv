@@ -51,27 +51,57 @@ module sample_fifo (
     end
   end
 
+  // Hold the checks until a clock edge has seen the reset. A reset that is
+  // low from time zero has no falling edge, so in simulation the registers
+  // take their reset values only at that clock edge.
+  logic reset_seen = 1'b0;
+  logic sample_reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  always @(posedge sample_clk) begin
+    if (!sample_rst_n)
+      sample_reset_seen <= 1'b1;
+  end
+
   // Gate each entry's clock with its write strobe
   for (genvar entry = 0; entry < 16; entry++) begin : gen_entry
+    logic        entry_enable;
     logic        entry_clk;
     logic [19:0] entry_value;
+    logic [19:0] entry_value_next;
+
+    assign entry_enable = write_enable && write_pointer[3:0] == entry;
 
     clock_gate entry_gate (
       .clk       (sample_clk),
-      .enable    (write_enable && write_pointer[3:0] == entry),
+      .enable    (entry_enable),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );
+
+    always_comb begin
+      entry_value_next = entry_value;
+      if (write_enable && write_pointer[3:0] == entry)
+        entry_value_next = write_data;
+    end
 
     always_ff @(posedge entry_clk or negedge sample_rst_n) begin
       if (!sample_rst_n) begin
         entry_value <= 20'd0;
       end else begin
-        entry_value <= write_data;
+        entry_value <= entry_value_next;
       end
     end
 
     assign storage[entry] = entry_value;
+
+    assert property (@(posedge sample_clk) disable iff (!sample_rst_n || !sample_reset_seen)
+      !entry_enable && !scan_en |-> entry_value_next == entry_value)
+      else $error("entry_gate closed while its registers load");
   end
 
   for (genvar bit_index = 0; bit_index < 5; bit_index++) begin : gen_read_sync
@@ -105,7 +135,6 @@ module sample_fifo (
       read_pointer <= 5'd0;
       read_gray <= 5'd0;
       read_valid <= 1'b0;
-      read_data <= 20'd0;
     end else if (read_clear) begin
       read_pointer <= 5'd0;
       read_gray <= 5'd0;
@@ -114,10 +143,41 @@ module sample_fifo (
       if (pop) begin
         read_pointer <= read_pointer + 5'd1;
         read_gray <= to_gray(read_pointer + 5'd1);
-        read_data <= storage[read_pointer[3:0]];
       end
       read_valid <= pop || (read_valid && !read_ready);
     end
   end
+
+  // Output register, clocked only on a pop
+  logic        read_data_enable;
+  logic        read_data_clk;
+  logic [19:0] read_data_next;
+
+  assign read_data_enable = pop;
+
+  clock_gate read_data_gate (
+    .clk       (clk),
+    .enable    (read_data_enable),
+    .scan_en   (scan_en),
+    .gated_clk (read_data_clk)
+  );
+
+  always_comb begin
+    read_data_next = read_data;
+    if (!read_clear && pop)
+      read_data_next = storage[read_pointer[3:0]];
+  end
+
+  always_ff @(posedge read_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_data <= 20'd0;
+    end else begin
+      read_data <= read_data_next;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    !read_data_enable && !scan_en |-> read_data_next == read_data)
+    else $error("read_data_gate closed while its registers load");
 
 endmodule
