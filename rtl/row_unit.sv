@@ -3,6 +3,7 @@
 module row_unit (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       load,
   input  logic [7:0] llr,
   input  logic [5:0] message_old,
   input  logic       first,
@@ -18,39 +19,23 @@ module row_unit (
 
   // Variable-to-check value
   logic signed [8:0] difference;
-  logic        [7:0] value_next;
+  logic        [7:0] value_limited;
   logic        [7:0] value;
 
   assign difference = $signed({llr[7], llr}) - $signed({{3{message_old[5]}}, message_old});
 
   always_comb begin
     if (difference > 9'sd127) begin
-      value_next = 8'd127;
+      value_limited = 8'd127;
     end else if (difference < -9'sd127) begin
-      value_next = -8'sd127;
+      value_limited = -8'sd127;
     end else begin
-      value_next = difference[7:0];
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      value <= '0;
-    end else begin
-      value <= value_next;
+      value_limited = difference[7:0];
     end
   end
 
   // Hold each value until the group's minima are known
   logic [DELAY-1:0][7:0] delayed;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      delayed <= '0;
-    end else begin
-      delayed <= {delayed[DELAY-2:0], value};
-    end
-  end
 
   // Message size of each value, clamp(|v| - 1, 0, 31). The minima are kept
   // as sizes, which give the same messages because the clamp keeps order;
@@ -74,47 +59,33 @@ module row_unit (
   logic [4:0] min_second;
   logic [2:0] min_index;
   logic       sign_parity;
-  logic [4:0] min_first_next;
-  logic [4:0] min_second_next;
-  logic [2:0] min_index_next;
-  logic       sign_parity_next;
+  logic [4:0] min_first_new;
+  logic [4:0] min_second_new;
+  logic [2:0] min_index_new;
+  logic       sign_parity_new;
 
   // Ties keep the lower circulant index, because values arrive in index order
   always_comb begin
     if (first) begin
-      min_first_next = value_size;
-      min_second_next = 5'd31;
-      min_index_next = index;
-      sign_parity_next = value[7];
+      min_first_new = value_size;
+      min_second_new = 5'd31;
+      min_index_new = index;
+      sign_parity_new = value[7];
     end else begin
-      sign_parity_next = sign_parity ^ value[7];
+      sign_parity_new = sign_parity ^ value[7];
       if (value_size < min_first) begin
-        min_first_next = value_size;
-        min_second_next = min_first;
-        min_index_next = index;
+        min_first_new = value_size;
+        min_second_new = min_first;
+        min_index_new = index;
       end else begin
-        min_first_next = min_first;
-        min_index_next = min_index;
+        min_first_new = min_first;
+        min_index_new = min_index;
         if (value_size < min_second) begin
-          min_second_next = value_size;
+          min_second_new = value_size;
         end else begin
-          min_second_next = min_second;
+          min_second_new = min_second;
         end
       end
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      min_first <= '0;
-      min_second <= '0;
-      min_index <= '0;
-      sign_parity <= 1'b0;
-    end else begin
-      min_first <= min_first_next;
-      min_second <= min_second_next;
-      min_index <= min_index_next;
-      sign_parity <= sign_parity_next;
     end
   end
 
@@ -123,22 +94,6 @@ module row_unit (
   logic [4:0] result_second;
   logic [2:0] result_index;
   logic       result_parity;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      result_first <= '0;
-      result_second <= '0;
-      result_index <= '0;
-      result_parity <= 1'b0;
-    end else if (last) begin
-      result_first <= min_first_next;
-      result_second <= min_second_next;
-      result_index <= min_index_next;
-      result_parity <= sign_parity_next;
-    end
-  end
-
-  assign parity = result_parity;
 
   // New message
   logic [7:0] delayed_value;
@@ -154,29 +109,97 @@ module row_unit (
   // Updated LLR, adding the message as one's complement plus a carry
   logic        [8:0] addend;
   logic signed [8:0] sum;
-  logic        [7:0] llr_next;
+  logic        [7:0] llr_limited;
 
   assign addend = negative ? ~{4'b0000, chosen} : {4'b0000, chosen};
   assign sum = $signed({delayed_value[7], delayed_value}) + $signed(addend) + $signed({8'd0, negative});
 
   always_comb begin
     if (sum > 9'sd127) begin
-      llr_next = 8'd127;
+      llr_limited = 8'd127;
     end else if (sum < -9'sd127) begin
-      llr_next = -8'sd127;
+      llr_limited = -8'sd127;
     end else begin
-      llr_next = sum[7:0];
+      llr_limited = sum[7:0];
+    end
+  end
+
+  // Next state. Every register holds while the decoder is idle, when the
+  // decoder stops this clock.
+  logic [7:0]            value_next;
+  logic [DELAY-1:0][7:0] delayed_next;
+  logic [4:0]            min_first_next;
+  logic [4:0]            min_second_next;
+  logic [2:0]            min_index_next;
+  logic                  sign_parity_next;
+  logic [4:0]            result_first_next;
+  logic [4:0]            result_second_next;
+  logic [2:0]            result_index_next;
+  logic                  result_parity_next;
+  logic [7:0]            llr_new_next;
+  logic [5:0]            message_new_next;
+
+  always_comb begin
+    value_next = value;
+    delayed_next = delayed;
+    min_first_next = min_first;
+    min_second_next = min_second;
+    min_index_next = min_index;
+    sign_parity_next = sign_parity;
+    result_first_next = result_first;
+    result_second_next = result_second;
+    result_index_next = result_index;
+    result_parity_next = result_parity;
+    llr_new_next = llr_new;
+    message_new_next = message_new;
+    if (load) begin
+      value_next = value_limited;
+      delayed_next = {delayed[DELAY-2:0], value};
+      min_first_next = min_first_new;
+      min_second_next = min_second_new;
+      min_index_next = min_index_new;
+      sign_parity_next = sign_parity_new;
+      if (last) begin
+        result_first_next = min_first_new;
+        result_second_next = min_second_new;
+        result_index_next = min_index_new;
+        result_parity_next = sign_parity_new;
+      end
+      llr_new_next = llr_limited;
+      message_new_next = message;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      value <= '0;
+      delayed <= '0;
+      min_first <= '0;
+      min_second <= '0;
+      min_index <= '0;
+      sign_parity <= 1'b0;
+      result_first <= '0;
+      result_second <= '0;
+      result_index <= '0;
+      result_parity <= 1'b0;
       llr_new <= '0;
       message_new <= '0;
     end else begin
-      llr_new <= llr_next;
-      message_new <= message;
+      value <= value_next;
+      delayed <= delayed_next;
+      min_first <= min_first_next;
+      min_second <= min_second_next;
+      min_index <= min_index_next;
+      sign_parity <= sign_parity_next;
+      result_first <= result_first_next;
+      result_second <= result_second_next;
+      result_index <= result_index_next;
+      result_parity <= result_parity_next;
+      llr_new <= llr_new_next;
+      message_new <= message_new_next;
     end
   end
+
+  assign parity = result_parity;
 
 endmodule
