@@ -217,13 +217,26 @@ module gain_estimator #(
     endcase
   end
 
+  // Hold the work gate open through the reset. A reset that is low from
+  // power-up has no falling edge in simulation, so the gated registers would
+  // take their reset values only at a work clock edge.
+  logic reset_open;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_open <= 1'b1;
+    end else begin
+      reset_open <= 1'b0;
+    end
+  end
+
   // Work clock, running while a request waits, the estimator is busy or the
-  // last sum is added. Only the request, busy and add_active registers stay
-  // on the free clock, because they decide the enable.
+  // last sum is added. Only the registers that decide the enable stay on the
+  // free clock.
   logic work_enable;
   logic work_clk;
 
-  assign work_enable = load_request || update_desired_request || update_interferer_request || busy || add_active;
+  assign work_enable = load_request || update_desired_request || update_interferer_request || busy || add_active || reset_open;
 
   clock_gate work_gate (
     .clk       (clk),
@@ -455,14 +468,11 @@ module gain_estimator #(
     end
   end
 
-  // Control on the free clock. add_active resets to 1 to hold the work gate
-  // open through the reset: a reset that is low from power-up has no falling
-  // edge in simulation, so the gated registers take their reset values only
-  // at a work clock edge. The one add after the reset adds a zero sample.
+  // Control on the free clock
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
-      add_active <= 1'b1;
+      add_active <= 1'b0;
     end else begin
       busy <= state_next != IDLE;
       add_active <= feed_active;
