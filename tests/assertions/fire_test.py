@@ -20,7 +20,8 @@ RUN = ["+case=reset_sample"]
 FORCE_AT_NS = 1000
 HOLD_CYCLES = 16
 
-# Each assertion: name, RTL file, text that finds it, and the forced values
+# Each assertion: name, RTL file, text that finds it, and the forced values.
+# The gate-closed assertions are left to make gate-cut-test.
 ASSERTIONS = [
     ("app_read_port", "app_store.sv", "$onehot0({decoder_read, word_read",
      {"u_app.decoder_read": "1'b1", "u_app.word_read": "1'b1"}),
