@@ -279,14 +279,18 @@ module output_unit (
     end
   end
 
-  // Hold the checks until a clock edge has seen the reset. A reset that is
-  // low from time zero has no falling edge, so in simulation the registers
-  // take their reset values only at that clock edge.
+  // Hold the checks until two clock edges have seen the reset. A reset that
+  // is low from time zero has no falling edge, so in simulation the registers
+  // take their reset values only at a clock edge, and the gated ones only at
+  // the second, once reset_open has opened their gates.
+  logic reset_early = 1'b0;
   logic reset_seen = 1'b0;
 
   always @(posedge clk) begin
-    if (!rst_n)
-      reset_seen <= 1'b1;
+    if (!rst_n) begin
+      reset_early <= 1'b1;
+      reset_seen <= reset_early;
+    end
   end
 
   always_ff @(posedge clk) begin
