@@ -627,44 +627,146 @@ nothing either way.
 Clock gating and power
 ~~~~~~~~~~~~~~~~~~~~~~
 
+Clock gates go where a group of registers loads on a shared enable. Each is a
+``clock_gate`` instance in the RTL (``sg13g2_slgcp_1`` with ``scan_en`` on its
+test enable), and synthesis inserts none of its own. A gate's enable is the OR
+of the load conditions that the RTL has for the registers of its group, so the
+gate is open in every cycle where one of them would change. Every enable comes
+from registers of the gate's own scan group, so gating adds no path between
+groups. The one exception is the FIFO entry gates on the sample clock, which
+take ``s_axis_tvalid``, an input port, as in release 1.0. The SRAM clock pins
+are not gated.
+
+Every gate follows the same pattern. For a group NAME the enable is one line,
+``assign NAME_enable = EXPR;``, the instance is ``NAME_gate`` and its output
+``NAME_clk`` clocks the group. The group's registers load ``X <= X_next``,
+where an ``always_comb`` block gives ``X_next`` from the RTL's load conditions
+and holds ``X`` otherwise. A simulation-only assertion in the same module
+checks that a closed gate never hides a load::
+
+  !NAME_enable && !scan_en |-> {X_next, ...} == {X, ...}
+
+The hold in ``X_next`` is a multiplexer in front of every gated flip-flop,
+including those that load on every edge of their gated clock.
+
+=================  ==================  ===========  =========================================  ===========================
+Unit               Gate                Flip-flops   Enable                                     Closed during
+=================  ==================  ===========  =========================================  ===========================
+``u_gain``         ``work``            236          A seed load or update request, ``busy``,   Most of each pass
+                                                    the last add (``add_active``) or reset
+``u_app``          ``read_data``, one  4 x 32       The macro's access, registered once        Cycles with no read data
+                   per macro                        (``read_late``)
+``u_app``          ``held``, one per   2 x 19       The lane's registered write request        Cycles without a lane write
+                   lane
+``u_extrinsic``    ``read_register``   60           A read, registered once (``read_issued``)  Cycles with no read data
+``u_frame_store``  ``hold``, one per   6 x 64       A lane read, registered once               Cycles with no read data
+                   macro                            (``read_any_late``)
+``u_input``        ``entry``, one per  16 x 20      A write to the entry                       15 writes in 16
+                   FIFO entry
+``u_input``        ``read_data``       20           A FIFO pop                                 Cycles without a beat
+``u_input``        ``fill_slot``, one  4 x 16       A sample for the slot                      Three samples in four
+                   per slot
+``u_input``        ``pending``         20           A configuration beat or reset              Sample packets
+``u_input``        ``config``          37           A packet's last beat or reset              All but packet ends
+``u_decoder``      ``control``         328          ``start``, a run or reset                  Between runs
+``u_decoder``      ``datapath``        2,048 + 224  A run                                      Between runs
+``u_output``       ``capture``         94           A start that is taken                      All but one cycle a frame
+``u_output``       ``issue``           15           ``start``, ``busy`` or reset               Between packets
+``u_output``       ``column``          128          A word returned by the store               Cycles with no read data
+``u_output``       ``stream``          34           A column or the status words waiting,      Between packets
+                                                    or reset
+=================  ==================  ===========  =========================================  ===========================
+
+A read register loads one edge after its macro's access, so its enable is the
+access registered once inside the owning unit. A gate on the access itself
+would miss the load after the last access before a pause. The gain estimator
+takes a request in its idle state before ``busy`` rises and squares the seeds
+after a configuration packet, so its enable covers the requests as well as
+``busy``. The output unit's stream gate leaves ``m_axis_tready`` out of its
+enable, because it is an input port, and opens whenever a column or the status
+words wait.
+
+Gates that hold control state stay open through the reset, through a register
+``reset_open`` in each of those units that is 1 in reset and 0 after the first
+edge. A reset that is low from power-up has no falling edge in simulation, so
+a gated register would otherwise keep its power-up value until its gate first
+opened. The same units hold their assertions until two clock edges have seen
+the reset, by when the gated registers have taken their reset values. In
+silicon the asynchronous reset acts without a clock.
+
+These groups stay on the free clock:
+
+===================  ==========  ===================================================================
+Unit                 Flip-flops  Registers and reason
+===================  ==========  ===================================================================
+``u_gain``           6           The request registers, ``busy``, ``add_active`` and ``reset_open``,
+                                 which decide the work enable
+``u_app``            68          The lane write requests (40) and read byte selects (16), which load
+                                 every cycle from the lanes' ports in other scan groups, and the
+                                 return strobes, ``read_late`` and held-write flags, which decide
+                                 enables
+``u_extrinsic``      6           The port turn and read strobes, which decide the enable
+``u_frame_store``    36          The bank and read strobes, which decide the enables, and the lane
+                                 selects (24), which load every cycle from the lanes' requests
+``u_input``          90          Synchronizers (26), FIFO pointers (20), the sample side's packet
+                                 parser (15), whose beats are taken on ``s_axis_tvalid``, an input
+                                 port, and the restart, fill and hand-over control
+``u_decoder``        4           ``running``, ``finished``, ``done`` and ``reset_open``
+``u_output``         12          ``busy``, the return and send counters, the column and status flags
+                                 and the stream strobes, which decide the enables or follow
+                                 ``m_axis_tready``
+``u_sequencer``      192         The pass schedule, which decides every unit's strobes
+Reset synchronizers  4           Their clock must run for the reset to be released
+===================  ==========  ===================================================================
+
 A register counts as clock-gated when a clock gate lies on the path from its
 clock pin back to its functional clock port. ``make clock-gating`` follows
-that path in the final netlist through buffers, inverters, clock gates and the
-functional input of each group multiplexer, takes the cell kinds from the
-Liberty views, and counts the flip-flops per top-level unit. It then prints
-the power check's split from a sign-off report. The figures below come from
-``make signoff`` at commit 6c83ca4 in a clean checkout, from the final netlist
-of that run and its sign-off report. The gating share is the same as in the
-run at c0adf03, before the clock tree changes of 91308d6.
+that path through buffers, inverters, clock gates and the functional input of
+each group multiplexer, takes the cell kinds from the Liberty views, and
+counts the flip-flops per top-level unit. It then prints the power check's
+split from a sign-off report. The release 1.0 column below comes from the
+final netlist of ``make signoff`` at commit 6c83ca4. The other columns come
+from synthesis at commit 86c556e (``make synth``), counted by
+``flow/clock_gating.py`` on the synthesized netlist, so they exclude the
+layout's clock tree and hold cells. The lanes are unchanged at that commit.
 
-=============================================  ==========  ===========  =======
-Unit                                           Flip-flops  Clock-gated  Share
-=============================================  ==========  ===========  =======
-``u_input``                                    550         320          58.2%
-``u_frame_store``                              420         384          91.4%
-``u_lane0``                                    1,913       0            0%
-``u_lane1``                                    1,914       0            0%
-``u_extrinsic``                                66          0            0%
-``u_gain``                                     241         0            0%
-``u_sequencer``                                192         0            0%
-``u_decoder``                                  2,379       2,048        86.1%
-``u_app``                                      230         0            0%
-``u_output``                                   282         222          78.7%
-``u_reset_core`` and ``u_reset_sample``        4           0            0%
-Total                                          8,191       2,974        36.3%
-=============================================  ==========  ===========  =======
+=============================================  ===========  ===========  ===========  =======
+Unit                                           Flip-flops   Gated,       Gated,       Share
+                                               (synthesis)  release 1.0  synthesis
+=============================================  ===========  ===========  ===========  =======
+``u_input``                                    551          320          461          83.7%
+``u_frame_store``                              420          384          384          91.4%
+``u_lane0``                                    1,913        0            0            0%
+``u_lane1``                                    1,914        0            0            0%
+``u_extrinsic``                                66           0            60           90.9%
+``u_gain``                                     242          0            236          97.5%
+``u_sequencer``                                192          0            0            0%
+``u_decoder``                                  2,380        2,048        2,376        99.8%
+``u_app``                                      234          0            166          70.9%
+``u_output``                                   283          222          271          95.8%
+``u_reset_core`` and ``u_reset_sample``        4            0            0            0%
+Total                                          8,199        2,974        3,954        48.2%
+=============================================  ===========  ===========  ===========  =======
 
-All 25 gates are ``sg13g2_slgcp_1``. Each of the 16 entries of the input FIFO
-has one for its 20 flip-flops, each frame-store macro one for its 64 read
-registers, the decoder one for 2,048 datapath flip-flops, and the output unit
-two, for 94 and 128 flip-flops. The three lockup latches and the 23 SRAM clock
-pins have no gate. The two lanes hold almost half of the flip-flops and run
-ungated.
+
+The synthesized netlist has 43 ``sg13g2_slgcp_1`` gates outside the lanes,
+against 25 in release 1.0, and eight more flip-flops (four ``read_late`` and
+four ``reset_open``). Its standard cells take 808,980 um2 against 749,793 um2
+for the release 1.0 RTL under the same synthesis, mostly in the hold
+multiplexers. Synthesis estimates 0.16 ns of setup slack against 0.07 ns for
+the release 1.0 RTL. No layout or power run of the gated design has been
+made, so the power figures below are still those of release 1.0, and the
+release targets (at least 80% of the flip-flops gated, at most 76.5 mW
+functional and 20 mW idle power, 9,455 cycles a frame) are not yet shown to be
+met. The bench built with assertions at 86c556e
+(``tests/run_bench_assertions.py``) still prints 9,455 frame cycles in the
+workload run.
 
 The power check of the release run (``make signoff`` at 21ed8b6, the release
 run record) gives the split below, for the sustained workload
 ``case=sustained,duty=100`` in functional mode at ``typ_1p20V_25C`` with
-extracted parasitics. The layout and netlist are those of the run above.
+extracted parasitics. The layout and netlist are those of the release 1.0
+column above.
 
 ===========================  =====  =======
 Group                        mW     Share
@@ -691,6 +793,22 @@ Note what the report does not separate:
 
 Glitch power is left out of this split, because the activity comes from a
 simulation without cell delays (see Activity windows for its estimate).
+
+Enable-cut test
+^^^^^^^^^^^^^^^
+
+``make gate-cut-test`` shows that each gate-closed assertion can fire. For
+every gate listed in ``tests/gates/cuts.toml`` it builds the top-level bench
+with assertions on a copy of the gate's RTL file in which the enable line
+becomes ``assign NAME_enable = (EXPR) && NAME_enable_last;``, with
+``NAME_enable_last`` the enable one clock earlier, so the gate opens one cycle
+late. It runs the gate's bench case and passes only when that gate's message
+(``NAME_gate closed while its registers load``) appears. A missing or doubled
+enable line, a failed build or a run that times out fails the row. A gate
+inside a generate loop has one row. ``make gate-cut-break-test`` shows the test
+failing on a copy without the assertion and on a row whose enable does not
+exist. ``make assertion-fire-test`` covers the other assertions.
+
 ``make clock-gating-test`` shows that the count stops on a removed,
 unknown or bypassed gate, on a group multiplexer with another select and on a
 cut or missing netlist, and that the power split stops on a report without its
