@@ -20,6 +20,8 @@ CHECKS = [
     ("bench-assertions", ["python3", "tests/run_bench_assertions.py", "--build", "build/bench_assertions"], 20),
     ("bench-random-start", ["make", "bench-random-start"], 20),
     ("assertion-fire", ["make", "assertion-fire-test"], 10),
+    ("gate-cuts", ["make", "gate-cut-test"], 20),
+    ("gate-cuts-break", ["make", "gate-cut-break-test"], 10),
     ("function", ["make", "function-signoff"], 90),
     ("flow", ["make", "ci-flow"], 60),
     ("equivalence", ["make", "equivalence-flow"], 60),
