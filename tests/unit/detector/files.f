@@ -1,4 +1,6 @@
 rtl/organza_pkg.sv
+rtl/clock_gate.sv
+tests/unit/models/sg13g2_slgcp_1.sv
 rtl/sram_1p_64x64.sv
 rtl/sram_1p_256x64.sv
 rtl/forward_recursion.sv
