@@ -534,18 +534,12 @@ module ldpc_decoder #(
     .data_out (word_llr_new)
   );
 
-  // Datapath registers
+  // Datapath registers, loading on every edge of the datapath clock
   logic [95:0]  message_old_next;
   logic [127:0] decoder_write_data_next;
 
-  always_comb begin
-    message_old_next = message_old;
-    decoder_write_data_next = decoder_write_data;
-    if (running) begin
-      message_old_next = message_macro_data;
-      decoder_write_data_next = word_llr_new;
-    end
-  end
+  assign message_old_next = message_macro_data;
+  assign decoder_write_data_next = word_llr_new;
 
   always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -609,23 +603,21 @@ module ldpc_decoder #(
           unsatisfied})
     else $error("control_gate closed while its registers load");
 
+  // The row units and the datapath registers load whenever running is high,
+  // so the closed gate must never meet it. The row results load only at a
+  // group end and must hold.
   for (genvar k = 0; k < ROWS; k++) begin : g_row_gate_check
     assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       !datapath_enable && !scan_en |->
-        {g_row[k].row.value_next, g_row[k].row.delayed_next, g_row[k].row.min_first_next,
-         g_row[k].row.min_second_next, g_row[k].row.min_index_next, g_row[k].row.sign_parity_next,
-         g_row[k].row.result_first_next, g_row[k].row.result_second_next, g_row[k].row.result_index_next,
-         g_row[k].row.result_parity_next, g_row[k].row.llr_new_next, g_row[k].row.message_new_next}
-        == {g_row[k].row.value, g_row[k].row.delayed, g_row[k].row.min_first, g_row[k].row.min_second,
-            g_row[k].row.min_index, g_row[k].row.sign_parity, g_row[k].row.result_first,
-            g_row[k].row.result_second, g_row[k].row.result_index, g_row[k].row.result_parity,
-            g_row[k].row.llr_new, g_row[k].row.message_new})
+        {g_row[k].row.result_first_next, g_row[k].row.result_second_next, g_row[k].row.result_index_next,
+         g_row[k].row.result_parity_next}
+        == {g_row[k].row.result_first, g_row[k].row.result_second, g_row[k].row.result_index,
+            g_row[k].row.result_parity})
       else $error("datapath_gate closed while its registers load");
   end
 
   assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-    !datapath_enable && !scan_en |-> {message_old_next, decoder_write_data_next}
-                                     == {message_old, decoder_write_data})
+    !datapath_enable && !scan_en |-> !running)
     else $error("datapath_gate closed while its registers load");
 
 endmodule

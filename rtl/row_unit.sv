@@ -124,8 +124,9 @@ module row_unit (
     end
   end
 
-  // Next state. Every register holds while the decoder is idle, when the
-  // decoder stops this clock.
+  // Next state. The decoder clocks this unit only while load is high, so
+  // every register but the group result loads on each clock edge and needs
+  // no hold. The result holds between group ends.
   logic [7:0]            value_next;
   logic [DELAY-1:0][7:0] delayed_next;
   logic [4:0]            min_first_next;
@@ -139,34 +140,25 @@ module row_unit (
   logic [7:0]            llr_new_next;
   logic [5:0]            message_new_next;
 
+  assign value_next       = value_limited;
+  assign delayed_next     = {delayed[DELAY-2:0], value};
+  assign min_first_next   = min_first_new;
+  assign min_second_next  = min_second_new;
+  assign min_index_next   = min_index_new;
+  assign sign_parity_next = sign_parity_new;
+  assign llr_new_next     = llr_limited;
+  assign message_new_next = message;
+
   always_comb begin
-    value_next = value;
-    delayed_next = delayed;
-    min_first_next = min_first;
-    min_second_next = min_second;
-    min_index_next = min_index;
-    sign_parity_next = sign_parity;
     result_first_next = result_first;
     result_second_next = result_second;
     result_index_next = result_index;
     result_parity_next = result_parity;
-    llr_new_next = llr_new;
-    message_new_next = message_new;
-    if (load) begin
-      value_next = value_limited;
-      delayed_next = {delayed[DELAY-2:0], value};
-      min_first_next = min_first_new;
-      min_second_next = min_second_new;
-      min_index_next = min_index_new;
-      sign_parity_next = sign_parity_new;
-      if (last) begin
-        result_first_next = min_first_new;
-        result_second_next = min_second_new;
-        result_index_next = min_index_new;
-        result_parity_next = sign_parity_new;
-      end
-      llr_new_next = llr_limited;
-      message_new_next = message;
+    if (load && last) begin
+      result_first_next = min_first_new;
+      result_second_next = min_second_new;
+      result_index_next = min_index_new;
+      result_parity_next = sign_parity_new;
     end
   end
 
