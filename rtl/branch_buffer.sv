@@ -26,12 +26,7 @@ module branch_buffer (
 
     clock_gate entry_gate (.clk (lane_clk), .enable (entry_enable), .scan_en (scan_en), .gated_clk (entry_clk));
 
-    always_comb begin
-      entry_value_next = entry_value;
-      if (write && write_address == 5'(entry)) begin
-        entry_value_next = write_data;
-      end
-    end
+    assign entry_value_next = write_data;
 
     always_ff @(posedge entry_clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -58,7 +53,7 @@ module branch_buffer (
   end
 
   for (genvar entry = 0; entry < 32; entry++) begin : gen_entry_check
-    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !gen_entry[entry].entry_enable && !scan_en |-> {gen_entry[entry].entry_value_next} == {gen_entry[entry].entry_value}) else $error("entry_gate closed while its registers load");
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !gen_entry[entry].entry_enable && !scan_en |-> !(write && write_address == 5'(entry))) else $error("entry_gate closed while its registers load");
   end
 
 endmodule

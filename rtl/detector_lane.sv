@@ -346,12 +346,9 @@ module detector_lane #(
 
   clock_gate sample_gate (.clk (lane_clk), .enable (sample_enable), .scan_en (scan_en), .gated_clk (sample_clk));
 
-  always_comb begin
-    samples_in_next = samples_in;
-    if (sample_valid) begin
-      samples_in_next = sample_data;
-    end
-  end
+  // The strobe equals sample_valid, so the register loads on every edge of
+  // its gated clock
+  assign samples_in_next = sample_data;
 
   always_ff @(posedge sample_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -624,12 +621,7 @@ module detector_lane #(
 
   clock_gate alpha_gate (.clk (lane_clk), .enable (alpha_enable), .scan_en (scan_en), .gated_clk (alpha_clk));
 
-  always_comb begin
-    alpha_even_next = alpha_even;
-    if (forward_step & ~forward_index[0]) begin
-      alpha_even_next = alpha_stored;
-    end
-  end
+  assign alpha_even_next = alpha_stored;
 
   always_ff @(posedge alpha_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -659,13 +651,8 @@ module detector_lane #(
 
       clock_gate handoff_gate (.clk (lane_clk), .enable (handoff_enable), .scan_en (scan_en), .gated_clk (handoff_clk));
 
-      always_comb begin
-        handoff_valid_next  = handoff_send;
-        handoff_metric_next = handoff_metric;
-        if (handoff_send) begin
-          handoff_metric_next = beta_stored;
-        end
-      end
+      assign handoff_valid_next  = handoff_send;
+      assign handoff_metric_next = beta_stored;
 
       always_ff @(posedge lane_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -786,13 +773,8 @@ module detector_lane #(
 
   clock_gate readback_gate (.clk (lane_clk), .enable (readback_enable), .scan_en (scan_en), .gated_clk (readback_clk));
 
-  always_comb begin
-    window_returned_next = window_enable & ~window_write;
-    window_read_next     = window_read;
-    if (window_returned) begin
-      window_read_next = window_read_data[59:0];
-    end
-  end
+  assign window_returned_next = window_enable & ~window_write;
+  assign window_read_next     = window_read_data[59:0];
 
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -946,18 +928,22 @@ module detector_lane #(
     end
   end
 
-  // Gates closed only while their registers hold
+  // Gates closed only while their registers hold. The registers behind the
+  // sample, alpha, handoff, readback, entry, current, pending and request
+  // gates load on every edge of their clocks, so for them the check is that
+  // no load is due.
   assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !lane_enable && !scan_en |->
+    !(sample_valid | (forward_step & ~forward_index[0]) | handoff_send | window_returned | buffer.write |
+      port.move | port.prefill_move | port.push | port.issue_write) &&
     {running_next, slot_next, cycle_next, pair_next, soft_position_next, sample_read_next, sample_word_next,
-     app_read_next, app_read_bit_next, token_delay_next, samples_in_next, posterior_next, side_delay_next,
-     backward_input_next, backward_apriori_next, alpha_even_next, handoff_valid_next, handoff_metric_next,
-     handoff_hold_next, window_returned_next, window_read_next, window_first_word_next,
+     app_read_next, app_read_bit_next, token_delay_next, posterior_next, side_delay_next,
+     backward_input_next, backward_apriori_next, handoff_valid_next,
+     handoff_hold_next, window_returned_next, window_first_word_next,
      window_first_position_next, output_word_next, output_position_next, done_next,
-     port.next_word_next, port.word_arrived_next, port.prefill_pending_next, port.current_word_next,
+     port.next_word_next, port.word_arrived_next, port.prefill_pending_next,
      port.extrinsic_delay_next, port.reads_owed_next, port.read_word_next, port.collected_value_next,
-     port.collected_mask_next, port.pending_next, port.pending_valid_next, port.request_fresh_next,
-     port.x_request_next, port.x_write_next, port.x_word_next, port.request_value_next,
-     port.request_mask_extrinsic_next, port.request_mask_soft_next,
+     port.collected_mask_next, port.pending_valid_next, port.request_fresh_next,
+     port.x_request_next, port.x_write_next, port.x_word_next,
      regen.window_next, regen.valid_0_next, regen.samples_0_next, regen.outside_0_next,
      regen.correlate_0_next, regen.rebuilt_0_next, regen.weighted_next, regen.valid_1_next,
      regen.samples_1_next, regen.outside_1_next, regen.scaled_1_i_next, regen.scaled_1_q_next,
@@ -966,7 +952,6 @@ module detector_lane #(
      filter.taps_next, filter.valid_0_next, filter.derotated_0_real_next, filter.derotated_0_imag_next,
      filter.apriori_0_next, filter.valid_1_next, filter.correlation_next, filter.apriori_1_next,
      filter.out_valid_next, filter.out_branch_next, filter.out_apriori_next,
-     buffer.entries_next,
      forward.metric_next,
      backward.metric_next,
      output_llr.valid_1_next, output_llr.tag_1_next, output_llr.branch_1_next, output_llr.apriori_1_next,
@@ -974,13 +959,12 @@ module detector_lane #(
      output_llr.valid_2_next, output_llr.tag_2_next, output_llr.apriori_2_next, output_llr.llr_next,
      output_llr.out_valid_next, output_llr.out_tag_next, output_llr.out_value_next}
     == {running, slot, cycle, pair, soft_position, sample_read, sample_word, app_read, app_read_bit,
-        token_delay, samples_in, posterior, side_delay, backward_input, backward_apriori, alpha_even,
-        handoff_valid, handoff_metric, handoff_hold, window_returned, window_read, window_first_word,
+        token_delay, posterior, side_delay, backward_input, backward_apriori,
+        handoff_valid, handoff_hold, window_returned, window_first_word,
         window_first_position, output_word, output_position, done,
-        port.next_word, port.word_arrived, port.prefill_pending, port.current_word, port.extrinsic_delay,
-        port.reads_owed, port.read_word, port.collected_value, port.collected_mask, port.pending,
-        port.pending_valid, port.request_fresh, port.x_request, port.x_write, port.x_word, port.request_value,
-        port.request_mask_extrinsic, port.request_mask_soft,
+        port.next_word, port.word_arrived, port.prefill_pending, port.extrinsic_delay,
+        port.reads_owed, port.read_word, port.collected_value, port.collected_mask,
+        port.pending_valid, port.request_fresh, port.x_request, port.x_write, port.x_word,
         regen.window, regen.valid_0, regen.samples_0, regen.outside_0, regen.correlate_0, regen.rebuilt_0,
         regen.weighted, regen.valid_1, regen.samples_1, regen.outside_1, regen.scaled_1_i, regen.scaled_1_q,
         regen.term_real_1, regen.term_imag_1, regen.term_energy_1, regen.corr_real, regen.corr_imag,
@@ -988,7 +972,6 @@ module detector_lane #(
         filter.taps, filter.valid_0, filter.derotated_0_real, filter.derotated_0_imag, filter.apriori_0,
         filter.valid_1, filter.correlation, filter.apriori_1, filter.out_valid, filter.out_branch,
         filter.out_apriori,
-        buffer.entries,
         forward.metric,
         backward.metric,
         output_llr.valid_1, output_llr.tag_1, output_llr.branch_1, output_llr.apriori_1, output_llr.zero_low,
@@ -996,14 +979,14 @@ module detector_lane #(
         output_llr.apriori_2, output_llr.llr, output_llr.out_valid, output_llr.out_tag, output_llr.out_value})
     else $error("lane_gate closed while its registers load");
 
-  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !sample_enable && !scan_en |-> {samples_in_next} == {samples_in}) else $error("sample_gate closed while its registers load");
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !sample_enable && !scan_en |-> !sample_valid) else $error("sample_gate closed while its registers load");
 
-  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !alpha_enable && !scan_en |-> {alpha_even_next} == {alpha_even}) else $error("alpha_gate closed while its registers load");
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !alpha_enable && !scan_en |-> !(forward_step & ~forward_index[0])) else $error("alpha_gate closed while its registers load");
 
-  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !readback_enable && !scan_en |-> {window_read_next} == {window_read}) else $error("readback_gate closed while its registers load");
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !readback_enable && !scan_en |-> !window_returned) else $error("readback_gate closed while its registers load");
 
   if (LANE == 1) begin : sender_check
-    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !sender.handoff_enable && !scan_en |-> {handoff_metric_next} == {handoff_metric}) else $error("handoff_gate closed while its registers load");
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !sender.handoff_enable && !scan_en |-> !handoff_send) else $error("handoff_gate closed while its registers load");
   end
 
 endmodule

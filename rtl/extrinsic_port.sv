@@ -60,7 +60,6 @@ module extrinsic_port (
     next_word_next       = next_word;
     word_arrived_next    = x_read_valid;
     prefill_pending_next = prefill_pending;
-    current_word_next    = current_word;
     if (x_read_valid) begin
       next_word_next = x_read_data[59:0];
     end
@@ -68,9 +67,6 @@ module extrinsic_port (
       prefill_pending_next = read_enable;
     end else if (prefill_move) begin
       prefill_pending_next = 1'b0;
-    end
-    if (move | prefill_move) begin
-      current_word_next = next_word;
     end
   end
 
@@ -85,6 +81,8 @@ module extrinsic_port (
       prefill_pending <= prefill_pending_next;
     end
   end
+
+  assign current_word_next = next_word;
 
   always_ff @(posedge current_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -240,11 +238,11 @@ module extrinsic_port (
 
   clock_gate pending_gate (.clk (lane_clk), .enable (pending_enable), .scan_en (scan_en), .gated_clk (pending_clk));
 
+  assign pending_next = '{word: out_word, mask: merged_mask, value: merged_value};
+
   always_comb begin
-    pending_next       = pending;
     pending_valid_next = pending_valid;
     if (push) begin
-      pending_next       = '{word: out_word, mask: merged_mask, value: merged_value};
       pending_valid_next = 1'b1;
     end else if (issue_write) begin
       pending_valid_next = 1'b0;
@@ -311,9 +309,6 @@ module extrinsic_port (
     x_request_next              = x_request;
     x_write_next                = x_write;
     x_word_next                 = x_word;
-    request_value_next          = request_value;
-    request_mask_extrinsic_next = request_mask_extrinsic;
-    request_mask_soft_next      = request_mask_soft;
     if (issue_read) begin
       x_request_next = 1'b1;
       x_write_next   = 1'b0;
@@ -322,9 +317,6 @@ module extrinsic_port (
       x_request_next              = 1'b1;
       x_write_next                = 1'b1;
       x_word_next                 = pending.word;
-      request_value_next          = pending.value;
-      request_mask_extrinsic_next = kind ? pending.mask : 6'd0;
-      request_mask_soft_next      = kind ? 6'd0 : pending.mask;
     end else if (request_free) begin
       x_request_next = 1'b0;
     end
@@ -343,6 +335,12 @@ module extrinsic_port (
       x_word        <= x_word_next;
     end
   end
+
+  // A write request is never issued with a read, so these load on every
+  // edge of the request clock
+  assign request_value_next          = pending.value;
+  assign request_mask_extrinsic_next = kind ? pending.mask : 6'd0;
+  assign request_mask_soft_next      = kind ? 6'd0 : pending.mask;
 
   always_ff @(posedge request_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -391,10 +389,10 @@ module extrinsic_port (
   end
 
   // Gates closed only while their registers hold
-  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !current_enable && !scan_en |-> {current_word_next} == {current_word}) else $error("current_gate closed while its registers load");
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !current_enable && !scan_en |-> !(move | prefill_move)) else $error("current_gate closed while its registers load");
 
-  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !pending_enable && !scan_en |-> {pending_next} == {pending}) else $error("pending_gate closed while its registers load");
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !pending_enable && !scan_en |-> !push) else $error("pending_gate closed while its registers load");
 
-  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !request_enable && !scan_en |-> {request_value_next, request_mask_extrinsic_next, request_mask_soft_next} == {request_value, request_mask_extrinsic, request_mask_soft}) else $error("request_gate closed while its registers load");
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !request_enable && !scan_en |-> !issue_write) else $error("request_gate closed while its registers load");
 
 endmodule
