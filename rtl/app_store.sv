@@ -112,14 +112,8 @@ module app_store #(
       .gated_clk (held_clk)
     );
 
-    always_comb begin
-      held_bit_next[lane] = held_bit[lane];
-      held_value_next[lane] = held_value[lane];
-      if (request_valid[lane]) begin
-        held_bit_next[lane] = request_bit[lane];
-        held_value_next[lane] = request_value[lane];
-      end
-    end
+    assign held_bit_next[lane] = request_bit[lane];
+    assign held_value_next[lane] = request_value[lane];
 
     always_ff @(posedge held_clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -212,11 +206,7 @@ module app_store #(
       .gated_clk (read_data_clk)
     );
 
-    always_comb begin
-      read_data_next[i] = read_data[i];
-      if (read_late[i])
-        read_data_next[i] = macro_data[i];
-    end
+    assign read_data_next[i] = macro_data[i];
 
     always_ff @(posedge read_data_clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -298,17 +288,17 @@ module app_store #(
       !(read_enable[i] && write_enable[i] && (read_address[i] == write_address[i])));
   end
 
-  // No closed gate hides a load
+  // No closed gate hides a load. The read and held registers load on every
+  // edge of their gated clocks, so no load may be due while a gate is closed.
   for (genvar i = 0; i < MACROS; i++) begin : g_read_check
     assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-      !g_read[i].read_data_enable && !scan_en |-> read_data_next[i] == read_data[i])
+      !g_read[i].read_data_enable && !scan_en |-> !read_late[i])
       else $error("read_data_gate closed while its registers load");
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_held_gate_check
     assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-      !g_held[lane].held_enable && !scan_en |-> {held_bit_next[lane], held_value_next[lane]}
-                                                == {held_bit[lane], held_value[lane]})
+      !g_held[lane].held_enable && !scan_en |-> !request_valid[lane])
       else $error("held_gate closed while its registers load");
   end
 
