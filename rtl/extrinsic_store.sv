@@ -77,11 +77,7 @@ module extrinsic_store (
     .gated_clk (read_register_clk)
   );
 
-  always_comb begin
-    read_register_next = read_register;
-    if (|read_issued)
-      read_register_next = read_data[59:0];
-  end
+  assign read_register_next = read_data[59:0];
 
   always_ff @(posedge read_register_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -103,9 +99,10 @@ module extrinsic_store (
       reset_seen <= 1'b1;
   end
 
-  // The closed gate hides no load
+  // The read register loads on every edge of its gated clock, so no read
+  // may return while the gate is closed
   assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-    !read_register_enable && !scan_en |-> read_register_next == read_register)
+    !read_register_enable && !scan_en |-> !(|read_issued))
     else $error("read_register_gate closed while its registers load");
 
 endmodule
