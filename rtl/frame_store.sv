@@ -92,11 +92,7 @@ module frame_store (
       .gated_clk (hold_clk)
     );
 
-    always_comb begin
-      read_value_next = read_value;
-      if (read_any_late[macro_index])
-        read_value_next = read_data;
-    end
+    assign read_value_next = read_data;
 
     always_ff @(posedge hold_clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -124,7 +120,7 @@ module frame_store (
     end
 
     assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-      !hold_enable && !scan_en |-> read_value_next == read_value)
+      !hold_enable && !scan_en |-> !read_any_late[macro_index])
       else $error("hold_gate closed while its registers load");
   end
 
