@@ -236,11 +236,7 @@ module input_unit (
       .gated_clk (fill_slot_clk)
     );
 
-    always_comb begin
-      fill_slot_next[index] = fill_data[16 * index +: 16];
-      if (sample_take && beat_slot == 2'(index))
-        fill_slot_next[index] = beat_data;
-    end
+    assign fill_slot_next[index] = beat_data;
 
     always_ff @(posedge fill_slot_clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -444,10 +440,11 @@ module input_unit (
     end
   end
 
-  // No closed gate hides a load
+  // No closed gate hides a load. A fill slot loads on every edge of its
+  // gated clock, so no sample may be due for it while its gate is closed.
   for (genvar index = 0; index < 4; index++) begin : gen_slot_check
     assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-      !gen_slot[index].fill_slot_enable && !scan_en |-> fill_slot_next[index] == fill_data[16 * index +: 16])
+      !gen_slot[index].fill_slot_enable && !scan_en |-> !(sample_take && beat_slot == 2'(index)))
       else $error("fill_slot_gate closed while its registers load");
   end
 
