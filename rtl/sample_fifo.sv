@@ -83,11 +83,7 @@ module sample_fifo (
       .gated_clk (entry_clk)
     );
 
-    always_comb begin
-      entry_value_next = entry_value;
-      if (write_enable && write_pointer[3:0] == entry)
-        entry_value_next = write_data;
-    end
+    assign entry_value_next = write_data;
 
     always_ff @(posedge entry_clk or negedge sample_rst_n) begin
       if (!sample_rst_n) begin
@@ -100,7 +96,7 @@ module sample_fifo (
     assign storage[entry] = entry_value;
 
     assert property (@(posedge sample_clk) disable iff (!sample_rst_n || !sample_reset_seen)
-      !entry_enable && !scan_en |-> entry_value_next == entry_value)
+      !entry_enable && !scan_en |-> !(write_enable && write_pointer[3:0] == entry))
       else $error("entry_gate closed while its registers load");
   end
 
