@@ -75,12 +75,8 @@ module output_unit (
     .gated_clk (capture_clk)
   );
 
-  always_comb begin
-    status_next = status;
-    if (capture)
-      status_next = {status_cycles, status_gain_interferer, status_gain_desired, status_dropped,
-                     status_unsatisfied, status_interferer, status_passes, status_frame};
-  end
+  assign status_next = {status_cycles, status_gain_interferer, status_gain_desired, status_dropped,
+                        status_unsatisfied, status_interferer, status_passes, status_frame};
 
   always_ff @(posedge capture_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -170,11 +166,8 @@ module output_unit (
   );
 
   always_comb begin
-    column_bits_next = column_bits;
-    if (word_valid) begin
-      for (int m = 0; m < 16; m++) begin
-        column_bits_next[8 * m +: 8] = {word_data[8 * m + 7], column_bits[8 * m + 1 +: 7]};
-      end
+    for (int m = 0; m < 16; m++) begin
+      column_bits_next[8 * m +: 8] = {word_data[8 * m + 7], column_bits[8 * m + 1 +: 7]};
     end
   end
 
@@ -298,9 +291,11 @@ module output_unit (
       assert (!(start && busy));
   end
 
-  // No closed gate hides a load
+  // No closed gate hides a load. The status and column registers load on
+  // every edge of their gated clocks, so no load may be due while their
+  // gates are closed.
   assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-    !capture_enable && !scan_en |-> status_next == status)
+    !capture_enable && !scan_en |-> !capture)
     else $error("capture_gate closed while its registers load");
 
   assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
@@ -309,7 +304,7 @@ module output_unit (
     else $error("issue_gate closed while its registers load");
 
   assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-    !column_enable && !scan_en |-> column_bits_next == column_bits)
+    !column_enable && !scan_en |-> !word_valid)
     else $error("column_gate closed while its registers load");
 
   assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
