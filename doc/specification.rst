@@ -639,15 +639,32 @@ are not gated.
 
 Every gate follows the same pattern. For a group NAME the enable is one line,
 ``assign NAME_enable = EXPR;``, the instance is ``NAME_gate`` and its output
-``NAME_clk`` clocks the group. The group's registers load ``X <= X_next``,
-where an ``always_comb`` block gives ``X_next`` from the RTL's load conditions
-and holds ``X`` otherwise. A simulation-only assertion in the same module
-checks that a closed gate never hides a load::
+``NAME_clk`` clocks the group. The group's registers load ``X <= X_next``
+on the gated clock. A simulation-only assertion in the same module checks
+that a closed gate never hides a load. Its form depends on the register's
+load condition.
+
+A register whose load condition is narrower than its gate's enable holds in
+``X_next``: an ``always_comb`` block gives the new value under the load
+condition and ``X`` otherwise, and the assertion compares the two::
 
   !NAME_enable && !scan_en |-> {X_next, ...} == {X, ...}
 
-The hold in ``X_next`` is a multiplexer in front of every gated flip-flop,
-including those that load on every edge of their gated clock.
+A register whose load condition is exactly its gate's enable, the same signal
+or an expression equal to it, loads on every edge of its gated clock.
+``X_next`` is then the value it loads, with no hold term, because a hold
+multiplexer there could never select ``X``. Its assertion states instead that
+no load is due while the gate is closed, written with the RTL's own load
+signal and never with ``NAME_enable``::
+
+  !NAME_enable && !scan_en |-> !(LOAD_CONDITION)
+
+An enable that opens one cycle late therefore still fires the assertion. A
+group that holds registers of both kinds has both terms. The decoder's
+datapath gate is an example: the row units' working registers and the
+datapath registers load whenever ``running`` is high, and the row results
+load only at a group end, so its assertions check ``!running`` and the
+results' hold.
 
 =================  ==================  ===========  =========================================  ===========================
 Unit               Gate                Flip-flops   Enable                                     Closed during
@@ -669,7 +686,7 @@ Unit               Gate                Flip-flops   Enable                      
 ``u_input``        ``pending``         20           A configuration beat or reset              Sample packets
 ``u_input``        ``config``          37           A packet's last beat or reset              All but packet ends
 ``u_decoder``      ``control``         328          ``start``, a run or reset                  Between runs
-``u_decoder``      ``datapath``        2,048 + 224  A run                                      Between runs
+``u_decoder``      ``datapath``        1,824 + 224  A run                                      Between runs
 ``u_output``       ``capture``         94           A start that is taken                      All but one cycle a frame
 ``u_output``       ``issue``           15           ``start``, ``busy`` or reset               Between packets
 ``u_output``       ``column``          128          A word returned by the store               Cycles with no read data
@@ -726,18 +743,18 @@ each group multiplexer, takes the cell kinds from the Liberty views, and
 counts the flip-flops per top-level unit. It then prints the power check's
 split from a sign-off report. The release 1.0 column below comes from the
 final netlist of ``make signoff`` at commit 6c83ca4. The other columns come
-from synthesis at commit 86c556e (``make synth``), counted by
+from synthesis of the RTL at commit 9a0ff91 (``make synth``), counted by
 ``flow/clock_gating.py`` on the synthesized netlist, so they exclude the
-layout's clock tree and hold cells. The lanes are unchanged at that commit.
+layout's clock tree and hold cells.
 
 =============================================  ===========  ===========  ===========  =======
 Unit                                           Flip-flops   Gated,       Gated,       Share
                                                (synthesis)  release 1.0  synthesis
 =============================================  ===========  ===========  ===========  =======
 ``u_input``                                    551          320          461          83.7%
-``u_frame_store``                              420          384          384          91.4%
-``u_lane0``                                    1,913        0            0            0%
-``u_lane1``                                    1,914        0            0            0%
+``u_frame_store``                              416          384          384          92.3%
+``u_lane0``                                    1,915        0            1,873        97.8%
+``u_lane1``                                    1,916        0            1,874        97.8%
 ``u_extrinsic``                                66           0            60           90.9%
 ``u_gain``                                     242          0            236          97.5%
 ``u_sequencer``                                192          0            0            0%
@@ -745,21 +762,58 @@ Unit                                           Flip-flops   Gated,       Gated, 
 ``u_app``                                      234          0            166          70.9%
 ``u_output``                                   283          222          271          95.8%
 ``u_reset_core`` and ``u_reset_sample``        4            0            0            0%
-Total                                          8,199        2,974        3,954        48.2%
+Total                                          8,199        2,974        7,701        93.9%
 =============================================  ===========  ===========  ===========  =======
 
 The synthesized netlist has 43 ``sg13g2_slgcp_1`` gates outside the lanes,
-against 25 in release 1.0, and eight more flip-flops (four ``read_late`` and
-four ``reset_open``). Its standard cells take 808,980 um2 against 749,793 um2
-for the release 1.0 RTL under the same synthesis, mostly in the hold
-multiplexers. Synthesis estimates 0.16 ns of setup slack against 0.07 ns for
-the release 1.0 RTL. No layout or power run of the gated design has been
-made, so the power figures below are still those of release 1.0, and the
-release targets (at least 80% of the flip-flops gated, at most 76.5 mW
-functional and 20 mW idle power, 9,455 cycles a frame) are not yet shown to be
-met. The bench built with assertions at 86c556e
-(``tests/run_bench_assertions.py``) still prints 9,455 frame cycles in the
-workload run.
+against 25 in release 1.0, and 79 in the lanes. The frame store has four
+flip-flops fewer than at commit 5e4b91e: its ``read_late`` and
+``sample_valid`` strobes now feed only the lanes' ``samples_on_time`` check,
+which synthesis does not build, so it removes them.
+
+The table below gives the standard-cell area of ``make synth`` as the hold
+terms of the every-edge registers were taken out, one unit at a time. The
+release 1.0 RTL gives 749,793 um2 under the same synthesis. Each row is the
+synthesis of the RTL at its commit, and each area was seen again by a second
+run at the same commit.
+
+==========================================================  ========  ===========  ========
+Registers loading on every edge of their gated clock        Commit    Std. cells   Setup
+                                                                      (um2)        slack
+==========================================================  ========  ===========  ========
+None (every gated register has a hold term)                 5e4b91e   825,746      0.181 ns
+Row units, decoder ``message_old`` and write data           69160cc   795,945      0.208 ns
+Lanes: branch-buffer entries, port current word, pending    9131c5f   764,061      0.156 ns
+word and write request, samples, alpha, handoff, readback
+Application store read and held registers                   31114cf   764,962      0.285 ns
+Extrinsic store read register                               adc04cc   758,895      0.138 ns
+Frame store read registers                                  5cf4051   748,810      0.077 ns
+Input unit fill slots                                       5f52626   746,739      0.114 ns
+Sample FIFO entries                                         af5dbb0   741,446      0.048 ns
+Output unit status and column registers                     9a0ff91   737,063      0.025 ns
+==========================================================  ========  ===========  ========
+
+The slack is synthesis's estimate of the layout. Its worst path lies in a
+lane's regenerator or matched filter at every step, in logic that no step
+changed, and moves by up to 0.26 ns between steps. The application store's
+step removes its 166 hold multiplexers (``sg13g2_a22oi_1`` 6,841 to 6,611),
+and the logic that synthesis restructures elsewhere takes back slightly more
+area. The gain estimator, the decoder's control group, the sample FIFO's read
+register, the input unit's pending and configuration groups, the output
+unit's issue and stream groups and every other lane register keep their hold
+terms, since each of their load conditions is narrower than its gate's
+enable.
+
+At 9a0ff91 the floorplan stage on the synthesized netlist gives a starting
+utilization of 55.7% (43,772 cells of 737,289 um2 by their LEF sizes, and
+macros of 1,427,108 um2, on the fixed outline), where the gated RTL at
+5e4b91e gave 58.0%. No layout past the floorplan and no power run of the
+gated design has been made, so the power figures below are still those of
+release 1.0. The release targets for functional power (at most 76.5 mW) and
+idle power (at most 20 mW) are not yet shown to be met, and the 80% gated
+share is met in synthesis only, not on a final netlist. The bench built with
+assertions at 9a0ff91 (``tests/run_bench_assertions.py``) passes every case
+and prints 9,455 frame cycles in the workload run.
 The lanes' gates are described in Lane gates below.
 
 The power check of the release run (``make signoff`` at 21ed8b6, the release
@@ -820,7 +874,12 @@ becomes ``assign NAME_enable = (EXPR) && NAME_enable_last;``, with
 late. It runs the gate's bench case and passes only when that gate's message
 (``NAME_gate closed while its registers load``) appears. A missing or doubled
 enable line, a failed build or a run that times out fails the row. A gate
-inside a generate loop has one row. ``make gate-cut-break-test`` shows the test
+inside a generate loop has one row. The file lists all 25 gate kinds of the
+RTL, and at commit 9a0ff91 all 25 rows pass. The test matches the message
+alone, and three group names (``entry``, ``pending`` and ``read_data``) occur
+in two files each, so a row could pass on the other file's assertion. In that
+run every message came from the row's own file, as the run logs show.
+``make gate-cut-break-test`` shows the test
 failing on a copy without the assertion and on a row whose enable does not
 exist. ``make assertion-fire-test`` covers the other assertions.
 
@@ -873,13 +932,21 @@ another unit (``posterior``, the port's ``next_word`` and lane 0's
 ``handoff_hold``) take it only in answer to a request of their lane, or from
 lane 1 in its slot 3, so only while the lane runs.
 
-A closed gate must find its registers holding. Registers that loaded on every
-cycle and whose input moves while the lane is idle therefore load with their
-valid bit or strobe: the token fields, the read addresses (with a token), the
-regenerator's pair registers, the values of the LLR unit, ``window_read`` and
-the backward recursion's input (while ``running``). The output tag is zero
+A closed lane gate must find its registers holding. Registers that loaded on
+every cycle and whose input moves while the lane is idle therefore load with
+their valid bit or strobe: the token fields, the read addresses (with a
+token), the regenerator's pair registers, the values of the LLR unit and the
+backward recursion's input (while ``running``). The output tag is zero
 between output steps. None of this moves a cycle: the workload's frame takes
 9,455 cycles, as before.
+
+The registers behind the other eight kinds of lane gate load on every edge of
+their gated clocks and have no hold term, because each load condition is
+exactly its gate's enable. For the sample register this rests on
+``samples_on_time``, which holds ``sample_valid``, its load condition, equal
+to the sample gate's enable. The request register's load condition is a
+write request that no read request preempts, which equals ``issue_write``
+because the two never coincide.
 
 The 42 flip-flops of each lane below stay on the group clock, because they
 decide the lane gate's enable or load on a signal from another scan group.
@@ -904,15 +971,15 @@ netlist), not from a final netlist. Lane 0 has 1,873 of its 1,915 flip-flops beh
 79 lane gates. The power of the gated lanes has not been measured, because
 no layout or power check has run on them.
 
-Every gate has an assertion, in simulation only, that fails when the gate is
-closed while the next state of any register behind it differs from its value.
-The lane gate's assertion covers every register behind it, those behind the
-other lane gates included. Each assertion was shown to fire by a copy of the
-RTL, made by hand for each gate, whose enable opens one cycle late: in the
-bench run ``case=reset_sample``
-at the first detection for the lane, entry, sample, readback, alpha, handoff,
-pending and request gates, and in ``case=passes +pulses`` for the current
-gate, whose first detection in ``case=reset_sample`` reads no extrinsic words.
+Every gate has an assertion, in simulation only, in the form that Clock
+gating and power gives. The lane gate's assertion covers every register
+behind it, those behind the other lane gates included: the holding registers
+by their next state, and the every-edge ones by their load conditions
+(``sample_valid``, the even forward step, ``handoff_send``,
+``window_returned``, the buffer's ``write`` and the port's ``move``,
+``prefill_move``, ``push`` and ``issue_write``). Every lane gate kind is a row
+of the enable-cut test, and each fires its own assertion in the workload run
+(``make gate-cut-test`` at commit 9a0ff91).
 
 Floorplan
 ---------
