@@ -79,7 +79,7 @@ define run_stage
 @echo "layout: $(1), log in $(LAYOUT_DIR)/$(1).log"
 @$(OPENROAD_EXE) -exit flow/$(1).tcl > $(LAYOUT_DIR)/$(1).log 2>&1 || { \
   tail -30 $(LAYOUT_DIR)/$(1).log; echo "layout: $(1) FAILED" >&2; exit 1; }
-@grep -E '^(outline|column|channel|macro check|scan|supply|taps|constraints|timing setup|placed|read registers|repair|stage|congestion)|timing: WNS|GRT-9010' \
+@grep -E '^(outline|column|channel|macro check|scan|spare cells|supply|taps|constraints|timing setup|placed|read registers|repair|stage|congestion)|timing: WNS|GRT-9010' \
   $(LAYOUT_DIR)/$(1).log || true
 endef
 
@@ -105,7 +105,7 @@ $(LAYOUT_DIR)/4_global_place.odb: $(LAYOUT_DIR)/global_place.stamp
 	$(call run_stage,global_place)
 
 # Scan chains, stitched by location after global placement
-$(LAYOUT_DIR)/scan_stitch.stamp: $(LAYOUT_DIR)/4_global_place.odb $(FLOW_SHARED) flow/scan_stitch.tcl FORCE
+$(LAYOUT_DIR)/scan_stitch.stamp: $(LAYOUT_DIR)/4_global_place.odb $(FLOW_SHARED) flow/scan_stitch.tcl flow/spare_cells.tcl FORCE
 	$(stamp)
 $(LAYOUT_DIR)/4_1_scan_stitch.odb: $(LAYOUT_DIR)/scan_stitch.stamp
 	$(call run_stage,scan_stitch)

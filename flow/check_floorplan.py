@@ -37,6 +37,7 @@ SCAN_CHAINS = 8
 SCAN_PORTS = ["scan_in*", "scan_out*"]
 LOCKUP_LATCH = "sg13g2_dllrq_1"
 CLOCK_GATE = "sg13g2_slgcp_1"
+SPARE_CELLS = "spare_*"
 EPSILON = 0.01
 
 results = {"passed": 0, "failed": 0}
@@ -373,9 +374,14 @@ def check_scan(start, placed, settings):
     twins = dict(zip(settings["scan_twins"][0::2], settings["scan_twins"][1::2]))
     plain = [name for name, (cell, _) in placed["components"].items() if cell in twins]
     scan = [name for name, (cell, _) in placed["components"].items() if cell in twins.values()]
+    spares = [name for name in scan if fnmatch.fnmatchcase(name, SPARE_CELLS)]
     flops = [name for name, (cell, _) in start["components"].items() if cell in twins or cell in twins.values()]
-    check("scan flops", not plain and scan and len(scan) == len(flops),
-          f"{len(scan)} scan flops, {len(plain)} plain flops left, {len(flops)} flops synthesized")
+    check("scan flops", not plain and scan and len(scan) - len(spares) == len(flops),
+          f"{len(scan) - len(spares)} scan flops and {len(spares)} spare scan flops, {len(plain)} plain flops left, "
+          f"{len(flops)} flops synthesized")
+    spare_cells = [name for name in placed["components"] if fnmatch.fnmatchcase(name, SPARE_CELLS)]
+    if spare_cells:
+        notes.append(f"{len(spare_cells)} spare cells, {len(spares)} of them scan flops")
     gates = [cell for cell, _ in start["components"].values() if cell == CLOCK_GATE]
     kept = [cell for cell, _ in placed["components"].values() if cell == CLOCK_GATE]
     check("clock gates kept", len(gates) == len(kept), f"{len(kept)} of {len(gates)} {CLOCK_GATE}")
@@ -392,7 +398,8 @@ def check_scan(start, placed, settings):
     check("scan chain balance", bool(lengths) and max(lengths) - min(lengths) <= 1,
           f"lengths {lengths}, within one of each other")
     stitched = sum(lengths)
-    check("scan chains complete", stitched == len(scan), f"{stitched} of {len(scan)} scan flops in the chains")
+    check("scan chains complete", stitched == len(scan),
+          f"{stitched} of {len(scan)} scan flops in the chains, spare flops included")
     lockups = sum(chain["lockups"] for chain in traced.values())
     notes.append(f"{lockups} lockup latches in the chains")
     die = placed["die"]

@@ -176,6 +176,9 @@ foreach group [lsort -integer [dict keys $mux_flops]] {
   puts "scan group $group: $members flops, clock [$net getName] from [plain_name $best]"
 }
 
+# Add the spare cells before the order is made, so that their flops are stitched
+source flow/spare_cells.tcl
+
 # Order each group along a serpentine through horizontal bands. The band
 # count balances the passes across the group against the steps inside a
 # band, and each group starts at the corner nearest the end of the last.

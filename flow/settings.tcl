@@ -97,6 +97,17 @@ set scan_twins {
 }
 set scan_enable_port scan_en
 
+# Spare cells: one cluster near each point of a square grid over the rows,
+# within half a pitch of it. A cluster's rows are listed bottom up as cell
+# and count; its flop joins the scan group that most of the nearest flops
+# belong to.
+set spare_pitch 200.0
+set spare_rows {
+  {sg13g2_sdfrbpq_1 1 sg13g2_mux2_1 1}
+  {sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_inv_1 2 sg13g2_a21oi_1 1 sg13g2_tiehi 1 sg13g2_tielo 1}
+}
+set spare_group_vote 16
+
 # Power grid
 set supply_nets {VDD VSS}
 set rail_width 0.44
