@@ -11,6 +11,7 @@ clocks=${EQUIV_CLOCKS:?}
 constants=${EQUIV_CONSTANTS-}
 removed_ports=${EQUIV_REMOVED_PORTS-}
 inert_cells=${EQUIV_INERT_CELLS-}
+spare_cells=${EQUIV_SPARE_CELLS-}
 tools_dir=$(cd "$(dirname "$0")" && pwd)
 
 # Refuse inputs that are missing, since a check that can't run fails
@@ -58,6 +59,17 @@ if [ -n "$removed_ports" ]; then
   python3 "$tools_dir/strip_ports.py" "$TOP" "$netlist" "$run_dir/in/net.v" $removed_ports
 else
   cp "$netlist" "$run_dir/in/net.v"
+fi
+# Let off the spare cells by name, once their outputs are seen to drive
+# nothing but spare inputs and the scan path
+if [ -n "$spare_cells" ]; then
+  mv "$run_dir/in/net.v" "$run_dir/net_with_spares.v"
+  # shellcheck disable=SC2086
+  if ! python3 "$tools_dir/strip_spares.py" "$TOP" "$run_dir/net_with_spares.v" "$run_dir/in/net.v" "$spare_cells" \
+      $LIBERTY_FILES; then
+    echo "equivalence: FAILED, the spare cells were not let off"
+    exit 1
+  fi
 fi
 cp -r "$SYNTH_STAGES" "$run_dir/in/stages"
 

@@ -76,7 +76,9 @@ EQUIV_CONSTANTS ?= scan_en: 0
 EQUIV_REMOVED_PORTS ?= scan_out
 # Antenna diodes only load a net; the checker lets them off, and only them
 EQUIV_INERT_CELLS ?= sg13g2_antennanp
-export EQUIV_WALL_S EQUIV_THREADS EQUIV_CLOCKS EQUIV_CONSTANTS EQUIV_REMOVED_PORTS EQUIV_INERT_CELLS
+# Spare cells are taken off the netlist by name before the proof
+EQUIV_SPARE_CELLS ?= spare_*
+export EQUIV_WALL_S EQUIV_THREADS EQUIV_CLOCKS EQUIV_CONSTANTS EQUIV_REMOVED_PORTS EQUIV_INERT_CELLS EQUIV_SPARE_CELLS
 
 define check_equivalence
 tools/equivalence.sh $(1) $(EQUIV_ROOT)/$(2)
