@@ -2,6 +2,7 @@
 """Scan shift simulation of the stitched netlist"""
 
 import argparse
+import fnmatch
 import math
 import os
 import re
@@ -14,7 +15,8 @@ from pathlib import Path
 HERE = Path(__file__).resolve().parent
 BENCH = HERE / "scan_shift_tb.sv"
 TOP = "scan_shift_tb"
-BREAKS = ("none", "swap", "cut", "lockup", "protocol")
+BREAKS = ("none", "swap", "cut", "lockup", "protocol", "spare")
+SPARE_CELLS = "spare_*"
 
 PDK_ROOT = Path(os.environ.get("PDK_ROOT", "/opt/pdk"))
 CELL_DIR = PDK_ROOT / "ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog"
@@ -159,6 +161,40 @@ def instances(text):
     return found
 
 
+def spare_ties(netlist_text, names):
+    """The level that each spare flop's D input is tied to"""
+    levels = {}
+    for name in names:
+        net = re.escape(pin_net(netlist_text, name, "D").strip())
+        tie = re.search(r"\.(L_LO|L_HI)\(\s*" + net + r"\s*\)", netlist_text)
+        if not tie:
+            raise DescriptionError(f"the D input of the spare flop {name} is not on a tie cell")
+        levels[name] = 1 if tie.group(1) == "L_HI" else 0
+    return levels
+
+
+def check_flops(chains, netlist_text, netlist_cells, reference_cells, label):
+    """Check that the chains hold every scan flop of the netlist, and every flop
+    of the reference besides the spare flops, which the reference lacks. Return
+    the spare flops with the level of their tied D inputs."""
+    names = {name for chain in chains for name, _ in chain["flops"]}
+    scan_flops = {name for name, cell in netlist_cells.items() if re.match(r"sg13g2_sdf", cell)}
+    reference_flops = {name for name, cell in reference_cells.items() if re.match(r"sg13g2_s?df", cell)}
+    spares = {name for name in scan_flops if fnmatch.fnmatchcase(name, SPARE_CELLS)}
+    if spares & reference_flops:
+        raise DescriptionError(f"the reference holds spare flops, such as {sorted(spares & reference_flops)[0]}")
+    for netlist_label, flops in ((label, scan_flops), ("reference", reference_flops | spares)):
+        if flops != names:
+            missing = sorted(names - flops)[:3]
+            extra = sorted(flops - names)[:3]
+            raise DescriptionError(f"the {netlist_label} has {len(flops)} flops against {len(names)} in the "
+                                   f"chains (not in it: {missing}, not in the chains: {extra})")
+    levels = spare_ties(netlist_text, sorted(spares))
+    print(f"scan: every one of the {len(names)} flops is in both netlists, but for {len(spares)} spare flops "
+          f"of the {label} alone, whose tied D inputs stand in for the reference", flush=True)
+    return levels
+
+
 def escaped(name):
     return name if re.fullmatch(r"[A-Za-z_][\w$]*", name) else f"\\{name} "
 
@@ -206,6 +242,14 @@ def break_inputs(kind, chains, netlist_text):
                 return (f"netlist: {latch} bypassed into {follower}",
                         set_pin(netlist_text, follower, "SCD", bypass))
         raise DescriptionError("no lockup latch to bypass")
+    if kind == "spare":
+        for chain in chains:
+            for name, _ in chain["flops"]:
+                if fnmatch.fnmatchcase(name, SPARE_CELLS):
+                    high = pin_net(netlist_text, name, "RESET_B")
+                    return (f"netlist: D input of {name} moved to its high tie, against the low tie read before",
+                            set_pin(netlist_text, name, "D", high))
+        raise DescriptionError("no spare flop to re-tie")
     if kind == "protocol":
         return "testbench: scan_en changed with test_clk0 high", netlist_text
     return "none", netlist_text
@@ -255,8 +299,10 @@ def memory_tasks(macros):
     return preset + ["endtask", ""] + compare + ["  return count;", "endfunction", ""]
 
 
-def chain_include(path, chains, protocol, reference_cells, data_wires, macros):
+def chain_include(path, chains, protocol, reference_cells, data_wires, macros, spares=None):
+    spares = spares or {}
     names = [name for chain in chains for name, _ in chain["flops"]]
+    groups = {name: group for chain in chains for name, group in chain["flops"]}
     offsets = []
     total = 0
     for chain in chains:
@@ -278,14 +324,25 @@ def chain_include(path, chains, protocol, reference_cells, data_wires, macros):
     ]
     lines += [f"  state[{index}] = dut.{escaped(name)}.Q;" for index, name in enumerate(names)]
     lines += ["endtask", "", "task automatic read_reference_state(output logic [FLOPS-1:0] state);"]
-    lines += [f"  state[{index}] = reference.{escaped(name)}.Q;" for index, name in enumerate(names)]
+    lines += [f"  state[{index}] = spare_reference[{index}];" if name in spares else
+              f"  state[{index}] = reference.{escaped(name)}.Q;" for index, name in enumerate(names)]
     # Force the wire inside each cell: a flop's D port can share its net with other flops
-    wires = [f"reference.{escaped(name)}.{data_wires[reference_cells[name]]}" for name in names]
-    lines += ["endtask", "", "task force_reference_state();"]
-    lines += [f"  force {wire} = reference_load[{index}];" for index, wire in enumerate(wires)]
-    lines += ["endtask", "", "task release_reference_state();"]
-    lines += [f"  release {wire};" for wire in wires]
+    wires = {index: f"reference.{escaped(name)}.{data_wires[reference_cells[name]]}"
+             for index, name in enumerate(names) if name not in spares}
+    lines += ["endtask", "", "task force_reference_state();", "  spare_loading = 1'b1;"]
+    lines += [f"  force {wire} = reference_load[{index}];" for index, wire in wires.items()]
+    lines += ["endtask", "", "task release_reference_state();", "  spare_loading = 1'b0;"]
+    lines += [f"  release {wire};" for wire in wires.values()]
     lines += ["endtask", ""]
+
+    # Model each spare flop on the reference side: it takes the forced load,
+    # and captures the level its D input is tied to
+    lines += ["logic [FLOPS-1:0] spare_reference;", "logic spare_loading = 1'b0;"]
+    for index, name in enumerate(names):
+        if name in spares:
+            lines.append(f"always @(posedge scan_shift_tb.reference_clk[{groups[name]}]) "
+                         f"spare_reference[{index}] <= spare_loading ? reference_load[{index}] : 1'b{spares[name]};")
+    lines.append("")
     lines += memory_tasks(macros)
     Path(path).write_text("\n".join(lines))
 
@@ -319,19 +376,9 @@ def main():
         reference_text = Path(args.reference).read_text()
         design = header["design"]
 
-        # Check that the chains hold every scan flop of the netlist and every flop of the reference
-        names = {name for chain in chains for name, _ in chain["flops"]}
         netlist_cells = instances(netlist_text)
-        scan_flops = {name for name, cell in netlist_cells.items() if re.match(r"sg13g2_sdf", cell)}
         reference_cells = instances(reference_text)
-        reference_flops = {name for name, cell in reference_cells.items() if re.match(r"sg13g2_s?df", cell)}
-        for label, flops in (("stitched netlist", scan_flops), ("reference", reference_flops)):
-            if flops != names:
-                missing = sorted(names - flops)[:3]
-                extra = sorted(flops - names)[:3]
-                raise DescriptionError(f"the {label} has {len(flops)} flops against {len(names)} in the "
-                                       f"chains (not in it: {missing}, not in the chains: {extra})")
-        print(f"scan: every one of the {len(names)} flops is in both netlists", flush=True)
+        spares = check_flops(chains, netlist_text, netlist_cells, reference_cells, "stitched netlist")
 
         damage, netlist_text = break_inputs(args.damage, chains, netlist_text)
         if args.damage != "none":
@@ -352,7 +399,7 @@ def main():
         macros = {name: cell for name, cell in netlist_cells.items() if cell.startswith("RM_IHPSG13_")}
         if any(reference_cells.get(name) != cell for name, cell in macros.items()):
             raise DescriptionError("the macros of the two netlists differ")
-        chain_include(work / "scan_chains.svh", chains, protocol, reference_cells, data_wires, macros)
+        chain_include(work / "scan_chains.svh", chains, protocol, reference_cells, data_wires, macros, spares)
 
         masters = sorted(set(macros.values()))
         files = ["+define+FUNCTIONAL", f"+incdir+{work}", str(work / "cells.v"), str(CELL_DIR / "sg13g2_udp.v")]

@@ -11,7 +11,7 @@ import time
 from pathlib import Path
 
 from run_scan_sim import (BENCH, CELL_DIR, SRAM_CORES, SRAM_DIR, TOP, DescriptionError, cell_models, chain_include,
-                          escaped, instances, read_description, write_description)
+                          check_flops, escaped, instances, read_description, write_description)
 
 CORNERS = {"fast": "min", "slow": "max"}
 BREAKS = ("none", "slow_flop", "late_clock", "unannotated")
@@ -170,19 +170,9 @@ def main():
         reference_text = Path(args.reference).read_text()
         design = header["design"]
 
-        # Check that the chains hold every scan flop of the netlist and every flop of the reference
-        names = {name for chain in chains for name, _ in chain["flops"]}
         netlist_cells = instances(netlist_text)
-        scan_flops = {name for name, cell in netlist_cells.items() if re.match(r"sg13g2_sdf", cell)}
         reference_instances = instances(reference_text)
-        reference_flops = {name for name, cell in reference_instances.items() if re.match(r"sg13g2_s?df", cell)}
-        for label, flops in (("final netlist", scan_flops), ("reference", reference_flops)):
-            if flops != names:
-                missing = sorted(names - flops)[:3]
-                extra = sorted(flops - names)[:3]
-                raise DescriptionError(f"the {label} has {len(flops)} flops against {len(names)} in the "
-                                       f"chains (not in it: {missing}, not in the chains: {extra})")
-        print(f"scan: every one of the {len(names)} flops is in both netlists", flush=True)
+        spares = check_flops(chains, netlist_text, netlist_cells, reference_instances, "final netlist")
 
         # Copy the delays, damaged if asked
         sdf_text = Path(args.sdf).read_text()
@@ -218,7 +208,7 @@ def main():
         masters = sorted(set(macros.values()))
         for master in masters:
             reference_sram(master, work / f"{REFERENCE_PREFIX}{master}.v")
-        chain_include(work / "scan_chains.svh", chains, protocol, reference_instances, data_wires, macros)
+        chain_include(work / "scan_chains.svh", chains, protocol, reference_instances, data_wires, macros, spares)
         with open(work / "scan_chains.svh", "a") as include:
             include.write("\n" + insertion_monitor(chains))
 

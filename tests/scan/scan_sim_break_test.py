@@ -15,6 +15,7 @@ EXPECTED = {
     "cut": "flush",
     "lockup": "flush",
     "protocol": "protocol",
+    "spare": "capture",
 }
 
 
