@@ -2,6 +2,7 @@
 """Layout targets that the sign-off command does not judge"""
 
 import argparse
+import fnmatch
 import math
 import os
 import re
@@ -20,6 +21,7 @@ UTILIZATION_TOLERANCE = 0.005
 HOLD_AREA_LIMIT = 0.10
 SRAM_LEAD_NS = (0.5, 0.8)
 GROUPS = ("group0", "group1", "group2", "group3")
+SPARE_CELLS = "spare_*"
 
 # Balance of the group trees: 2% of the 7.14 ns period
 GROUP_SPREAD_NS = 0.143
@@ -139,8 +141,25 @@ def check_utilization(args):
         final = Dump(args.final)
         same = all(abs(a - b) < 0.01 for a, b in zip(final.core, floorplan.core))
         final_cells, final_macros = final.areas()
-        print(f"utilization: final layout {args.final}: {100 * (final_cells + final_macros) / final.core_area():.2f}% "
-              f"without fill, decap and taps", flush=True)
+        spares = [area for name, _, kind, _, area in final.instances
+                  if kind != "BLOCK" and fnmatch.fnmatchcase(name, SPARE_CELLS)]
+        spare_area = sum(spares)
+        final_utilization = (final_cells + final_macros) / final.core_area()
+        print(f"utilization: final layout {args.final}: {100 * final_utilization:.2f}% without fill, decap and taps, "
+              f"{100 * (final_utilization - spare_area / final.core_area()):.2f}% without the spare cells", flush=True)
+
+        # Hold the start with the spare cells added to the same bar
+        with_spares = (cells + spare_area + macros) / floorplan.core_area()
+        print(f"utilization: {len(spares)} spare cells of {spare_area:.1f} um2 ({SPARE_CELLS}), "
+              f"{100 * spare_area / cells:.2f}% of the synthesized cell area; starting utilization "
+              f"{100 * utilization:.2f}% without them, {100 * with_spares:.2f}% with them", flush=True)
+        text += f", {100 * with_spares:.2f}% with {spare_area:.0f} um2 of spare cells"
+        if not spares:
+            passed = False
+            text += f"; no spare cells ({SPARE_CELLS}) in the final layout"
+        elif abs(with_spares - START_UTILIZATION) > UTILIZATION_TOLERANCE:
+            passed = False
+            text += " is outside the target"
         if not same:
             passed = False
             text += f"; the final core {final.core} is not the floorplan's {floorplan.core}"

@@ -66,6 +66,21 @@ def main():
     run("utilization_wide_core", ["utilization", "--floorplan", wide], False, "starting utilization")
     run("utilization_moved_core", ["utilization", "--floorplan", floorplan, "--final", wide], False,
         "is not the floorplan's")
+    # Spare cells of 17,700 um2, which overfill the outline, and none at all
+    spare_area = sum(float(fields[5]) for fields in (line.split("\t") for line in placed.read_text().splitlines())
+                     if fields[0] == "instance" and fields[1].startswith("spare_"))
+    if spare_area > 0:
+        scale = 17700.0 / spare_area
+        heavy = rewrite(placed, work / "heavy_spares.dump", lambda fields: fields[:5] + [f"{float(fields[5]) * scale:.4f}"]
+                        if fields[0] == "instance" and fields[1].startswith("spare_") else fields)
+        run("utilization_heavy_spares", ["utilization", "--floorplan", floorplan, "--final", heavy], False,
+            "spare cells is outside the target")
+    else:
+        print("test utilization_heavy_spares: WRONG, the placed layout has no spare cells", flush=True)
+        results.append(False)
+    bare = rewrite(placed, work / "no_spares.dump", lambda fields: None if fields[0] == "instance"
+                   and fields[1].startswith("spare_") else fields)
+    run("utilization_no_spares", ["utilization", "--floorplan", floorplan, "--final", bare], False, "no spare cells")
     cut = rewrite(floorplan, work / "cut.dump", lambda fields: None if fields[0] == "end" else fields)
     run("utilization_cut_dump", ["utilization", "--floorplan", cut], False, "no end line")
     run("utilization_missing_dump", ["utilization", "--floorplan", work / "none.dump"], False, "no dump")

@@ -42,8 +42,8 @@ def run(step, command, log_dir):
         for line in process.stdout:
             stream.write(line)
             lines.append(line.rstrip("\n"))
-            if re.match(r"(own |four-state|scan|timed scan|equivalence|settling|idle window|SIGNOFF|FAIL|ERROR"
-                        r"|PASS|OPEN|dump:)", line):
+            if re.match(r"(own |four-state|scan|timed scan|equivalence|settling|idle window|utilization:|SIGNOFF"
+                        r"|FAIL|ERROR|PASS|OPEN|dump:)", line):
                 print(f"  {line.rstrip()}", flush=True)
         status = process.wait()
     return status, lines
