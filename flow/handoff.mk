@@ -12,6 +12,7 @@ HANDOFF_SHIFT_STAMPS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/model
 HANDOFF_SHIFT_LIBERTY := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_shift_$(corner).lib)
 HANDOFF_COPIES := $(HANDOFF_DIR)/final.gds $(HANDOFF_DIR)/final.v $(HANDOFF_DIR)/chains.txt
 HANDOFF_CHAINS_DOC := $(HANDOFF_DIR)/chains.rst
+HANDOFF_SPARES := $(HANDOFF_DIR)/spare_cells.txt
 HANDOFF_INPUTS := $(LAYOUT_DIR)/9_final.odb $(BACKEND_SHARED) $(BACKEND_CONSTRAINTS)
 export HANDOFF_DIR
 
@@ -67,8 +68,12 @@ $(HANDOFF_CHAINS_DOC): $(HANDOFF_DIR)/chains.txt $(HANDOFF_DIR)/final.v flow/con
 	  --constraints flow/constraints/test.tcl --top $(TOP) --out $@ \
 	  $(if $(HANDOFF_SETTLING),--settling $(HANDOFF_SETTLING) --layout $(FINAL_DEF))
 
+# Spare cells with their places and scan positions
+$(HANDOFF_SPARES): $(FINAL_DEF) $(HANDOFF_DIR)/chains.txt flow/spare_list.py
+	$(PYTHON) flow/spare_list.py --def $(FINAL_DEF) --chains $(HANDOFF_DIR)/chains.txt --out $@
+
 handoff: $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NETLIST) $(HANDOFF_LEF) $(HANDOFF_SDC) $(HANDOFF_SPEF) $(HANDOFF_LIBERTY) \
-    $(HANDOFF_SHIFT_LIBERTY) $(HANDOFF_COPIES) $(HANDOFF_CHAINS_DOC)
+    $(HANDOFF_SHIFT_LIBERTY) $(HANDOFF_COPIES) $(HANDOFF_CHAINS_DOC) $(HANDOFF_SPARES)
 	$(call run_handoff,sdc_check,,handoff_sdc_check)
 	tclsh flow/handoff_check.tcl $(HANDOFF_DIR) $(TOP)
 

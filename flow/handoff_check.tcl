@@ -131,7 +131,7 @@ proc check_package {folder top} {
 }
 
 # Check every file is there and non-empty
-set files [list $top.lef final.gds final.v chains.txt]
+set files [list $top.lef final.gds final.v chains.txt spare_cells.txt]
 foreach corner $corners {
   lappend files ${top}_$corner.lib ${top}_shift_$corner.lib ${top}_$corner.spef
 }

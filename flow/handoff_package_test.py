@@ -49,10 +49,13 @@ def main():
     cases = []
 
     # Gather into a linked copy of the views
-    def package_case(name, signoff_dir, expected, shift_dir=None, peak_dir=None, reason=None):
+    def package_case(name, signoff_dir, expected, shift_dir=None, peak_dir=None, reason=None, spares=None):
         target = work / name / "handoff"
         linked_copy(folder, target, skip=("signoff", "doc", "README.txt", "MANIFEST.sha256", "top_work",
-                                          "package_test", "check_test"))
+                                          "package_test", "check_test", "spare_cells.txt"))
+        spare_list = (folder / "spare_cells.txt").read_text() if spares is None else spares
+        if spare_list:
+            (target / "spare_cells.txt").write_text(spare_list)
         command = [python, "flow/handoff_package.py", "--folder", str(target), "--top", top,
                    "--signoff", str(signoff_dir), "--signoff-shift", str(shift_dir or Path(args.signoff_shift)),
                    "--signoff-peak", str(peak_dir or peak), "--documents", *args.documents]
@@ -69,6 +72,9 @@ def main():
         return target
 
     package_case("package_intact", signoff, "pass")
+    package_case("package_no_spare_list", signoff, "fail", spares="", reason="spare_cells.txt is missing")
+    header = "".join(line for line in (folder / "spare_cells.txt").read_text().splitlines(True) if line[0] in "#n")
+    package_case("package_spare_list_empty", signoff, "fail", spares=header, reason="lists no spare cell")
     package_case("package_no_signoff", work / "absent" / signoff.name, "fail")
     package_case("package_no_report", broken_signoff("package_no_report", skip=("report.json",)), "fail")
 
