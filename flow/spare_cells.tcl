@@ -28,10 +28,12 @@ set cluster_height [expr {[llength $spare_rows] * $row_height}]
 # blockages of either kind, the read-register fences and the macros with halos
 set rows {}
 set row_orients {}
+set row_area 0.0
 foreach row [$block getRows] {
   set box [$row getBBox]
   lappend rows [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]]]
   dict set row_orients [$box yMin] [$row getOrient]
+  set row_area [expr {$row_area + [microns [$box dx]] * $row_height}]
 }
 set keep_out {}
 foreach blockage [$block getBlockages] {
@@ -240,5 +242,6 @@ foreach inst $spares {
 if {$cluster == 0} {
   flow_fail "no spare cluster found room on the grid"
 }
-puts [format "spare cells: %d clusters of %d cells on a %.0f um grid, %d cells of %.1f um2" \
-  $cluster [expr {[llength $spares] / $cluster}] $spare_pitch [llength $spares] $spare_area]
+puts [format "spare cells: %d clusters of %d cells on a %.0f um grid, %d cells of %.1f um2, %.2f%% of %.0f um2 of rows" \
+  $cluster [expr {[llength $spares] / $cluster}] $spare_pitch [llength $spares] $spare_area \
+  [expr {100 * $spare_area / $row_area}] $row_area]
