@@ -81,9 +81,16 @@ def read_instances(text, top):
         if not match:
             sys.exit(f"strip_spares: cannot read the statement '{statement.strip()[:80]}'")
         raw = {pin: net.strip() for pin, net in PIN.findall(match.group(3)) if net.strip()}
-        pins = {pin: plain(net) for pin, net in raw.items()}
+        pins = {pin: nets(connection) for pin, connection in raw.items()}
         found.append((start, end, match.group(1), plain(match.group(2)), pins, raw))
     return found, ports
+
+
+def nets(connection):
+    """Nets of a pin connection, a single net or a concatenation"""
+    if not connection.startswith("{"):
+        return [plain(connection)]
+    return [plain(net) for net in re.findall(r"\\\S+\s|[^\s{},]+", connection)]
 
 
 def bit_base(net):
@@ -104,9 +111,10 @@ def main():
     for _, _, cell, name, pins, _ in instances:
         if cell not in outputs:
             sys.exit(f"strip_spares: {name} is a {cell}, which no library given defines")
-        for pin, net in pins.items():
+        for pin, connected in pins.items():
             if pin not in outputs[cell]:
-                loads.setdefault(net, []).append((name, cell, pin))
+                for net in connected:
+                    loads.setdefault(net, []).append((name, cell, pin))
     spares = {name for _, _, _, name, _, _ in instances if fnmatch.fnmatchcase(name, pattern)}
     by_name = {name: (cell, pins) for _, _, cell, name, pins, _ in instances}
     raw_pins = {name: raw for _, _, _, name, _, raw in instances}
@@ -120,7 +128,10 @@ def main():
     for name in sorted(spares):
         cell, pins = by_name[name]
         for pin in sorted(outputs[cell] & set(pins)):
-            net = pins[pin]
+            if len(pins[pin]) != 1:
+                faults.append(f"{name}/{pin} drives a concatenation")
+                continue
+            net = pins[pin][0]
             sinks = loads.get(net, [])
             if net in ports or bit_base(net) in ports:
                 faults.append(f"{name}/{pin} drives the port {net}")
@@ -134,7 +145,7 @@ def main():
                     hop_cell, hop_pins = by_name[current[0][0]]
                     hops.append(current[0][0])
                     current = [sink for output in outputs[hop_cell] & set(hop_pins)
-                               for sink in loads.get(hop_pins[output], [])]
+                               for net in hop_pins[output] for sink in loads.get(net, [])]
                 if len(current) == 1:
                     sink, sink_cell, sink_pin = current[0]
                     if sink_pin in SCAN_INPUTS or any(fnmatch.fnmatchcase(sink, owner) and sink_pin == wanted
@@ -158,12 +169,13 @@ def main():
 
     # Drop the spares, and join the pin that each spare flop's Q drove to the
     # scan input of the first flop ahead of it that stays
-    drivers = {pins[pin]: name for name, (cell, pins) in by_name.items() for pin in outputs[cell] & set(pins)}
+    drivers = {net: name for name, (cell, pins) in by_name.items() for pin in outputs[cell] & set(pins)
+               for net in pins[pin]}
     for sink, flop in bypass.items():
         seen = set()
-        while drivers.get(by_name[flop][1]["SCD"]) in spares and flop not in seen:
+        while drivers.get(by_name[flop][1]["SCD"][0]) in spares and flop not in seen:
             seen.add(flop)
-            flop = drivers[by_name[flop][1]["SCD"]]
+            flop = drivers[by_name[flop][1]["SCD"][0]]
         bypass[sink] = raw_pins[flop]["SCD"]
 
     pieces = []
