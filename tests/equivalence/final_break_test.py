@@ -16,6 +16,8 @@ OUTPUT_PINS = {"X", "Y", "Q", "GCLK"}
 SEQUENTIAL_CELLS = ("sg13g2_sdfrbpq", "sg13g2_dllrq", "sg13g2_slgcp")
 CHANGED_CELL = "sg13g2_and2_1"
 CHANGED_TO = "sg13g2_or2_1"
+SPARE_GATE = "sg13g2_nand2_1"
+RENAMED = "spare_renamed_0"
 
 
 def tokens(text):
@@ -138,11 +140,45 @@ def main():
     broken = work / "gate_changed.v"
     broken.write_text(broken_text)
 
+    # Copy it with a spare driving the changed cell's output net, with a spare
+    # driving a net that reaches a macro only inside a bus, and with the cell
+    # renamed into the spares' namespace
+    cells = list(instances(text))
+    output_net = next(pins["X"][0] for cell, gate, pins in cells if gate == name)
+    bus = re.search(r"\.\w+\(\{\s*([^\s,{}]+)", text)
+    if bus is None:
+        print("break test: FAIL, no pin connected to a bus")
+        return 1
+    bus_net = bus.group(1)
+    spare = next((gate for cell, gate, pins in cells if cell == SPARE_GATE and gate.startswith("spare_")
+                  and "Y" not in pins), None)
+    if spare is None:
+        print(f"break test: FAIL, no {SPARE_GATE} spare with an open output")
+        return 1
+    print(f"break test: spare {spare} to drive {output_net} and then {bus_net}, {name} to be renamed {RENAMED}")
+    spare_pattern = re.compile(r"^(\s*" + SPARE_GATE + r"\s+" + re.escape(spare) + r"\s*\()", re.M)
+    spare_text, count = spare_pattern.subn(lambda found: f"{found.group(1)}.Y({output_net} ), ", text)
+    bus_text, _ = spare_pattern.subn(lambda found: f"{found.group(1)}.Y({bus_net} ), ", text)
+    renamed_text, renamed = re.subn(r"^(\s*" + re.escape(CHANGED_CELL) + r"\s+)" + re.escape(name) + r"(\s*\()",
+                                    lambda found: f"{found.group(1)}{RENAMED}{found.group(2)}", text, flags=re.M)
+    if count != 1 or renamed != 1:
+        print(f"break test: FAIL, {count} spares named {spare}, {renamed} cells named {name}")
+        return 1
+    spare_driving = work / "spare_driving.v"
+    spare_driving.write_text(spare_text)
+    spare_bus = work / "spare_into_bus.v"
+    spare_bus.write_text(bus_text)
+    renamed_cell = work / "renamed_cell.v"
+    renamed_cell.write_text(renamed_text)
+
     # Run each case through the runner's step
     cases = [
         ("unchanged", unchanged, {}, True, "equivalence: PASSED"),
         ("gate", broken, {}, False, "differs from the RTL"),
         ("diodes", unchanged, {"EQUIV_INERT_CELLS": ""}, False, "cells let off"),
+        ("spare_driving", spare_driving, {}, False, "spare output"),
+        ("spare_into_bus", spare_bus, {}, False, "spare output"),
+        ("renamed_cell", renamed_cell, {}, False, "spare output"),
     ]
     wrong = []
     for case, netlist, settings, want_pass, says in cases:
