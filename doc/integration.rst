@@ -130,6 +130,58 @@ What the block does not test
   layout (see above). ``scan_en`` and ``test_mode`` are constant in each test
   mode, so no model has arcs at them.
 
+Spare cells
+-----------
+
+The block holds 82 clusters of spare cells for metal-only changes, one near
+each point of a 200 um grid over the standard-cell rows. Each cluster has one
+scan flip-flop with reset (``sg13g2_sdfrbpq_1``), one multiplexer
+(``sg13g2_mux2_1``), two NAND2, two NOR2, two inverters, one AND-OR-invert
+(``sg13g2_a21oi_1``) and its own ``sg13g2_tiehi`` and ``sg13g2_tielo``. The
+specification derives the count and area (section Floorplan, Spare cells).
+``make handoff`` writes the list of all 902 spares into ``spare_cells.txt``
+from the final DEF and the chain list, one cell a line:
+
+========  ==========================================================
+Column    Contents
+========  ==========================================================
+name      Instance name, ``spare_<cluster>_<kind>_<index>``
+cell      Library cell
+x_um      x of the cell origin in um
+y_um      y of the cell origin in um
+orient    Orientation of the row (N or FS)
+chain     Scan chain of a spare flip-flop, ``-`` for other cells
+position  Position in that chain counted from ``scan_in``
+========  ==========================================================
+
+To use spares in a metal-only change:
+
+1. Pick the cluster nearest the logic to be changed from ``spare_cells.txt``
+   and check in the final netlist that the cells you need still have open
+   outputs.
+2. Disconnect each input you need from the cluster's tie net
+   (``spare_<cluster>_low`` or ``spare_<cluster>_high``) and connect it to
+   the functional net. Leave unused inputs tied.
+3. Connect the output to its loads, and cut the old driver's connection to
+   them where the change replaces a gate.
+4. To use the spare flip-flop, move ``D`` from the low tie to its data and
+   ``RESET_B`` from the high tie to the reset of its group (the synchronized
+   reset of the unit that the cluster sits in). ``CLK``, ``SCE`` and ``SCD``
+   already sit on its group's clock tree, ``scan_en`` and its chain, so the
+   flip-flop stays scanned and the chain keeps its length. Its ``Q`` already
+   drives the next scan input of the chain, and may drive functional loads
+   as well.
+5. Route the change on Metal1 to Metal5 only, extract, and rerun the timing
+   of every mode and corner, the equivalence proof against the changed RTL
+   and the sign-off.
+
+The equivalence proof lets off every cell named ``spare_*``, but only while
+its outputs are open or drive other spares' inputs, and a spare flip-flop's
+``Q`` only the next scan input. A spare that has been put to use must
+therefore be renamed out of that namespace in the changed netlist, or the
+proof stops on it. A used spare flip-flop then needs a matching register in
+the changed RTL, and the scan simulation a reference netlist that holds it.
+
 Hand-off views
 --------------
 
@@ -151,6 +203,8 @@ View           File in ``handoff/``              Written by                     
 GDS            ``final.gds``                     a copy of ``make final``'s stream  present, non-empty, GDSII header record
 Netlist        ``final.v``                       a copy of the final netlist        present, non-empty, 82 port bits read
 Scan chains    ``chains.txt``                    a copy of the stitching's file     present, names ``organza_icr``
+Spare list     ``spare_cells.txt``               ``flow/spare_list.py``             present, non-empty, at least one spare, every
+                                                                                    spare flip-flop in a chain
 Chain notes    ``chains.rst``                    ``flow/handoff_chains.py``         every flop and latch found in ``final.v``,
                                                                                     waveforms equal to the test constraints
 Abstract       ``organza_icr.lef``               ``write_abstract_lef``             every port of ``final.v`` a pin and no other
@@ -332,6 +386,7 @@ Path in ``handoff/``   Contents
 =====================  ============================================================
 ``doc/``               The specification, the interface document and these notes
 ``chains.rst``         The chain description
+``spare_cells.txt``    The spare cells with their places and scan positions
 ``signoff/``           The ``report.json`` files of the main run and of the shift and
                        peak variants, ``summary.rst`` (verdicts, power and drop of each
                        run, figures, DRC, LVS, antenna and timing items, and the

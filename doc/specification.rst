@@ -1021,6 +1021,67 @@ renamed, when one drives nothing or also drives a gate whose output goes
 nowhere, when the finish stage's area report counts another number of hold
 cells, and when the database is missing or cut short.
 
+Spare cells
+~~~~~~~~~~~
+
+Spare cells are placed for later metal-only changes. They are grouped in
+clusters near the points of a square grid 200 um apart, centred on the core
+(12 columns by 7 lines). Each cluster holds the cells below on two rows and is
+fixed where it lands, so that detailed placement moves the other cells out of
+its way rather than the spares.
+
+================  =====  =========  ===============================================
+Cell              Count  Area um2   Inputs
+================  =====  =========  ===============================================
+sg13g2_sdfrbpq_1  1      63.50      D low, RESET_B high, SCD and SCE in the chain,
+                                    CLK on its group's clock
+sg13g2_mux2_1     1      18.14      low
+sg13g2_nand2_1    2      14.52      low
+sg13g2_nor2_1     2      14.52      low
+sg13g2_inv_1      2      10.89      low
+sg13g2_a21oi_1    1      9.07       low
+sg13g2_tiehi      1      7.26
+sg13g2_tielo      1      7.26
+Cluster           11     145.15
+================  =====  =========  ===============================================
+
+A cluster is placed at the legal position nearest its grid point, on rows
+that hold both of its rows and within 100 um of the point in each direction,
+clear of placement blockages (the channel mouths and column ends), the
+read-register fences and the macros with their 10 um halos. A grid point that
+falls on a macro therefore takes the nearest channel, and a point with no room
+within reach gets no cluster. The spares are named
+``spare_<cluster>_<kind>_<index>`` (for example ``spare_17_nand2_1``), every
+input except the flip-flop's scan and clock pins is tied to the cluster's own
+tie cells, and the outputs are left open. The gates and ties are marked
+don't-touch, so the repairs neither buffer their tie nets nor remove them.
+
+The count follows from the standard-cell area of the floorplan, the 2,139,412
+um2 of rows left after the macros and halos, of which about 0.5% (10,700 um2)
+is set aside. 82 of the 84 grid points find room, and at 145.15 um2 a cluster
+they take 11,902.5 um2, 0.56% of the rows and 1.59% of the synthesized cell
+area. With them the utilization at the floorplan rises from 56.06% to 56.37%.
+The fixed outline allows 56.5% (the 56% target within half a point), which
+leaves 17,000 um2 for spares. The stitching stage's log gives the count, the
+area and the share of the rows (``spare cells:``).
+
+Every spare flip-flop is a scan flip-flop in a chain. It joins the scan group
+that most of the 16 nearest flip-flops belong to, takes that group's clock from
+its multiplexer output before the clock tree is built, so that the group's tree
+reaches it, and is stitched by location with the group's other flip-flops. The
+chains stay within one flip-flop of each other (1,034 or 1,035 with the 82
+spares). Its reset is tied inactive rather than to the group's reset, so the
+spare adds no load and no recovery or removal path to the reset tree while it
+is unused, and a change that puts it to use connects ``RESET_B`` to the
+reset it needs. A spare flip-flop captures its tied ``D`` (0) in capture mode.
+
+The final netlist proof lets off the cells named ``spare_*``. Before the proof
+their outputs must be open or drive only inputs of other spares, and a spare
+flip-flop's ``Q`` may reach only the next scan input of its chain. The
+utilization step of the own sign-off reports the utilization with and
+without the spares, and holds the floorplan's cells plus the spares to the
+same 56% bar as the floorplan alone.
+
 Density fill
 ------------
 
