@@ -1,9 +1,5 @@
 # Spare cells
 
-# Sourced by the stitching after the scan groups are known. Each cluster is
-# placed on its own rows and fixed there, the placed cells around it give way
-# at detailed placement, and its flop joins the group whose flops surround it.
-
 set block [ord::get_db_block]
 set site_width [microns [[[lindex [$block getRows] 0] getSite] getWidth]]
 set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
@@ -146,7 +142,9 @@ proc region_group {x y} {
   return [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
 }
 
-# Place the clusters on the grid, centred on the core
+# Place the clusters on the grid, centred on the core. Each is fixed where it
+# lands, so that detailed placement moves the cells placed there out of its
+# way rather than the spares.
 set core [$block getCoreArea]
 set core_x1 [microns [$core xMin]]
 set core_y1 [microns [$core yMin]]
