@@ -215,7 +215,7 @@ moved and the power rose from 79.05 to 85.07 mW.
      - n/a
      - n/a
    * - Spare cells (spare_cells.rst), flow's finish reports
-     - e526e18
+     - 3c8e42f
      - GDS, no sign-off
      - +0.733 (capture and shift +0.232)
      - 0

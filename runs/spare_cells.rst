@@ -3,7 +3,7 @@ Spare cells run record
 
 This run added the spare cells of the specification (section Floorplan, Spare
 cells) and took the RTL of release 1.0.1 through ``make final`` with them. The
-layout was built from the flow of commit e526e18, and the later commits leave
+layout was built from the flow of commit 3c8e42f, and the later commits leave
 its stitched database the same byte for byte. A second
 ``make final`` of the same RTL at commit 0a6491d, without spares, was built
 beside it in another build folder and gives the before figures. It reproduced
@@ -110,7 +110,7 @@ Checks
 
 These were run on the layout with spares, and each passed:
 
-- ``make check-floorplan`` (138 of 138), ``make check-floorplan-test`` (10 of
+- ``make check-floorplan`` (137 of 137), ``make check-floorplan-test`` (10 of
   10), ``make check-flow-test`` (10 of 10), ``make check-stitch-test`` (7 of
   7) and ``make early-signoff`` (4 passed, the early run's usual PARTIAL).
 - ``make equivalence-flow``, 4,797 of 4,797 points, and ``make
