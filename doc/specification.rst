@@ -1059,21 +1059,22 @@ don't-touch, so the repairs neither buffer their tie nets nor remove them.
 The count follows from the standard-cell area of the floorplan, the 2,139,412
 um2 of rows left after the macros and halos, of which about 0.5% (10,700 um2)
 is set aside. 82 of the 84 grid points find room, and at 145.15 um2 a cluster
-they take 11,902.5 um2, 0.56% of the rows and 1.59% of the synthesized cell
-area. With them the utilization at the floorplan rises from 56.06% to 56.37%.
-The fixed outline allows 56.5% (the 56% target within half a point), which
-leaves 17,000 um2 for spares. The stitching stage's log gives the count, the
-area and the share of the rows (``spare cells:``).
+they take 11,902.5 um2, 0.56% of the rows, which adds 0.31 points to the
+utilization at the floorplan. The floorplan's cells and the spares together
+are held to the 56.5% bar of the fixed outline (the 56% target within half a
+point), so the spares fit only while the synthesized cells leave that room.
+The stitching stage's log gives the count, the area and the share of the rows
+(``spare cells:``).
 
 Every spare flip-flop is a scan flip-flop in a chain. It joins the scan group
 that most of the 16 nearest flip-flops belong to, takes that group's clock from
 its multiplexer output before the clock tree is built, so that the group's tree
 reaches it, and is stitched by location with the group's other flip-flops. The
-chains stay within one flip-flop of each other (1,034 or 1,035 with the 82
-spares). Its reset is tied inactive rather than to the group's reset, so the
-spare adds no load and no recovery or removal path to the reset tree while it
-is unused, and a change that puts it to use connects ``RESET_B`` to the
-reset it needs. A spare flip-flop captures its tied ``D`` (0) in capture mode.
+chains stay within one flip-flop of each other. A spare flip-flop's reset is
+tied inactive rather than to the group's reset, so the spare adds no load and
+no recovery or removal path to the reset tree while it is unused, and a change
+that puts it to use connects ``RESET_B`` to the reset it needs. A spare
+flip-flop captures its tied ``D`` (0) in capture mode.
 
 The final netlist proof lets off the cells named ``spare_*``. Before the proof
 their outputs must be open or drive only inputs of other spares, and a spare
