@@ -214,13 +214,13 @@ moved and the power rose from 79.05 to 85.07 mW.
      - n/a
      - n/a
      - n/a
-   * - Spare cells (spare_cells.rst), flow's finish reports
-     - 3c8e42f
+   * - Spare cells on the gated RTL (spare_cells.rst), flow's finish reports
+     - 9b1cab5
      - GDS, no sign-off
-     - +0.733 (capture and shift +0.232)
+     - +0.024 (capture and shift +0.269)
      - 0
-     - +0.100 (fast corner)
-     - 1,054 / 605 (adjusted capacity)
+     - +0.088 (fast corner)
+     - 1,733 / 929 (adjusted capacity)
      - 0 (flow's checker)
-     - 989,726
-     - 59,142
+     - 1,055,988
+     - 66,952

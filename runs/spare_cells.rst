@@ -1,62 +1,41 @@
 Spare cells run record
 ======================
 
-This run added the spare cells of the specification (section Floorplan, Spare
-cells) and took the RTL of release 1.0.1 through ``make final`` with them. The
-layout was built from the flow of commit 3c8e42f, and the later commits leave
-its stitched database the same byte for byte. A second
-``make final`` of the same RTL at commit 0a6491d, without spares, was built
-beside it in another build folder and gives the before figures. It reproduced
-the release layout's figures exactly.
+This run took the clock-gated RTL with the spare cells of the specification
+(section Floorplan, Spare cells) through ``make final`` at commit 9b1cab5. A
+second ``make final`` of commit 5e4b91e, the same RTL without spares, was
+built in another build folder and gives the before figures. Its synthesized
+netlist and its global placement are the same byte for byte as this run's,
+because the spares are added at the stitching, after global placement.
 
-The cause
----------
+Why the flow needs rules for spares
+-----------------------------------
 
 Spares that the flow does not know about break three of its rules. A spare
 flip-flop outside the chains breaks the rule that every flip-flop is
 scanned, and one added to a chain by hand upsets the balance of the chains.
-The final netlist proof lets off only the antenna diodes, and a spare has to
-be let off explicitly and shown to drive nothing. And the fixed outline leaves
-17,000 um2 below the 56.5% bar of the starting utilization, so about
-17,700 um2 of spares would not fit.
+The final netlist proof would not notice a spare at all, because a cell whose
+output reaches no compare point is never seen. And the fixed outline holds the
+floorplan's cells plus the spares to the 56.5% utilization bar.
 
-The proof alone would not notice a spare. An ``sg13g2_inv_1`` added to the
-final netlist with its input on a functional net and its output open passed
-``make equivalence`` with all 4,797 points proved, and the checker counted
-only the 2 diodes as let off. A cell whose output reaches no compare point is
-simply not seen, so the spares are let off by name and their outputs are
-checked before the proof.
-
-The fixes
----------
-
-- The stitching stage places one cluster of 11 cells near each point of a
-  200 um grid, on legal rows clear of the macros, halos, blockages and
-  fences, and fixes it there. It does so before the chains are ordered and
-  before the clock tree, so each spare flip-flop joins the group of the
-  flip-flops around it, hangs on that group's clock and is stitched by
-  location. The cluster is sized to about 0.5% of the rows' area.
-- The proof takes the cells named ``spare_*`` off the netlist by name, but
-  only after checking that their outputs drive nothing but spare inputs, and
-  a spare flip-flop's ``Q`` nothing but the next scan input. A first version
-  of that check read a bus concatenation on a macro pin as one net, so a
-  spare output reaching a macro only inside a bus would have passed. It now
-  reads the bus bit by bit.
-- The chain check counts the spare flip-flops apart from the synthesized ones,
-  and the scan simulation models them on the reference side, which lacks
-  them, as flip-flops that capture their tied ``D``.
-- The own utilization step reports the utilization with and without the
-  spares, and holds the floorplan's cells plus the spares to the same bar.
+The flow therefore places one fixed cluster of 11 cells near each point of a
+200 um grid at the stitching, before the chains are ordered and before the
+clock tree, so that each spare flip-flop joins the group around it and is
+stitched by location. The proof lets off the cells named ``spare_*`` only
+after checking that their outputs drive nothing but spare inputs, and a spare
+flip-flop's ``Q`` nothing but the next scan input. The chain check and the
+scan simulation count the spare flip-flops apart, and the own utilization step
+reports the utilization with and without them.
 
 The stitching log gives::
 
    spare cells: 82 clusters of 11 cells on a 200 um grid, 902 cells of 11902.5 um2, 0.56% of 2139412 um2 of rows
-   scan chains: 1035 1034 1034 1034 1034 1034 1034 1034 flops, 3 lockup latches, 25 clock gates on scan_en
+   scan chains: 1036 1036 1036 1036 1036 1035 1035 1035 flops, 3 lockup latches, 122 clock gates on scan_en
 
-Of the 82 spare flip-flops, 14 joined group 0, 18 group 1, 17 group 2 and 33
-group 3. The finish stage counts 624, 1,932, 1,998 and 3,357 registers on the
-four group trees, exactly the release's counts plus these. No spare cell
-moved between the stitching and the final DEF.
+Of the 82 spare flip-flops, 19 joined group 0, 16 group 1, 13 group 2 and 34
+group 3. The finish stage counts 630, 1,932, 1,996 and 3,365 registers on the
+four group trees, the counts of the build without spares plus these. All 902
+spares have the same place and cell in the stitched and the final DEF.
 
 Results
 -------
@@ -67,80 +46,120 @@ flow's own parasitics, not from the sign-off command.
 =======================================  ===============  ===============
 Figure                                   Without spares   With spares
 =======================================  ===============  ===============
-Setup WNS, slow corner, functional       +0.649 ns        +0.733 ns
-Hold WNS, slow corner, functional        +0.346 ns        +0.284 ns
-Setup WNS, fast corner, functional       +2.824 ns        +2.842 ns
-Hold WNS, fast corner, functional        +0.103 ns        +0.100 ns
-Setup WNS, slow corner, capture, shift   +0.685 ns        +0.232 ns
-Hold WNS, slow corner, capture, shift    +0.373 ns        +0.334 ns
-Group balance, slow corner               0.089 ns         0.058 ns
-Global-route overflow (tracks, edges)    980, 613         1,054, 605
+Setup WNS, slow corner, functional       +0.188 ns        +0.024 ns
+Hold WNS, slow corner, functional        +0.310 ns        +0.331 ns
+Setup WNS, fast corner, functional       +2.776 ns        +2.729 ns
+Hold WNS, fast corner, functional        +0.099 ns        +0.088 ns
+Setup WNS, slow corner, capture, shift   +0.335 ns        +0.269 ns
+Hold WNS, slow corner, capture, shift    +0.310 ns        +0.313 ns
+Group balance, slow corner               0.052 ns         0.049 ns
+Global-route overflow (tracks, edges)    1,845, 972       1,733, 929
 DRC, antennas after finish               0, 0             0, 0
-Cells                                    57,004           59,142
-Cell area (without fill)                 964,415 um2      989,726 um2
-Hold cells                               531              549
-Chains                                   1,023 to 1,024   1,034 to 1,035
-Starting utilization                     56.06%           56.37%
+Cells                                    65,978           66,952
+Cell area (without fill)                 1,048,685 um2    1,055,988 um2
+Hold cells                               594              713
+Chains                                   1,025 to 1,026   1,035 to 1,036
+Starting utilization                     58.02%           58.33%
 =======================================  ===============  ===============
 
-The spares account for 902 of the 2,138 added cells and 11,902 of the
-25,311 um2 added. The rest is repair that the changed placement needed.
+Every setup and hold figure still meets. The functional setup slack fell by
+0.164 ns, which is more than 2% of the period (0.143 ns), and the capture and
+shift setup slack by 0.066 ns.
 
-Capture and shift setup lost 0.45 ns. The worst path runs from a read
-register of F0 (group 0) into ``u_lane0.samples_in[41]`` (group 1), with the
-5 ns between the two groups' test clock edges. Its clock skew improved by
-0.18 ns, but its data path grew from 3.43 to 4.05 ns, with a 1.23 ns slew on
-an ``sg13g2_nand4_1`` that drives a long wire::
+The starting utilization misses the 56% target within half a point with and
+without spares. The gated RTL has 826,105 um2 of cells at the floorplan, so
+the floorplan alone is at 58.02% and the spares add 0.31 points. The count of
+82 clusters and the bar were left as the specification gives them.
 
-   u_frame_store.gen_macro[0].read_value[41]$_DFF_PP0_/CLK (sg13g2_sdfrbpq_2)   2.316
-   _067293_/Y (sg13g2_nand4_1)                                                 5.259
-   u_lane0.samples_in[41]$_DFFE_PP0P_/D (sg13g2_sdfrbpq_1)                     6.362
-   slack (MET)                                                                 0.232
+Where the setup slack went
+--------------------------
 
-In functional mode the same path has the full 7.14 ns. It still meets in
-capture mode, but the loss is more than 2% of the period (0.143 ns), the
-tolerance of the sign-off record, so a sign-off of this layout is expected to
-stop on the record until the figures are recorded again. The functional
-setup slack gained 0.08 ns and the functional hold slack lost 0.06 ns. Only
-one layout of each kind was built, so how much of each change comes from the
-spares themselves and how much from the placement they perturb is not known.
+The functional loss sits on the paths from the application unit's read
+registers in channel A0/A1 to the decoder's row registers below channel
+C0/C1. The worst one, from ``u_app.read_data[57]`` to
+``u_decoder.g_row[5].row.value[1]``, has +1.235 ns without spares and +0.024
+ns with them. The capture clock is the same in both (2.104 and 2.106 ns), and
+the data arrives 1.21 ns later. Its first net runs 581 um from the read
+register down to channel A2/A3, and the layout with spares drives it with an
+``sg13g2_buf_1`` where the other has an ``sg13g2_buf_8``::
+
+   u_app.read_data[57]$_DFFE_PP0P_/Q (sg13g2_sdfrbpq_1)                       2.864
+   rebuffer17246/X (sg13g2_buf_1)          0.198 pF, slew 1.247 ns            3.836
+   u_decoder.g_row[5].row.value[1]$_DFFE_PP0P_/D (sg13g2_sdfrbpq_1)          8.741
+   slack (MET)                                                                0.024
+
+The stage reports show where the two layouts part. After the clock tree both
+have about +0.6 ns. On the global routes the decoder rows miss by 0.467 ns
+with spares and meet by +0.004 ns without. The setup repair on the global
+routes then closed the layout without spares at +0.309 ns, but on the layout
+with spares the router took that repair back whole (the Tools notes, section
+Spare cells in the layout), so the weak drivers stayed until detailed routing,
+which gave +0.030 ns.
+
+The capture loss sits on the paths from the frame store's registers into
+``u_lane0.samples_in`` in channel F1/F2. The worst, from
+``u_frame_store.lane_select[1]`` into ``u_lane0.samples_in[33]``, has +0.269
+ns, and 0.22 ns of its loss comes from the capture clock, which reaches the
+lane registers at 2.058 ns with spares and 2.275 ns without. The group trees
+with spares have fewer levels and a wider spread (group 2 ranges over 0.383 ns
+against 0.176 ns).
+
+Spare clusters do stand next to these paths. On the 30 worst functional paths,
+3 of 173 cells lie within 10 um of a cluster (clusters 33 and 45, in channels
+C0/C1 and A2/A3). On the 30 worst capture paths 18 of 194 do, next to
+clusters 50 and 51 in channel F1/F2 and 36 and 38 in channel F3/F4. But the
+synthesized cells of these paths stand where they stand without spares, with a
+median shift of 0.5 um. None of the 116 functional-path cells moved more than
+10 um. Of the 157 capture-path cells 6 moved 10 to 20 um, and only one of
+these (``_058931_``, 12 um) stands near a cluster (4 um from cluster 38). No
+cluster pushed the paths apart. The loss comes from the sizing that
+the repair left and from the clock trees, which both follow from any change to
+the netlist before the clock tree. For that reason the placement rules were
+not changed. Keeping the clusters out of the macro channels was not tried: 48
+of the 82 clusters are in channels, so the count would fall to about 0.23% of
+the rows, and one layout of each kind could not show that the slack comes back.
 
 Checks
 ------
 
-These were run on the layout with spares, and each passed:
+These were run on the layout with spares:
 
-- ``make check-floorplan`` (137 of 137), ``make check-floorplan-test`` (10 of
-  10), ``make check-flow-test`` (10 of 10), ``make check-stitch-test`` (7 of
-  7) and ``make early-signoff`` (4 passed, the early run's usual PARTIAL).
-- ``make equivalence-flow``, 4,797 of 4,797 points, and ``make
-  equivalence-final``, 4,797 of 4,797 points with 902 spares and 2 antenna
-  diodes let off.
-- ``tests/equivalence/final_break_test.py`` with the command of ``make
-  equivalence-final-test``, 6 of 6 cases as expected: the unchanged netlist
-  passes, and a changed gate, the diodes left unlisted, a spare driving a
-  functional net, a spare driving a net inside a macro bus and a functional
-  gate renamed as a spare all fail.
-- ``make scan-sim`` on the stitched netlist and ``make scan-sim
-  SCAN_NETLIST=build/organza_icr/layout/final.v``, 8,273 flip-flops in 8
-  chains, every check passed. The break case ``spare`` alone was run
-  (``--break spare``) and failed capture against reference and unload.
-- ``signoff/own/run_signoff.py --steps dump_floorplan dump_final utilization
-  group_skew hold_area sram_clock`` with its own ``--work`` and ``--out``,
-  and with ``--spef`` set to the finish stage's slow parasitics: 6 of 6
-  passed. Utilization 56.06% at the floorplan, 56.37% with the spares,
-  62.23% at the final layout and 61.93% without the spares. Group spread
-  58 ps, hold cells 0.62%, SRAM clock lead 0.565 to 0.696 ns.
-- ``make own-test``: the layout test 22 of 22, with a final layout holding
-  17,700 um2 of spares (56.52%) and one holding none both failing.
-- ``flow/handoff_package.py`` on a trial package made of the release's views
-  and sign-off output with this layout's ``spare_cells.txt``: it lists 902
-  spares and enters the file in the manifest, and it fails on a folder
-  without the list and on a list with no spare.
+=====================================================  ========================================================
+Check                                                  Result
+=====================================================  ========================================================
+``make check-floorplan``                               FAIL, 136 of 137: starting utilization 58.02% (2,253,214
+                                                       of 3,883,505 um2), the RTL's area. The scan rows pass,
+                                                       with 8,203 scan flops and 82 spare ones, 8 chains of
+                                                       1,035 or 1,036 and 8,285 of 8,285 flops in them
+``make scan-sim``                                      PASS on the stitched netlist, 8,285 flops, 128 s
+``make scan-sim SCAN_NETLIST=.../final.v``             PASS on the final netlist, 117 s
+``make scan-sim-test``                                 PASS, 5 of 5 broken inputs caught, the spare break among
+                                                       them
+``make equivalence-final``                             PASS, 5,088 compare points, 902 spares let off (82 flops
+                                                       and 820 other cells), 7 antenna diodes, 29 s
+``make equivalence-final-test``                        PASS, 6 of 6 cases as expected
+``signoff/own/run_signoff.py --steps dump_floorplan    5 of 6: utilization FAIL (58.02% without and 58.33% with
+dump_final utilization group_skew hold_area            the spares). The final layout is at 63.94% with and
+sram_clock``                                           63.63% without spares. Group spread 49 ps, hold cells
+                                                       0.69%, SRAM clock lead 0.634 to 0.735 ns
+``make own-test``                                      FAIL: four-state test 5 of 5, layout test 21 of 22 (the
+                                                       good-input utilization case fails on the RTL's area),
+                                                       then make stopped
+``signoff/own/run_signoff_test.py``                    PASS, 42 of 42, run by hand after ``make own-test``
+                                                       stopped
+``make handoff``                                       PASS, 14 files, ``spare_cells.txt`` with 902 spares
+=====================================================  ========================================================
 
-Not run: ``make signoff`` (the sign-off command and the steps that need its
-output), ``make handoff`` (the views of this layout), ``make
-handoff-package-test`` and ``make handoff-check-test`` in full, the other
-break cases of ``make scan-sim-test`` and ``make scan-sim-timed``. The timed
-scan simulation reads the spares through the same code as the untimed one,
-but was not run on this layout.
+The own steps were run with their own ``--work`` and ``--out``, the layout
+program of the make include, and ``--spef`` set to the finish stage's slow
+parasitics.
+
+In the layout test the cases with 17,700 um2 of spares and with no spares
+still fail with the expected messages. Their floorplan is already outside the
+bar, though, so on this RTL they no longer show that the spares alone can
+break it.
+
+Not run: ``make signoff``, and therefore ``make handoff-package-test``, which
+needs the sign-off command's main, shift and peak output of this layout. Also
+not run: ``make scan-sim-timed``, ``make check-floorplan-test``, ``make
+check-flow-test``, ``make check-stitch-test`` and ``make early-signoff``.
