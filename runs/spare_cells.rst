@@ -138,9 +138,9 @@ Check                                                  Result
 ``make equivalence-final``                             PASS, 5,088 compare points, 902 spares let off (82 flops
                                                        and 820 other cells), 7 antenna diodes, 29 s
 ``make equivalence-final-test``                        PASS, 6 of 6 cases as expected
-``signoff/own/run_signoff.py --steps dump_floorplan    5 of 6: utilization FAIL (58.02% without and 58.33% with
-dump_final utilization group_skew hold_area            the spares). The final layout is at 63.94% with and
-sram_clock``                                           63.63% without spares. Group spread 49 ps, hold cells
+``signoff/own/run_signoff.py``, six layout steps       5 of 6: utilization FAIL (58.02% without and 58.33% with
+                                                       the spares). The final layout is at 63.94% with and
+                                                       63.63% without spares. Group spread 49 ps, hold cells
                                                        0.69%, SRAM clock lead 0.634 to 0.735 ns
 ``make own-test``                                      FAIL: four-state test 5 of 5, layout test 21 of 22 (the
                                                        good-input utilization case fails on the RTL's area),
@@ -150,9 +150,10 @@ sram_clock``                                           63.63% without spares. Gr
 ``make handoff``                                       PASS, 14 files, ``spare_cells.txt`` with 902 spares
 =====================================================  ========================================================
 
-The own steps were run with their own ``--work`` and ``--out``, the layout
-program of the make include, and ``--spef`` set to the finish stage's slow
-parasitics.
+The six layout steps were ``--steps dump_floorplan dump_final utilization
+group_skew hold_area sram_clock``, run with their own ``--work`` and ``--out``,
+the layout program of the make include, and ``--spef`` set to the finish
+stage's slow parasitics.
 
 In the layout test the cases with 17,700 um2 of spares and with no spares
 still fail with the expected messages. Their floorplan is already outside the
