@@ -70,6 +70,8 @@ ASSERTIONS = [
     ("decoder_stale_read", "ldpc_decoder.sv", "decoder_write |-> !($past(decoder_read, k)",
      {"u_decoder.decoder_write": "1'b1", "u_decoder.decoder_read": "1'b1",
       "u_decoder.decoder_read_address": "'0", "u_decoder.decoder_write_address": "'0"}),
+    ("decoder_datapath_hold", "ldpc_decoder.sv", "{message_old_next, decoder_write_data_next}",
+     {"u_decoder.running": "1'b1", "u_decoder.datapath_enable": "1'b0", "u_decoder.message_macro_data": "'1"}),
     ("output_start_busy", "output_unit.sv", "assert (!(start && busy))",
      {"u_output.start": "1'b1", "u_output.busy": "1'b1"}),
     ("a_posteriori_turns", "pass_sequencer.sv", "a_posteriori_turns : assert",
@@ -77,16 +79,26 @@ ASSERTIONS = [
 ]
 
 
-def assertion_line(path, text):
-    """Line of the assert keyword of the statement that holds the text"""
+def assertion_lines(path, text):
+    """First and last line of the assert statement that holds the text"""
     lines = Path(path).read_text().splitlines()
     found = [number for number, line in enumerate(lines) if text in line]
     if len(found) != 1:
         raise SystemExit(f"'{text}' found {len(found)} times in {path}, expected once")
-    for number in range(found[0], max(found[0] - 3, -1), -1):
-        if re.search(r"\bassert\b", lines[number]):
-            return number + 1
-    raise SystemExit(f"no assert at or above '{text}' in {path}")
+    start = next((number for number in range(found[0], max(found[0] - 3, -1), -1)
+                  if re.search(r"\bassert\b", lines[number])), None)
+    if start is None:
+        raise SystemExit(f"no assert at or above '{text}' in {path}")
+
+    # The simulator names the line of the else branch when the statement has one
+    end = start
+    while not lines[end].rstrip().endswith(";") and end + 1 < len(lines):
+        end += 1
+    if end + 1 < len(lines) and lines[end + 1].lstrip().startswith("else"):
+        end += 1
+        while not lines[end].rstrip().endswith(";") and end + 1 < len(lines):
+            end += 1
+    return start + 1, end + 1
 
 
 def force_module(path):
@@ -124,9 +136,9 @@ bind organza_icr_tb assertion_force assertion_force ();
 """)
 
 
-def reported(lines, file_name, line_number):
-    pattern = re.compile(rf"\b{re.escape(file_name)}:{line_number}: Assertion failed")
-    return any(pattern.search(line) for line in lines)
+def reported(lines, file_name, first, last):
+    pattern = re.compile(rf"\b{re.escape(file_name)}:(\d+): Assertion failed")
+    return any(first <= int(match.group(1)) <= last for line in lines for match in [pattern.search(line)] if match)
 
 
 def main():
@@ -146,7 +158,7 @@ def main():
     targets = []
     for name, file_name, text, _ in ASSERTIONS:
         source = replacements.get(f"rtl/{file_name}", ROOT / "rtl" / file_name)
-        targets.append((name, file_name, assertion_line(source, text)))
+        targets.append((name, file_name, *assertion_lines(source, text)))
 
     force_path = build_dir / "assertion_force.sv"
     force_module(force_path)
@@ -169,10 +181,11 @@ def main():
 
     # Each assertion must fire on its own bad values. The run may stop early
     # once the bench sees the damage.
-    for name, file_name, line_number in targets:
+    for name, file_name, first, last in targets:
         _, lines = run(program, words + [f"+fire={name}"])
         forced = any(line.startswith(f"fire {name} from") for line in lines)
-        if forced and reported(lines, file_name, line_number):
+        line_number = f"{first}" if first == last else f"{first}-{last}"
+        if forced and reported(lines, file_name, first, last):
             print(f"pass {name}: {file_name}:{line_number} fired", flush=True)
             continue
         failed += 1
