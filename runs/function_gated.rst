@@ -99,7 +99,9 @@ RTL without hold multiplexers, commit 9a0ff91
 The same runs on 9a0ff91, the newest commit of the branch that removes the
 hold multiplexers where a register's load condition equals its gate's
 enable. That commit already has its own rows for the nine lane gates, in the
-workload run, and does not have commit d574ecc.
+workload run, and does not have commit d574ecc. The branch's next commit,
+a05a794, changes only the specification and ``tests/gates/README.rst``, so
+its RTL and tests are those run here. Nothing was rerun on it.
 
 ================================  ==========================  ===============================
 Figure                            Bar                         Measured
