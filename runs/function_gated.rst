@@ -72,8 +72,8 @@ Gaps in the tests
 
 ``tests/gates/cuts.toml`` listed only the 16 gates outside the lanes. The
 specification said that the lane gates' assertions had been shown to fire by
-copies of the RTL made by hand, but no test repeated that. Commit 130af27
-adds a row for each of the nine lane gates, in the runs that the
+copies of the RTL made by hand, but no test repeated that. A first change
+added a row for each of the nine lane gates, in the runs that the
 specification names (``case=reset_sample``, and ``case=passes +pulses`` for
 the current gate). ``make gate-cut-test`` then passed 25 of 25 in 4 min 20 s.
 
@@ -82,12 +82,12 @@ its registers load``. The cut of the datapath gate fires only the row units'
 one (line 623 of ``rtl/ldpc_decoder.sv``). The same cut with that
 assertion removed from the copy passed the workload run with no assertion
 fired, because ``message_old`` and ``decoder_write_data`` see no change of
-their inputs in the first cycle of a run. Commit d574ecc adds the row
+their inputs in the first cycle of a run. Commit 6b5adc8 adds the row
 ``decoder_datapath_hold`` to the assertion fire test. The row forces
 ``running`` high, ``datapath_enable`` low and the message macro's data to all
 ones. The simulator names the ``else`` line of a statement that has one, so
 the test now accepts any line of the statement. ``make assertion-fire-test``
-passed 26 of 26 on d574ecc, and failed that row alone on a copy of
+passed 26 of 26 with it on the gated RTL, and failed that row alone on a copy of
 ``rtl/ldpc_decoder.sv`` whose assertion can never fire::
 
    FAIL decoder_datapath_hold: ldpc_decoder.sv:626-629 did not fire (fired: none)
@@ -99,7 +99,7 @@ RTL without hold multiplexers, commit 9a0ff91
 The same runs on 9a0ff91, the newest commit of the branch that removes the
 hold multiplexers where a register's load condition equals its gate's
 enable. That commit already has its own rows for the nine lane gates, in the
-workload run, and does not have commit d574ecc. The branch's next commit,
+workload run, and does not have commit 6b5adc8. Its rows replace the first change's lane rows. The branch's next commit,
 a05a794, changes only the specification and ``tests/gates/README.rst``, so
 its RTL and tests are those run here. Nothing was rerun on it.
 
@@ -146,3 +146,15 @@ No layout, gate-level sign-off (``gatesim``), equivalence proof or power
 check was run on either commit. ``make mutant-proofs`` was not run, because
 no mutant broke a bar. The four-state run of the final netlist needs a
 layout and was not run.
+
+Merged RTL
+----------
+
+On the merged branch, with the spare cells, the rows of 6b5adc8 meet the RTL
+without hold multiplexers. There the datapath gate's cut fires the new
+assertion that no run is under way with the gate closed, and the row units'
+result-hold assertion is the one that no cut reaches. Commit 2a7cb98 aims the
+fire test's row at it (``decoder_row_result_hold``: row unit 0's ``load`` and
+``last`` forced high and its new minimum forced to 7 while the decoder is
+idle), and ``make assertion-fire-test`` passed 26 of 26 on that commit.
+
