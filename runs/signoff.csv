@@ -4,16 +4,16 @@ organza_icr,bench_busy_to_ns,466745
 organza_icr,bench_frame_cycles,9455
 organza_icr,bench_peak_from_ns,219787
 organza_icr,bench_peak_to_ns,226427
-organza_icr,cell_area_um2,964415
+organza_icr,cell_area_um2,970198
 organza_icr,core_area_um2,3.88351e+06
 organza_icr,die_area_um2,4.05997e+06
-organza_icr,excepted_endpoints,32894
+organza_icr,excepted_endpoints,32922
 organza_icr,exceptions,16
-organza_icr,hold_slack_ns,0.068747
+organza_icr,hold_slack_ns,0.023877
 organza_icr,max_delays_ns,7.14
 organza_icr,period_ns,7.14
-organza_icr,power_mw,85.0701
-organza_icr,setup_slack_ns,0.53752
-organza_icr,synth_cells,45781
-organza_icr,timed_endpoints,76561
-organza_icr,wire_length_um,3.82641e+06
+organza_icr,power_mw,71.6013
+organza_icr,setup_slack_ns,0.214897
+organza_icr,synth_cells,43772
+organza_icr,timed_endpoints,77165
+organza_icr,wire_length_um,3.9117e+06
