@@ -1261,18 +1261,29 @@ is its sign-off power times the toggles of the gated clock (the gate's
 window, so it follows the gate's enable rather than the unit's data toggles.
 The tracing fails on a gate without an output net, a gate or buffer that
 drives nothing, a subtree that reaches no clock pin and any netlist statement
-it cannot parse. The 26.79 mW left outside the units and subtrees (the ungated
+it cannot parse. The 19.04 mW left outside the units and subtrees (the ungated
 clock trunk, the group multiplexers and top-level cells) is taken as constant.
-The subtrees of release 1.0.1 hold the following power:
+On the release 1.1 layout the 122 gates' subtrees hold 6.71 mW (0.98 mW under
+the 25 gates of release 1.0.1):
 
-===========  =====  =====  ====================  ===================
-Unit         Gates  Cells  From outside          From unit toggles
-===========  =====  =====  ====================  ===================
-Decoder      1      323    0.803 mW              0.003 mW
-Frame store  6      89     0.113 mW              0.021 mW
-Input        16     106    0.016 mW              0.016 mW
-Output       2      39     0.002 mW              0.004 mW
-===========  =====  =====  ====================  ===================
+==================  =====  =====  ============  =================
+Unit                Gates  Cells  From outside  From unit toggles
+==================  =====  =====  ============  =================
+Lane 0              39     465    2.574 mW      0.097 mW
+Lane 1              40     447    2.394 mW      0.098 mW
+Decoder             2      394    1.064 mW      0.007 mW
+Input               23     198    0.067 mW      0.038 mW
+Frame store         6      93     0.105 mW      0.021 mW
+Output              4      63     0.002 mW      0.008 mW
+A-posteriori store  6      56     0.179 mW      0.024 mW
+Gain estimator      1      41     0.009 mW      0.002 mW
+Extrinsic store     1      15     0.018 mW      0.004 mW
+==================  =====  =====  ============  =================
+
+The clock-pin power of a gated register stays in its unit and follows the
+unit's data toggles, not its gated clock. With about 94% of the flip-flops
+behind a gate, the phases in which the gates are open are therefore read
+somewhat low and those in which they are closed somewhat high.
 
 Like units form one cluster:
 
@@ -1293,24 +1304,26 @@ idle. For each phase and cluster, the cycle-module units are scaled by the
 cluster's module count, sorted by their zero-delay power, cut into 30 equal
 strata and sampled one per stratum. The bound is 2.576 standard errors (99%
 confidence), with the variance taken from neighbouring strata in pairs. The
-model's mean over the bench's busy window is 85.07 mW, equal to the main
-sign-off run's 85.07 mW within 0.01%, and the script fails if the two differ
+model's mean over the bench's busy window is 71.60 mW, equal to the main
+sign-off run's 71.60 mW within 0.01%, and the script fails if the two differ
 by more than 2%. The figures in this section come from ``make power-sampling``
-on the frozen RTL, with the sign-off report and final netlist of ``make
-signoff`` at release 1.0.1 (commit 59370d9), which keeps the layout of
-release 1.0.
+at commit 6207bbc on the layout of the release 1.1 candidate (03d2af0), with
+the final netlist and the main sign-off report (SIGNOFF PASS) of that layout
+(the power sampling record). The last column gives the full log of release
+1.0.1 (commit 59370d9), before clock gating.
 
-====================  ======  ==========  =========  ======  =============
-Phase                 Cycles  Full log    Sampled    Bound   Units drawn
-====================  ======  ==========  =========  ======  =============
-Interferer detection  21,633  84.57 mW    85.40 mW   4.60    330
-Desired detection     22,210  90.38 mW    90.52 mW   1.70    330
-Decoding              12,720  76.90 mW    77.39 mW   0.94    330
-Output                36      52.05 mW    51.55 mW   0.40    330
-Idle                  107     67.70 mW    67.47 mW   0.83    330
-====================  ======  ==========  =========  ======  =============
+====================  ======  ==========  =========  ======  =====  =============
+Phase                 Cycles  Full log    Sampled    Bound   Units  Release 1.0.1
+                                                             drawn  full log
+====================  ======  ==========  =========  ======  =====  =============
+Interferer detection  21,633  69.52 mW    69.63 mW   1.57    330    84.57 mW
+Desired detection     22,210  77.20 mW    77.41 mW   1.62    330    90.38 mW
+Decoding              12,720  65.82 mW    66.32 mW   0.90    330    76.90 mW
+Output                36      23.68 mW    23.21 mW   0.13    330    52.05 mW
+Idle                  107     32.16 mW    31.84 mW   0.79    330    67.70 mW
+====================  ======  ==========  =========  ======  =====  =============
 
-The output estimate lies 0.50 mW from the full log, outside its bound, because
+The output estimate lies 0.47 mW from the full log, outside its bound, because
 its 36 cycles give strata of fewer than two units in the small clusters. In
 the sustained workload the core never waits, so output and idle cycles are
 few. Its idle cycles lie at the ends of frames, not in a wait, and the model
@@ -1319,15 +1332,18 @@ not give the block's idle power (see Clock gating and power). For
 comparison, simple random sampling of whole cycles would need 83 cycles for
 the desired detection at 5% error and 99% confidence.
 
-The desired detection is the highest phase. Both lanes detect in it, as in the
-interferer detection, but with the interferer cancelled and both gains
-applied. Its stretches of passes 2 to 4 lie at 89.8 to 93.3 mW, and the bench
-marks the desired detection of pass 2 of frame 2 with ``FIGURE peak_from_ns``
-and ``peak_to_ns`` (934 cycles, 92.57 mW in the model). The configuration
-variant ``signoff/organza_icr_peak.toml`` signs off power and drop over that
-window. In the release run it gave 92.34 mW and a drop of 0.580% on VSS
-(0.450% on VDD), against 1.6%, and ``make signoff`` runs it as the own step
-``signoff_peak``. The power sampling record gives the same method's figures
+The desired detection is the highest phase, with and without clock gating.
+Both lanes detect in it, as in the interferer detection, but with the
+interferer cancelled and both gains applied. Its stretches of passes 2 to 4
+lie at 78.1 to 80.4 mW, and the bench marks the desired detection of pass 2 of
+frame 2 with ``FIGURE peak_from_ns`` and ``peak_to_ns`` (930 cycles, 80.03 mW
+in the model). The configuration variant ``signoff/organza_icr_peak.toml``
+signs off power and drop over that window. On the release 1.1 layout it gave
+81.98 mW and a drop of 0.471% on VSS (0.399% on VDD), against 1.6% (92.34 mW,
+0.580% and 0.450% in the release 1.0 run), and ``make signoff`` runs it as
+the own step ``signoff_peak``. The window is the hottest in its phase, not in
+the run: the same pass of frames 1 and 3 lies 0.6 mW higher in the model, and
+a sliding mean over 930 cycles finds 82.18 mW, 2.7% above the window. The power sampling record gives the same method's figures
 on the closure run's earlier workload.
 
 The shift variant's window spans the last 1,500 shifts of random data, once

@@ -198,3 +198,132 @@ Open points:
   and the log counts it as a sink (release 1.0.1 has none).
 - The input FIFO's gates run on the sample clock, whose pulses straddle core
   cycles, so their toggles are counted per edge rather than per open cycle.
+
+Release 1.1 layout
+------------------
+
+This run repeats the sampling on the clock-gated layout of release 1.1, with
+every gate's clock subtree counted with its unit. The worktree was at
+6207bbc, which is the release 1.1 candidate 6b5adc8 with the glitch runs'
+simulator threads pinned. The layout build of 03d2af0 and its main sign-off
+folder (SIGNOFF PASS, 71.60 mW) were copied into the build folder. A fresh
+synthesis gave a netlist byte for byte equal to the copied one, and each of
+the eleven layout stamps, recomputed from the recipe's hash command, equals
+the stored one. ``make -n final`` therefore lists no synthesis. It still
+lists the layout stages, because their stamps are remade on every call and
+cannot be compared without running. The commands were::
+
+   make power-sampling
+   make power-sampling-test
+   signoff run signoff/organza_icr_peak.toml -j 4 --only power,ir --out build/signoff/organza_icr_peak
+
+``make power-sampling`` took 29 s, including the bench build and the tracing.
+The bench printed the same windows as on release 1.0.1 (busy 61,863 to
+466,745 ns, peak 219,787 to 226,427 ns, 9,455 frame cycles) and BENCH PASS::
+
+   clock subtrees: u_lane0.lane_gate.gate: 240 buffers and inverters, 1183 clock pins
+   clock subtrees: 122 gates, 1772 cells in build/power_sampling/clock_subtrees.tsv
+   power sampling: 37 units hold 45.85 mW and the clock subtrees of 122 gates 6.713 mW, 19.04 mW lie outside them (ungated clock tree and top-level cells)
+   power sampling: model mean 71.60 mW over the busy window 61863 to 466745 ns (56706 cycles), sign-off 71.60 mW, -0.00%
+   phase        cycles  full mW  sampled  bound  drawn  k_ideal
+   interferer    21633    69.52    69.63   1.57    330     61.5
+   desired       22210    77.20    77.41   1.62    330    102.9
+   decoding      12720    65.82    66.32   0.90    330     22.0
+   output           36    23.68    23.21   0.13    330      0.3
+   power sampling: note, output sampled outside its bound
+   idle            107    32.16    31.84   0.79    330    101.6
+   power sampling: highest phase desired, 77.20 mW over 24 stretches
+
+The subtrees now hold 6.71 mW, against 0.98 mW on release 1.0.1, and the
+lanes' 79 gates carry 5.16 mW of it:
+
+==================  =====  =====  ============  =================
+Unit                Gates  Cells  From outside  From unit toggles
+==================  =====  =====  ============  =================
+Lane 0              39     465    2.574 mW      0.097 mW
+Lane 1              40     447    2.394 mW      0.098 mW
+Decoder             2      394    1.064 mW      0.007 mW
+Input               23     198    0.067 mW      0.038 mW
+Frame store         6      93     0.105 mW      0.021 mW
+Output              4      63     0.002 mW      0.008 mW
+A-posteriori store  6      56     0.179 mW      0.024 mW
+Gain estimator      1      41     0.009 mW      0.002 mW
+Extrinsic store     1      15     0.018 mW      0.004 mW
+==================  =====  =====  ============  =================
+
+Each phase in the full log, before and after gating:
+
+====================  ======  =============  =============  ======
+Phase                 Cycles  Release 1.0.1  Release 1.1    Change
+====================  ======  =============  =============  ======
+Interferer detection  21,633  84.57 mW       69.52 mW       -17.8%
+Desired detection     22,210  90.38 mW       77.20 mW       -14.6%
+Decoding              12,720  76.90 mW       65.82 mW       -14.4%
+Output                36      52.05 mW       23.68 mW       -54.5%
+Idle                  107     67.70 mW       32.16 mW       -52.5%
+====================  ======  =============  =============  ======
+
+The output estimate lies 0.47 mW from the full log, outside its bound of
+0.13 mW, for the same reason as before (36 cycles give strata of fewer than
+two units in the small clusters). The idle row holds the 107 idle cycles at
+the ends of frames in the sustained workload. It is not the block's idle
+power, which the idle variant gives.
+
+The desired detection is still the highest phase, now 7.68 mW above the
+interferer detection (5.81 mW on release 1.0.1). Its stretches of passes 2
+to 4 lie at 78.1 to 80.4 mW and those of pass 1 at 69.4 to 71.9 mW. The
+bench's window, the desired detection of pass 2 of frame 2, gives 80.03 mW in
+the model over its 930 cycles, and the lanes draw 44.06 mW of it against
+31.46 mW over the busy window. The peak variant therefore still marks the
+highest phase, and neither its window nor the bench's FIGUREs need to change.
+Its sign-off on this layout passed both checks (SIGNOFF PARTIAL, as ``--only``
+gives) in 4 min 44 s:
+
+==========================  ============  ============
+Figure                      Release 1.0   Release 1.1
+==========================  ============  ============
+Power                       92.34 mW      81.98 mW
+Clock network               \-            11.59 mW
+Registers                   \-            29.28 mW
+Combinational logic         \-            16.78 mW
+Macros                      \-            24.33 mW
+Drop, VSS                   0.580%        0.471%
+Drop, VDD                   0.450%        0.399%
+==========================  ============  ============
+
+The release 1.0 column is the release run's peak variant, whose split this
+record does not hold. Both drops of release 1.1 lie at
+``clkbuf_6_1_0__01073_`` (VSS) and ``u_lane1.regen.weighted[9]$_DFFE_PP0P_``
+(VDD), against the bar of 1.6%.
+
+The window is the hottest in its phase but not the hottest in the run. Frame
+3's pass 2 (287,053 ns, 80.40 mW) and frame 1's (152,493 ns, 80.39 mW) lie
+0.6 mW above the bench's frame 2 stretch (79.80 mW over its 934 cycles). A
+one-off sliding mean of 930 cycles over the model's per-cycle power, run from
+the same log with the script's own functions and not part of ``make
+power-sampling``, put the hottest 930 cycles at 287,481 ns with 82.18 mW,
+2.7% above the bench's window. Release 1.0.1 showed the same spread (89.8 to
+93.3 mW over the stretches of passes 2 to 4).
+
+``make power-sampling-test`` passed 18 of 18 cases on this layout. The
+gated clock's and the tracing cases now fall on the application store's
+first gate::
+
+   power sampling test: ok   a gated clock's column removed: exit 1, power sampling: FAILED, build/power_sampling/test/missing_clock.tsv has no column for u_app.g_held[0].held_gate.gate.GCLK
+   power sampling test: ok   a subtree reaching no clock pin: exit 1, clock subtrees: FAILED, the subtree of u_input.gen_slot[2].fill_slot_gate.gate reaches no clock pin
+   power sampling test: 18 of 18 cases as expected
+
+Open points of this run:
+
+- The clock-pin power of the gated registers stays in their units, scaled by
+  the units' data toggles, not by their gated clocks. About 94% of the
+  flip-flops now sit behind a gate, so this error no longer touches a few
+  units only. It lowers the phases in which the gates are open and raises
+  those in which they are closed. A register that toggles on most of its
+  gated edges is affected least.
+- The 19.04 mW outside the units and subtrees (the ungated trunk, the group
+  multiplexers and top-level cells) is held constant in every cycle.
+- The hottest 930 cycles lie 2.7% above the bench's window by the model. The
+  model carries the error above, so this gap is not known to hold for the
+  sign-off's power.
+- The peak variant's supply taps are still a copy of the main configuration's.
