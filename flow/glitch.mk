@@ -18,13 +18,20 @@ GLITCH_TYP_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 # stretch half a frame (4,712 cycles) before each
 GLITCH_STRETCHES ?= 118856.01-125496.21,152499.69-159139.89,186143.37-192783.57,219787.05-226427.25,253430.73-260070.93,287074.41-293714.61
 GLITCH_KINDS ?= ordinary,peak,ordinary,peak,ordinary,peak
+
+# With typical delays the input takes its first packet one sample edge later,
+# and the core's whole workload lags the zero-delay run by 3 core cycles. The
+# timed run moves its stretches by as much, so that both runs count the same
+# cycles, and the ratio holds the bench's figures to that lag.
+GLITCH_TIMED_LAG_CYCLES ?= 3
 GLITCH_SIM := $(PYTHON) flow/glitch/run_glitch_sim.py --netlist $(FINAL_NETLIST) --bench tb/organza_icr_tb.sv \
   --top flow/glitch/glitch_top.sv --counter $(GLITCH_DIR)/net_toggles --stretches $(GLITCH_STRETCHES) \
   --run "$(GLITCH_RUN)"
 GLITCH_SIM_INPUTS := $(GLITCH_DIR)/net_toggles $(FINAL_NETLIST) tb/organza_icr_tb.sv flow/glitch/glitch_top.sv \
   flow/glitch/run_glitch_sim.py tools/glitch.mk
 GLITCH_RATIO := $(PYTHON) flow/glitch/glitch_ratio.py --spef $(GLITCH_SPEF) --liberty $(GLITCH_TYP_LIBERTY) \
-  --units flow/power/units.txt --kinds $(GLITCH_KINDS) --stretches $(GLITCH_STRETCHES)
+  --units flow/power/units.txt --kinds $(GLITCH_KINDS) --stretches $(GLITCH_STRETCHES) \
+  --timed-lag-cycles $(GLITCH_TIMED_LAG_CYCLES)
 
 .PHONY: glitch-ratio glitch-ratio-test
 
@@ -43,7 +50,7 @@ $(GLITCH_SDF): $(LAYOUT_DIR)/9_final.odb $(GLITCH_SPEF) flow/glitch/typ_sdf.tcl 
 
 # The same stretches of the workload with and without delays
 $(GLITCH_DIR)/timed/nets.tsv: $(GLITCH_SIM_INPUTS) $(GLITCH_SDF)
-	$(GLITCH_SIM) --sdf $(GLITCH_SDF) --work $(GLITCH_DIR)/timed
+	$(GLITCH_SIM) --sdf $(GLITCH_SDF) --lag-cycles $(GLITCH_TIMED_LAG_CYCLES) --work $(GLITCH_DIR)/timed
 $(GLITCH_DIR)/zero/nets.tsv: $(GLITCH_SIM_INPUTS)
 	$(GLITCH_SIM) --work $(GLITCH_DIR)/zero
 

@@ -15,6 +15,8 @@ T_QUANTILES = {1: 63.657, 2: 9.925, 3: 5.841, 4: 4.604, 5: 4.032, 6: 3.707, 7: 3
                10: 3.169, 12: 3.055, 15: 2.947, 20: 2.845, 30: 2.750, 40: 2.704, 60: 2.660, 120: 2.617}
 CONFIDENCE_Z = 2.576
 DROP_LIMIT_PCT = 1.6
+# Slack of the bench's times against the timed run's lag, well under one core cycle
+LAG_TOLERANCE_NS = 2.5
 CLUSTERS = ("lanes", "rows", "others")
 
 
@@ -289,6 +291,8 @@ def main():
     parser.add_argument("--zero", required=True, help="toggle logs of the zero-delay run")
     parser.add_argument("--report", required=True, help="sign-off report with the power and drop")
     parser.add_argument("--stretches", required=True, help="FROM_NS-TO_NS, comma separated")
+    parser.add_argument("--timed-lag-cycles", type=int, default=0,
+                        help="core cycles by which the timed run lags the zero-delay run and its stretches")
     parser.add_argument("--period-ns", type=float, default=7.14)
     parser.add_argument("--first-edge-ns", type=float, default=3.57, help="first rising core clock edge")
     parser.add_argument("--peak-report", help="sign-off report of the peak variant, for the peak ratio")
@@ -311,9 +315,11 @@ def main():
         print(f"glitch ratio: {len(nets)} nets, {wire:.1f} pF of wire and {pins:.1f} pF of pins, "
               f"{sum(1 for unit in net_unit.values() if unit == 'top')} nets outside the units")
 
+        lag_ns = args.timed_lag_cycles * args.period_ns
+        logged = {"timed": [(start + lag_ns, end + lag_ns) for start, end in stretches], "zero": stretches}
         logs = {}
         for label, folder in (("timed", Path(args.timed)), ("zero", Path(args.zero))):
-            cycles = read_cycles(folder / "cycles.tsv", stretches, args.period_ns, args.first_edge_ns)
+            cycles = read_cycles(folder / "cycles.tsv", logged[label], args.period_ns, args.first_edge_ns)
             rows = read_nets(folder / "nets.tsv", len(stretches))
             missing = [net for net in nets if net not in rows]
             if missing:
@@ -323,8 +329,22 @@ def main():
             print(f"glitch ratio: {label} log, {len(rows)} nets, {cycles} cycles in {len(stretches)} stretches")
         figures = {label: read_figures(Path(folder)) for label, folder in (("timed", args.timed),
                                                                             ("zero", args.zero))}
-        if figures["timed"] != figures["zero"]:
-            raise RatioError(f"the two runs give different bench figures: {figures['timed']} and {figures['zero']}")
+        if lag_ns:
+            # The input side lags by whole sample periods and the core by whole core cycles, and the bench
+            # prints whole nanoseconds, so the times may differ from the lag by a little over a nanosecond
+            moved = {name: value - lag_ns if name.endswith("_ns") else value
+                     for name, value in figures["timed"].items()}
+            matched = moved.keys() == figures["zero"].keys() and all(
+                abs(value - figures["zero"][name]) <= (LAG_TOLERANCE_NS if name.endswith("_ns") else 0.0)
+                for name, value in moved.items())
+        else:
+            matched = figures["timed"] == figures["zero"]
+        if not matched:
+            raise RatioError(f"the two runs give different bench figures with a lag of {args.timed_lag_cycles} "
+                             f"core cycles: {figures['timed']} and {figures['zero']}")
+        if lag_ns:
+            print(f"glitch ratio: the timed run lags by {args.timed_lag_cycles} core cycles ({lag_ns:.2f} ns), "
+                  f"its stretches with it")
         peak_from = figures["zero"]["peak_from_ns"]
         if not any(kind == "peak" and abs(start - peak_from) <= args.period_ns
                    for kind, (start, _end) in zip(kinds, stretches)):

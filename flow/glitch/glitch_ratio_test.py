@@ -72,6 +72,19 @@ def main():
     (broken / "cycles.tsv").write_text("".join(lines[:victim] + lines[victim + 1:]))
     expect("a cycle removed", f"{args.ratio} --timed {timed} --zero {broken}", False, "follows cycle")
 
+    # The timed run's lag one core cycle short, and its bench figures one core cycle off the lag
+    lag = re.search(r"--timed-lag-cycles (\d+)", args.ratio)
+    short = int(lag.group(1)) - 1 if lag else -1
+    expect("a lag one core cycle short", f"{args.ratio} --timed-lag-cycles {short} --timed {timed} --zero {zero}",
+           False, "stretch 0 starts with cycle")
+    broken = copy_logs(timed, work / "figure_off")
+    text = (broken / "figures.txt").read_text()
+    text = re.sub(r"(FIGURE peak_from_ns )(\d+)", lambda found: f"{found[1]}{int(found[2]) + 7}", text)
+    (broken / "figures.txt").write_text(text)
+    print("glitch ratio test: peak_from_ns of the timed run moved 7 ns later", flush=True)
+    expect("a bench figure one core cycle off", f"{args.ratio} --timed {broken} --zero {zero}", False,
+           "different bench figures")
+
     # A delay file without some of its cells, run in full
     text = Path(args.sdf).read_text()
     starts = [match.start() for match in re.finditer(r"\n \(CELL\n", text)]

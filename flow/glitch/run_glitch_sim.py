@@ -61,6 +61,8 @@ def main():
     parser.add_argument("--counter", required=True, help="toggle counter program")
     parser.add_argument("--stretches", required=True, help="FROM_NS-TO_NS, comma separated")
     parser.add_argument("--run", required=True, help="plusargs of the workload run")
+    parser.add_argument("--lag-cycles", type=int, default=0,
+                        help="core cycles by which this run's workload lags the stretches")
     parser.add_argument("--period-ps", type=int, default=7140)
     parser.add_argument("--first-edge-ps", type=int, default=3570)
     parser.add_argument("--sdf", help="routed delays; without it the run has no delays")
@@ -84,6 +86,10 @@ def main():
 
     try:
         stretches = stretch_list(args.stretches, args.period_ps, args.first_edge_ps)
+        lag_ps = args.lag_cycles * args.period_ps
+        stretches = [(start + lag_ps, end + lag_ps) for start, end in stretches]
+        if args.lag_cycles:
+            print(f"glitch: stretches moved {args.lag_cycles} core cycles later", flush=True)
         netlist_text = Path(args.netlist).read_text()
         masters = sorted(set(re.findall(r"^\s*(RM_IHPSG13_\w+)\s", netlist_text, flags=re.M)))
         macros = len(re.findall(r"^\s*RM_IHPSG13_\w+\s", netlist_text, flags=re.M))
