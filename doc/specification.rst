@@ -1341,10 +1341,11 @@ in the model). The configuration variant ``signoff/organza_icr_peak.toml``
 signs off power and drop over that window. On the release 1.1 layout it gave
 81.98 mW and a drop of 0.471% on VSS (0.399% on VDD), against 1.6% (92.34 mW,
 0.580% and 0.450% in the release 1.0 run), and ``make signoff`` runs it as
-the own step ``signoff_peak``. The window is the hottest in its phase, not in
-the run: the same pass of frames 1 and 3 lies 0.6 mW higher in the model, and
-a sliding mean over 930 cycles finds 82.18 mW, 2.7% above the window. The power sampling record gives the same method's figures
-on the closure run's earlier workload.
+the own step ``signoff_peak``. The window lies in the highest phase but is
+not its hottest stretch: the same pass of frames 1 and 3 lies 0.6 mW higher in
+the model, and a sliding mean over 930 cycles finds 82.18 mW, 2.7% above the
+window. The power sampling record also gives the same method's figures on the
+closure run's earlier workload and on release 1.0.1.
 
 The shift variant's window spans the last 1,500 shifts of random data, once
 the chains are full, which is one phase of uniform activity. Its per-cycle activity was not logged,
@@ -1358,13 +1359,37 @@ layout at the typical corner from the power check's own parasitics, runs the
 sustained workload on the final netlist with those delays and without, and
 counts each net's toggles over the same six stretches of 930 core cycles (the
 desired detection of pass 2 in frames 1 to 3, and half a frame before each).
+On the gated layout the timed run takes its first input packet one sample
+period later, so its workload lags by 3 core cycles. Its stretches are moved
+by as much (``GLITCH_TIMED_LAG_CYCLES``), and the script fails unless the
+bench's times of the two runs differ by that lag within 2.5 ns.
+
 Toggles are weighted by wire and load pin capacitance, each unit in each
 stretch is one sample, and the bound is 99%. Both runs ended with BENCH PASS.
-Timed switched capacitance is 1.1911 times the zero-delay one in total (bound
-0.0039), 1.2465 in the lanes, 1.0335 in the row units and 1.0189 in the other
-units. Applied to the whole dynamic power of the release run's sign-off, this
-gives 101.66 mW at the bound for the sustained workload (85.07 mW without
-glitches) with a drop of 0.647% on VSS, and 110.64 mW for the peak window
-(92.34 mW) with 0.695%, both below 1.6% (the glitch ratio record). Clock,
+The figures below come from ``make glitch-ratio`` at commit 74bf129 on the
+release 1.1 layout (03d2af0) and its sign-off reports, main and peak variant
+(the glitch ratio record, which also holds the release 1.0 run).
+
+========================  ===========  ===========
+Figure                    Release 1.0  Release 1.1
+========================  ===========  ===========
+Ratio, total (bound)      1.1911       1.2292
+                          (0.0039)     (0.0072)
+Ratio, lanes              1.2465       1.2919
+Ratio, row units          1.0335       1.0314
+Ratio, other units        1.0189       1.0354
+Main, sign-off power      85.07 mW     71.60 mW
+Main, at the bound        101.66 mW    88.52 mW
+Main, drop on VSS         0.647%       0.460%
+Peak, sign-off power      92.34 mW     81.98 mW
+Peak, at the bound        110.64 mW    101.43 mW
+Peak, drop on VSS         0.695%       0.582%
+========================  ===========  ===========
+
+The ratio is applied to the whole dynamic power of each report, with the bound
+added, and the drop is scaled with it. Every drop stays below 1.6%. Clock,
 register and macro power hardly glitch, so these figures are high. On the
-switching power alone the ratio gives 89.49 and 97.19 mW.
+switching power alone the ratio gives 76.15 mW (main) and 86.95 mW (peak) on
+release 1.1. Note that the main figure with glitches (88.01 mW, 88.52 mW at
+the bound) lies above the functional power target of 76.5 mW, which the
+sign-off's 71.60 mW meets.

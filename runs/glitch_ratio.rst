@@ -140,3 +140,119 @@ What was not done
   survive depends on it.
 - The glitch measurement is not a step of ``make signoff``: the timed run
   takes about half an hour.
+
+Release 1.1 layout
+------------------
+
+The measurement was repeated on the clock-gated layout of the release 1.1
+candidate, from a copy of its layout build (03d2af0) and its main sign-off
+folder (SIGNOFF PASS, 71.60 mW). The peak variant's report comes from
+``signoff run signoff/organza_icr_peak.toml -j 4 --only power,ir --out
+build/signoff/organza_icr_peak`` on the same layout (81.98 mW, see the power
+sampling record). Both simulator runs had 4 threads. The commands were run on
+the tree of commit 74bf129::
+
+   make glitch-ratio
+   make glitch-ratio-test
+
+Lag of the timed run
+~~~~~~~~~~~~~~~~~~~~
+
+The first ``make glitch-ratio`` on this layout, with the stretches of release
+1.0, ran both workloads to BENCH PASS (timed run 1,679 s) and then failed::
+
+   glitch ratio: FAILED, the two runs give different bench figures: {'frame_cycles': 9455.0, 'busy_from_ns': 61883.0, 'busy_to_ns': 466767.0, 'peak_from_ns': 219808.0, 'peak_to_ns': 226449.0} and {'frame_cycles': 9455.0, 'busy_from_ns': 61863.0, 'busy_to_ns': 466745.0, 'peak_from_ns': 219787.0, 'peak_to_ns': 226427.0}
+
+With typical delays the input takes the configuration packet at 443.3 ns
+instead of 423.3 ns, one sample period (20 ns) later, and every later packet
+and status word follows by as much. The core's workload thus lags by 3 core
+cycles (21.42 ns), and stretches at the zero-delay run's times would compare
+different cycles. On release 1.0 both runs printed the same figures.
+
+The timed run now moves its stretches by ``GLITCH_TIMED_LAG_CYCLES`` core
+cycles (3 by default), and the ratio reads its log at the moved times. The
+ratio still fails unless the frame cycles are equal and each of the timed
+run's times, less the lag, lies within 2.5 ns of the zero-delay run's. The
+input side lags by whole sample periods and the bench prints whole
+nanoseconds, so the times differ from the lag by up to 1.42 ns. The rerun
+printed::
+
+   glitch: stretches moved 3 core cycles later
+   glitch: annotation: 52869 of 52869 cells, 211189 of 211189 paths, 144143 of 144187 wires, 52852 of 52868 instances in full, 16 in part
+   glitch: timing checks: 595 violations in the run, 24 inside the stretches, 0 of them on instances other than the allowed ones
+   glitch: timed run PASS, 6 stretches, 1602 s
+   glitch: zero-delay run PASS, 6 stretches, 79 s
+   glitch ratio: the timed run lags by 3 core cycles (21.42 ns), its stretches with it
+
+The timed run took 1,602 s, the whole make call 28 minutes. The toggle counter found 4,928 changes to an
+unknown value inside the stretches in the timed run and 3,839 in the other.
+
+Results
+~~~~~~~
+
+The weights come from the typical SPEF of the release 1.1 sign-off (629.1 and
+498.8 pF over 56,531 nets, 90 nets outside the units)::
+
+   cluster    stretches  samples     timed pF      zero pF   ratio   bound
+   lanes      ordinary         6     587216.3     453513.3  1.2948  0.0125
+   rows       ordinary        48      18896.2      18316.3  1.0317  0.0065
+   others     ordinary        60     130896.4     126554.0  1.0343  0.0389
+   total      ordinary       114     737008.8     598383.7  1.2317  0.0102
+   lanes      peak             6     594754.2     461382.5  1.2891  0.0112
+   rows       peak            48      18790.9      18224.4  1.0311  0.0087
+   others     peak            60     136859.3     132056.9  1.0364  0.0416
+   total      peak           114     750404.4     611663.8  1.2268  0.0104
+   lanes      both            12    1181970.5     914895.8  1.2919  0.0069
+   rows       both            96      37687.0      36540.7  1.0314  0.0053
+   others     both           120     267755.7     258611.0  1.0354  0.0279
+   total      both           228    1487413.2    1210047.4  1.2292  0.0072
+
+The zero-delay figure comes to 217 pF a cycle, or 21.9 mW of switching power,
+against 19.83 mW in the sign-off report. The lanes carry 76% of the
+zero-delay switched capacitance, as before. Their ratio rose from 1.2465 to
+1.2919 and that of the other units from 1.0189 to 1.0354, so the whole ratio
+rose from 1.1911 to 1.2292. This run does not show which nets carry the
+added glitches:
+
+==============================  ===========  ===========  ===========  ===========
+Figure                          Main, 1.0    Main, 1.1    Peak, 1.0    Peak, 1.1
+==============================  ===========  ===========  ===========  ===========
+Ratio applied                   1.1911       1.2292       1.1923       1.2268
+Bound                           0.0039       0.0072       0.0058       0.0104
+Sign-off power                  85.07 mW     71.60 mW     92.34 mW     81.98 mW
+With glitches                   101.33 mW    88.01 mW     110.10 mW    100.57 mW
+At the bound                    101.66 mW    88.52 mW     110.64 mW    101.43 mW
+Switching power alone scaled    89.49 mW     76.15 mW     97.19 mW     86.95 mW
+Drop, VSS, sign-off             0.542%       0.372%       0.580%       0.471%
+Drop, VSS, at the bound         0.647%       0.460%       0.695%       0.582%
+Drop, VDD, sign-off             0.413%       0.325%       0.450%       0.399%
+Drop, VDD, at the bound         0.494%       0.402%       0.539%       0.493%
+==============================  ===========  ===========  ===========  ===========
+
+The release 1.0 columns are those of the first run above. Every drop stays
+below 1.6%. The functional power with glitches (88.01 mW, 88.52 mW at the
+bound) lies above the release 1.1 target of at most 76.5 mW, which the
+sign-off's figure of 71.60 mW meets. Scaled on the switching power alone it
+gives 76.15 mW, just below the target.
+
+Checks
+~~~~~~
+
+``make glitch-ratio-test`` passed 6 of 6 cases. Besides the earlier four, the
+ratio fails with the lag one core cycle short and with the timed run's
+``peak_from_ns`` moved 7 ns::
+
+   glitch ratio test: ok   a lag one core cycle short: exit 1, glitch ratio: FAILED, build/glitch/timed/cycles.tsv: stretch 0 starts with cycle 16649 at 118877.0 ns, not cycle 16648 at 118870.29 ns
+   glitch ratio test: ok   a bench figure one core cycle off: exit 1, glitch ratio: FAILED, the two runs give different bench figures with a lag of 3 core cycles: ...
+   glitch ratio test: 6 of 6 passed
+
+Open points of this run:
+
+- The lag is set by hand from the first run's figures. A layout whose timed
+  run lags by another amount fails the ratio until the variable is changed.
+- The input unit's sample-clock logic lags by 20 ns, not 21.42 ns, so at each
+  stretch edge a sample edge can fall on the other side in one run. That is
+  at most one sample-clock edge per stretch edge in the input unit.
+- The points left open by the first run (the ratio applied to the whole
+  dynamic power, the heuristic assignment of unnamed cells, the bound's
+  independence assumption, the typical corner alone) apply unchanged.

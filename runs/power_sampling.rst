@@ -296,7 +296,7 @@ record does not hold. Both drops of release 1.1 lie at
 ``clkbuf_6_1_0__01073_`` (VSS) and ``u_lane1.regen.weighted[9]$_DFFE_PP0P_``
 (VDD), against the bar of 1.6%.
 
-The window is the hottest in its phase but not the hottest in the run. Frame
+The window lies in the highest phase but is not its hottest stretch. Frame
 3's pass 2 (287,053 ns, 80.40 mW) and frame 1's (152,493 ns, 80.39 mW) lie
 0.6 mW above the bench's frame 2 stretch (79.80 mW over its 934 cycles). A
 one-off sliding mean of 930 cycles over the model's per-cycle power, run from
@@ -305,7 +305,8 @@ power-sampling``, put the hottest 930 cycles at 287,481 ns with 82.18 mW,
 2.7% above the bench's window. Release 1.0.1 showed the same spread (89.8 to
 93.3 mW over the stretches of passes 2 to 4).
 
-``make power-sampling-test`` passed 18 of 18 cases on this layout. The
+``make power-sampling-test`` passed 18 of 18 cases on this layout, at
+6207bbc and again at 74bf129, which changes only the glitch measurement. The
 gated clock's and the tracing cases now fall on the application store's
 first gate::
 
