@@ -1261,18 +1261,29 @@ is its sign-off power times the toggles of the gated clock (the gate's
 window, so it follows the gate's enable rather than the unit's data toggles.
 The tracing fails on a gate without an output net, a gate or buffer that
 drives nothing, a subtree that reaches no clock pin and any netlist statement
-it cannot parse. The 26.79 mW left outside the units and subtrees (the ungated
+it cannot parse. The 19.04 mW left outside the units and subtrees (the ungated
 clock trunk, the group multiplexers and top-level cells) is taken as constant.
-The subtrees of release 1.0.1 hold the following power:
+On the release 1.1 layout the 122 gates' subtrees hold 6.71 mW (0.98 mW under
+the 25 gates of release 1.0.1):
 
-===========  =====  =====  ====================  ===================
-Unit         Gates  Cells  From outside          From unit toggles
-===========  =====  =====  ====================  ===================
-Decoder      1      323    0.803 mW              0.003 mW
-Frame store  6      89     0.113 mW              0.021 mW
-Input        16     106    0.016 mW              0.016 mW
-Output       2      39     0.002 mW              0.004 mW
-===========  =====  =====  ====================  ===================
+==================  =====  =====  ============  =================
+Unit                Gates  Cells  From outside  From unit toggles
+==================  =====  =====  ============  =================
+Lane 0              39     465    2.574 mW      0.097 mW
+Lane 1              40     447    2.394 mW      0.098 mW
+Decoder             2      394    1.064 mW      0.007 mW
+Input               23     198    0.067 mW      0.038 mW
+Frame store         6      93     0.105 mW      0.021 mW
+Output              4      63     0.002 mW      0.008 mW
+A-posteriori store  6      56     0.179 mW      0.024 mW
+Gain estimator      1      41     0.009 mW      0.002 mW
+Extrinsic store     1      15     0.018 mW      0.004 mW
+==================  =====  =====  ============  =================
+
+The clock-pin power of a gated register stays in its unit and follows the
+unit's data toggles, not its gated clock. With about 94% of the flip-flops
+behind a gate, the phases in which the gates are open are therefore read
+somewhat low and those in which they are closed somewhat high.
 
 Like units form one cluster:
 
@@ -1293,24 +1304,26 @@ idle. For each phase and cluster, the cycle-module units are scaled by the
 cluster's module count, sorted by their zero-delay power, cut into 30 equal
 strata and sampled one per stratum. The bound is 2.576 standard errors (99%
 confidence), with the variance taken from neighbouring strata in pairs. The
-model's mean over the bench's busy window is 85.07 mW, equal to the main
-sign-off run's 85.07 mW within 0.01%, and the script fails if the two differ
+model's mean over the bench's busy window is 71.60 mW, equal to the main
+sign-off run's 71.60 mW within 0.01%, and the script fails if the two differ
 by more than 2%. The figures in this section come from ``make power-sampling``
-on the frozen RTL, with the sign-off report and final netlist of ``make
-signoff`` at release 1.0.1 (commit 59370d9), which keeps the layout of
-release 1.0.
+at commit 6207bbc on the layout of the release 1.1 candidate (03d2af0), with
+the final netlist and the main sign-off report (SIGNOFF PASS) of that layout
+(the power sampling record). The last column gives the full log of release
+1.0.1 (commit 59370d9), before clock gating.
 
-====================  ======  ==========  =========  ======  =============
-Phase                 Cycles  Full log    Sampled    Bound   Units drawn
-====================  ======  ==========  =========  ======  =============
-Interferer detection  21,633  84.57 mW    85.40 mW   4.60    330
-Desired detection     22,210  90.38 mW    90.52 mW   1.70    330
-Decoding              12,720  76.90 mW    77.39 mW   0.94    330
-Output                36      52.05 mW    51.55 mW   0.40    330
-Idle                  107     67.70 mW    67.47 mW   0.83    330
-====================  ======  ==========  =========  ======  =============
+====================  ======  ==========  =========  ======  =====  =============
+Phase                 Cycles  Full log    Sampled    Bound   Units  Release 1.0.1
+                                                             drawn  full log
+====================  ======  ==========  =========  ======  =====  =============
+Interferer detection  21,633  69.52 mW    69.63 mW   1.57    330    84.57 mW
+Desired detection     22,210  77.20 mW    77.41 mW   1.62    330    90.38 mW
+Decoding              12,720  65.82 mW    66.32 mW   0.90    330    76.90 mW
+Output                36      23.68 mW    23.21 mW   0.13    330    52.05 mW
+Idle                  107     32.16 mW    31.84 mW   0.79    330    67.70 mW
+====================  ======  ==========  =========  ======  =====  =============
 
-The output estimate lies 0.50 mW from the full log, outside its bound, because
+The output estimate lies 0.47 mW from the full log, outside its bound, because
 its 36 cycles give strata of fewer than two units in the small clusters. In
 the sustained workload the core never waits, so output and idle cycles are
 few. Its idle cycles lie at the ends of frames, not in a wait, and the model
@@ -1319,16 +1332,20 @@ not give the block's idle power (see Clock gating and power). For
 comparison, simple random sampling of whole cycles would need 83 cycles for
 the desired detection at 5% error and 99% confidence.
 
-The desired detection is the highest phase. Both lanes detect in it, as in the
-interferer detection, but with the interferer cancelled and both gains
-applied. Its stretches of passes 2 to 4 lie at 89.8 to 93.3 mW, and the bench
-marks the desired detection of pass 2 of frame 2 with ``FIGURE peak_from_ns``
-and ``peak_to_ns`` (934 cycles, 92.57 mW in the model). The configuration
-variant ``signoff/organza_icr_peak.toml`` signs off power and drop over that
-window. In the release run it gave 92.34 mW and a drop of 0.580% on VSS
-(0.450% on VDD), against 1.6%, and ``make signoff`` runs it as the own step
-``signoff_peak``. The power sampling record gives the same method's figures
-on the closure run's earlier workload.
+The desired detection is the highest phase, with and without clock gating.
+Both lanes detect in it, as in the interferer detection, but with the
+interferer cancelled and both gains applied. Its stretches of passes 2 to 4
+lie at 78.1 to 80.4 mW, and the bench marks the desired detection of pass 2 of
+frame 2 with ``FIGURE peak_from_ns`` and ``peak_to_ns`` (930 cycles, 80.03 mW
+in the model). The configuration variant ``signoff/organza_icr_peak.toml``
+signs off power and drop over that window. On the release 1.1 layout it gave
+81.98 mW and a drop of 0.471% on VSS (0.399% on VDD), against 1.6% (92.34 mW,
+0.580% and 0.450% in the release 1.0 run), and ``make signoff`` runs it as
+the own step ``signoff_peak``. The window lies in the highest phase but is
+not its hottest stretch: the same pass of frames 1 and 3 lies 0.6 mW higher in
+the model, and a sliding mean over 930 cycles finds 82.18 mW, 2.7% above the
+window. The power sampling record also gives the same method's figures on the
+closure run's earlier workload and on release 1.0.1.
 
 The shift variant's window spans the last 1,500 shifts of random data, once
 the chains are full, which is one phase of uniform activity. Its per-cycle activity was not logged,
@@ -1342,13 +1359,37 @@ layout at the typical corner from the power check's own parasitics, runs the
 sustained workload on the final netlist with those delays and without, and
 counts each net's toggles over the same six stretches of 930 core cycles (the
 desired detection of pass 2 in frames 1 to 3, and half a frame before each).
+On the gated layout the timed run takes its first input packet one sample
+period later, so its workload lags by 3 core cycles. Its stretches are moved
+by as much (``GLITCH_TIMED_LAG_CYCLES``), and the script fails unless the
+bench's times of the two runs differ by that lag within 2.5 ns.
+
 Toggles are weighted by wire and load pin capacitance, each unit in each
 stretch is one sample, and the bound is 99%. Both runs ended with BENCH PASS.
-Timed switched capacitance is 1.1911 times the zero-delay one in total (bound
-0.0039), 1.2465 in the lanes, 1.0335 in the row units and 1.0189 in the other
-units. Applied to the whole dynamic power of the release run's sign-off, this
-gives 101.66 mW at the bound for the sustained workload (85.07 mW without
-glitches) with a drop of 0.647% on VSS, and 110.64 mW for the peak window
-(92.34 mW) with 0.695%, both below 1.6% (the glitch ratio record). Clock,
+The figures below come from ``make glitch-ratio`` at commit 74bf129 on the
+release 1.1 layout (03d2af0) and its sign-off reports, main and peak variant
+(the glitch ratio record, which also holds the release 1.0 run).
+
+========================  ===========  ===========
+Figure                    Release 1.0  Release 1.1
+========================  ===========  ===========
+Ratio, total (bound)      1.1911       1.2292
+                          (0.0039)     (0.0072)
+Ratio, lanes              1.2465       1.2919
+Ratio, row units          1.0335       1.0314
+Ratio, other units        1.0189       1.0354
+Main, sign-off power      85.07 mW     71.60 mW
+Main, at the bound        101.66 mW    88.52 mW
+Main, drop on VSS         0.647%       0.460%
+Peak, sign-off power      92.34 mW     81.98 mW
+Peak, at the bound        110.64 mW    101.43 mW
+Peak, drop on VSS         0.695%       0.582%
+========================  ===========  ===========
+
+The ratio is applied to the whole dynamic power of each report, with the bound
+added, and the drop is scaled with it. Every drop stays below 1.6%. Clock,
 register and macro power hardly glitch, so these figures are high. On the
-switching power alone the ratio gives 89.49 and 97.19 mW.
+switching power alone the ratio gives 76.15 mW (main) and 86.95 mW (peak) on
+release 1.1. Note that the main figure with glitches (88.01 mW, 88.52 mW at
+the bound) lies above the functional power target of 76.5 mW, which the
+sign-off's 71.60 mW meets.
