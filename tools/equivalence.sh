@@ -70,6 +70,17 @@ sed -e "s|@TOP@|$TOP|g" -e "s|@LIBERTY@|${liberty_list%, }|" -e "s|@CLOCKS@|${cl
   -e "s|@CONSTANTS@|$constants|" -e "s|@GOLDEN_X@|$golden_x|" -e "s|@WALL@|$wall|" -e "s|@THREADS@|$threads|" \
   "$tools_dir/equivalence.yaml" >"$run_dir/job.yaml"
 
+# Start from a reset and take clock gates as load enables, where asked
+resets=${EQUIV_RESETS-}
+if [ -n "$resets" ]; then
+  # shellcheck disable=SC2086
+  reset_list=$(printf "%s: 0, " $resets)
+  printf 'reset: {%s}\nreset_cycles: %s\n' "${reset_list%, }" "${EQUIV_RESET_CYCLES:-2}" >>"$run_dir/job.yaml"
+fi
+if [ -n "${EQUIV_CLOCK_GATES-}" ]; then
+  echo "clock_gates: $EQUIV_CLOCK_GATES" >>"$run_dir/job.yaml"
+fi
+
 # Run the proof; only exit 0 passes
 echo "equivalence: proving with $threads threads, at most $wall s"
 status=0

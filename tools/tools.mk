@@ -96,3 +96,11 @@ MUTANT_EQUIV_COMMAND ?= RTL_FILES="{reference}" SYNTH_STAGES={stages} EQUIV_WALL
 # Simulation of the RTL bench with a value dump, for the power log
 POWER_ACTIVITY_BUILD_COMMAND ?= poppy verilate --binary --timing --trace -Wno-fatal -Wno-lint -Wno-style -j 4 \
   --timescale 1ns/1ps --Mdir {work} --top-module {top} -o {program} {files}
+
+# Synthesis of a copy of a unit's RTL into {synth}, and its equivalence with
+# other RTL files {reference} from a reset, for the release comparison
+RELEASE_WALL_S ?= 1200
+RELEASE_SYNTH_COMMAND ?= $(MAKE) -s synth TOP={top} SYNTH_DIR={synth} SYNTH_STAGES={synth}/stages \
+  SYNTH_SDC={sdc} RTL_FILES="{rtl}"
+RELEASE_EQUIV_COMMAND ?= EQUIV_WALL_S=$(RELEASE_WALL_S) tools/equivalence_release.sh {top} {netlist} {work} \
+  {stages} "{reference}" "{clocks}" "{resets}" "{held}" "{removed}"
