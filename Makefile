@@ -42,6 +42,8 @@ help:
 	@echo "make equivalence-flow     equivalence of the stitched netlist with the RTL"
 	@echo "make equivalence-final    equivalence of the final netlist with the RTL"
 	@echo "make equivalence-final-test show that the final equivalence step fails on a changed gate"
+	@echo "make equivalence-release  prove each unit of the RTL equal to release 1.0's, both ways"
+	@echo "make equivalence-release-test show that the release proof steps find a gate enable cut by a cycle"
 	@echo "make mutant-proofs        prove the surviving mutants equal to the design"
 	@echo "make mutant-proofs-test   show that the mutant proofs fail on mutants that differ"
 	@echo "make early-signoff        sign-off of the constraints and taps on the stitched layout"
@@ -289,6 +291,29 @@ equivalence-final: $(FINAL_NETLIST)
 equivalence-final-test: $(FINAL_NETLIST)
 	$(PYTHON) tests/equivalence/final_break_test.py --netlist $(FINAL_NETLIST) --work $(BUILD)/$(TOP)/equiv_break \
 	  --equivalence "$(call final_equivalence,{netlist},{name})"
+
+# Equivalence of the RTL with the release 1.0 RTL from the history, unit by
+# unit at each unit's ports, both ways
+RELEASE_COMMIT ?= 39afd6d
+RELEASE_EQUIV_DIR ?= $(BUILD)/$(TOP)/equiv_release
+RELEASE_EQUIV_ARGS ?=
+release_equivalence = $(PYTHON) tests/equivalence/release_equivalence.py \
+  --synth '$(RELEASE_SYNTH_COMMAND)' --equivalence '$(RELEASE_EQUIV_COMMAND)'
+
+.PHONY: equivalence-release equivalence-release-test
+equivalence-release:
+	$(release_equivalence) --release $(RELEASE_COMMIT) --work $(RELEASE_EQUIV_DIR) $(RELEASE_EQUIV_ARGS)
+
+# The same steps against the checked-in RTL of HEAD: the unit must pass as it
+# is and differ with one gate's enable cut by a cycle. The decoder differs
+# from release 1.0 without a cut, so the release cannot serve as reference.
+RELEASE_CUT ?= rtl/ldpc_decoder.sv:datapath
+RELEASE_CUT_UNIT ?= decoder
+equivalence-release-test:
+	$(release_equivalence) --release HEAD --work $(RELEASE_EQUIV_DIR)/test_plain --only $(RELEASE_CUT_UNIT) \
+	  --direction forward --expect equal
+	$(release_equivalence) --release HEAD --work $(RELEASE_EQUIV_DIR)/test_cut --only $(RELEASE_CUT_UNIT) \
+	  --direction forward --cut $(RELEASE_CUT) --expect differs
 
 # Proofs that the surviving mutants equal the design, on patched copies of the RTL
 MUTANT_DIR ?= $(BUILD)/$(TOP)/mutants
