@@ -143,7 +143,7 @@ def prove_unit(unit, direction, args, release_dir, cut):
     """Synthesize one side of a unit and prove it against the other side's RTL"""
     work = (args.work / unit["name"]).resolve()
     work.mkdir(parents=True, exist_ok=True)
-    gated = copy_design(ROOT, work / "gated", unit, cut)
+    gated = copy_design(args.design, work / "gated", unit, cut)
     release = copy_design(release_dir, work / "release", unit, inputs=unit.get("release_inputs", []))
     candidate, reference = (gated, release) if direction == "forward" else (release, gated)
     side = "gated" if direction == "forward" else "release"
@@ -182,6 +182,8 @@ def main():
                         help="command with {top}, {netlist}, {work}, {stages}, {reference}, {clocks}, "
                              "{resets}, {held} and {removed}")
     parser.add_argument("--units", default=str(UNITS))
+    parser.add_argument("--design", type=Path, default=ROOT,
+                        help="checkout whose design.json and rtl/ give the gated side")
     parser.add_argument("--only", action="append", default=[], metavar="UNIT")
     parser.add_argument("--direction", choices=["forward", "backward", "both"], default="both")
     parser.add_argument("--cut", metavar="FILE:GATE", help="cut this gate's enable by one cycle in the gated copy")
@@ -203,6 +205,9 @@ def main():
         print(f"release equivalence: the gated copy opens {file}:{gate}_gate one cycle late", flush=True)
     directions = ["forward", "backward"] if args.direction == "both" else [args.direction]
 
+    args.design = args.design.resolve()
+    if not (args.design / "design.json").exists():
+        sys.exit(f"release equivalence: no design.json in {args.design}")
     args.work = args.work.resolve()
     args.work.mkdir(parents=True, exist_ok=True)
     release_dir = args.work / "release"
