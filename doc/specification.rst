@@ -829,6 +829,19 @@ unknown or bypassed gate, on a group multiplexer with another select and on a
 cut or missing netlist, and that the power split stops on a report without its
 groups, without a power check or with a failed one.
 
+``make equivalence-release`` proves each unit of the RTL against the same
+unit of release 1.0 (taken from the history), both ways, from a reset, with
+the clock gates taken as load enables, ``scan_en`` held at 0 and the SRAM
+macros read through views that show an idle port as idle. The input unit,
+the frame store and the pass sequencer are proved equal. The lanes, the
+extrinsic and application stores, the decoder and the output unit differ at
+address or read data ports that release 1.0 loaded on every cycle and the
+gated units load only when used. The gain estimator and the whole design
+gave no answer within the budget. Equality with release 1.0 at the block's
+ports is therefore not proved. The run record Release equivalence lists the
+points and times. ``make equivalence-release-test`` shows the same steps
+finding the decoder's datapath gate opened one cycle late.
+
 Lane gates
 ^^^^^^^^^^
 

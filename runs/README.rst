@@ -202,6 +202,17 @@ moved and the power rose from 79.05 to 85.07 mW.
      - n/a
      - n/a
      - n/a
+   * - Release equivalence (equivalence_release.rst)
+     - c8d0b85 (RTL of 5e4b91e)
+     - unit proofs against release 1.0: 3 of 10 units equal both ways, 6
+       differ at their ports, gain estimator and whole design no answer
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - Netlist random start (reset_start.rst)
      - 705d783
      - ``case=reset_sample`` from 40 random flop states: synthesized netlist
