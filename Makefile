@@ -42,6 +42,8 @@ help:
 	@echo "make equivalence-flow     equivalence of the stitched netlist with the RTL"
 	@echo "make equivalence-final    equivalence of the final netlist with the RTL"
 	@echo "make equivalence-final-test show that the final equivalence step fails on a changed gate"
+	@echo "make equivalence-release  prove each unit of the RTL equal to release 1.0's, both ways"
+	@echo "make equivalence-release-test show that the release proof steps find a gate enable cut by a cycle"
 	@echo "make mutant-proofs        prove the surviving mutants equal to the design"
 	@echo "make mutant-proofs-test   show that the mutant proofs fail on mutants that differ"
 	@echo "make early-signoff        sign-off of the constraints and taps on the stitched layout"
@@ -51,6 +53,8 @@ help:
 	@echo "make netlist-random-start the reset case on the synthesized netlist from 40 random flop states"
 	@echo "make netlist-random-start-test show that it fails with a reset synchronizer flop's reset tied off"
 	@echo "make function-signoff     sign-off of the lock, design, bench, coverage and mutants"
+	@echo "make gate-cut-test        open each clock gate one cycle late and see its assertion fire"
+	@echo "make gate-cut-break-test  show that the gate cut test fails on a removed assertion or gate"
 	@echo "make margins              worst slack of each path class, clock insertion and slew, from the sign-off run"
 	@echo "make scan-enable-settling settling of scan_en and test_mode at every pin they reach, slow corner"
 	@echo "make scan-enable-settling-test show that the settling check fails with its limit cut to 0.5 ns"
@@ -77,7 +81,7 @@ define run_stage
 @echo "layout: $(1), log in $(LAYOUT_DIR)/$(1).log"
 @$(OPENROAD_EXE) -exit flow/$(1).tcl > $(LAYOUT_DIR)/$(1).log 2>&1 || { \
   tail -30 $(LAYOUT_DIR)/$(1).log; echo "layout: $(1) FAILED" >&2; exit 1; }
-@grep -E '^(outline|column|channel|macro check|scan|supply|taps|constraints|timing setup|placed|read registers|repair|stage|congestion)|timing: WNS|GRT-9010' \
+@grep -E '^(outline|column|channel|macro check|scan|spare cells|supply|taps|constraints|timing setup|placed|read registers|repair|stage|congestion)|timing: WNS|GRT-9010' \
   $(LAYOUT_DIR)/$(1).log || true
 endef
 
@@ -103,7 +107,7 @@ $(LAYOUT_DIR)/4_global_place.odb: $(LAYOUT_DIR)/global_place.stamp
 	$(call run_stage,global_place)
 
 # Scan chains, stitched by location after global placement
-$(LAYOUT_DIR)/scan_stitch.stamp: $(LAYOUT_DIR)/4_global_place.odb $(FLOW_SHARED) flow/scan_stitch.tcl FORCE
+$(LAYOUT_DIR)/scan_stitch.stamp: $(LAYOUT_DIR)/4_global_place.odb $(FLOW_SHARED) flow/scan_stitch.tcl flow/spare_cells.tcl FORCE
 	$(stamp)
 $(LAYOUT_DIR)/4_1_scan_stitch.odb: $(LAYOUT_DIR)/scan_stitch.stamp
 	$(call run_stage,scan_stitch)
@@ -199,6 +203,15 @@ bench-random-start:
 assertion-fire-test:
 	$(PYTHON) tests/assertions/fire_test.py --build $(BUILD)/assertion_fire
 
+# Each clock gate's enable cut, and the cut test on broken inputs
+GATE_CUT_PARALLEL ?= 4
+.PHONY: gate-cut-test gate-cut-break-test
+gate-cut-test:
+	$(PYTHON) tests/gates/run_gate_cuts.py --build $(BUILD)/gate_cuts --parallel $(GATE_CUT_PARALLEL)
+
+gate-cut-break-test:
+	$(PYTHON) tests/gates/cut_break_test.py --build $(BUILD)/gate_cuts_break
+
 # Sign-off of the lock, the design description, the bench and the mutants
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
@@ -278,6 +291,29 @@ equivalence-final: $(FINAL_NETLIST)
 equivalence-final-test: $(FINAL_NETLIST)
 	$(PYTHON) tests/equivalence/final_break_test.py --netlist $(FINAL_NETLIST) --work $(BUILD)/$(TOP)/equiv_break \
 	  --equivalence "$(call final_equivalence,{netlist},{name})"
+
+# Equivalence of the RTL with the release 1.0 RTL from the history, unit by
+# unit at each unit's ports, both ways
+RELEASE_COMMIT ?= 39afd6d
+RELEASE_EQUIV_DIR ?= $(BUILD)/$(TOP)/equiv_release
+RELEASE_EQUIV_ARGS ?=
+release_equivalence = $(PYTHON) tests/equivalence/release_equivalence.py \
+  --synth '$(RELEASE_SYNTH_COMMAND)' --equivalence '$(RELEASE_EQUIV_COMMAND)'
+
+.PHONY: equivalence-release equivalence-release-test
+equivalence-release:
+	$(release_equivalence) --release $(RELEASE_COMMIT) --work $(RELEASE_EQUIV_DIR) $(RELEASE_EQUIV_ARGS)
+
+# The same steps against the checked-in RTL of HEAD: the unit must pass as it
+# is and differ with one gate's enable cut by a cycle. The decoder differs
+# from release 1.0 without a cut, so the release cannot serve as reference.
+RELEASE_CUT ?= rtl/ldpc_decoder.sv:datapath
+RELEASE_CUT_UNIT ?= decoder
+equivalence-release-test:
+	$(release_equivalence) --release HEAD --work $(RELEASE_EQUIV_DIR)/test_plain --only $(RELEASE_CUT_UNIT) \
+	  --direction forward --expect equal
+	$(release_equivalence) --release HEAD --work $(RELEASE_EQUIV_DIR)/test_cut --only $(RELEASE_CUT_UNIT) \
+	  --direction forward --cut $(RELEASE_CUT) --expect differs
 
 # Proofs that the surviving mutants equal the design, on patched copies of the RTL
 MUTANT_DIR ?= $(BUILD)/$(TOP)/mutants

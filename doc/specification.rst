@@ -627,46 +627,201 @@ nothing either way.
 Clock gating and power
 ~~~~~~~~~~~~~~~~~~~~~~
 
+Clock gates go where a group of registers loads on a shared enable. Each is a
+``clock_gate`` instance in the RTL (``sg13g2_slgcp_1`` with ``scan_en`` on its
+test enable), and synthesis inserts none of its own. A gate's enable is the OR
+of the load conditions that the RTL has for the registers of its group, so the
+gate is open in every cycle where one of them would change. Every enable comes
+from registers of the gate's own scan group, so gating adds no path between
+groups. The one exception is the FIFO entry gates on the sample clock, which
+take ``s_axis_tvalid``, an input port, as in release 1.0. The SRAM clock pins
+are not gated.
+
+Every gate follows the same pattern. For a group NAME the enable is one line,
+``assign NAME_enable = EXPR;``, the instance is ``NAME_gate`` and its output
+``NAME_clk`` clocks the group. The group's registers load ``X <= X_next``
+on the gated clock. A simulation-only assertion in the same module checks
+that a closed gate never hides a load. Its form depends on the register's
+load condition.
+
+A register whose load condition is narrower than its gate's enable holds in
+``X_next``: an ``always_comb`` block gives the new value under the load
+condition and ``X`` otherwise, and the assertion compares the two::
+
+  !NAME_enable && !scan_en |-> {X_next, ...} == {X, ...}
+
+A register whose load condition is exactly its gate's enable, the same signal
+or an expression equal to it, loads on every edge of its gated clock.
+``X_next`` is then the value it loads, with no hold term, because a hold
+multiplexer there could never select ``X``. Its assertion states instead that
+no load is due while the gate is closed, written with the RTL's own load
+signal and never with ``NAME_enable``::
+
+  !NAME_enable && !scan_en |-> !(LOAD_CONDITION)
+
+An enable that opens one cycle late therefore still fires the assertion. A
+group that holds registers of both kinds has both terms. The decoder's
+datapath gate is an example: the row units' working registers and the
+datapath registers load whenever ``running`` is high, and the row results
+load only at a group end, so its assertions check ``!running`` and the
+results' hold.
+
+=================  ==================  ===========  =========================================  ===========================
+Unit               Gate                Flip-flops   Enable                                     Closed during
+=================  ==================  ===========  =========================================  ===========================
+``u_gain``         ``work``            236          A seed load or update request, ``busy``,   Most of each pass
+                                                    the last add (``add_active``) or reset
+``u_app``          ``read_data``, one  4 x 32       The macro's access, registered once        Cycles with no read data
+                   per macro                        (``read_late``)
+``u_app``          ``held``, one per   2 x 19       The lane's registered write request        Cycles without a lane write
+                   lane
+``u_extrinsic``    ``read_register``   60           A read, registered once (``read_issued``)  Cycles with no read data
+``u_frame_store``  ``hold``, one per   6 x 64       A lane read, registered once               Cycles with no read data
+                   macro                            (``read_any_late``)
+``u_input``        ``entry``, one per  16 x 20      A write to the entry                       15 writes in 16
+                   FIFO entry
+``u_input``        ``read_data``       20           A FIFO pop                                 Cycles without a beat
+``u_input``        ``fill_slot``, one  4 x 16       A sample for the slot                      Three samples in four
+                   per slot
+``u_input``        ``pending``         20           A configuration beat or reset              Sample packets
+``u_input``        ``config``          37           A packet's last beat or reset              All but packet ends
+``u_decoder``      ``control``         328          ``start``, a run or reset                  Between runs
+``u_decoder``      ``datapath``        1,824 + 224  A run                                      Between runs
+``u_output``       ``capture``         94           A start that is taken                      All but one cycle a frame
+``u_output``       ``issue``           15           ``start``, ``busy`` or reset               Between packets
+``u_output``       ``column``          128          A word returned by the store               Cycles with no read data
+``u_output``       ``stream``          34           A column or the status words waiting,      Between packets
+                                                    or reset
+=================  ==================  ===========  =========================================  ===========================
+
+A read register loads one edge after its macro's access, so its enable is the
+access registered once inside the owning unit. A gate on the access itself
+would miss the load after the last access before a pause. The gain estimator
+takes a request in its idle state before ``busy`` rises and squares the seeds
+after a configuration packet, so its enable covers the requests as well as
+``busy``. The output unit's stream gate leaves ``m_axis_tready`` out of its
+enable, because it is an input port, and opens whenever a column or the status
+words wait.
+
+Gates that hold control state stay open through the reset, through a register
+``reset_open`` in each of those units that is 1 in reset and 0 after the first
+edge. A reset that is low from power-up has no falling edge in simulation, so
+a gated register would otherwise keep its power-up value until its gate first
+opened. The same units hold their assertions until two clock edges have seen
+the reset, by when the gated registers have taken their reset values. In
+silicon the asynchronous reset acts without a clock.
+
+These groups stay on the free clock:
+
+===================  ==========  ===================================================================
+Unit                 Flip-flops  Registers and reason
+===================  ==========  ===================================================================
+``u_gain``           6           The request registers, ``busy``, ``add_active`` and ``reset_open``,
+                                 which decide the work enable
+``u_app``            68          The lane write requests (40) and read byte selects (16), which load
+                                 every cycle from the lanes' ports in other scan groups, and the
+                                 return strobes, ``read_late`` and held-write flags, which decide
+                                 enables
+``u_extrinsic``      6           The port turn and read strobes, which decide the enable
+``u_frame_store``    36          The bank and read strobes, which decide the enables, and the lane
+                                 selects (24), which load every cycle from the lanes' requests
+``u_input``          90          Synchronizers (26), FIFO pointers (20), the sample side's packet
+                                 parser (15), whose beats are taken on ``s_axis_tvalid``, an input
+                                 port, and the restart, fill and hand-over control
+``u_decoder``        4           ``running``, ``finished``, ``done`` and ``reset_open``
+``u_output``         12          ``busy``, the return and send counters, the column and status flags
+                                 and the stream strobes, which decide the enables or follow
+                                 ``m_axis_tready``
+``u_sequencer``      192         The pass schedule, which decides every unit's strobes
+Reset synchronizers  4           Their clock must run for the reset to be released
+===================  ==========  ===================================================================
+
 A register counts as clock-gated when a clock gate lies on the path from its
 clock pin back to its functional clock port. ``make clock-gating`` follows
-that path in the final netlist through buffers, inverters, clock gates and the
-functional input of each group multiplexer, takes the cell kinds from the
-Liberty views, and counts the flip-flops per top-level unit. It then prints
-the power check's split from a sign-off report. The figures below come from
-``make signoff`` at commit 6c83ca4 in a clean checkout, from the final netlist
-of that run and its sign-off report. The gating share is the same as in the
-run at c0adf03, before the clock tree changes of 91308d6.
+that path through buffers, inverters, clock gates and the functional input of
+each group multiplexer, takes the cell kinds from the Liberty views, and
+counts the flip-flops per top-level unit. It then prints the power check's
+split from a sign-off report. The release 1.0 column below comes from the
+final netlist of ``make signoff`` at commit 6c83ca4. The other columns come
+from synthesis of the RTL at commit 9a0ff91 (``make synth``), counted by
+``flow/clock_gating.py`` on the synthesized netlist, so they exclude the
+layout's clock tree and hold cells.
 
-=============================================  ==========  ===========  =======
-Unit                                           Flip-flops  Clock-gated  Share
-=============================================  ==========  ===========  =======
-``u_input``                                    550         320          58.2%
-``u_frame_store``                              420         384          91.4%
-``u_lane0``                                    1,913       0            0%
-``u_lane1``                                    1,914       0            0%
-``u_extrinsic``                                66          0            0%
-``u_gain``                                     241         0            0%
-``u_sequencer``                                192         0            0%
-``u_decoder``                                  2,379       2,048        86.1%
-``u_app``                                      230         0            0%
-``u_output``                                   282         222          78.7%
-``u_reset_core`` and ``u_reset_sample``        4           0            0%
-Total                                          8,191       2,974        36.3%
-=============================================  ==========  ===========  =======
+=============================================  ===========  ===========  ===========  =======
+Unit                                           Flip-flops   Gated,       Gated,       Share
+                                               (synthesis)  release 1.0  synthesis
+=============================================  ===========  ===========  ===========  =======
+``u_input``                                    551          320          461          83.7%
+``u_frame_store``                              416          384          384          92.3%
+``u_lane0``                                    1,915        0            1,873        97.8%
+``u_lane1``                                    1,916        0            1,874        97.8%
+``u_extrinsic``                                66           0            60           90.9%
+``u_gain``                                     242          0            236          97.5%
+``u_sequencer``                                192          0            0            0%
+``u_decoder``                                  2,380        2,048        2,376        99.8%
+``u_app``                                      234          0            166          70.9%
+``u_output``                                   283          222          271          95.8%
+``u_reset_core`` and ``u_reset_sample``        4            0            0            0%
+Total                                          8,199        2,974        7,701        93.9%
+=============================================  ===========  ===========  ===========  =======
 
-All 25 gates are ``sg13g2_slgcp_1``. Each of the 16 entries of the input FIFO
-has one for its 20 flip-flops, each frame-store macro one for its 64 read
-registers, the decoder one for 2,048 datapath flip-flops, and the output unit
-two, for 94 and 128 flip-flops. The three lockup latches and the 23 SRAM clock
-pins have no gate. The two lanes hold almost half of the flip-flops and run
-ungated.
+The synthesized netlist has 43 ``sg13g2_slgcp_1`` gates outside the lanes,
+against 25 in release 1.0, and 79 in the lanes. The frame store has four
+flip-flops fewer than at commit 5e4b91e: its ``read_late`` and
+``sample_valid`` strobes now feed only the lanes' ``samples_on_time`` check,
+which synthesis does not build, so it removes them.
+
+The table below gives the standard-cell area of ``make synth`` as the hold
+terms of the every-edge registers were taken out, one unit at a time. The
+release 1.0 RTL gives 749,793 um2 under the same synthesis. Each row is the
+synthesis of the RTL at its commit, and each area was seen again by a second
+run at the same commit.
+
+==========================================================  ========  ===========  ========
+Registers loading on every edge of their gated clock        Commit    Std. cells   Setup
+                                                                      (um2)        slack
+==========================================================  ========  ===========  ========
+None (every gated register has a hold term)                 5e4b91e   825,746      0.181 ns
+Row units, decoder ``message_old`` and write data           69160cc   795,945      0.208 ns
+Lanes: branch-buffer entries, port current word, pending    9131c5f   764,061      0.156 ns
+word and write request, samples, alpha, handoff, readback
+Application store read and held registers                   31114cf   764,962      0.285 ns
+Extrinsic store read register                               adc04cc   758,895      0.138 ns
+Frame store read registers                                  5cf4051   748,810      0.077 ns
+Input unit fill slots                                       5f52626   746,739      0.114 ns
+Sample FIFO entries                                         af5dbb0   741,446      0.048 ns
+Output unit status and column registers                     9a0ff91   737,063      0.025 ns
+==========================================================  ========  ===========  ========
+
+The slack is synthesis's estimate of the layout. Its worst path lies in a
+lane's regenerator or matched filter at every step, in logic that no step
+changed, and moves by up to 0.26 ns between steps. The application store's
+step removes its 166 hold multiplexers (``sg13g2_a22oi_1`` 6,841 to 6,611),
+and the logic that synthesis restructures elsewhere takes back slightly more
+area. The gain estimator, the decoder's control group, the sample FIFO's read
+register, the input unit's pending and configuration groups, the output
+unit's issue and stream groups and every other lane register keep their hold
+terms, since each of their load conditions is narrower than its gate's
+enable.
+
+At 9a0ff91 the floorplan stage on the synthesized netlist gives a starting
+utilization of 55.7% (43,772 cells of 737,289 um2 by their LEF sizes, and
+macros of 1,427,108 um2, on the fixed outline), where the gated RTL at
+5e4b91e gave 58.0%. No layout past the floorplan and no power run of the
+gated design has been made, so the power figures below are still those of
+release 1.0. The release targets for functional power (at most 76.5 mW) and
+idle power (at most 20 mW) are not yet shown to be met, and the 80% gated
+share is met in synthesis only, not on a final netlist. The bench built with
+assertions at 9a0ff91 (``tests/run_bench_assertions.py``) passes every case
+and prints 9,455 frame cycles in the workload run.
+The lanes' gates are described in Lane gates below.
 
 The power check of the release run (``make signoff`` at 21ed8b6, the release
 run record) gives the split below, for the sustained workload
 ``case=sustained,duty=100`` in functional mode at ``typ_1p20V_25C`` with
-extracted parasitics. The layout and netlist are those of the run above.
-The idle columns come from the idle variant on the same layout, described
-below.
+extracted parasitics. The layout and netlist are those of the release 1.0
+column above. The idle columns come from the idle variant on the same layout,
+described below.
 
 ===========================  =====  =======  =======  =======
 Group                        mW     Share    Idle mW  Share
@@ -707,10 +862,137 @@ Note what the report does not separate:
 
 Glitch power is left out of this split, because the activity comes from a
 simulation without cell delays (see Activity windows for its estimate).
+
+Enable-cut test
+^^^^^^^^^^^^^^^
+
+``make gate-cut-test`` shows that each gate-closed assertion can fire. For
+every gate listed in ``tests/gates/cuts.toml`` it builds the top-level bench
+with assertions on a copy of the gate's RTL file in which the enable line
+becomes ``assign NAME_enable = (EXPR) && NAME_enable_last;``, with
+``NAME_enable_last`` the enable one clock earlier, so the gate opens one cycle
+late. It runs the gate's bench case and passes only when that gate's message
+(``NAME_gate closed while its registers load``) appears. A missing or doubled
+enable line, a failed build or a run that times out fails the row. A gate
+inside a generate loop has one row. The file lists all 25 gate kinds of the
+RTL, and at commit 9a0ff91 all 25 rows pass. The test matches the message
+alone, and three group names (``entry``, ``pending`` and ``read_data``) occur
+in two files each, so a row could pass on the other file's assertion. In that
+run every message came from the row's own file, as the run logs show.
+``make gate-cut-break-test`` shows the test
+failing on a copy without the assertion and on a row whose enable does not
+exist. ``make assertion-fire-test`` covers the other assertions.
+
 ``make clock-gating-test`` shows that the count stops on a removed,
 unknown or bypassed gate, on a group multiplexer with another select and on a
 cut or missing netlist, and that the power split stops on a report without its
 groups, without a power check or with a failed one.
+
+``make equivalence-release`` proves each unit of the RTL against the same
+unit of release 1.0 (taken from the history), both ways, from a reset, with
+the clock gates taken as load enables, ``scan_en`` held at 0 and the SRAM
+macros read through views that show an idle port as idle. The input unit,
+the frame store and the pass sequencer are proved equal. The lanes, the
+extrinsic and application stores, the decoder and the output unit differ at
+address or read data ports that release 1.0 loaded on every cycle and the
+gated units load only when used. The gain estimator and the whole design
+gave no answer within the budget. Equality with release 1.0 at the block's
+ports is therefore not proved. The run record Release equivalence lists the
+points and times. ``make equivalence-release-test`` shows the same steps
+finding the decoder's datapath gate opened one cycle late.
+
+Lane gates
+^^^^^^^^^^
+
+Each lane has one gate for the whole lane, fed by its group clock, and eight
+more kinds of gate behind it, each for a group of registers that loads on a
+strobe of its own. Every enable is the OR of the load conditions of the
+registers behind its gate, and is formed from registers of the lane's own
+scan group, so gating adds no path between groups.
+
+=====================  ==============================================  ==========  ==========
+Gate                   Enable                                          Lane 0      Lane 1
+=====================  ==============================================  ==========  ==========
+``lane_gate``          ``resetting``, ``start_q``, ``running`` or      1,145       1,116
+                       ``done``
+``entry_gate``, 32     ``write`` with ``write_address`` equal to the   32 x 13     32 x 13
+                       entry
+``sample_gate``        ``token_delay[2]`` valid, even and inside the   64          64
+                       lane's words
+``readback_gate``      ``window_returned``, the cycle after a window   60          60
+                       read
+``alpha_gate``         An even forward step                            30          30
+``handoff_gate``       ``handoff_send``                                \-          30
+``current_gate``       ``move`` or ``prefill_move`` of the port        60          60
+``pending_gate``       ``push`` of a finished word                     50          50
+``request_gate``       ``issue_write``                                 48          48
+=====================  ==============================================  ==========  ==========
+
+The columns give the flip-flops behind each gate and no other gate. The lane
+gate opens in the cycle after ``start``, when ``start_q`` loads the counters,
+stays open while ``running`` and closes after the cycle of ``done``, when
+``done`` falls. It also stays open through a reset and the cycle after it,
+through the register ``resetting``. An asynchronous reset needs no clock in
+silicon, but in simulation a reset that is low from power-up has no falling
+edge, and the registers behind a closed gate would keep their start values.
+
+The sample gate takes the lane's own strobe instead of ``sample_valid``,
+which comes from the frame store in scan group 0. The frame store returns a
+word two edges after the access, in the cycle in which ``token_delay[2]``
+holds the token that asked for it, and the check ``samples_on_time`` holds the
+two equal. The registers behind the lane gate that load on a strobe from
+another unit (``posterior``, the port's ``next_word`` and lane 0's
+``handoff_hold``) take it only in answer to a request of their lane, or from
+lane 1 in its slot 3, so only while the lane runs.
+
+A closed lane gate must find its registers holding. Registers that loaded on
+every cycle and whose input moves while the lane is idle therefore load with
+their valid bit or strobe: the token fields, the read addresses (with a
+token), the regenerator's pair registers, the values of the LLR unit and the
+backward recursion's input (while ``running``). The output tag is zero
+between output steps. None of this moves a cycle: the workload's frame takes
+9,455 cycles, as before.
+
+The registers behind the other eight kinds of lane gate load on every edge of
+their gated clocks and have no hold term, because each load condition is
+exactly its gate's enable. For the sample register this rests on
+``samples_on_time``, which holds ``sample_valid``, its load condition, equal
+to the sample gate's enable. The request register's load condition is a
+write request that no read request preempts, which equals ``issue_write``
+because the two never coincide.
+
+The 42 flip-flops of each lane below stay on the group clock, because they
+decide the lane gate's enable or load on a signal from another scan group.
+
+========================================================  ==========  ==============================================
+Registers                                                 Flip-flops  Reason
+========================================================  ==========  ==============================================
+``start_q``                                               1           Takes ``start`` on every cycle and opens the
+                                                                      lane gate
+``kind_q``, ``first_pass_q``, ``cancel_q``,               39          Load on ``start``, from the pass sequencer in
+``gain_self_q``, ``gain_other_q``, ``isi_q``                          scan group 3
+``resetting``                                             1           Holds the lane gate open through a reset
+``port.x_granted``                                        1           Follows ``x_ready``, which alternates while
+                                                                      the lane is idle
+========================================================  ==========  ==============================================
+
+These figures come from the synthesized netlist of the commit that adds this
+section (``make synth``, then the count of ``make clock-gating`` on that
+netlist), not from a final netlist. Lane 0 has 1,873 of its 1,915 flip-flops behind a gate
+(97.8%), and lane 1 1,874 of 1,916 (97.8%). The whole netlist has 6,721 of
+8,195 (82.0%), with the other units as in release 1.0. Synthesis keeps all
+79 lane gates. The power of the gated lanes has not been measured, because
+no layout or power check has run on them.
+
+Every gate has an assertion, in simulation only, in the form that Clock
+gating and power gives. The lane gate's assertion covers every register
+behind it, those behind the other lane gates included: the holding registers
+by their next state, and the every-edge ones by their load conditions
+(``sample_valid``, the even forward step, ``handoff_send``,
+``window_returned``, the buffer's ``write`` and the port's ``move``,
+``prefill_move``, ``push`` and ``issue_write``). Every lane gate kind is a row
+of the enable-cut test, and each fires its own assertion in the workload run
+(``make gate-cut-test`` at commit 9a0ff91).
 
 Floorplan
 ---------
@@ -818,6 +1100,68 @@ these paths took 33 cells.
 renamed, when one drives nothing or also drives a gate whose output goes
 nowhere, when the finish stage's area report counts another number of hold
 cells, and when the database is missing or cut short.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells are placed for later metal-only changes. They are grouped in
+clusters near the points of a square grid 200 um apart, centred on the core
+(12 columns by 7 lines). Each cluster holds the cells below on two rows and is
+fixed where it lands, so that detailed placement moves the other cells out of
+its way rather than the spares.
+
+================  =====  =========  ===============================================
+Cell              Count  Area um2   Inputs
+================  =====  =========  ===============================================
+sg13g2_sdfrbpq_1  1      63.50      D low, RESET_B high, SCD and SCE in the chain,
+                                    CLK on its group's clock
+sg13g2_mux2_1     1      18.14      low
+sg13g2_nand2_1    2      14.52      low
+sg13g2_nor2_1     2      14.52      low
+sg13g2_inv_1      2      10.89      low
+sg13g2_a21oi_1    1      9.07       low
+sg13g2_tiehi      1      7.26
+sg13g2_tielo      1      7.26
+Cluster           11     145.15
+================  =====  =========  ===============================================
+
+A cluster is placed at the legal position nearest its grid point, on rows
+that hold both of its rows and within 100 um of the point in each direction,
+clear of placement blockages (the channel mouths and column ends), the
+read-register fences and the macros with their 10 um halos. A grid point that
+falls on a macro therefore takes the nearest channel, and a point with no room
+within reach gets no cluster. The spares are named
+``spare_<cluster>_<kind>_<index>`` (for example ``spare_17_nand2_1``), every
+input except the flip-flop's scan and clock pins is tied to the cluster's own
+tie cells, and the outputs are left open. The gates and ties are marked
+don't-touch, so the repairs neither buffer their tie nets nor remove them.
+
+The count follows from the standard-cell area of the floorplan, the 2,139,412
+um2 of rows left after the macros and halos, of which about 0.5% (10,700 um2)
+is set aside. 82 of the 84 grid points find room, and at 145.15 um2 a cluster
+they take 11,902.5 um2, 0.56% of the rows, which adds 0.31 points to the
+utilization at the floorplan. The floorplan's cells and the spares together
+are held to the 56.5% bar of the fixed outline (the 56% target within half a
+point), so the spares fit only while the synthesized cells leave that room.
+The stitching stage's log gives the count, the area and the share of the rows
+(``spare cells:``).
+
+Every spare flip-flop is a scan flip-flop in a chain. It joins the scan group
+that most of the 16 nearest flip-flops belong to, takes that group's clock from
+its multiplexer output before the clock tree is built, so that the group's tree
+reaches it, and is stitched by location with the group's other flip-flops. The
+chains stay within one flip-flop of each other. A spare flip-flop's reset is
+tied inactive rather than to the group's reset, so the spare adds no load and
+no recovery or removal path to the reset tree while it is unused, and a change
+that puts it to use connects ``RESET_B`` to the reset it needs. A spare
+flip-flop captures its tied ``D`` (0) in capture mode.
+
+The final netlist proof lets off the cells named ``spare_*``. Before the proof
+their outputs must be open or drive only inputs of other spares, and a spare
+flip-flop's ``Q`` may reach only the next scan input of its chain. The
+utilization step of the own sign-off reports the utilization with and
+without the spares, and holds the floorplan's cells plus the spares to the
+same 56% bar as the floorplan alone.
 
 Density fill
 ------------
@@ -930,18 +1274,29 @@ is its sign-off power times the toggles of the gated clock (the gate's
 window, so it follows the gate's enable rather than the unit's data toggles.
 The tracing fails on a gate without an output net, a gate or buffer that
 drives nothing, a subtree that reaches no clock pin and any netlist statement
-it cannot parse. The 26.79 mW left outside the units and subtrees (the ungated
+it cannot parse. The 19.04 mW left outside the units and subtrees (the ungated
 clock trunk, the group multiplexers and top-level cells) is taken as constant.
-The subtrees of release 1.0.1 hold the following power:
+On the release 1.1 layout the 122 gates' subtrees hold 6.71 mW (0.98 mW under
+the 25 gates of release 1.0.1):
 
-===========  =====  =====  ====================  ===================
-Unit         Gates  Cells  From outside          From unit toggles
-===========  =====  =====  ====================  ===================
-Decoder      1      323    0.803 mW              0.003 mW
-Frame store  6      89     0.113 mW              0.021 mW
-Input        16     106    0.016 mW              0.016 mW
-Output       2      39     0.002 mW              0.004 mW
-===========  =====  =====  ====================  ===================
+==================  =====  =====  ============  =================
+Unit                Gates  Cells  From outside  From unit toggles
+==================  =====  =====  ============  =================
+Lane 0              39     465    2.574 mW      0.097 mW
+Lane 1              40     447    2.394 mW      0.098 mW
+Decoder             2      394    1.064 mW      0.007 mW
+Input               23     198    0.067 mW      0.038 mW
+Frame store         6      93     0.105 mW      0.021 mW
+Output              4      63     0.002 mW      0.008 mW
+A-posteriori store  6      56     0.179 mW      0.024 mW
+Gain estimator      1      41     0.009 mW      0.002 mW
+Extrinsic store     1      15     0.018 mW      0.004 mW
+==================  =====  =====  ============  =================
+
+The clock-pin power of a gated register stays in its unit and follows the
+unit's data toggles, not its gated clock. With about 94% of the flip-flops
+behind a gate, the phases in which the gates are open are therefore read
+somewhat low and those in which they are closed somewhat high.
 
 Like units form one cluster:
 
@@ -962,24 +1317,26 @@ idle. For each phase and cluster, the cycle-module units are scaled by the
 cluster's module count, sorted by their zero-delay power, cut into 30 equal
 strata and sampled one per stratum. The bound is 2.576 standard errors (99%
 confidence), with the variance taken from neighbouring strata in pairs. The
-model's mean over the bench's busy window is 85.07 mW, equal to the main
-sign-off run's 85.07 mW within 0.01%, and the script fails if the two differ
+model's mean over the bench's busy window is 71.60 mW, equal to the main
+sign-off run's 71.60 mW within 0.01%, and the script fails if the two differ
 by more than 2%. The figures in this section come from ``make power-sampling``
-on the frozen RTL, with the sign-off report and final netlist of ``make
-signoff`` at release 1.0.1 (commit 59370d9), which keeps the layout of
-release 1.0.
+at commit 6207bbc on the layout of the release 1.1 candidate (03d2af0), with
+the final netlist and the main sign-off report (SIGNOFF PASS) of that layout
+(the power sampling record). The last column gives the full log of release
+1.0.1 (commit 59370d9), before clock gating.
 
-====================  ======  ==========  =========  ======  =============
-Phase                 Cycles  Full log    Sampled    Bound   Units drawn
-====================  ======  ==========  =========  ======  =============
-Interferer detection  21,633  84.57 mW    85.40 mW   4.60    330
-Desired detection     22,210  90.38 mW    90.52 mW   1.70    330
-Decoding              12,720  76.90 mW    77.39 mW   0.94    330
-Output                36      52.05 mW    51.55 mW   0.40    330
-Idle                  107     67.70 mW    67.47 mW   0.83    330
-====================  ======  ==========  =========  ======  =============
+====================  ======  ==========  =========  ======  =====  =============
+Phase                 Cycles  Full log    Sampled    Bound   Units  Release 1.0.1
+                                                             drawn  full log
+====================  ======  ==========  =========  ======  =====  =============
+Interferer detection  21,633  69.52 mW    69.63 mW   1.57    330    84.57 mW
+Desired detection     22,210  77.20 mW    77.41 mW   1.62    330    90.38 mW
+Decoding              12,720  65.82 mW    66.32 mW   0.90    330    76.90 mW
+Output                36      23.68 mW    23.21 mW   0.13    330    52.05 mW
+Idle                  107     32.16 mW    31.84 mW   0.79    330    67.70 mW
+====================  ======  ==========  =========  ======  =====  =============
 
-The output estimate lies 0.50 mW from the full log, outside its bound, because
+The output estimate lies 0.47 mW from the full log, outside its bound, because
 its 36 cycles give strata of fewer than two units in the small clusters. In
 the sustained workload the core never waits, so output and idle cycles are
 few. Its idle cycles lie at the ends of frames, not in a wait, and the model
@@ -988,16 +1345,20 @@ not give the block's idle power (see Clock gating and power). For
 comparison, simple random sampling of whole cycles would need 83 cycles for
 the desired detection at 5% error and 99% confidence.
 
-The desired detection is the highest phase. Both lanes detect in it, as in the
-interferer detection, but with the interferer cancelled and both gains
-applied. Its stretches of passes 2 to 4 lie at 89.8 to 93.3 mW, and the bench
-marks the desired detection of pass 2 of frame 2 with ``FIGURE peak_from_ns``
-and ``peak_to_ns`` (934 cycles, 92.57 mW in the model). The configuration
-variant ``signoff/organza_icr_peak.toml`` signs off power and drop over that
-window. In the release run it gave 92.34 mW and a drop of 0.580% on VSS
-(0.450% on VDD), against 1.6%, and ``make signoff`` runs it as the own step
-``signoff_peak``. The power sampling record gives the same method's figures
-on the closure run's earlier workload.
+The desired detection is the highest phase, with and without clock gating.
+Both lanes detect in it, as in the interferer detection, but with the
+interferer cancelled and both gains applied. Its stretches of passes 2 to 4
+lie at 78.1 to 80.4 mW, and the bench marks the desired detection of pass 2 of
+frame 2 with ``FIGURE peak_from_ns`` and ``peak_to_ns`` (930 cycles, 80.03 mW
+in the model). The configuration variant ``signoff/organza_icr_peak.toml``
+signs off power and drop over that window. On the release 1.1 layout it gave
+81.98 mW and a drop of 0.471% on VSS (0.399% on VDD), against 1.6% (92.34 mW,
+0.580% and 0.450% in the release 1.0 run), and ``make signoff`` runs it as
+the own step ``signoff_peak``. The window lies in the highest phase but is
+not its hottest stretch: the same pass of frames 1 and 3 lies 0.6 mW higher in
+the model, and a sliding mean over 930 cycles finds 82.18 mW, 2.7% above the
+window. The power sampling record also gives the same method's figures on the
+closure run's earlier workload and on release 1.0.1.
 
 The shift variant's window spans the last 1,500 shifts of random data, once
 the chains are full, which is one phase of uniform activity. Its per-cycle activity was not logged,
@@ -1011,13 +1372,37 @@ layout at the typical corner from the power check's own parasitics, runs the
 sustained workload on the final netlist with those delays and without, and
 counts each net's toggles over the same six stretches of 930 core cycles (the
 desired detection of pass 2 in frames 1 to 3, and half a frame before each).
+On the gated layout the timed run takes its first input packet one sample
+period later, so its workload lags by 3 core cycles. Its stretches are moved
+by as much (``GLITCH_TIMED_LAG_CYCLES``), and the script fails unless the
+bench's times of the two runs differ by that lag within 2.5 ns.
+
 Toggles are weighted by wire and load pin capacitance, each unit in each
 stretch is one sample, and the bound is 99%. Both runs ended with BENCH PASS.
-Timed switched capacitance is 1.1911 times the zero-delay one in total (bound
-0.0039), 1.2465 in the lanes, 1.0335 in the row units and 1.0189 in the other
-units. Applied to the whole dynamic power of the release run's sign-off, this
-gives 101.66 mW at the bound for the sustained workload (85.07 mW without
-glitches) with a drop of 0.647% on VSS, and 110.64 mW for the peak window
-(92.34 mW) with 0.695%, both below 1.6% (the glitch ratio record). Clock,
+The figures below come from ``make glitch-ratio`` at commit 74bf129 on the
+release 1.1 layout (03d2af0) and its sign-off reports, main and peak variant
+(the glitch ratio record, which also holds the release 1.0 run).
+
+========================  ===========  ===========
+Figure                    Release 1.0  Release 1.1
+========================  ===========  ===========
+Ratio, total (bound)      1.1911       1.2292
+                          (0.0039)     (0.0072)
+Ratio, lanes              1.2465       1.2919
+Ratio, row units          1.0335       1.0314
+Ratio, other units        1.0189       1.0354
+Main, sign-off power      85.07 mW     71.60 mW
+Main, at the bound        101.66 mW    88.52 mW
+Main, drop on VSS         0.647%       0.460%
+Peak, sign-off power      92.34 mW     81.98 mW
+Peak, at the bound        110.64 mW    101.43 mW
+Peak, drop on VSS         0.695%       0.582%
+========================  ===========  ===========
+
+The ratio is applied to the whole dynamic power of each report, with the bound
+added, and the drop is scaled with it. Every drop stays below 1.6%. Clock,
 register and macro power hardly glitch, so these figures are high. On the
-switching power alone the ratio gives 89.49 and 97.19 mW.
+switching power alone the ratio gives 76.15 mW (main) and 86.95 mW (peak) on
+release 1.1. Note that the main figure with glitches (88.01 mW, 88.52 mW at
+the bound) lies above the functional power target of 76.5 mW, which the
+sign-off's 71.60 mW meets.

@@ -11,6 +11,7 @@ clocks=${EQUIV_CLOCKS:?}
 constants=${EQUIV_CONSTANTS-}
 removed_ports=${EQUIV_REMOVED_PORTS-}
 inert_cells=${EQUIV_INERT_CELLS-}
+spare_cells=${EQUIV_SPARE_CELLS-}
 tools_dir=$(cd "$(dirname "$0")" && pwd)
 
 # Refuse inputs that are missing, since a check that can't run fails
@@ -59,6 +60,17 @@ if [ -n "$removed_ports" ]; then
 else
   cp "$netlist" "$run_dir/in/net.v"
 fi
+# Let off the spare cells by name, once their outputs are seen to drive
+# nothing but spare inputs and the scan path
+if [ -n "$spare_cells" ]; then
+  mv "$run_dir/in/net.v" "$run_dir/net_with_spares.v"
+  # shellcheck disable=SC2086
+  if ! python3 "$tools_dir/strip_spares.py" "$TOP" "$run_dir/net_with_spares.v" "$run_dir/in/net.v" "$spare_cells" \
+      $LIBERTY_FILES; then
+    echo "equivalence: FAILED, the spare cells were not let off"
+    exit 1
+  fi
+fi
 cp -r "$SYNTH_STAGES" "$run_dir/in/stages"
 
 # Fill in the job
@@ -69,6 +81,17 @@ clock_list=$(printf "%s, " $clocks)
 sed -e "s|@TOP@|$TOP|g" -e "s|@LIBERTY@|${liberty_list%, }|" -e "s|@CLOCKS@|${clock_list%, }|" \
   -e "s|@CONSTANTS@|$constants|" -e "s|@GOLDEN_X@|$golden_x|" -e "s|@WALL@|$wall|" -e "s|@THREADS@|$threads|" \
   "$tools_dir/equivalence.yaml" >"$run_dir/job.yaml"
+
+# Start from a reset and take clock gates as load enables, where asked
+resets=${EQUIV_RESETS-}
+if [ -n "$resets" ]; then
+  # shellcheck disable=SC2086
+  reset_list=$(printf "%s: 0, " $resets)
+  printf 'reset: {%s}\nreset_cycles: %s\n' "${reset_list%, }" "${EQUIV_RESET_CYCLES:-2}" >>"$run_dir/job.yaml"
+fi
+if [ -n "${EQUIV_CLOCK_GATES-}" ]; then
+  echo "clock_gates: $EQUIV_CLOCK_GATES" >>"$run_dir/job.yaml"
+fi
 
 # Run the proof; only exit 0 passes
 echo "equivalence: proving with $threads threads, at most $wall s"

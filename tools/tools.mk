@@ -76,7 +76,9 @@ EQUIV_CONSTANTS ?= scan_en: 0
 EQUIV_REMOVED_PORTS ?= scan_out
 # Antenna diodes only load a net; the checker lets them off, and only them
 EQUIV_INERT_CELLS ?= sg13g2_antennanp
-export EQUIV_WALL_S EQUIV_THREADS EQUIV_CLOCKS EQUIV_CONSTANTS EQUIV_REMOVED_PORTS EQUIV_INERT_CELLS
+# Spare cells are taken off the netlist by name before the proof
+EQUIV_SPARE_CELLS ?= spare_*
+export EQUIV_WALL_S EQUIV_THREADS EQUIV_CLOCKS EQUIV_CONSTANTS EQUIV_REMOVED_PORTS EQUIV_INERT_CELLS EQUIV_SPARE_CELLS
 
 define check_equivalence
 tools/equivalence.sh $(1) $(EQUIV_ROOT)/$(2)
@@ -96,3 +98,11 @@ MUTANT_EQUIV_COMMAND ?= RTL_FILES="{reference}" SYNTH_STAGES={stages} EQUIV_WALL
 # Simulation of the RTL bench with a value dump, for the power log
 POWER_ACTIVITY_BUILD_COMMAND ?= poppy verilate --binary --timing --trace -Wno-fatal -Wno-lint -Wno-style -j 4 \
   --timescale 1ns/1ps --Mdir {work} --top-module {top} -o {program} {files}
+
+# Synthesis of a copy of a unit's RTL into {synth}, and its equivalence with
+# other RTL files {reference} from a reset, for the release comparison
+RELEASE_WALL_S ?= 1200
+RELEASE_SYNTH_COMMAND ?= $(MAKE) -s synth TOP={top} SYNTH_DIR={synth} SYNTH_STAGES={synth}/stages \
+  SYNTH_SDC={sdc} RTL_FILES="{rtl}"
+RELEASE_EQUIV_COMMAND ?= EQUIV_WALL_S=$(RELEASE_WALL_S) tools/equivalence_release.sh {top} {netlist} {work} \
+  {stages} "{reference}" "{clocks}" "{resets}" "{held}" "{removed}"

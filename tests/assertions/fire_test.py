@@ -20,7 +20,8 @@ RUN = ["+case=reset_sample"]
 FORCE_AT_NS = 1000
 HOLD_CYCLES = 16
 
-# Each assertion: name, RTL file, text that finds it, and the forced values
+# Each assertion: name, RTL file, text that finds it, and the forced values.
+# The gate-closed assertions are left to make gate-cut-test.
 ASSERTIONS = [
     ("app_read_port", "app_store.sv", "$onehot0({decoder_read, word_read",
      {"u_app.decoder_read": "1'b1", "u_app.word_read": "1'b1"}),
@@ -69,6 +70,9 @@ ASSERTIONS = [
     ("decoder_stale_read", "ldpc_decoder.sv", "decoder_write |-> !($past(decoder_read, k)",
      {"u_decoder.decoder_write": "1'b1", "u_decoder.decoder_read": "1'b1",
       "u_decoder.decoder_read_address": "'0", "u_decoder.decoder_write_address": "'0"}),
+    ("decoder_row_result_hold", "ldpc_decoder.sv", "{g_row[k].row.result_first_next, g_row[k].row.result_second_next",
+     {"u_decoder.g_row[0].row.load": "1'b1", "u_decoder.g_row[0].row.last": "1'b1",
+      "u_decoder.g_row[0].row.min_first_new": "5'd7"}),
     ("output_start_busy", "output_unit.sv", "assert (!(start && busy))",
      {"u_output.start": "1'b1", "u_output.busy": "1'b1"}),
     ("a_posteriori_turns", "pass_sequencer.sv", "a_posteriori_turns : assert",
@@ -76,16 +80,26 @@ ASSERTIONS = [
 ]
 
 
-def assertion_line(path, text):
-    """Line of the assert keyword of the statement that holds the text"""
+def assertion_lines(path, text):
+    """First and last line of the assert statement that holds the text"""
     lines = Path(path).read_text().splitlines()
     found = [number for number, line in enumerate(lines) if text in line]
     if len(found) != 1:
         raise SystemExit(f"'{text}' found {len(found)} times in {path}, expected once")
-    for number in range(found[0], max(found[0] - 3, -1), -1):
-        if re.search(r"\bassert\b", lines[number]):
-            return number + 1
-    raise SystemExit(f"no assert at or above '{text}' in {path}")
+    start = next((number for number in range(found[0], max(found[0] - 3, -1), -1)
+                  if re.search(r"\bassert\b", lines[number])), None)
+    if start is None:
+        raise SystemExit(f"no assert at or above '{text}' in {path}")
+
+    # The simulator names the line of the else branch when the statement has one
+    end = start
+    while not lines[end].rstrip().endswith(";") and end + 1 < len(lines):
+        end += 1
+    if end + 1 < len(lines) and lines[end + 1].lstrip().startswith("else"):
+        end += 1
+        while not lines[end].rstrip().endswith(";") and end + 1 < len(lines):
+            end += 1
+    return start + 1, end + 1
 
 
 def force_module(path):
@@ -123,9 +137,9 @@ bind organza_icr_tb assertion_force assertion_force ();
 """)
 
 
-def reported(lines, file_name, line_number):
-    pattern = re.compile(rf"\b{re.escape(file_name)}:{line_number}: Assertion failed")
-    return any(pattern.search(line) for line in lines)
+def reported(lines, file_name, first, last):
+    pattern = re.compile(rf"\b{re.escape(file_name)}:(\d+): Assertion failed")
+    return any(first <= int(match.group(1)) <= last for line in lines for match in [pattern.search(line)] if match)
 
 
 def main():
@@ -145,7 +159,7 @@ def main():
     targets = []
     for name, file_name, text, _ in ASSERTIONS:
         source = replacements.get(f"rtl/{file_name}", ROOT / "rtl" / file_name)
-        targets.append((name, file_name, assertion_line(source, text)))
+        targets.append((name, file_name, *assertion_lines(source, text)))
 
     force_path = build_dir / "assertion_force.sv"
     force_module(force_path)
@@ -168,10 +182,11 @@ def main():
 
     # Each assertion must fire on its own bad values. The run may stop early
     # once the bench sees the damage.
-    for name, file_name, line_number in targets:
+    for name, file_name, first, last in targets:
         _, lines = run(program, words + [f"+fire={name}"])
         forced = any(line.startswith(f"fire {name} from") for line in lines)
-        if forced and reported(lines, file_name, line_number):
+        line_number = f"{first}" if first == last else f"{first}-{last}"
+        if forced and reported(lines, file_name, first, last):
             print(f"pass {name}: {file_name}:{line_number} fired", flush=True)
             continue
         failed += 1
