@@ -146,6 +146,12 @@ def main():
                     hops.append(current[0][0])
                     current = [sink for output in outputs[hop_cell] & set(hop_pins)
                                for net in hop_pins[output] for sink in loads.get(net, [])]
+                # A chain's last flop drives the scan output, which the proof
+                # takes off, so its buffers then load nothing
+                if not current and hops:
+                    bypass[(hops[0], "A")] = name
+                    flops += 1
+                    continue
                 if len(current) == 1:
                     sink, sink_cell, sink_pin = current[0]
                     if sink_pin in SCAN_INPUTS or any(fnmatch.fnmatchcase(sink, owner) and sink_pin == wanted
