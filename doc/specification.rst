@@ -807,34 +807,58 @@ enable.
 At 9a0ff91 the floorplan stage on the synthesized netlist gives a starting
 utilization of 55.7% (43,772 cells of 737,289 um2 by their LEF sizes, and
 macros of 1,427,108 um2, on the fixed outline), where the gated RTL at
-5e4b91e gave 58.0%. No layout past the floorplan and no power run of the
-gated design has been made, so the power figures below are still those of
-release 1.0. The release targets for functional power (at most 76.5 mW) and
-idle power (at most 20 mW) are not yet shown to be met, and the 80% gated
-share is met in synthesis only, not on a final netlist. The bench built with
-assertions at 9a0ff91 (``tests/run_bench_assertions.py``) passes every case
-and prints 9,455 frame cycles in the workload run.
+5e4b91e gave 58.0%. The layout of release 1.1 keeps that netlist. Its final netlist has 7,701
+of 8,281 flip-flops behind a clock gate (93.0%, ``make clock-gating``), or
+93.9% without the 82 spare flip-flops, which run on their group clocks:
+
+=============================================  ==========  ===========  =======
+Unit                                           Flip-flops  Clock-gated  Share
+=============================================  ==========  ===========  =======
+``u_input``                                    551         461          83.7%
+``u_frame_store``                              416         384          92.3%
+``u_lane0``                                    1,915       1,873        97.8%
+``u_lane1``                                    1,916       1,874        97.8%
+``u_extrinsic``                                66          60           90.9%
+``u_gain``                                     242         236          97.5%
+``u_sequencer``                                192         0            0%
+``u_decoder``                                  2,380       2,376        99.8%
+``u_app``                                      234         166          70.9%
+``u_output``                                   283         271          95.8%
+``u_reset_core`` and ``u_reset_sample``        4           0            0%
+Spare flip-flops                               82          0            0%
+Total                                          8,281       7,701        93.0%
+=============================================  ==========  ===========  =======
+
+The bench built with assertions passes every case and prints 9,455 frame
+cycles in the workload run.
 The lanes' gates are described in Lane gates below.
 
-The power check of the release run (``make signoff`` at 21ed8b6, the release
-run record) gives the split below, for the sustained workload
+The power check gives the split below, for the sustained workload
 ``case=sustained,duty=100`` in functional mode at ``typ_1p20V_25C`` with
-extracted parasitics. The layout and netlist are those of the release 1.0
-column above. The idle columns come from the idle variant on the same layout,
-described below.
+extracted parasitics. The release 1.0 columns come from ``make signoff`` at
+21ed8b6 and the idle variant on the release 1.0.1 layout (the release run
+record). The release 1.1 columns come from the sign-off of the gated layout
+with spares (``signoff run signoff/organza_icr.toml --record``, the release
+run record, section Release 1.1) and the idle variant of the release 1.1
+``make signoff``.
 
-===========================  =====  =======  =======  =======
-Group                        mW     Share    Idle mW  Share
-===========================  =====  =======  =======  =======
-Clock network                13.10  15.4%    12.17    26.6%
-Registers (sequential)       38.54  45.3%    31.57    68.9%
-Combinational logic          14.63  17.2%    0.80     1.7%
-Macros                       18.80  22.1%    1.29     2.8%
-Pads                         0      0%       0        0%
-Total                        85.07  100%     45.83    100%
-===========================  =====  =======  =======  =======
+===========================  =======  =======  =======  =======
+Group                        1.0 mW   1.1 mW   1.0      1.1
+                                               idle mW  idle mW
+===========================  =======  =======  =======  =======
+Clock network                13.10    11.16    12.17    4.58
+Registers (sequential)       38.54    27.60    31.57    3.75
+Combinational logic          14.63    14.04    0.80     0.93
+Macros                       18.80    18.80    1.29     1.29
+Pads                         0        0        0        0
+Total                        85.07    71.60    45.83    10.55
+===========================  =======  =======  =======  =======
 
-Internal power is 61.93 mW, switching power 23.13 mW and leakage 0.015 mW.
+In release 1.1 internal power is 51.76 mW, switching power 19.83 mW and
+leakage 0.015 mW (release 1.0: 61.93, 23.13 and 0.015 mW). The gates cut the
+registers' clock-pin power most, because the lanes, the decoder's datapath and
+the read registers are clocked only when they load. The clock network falls
+less, since the trees up to the gates still run on every cycle.
 
 Idle power is taken while the core waits for a frame. The configuration
 variant ``signoff/organza_icr_idle.toml`` runs the bench's
@@ -847,8 +871,9 @@ and no result word is offered. ``make signoff`` runs it as the own step
 idle. On the release 1.0.1 layout it gave 45.83 mW, with a static drop of
 0.444% on VSS and 0.322% on VDD (the idle power record). The clock network
 and the registers draw 43.74 mW of it, and the two ungated lanes 23.16 mW.
-A layout with more clock gating is compared on the same window, which holds
-as long as the frame schedule is unchanged.
+The gated layout of release 1.1 is measured on the same window, which holds
+because the gates add no cycle to the frame schedule, and gives 10.55 mW
+with a drop of 0.124% on VSS and 0.132% on VDD.
 Note what the report does not separate:
 
 - The clock gates, group multiplexers, clock buffers and clock delay cells all

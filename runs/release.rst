@@ -1,6 +1,61 @@
 Release run record
 ==================
 
+Release 1.1
+-----------
+
+Release 1.1 is commit 7304cd3. Two clean checkouts were made side by side,
+with ``build/`` under ``/var/cache`` and the locked files in place. Both built
+the same files (``final.def`` ``9e94ef6a...``, ``final.v`` ``d958c367...``,
+``unfilled.gds`` ``2f88f6b7...``, ``final.gds`` ``879480d8...``), equal to
+those of the layout on which ``signoff run --record`` wrote ``runs/signoff.csv``
+before the release.
+
+``make final`` took 10 minutes, and ``signoff run signoff/organza_icr.toml
+--release`` then ended in ``SIGNOFF PASS`` with 29 checks passed, the record
+check included. ``make signoff`` ran from 12:34 to 14:13::
+
+    SIGNOFF PASS organza_icr: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    step density: FAIL, organza_icr_density open on TM2.c, TopMetal2 0.00% (min 25.00%), listed in signoff/pending; 36 other density rules pass
+    step utilization: PASS, starting utilization 55.73%, target 56% within 0.5 points, 56.04% with 11902 um2 of spare cells
+    step group_skew: PASS, spread of the groups' mean arrivals 74 ps, limit 143 ps
+    step hold_area: PASS, hold cells 0.49% of the cell area, limit under 10%
+    step sram_clock: PASS, SRAM clock pins lead the registers around them by 0.586 to 0.701 ns
+    step scan_sim_timed: FAIL, ... PASS at corner fast ...; FAIL at corner slow (SCAN SIM FAIL: flush unload against reference)
+    step equivalence_final: FAIL, equivalence: FAILED, the spare cells were not let off
+    step idle: PASS, idle power 10.55 mW, drop VDD 0.13192%, VSS 0.12383%; the pass sequencer is idle at all 4482 core cycles
+    step netlist_random_start: PASS, 40 of 40 seeds
+    sign-off: 16 of 19 steps passed
+    SIGN-OFF FAIL
+
+The final proof failed because spare flop ``spare_78_sdfrbpq_0`` ends a chain
+and drives the scan output through a buffer. The proof takes the scan outputs
+off its copy, so the buffer then loads nothing, which the spare check did not
+accept. Commit 4d4915c lets off such a flop as the scan path. On a copy of
+the release build at 4d4915c, ``make equivalence-final`` proved 5,088 compare
+points with none open, and ``make equivalence-final-test`` passed 6 of 6. The
+timed scan simulation at the slow corner fails its flush unload; its cause was
+not found in this release and the step stays failed.
+
+Power by group, functional workload (the power check of the record run):
+
+===========================  ==========  ===========
+Group                        1.0 (mW)    1.1 (mW)
+===========================  ==========  ===========
+Clock network                13.10       11.16
+Registers                    38.54       27.60
+Combinational logic          14.63       14.04
+Macros                       18.80       18.80
+Total                        85.07       71.60
+===========================  ==========  ===========
+
+The phases and the glitch ratio are in the power sampling and glitch ratio
+records. The shift variant gave 60.72 mW (drop 0.304%) and the peak variant
+81.98 mW (drop 0.471%). The layout picture in ``doc/`` is this layout.
+
+Not run: ``signoff run --record`` was not repeated after the release run. The
+worst paths per mode (``make margins``) were not collected for this record.
+
 Release 1.0.2
 -------------
 
