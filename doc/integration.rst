@@ -107,10 +107,18 @@ pins must therefore stay below 11.5 ns for ``scan_en`` and 14.3 ns for
 ``test_mode``, or the wait must grow by the difference. These figures assume
 the edge that an ``sg13g2_buf_4`` gives at the pin.
 
+Apply every ``scan_in`` 1 ns before test_clk0 rises. Strobe each
+``scan_out`` 1 ns before the test clock of its chain's last group rises, which
+is 19 ns after that clock's previous rise. The test constraints budget each
+scan port from the clock of the group that its chain end lies in, and chains
+4 to 7 end in group 3, so a single strobe before test_clk0 would sample those
+outputs only 4 ns after their launching edge. On the release 1.1 layout the
+slowest of them (``scan_out[6]``) settles 4.4 ns after the test_clk3 edge at
+the slow corner. The chain description gives each chain's end group.
+
 This protocol was simulated on the final netlist with the routed delays of
 the fast and the slow corner (``make scan-sim-timed``): a flush, loads of
-every chain, one capture and an unload, with the test clocks 5 ns apart and
-``scan_in`` applied and ``scan_out`` strobed 1 ns before test_clk0 rises. At
+every chain, one capture and an unload, with the test clocks 5 ns apart. At
 both corners every bit matched and no timing check fired. The clock reaches
 the first flip-flop of each group 0.84 to 0.90 ns after its test clock port
 at the fast corner and 2.06 to 2.15 ns after it at the slow corner, from

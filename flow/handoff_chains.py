@@ -137,6 +137,9 @@ def check(header, protocol, chains, clocks, ports, instances, top):
                 "scan_in_apply_ns", "scan_out_strobe_ns"):
         if key not in protocol:
             raise ChainError(f"the protocol has no '{key}' line")
+    if protocol["scan_out_strobe_ns"][1:] != ["after_end_group_rise"]:
+        raise ChainError(f"the protocol's scan_out strobe {' '.join(protocol['scan_out_strobe_ns'])} "
+                         "is not timed from the clock of the chain's end group")
 
     flops = lockups = 0
     for index, chain in chains.items():
@@ -278,9 +281,12 @@ def write_document(path, top, header, protocol, chains, clocks, group_clock, sou
         period, rise, fall = clocks[name]
         rows.append((name, group, f"{period:g}", f"{rise:g}", f"{fall:g}"))
     lines += table(rows)
-    lines += [f"Apply scan_in at {protocol['scan_in_apply_ns'][0]} ns in each cycle and strobe "
-              f"scan_out at {protocol['scan_out_strobe_ns'][0]} ns. The test constraints give each scan "
-              "port a budget of 10 ns from the mean clock arrival of the group that its chain end lies in.", ""]
+    lines += [f"Apply every scan_in at {protocol['scan_in_apply_ns'][0]} ns in each cycle. Strobe each "
+              f"scan_out {protocol['scan_out_strobe_ns'][0]} ns after the rise of the test clock of its "
+              "chain's last group (the group of the last segment above), which is 1 ns before that clock "
+              "rises again. The test constraints give each scan port a budget of 10 ns from the mean clock "
+              "arrival of the group that its chain end lies in, so one strobe time for all chains would "
+              "come before that budget ends for the chains that end in groups 2 and 3.", ""]
 
     shift = protocol["scan_en"]
     lines += ["Scan enable protocol", "--------------------", ""]

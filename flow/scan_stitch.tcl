@@ -490,7 +490,10 @@ foreach clock $test_clocks {
   puts $handle "protocol clock $clock group [lsearch $test_clocks $clock] rise_ns $rise fall_ns [expr {$rise + 10}]"
 }
 puts $handle "protocol scan_in_apply_ns 19"
-puts $handle "protocol scan_out_strobe_ns 19"
+# Strobe each scan_out on its chain end's own clock: the test constraints
+# budget the port from that clock, so one strobe for all groups would leave
+# a group 3 chain end 4 ns from its edge
+puts $handle "protocol scan_out_strobe_ns 19 after_end_group_rise"
 puts $handle "protocol scan_en_change all_test_clocks_stopped_low"
 puts $handle "protocol scan_en_settle_ns 20"
 puts $handle "protocol restart test_clk0 test_clk1 test_clk2 test_clk3"

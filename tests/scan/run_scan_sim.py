@@ -119,7 +119,7 @@ def check_protocol(path, protocol):
         "clock": [[f"test_clk{group}", "group", str(group), "rise_ns", str(5 * group), "fall_ns", str(5 * group + 10)]
                   for group in range(4)],
         "scan_in_apply_ns": [["19"]],
-        "scan_out_strobe_ns": [["19"]],
+        "scan_out_strobe_ns": [["19", "after_end_group_rise"]],
         "scan_en_change": [["all_test_clocks_stopped_low"]],
         "restart": [["test_clk0", "test_clk1", "test_clk2", "test_clk3"]],
     }
@@ -315,6 +315,7 @@ def chain_include(path, chains, protocol, reference_cells, data_wires, macros, s
         f"localparam int SETTLE_NS = {math.ceil(float(protocol['scan_en_settle_ns'][0][0]))};",
         f"localparam int CHAIN_LENGTH [CHAINS] = '{{{', '.join(str(chain['length']) for chain in chains)}}};",
         f"localparam int CHAIN_OFFSET [CHAINS] = '{{{', '.join(str(offset) for offset in offsets)}}};",
+        f"localparam int CHAIN_END_GROUP [CHAINS] = '{{{', '.join(str(chain['flops'][-1][1]) for chain in chains)}}};",
         "string FLOP_NAMES [FLOPS] = '{",
         ",\n".join(f'  "{name}"' for name in names),
         "};",

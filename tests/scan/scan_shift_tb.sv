@@ -116,21 +116,38 @@ module scan_shift_tb;
     previous_clk = test_clk;
   end
 
-  // Run one test clock period. scan_in is applied, and scan_out sampled,
-  // 1 ns before the test_clk0 edge.
+  // Sample the scan outputs of the chains that end in one group
+  function automatic void strobe_group(input int group, inout logic [7:0] bits_out);
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      if (CHAIN_END_GROUP[chain] == group) begin
+        bits_out[chain] = scan_out[chain];
+      end
+    end
+  endfunction
+
+  // Run one test clock period. scan_in is applied 1 ns before the test_clk0
+  // edge. Each scan_out is sampled 1 ns before the edge of its chain end's
+  // group, since the test constraints budget the port from that clock.
   task automatic clock_cycle(input logic [7:0] bits_in, output logic [7:0] bits_out);
-    bits_out = scan_out;
+    bits_out = 'x;
+    strobe_group(0, bits_out);
     scan_in = bits_in;
     #1;
     test_clk[2] = 1'b0;
     test_clk[0] = 1'b1;
-    #5;
+    #4;
+    strobe_group(1, bits_out);
+    #1;
     test_clk[3] = 1'b0;
     test_clk[1] = 1'b1;
-    #5;
+    #4;
+    strobe_group(2, bits_out);
+    #1;
     test_clk[0] = 1'b0;
     test_clk[2] = 1'b1;
-    #5;
+    #4;
+    strobe_group(3, bits_out);
+    #1;
     test_clk[1] = 1'b0;
     test_clk[3] = 1'b1;
     #4;
