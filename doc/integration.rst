@@ -339,27 +339,35 @@ tolerance fails the target. The test clocks need no other tolerance,
 because their insertion is derated in the same way and the test-mode
 differences stay within the same share of it.
 
+On the release 1.1 layout (``make signoff`` of the release, release run
+record) the comparison gave:
+
 =========================  =========  =========  =========  =========  =========  =========
 Comparison                 Func       Func       Shift      Shift      Capture    Capture
                            slow       fast       slow       fast       slow       fast
 =========================  =========  =========  =========  =========  =========  =========
-Port checks compared       111        111        143        143        143        143
-Of these, scan ports       0          0          32         32         32         32
-Beyond tolerance           0          0          0          0          0          0
-Largest difference (ns)    0.169      0.109      0.185      0.130      0.185      0.130
-Largest at a scan port     \-         \-         0.170      0.130      0.170      0.130
-Not compared               1          1          1          1          1          1
+Port checks compared       112        112        144        144        not run    not run
+Of these, scan ports       0          0          32         32
+Beyond tolerance           0          0          0          1
+Largest difference (ns)    0.165      0.119      0.201      0.149
+Largest at a scan port     \-         \-         0.201      0.149
+Not compared               0          0          0          0
 =========================  =========  =========  =========  =========  =========  =========
 
-The largest differences are on hold. At the inputs the model's hold slack is
-up to 0.16 ns higher than the flat one, and at the outputs up to 0.17 ns
-lower, so keep a hold margin of at least the tolerance at the block's inputs.
-In the test modes the closest to its tolerance is the hold of ``scan_out[6]``
-at the fast corner, 0.130 ns lower in the model against 0.141 ns, the same
-share of the tolerance (92%) as the hold of ``s_axis_tdata[3]`` in the
-functional mode at the slow corner. The hold check of ``s_axis_tvalid`` is
-not compared in any mode, because the sign-off tables hold only each
-endpoint's worst path and no endpoint's worst hold path starts at that port.
+The one check beyond its tolerance is the hold of ``scan_in[5]`` in the fast
+shift model: 0.275 ns in the model against 0.126 ns flat, 0.149 ns apart
+where 0.1455 ns is allowed. Its first flip-flop
+(``u_decoder.g_row[14].row.delayed[43]``) is behind a clock gate, and its
+clock arrives 0.059 ns after the group's reference arrival, which the
+tolerance does not cover. The run stopped there, so the capture models were
+not compared. This item is open. Until it is closed, take the hold of the
+scan inputs at the fast corner from the flat figure, or keep a hold margin
+of at least 0.15 ns at ``scan_in``. In general the model's hold slack is
+higher than the flat one at the inputs and lower at the outputs, so keep a
+hold margin of at least the tolerance at the block's inputs. On the release
+1.0 layout every comparison of all six columns passed, the largest
+difference being 0.185 ns on the slow shift and capture models.
+
 The rows are written to ``top/ports_CORNER.tsv``,
 ``top/ports_shift_CORNER.tsv`` and ``top/ports_capture_CORNER.tsv``.
 

@@ -564,7 +564,10 @@ the scan multiplexer select of ``u_frame_store.gen_macro[0].read_value[4]``
 (8.11 ns arrival, 0.37 ns slew), and ``test_mode`` at all 19,521 within
 5.63 ns, last at a register reset in ``u_decoder`` (5.32 ns, 0.31 ns). The
 chain description lists the rule and these figures, and the scan simulation of
-the final netlist runs a full load, capture and unload with it.
+the final netlist runs a full load, capture and unload with it. ``scan_in``
+is applied 1 ns before test_clk0 rises, and each ``scan_out`` is strobed 1 ns
+before the clock of its chain's last group rises, because the test
+constraints budget each scan port from that clock.
 
 The same load, capture and unload also runs on the final netlist with the
 routed delays of one corner (``make scan-sim-timed``), at the fast corner
@@ -574,9 +577,10 @@ delays come from each corner's Liberty views and extracted parasitics,
 without derates. A wrong bit, a delay file that was not annotated in full,
 or any timing check that fires fails the run. The SRAM macros run on the
 kit's timed models. They are idle while shifting, and their timing checks
-only report. On the closure layout of commit 6c83ca4 both corners passed
-with no timing check violation, and ``make signoff`` runs both as the own
-check ``scan_sim_timed``.
+only report. On the closure layout of commit 6c83ca4 and on the release 1.1
+layout (``make signoff`` at 206b0cf) both corners passed with no timing check
+violation, and ``make signoff`` runs both as the own check
+``scan_sim_timed``.
 
 Mutant survivors
 ~~~~~~~~~~~~~~~~

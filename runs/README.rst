@@ -246,3 +246,25 @@ moved and the power rose from 79.05 to 85.07 mW.
      - 0 (flow's checker)
      - 1,055,988
      - 66,952
+   * - Release 1.1, first attempt (release.rst), gated RTL of 9a0ff91 with spares
+     - 7304cd3
+     - GDS and sign-off, SIGNOFF PASS, --release PASS; own steps 16 of 19
+       (timed scan at the slow corner, final proof, density)
+     - +0.285 (capture +0.215, shift +0.652)
+     - 0
+     - +0.024 (fast corner)
+     - 2,755 / 1,126 (adjusted capacity)
+     - 0
+     - 970,198
+     - 56,363
+   * - Release 1.1 (release.rst), per-group scan strobe
+     - 206b0cf
+     - GDS and sign-off, SIGNOFF PASS, --release PASS; own steps 18 of 19
+       (density open on TM2.c); hand-off comparison fails on ``scan_in[5]``
+     - +0.285 (capture +0.215, shift +0.652)
+     - 0
+     - +0.024 (fast corner)
+     - 2,755 / 1,126 (adjusted capacity)
+     - 0
+     - 970,198
+     - 56,363

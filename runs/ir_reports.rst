@@ -36,37 +36,39 @@ macros).
 The release run
 ---------------
 
-The figures below come from ``make signoff`` of the release commit 21ed8b6
-in a clean checkout (the release run record), which wrote the reports into its
-hand-off folder. The maps in ``runs/ir_reports/`` were drawn from that run's
-sign-off output by ``make ir-reports``. The layout is the closure run's.
+The figures below come from ``make signoff`` of release 1.1 (commit 206b0cf)
+in a clean checkout (the release run record, section Release 1.1), which
+wrote the reports into its hand-off folder. The maps in ``runs/ir_reports/``
+are the ones that run drew. The layout is the clock-gated layout with spare
+cells.
 
 =========  ==============================  ===================  =========  ===========
 Workload   Bench run                       Window (ns)          Power mW   At 1.25x mW
 =========  ==============================  ===================  =========  ===========
-func       ``case=sustained,duty=100``     61,863 to 466,745    85.07      106.34
-peak       ``case=sustained,duty=100``     219,787 to 226,427   92.34      115.43
-shift      ``case=shift``                  20,560 to 50,560     58.13      72.66
+func       ``case=sustained,duty=100``     61,863 to 466,745    71.60      89.50
+peak       ``case=sustained,duty=100``     219,787 to 226,427   81.98      102.48
+shift      ``case=shift``                  20,560 to 50,560     60.72      75.90
 =========  ==============================  ===================  =========  ===========
 
-=========  ====  ========  =============  ============  ==================  ========================
+=========  ====  ========  =============  ============  ==================  ==================================
 Workload   Net   Worst mV  % at measured  % at 1.25x    Place (um)          Instance
-=========  ====  ========  =============  ============  ==================  ========================
-func       VDD   4.96      0.413          0.517         (881.04, 541.05)    ``clkbuf_0__001056_``
-func       VSS   6.50      0.542          0.677         (881.04, 543.93)    ``clkbuf_0__001056_``
-peak       VDD   5.40      0.450          0.562         (881.04, 541.05)    ``clkbuf_0__001056_``
-peak       VSS   6.96      0.580          0.725         (881.04, 543.93)    ``clkbuf_0__001056_``
-shift      VDD   3.66      0.305          0.381         (1653.08, 751.77)   ``sram_clock_root_group3``
-shift      VSS   3.91      0.326          0.407         (881.04, 543.93)    ``clkbuf_0__001056_``
-=========  ====  ========  =============  ============  ==================  ========================
+=========  ====  ========  =============  ============  ==================  ==================================
+func       VDD   3.90      0.325          0.407         (1218.29, 994.63)   ``u_lane1.regen.weighted[9]``
+func       VSS   4.46      0.372          0.465         (881.04, 1429.23)   ``clkbuf_6_1_0__01073_``
+peak       VDD   4.79      0.399          0.499         (1218.29, 994.63)   ``u_lane1.regen.weighted[9]``
+peak       VSS   5.65      0.471          0.588         (881.04, 1429.23)   ``clkbuf_6_1_0__01073_``
+shift      VDD   3.65      0.304          0.380         (1642.80, 798.09)   ``clkbuf_leaf_2__01062_``
+shift      VSS   3.63      0.303          0.378         (875.63, 582.37)    ``rebuffer4376``
+=========  ====  ========  =============  ============  ==================  ==================================
 
-Every rail passes, the worst at 0.725% against the 2% limit, on VSS in the
-peak window. The worst nodes lie under the clock buffer
-``clkbuf_0__001056_``, at the west edge of the logic column between the macro
-columns, except VDD in shift, whose worst node lies under
-``sram_clock_root_group3`` at the east edge of that column. The glitch record
-in ``runs/`` puts the functional power with glitches at 101.66 mW at most,
-which gives 0.647% (0.81% at 1.25 times).
+Every rail passes, the worst at 0.588% against the 2% limit, on VSS in the
+peak window. With the clock gates the worst functional nodes moved from the
+root buffer of the core clock tree at the west edge of the logic column
+(release 1.0) to a branch buffer in the north of that column on VSS and to
+the lane 1 regenerator on VDD. Release 1.0 gave 0.542%, 0.580% and 0.326% on
+VSS for the three workloads. The glitch record puts the functional power with
+glitches at 88.52 mW at the bound, which gives about 0.46% on VSS at
+measured power (0.57% at 1.25 times), scaled from the drop above.
 
 .. code-block:: text
 

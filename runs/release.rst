@@ -4,40 +4,116 @@ Release run record
 Release 1.1
 -----------
 
-Release 1.1 is commit 7304cd3. Two clean checkouts were made side by side,
-with ``build/`` under ``/var/cache`` and the locked files in place. Both built
-the same files (``final.def`` ``9e94ef6a...``, ``final.v`` ``d958c367...``,
-``unfilled.gds`` ``2f88f6b7...``, ``final.gds`` ``879480d8...``), equal to
-those of the layout on which ``signoff run --record`` wrote ``runs/signoff.csv``
-before the release.
+Release 1.1 is commit 206b0cf. It holds the clock-gated RTL of 9a0ff91, the
+spare cells and the fixes of the first attempt below. Two clean checkouts of
+the commit were made side by side, with ``build/`` under ``/var/cache`` and
+the locked files in place. Both built the files of the first attempt,
+byte for byte: ``final.def`` ``9e94ef6a...``, ``final.v`` ``d958c367...``
+and ``unfilled.gds`` ``2f88f6b7...``.
 
-``make final`` took 10 minutes, and ``signoff run signoff/organza_icr.toml
---release`` then ended in ``SIGNOFF PASS`` with 29 checks passed, the record
-check included. ``make signoff`` ran from 12:34 to 14:13::
+Verdicts
+~~~~~~~~
+
+In checkout two, ``make final`` took 13 minutes and ``signoff run
+signoff/organza_icr.toml --release`` 22 minutes::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS organza_icr: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+``signoff run signoff/organza_icr.toml --record`` then ran on the same build
+(28 passed, record not compared). It wrote the 18 figures of
+``runs/signoff.csv`` again, and the file did not change: power 71.6013 mW,
+setup +0.214897 ns, hold +0.023877 ns, 43,772 synthesized cells.
+
+``make signoff`` (checkout one) ran from 15:24 to 17:21, 117 minutes, beside
+checkout two and a CI run::
 
     SIGNOFF PASS organza_icr: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
     step density: FAIL, organza_icr_density open on TM2.c, TopMetal2 0.00% (min 25.00%), listed in signoff/pending; 36 other density rules pass
     step utilization: PASS, starting utilization 55.73%, target 56% within 0.5 points, 56.04% with 11902 um2 of spare cells
     step group_skew: PASS, spread of the groups' mean arrivals 74 ps, limit 143 ps
     step hold_area: PASS, hold cells 0.49% of the cell area, limit under 10%
-    step sram_clock: PASS, SRAM clock pins lead the registers around them by 0.586 to 0.701 ns
-    step scan_sim_timed: FAIL, ... PASS at corner fast ...; FAIL at corner slow (SCAN SIM FAIL: flush unload against reference)
-    step equivalence_final: FAIL, equivalence: FAILED, the spare cells were not let off
+    step sram_clock: PASS, SRAM clock pins lead the registers around them by 0.586 to 0.701 ns, target 0.5 to 0.8 ns
+    step scan_enable_settling: PASS, scan_en 7.720 ns at rebuffer15993/A; test_mode 6.661 ns at u_decoder.rotate[2][2]$_DFF_PP0_/RESET_B, limit 20 ns
+    step scan_sim_timed: PASS at corner fast, insertion 0.829 to 0.866 ns; PASS at corner slow, insertion 2.110 to 2.145 ns
+    step equivalence_final: PASS, equivalence: PASSED, 5,088 compare points proved, none open, 15 s
     step idle: PASS, idle power 10.55 mW, drop VDD 0.13192%, VSS 0.12383%; the pass sequencer is idle at all 4482 core cycles
     step netlist_random_start: PASS, 40 of 40 seeds
-    sign-off: 16 of 19 steps passed
-    SIGN-OFF FAIL
+    sign-off: 18 of 19 steps passed
+    SIGN-OFF OPEN: density listed as open
+    compare: MISMATCH scan_in[5] input hold: model 0.2750 ns, flat 0.1257 ns, tolerance 0.1455 ns
+    compare: FAILED, 144 port checks compared at corner fast in mode shift, 1 beyond tolerance, largest difference 0.1493 ns, 0 not compared
+    make: *** [Makefile:261: signoff] Error 2
 
-The final proof failed because spare flop ``spare_78_sdfrbpq_0`` ends a chain
-and drives the scan output through a buffer. The proof takes the scan outputs
-off its copy, so the buffer then loads nothing, which the spare check did not
-accept. Commit 4d4915c lets off such a flop as the scan path. On a copy of
-the release build at 4d4915c, ``make equivalence-final`` proved 5,088 compare
-points with none open, and ``make equivalence-final-test`` passed 6 of 6. The
-timed scan simulation at the slow corner fails its flush unload; its cause was
-not found in this release and the step stays failed.
+The sign-off part ends as release 1.0.2 did, open on TM2.c alone. The shift,
+peak and idle variants passed their power and ir checks, and the margins and
+the IR reports were written. The hand-off package then stopped in its top
+timing comparison. The functional comparisons at both corners and the shift
+comparison at the slow corner passed (largest differences 0.165, 0.119 and
+0.201 ns). At the fast corner in shift mode, the model's hold slack at
+``scan_in[5]`` is 0.149 ns higher than the flat one, against a tolerance of
+0.1455 ns. The port's first flip-flop, ``u_decoder.g_row[14].row.delayed[43]``,
+lies behind a clock gate, so its clock arrives at 1.015 ns, 0.059 ns after
+the group's reference arrival of 0.955 ns, while the tolerance allows 10% of
+the reference for the derated insertion. The model folds that insertion in
+without derate and the flat timing derates it. The tolerance was not changed
+after this run. The capture comparisons, the package's reports and its
+manifest were not made, so the package of this release is the hand-off folder
+(views, chain description, spare list, IR reports), not a checked package.
+The item stands open in ``signoff/pending``, and the integration notes give
+the figure.
 
-Power by group, functional workload (the power check of the record run):
+The slow-corner timed scan simulation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 7304cd3 the timed scan simulation failed at the slow corner on chain 6
+alone::
+
+    flush: scan_out[6] gave 0 in cycle 1035, expected the bit of cycle 0 (1)
+    scan: flush                        FAIL 37 of 519 bits
+    scan: unload against reference     FAIL 520
+
+Every load and the capture passed, so the chain shifted correctly inside,
+and the output came one cycle late. The testbench strobed all eight scan
+outputs 1 ns before test_clk0 rises, which is 4 ns after the test_clk3 edge
+that launches chains 4 to 7. The shift-mode sign-off timing at the slow
+corner gives ``scan_out[6]``, behind ``u_app.read_data[116]``, a setup slack of
+7.46 ns against the 10 ns output budget on test_clk3, an arrival about 4.4 ns
+after the edge. The test constraints budget each scan port from the clock of
+the group its chain ends in, so the strobe did not follow them. Commit
+206b0cf strobes each ``scan_out`` 1 ns before the edge of its chain end's
+group and writes that rule into the chain description, whose check now fails
+on the old single strobe. On the build of 7304cd3 both corners then passed
+(148 s slow, 143 s fast, no timing check fired). The untimed break test
+caught 5 of 5 damages and the timed break test at the slow corner 3 of 3.
+
+Worst paths per mode
+~~~~~~~~~~~~~~~~~~~~
+
+From ``make margins`` of the release run (setup at the slow corner, hold at
+the fast corner, 5% OCV, extracted parasitics):
+
+=======  =====  ========  =========================  =====================================================================
+Mode     Check  Slack ns  Class                      Path
+=======  =====  ========  =========================  =====================================================================
+func     setup  +0.285    SRAM inputs                ``u_app.held_valid[0]`` to ``u_app.g_macro[1]`` ``B_DIN[25]``
+capture  setup  +0.215    SRAM inputs                ``u_lane1.app_read_bit[3]`` to ``u_app.g_macro[0]`` ``B_MEN``
+shift    setup  +0.652    between scan groups 0, 1   ``u_frame_store.gen_macro[5].read_value[44]`` to
+                                                     ``u_lane0.samples_in[44]``
+func     hold   +0.024    register to register       ``u_input.fill_data[18]`` to ``u_input.fifo.read_valid`` (scan input)
+capture  hold   +0.024    register to register       the same path
+shift    hold   +0.024    register to register       the same path
+=======  =====  ========  =========================  =====================================================================
+
+Release 1.0 had +0.601 ns in func and +0.538 ns in capture and shift, and
++0.069 ns of hold. The worst setup paths of release 1.1 end at the inputs
+of the a-posteriori macros. Clock pin slew at the typical corner is 79 ps (SRAM pins 51 ps).
+
+Power before and after
+~~~~~~~~~~~~~~~~~~~~~~
+
+Power by group, functional workload (the power check of the release run;
+release 1.0 from its own ``make signoff``):
 
 ===========================  ==========  ===========
 Group                        1.0 (mW)    1.1 (mW)
@@ -49,12 +125,44 @@ Macros                       18.80       18.80
 Total                        85.07       71.60
 ===========================  ==========  ===========
 
-The phases and the glitch ratio are in the power sampling and glitch ratio
-records. The shift variant gave 60.72 mW (drop 0.304%) and the peak variant
-81.98 mW (drop 0.471%). The layout picture in ``doc/`` is this layout.
+Power by phase of a pass, from the power sampling record (zero-delay
+activity, each gate's clock subtree counted with its unit), on the layouts of
+release 1.0.1 and of release 1.1:
 
-Not run: ``signoff run --record`` was not repeated after the release run. The
-worst paths per mode (``make margins``) were not collected for this record.
+=====================  ========  ==========  ==========  =======
+Phase                  Cycles    1.0.1 (mW)  1.1 (mW)    Change
+=====================  ========  ==========  ==========  =======
+Interferer detection   21,633    84.57       69.52       -17.8%
+Desired detection      22,210    90.38       77.20       -14.6%
+Decoding               12,720    76.90       65.82       -14.4%
+Output                 36        52.05       23.68       -54.5%
+Idle                   107       67.70       32.16       -52.5%
+=====================  ========  ==========  ==========  =======
+
+The shift variant gave 60.72 mW (drop 0.304% on VDD), the peak variant
+81.98 mW (0.471% on VSS) and the idle variant 10.55 mW (0.132% on VDD).
+With the glitch ratio of 1.229 (glitch ratio record) the functional power
+would be 88.52 mW at the bound. The layout picture in ``doc/`` is this
+layout.
+
+First attempt, 7304cd3
+~~~~~~~~~~~~~~~~~~~~~~
+
+Commit 7304cd3 was first made the release, from two clean checkouts on
+the same layout. ``--release`` passed with 29 checks, and ``make signoff``
+ran from 12:34 to 14:13 with 16 of 19 own steps passed::
+
+    step scan_sim_timed: FAIL, ... PASS at corner fast ...; FAIL at corner slow (SCAN SIM FAIL: flush unload against reference)
+    step equivalence_final: FAIL, equivalence: FAILED, the spare cells were not let off
+    sign-off: 16 of 19 steps passed
+    SIGN-OFF FAIL
+
+The final proof failed because spare flop ``spare_78_sdfrbpq_0`` ends a chain
+and drives the scan output through a buffer. The proof takes the scan outputs
+off its copy, so the buffer then loads nothing, which the spare check did not
+accept. Commit 4d4915c lets off such a flop as the scan path, and the release
+run above proved 5,088 compare points. The timed scan failure is described
+above. The hand-off package was not reached in that run.
 
 Release 1.0.2
 -------------
