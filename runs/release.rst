@@ -56,8 +56,10 @@ comparison at the slow corner passed (largest differences 0.165, 0.119 and
 lies behind a clock gate, so its clock arrives at 1.015 ns, 0.059 ns after
 the group's reference arrival of 0.955 ns, while the tolerance allows 10% of
 the reference for the derated insertion. The model folds that insertion in
-without derate and the flat timing derates it. The tolerance was not changed
-after this run. The capture comparisons, the package's reports and its
+without derate and the flat timing derates it. Counting 5% of the
+register's own arrival instead of the reference's would give a tolerance of
+0.1485 ns, still below the difference, so the clock arrival does not
+explain all of it. The tolerance was not changed after this run. The capture comparisons, the package's reports and its
 manifest were not made, so the package of this release is the hand-off folder
 (views, chain description, spare list, IR reports), not a checked package.
 The item stands open in ``signoff/pending``, and the integration notes give
