@@ -339,28 +339,31 @@ tolerance fails the target. The test clocks need no other tolerance,
 because their insertion is derated in the same way and the test-mode
 differences stay within the same share of it.
 
-On the release 1.1 layout (``make signoff`` of the release, release run
-record) the comparison gave:
+On the release 1.1 layout (``make signoff`` of the release, with the capture
+columns compared by hand on its tables, release run record) the comparison
+gave:
 
 =========================  =========  =========  =========  =========  =========  =========
 Comparison                 Func       Func       Shift      Shift      Capture    Capture
                            slow       fast       slow       fast       slow       fast
 =========================  =========  =========  =========  =========  =========  =========
-Port checks compared       112        112        144        144        not run    not run
-Of these, scan ports       0          0          32         32
-Beyond tolerance           0          0          0          1
-Largest difference (ns)    0.165      0.119      0.201      0.149
-Largest at a scan port     \-         \-         0.201      0.149
-Not compared               0          0          0          0
+Port checks compared       112        112        144        144        144        144
+Of these, scan ports       0          0          32         32         32         32
+Beyond tolerance           0          0          0          1          0          1
+Largest difference (ns)    0.165      0.119      0.201      0.149      0.201      0.149
+Largest at a scan port     \-         \-         0.201      0.149      0.201      0.149
+Not compared               0          0          0          0          0          0
 =========================  =========  =========  =========  =========  =========  =========
 
-The one check beyond its tolerance is the hold of ``scan_in[5]`` in the fast
+The one port beyond its tolerance is ``scan_in[5]``, on hold in the fast
 shift model: 0.275 ns in the model against 0.126 ns flat, 0.149 ns apart
 where 0.1455 ns is allowed. Its first flip-flop
 (``u_decoder.g_row[14].row.delayed[43]``) is behind a clock gate, and its
 clock arrives 0.059 ns after the group's reference arrival, which the
-tolerance does not cover. The run stopped there, so the capture models were
-not compared. This item is open. Until it is closed, take the hold of the
+tolerance does not cover and which explains only part of the difference. The
+run stopped there. The capture comparisons, run by hand on the same tables,
+passed at the slow corner and failed on the same check at the fast corner.
+This item is open. Until it is closed, take the hold of the
 scan inputs at the fast corner from the flat figure, or keep a hold margin
 of at least 0.15 ns at ``scan_in``. In general the model's hold slack is
 higher than the flat one at the inputs and lower at the outputs, so keep a

@@ -59,8 +59,13 @@ the reference for the derated insertion. The model folds that insertion in
 without derate and the flat timing derates it. Counting 5% of the
 register's own arrival instead of the reference's would give a tolerance of
 0.1485 ns, still below the difference, so the clock arrival does not
-explain all of it. The tolerance was not changed after this run. The capture comparisons, the package's reports and its
-manifest were not made, so the package of this release is the hand-off folder
+explain all of it. The data path is one input buffer (0.033 ns at the fast
+corner, from a hold report of the final layout in the flow's timer), so its
+derate does not explain the rest either, and the cause is not yet found.
+The tolerance was not changed after this run. The capture comparisons were then run by hand on the same
+tables: the slow corner passed (largest difference 0.201 ns) and the fast
+corner failed on the same check of ``scan_in[5]``. The package's reports and
+its manifest were not made, so the package of this release is the hand-off folder
 (views, chain description, spare list, IR reports), not a checked package.
 The item stands open in ``signoff/pending``, and the integration notes give
 the figure.
