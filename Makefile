@@ -55,6 +55,8 @@ help:
 	@echo "make function-signoff     sign-off of the lock, design, bench, coverage and mutants"
 	@echo "make gate-cut-test        open each clock gate one cycle late and see its assertion fire"
 	@echo "make gate-cut-break-test  show that the gate cut test fails on a removed assertion or gate"
+	@echo "make gate-closing-test    see every clock gate close during the workload"
+	@echo "make gate-closing-break-test  show that it fails on an enable held at 1"
 	@echo "make margins              worst slack of each path class, clock insertion and slew, from the sign-off run"
 	@echo "make scan-enable-settling settling of scan_en and test_mode at every pin they reach, slow corner"
 	@echo "make scan-enable-settling-test show that the settling check fails with its limit cut to 0.5 ns"
@@ -211,6 +213,13 @@ gate-cut-test:
 
 gate-cut-break-test:
 	$(PYTHON) tests/gates/cut_break_test.py --build $(BUILD)/gate_cuts_break
+
+.PHONY: gate-closing-test gate-closing-break-test
+gate-closing-test:
+	$(PYTHON) tests/gates/run_gate_closing.py --build $(BUILD)/gate_closing
+
+gate-closing-break-test:
+	$(PYTHON) tests/gates/closing_break_test.py --build $(BUILD)/gate_closing_break
 
 # Sign-off of the lock, the design description, the bench and the mutants
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml

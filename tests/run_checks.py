@@ -22,6 +22,8 @@ CHECKS = [
     ("assertion-fire", ["make", "assertion-fire-test"], 10),
     ("gate-cuts", ["make", "gate-cut-test"], 20),
     ("gate-cuts-break", ["make", "gate-cut-break-test"], 10),
+    ("gate-closing", ["make", "gate-closing-test"], 10),
+    ("gate-closing-break", ["make", "gate-closing-break-test"], 10),
     ("function", ["make", "function-signoff"], 90),
     ("flow", ["make", "ci-flow"], 60),
     ("equivalence", ["make", "equivalence-flow"], 60),
