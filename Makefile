@@ -57,6 +57,8 @@ help:
 	@echo "make gate-cut-break-test  show that the gate cut test fails on a removed assertion or gate"
 	@echo "make gate-closing-test    see every clock gate close during the workload"
 	@echo "make gate-closing-break-test  show that it fails on an enable held at 1"
+	@echo "make test-clock-test      see every clock multiplexer pass its test clock in the shift run"
+	@echo "make test-clock-break-test  show that it fails with the test clock input tied to 1"
 	@echo "make margins              worst slack of each path class, clock insertion and slew, from the sign-off run"
 	@echo "make scan-enable-settling settling of scan_en and test_mode at every pin they reach, slow corner"
 	@echo "make scan-enable-settling-test show that the settling check fails with its limit cut to 0.5 ns"
@@ -220,6 +222,19 @@ gate-closing-test:
 
 gate-closing-break-test:
 	$(PYTHON) tests/gates/closing_break_test.py --build $(BUILD)/gate_closing_break
+
+# The shift run through every clock multiplexer, and the same with the test
+# clock input tied to 1, which must fail
+.PHONY: test-clock-test test-clock-break-test
+test-clock-test:
+	$(PYTHON) tests/gates/run_test_clocks.py --build $(BUILD)/test_clocks
+
+test-clock-break-test:
+	@status=0; $(PYTHON) tests/gates/run_test_clocks.py --build $(BUILD)/test_clocks_break --stuck \
+	  > $(BUILD)/test_clocks_break.log 2>&1 || status=$$?; tail -3 $(BUILD)/test_clocks_break.log; \
+	  if [ $$status -eq 1 ] && grep -q 'did not pass every test clock edge' $(BUILD)/test_clocks_break.log; then \
+	  echo "test clock break test: PASS, the tied test clock input was caught"; \
+	  else echo "test clock break test: FAIL, the tied test clock input was not caught (exit $$status)"; exit 1; fi
 
 # Sign-off of the lock, the design description, the bench and the mutants
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml

@@ -24,6 +24,8 @@ CHECKS = [
     ("gate-cuts-break", ["make", "gate-cut-break-test"], 10),
     ("gate-closing", ["make", "gate-closing-test"], 10),
     ("gate-closing-break", ["make", "gate-closing-break-test"], 10),
+    ("test-clocks", ["make", "test-clock-test"], 10),
+    ("test-clocks-break", ["make", "test-clock-break-test"], 10),
     ("function", ["make", "function-signoff"], 90),
     ("flow", ["make", "ci-flow"], 60),
     ("equivalence", ["make", "equivalence-flow"], 60),

@@ -3,13 +3,10 @@
 import argparse
 import json
 import re
-import subprocess
 import sys
 from pathlib import Path
 
-ROOT = Path(__file__).resolve().parents[2]
-sys.path.insert(0, str(ROOT / "tests"))
-import run_bench_assertions as bench  # noqa: E402
+from monitored_bench import ROOT, run_monitored
 
 MONITOR = ROOT / "tests" / "gates" / "gate_closing_monitor.sv"
 RUN = "+case=workload +duty=80 +nostall"
@@ -37,7 +34,6 @@ def main():
     args = parser.parse_args()
 
     design = json.loads((ROOT / "design.json").read_text())
-    period = design["clocks"][0]["period_ns"]
     work = Path(args.build).resolve()
     work.mkdir(parents=True, exist_ok=True)
 
@@ -55,39 +51,14 @@ def main():
         print(f"gate closing: {gate}_enable of {file} held at 1", flush=True)
 
     # Build and run the workload with a monitor on every clock gate
-    program = bench.build(design, work, args.jobs, replacements=replacements, extra=[MONITOR])
-    print(f"gate closing: run {RUN}", flush=True)
-    try:
-        result = subprocess.run([str(program)] + RUN.split() + [f"+period_ns={period}"], cwd=ROOT,
-                                capture_output=True, text=True, timeout=600)
-    except subprocess.TimeoutExpired:
-        sys.exit("gate closing: FAIL, the bench run timed out after 600 s")
-    lines = (result.stdout + result.stderr).strip().splitlines()
-    (work / "run.log").write_text("\n".join(lines) + "\n")
-
-    # The monitors report after the bench's verdict, which must be a pass
-    bench_lines = [line for line in lines if not line.startswith(("- ", "gate closing:"))]
-    faults = [line for line in lines if "BENCH FAIL" in line or "Assertion failed" in line or "%Error" in line]
-    verdict = bench_lines[-1].strip() if bench_lines else ""
-    if result.returncode != 0 or faults or verdict != "BENCH PASS":
-        shown = faults or bench_lines[-3:]
-        sys.exit(f"gate closing: FAIL, the bench run failed (exit {result.returncode}): {' | '.join(shown)}")
+    gates = run_monitored(design, work, args.jobs, replacements, MONITOR, RUN, "gate closing", LINE)
 
     # Judge each gate by its closed edges
-    gates = {}
-    for line in lines:
-        match = LINE.search(line)
-        if match:
-            gates[match.group(1)] = (int(match.group(2)), int(match.group(3)))
-    unparsed = [line for line in lines if line.startswith("gate closing:") and not LINE.search(line)]
-    if unparsed:
-        sys.exit(f"gate closing: FAIL, unparsed line: {unparsed[0]}")
-    if not gates:
-        sys.exit("gate closing: FAIL, no monitor reported; is the bind to clock_gate in the build?")
     never = sorted(name for name, (closed, edges) in gates.items() if closed == 0 or edges == 0)
     share = {name: closed / edges for name, (closed, edges) in gates.items() if edges}
-    least = min(share, key=share.get)
-    print(f"gate closing: {len(gates)} gates, the least closed {least} on {100 * share[least]:.1f}% of its edges")
+    if share:
+        least = min(share, key=share.get)
+        print(f"gate closing: {len(gates)} gates, the least closed {least} on {100 * share[least]:.1f}% of its edges")
     if never:
         for name in never:
             print(f"  never closed: {name}")
