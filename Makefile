@@ -12,6 +12,7 @@ export PDK_ROOT FLOW_HOME
 
 PYTHON ?= python3
 PICTURE_EXE ?= openroad
+EXTRACTION_EXE ?= openroad
 LAYOUT_DIR ?= $(BUILD)/$(TOP)/layout
 SCAN_DIR ?= $(BUILD)/$(TOP)/scan
 NETLIST ?= $(SYNTH_NETLIST)
@@ -258,7 +259,7 @@ OWN_DIR ?= $(BUILD)/$(TOP)/own
 # Programs, Python modules and kit files that make signoff and its later
 # steps call, looked up before the layout and the sign-off start
 fast_view = $(PLATFORM_DIR)/lib/$(1)_fast_1p32V_m55C.lib|$(KIT_SRAM)/lib/$(1)_fast_1p32V_m55C.lib
-SIGNOFF_PROGRAMS = signoff klayout tclsh sha256sum $(TOOL_PROGRAMS)
+SIGNOFF_PROGRAMS = signoff klayout tclsh sha256sum $(EXTRACTION_EXE) $(TOOL_PROGRAMS)
 SIGNOFF_PYTHON_MODULES = $(PYTHON)=tomllib,numpy,matplotlib $(GDS_PYTHON)=klayout.db python3=json
 SIGNOFF_KIT_FILES = $(LIBERTY_FILES) $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(foreach macro,$(SYNTH_MACROS),$(call fast_view,$(macro))) $(LEF_FILES) $(GDS_LEFS) $(GDS_LAYOUTS) \

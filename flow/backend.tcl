@@ -617,9 +617,8 @@ proc count_drc {path} {
   return $count
 }
 
-# Extract the routed wires and give each corner its own capacitance, 12%
-# over and under the rules' as sign-off takes them, in every mode's scene
-set corner_capacitance {slow 1.12 fast 0.88}
+# Extract the routed wires and give each corner its own capacitance, in every
+# mode's scene
 proc read_extracted {stage} {
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
   set path $::layout_dir/$stage.spef

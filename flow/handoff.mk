@@ -27,13 +27,26 @@ define run_handoff
 @grep -E '^(handoff|parasitics): ' $(HANDOFF_DIR)/$(1).log || true
 endef
 
-# Abstract, constraints of each mode and parasitics of each corner
+# Abstract and constraints of each mode
 $(HANDOFF_DIR)/views.stamp: $(HANDOFF_INPUTS) flow/handoff.tcl FORCE
 	$(stamp)
 $(HANDOFF_LEF): $(HANDOFF_DIR)/views.stamp
 	$(call run_handoff,views,,handoff)
-$(HANDOFF_SPEF) $(HANDOFF_SDC): $(HANDOFF_LEF)
+$(HANDOFF_SDC): $(HANDOFF_LEF)
 	@test -f $@ || { echo "handoff: $@ is missing after the views session" >&2; exit 1; }
+
+# Parasitics of each corner, extracted from the final DEF as sign-off extracts
+# them. The layout program's extraction reads far less wire resistance.
+HANDOFF_EXTRACTION := $(HANDOFF_DIR)/extraction.stamp
+$(HANDOFF_EXTRACTION): $(FINAL_DEF) flow/handoff_extract.tcl flow/settings.tcl FORCE
+	$(stamp)
+$(HANDOFF_SPEF) &: $(HANDOFF_EXTRACTION)
+	@mkdir -p $(HANDOFF_DIR)
+	@echo "handoff: extraction, log in $(HANDOFF_DIR)/extraction.log"
+	@LAYOUT_DIR=$(LAYOUT_DIR) $(EXTRACTION_EXE) -no_init -exit flow/handoff_extract.tcl \
+	  > $(HANDOFF_DIR)/extraction.log 2>&1 || { tail -20 $(HANDOFF_DIR)/extraction.log; \
+	  echo "handoff: extraction FAILED" >&2; exit 1; }
+	@grep -E '^extraction: ' $(HANDOFF_DIR)/extraction.log
 
 # Timing model of each corner, in a session of its own
 $(HANDOFF_MODEL_STAMPS): $(HANDOFF_DIR)/model_%.stamp: $(HANDOFF_DIR)/$(TOP)_%.spef $(HANDOFF_INPUTS) \

@@ -5,10 +5,10 @@ import argparse
 import sys
 from pathlib import Path
 
-# A model constraint arc folds the clock insertion in without derate, while
-# the flat timing derates the insertion to the reference and to the register
-# by 5% in opposite directions. Allow 10% of the reference arrival for that,
-# and 0.05 ns for the data paths' own derate and the two extractions.
+# The flat timing takes back the derate on the clock path that the reference
+# pin shares with the port's register, which a model arc cannot do. Allow 10%
+# of the reference arrival for that, and 0.05 ns for the difference between
+# the timer that writes the models and the sign-off command's.
 INSERTION_SHARE = 0.10
 FLOOR_NS = 0.05
 

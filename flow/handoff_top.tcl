@@ -271,24 +271,31 @@ dict for {port value} $case_values {
 }
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [get_ports *]
-set_timing_derate -early 0.95 -cell_delay
-set_timing_derate -late 1.05 -cell_delay
-set_timing_derate -early 0.95 -net_delay
-set_timing_derate -late 1.05 -net_delay
+set_timing_derate -early $ocv_early -cell_delay
+set_timing_derate -late $ocv_late -cell_delay
+set_timing_derate -early $ocv_early -net_delay
+set_timing_derate -late $ocv_late -net_delay
+
+# Derate the reference arrival as the flat timing derates the reference pin's
+# clock path, which the flat timing gives without derate. The chip's register
+# is late for input setup and output hold, and early for input hold and
+# output setup.
 foreach {clock budget patterns} $budgets {
   set reference [dict get $references $clock]
+  set late [expr {$reference * $ocv_late}]
+  set early [expr {$reference * $ocv_early}]
   set inputs [get_ports $patterns -filter "direction == input"]
   set outputs [get_ports $patterns -filter "direction == output"]
   if {[llength $inputs]} {
-    set_input_delay -clock $clock -max [expr {$budget + $reference}] $inputs
-    set_input_delay -clock $clock -min $reference $inputs
+    set_input_delay -clock $clock -max [expr {$budget + $late}] $inputs
+    set_input_delay -clock $clock -min $early $inputs
   }
   if {[llength $outputs]} {
-    set_output_delay -clock $clock -max [expr {$budget - $reference}] $outputs
-    set_output_delay -clock $clock -min [expr {-$reference}] $outputs
+    set_output_delay -clock $clock -max [expr {$budget - $early}] $outputs
+    set_output_delay -clock $clock -min [expr {-$late}] $outputs
   }
-  puts [format "top: %s budget %.1f ns on %d ports, reference arrival %.6f ns" $clock $budget \
-    [expr {[llength $inputs] + [llength $outputs]}] $reference]
+  puts [format "top: %s budget %.1f ns on %d ports, reference arrival %.6f ns, %.6f late and %.6f early" $clock \
+    $budget [expr {[llength $inputs] + [llength $outputs]}] $reference $late $early]
 }
 
 # Write the worst slack of each port and check

@@ -162,3 +162,7 @@ set ocv_late 1.05
 set ocv_early 0.95
 set setup_uncertainty 0.21
 set report_path_count 10
+
+# Extraction: each corner's capacitance, 12% over and under the rules', as
+# sign-off takes it
+set corner_capacitance {slow 1.12 fast 0.88}
