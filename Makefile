@@ -60,6 +60,8 @@ help:
 	@echo "make gate-closing-break-test  show that it fails on an enable held at 1"
 	@echo "make test-clock-test      see every clock multiplexer pass its test clock in the shift run"
 	@echo "make test-clock-break-test  show that it fails with the test clock input tied to 1"
+	@echo "make async-reset-test     stop every clock, reset, and see each register of the synthesized netlist known"
+	@echo "make async-reset-break-test  show that it fails with one register's reset tied high"
 	@echo "make margins              worst slack of each path class, clock insertion and slew, from the sign-off run"
 	@echo "make scan-enable-settling settling of scan_en and test_mode at every pin they reach, slow corner"
 	@echo "make scan-enable-settling-test show that the settling check fails with its limit cut to 0.5 ns"
@@ -236,6 +238,16 @@ test-clock-break-test:
 	  if [ $$status -eq 1 ] && grep -q 'did not pass every test clock edge' $(BUILD)/test_clocks_break.log; then \
 	  echo "test clock break test: PASS, the tied test clock input was caught"; \
 	  else echo "test clock break test: FAIL, the tied test clock input was not caught (exit $$status)"; exit 1; fi
+
+# An asynchronous reset with every clock stopped must leave each flop and
+# latch of the synthesized netlist at a known value, and the same check must
+# fail with one register's reset tied high
+.PHONY: async-reset-test async-reset-break-test
+async-reset-test: $(SYNTH_NETLIST)
+	$(PYTHON) tests/reset/async_reset.py --netlist $(SYNTH_NETLIST) --work $(BUILD)/async_reset
+
+async-reset-break-test: $(SYNTH_NETLIST)
+	$(PYTHON) tests/reset/async_reset_break_test.py --netlist $(SYNTH_NETLIST) --work $(BUILD)/async_reset_break
 
 # Sign-off of the lock, the design description, the bench and the mutants
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml

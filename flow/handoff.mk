@@ -171,3 +171,8 @@ handoff-top-run:
 	  HANDOFF_TOP_WORK=$(dir $(HANDOFF_RUN_OUT))work
 handoff-top-once:
 	$(call handoff_top,$(HANDOFF_RUN_CORNER),$(HANDOFF_RUN_MODEL),$(HANDOFF_RUN_OUT),$(HANDOFF_RUN_MODE))
+
+# The layout program's extraction of the final layout against the hand-off's
+.PHONY: extraction-compare
+extraction-compare: $(HANDOFF_DIR)/$(TOP)_fast.spef
+	$(PYTHON) flow/spef_compare.py $(HANDOFF_DIR)/$(TOP)_fast.spef $(LAYOUT_DIR)/finish_fast.spef

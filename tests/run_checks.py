@@ -26,6 +26,8 @@ CHECKS = [
     ("gate-closing-break", ["make", "gate-closing-break-test"], 10),
     ("test-clocks", ["make", "test-clock-test"], 10),
     ("test-clocks-break", ["make", "test-clock-break-test"], 10),
+    ("async-reset", ["make", "async-reset-test"], 10),
+    ("async-reset-break", ["make", "async-reset-break-test"], 10),
     ("function", ["make", "function-signoff"], 90),
     ("flow", ["make", "ci-flow"], 60),
     ("equivalence", ["make", "equivalence-flow"], 60),
