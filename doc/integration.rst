@@ -223,8 +223,8 @@ Liberty        ``organza_icr_slow.lib``,         ``write_timing_model``, one    
 Liberty,       ``organza_icr_shift_slow.lib``,   ``write_timing_model``, one        every port a pin, setup and hold arcs at
 shift          ``organza_icr_shift_fast.lib``    session a corner                   each ``scan_in`` and a clock-to-output arc
                                                                                     at each ``scan_out`` on a test clock
-SPEF           ``organza_icr_slow.spef``,        extraction and ``write_spef``      names the design, has nets, the slow
-               ``organza_icr_fast.spef``                                            capacitance unit above the fast one
+SPEF           ``organza_icr_slow.spef``,        OpenROAD's extraction of the       names the design, has nets, the slow
+               ``organza_icr_fast.spef``         final DEF and ``write_spef``       capacitance unit above the fast one
 SDC            ``func.sdc``, ``capture.sdc``,    ``write_sdc`` after reading        creates each mode's clocks, read back on the
                ``shift.sdc``                     each mode on the final netlist     final netlist with every query matched
 =============  ================================  =================================  ==============================================
@@ -236,7 +236,7 @@ shapes each, where your TopMetal2 rails connect.
 
 Each Liberty model is written in a session that loads only its own corner's
 libraries. In a trial session outside ``make handoff`` with both corners
-loaded, on the release layout, the fast models took the slow corner's minimum
+loaded, on the release 1.0 layout, the fast models took the slow corner's minimum
 periods (6.491 ns for core_clk against 2.587 ns, and 5.75 to 6.27 ns for the
 test clocks against 2.22 to 2.59 ns), while their arcs came out as in the
 models of ``make handoff``. The session reads the functional constraints with the clock
@@ -255,34 +255,50 @@ tables agree with the shift model at the top as closely as the shift slacks
 do (see the comparison below), so the shift model stands for both test
 modes at the ports.
 
-The parasitics are extracted with the platform's rules and scaled as the
-layout flow times them, by 1.12 at the slow corner and 0.88 at the fast one,
-through the capacitance unit. The SDC files hold each mode as the flow reads
+The parasitics are extracted from the final DEF by OpenROAD with the
+platform's rules and the technology LEF's cut resistances, as the sign-off
+command extracts them, and scaled by 1.12 at the slow corner and 0.88 at the
+fast one through the capacitance unit. On the release 1.1 layout every net's
+resistance and capacitance equalled the sign-off command's. The layout
+flow's own extraction is not used for the hand-off, because it reads far
+less wire resistance (a median of 0.168 of OpenROAD's on the same layout),
+which made the fast model's clock arrive about 0.10 ns early at the port
+registers. The SDC files hold each mode as the flow reads
 it once the tree is built, with the port budgets referred to a register clock
 pin, the slow library's input driving cell and the port loads.
 
-The figures below come from ``make handoff-package`` on the closure build of
-commit 6c83ca4. The abstract is 2,469.12 by 1,644.30 um in a file of
-46,111 bytes, with 84 pins for the 82 port bits, VDD and VSS.
+The figures below come from ``make signoff`` of release 1.1 (9ea7560),
+through ``make handoff-package`` and its folder check. The abstract is
+2,469.12 by 1,644.30 um in a file of 45,288 bytes, with 84 pins for the 82
+port bits, VDD and VSS.
 
 ======================================================  ==============  ==============
 Figure                                                  Slow            Fast
 ======================================================  ==============  ==============
-Minimum period of core_clk                              6.491 ns        2.587 ns
-core_clk to m_axis_tvalid rising, least slew and load   3.605 ns        1.389 ns
-core_clk to m_axis_tvalid falling, least slew and load  3.459 ns        1.337 ns
-SPEF file                                               87,179,579 B    87,179,579 B
-SPEF nets                                               57,826          57,826
+Minimum period of core_clk                              6.851 ns        2.738 ns
+core_clk to m_axis_tvalid rising, least slew and load   3.483 ns        1.390 ns
+core_clk to m_axis_tvalid falling, least slew and load  3.348 ns        1.344 ns
+SPEF file                                               63,657,120 B    63,657,120 B
+SPEF nets                                               56,531          56,531
 ======================================================  ==============  ==============
 
 On-chip variation
 -----------------
 
-The Liberty models carry no on-chip-variation derate. Their early and late
-tables for core_clk to m_axis_tvalid differ by 2 ps or less. The block was
-signed off with 5% derates, early and late, on every cell and net
-(``set_timing_derate -early 0.95`` and ``-late 1.05`` on cell and net
-delays), so apply the same derates to the block's arcs in your own timing.
+The block was signed off with 5% derates, early and late, on every cell and
+net (``set_timing_derate -early 0.95`` and ``-late 1.05`` on cell and net
+delays). The Liberty models are written with these derates set, and the two
+kinds of arc take them differently:
+
+- The delay arcs (clock to output) carry no derate. Their early and late
+  tables for core_clk to m_axis_tvalid differ by 2 ps or less, and a model
+  of the fast shift mode written without the derates gave the same arcs.
+  Apply the same cell-delay derates to them in your own timing.
+- The setup and hold arcs of the inputs already hold the derated clock
+  insertion to the port's register. Written without the derates, the fast
+  shift model's hold of ``scan_in[5]`` fell from 0.676 to 0.615 ns and its
+  setup rose from -0.527 to -0.587 ns (first table entries). A cell-delay
+  derate does not change a check arc, so these are not derated twice.
 
 Reading the block from the chip's side
 --------------------------------------
@@ -305,8 +321,11 @@ from the hand-off files alone:
    sample stream against ``sample_clk``, 2.5 ns on the result stream against
    ``core_clk``, with the block's clock uncertainty, driving cell and load,
    propagated clocks and the 5% derates. The block refers each budget to the
-   mean clock arrival at its registers (the ``reference`` rows of the
-   sign-off timing tables), so the top moves each budget by that arrival.
+   clock arrival at a reference register (the ``reference`` rows of the
+   sign-off timing tables, given without derate), so the top moves each
+   budget by that arrival, derated as the flat timing derates the reference
+   register's clock. The arrival is taken 5% late for input setup and
+   output hold, and 5% early for input hold and output setup.
 4. It writes the worst setup and hold slack of each of the 56 port bits of
    the two streams, and ``flow/handoff_compare.py`` compares them with the
    worst slack of the same port in the sign-off command's functional timing
@@ -328,20 +347,17 @@ no path at a scan port, so the tables are the only source for them.
 The tolerance is 10% of the clock's reference arrival plus 0.05 ns, which
 is 0.175 ns on ``sample_clk`` and 0.264 ns on ``core_clk`` at the slow corner,
 and 0.105 ns and 0.142 ns at the fast corner. On the test clocks it is 0.267
-to 0.272 ns at the slow corner and 0.141 to 0.145 ns at the fast one. A model's setup or hold arc
-folds the block's clock insertion in without derate, while the flat timing
-derates the insertion to the reference registers and to the port's own
-register by 5% in opposite directions, which together give up to 10% of the
-insertion. The 0.05 ns covers the 5% derate of the short port-to-register
-data paths and the difference between the flow's extraction, from which the
-models were written, and the sign-off command's own. A difference beyond the
-tolerance fails the target. The test clocks need no other tolerance,
-because their insertion is derated in the same way and the test-mode
-differences stay within the same share of it.
+to 0.272 ns at the slow corner and 0.141 to 0.145 ns at the fast one. The
+flat timing takes back the derate on the part of the clock path that the
+reference register shares with the port's register (clock reconvergence
+pessimism), which a model arc cannot do, so the model reads up to 10% of
+the insertion worse. The 0.05 ns covers the difference between the layout
+tool's timer, which writes the models, and the sign-off command's. A
+difference beyond the tolerance, in either direction, fails the target.
 
-On the release 1.1 layout (``make signoff`` of the release, with the capture
-columns compared by hand on its tables, release run record) the comparison
-gave:
+On the release 1.1 layout (``make signoff`` of commit 9ea7560, release run
+record) the comparison gave the figures below. A positive difference means
+the model reads more slack than the flat timing.
 
 =========================  =========  =========  =========  =========  =========  =========
 Comparison                 Func       Func       Shift      Shift      Capture    Capture
@@ -349,27 +365,29 @@ Comparison                 Func       Func       Shift      Shift      Capture  
 =========================  =========  =========  =========  =========  =========  =========
 Port checks compared       112        112        144        144        144        144
 Of these, scan ports       0          0          32         32         32         32
-Beyond tolerance           0          0          0          1          0          1
-Largest difference (ns)    0.165      0.119      0.201      0.149      0.201      0.149
-Largest at a scan port     \-         \-         0.201      0.149      0.201      0.149
+Beyond tolerance           0          0          0          0          0          0
+Largest difference (ns)    0.245      0.112      0.227      0.097      0.226      0.097
+Most positive (ns)         +0.018     +0.013     +0.008     +0.002     +0.008     +0.002
 Not compared               0          0          0          0          0          0
 =========================  =========  =========  =========  =========  =========  =========
 
-The one port beyond its tolerance is ``scan_in[5]``, on hold in the fast
-shift model: 0.275 ns in the model against 0.126 ns flat, 0.149 ns apart
-where 0.1455 ns is allowed. Its first flip-flop
-(``u_decoder.g_row[14].row.delayed[43]``) is behind a clock gate, and its
-clock arrives 0.059 ns after the group's reference arrival, which the
-tolerance does not cover and which explains only part of the difference. The
-run stopped there. The capture comparisons, run by hand on the same tables,
-passed at the slow corner and failed on the same check at the fast corner.
-This item is open. Until it is closed, take the hold of the
-scan inputs at the fast corner from the flat figure, or keep a hold margin
-of at least 0.15 ns at ``scan_in``. In general the model's hold slack is
-higher than the flat one at the inputs and lower at the outputs, so keep a
-hold margin of at least the tolerance at the block's inputs. On the release
-1.0 layout every comparison of all six columns passed, the largest
-difference being 0.185 ns on the slow shift and capture models.
+The model is never more than 0.018 ns optimistic. Every large difference is
+at an output, where the model reads less slack than the flat timing, most at
+the slow corner on the result stream (``m_axis_tdata[4]``, 0.245 ns). A
+flat timing of that path in the layout tool, run by hand on the same layout
+with the sign-off parasitics, took back 0.091 ns of reconvergence
+pessimism, which a model arc cannot, and read the path 0.137 ns slower than
+the sign-off command does. ``scan_in[5]`` holds 0.126 ns in the
+model and in the flat timing alike (0.1262 against 0.1257 ns).
+
+On the second attempt at release 1.1 (206b0cf) the fast shift and capture
+comparisons failed on the hold of ``scan_in[5]``, 0.275 ns in the model
+against 0.126 ns flat. The models were then written from the layout flow's
+own extraction, whose lower wire resistance made the port register's clock
+arrive about 0.10 ns early, and the top launched the hold from the late
+reference arrival. Both are fixed as described above. On the release 1.0
+layout every comparison of all six columns passed, the largest difference
+being 0.185 ns on the slow shift and capture models.
 
 The rows are written to ``top/ports_CORNER.tsv``,
 ``top/ports_shift_CORNER.tsv`` and ``top/ports_capture_CORNER.tsv``.

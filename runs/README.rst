@@ -257,10 +257,21 @@ moved and the power rose from 79.05 to 85.07 mW.
      - 0
      - 970,198
      - 56,363
-   * - Release 1.1 (release.rst), per-group scan strobe
+   * - Release 1.1, second attempt (release.rst), per-group scan strobe
      - 206b0cf
      - GDS and sign-off, SIGNOFF PASS, --release PASS; own steps 18 of 19
        (density open on TM2.c); hand-off comparison fails on ``scan_in[5]``
+     - +0.285 (capture +0.215, shift +0.652)
+     - 0
+     - +0.024 (fast corner)
+     - 2,755 / 1,126 (adjusted capacity)
+     - 0
+     - 970,198
+     - 56,363
+   * - Release 1.1 (release.rst), hand-off parasitics from OpenROAD's extraction
+     - 9ea7560
+     - GDS and sign-off, SIGNOFF PASS, --release PASS; own steps 18 of 19
+       (density open on TM2.c); hand-off comparisons 6 of 6, package checked
      - +0.285 (capture +0.215, shift +0.652)
      - 0
      - +0.024 (fast corner)

@@ -4,15 +4,113 @@ Release run record
 Release 1.1
 -----------
 
-Release 1.1 is commit 206b0cf. It holds the clock-gated RTL of 9a0ff91, the
-spare cells and the fixes of the first attempt below. Two clean checkouts of
+Release 1.1 is commit 9ea7560. It holds the clock-gated RTL of 9a0ff91, the
+spare cells, the fixes of the two earlier attempts below, and a new way of
+writing the hand-off parasitics and of reading the hand-off views from a top.
+Two clean checkouts of the commit were made side by side, with ``build/``
+under ``/var/cache`` and the locked files in place. Both built the layout of
+the earlier attempts byte for byte: ``final.def`` ``9e94ef6a...``,
+``final.v`` ``d958c367...`` and ``unfilled.gds`` ``2f88f6b7...``. Every
+sign-off figure of the second attempt below holds for the release.
+
+Verdicts at 9ea7560
+~~~~~~~~~~~~~~~~~~~
+
+In checkout two, ``make final`` and ``signoff run signoff/organza_icr.toml
+--release`` took 31 minutes together::
+
+    SIGNOFF PASS organza_icr: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+``signoff run signoff/organza_icr.toml --record`` then ran on the same build
+(28 passed, record not compared) and left ``runs/signoff.csv`` unchanged:
+power 71.601 mW, setup +0.2149 ns, hold +0.023877 ns.
+
+``make signoff`` (checkout one) ran from 20:14 to 22:10, 116 minutes, and
+exited 0. Its sign-off part ended as before (main configuration ``SIGNOFF
+PASS``, shift, peak and idle variants pass, own steps 18 of 19, ``SIGN-OFF
+OPEN`` on density, TM2.c alone). The hand-off package then passed::
+
+    compare: passed, 112 port checks compared at corner slow in mode func, 0 beyond tolerance, largest difference 0.2451 ns, 0 not compared
+    compare: passed, 112 port checks compared at corner fast in mode func, 0 beyond tolerance, largest difference 0.1116 ns, 0 not compared
+    compare: passed, 144 port checks compared at corner slow in mode shift, 0 beyond tolerance, largest difference 0.2265 ns, 0 not compared
+    compare: passed, 144 port checks compared at corner fast in mode shift, 0 beyond tolerance, largest difference 0.0969 ns, 0 not compared
+    compare: passed, 144 port checks compared at corner slow in mode capture, 0 beyond tolerance, largest difference 0.2264 ns, 0 not compared
+    compare: passed, 144 port checks compared at corner fast in mode capture, 0 beyond tolerance, largest difference 0.0969 ns, 0 not compared
+    handoff check: MANIFEST.sha256 lists 66 files, every hash matched
+    handoff check: passed, 14 files in build/organza_icr/handoff
+
+``make handoff-package-test``, run by hand on the same build afterwards,
+passed 23 cases: the three intact inputs passed and each of the 20 broken
+ones failed as it should. ``make margins`` gave the same table as the second
+attempt, line for line.
+The timed scan simulation now reads its delays from the new hand-off
+parasitics, so the clock insertion it sees rose from 0.829 to 0.866 ns to
+0.874 to 0.920 ns at the fast corner, and from 2.110 to 2.145 ns to 2.116 to
+2.172 ns at the slow one. Both corners still pass.
+
+The hand-off timing comparison
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 206b0cf the fast shift and capture comparisons failed on the hold of
+``scan_in[5]`` (below). Two causes were found by timing that port by hand on
+the 206b0cf build, in the layout tool, with the path written out in full.
+
+First, the models were written from the layout flow's own extraction of the
+final layout, while sign-off extracts with OpenROAD. The flow's extraction
+reads far less wire resistance. Compared net by net with OpenROAD's
+extraction of the same DEF and rules (``flow/spef_compare.py``, the
+``make extraction-compare`` of later commits, here on the 9ea7560 build)::
+
+    spef: capacitance ratio over 22752 nets: median 1.026, least 0.930, most 1.322; 1 of 56531 nets equal
+    spef: resistance ratio over 56531 nets: median 0.168, least 0.106, most 0.926; 0 of 56531 nets equal
+
+With the flow's parasitics the late clock arrival at the port's register
+(``u_decoder.g_row[14].row.delayed[43]``) was 0.935 ns, and with the
+sign-off parasitics 1.038 ns, so the model's hold arc was about 0.10 ns too
+small. OpenROAD's extraction of the final DEF equals the sign-off
+command's in every net's resistance and capacitance, and
+``flow/handoff_extract.tcl`` now writes the hand-off parasitics with it.
+
+Second, the hand-off top set the minimum input delay to the reference
+arrival as the flat timing gives it, without derate (0.955 ns on test_clk3).
+The flat hold check launches from the reference register's early clock,
+5% down. The top now derates the reference arrival as the flat timing
+derates the reference register's clock: late for input setup and output
+hold, early for input hold and output setup. The tolerance of the
+comparison was not changed.
+
+On the 206b0cf build the two fixes, run by hand, gave the same six results
+that ``make signoff`` of 9ea7560 gave:
+
+=====================================  ============  ============
+Figure                                 206b0cf       9ea7560
+=====================================  ============  ============
+``scan_in[5]`` hold, fast shift model  0.275 ns      0.126 ns
+``scan_in[5]`` hold, flat sign-off     0.126 ns      0.126 ns
+Comparisons passed                     4 of 6        6 of 6
+Largest difference, model optimistic   +0.149 ns     +0.018 ns
+Largest difference of either sign      0.201 ns      0.245 ns
+=====================================  ============  ============
+
+The largest remaining difference, 0.245 ns on ``m_axis_tdata[4]`` at the
+slow corner, is on the safe side. In the layout tool's flat timing of that
+path with the sign-off parasitics, 0.091 ns of it is clock reconvergence
+pessimism that the flat timing takes back and a model arc cannot, and
+0.137 ns is the layout tool's timer reading the path slower than the
+sign-off command's.
+
+Second attempt (206b0cf)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The second attempt was commit 206b0cf. It holds the clock-gated RTL of
+9a0ff91, the spare cells and the fixes of the first attempt below. Two clean checkouts of
 the commit were made side by side, with ``build/`` under ``/var/cache`` and
 the locked files in place. Both built the files of the first attempt,
 byte for byte: ``final.def`` ``9e94ef6a...``, ``final.v`` ``d958c367...``
 and ``unfilled.gds`` ``2f88f6b7...``.
 
-Verdicts
-~~~~~~~~
+Verdicts at 206b0cf
+~~~~~~~~~~~~~~~~~~~
 
 In checkout two, ``make final`` took 13 minutes and ``signoff run
 signoff/organza_icr.toml --release`` 22 minutes::
@@ -67,8 +165,10 @@ tables: the slow corner passed (largest difference 0.201 ns) and the fast
 corner failed on the same check of ``scan_in[5]``. The package's reports and
 its manifest were not made, so the package of this release is the hand-off folder
 (views, chain description, spare list, IR reports), not a checked package.
-The item stands open in ``signoff/pending``, and the integration notes give
-the figure.
+The causes were found afterwards (The hand-off timing comparison, above),
+and two statements of this paragraph proved wrong. The model's setup and
+hold arcs do hold the derated insertion, and in the full path report the
+input buffer drives 0.10 pF and takes 0.17 ns at the fast corner.
 
 The slow-corner timed scan simulation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -211,22 +311,22 @@ filled GDS. The density step is the one open step: its ``drc`` check passed 3
 of 4 items and TM2.c is open for that configuration alone. The step's rule
 lines:
 
-=========  ===========================  =======
-Rule       Figure                       Verdict
-=========  ===========================  =======
-AFil.g     Activ 37.05% (min 35%)       pass
-AFil.g1    Activ 37.05% (max 55%)       pass
-GFil.g     GatPoly 20.48% (min 15%)     pass
-M1.j, .k   Metal1 39.40% (35 to 60%)    pass
-M2.j, .k   Metal2 35.69% (35 to 60%)    pass
-M3.j, .k   Metal3 37.37% (35 to 60%)    pass
-M4.j, .k   Metal4 41.18% (35 to 60%)    pass
-M5.j, .k   Metal5 36.28% (35 to 60%)    pass
-TM1.c, .d  TopMetal1 35.00% (25 to 70%) pass
-TM2.c      TopMetal2 0.00% (min 25%)    open
-TM2.d      TopMetal2 0.00% (max 70%)    pass
-LBE.i      LBE 0.00% (max 20%)          pass
-=========  ===========================  =======
+=========  ============================  =======
+Rule       Figure                        Verdict
+=========  ============================  =======
+AFil.g     Activ 37.05% (min 35%)        pass
+AFil.g1    Activ 37.05% (max 55%)        pass
+GFil.g     GatPoly 20.48% (min 15%)      pass
+M1.j, .k   Metal1 39.40% (35 to 60%)     pass
+M2.j, .k   Metal2 35.69% (35 to 60%)     pass
+M3.j, .k   Metal3 37.37% (35 to 60%)     pass
+M4.j, .k   Metal4 41.18% (35 to 60%)     pass
+M5.j, .k   Metal5 36.28% (35 to 60%)     pass
+TM1.c, .d  TopMetal1 35.00% (25 to 70%)  pass
+TM2.c      TopMetal2 0.00% (min 25%)     open
+TM2.d      TopMetal2 0.00% (max 70%)     pass
+LBE.i      LBE 0.00% (max 20%)           pass
+=========  ============================  =======
 
 The 19 window and slit rules (AFil.g2, AFil.g3, M1Fil.h to M5Fil.h, M1Fil.k
 to M5Fil.k, Slt.i on Metal1 to TopMetal2) flagged no window or plate.
