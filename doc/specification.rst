@@ -578,9 +578,10 @@ without derates. A wrong bit, a delay file that was not annotated in full,
 or any timing check that fires fails the run. The SRAM macros run on the
 kit's timed models. They are idle while shifting, and their timing checks
 only report. On the closure layout of commit 6c83ca4 and on the release 1.1
-layout (``make signoff`` at 206b0cf) both corners passed with no timing check
-violation, and ``make signoff`` runs both as the own check
-``scan_sim_timed``.
+layout (``make signoff`` at 206b0cf, and again at 9ea7560 with the delays
+from the hand-off parasitics of OpenROAD's extraction) both corners passed
+with no timing check violation, and ``make signoff`` runs both as the own
+check ``scan_sim_timed``.
 
 Mutant survivors
 ~~~~~~~~~~~~~~~~

@@ -36,10 +36,11 @@ macros).
 The release run
 ---------------
 
-The figures below come from ``make signoff`` of release 1.1 (commit 206b0cf)
+The figures below come from ``make signoff`` of release 1.1 (commit 9ea7560)
 in a clean checkout (the release run record, section Release 1.1), which
 wrote the reports into its hand-off folder. The maps in ``runs/ir_reports/``
-are the ones that run drew. The layout is the clock-gated layout with spare
+were drawn by the run of the second attempt (206b0cf), on the same layout,
+and the release run drew every one of them again byte for byte. The layout is the clock-gated layout with spare
 cells.
 
 =========  ==============================  ===================  =========  ===========
