@@ -64,6 +64,18 @@ def netlist_macros(text):
     return sorted(set(re.findall(r"^\s*(RM_IHPSG13_\w+)\s", text, flags=re.M)))
 
 
+def simulation_files(work, sources, macros, bench):
+    """Write files.f for the kit's cell and SRAM models, the sources and a bench"""
+    files = ["+define+FUNCTIONAL", str(work / "cells.v"), str(CELL_DIR / "sg13g2_udp.v")]
+    files += sorted({str(SRAM_DIR / SRAM_CORES[macro[:13]]) for macro in macros})
+    files += [str(SRAM_DIR / f"{macro}.v") for macro in macros]
+    files += sources + [str(bench)]
+    missing = [path for path in files if not path.startswith("+") and not Path(path).is_file()]
+    if missing:
+        raise SetupError(f"missing {', '.join(missing)}")
+    (work / "files.f").write_text("\n".join(files) + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--work", required=True, help="folder for run-time files")
@@ -100,14 +112,7 @@ def main():
             subject = "RTL" + "".join(f", {copy} for {original}" for original, copy in replacements.items())
         if not macros:
             raise SetupError(f"no SRAM macro in the {subject}")
-        files = ["+define+FUNCTIONAL", str(work / "cells.v"), str(CELL_DIR / "sg13g2_udp.v")]
-        files += sorted({str(SRAM_DIR / SRAM_CORES[macro[:13]]) for macro in macros})
-        files += [str(SRAM_DIR / f"{macro}.v") for macro in macros]
-        files += sources + [str(BENCH)]
-        missing = [path for path in files if not path.startswith("+") and not Path(path).is_file()]
-        if missing:
-            raise SetupError(f"missing {', '.join(missing)}")
-        (work / "files.f").write_text("\n".join(files) + "\n")
+        simulation_files(work, sources, macros, BENCH)
     except (SetupError, OSError, KeyError, ValueError) as error:
         print(f"four-state: FAIL, {error}")
         return 1

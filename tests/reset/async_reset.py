@@ -117,14 +117,7 @@ def main():
             raise four_state.SetupError(f"no flop or latch in {netlist_path}")
         write_bench(work / "async_reset_tb.sv", args.top, port_list(netlist, args.top), found)
         macros = four_state.netlist_macros(netlist)
-        files = ["+define+FUNCTIONAL", str(work / "cells.v"), str(four_state.CELL_DIR / "sg13g2_udp.v")]
-        files += sorted({str(four_state.SRAM_DIR / four_state.SRAM_CORES[macro[:13]]) for macro in macros})
-        files += [str(four_state.SRAM_DIR / f"{macro}.v") for macro in macros]
-        files += [str(netlist_path), str(work / "async_reset_tb.sv")]
-        missing = [path for path in files if not path.startswith("+") and not Path(path).is_file()]
-        if missing:
-            raise four_state.SetupError(f"missing {', '.join(missing)}")
-        (work / "files.f").write_text("\n".join(files) + "\n")
+        four_state.simulation_files(work, [str(netlist_path)], macros, work / "async_reset_tb.sv")
     except (four_state.SetupError, OSError, KeyError) as error:
         print(f"async-reset: FAIL, {error}")
         return 1
