@@ -256,3 +256,14 @@ Open points of this run:
 - The points left open by the first run (the ratio applied to the whole
   dynamic power, the heuristic assignment of unnamed cells, the bound's
   independence assumption, the typical corner alone) apply unchanged.
+
+Rerun on the release build
+--------------------------
+
+``make glitch-ratio`` was run again on the release build itself, in the
+checkout of ``make signoff`` at 9ea7560 after that run, from 22:56 to 23:36.
+It gave the figures above unchanged::
+
+    glitch ratio: ratio of all six stretches 1.2292 +- 0.0072 on the dynamic power: 88.01 mW, at most 88.52 mW (on the switching power alone 76.15 mW)
+    glitch ratio: drop on VSS 0.372% at 71.60 mW, 0.457% at 88.01 mW, 0.460% at 88.52 mW (limit 1.6%)
+    glitch ratio: worst drop at the upper power 0.582%, within the 1.6% limit

@@ -314,6 +314,12 @@ first gate::
    power sampling test: ok   a subtree reaching no clock pin: exit 1, clock subtrees: FAILED, the subtree of u_input.gen_slot[2].fill_slot_gate.gate reaches no clock pin
    power sampling test: 18 of 18 cases as expected
 
+``make power-sampling`` was run again on the release build itself, in the
+checkout of ``make signoff`` at 9ea7560 after that run, and took 39 s. It
+gave the same five phase figures as the table above (69.52, 77.20, 65.82,
+23.68 and 32.16 mW), the same 122 gates with 1,772 subtree cells, and
+``power sampling: PASSED``.
+
 Open points of this run:
 
 - The clock-pin power of the gated registers stays in their units, scaled by
