@@ -104,9 +104,13 @@ Word  Bits    Field
 0     18:16   Passes run
 0     19      Interferer enable of the frame
 0     29:20   Unsatisfied parity checks in the last decoder iteration (0 to 512)
-0     31:30   Zero
+0     30      Parity satisfied: 1 when bits 29:20 of this word are 0 (release 1.2)
+0     31      Zero
 1     15:0    Packets dropped after the previous accepted frame, saturating at 65,535
-1     31:16   Zero
+1     18:16   First satisfied pass: the first pass (1 to 4) after whose second decoder
+              iteration no parity check was unsatisfied, 0 when no pass ended so
+              (release 1.2)
+1     31:19   Zero
 2     7:0     Desired gain estimate at the end of the frame, real part
 2     15:8    Desired gain estimate, imaginary part
 2     23:16   Interferer gain estimate, real part
@@ -118,6 +122,15 @@ Word  Bits    Field
 
 Words 0 to 2 are fully determined by the input streams. Word 3 depends on the
 schedule only, and the limit is 10,000 for four passes.
+
+Release 1.2 adds the parity satisfied bit of word 0 and the first satisfied
+pass of word 1. Release 1.1 returns 0 in both fields. Word 0 describes the
+frame's last pass and word 1 its first satisfied pass, so the two can differ.
+A frame whose checks are met after pass 2 and broken again after pass 3, for
+example, reports 2 in word 1, and in word 0 the unsatisfied checks of its last
+pass with bit 30 low. Both fields belong to their own frame. A status packet
+that waits on ``m_axis_tready`` while the next frame decodes keeps them, and a
+core reset clears them with the frame that was being decoded.
 
 Resets
 ------

@@ -271,6 +271,12 @@ Rows whose parity is odd in the last iteration of the frame's last pass are
 counted as unsatisfied checks for the status packet. The payload bit n is 1 when
 :math:`P_n < 0`.
 
+Release 1.2 reports two more status fields (ORGANZA-ICR interface, Output
+packets). Bit 30 of word 0 is 1 when that count is 0. Bits 18:16 of word 1 hold
+the first pass, 1 to 4, whose second iteration leaves no row odd, or 0 when no
+pass does. This field needs the count after the second iteration of every pass,
+not only of the last. Release 1.1 returns 0 in both fields.
+
 Constants
 ---------
 
@@ -494,7 +500,9 @@ pass_sequencer              output_unit                 start, status_frame[15:0
                                                         status_unsatisfied[9:0], status_dropped[15:0],
                                                         status_gain_desired[15:0],
                                                         status_gain_interferer[15:0],
-                                                        status_cycles[15:0]
+                                                        status_cycles[15:0],
+                                                        status_first_satisfied[2:0]
+                                                        (release 1.2)
 output_unit                 pass_sequencer              payload_done, packet_done
 ==========================  ==========================  ===============================================  ========
 
@@ -524,6 +532,20 @@ inside the frame store, so a lane takes it straight into a register.
 word in bits 8m + 7 to 8m. The output unit captures the status fields in the
 cycle of ``start``, which the pass sequencer raises only after the previous
 frame's ``packet_done``.
+
+In release 1.2 the pass sequencer drives ``decoder_last_pass`` high at every
+decoder start, so the decoder counts the unsatisfied checks after every pass.
+The count is cleared at each start, so the status packet still carries the
+last pass's count. The pass sequencer holds the first satisfied pass in a 3-bit
+register. It is loaded once, with the pass number, at the end of the first pass
+whose second iteration reports no unsatisfied check. The output unit captures
+it with the other status fields in the cycle of ``start``, and the register
+clears on that same edge, not when the next frame's first pass starts. This
+matters because a status packet can wait on ``m_axis_tready`` while the next
+frame decodes. No pass may end between a frame's last pass and its ``start``,
+which the assertion ``status_before_next_pass`` checks in the bench runs built
+with assertions. The output unit forms bit 30 of word 0 from the unsatisfied
+count it captured. Both registers clear with the core reset.
 
 The input unit also takes ``core_rst_n`` and ``test_mode`` from the pins and
 returns ``core_reset_request_n``, which a ``reset_sync`` on the core clock turns
