@@ -12,6 +12,7 @@ constants=${EQUIV_CONSTANTS-}
 removed_ports=${EQUIV_REMOVED_PORTS-}
 inert_cells=${EQUIV_INERT_CELLS-}
 spare_cells=${EQUIV_SPARE_CELLS-}
+used_spares=${EQUIV_USED_SPARES-}
 tools_dir=$(cd "$(dirname "$0")" && pwd)
 
 # Refuse inputs that are missing, since a check that can't run fails
@@ -61,12 +62,21 @@ else
   cp "$netlist" "$run_dir/in/net.v"
 fi
 # Let off the spare cells by name, once their outputs are seen to drive
-# nothing but spare inputs and the scan path
+# nothing but spare inputs and the scan path. Spares that an ECO has used
+# are listed in EQUIV_USED_SPARES and stay in the netlist as function cells.
 if [ -n "$spare_cells" ]; then
   mv "$run_dir/in/net.v" "$run_dir/net_with_spares.v"
+  used_flags=()
+  if [ -n "$used_spares" ]; then
+    if [ ! -f "$used_spares" ]; then
+      echo "equivalence: missing $used_spares" >&2
+      exit 1
+    fi
+    used_flags=(--used "$used_spares")
+  fi
   # shellcheck disable=SC2086
-  if ! python3 "$tools_dir/strip_spares.py" "$TOP" "$run_dir/net_with_spares.v" "$run_dir/in/net.v" "$spare_cells" \
-      $LIBERTY_FILES; then
+  if ! python3 "$tools_dir/strip_spares.py" "${used_flags[@]}" "$TOP" "$run_dir/net_with_spares.v" "$run_dir/in/net.v" \
+      "$spare_cells" $LIBERTY_FILES; then
     echo "equivalence: FAILED, the spare cells were not let off"
     exit 1
   fi

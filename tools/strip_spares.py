@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Copy a flat netlist without its spare cells, after checking what they drive"""
 
+import argparse
 import fnmatch
 import re
 import sys
@@ -97,11 +98,28 @@ def bit_base(net):
     return re.sub(r"\[\d+\]$", "", net)
 
 
+def read_used(path):
+    """Instance names of a list of used spares, one a line, # for comments"""
+    names = []
+    with open(path) as handle:
+        for line in handle:
+            line = line.split("#", 1)[0].strip()
+            if line:
+                names.append(line)
+    return names
+
+
 def main():
-    if len(sys.argv) < 5:
-        sys.exit("usage: strip_spares.py TOP INPUT OUTPUT PATTERN [LIBERTY...]")
-    top, source, target, pattern, libraries = sys.argv[1], sys.argv[2], sys.argv[3], sys.argv[4], sys.argv[5:]
-    outputs = liberty_outputs(libraries)
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--used", help="list of spare instances that an ECO made function cells")
+    parser.add_argument("top")
+    parser.add_argument("source")
+    parser.add_argument("target")
+    parser.add_argument("pattern")
+    parser.add_argument("libraries", nargs="*")
+    args = parser.parse_args()
+    top, source, target, pattern = args.top, args.source, args.target, args.pattern
+    outputs = liberty_outputs(args.libraries)
     with open(source) as handle:
         text = handle.read()
     instances, ports = read_instances(text, top)
@@ -116,6 +134,22 @@ def main():
                 for net in connected:
                     loads.setdefault(net, []).append((name, cell, pin))
     spares = {name for _, _, _, name, _, _ in instances if fnmatch.fnmatchcase(name, pattern)}
+
+    # Keep the spares that an ECO made function cells. Each listed name must
+    # be a spare of this netlist, so a stale or mistyped list fails.
+    used = set()
+    if args.used:
+        listed = read_used(args.used)
+        if not listed:
+            print(f"equivalence: FAILED, {args.used} lists no used spare")
+            return 1
+        strangers = sorted(set(listed) - spares)
+        if strangers:
+            print(f"equivalence: FAILED, {len(strangers)} cells listed in {args.used} are not cells named {pattern} "
+                  f"of the netlist, such as {', '.join(strangers[:3])}")
+            return 1
+        used = set(listed)
+        spares -= used
     by_name = {name: (cell, pins) for _, _, cell, name, pins, _ in instances}
     raw_pins = {name: raw for _, _, _, name, _, raw in instances}
 
@@ -169,8 +203,9 @@ def main():
     if faults:
         for fault in faults[:10]:
             print(f"equivalence: spare output {fault}")
-        print(f"equivalence: FAILED, {len(faults)} outputs of the {len(spares)} cells named {pattern} "
-              f"drive more than spare inputs and the scan path")
+        unused = f" not listed in {args.used}" if used else ""
+        print(f"equivalence: FAILED, {len(faults)} outputs of the {len(spares)} cells named {pattern}{unused} "
+              f"drive more than {'unused ' if used else ''}spare inputs and the scan path")
         return 1
 
     # Drop the spares, and join the pin that each spare flop's Q drove to the
@@ -207,6 +242,12 @@ def main():
     print(f"equivalence: {len(spares)} cells named {pattern} let off by name: {spare_flops} flops whose Q reaches "
           f"only the next scan input ({flops} of them a kept cell's, the others a spare's), and "
           f"{len(spares) - spare_flops} cells with their outputs open or on spare inputs")
+    if used:
+        kinds = {}
+        for name in used:
+            kinds[by_name[name][0]] = kinds.get(by_name[name][0], 0) + 1
+        print(f"equivalence: {len(used)} used spares kept as function cells: "
+              f"{', '.join(f'{count} {cell}' for cell, count in sorted(kinds.items()))}")
     return 0
 
 
