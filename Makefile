@@ -69,6 +69,13 @@ help:
 	@echo "make hold-classes         hold cells of the final layout by the endpoints they feed"
 	@echo "make clock-gating         clock-gated share of the registers and the sign-off power split"
 	@echo "make idle-window          idle check of the idle variant's power window"
+	@echo "make eco-signoff          sign-off, variants and own checks of the ECO layout, then its margins, IR and hand-off"
+	@echo "make eco-function-signoff sign-off of the lock, design, bench, coverage and mutants of the patched sources"
+	@echo "make eco-handoff          hand-off views and package of the ECO layout, with its used spares"
+	@echo "make eco-ir-reports       IR reports of the ECO's sign-off runs"
+	@echo "make eco-margins          margins of the ECO's sign-off run"
+	@echo "make eco-used-spares-test show that the used spare check fails on broken bindings"
+	@echo "make eco-equivalence-test show that the final proof keeps listed spares and fails on unlisted ones"
 
 synth: $(SYNTH_NETLIST)
 
@@ -83,7 +90,14 @@ define stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# A recursive make that runs release rules on another layout (the ECO's)
+# sets LAYOUT_READ_ONLY, so that no stage or GDS step can write into it
+define layout_writable
+@test -z "$(LAYOUT_READ_ONLY)" || { echo "layout: $(LAYOUT_DIR) is read-only here, $(1) not run" >&2; exit 1; }
+endef
+
 define run_stage
+$(call layout_writable,stage $(1))
 @test -n "$(OPENROAD_EXE)" || { echo "layout: OPENROAD_EXE is not set (tools/tools.mk)" >&2; exit 1; }
 @echo "layout: $(1), log in $(LAYOUT_DIR)/$(1).log"
 @$(OPENROAD_EXE) -exit flow/$(1).tcl > $(LAYOUT_DIR)/$(1).log 2>&1 || { \
@@ -301,6 +315,7 @@ signoff: signoff-prerequisites $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NETLIST) handof
 	$(MAKE) margins
 	$(MAKE) ir-reports
 	$(MAKE) handoff-package
+	$(MAKE) eco-signoff
 
 # The density step on a copy of the final GDS without the Metal3 fill, which
 # must fail M3.j
@@ -436,3 +451,12 @@ include flow/ir_reports.mk
 include flow/power_sampling.mk
 include tests/scan/timed.mk
 include flow/reports.mk
+
+# ECO of release 1.1: patched sources, layout on the spare cells, and their
+# sign-off. CI calls make for every check, so a missing stage include must
+# not stop the others. The read-only pass of the release rules on the ECO
+# layout loads neither stage.
+ifeq ($(LAYOUT_READ_ONLY),)
+-include eco/source.mk eco/layout.mk
+endif
+include eco/signoff.mk

@@ -48,14 +48,14 @@ def delayed_cell_models(path):
     return delayed
 
 
-def design_files(replacements):
-    """The RTL of design.json, with any file swapped for a copy"""
-    design = json.loads((ROOT / "design.json").read_text())
+def design_files(replacements, description="design.json"):
+    """The RTL of a design description, with any file swapped for a copy"""
+    design = json.loads((ROOT / description).read_text())
     files = [str(ROOT / name) for name in design["files"]]
     for original, copy in replacements.items():
         target = str((ROOT / original).resolve())
         if target not in files:
-            raise SetupError(f"{original} is not an RTL file of design.json")
+            raise SetupError(f"{original} is not an RTL file of {description}")
         files[files.index(target)] = str(Path(copy).resolve())
     return files, design["macros"]
 
@@ -79,7 +79,8 @@ def simulation_files(work, sources, macros, bench):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--work", required=True, help="folder for run-time files")
-    parser.add_argument("--netlist", help="gate-level netlist; the RTL of design.json if left out")
+    parser.add_argument("--netlist", help="gate-level netlist; the RTL of the design description if left out")
+    parser.add_argument("--design", default="design.json", help="design description that names the RTL")
     parser.add_argument("--replace", action="append", default=[], metavar="RTL=COPY",
                         help="simulate COPY in place of the RTL file RTL")
     parser.add_argument("--seed", type=int, default=1)
@@ -108,8 +109,8 @@ def main():
             subject = f"netlist {args.netlist}"
         else:
             replacements = dict(item.split("=", 1) for item in args.replace)
-            sources, macros = design_files(replacements)
-            subject = "RTL" + "".join(f", {copy} for {original}" for original, copy in replacements.items())
+            sources, macros = design_files(replacements, args.design)
+            subject = f"RTL of {args.design}" + "".join(f", {copy} for {original}" for original, copy in replacements.items())
         if not macros:
             raise SetupError(f"no SRAM macro in the {subject}")
         simulation_files(work, sources, macros, BENCH)

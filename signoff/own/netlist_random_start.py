@@ -49,6 +49,7 @@ def main():
     parser.add_argument("--seeds", type=int, default=40, help="seeds 1 to N, one start state each")
     parser.add_argument("--parallel", type=int, default=4, help="runs at once")
     parser.add_argument("--plusargs", default="+case=reset_sample", help="the bench run")
+    parser.add_argument("--design", default="design.json", help="design description that names the bench")
     args = parser.parse_args()
 
     start = time.monotonic()
@@ -62,7 +63,10 @@ def main():
         return verdict(False, f"no netlist {args.netlist}", start)
 
     # List the models, the netlist and the bench
-    design = json.loads((ROOT / "design.json").read_text())
+    try:
+        design = json.loads((ROOT / args.design).read_text())
+    except (OSError, ValueError) as error:
+        return verdict(False, f"cannot read the design description {args.design}: {error}", start)
     work = Path(args.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
     try:
@@ -71,8 +75,8 @@ def main():
         return verdict(False, str(error), start)
     top = design["bench"]["top"]
     plusargs = f"{args.plusargs} +period_ns={design['clocks'][0]['period_ns']}"
-    print(f"random start: {args.netlist}, {macro_count} SRAM models, the kit's cell models, {args.plusargs}",
-          flush=True)
+    print(f"random start: {args.netlist}, {macro_count} SRAM models, the kit's cell models, the bench of "
+          f"{args.design}, {args.plusargs}", flush=True)
 
     # Build once, so that a netlist that does not compile fails here and not in every seed
     build = build_command.format(files=shlex.quote(str(files)), top=top)

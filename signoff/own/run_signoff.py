@@ -196,6 +196,16 @@ def idle_outcome(report_path, window_status, window_line):
     return passed and window_passed, text
 
 
+def design_source(description, name):
+    """The one RTL file of a design description with this file name, else None"""
+    try:
+        files = json.loads((ROOT / description).read_text())["files"]
+    except (OSError, ValueError, KeyError):
+        return None
+    found = [path for path in files if Path(path).name == name]
+    return found[0] if len(found) == 1 else None
+
+
 def compare_taps(config_path, taps_path):
     """The configuration's power sources against the taps that the power grid stage wrote"""
     if not taps_path.is_file():
@@ -218,6 +228,9 @@ def main():
     parser.add_argument("--idle-config", default="signoff/organza_icr_idle.toml")
     parser.add_argument("--density-config", default="signoff/organza_icr_density.toml")
     parser.add_argument("--density-gds", default="", help="GDS for the density step; default the configuration's")
+    parser.add_argument("--design", default="design.json", help="design description of the RTL")
+    parser.add_argument("--define", action="append", default=[], metavar="NAME=VALUE",
+                        help="entry of [vars] for every sign-off run, as the sign-off command's -D")
     parser.add_argument("--out", default="build/signoff", help="folder of the sign-off runs")
     parser.add_argument("--work", default="build/organza_icr/own", help="folder of the own checks")
     parser.add_argument("--layout-exe", default="", help="layout program that runs OpenROAD scripts")
@@ -246,6 +259,7 @@ def main():
     idle_out = Path(args.out) / Path(args.idle_config).stem
     spef = args.spef or str(main_out / "parasitics" / "slow_1p08V_125C.spef")
     own = [sys.executable]
+    defines = [word for entry in args.define for word in ("-D", entry)]
     results = {}
     open_steps = set()
 
@@ -260,25 +274,31 @@ def main():
 
     for step in args.steps:
         if step == "signoff":
-            run(step, ["signoff", "run", args.config, "--out", str(main_out)], log_dir)
+            run(step, ["signoff", "run", args.config, *defines, "--out", str(main_out)], log_dir)
             record(step, *signoff_outcome(ROOT / main_out / "report.json", None))
             # An OPEN verdict: every miss is on the sign-off command's pending list
             if results[step][1].startswith("verdict OPEN"):
                 open_steps.add(step)
         elif step == "signoff_shift":
-            run(step, ["signoff", "run", args.shift_config, "--only", "power,ir", "--out", str(shift_out)], log_dir)
+            run(step, ["signoff", "run", args.shift_config, *defines, "--only", "power,ir", "--out", str(shift_out)],
+                log_dir)
             record(step, *signoff_outcome(ROOT / shift_out / "report.json", ["power", "ir"]))
         elif step == "signoff_peak":
-            run(step, ["signoff", "run", args.peak_config, "--only", "power,ir", "--out", str(peak_out)], log_dir)
+            run(step, ["signoff", "run", args.peak_config, *defines, "--only", "power,ir", "--out", str(peak_out)], log_dir)
             record(step, *signoff_outcome(ROOT / peak_out / "report.json", ["power", "ir"]))
         elif step == "idle":
-            run(step, ["signoff", "run", args.idle_config, "--only", "power,ir", "--out", str(idle_out)], log_dir)
+            run(step, ["signoff", "run", args.idle_config, *defines, "--only", "power,ir", "--out", str(idle_out)], log_dir)
+            sequencer = design_source(args.design, "pass_sequencer.sv")
+            if not sequencer:
+                record(step, False, f"{args.design} names no single pass_sequencer.sv for the window check")
+                continue
             status, lines = run("idle_window", [*own, HERE / "idle_window.py", "--run", idle_out,
-                                                "--config", args.idle_config], log_dir)
+                                                "--config", args.idle_config, "--rtl", sequencer], log_dir)
             record(step, *idle_outcome(ROOT / idle_out / "report.json", status, last_verdict(lines, "idle window: ")))
         elif step == "density":
             density_out = Path(args.out) / Path(args.density_config).stem
-            command = ["signoff", "run", args.density_config, "--only", "drc", "-j", "4", "--out", str(density_out)]
+            command = ["signoff", "run", args.density_config, *defines, "--only", "drc", "-j", "4", "--out",
+                       str(density_out)]
             if args.density_gds:
                 command += ["-D", f"final_gds={args.density_gds}"]
             run(step, command, log_dir)
@@ -295,7 +315,8 @@ def main():
             failed = [text for passed, text in outcomes if not passed]
             record(step, not failed, "; ".join(failed) if failed else f"{outcomes[0][1]}, in all four configurations")
         elif step == "four_state_rtl":
-            own_step(step, [HERE / "four_state_sim.py", "--work", work / "four_state_rtl"], "four-state: ")
+            own_step(step, [HERE / "four_state_sim.py", "--work", work / "four_state_rtl", "--design", args.design],
+                     "four-state: ")
         elif step == "four_state_final":
             own_step(step, [HERE / "four_state_sim.py", "--work", work / "four_state_final",
                             "--netlist", args.final_netlist], "four-state: ")

@@ -173,10 +173,51 @@ def spare_ties(netlist_text, names):
     return levels
 
 
-def check_flops(chains, netlist_text, netlist_cells, reference_cells, label):
+def read_used_spares(path):
+    """Instance names of a list of spares that an ECO used, one a line, # for comments"""
+    names = set()
+    for line in Path(path).read_text().splitlines():
+        line = line.split("#", 1)[0].strip()
+        if line:
+            names.add(line)
+    if not names:
+        raise DescriptionError(f"{path} lists no used spare")
+    return names
+
+
+def check_used_flops(chains, netlist_text, netlist_cells, reference_cells, label, used):
+    """Check the chains against an ECO's netlist and its netlist at binding,
+    which both hold every spare flop. Each spare flop is then simulated in the
+    reference as it stands there, and only the unused ones must still have
+    their D inputs on a tie cell. Return no modelled spare."""
+    names = {name for chain in chains for name, _ in chain["flops"]}
+    scan_flops = {name for name, cell in netlist_cells.items() if re.match(r"sg13g2_sdf", cell)}
+    reference_flops = {name for name, cell in reference_cells.items() if re.match(r"sg13g2_s?df", cell)}
+    spare_cells = {name for name in netlist_cells if fnmatch.fnmatchcase(name, SPARE_CELLS)}
+    strangers = sorted(used - spare_cells)
+    if strangers:
+        raise DescriptionError(f"{len(strangers)} cells listed as used spares are not spare cells of the {label}, "
+                               f"such as {strangers[0]}")
+    spares = {name for name in scan_flops if fnmatch.fnmatchcase(name, SPARE_CELLS)}
+    for netlist_label, flops in ((label, scan_flops), ("reference", reference_flops)):
+        if flops != names:
+            missing = sorted(names - flops)[:3]
+            extra = sorted(flops - names)[:3]
+            raise DescriptionError(f"the {netlist_label} has {len(flops)} flops against {len(names)} in the "
+                                   f"chains (not in it: {missing}, not in the chains: {extra})")
+    unused = sorted(spares - used)
+    spare_ties(netlist_text, unused)
+    print(f"scan: every one of the {len(names)} flops is in both netlists, with {len(spares & used)} spare flops "
+          f"used by the ECO and {len(unused)} unused ones, whose D inputs are still tied", flush=True)
+    return {}
+
+
+def check_flops(chains, netlist_text, netlist_cells, reference_cells, label, used=None):
     """Check that the chains hold every scan flop of the netlist, and every flop
     of the reference besides the spare flops, which the reference lacks. Return
     the spare flops with the level of their tied D inputs."""
+    if used is not None:
+        return check_used_flops(chains, netlist_text, netlist_cells, reference_cells, label, used)
     names = {name for chain in chains for name, _ in chain["flops"]}
     scan_flops = {name for name, cell in netlist_cells.items() if re.match(r"sg13g2_sdf", cell)}
     reference_flops = {name for name, cell in reference_cells.items() if re.match(r"sg13g2_s?df", cell)}
@@ -353,6 +394,8 @@ def main():
     parser.add_argument("--chains", required=True, help="chain description")
     parser.add_argument("--netlist", required=True, help="stitched netlist")
     parser.add_argument("--reference", required=True, help="synthesized netlist of the same design")
+    parser.add_argument("--used-spares", help="list of the spares that an ECO used; the reference is then the "
+                        "ECO's netlist at binding, which holds every spare")
     parser.add_argument("--work", required=True, help="folder for run-time files")
     parser.add_argument("--break", dest="damage", choices=BREAKS, default="none",
                         help="damage the description or netlist to see the simulation fail")
@@ -379,7 +422,8 @@ def main():
 
         netlist_cells = instances(netlist_text)
         reference_cells = instances(reference_text)
-        spares = check_flops(chains, netlist_text, netlist_cells, reference_cells, "stitched netlist")
+        used = read_used_spares(args.used_spares) if args.used_spares else None
+        spares = check_flops(chains, netlist_text, netlist_cells, reference_cells, "stitched netlist", used)
 
         damage, netlist_text = break_inputs(args.damage, chains, netlist_text)
         if args.damage != "none":

@@ -11,7 +11,7 @@ import time
 from pathlib import Path
 
 from run_scan_sim import (BENCH, CELL_DIR, SRAM_CORES, SRAM_DIR, TOP, DescriptionError, cell_models, chain_include,
-                          check_flops, escaped, instances, read_description, write_description)
+                          check_flops, escaped, instances, read_description, read_used_spares, write_description)
 
 CORNERS = {"fast": "min", "slow": "max"}
 BREAKS = ("none", "slow_flop", "late_clock", "unannotated")
@@ -141,6 +141,8 @@ def main():
     parser.add_argument("--reference", required=True, help="synthesized netlist of the same design")
     parser.add_argument("--sdf", required=True, help="routed delays of the final netlist at one corner")
     parser.add_argument("--corner", required=True, choices=sorted(CORNERS))
+    parser.add_argument("--used-spares", help="list of the spares that an ECO used; the reference is then the "
+                        "ECO's netlist at binding, which holds every spare")
     parser.add_argument("--work", required=True, help="folder for run-time files")
     parser.add_argument("--break", dest="damage", choices=BREAKS, default="none",
                         help="damage the delays to see the simulation fail")
@@ -172,7 +174,8 @@ def main():
 
         netlist_cells = instances(netlist_text)
         reference_instances = instances(reference_text)
-        spares = check_flops(chains, netlist_text, netlist_cells, reference_instances, "final netlist")
+        used = read_used_spares(args.used_spares) if args.used_spares else None
+        spares = check_flops(chains, netlist_text, netlist_cells, reference_instances, "final netlist", used)
 
         # Copy the delays, damaged if asked
         sdf_text = Path(args.sdf).read_text()
