@@ -74,6 +74,47 @@ def read_mapped(path):
     return cells
 
 
+def write_repeated(source, long_nets, path):
+    """The mapped netlist with an inverter pair on each long net"""
+    text = Path(source).read_text()
+    cells = read_mapped(source)
+    outputs = set()
+    for match in re.finditer(r"^\s*output\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*;", text, re.M):
+        high, low, name = match.groups()
+        if high is None:
+            outputs.add(name)
+        else:
+            outputs.update(f"{name}[{bit}]" for bit in range(int(low), int(high) + 1))
+    wires = []
+    for index, net in enumerate(sorted(long_nets)):
+        middle, inner = f"_rep{index}_middle_", f"_rep{index}_inner_"
+        wires += [middle, inner]
+        if net in outputs:
+            # The driver moves to an inner net, and the pair drives the port
+            for name, (kind, pins) in cells.items():
+                for pin, value in pins.items():
+                    if value == net and pin in ("X", "Y"):
+                        pins[pin] = inner
+            cells[f"_rep{index}a_"] = ("inv", {"A": inner, "Y": middle})
+            cells[f"_rep{index}b_"] = ("inv", {"A": middle, "Y": net})
+        else:
+            # The loads move behind the pair
+            for name, (kind, pins) in cells.items():
+                for pin, value in pins.items():
+                    if value == net and pin not in ("X", "Y"):
+                        pins[pin] = inner
+            cells[f"_rep{index}a_"] = ("inv", {"A": net, "Y": middle})
+            cells[f"_rep{index}b_"] = ("inv", {"A": middle, "Y": inner})
+    header = text[:re.search(r"^\s*sg13g2_", text, re.M).start()]
+    lines = [header.rstrip("\n")]
+    lines += [f"  wire {wire};" for wire in wires]
+    for name, (kind, pins) in cells.items():
+        connections = ", ".join(f".{pin}({value})" for pin, value in pins.items())
+        lines.append(f"  sg13g2_{kind}_1 {name} ({connections});")
+    lines.append("endmodule")
+    Path(path).write_text("\n".join(lines) + "\n")
+
+
 ANNEAL = None
 
 
@@ -81,7 +122,7 @@ def run_anneal(seed):
     return ANNEAL(seed)
 
 
-def main():
+def main(argv=None):
     parser = argparse.ArgumentParser()
     parser.add_argument("--mapped", required=True)
     parser.add_argument("--taps", required=True)
@@ -90,12 +131,17 @@ def main():
     parser.add_argument("--rewires", required=True, help="frozen inputs tied to a constant")
     parser.add_argument("--timing", required=True, help="arrival and required times of the taps and spare flops")
     parser.add_argument("--clusters", type=int, default=10)
-    parser.add_argument("--repeater-um", type=float, default=350.0)
+    parser.add_argument("--repeater-um", type=float, default=350.0,
+                        help="span from which a net weighs more, and over which it is reported")
+    parser.add_argument("--pair-um", type=float, default=500.0,
+                        help="span over which a tapped branch gets an inverter pair, with --repeaters")
+    parser.add_argument("--repeaters", action="store_true", help="put inverter pairs on long tapped branches")
+    parser.add_argument("--no-repeaters", action="store_true", help="second pass, with the pairs in place")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--steps", type=int, default=100000)
     parser.add_argument("--runs", type=int, default=6)
     parser.add_argument("--out", required=True)
-    args = parser.parse_args()
+    args = parser.parse_args(argv)
     out = Path(args.out)
 
     places, members, pin_net, upper = def_sections(args.def_path)
@@ -473,6 +519,23 @@ def main():
     cost = total(assignment)
     used_clusters = sorted({a[0] for a in assignment.values()})
     print(f"bind: annealed, {cost:.0f} um of estimated wire over clusters {used_clusters}")
+
+    # A branch that spans more than the bound gets an inverter pair at its
+    # tap, so that the frozen driver sees one inverter's input and the long
+    # wire is driven by a spare, and the binding starts again with the pairs
+    # in the netlist
+    if args.repeaters and not args.no_repeaters:
+        long_nets = [net for net in nets if net_cost(net, assignment) > args.pair_um
+                     and net in taps and taps[net][2] != "D"]
+        if long_nets:
+            repeated = out / "status_logic_repeated.v"
+            write_repeated(args.mapped, long_nets, repeated)
+            print(f"bind: {len(long_nets)} nets span over {args.pair_um:.0f} um and get an inverter pair: "
+                  + ", ".join(sorted(long_nets)))
+            argv = list(argv if argv is not None else sys.argv[1:])
+            index = argv.index("--mapped")
+            argv[index + 1] = str(repeated)
+            return main(argv + ["--no-repeaters"])
     penalty, worst = timing_penalty(assignment, report=True)
     print(f"bind: estimated worst slack {worst:.2f} ns")
 
@@ -583,6 +646,24 @@ def main():
         writer.writerow(["net", "change"])
         for net, how in sorted(changed.items()):
             writer.writerow([net, how])
+
+    # Estimate of each net of the status logic before routing: span of its
+    # pins, load and output transition at the slow corner, from the delay
+    # model above (2.2 times the drive resistance times the load)
+    with open(out / "net_estimates.csv", "w", newline="") as stream:
+        writer = csv.writer(stream)
+        writer.writerow(["logic_net", "net", "span_um", "load_pf", "transition_ns"])
+        for net in sorted(nets):
+            driver = driver_of.get(net)
+            if driver is not None:
+                resistance = DELAY[cells[driver][0]][1]
+            elif net in taps or net in q_register:
+                resistance = TAP_NS_PER_PF
+            else:
+                continue
+            name = target(net)[0] if net in taps or net.startswith("_") or net not in q_register else net
+            writer.writerow([net, name, f"{net_cost(net, assignment):.0f}", f"{load(net, assignment):.4f}",
+                             f"{2.2 * resistance * load(net, assignment):.3f}"])
     counts = defaultdict(int)
     for how in changed.values():
         counts[how] += 1
