@@ -145,6 +145,67 @@ Second review
        ``scan_sim``): a full load, capture and unload, failing if ``scan_en``
        changes with a test clock high or inside the settling time.
 
+Release 1.2 review
+------------------
+
+The metal-only change of release 1.2 (specification, Metal-only functional
+change) was reviewed in the same way before its patch and layout stage were
+written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Sustained workload with ``m_axis_tready`` low on frame N-1's status
+       packet. Frame N meets every check after pass 1 and the first satisfied
+       pass register loads 1, the banks swap, frame N+1's first pass starts and
+       clears the register, and when ``tready`` rises the output unit captures
+       0 for frame N. Word 1 then depends on ``tready`` timing, not on the input
+       streams.
+     - serious
+     - The register clears on the edge at which the output unit takes
+       ``start`` and captures it, not at the next frame's first pass. The
+       assertion ``status_before_next_pass`` holds that no pass of the next
+       frame ends before that edge.
+     - Run ``case=satisfied,duty=100,ready=70,seed=5,hold=16000`` of the
+       patched bench, which holds the first status packet while the next frame
+       decodes and meets its checks; ``make eco-fire-test``, where the
+       assertion passes on the patched RTL and fires on a sequencer cut so
+       that passes end before ``start``.
+   * - E2
+     - The frozen layers named Metal5 and above, so a changed Metal5 shape
+       would end in a failed check. Via4 lay outside them. The router moves
+       neighbours and clock trunks as well as the changed nets, and a moved
+       trunk shifts hold at the fast corner, where release 1.1 has +0.024 ns and
+       the change may add no cell. Tapped nets would be ripped up whole.
+     - serious
+     - Via4 and every layer above it are frozen. The changed nets are routed
+       on Metal2 to Metal4 with every other net, clock nets included, held as
+       special wiring, then spliced back. A tapped net keeps its wire and gains
+       a branch, which the layout stage checks shape by shape. A tap on a net
+       with wire on Metal5 is refused by the binding. The goal
+       ``nets_rerouted`` holds the count that the binding fixes.
+     - The ECO configuration's ``frozen`` check and goals, and hold at the
+       fast corner in every mode (``make eco-signoff``).
+   * - E3
+     - The change's own steps left out the four-state simulation (six
+       flip-flops now take the core reset), the shift and peak power and IR
+       reports, group skew, SRAM clock lead, hold-cell area and utilization.
+       The timed scan simulation would read release 1.1's parasitics, where
+       the new nets are missing.
+     - minor
+     - Every own step of release 1.1 runs on the ECO layout, and the layout
+       stage extracts its own parasitics with OpenROAD and writes the hand-off
+       views.
+     - ``make eco-signoff``, which ``make signoff`` runs after release 1.1's
+       sign-off.
+
 Mutant survivors
 ----------------
 

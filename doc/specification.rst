@@ -1215,6 +1215,60 @@ utilization step of the own sign-off reports the utilization with and
 without the spares, and holds the floorplan's cells plus the spares to the
 same 56% bar as the floorplan alone.
 
+Metal-only change (release 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 adds the two status fields of the interface document (Output
+packets) to release 1.1's routed layout with spare cells and wires alone.
+Release 1.1 stays as it is, and ``make`` still builds it byte for byte. The
+RTL, model, case and bench change is ``eco/release_1_2.patch``, which
+``make eco-source`` applies to a copy in ``build/eco/src``. The layout change
+is the stage ``make eco-final``, which reads release 1.1's final DEF and
+writes ``build/organza_icr/eco``. Its steps are below.
+
+#. The status logic (``eco/status_logic.sv``) names the frozen netlist's
+   signals that it reads and drives (``eco/taps.csv``): the decoder's
+   unsatisfied count and done flag, the pass index, ``output_start``, the
+   capture gate's enable, the captured count, the output unit's decodes of a
+   status word 0 or 1 load, and the next state of ``m_axis_tdata`` bits 16 to
+   18 and 30. Synthesis maps it onto the five spare gate kinds. Each stream
+   bit's OR with the frozen next state is one NOR and one inverter, written
+   into the source, so that the late stream handshake passes two gates.
+#. One frozen input is tied to a constant (``eco/rewires.csv``): the
+   ``decoder_last_pass`` register's next state, so that it loads 1 at every
+   decoder start.
+#. A probe route marks the spare pins that the router can reach with every
+   frozen net held, and the nets whose wire passes within 1.5 um of each pin.
+   A tapped net may not enter a pin under its own wire, because the router
+   redraws that wire to reach it.
+#. The binding puts each mapped cell on a free spare of its kind, or on
+   another kind wired to the same function (a NOR on an AND-OR-invert with
+   both AND inputs joined, an inverter on a NAND or NOR with its inputs
+   joined, an OR on the multiplexer and an inverter). The six registers take
+   spare flip-flops of the sequencer's and output unit's clock group, so that
+   the test modes time their paths within one test clock. An anneal over at
+   most 10 clusters weighs the wire length against a slow-corner delay
+   estimate of every new path and of the frozen paths through each tapped net,
+   from release 1.1's arrival and required times. The stream ORs stay in the
+   clusters nearest their registers. A register's ``RESET_B`` joins the
+   nearest core reset net with room for a load and enough recovery slack.
+#. The changed nets are routed on Metal2 to Metal4, the tapped nets first, in
+   a session where every other net, clock nets included, is held as special
+   wiring. The router cures antennas with wire alone. Every shape of a tapped
+   net's old wire must still be drawn, or the stage fails. A minimum-area
+   patch that the branch's longer wire makes unnecessary is the one
+   exception, and is logged.
+#. The routes are spliced into the frozen DEF, the layout is checked for DRC
+   and antennas, the parasitics are extracted with OpenROAD as sign-off
+   extracts them, and the stage times every mode and corner on them. The GDS
+   is merged and filled as in release 1.1.
+
+The change adds, removes, moves and resizes no cell. Via4 and every layer
+above it keep release 1.1's shapes. ``signoff/organza_icr_eco.toml`` signs it
+off with the same locked limits and a frozen table on release 1.1's final
+DEF, and its ``nets_rerouted`` goal holds the count of changed nets that the
+binding fixes. The binding step fails when the two differ.
+
 Density fill
 ------------
 
