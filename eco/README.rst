@@ -91,24 +91,33 @@ with the ``RTL_FILES`` of the patched ``design.json`` and a ``SYNTH_DIR`` of its
 own) gave 8,221 registers, among them the six of the two fields, and no
 register of the flag.
 
+Results
+-------
+
+With the patch as committed (the sequencer drives ``decoder_last_pass`` high
+at every decoder start, so that the decoder counts every pass), the patched
+copy passes the sign-off command's lock, design, bench, coverage and mutant
+checks with its 12 bench runs, and ``make eco-fire-test`` passes 2
+of 2. The release 1.2 run record gives the figures and the first version of
+the RTL, whose decoder counted only the last pass.
+
+Layout stage
+------------
+
+``make eco-final`` builds the change on release 1.1's final DEF into
+``build/organza_icr/eco``: the status logic (``status_logic.sv``) mapped onto
+the spare kinds, the spare pin probe (``spare_access.tcl``), the taps' timing
+(``tap_timing.tcl``), the binding (``bind.py``, with ``taps.csv`` and
+``rewires.csv``), the route with every other net held (``eco_route.tcl``), the
+splice (``splice.py``), the final database and checks (``eco_finish.tcl``),
+OpenROAD's extraction, the timing (``eco_timing.tcl``), the GDS and its fill.
+The specification (Metal-only change) gives the steps, and ``make
+eco-picture`` draws ``doc/layout_eco.png``. ``make eco-signoff`` signs the
+change off (``signoff.mk``).
+
 Open items
 ----------
 
-- With the RTL of this patch, 8 of the 12 bench runs fail at status word 1
-  (``signoff run`` with ``--only design,bench`` on a configuration that reads
-  ``build/eco/src/design.json``). Every frame of two or more passes reports a
-  first satisfied pass of 1, which is right only where the model also gives 1.
-  The decoder counts unsatisfied checks only in the frame's last pass (its
-  ``last_pass`` input), so the count it gives at the end of every earlier pass
-  is 0. In the first frame of ``satisfied`` it gives 0, 0, 0 and 1 after passes
-  1 to 4, where the model counts 140, 22, 0 and 1. The runs that pass are the
-  one-pass cases, ``nointerferer`` (every frame met after pass 1) and
-  ``shift``. With a copy of the RTL whose sequencer holds ``decoder_last_pass``
-  at 1, so that the decoder counts in every pass, all 12 runs pass.
-- For the same reason the uncut half of ``make eco-fire-test`` fails, and the
-  sign-off command's coverage and mutant checks end in an error on the patched
-  RTL, because a run fails with no mutant on. Neither has a figure for release
-  1.2.
 - The case ``reset_decode`` relies on the core reset falling while its second
   frame still decodes. Its run offers the input at a duty of 100%. The same
   case passed at duties down to 60% and failed at 55% and below, where the

@@ -89,16 +89,24 @@ PIN = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
 TIE_PINS = ("L_HI", "L_LO")
 
 
+INSTANCE = re.compile(r"^\s*(sg13g2_\w+|RM_\w+)\s+(\S+)\s*\((.*?)\)\s*;", re.S | re.M)
+
+
 def feeding_ties(netlist, used):
-    """Spare tie cells whose outputs reach an input of a used spare"""
+    """Spare tie cells whose outputs reach an input of a used spare, or of a
+    frozen cell whose input the change ties to a constant"""
+    text = Path(netlist).read_text()
     inputs = {}
     ties = {}
-    for cell, name, body in SPARE_INSTANCE.findall(Path(netlist).read_text()):
+    for cell, name, body in SPARE_INSTANCE.findall(text):
         pins = dict(PIN.findall(body))
         if cell.startswith("sg13g2_tie"):
             ties.update({pins[pin]: name for pin in TIE_PINS if pin in pins})
         elif name in used:
             inputs[name] = set(pins.values())
+    for cell, name, body in INSTANCE.findall(text):
+        if not name.lstrip("\\").startswith("spare_"):
+            inputs[name] = {net for net in dict(PIN.findall(body)).values() if net in ties}
     return sorted({ties[net] for nets in inputs.values() for net in nets if net in ties})
 
 
@@ -137,7 +145,7 @@ def main():
         if missing:
             print(f"used spares: FAILED, the ties {', '.join(missing)} of {args.netlist} are not in {args.layout}")
             return 1
-        print(f"used spares: {len(ties)} tie cells drive inputs of used spares and are kept with them"
+        print(f"used spares: {len(ties)} tie cells drive inputs of used spares or tied frozen cells and are kept"
               + (f": {', '.join(ties)}" if ties else ""))
 
     # Write the list and the table
