@@ -20,14 +20,21 @@ STEPS = ("signoff", "signoff_shift", "signoff_peak", "density", "power_taps", "f
          "scan_sim_timed", "equivalence_final", "idle", "netlist_random_start")
 
 
-def own_rows():
-    """Pending rows of the project's own checks: own:STEP reason"""
+def own_rows(config):
+    """Pending rows of the project's own checks: own:STEP reason, or
+    own:CONFIG:STEP for the runs of one main configuration alone"""
     rows = {}
     if PENDING.is_file():
         for line in PENDING.read_text().splitlines():
             words = line.split(None, 1)
-            if words and words[0].startswith("own:"):
-                rows[words[0][4:]] = words[1].strip() if len(words) > 1 else ""
+            if not words or not words[0].startswith("own:"):
+                continue
+            key = words[0][4:]
+            if ":" in key:
+                name, key = key.split(":", 1)
+                if name != config:
+                    continue
+            rows[key] = words[1].strip() if len(words) > 1 else ""
     return rows
 
 
@@ -362,7 +369,7 @@ def main():
             line = last_verdict(lines, "own netlist_random_start:")
             record(step, status == 0 and ": PASS" in line, line or f"exit {status}, no verdict line")
 
-    rows = own_rows()
+    rows = own_rows(Path(args.config).stem)
     print(f"\nsign-off summary, {time.monotonic() - start:.0f} s, logs in {log_dir}")
     for step, (passed, text) in results.items():
         note = ""
