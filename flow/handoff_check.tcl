@@ -48,7 +48,14 @@ proc group_text {text start} {
 
 # Check the package's own files and every line of its manifest
 proc check_package {folder top} {
-  set runs [list $top ${top}_shift ${top}_peak]
+  # Runs are named after the main configuration, which is the ECO's in the
+  # package of a metal-only change
+  set base $top
+  set shifts [glob -nocomplain -tails -directory $folder/signoff *_shift.report.json]
+  if {[llength $shifts] == 1} {
+    set base [string range [lindex $shifts 0] 0 end-[string length _shift.report.json]]
+  }
+  set runs [list $base ${base}_shift ${base}_peak]
   set required [list README.txt chains.rst signoff/summary.rst doc/specification.rst top/ports_slow.tsv \
     top/ports_fast.tsv top/ports_shift_slow.tsv top/ports_shift_fast.tsv top/ports_capture_slow.tsv \
     top/ports_capture_fast.tsv]
@@ -65,7 +72,7 @@ proc check_package {folder top} {
   if {[file isfile $folder/signoff/summary.rst]} {
     set summary [read_text $folder/signoff/summary.rst]
     foreach run $runs {
-      set wanted [expr {$run eq $top ? "(PASS|OPEN)" : "(PARTIAL)"}]
+      set wanted [expr {$run eq $base ? "(PASS|OPEN)" : "(PARTIAL)"}]
       if {![regexp -line "^$run +$wanted +\\d+ +\\d+\$" $summary -> verdict]} {
         fault "summary.rst gives no verdict $wanted for $run"
         set verdict none
