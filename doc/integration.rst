@@ -179,16 +179,25 @@ To use spares in a metal-only change:
    flip-flop stays scanned and the chain keeps its length. Its ``Q`` already
    drives the next scan input of the chain, and may drive functional loads
    as well.
-5. Route the change on Metal1 to Metal5 only, extract, and rerun the timing
+5. Route the change below Metal5 only, with every other net held, extract, and rerun the timing
    of every mode and corner, the equivalence proof against the changed RTL
    and the sign-off.
 
 The equivalence proof lets off every cell named ``spare_*``, but only while
 its outputs are open or drive other spares' inputs, and a spare flip-flop's
-``Q`` only the next scan input. A spare that has been put to use must
-therefore be renamed out of that namespace in the changed netlist, or the
-proof stops on it. A used spare flip-flop then needs a matching register in
-the changed RTL, and the scan simulation a reference netlist that holds it.
+``Q`` only the next scan input. A spare that has been put to use is listed
+in a used-spare list, which the proof keeps as a function cell, so the spares
+keep their names. A used spare flip-flop needs a matching register in the
+changed RTL, and the scan simulation a reference netlist that holds it.
+
+Release 1.2 used 61 spares in 10 clusters (30, 31, 41, 42, 43, 44, 54, 55,
+56 and 67) and 5 of their tie cells, and routed only Metal2 to Metal4. Its
+hand-off package (``make eco-handoff``) holds the changed layout's views and
+``used_spares.txt``, one used spare a line with the same columns as
+``spare_cells.txt`` and the cell of the change that it stands for. Every
+spare of ``spare_cells.txt`` not in that list is still free, with its inputs
+tied. The ORGANZA-ICR specification (Metal-only change) describes how the
+change was bound and routed.
 
 Hand-off views
 --------------

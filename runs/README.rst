@@ -279,3 +279,15 @@ moved and the power rose from 79.05 to 85.07 mW.
      - 0
      - 970,198
      - 56,363
+   * - Release 1.2 (release_1_2.rst), metal-only change on spare cells
+     - 769d5dd
+     - ECO layout and sign-off, ECO configuration SIGNOFF PASS (30 checks),
+       --release PASS on both configurations; own steps of the ECO: final
+       proof open (no answer), density open on TM2.c
+     - +0.194 (capture +0.210, shift +0.652)
+     - 0
+     - +0.024 (fast corner)
+     - n/a (no global route: 119 nets routed with every other net held)
+     - 0
+     - 970,198 (no cell added or changed)
+     - 56,363

@@ -1,0 +1,252 @@
+Release 1.2
+===========
+
+Release 1.2 adds the parity satisfied bit (status word 0, bit 30) and the
+first satisfied pass (word 1, bits 18:16) to release 1.1 as a metal-only
+change on its routed database, built from spare cells alone. Release 1.1
+stays frozen: ``make`` rebuilds it byte for byte, and its configuration keeps
+signing off the locked bench. This record gives the patch, the binding, the
+layout stage and the sign-off of the change.
+
+The patch
+---------
+
+``eco/release_1_2.patch`` changes the pass sequencer, the output unit, the
+top, the model, the case generator and every case, the bench's case path and
+``design.json`` of a copy in ``build/eco/src``. The first version of the RTL
+loaded the first satisfied pass from the decoder's count, but the decoder
+counted unsatisfied checks only in a frame's last pass (its ``last_pass``
+input) and reported 0 after every earlier pass. In the first frame of the case
+``satisfied`` the RTL gave 0, 0, 0 and 1 after passes 1 to 4, where the model
+gives 140, 22, 0 and 1, so every frame of two or more passes reported pass 1
+and 8 of 12 bench runs failed. The fix drives ``decoder_last_pass`` high at
+every decoder start. The count is cleared at each start, so the status packet
+still carries the last pass's count.
+
+The first form of the assertion ``status_before_next_pass``
+(``state == FRAME_END || output_start |-> !decoder_done_q``) did not fire on
+the cut sequencer, which leaves FRAME_END and raises ``output_start`` later:
+two passes of the next frame ended at 213,354 and 230,233 ns with no report.
+It now tracks the owed status with a flag set at a frame's last pass end and
+cleared at ``output_start``.
+
+===========================================================  ==========================================
+Run (patched copy, ``signoff/organza_icr_eco.toml``)          Result
+===========================================================  ==========================================
+``--only lock,design,bench,coverage,mutants``                 all pass, 12 bench runs
+``make eco-fire-test``                                        2 of 2: passes on the patched RTL, fires
+                                                              at 213,354 ns on the cut
+``make eco-model-test``                                       model test 38 passed, case check 20 passed
+===========================================================  ==========================================
+
+The mutant check leaves the same four survivors as release 1.1 (``min_index``
+never reset, the group 3 test clock input stuck at 1, ``out_valid`` never reset
+and ``work_enable`` stuck at 1), none in the new logic.
+
+Mapping and binding
+-------------------
+
+``eco/status_logic.sv`` names the frozen signals that the new logic reads and
+drives (``eco/taps.csv``). Three of its inputs are existing decodes of the
+output unit rather than raw registers: the load of status word 0
+(``_40149_/Y``) and word 1 (``_40166_/Y``), active low, and the capture gate's
+enable (``_04457_``). Tapping ``m_axis_tready`` and ``m_axis_tvalid`` directly
+was tried first. Both nets carry Metal5 wire, and the router rerouted them
+whole because the change routes on Metal2 to Metal4 alone, so the binding now
+refuses any tap with wire on Metal5 or above. Synthesis mapped the logic onto
+the spare kinds as 28 ``nor2``, 9 ``inv``, 7 ``nand2``, 4 ``a21oi`` and 3
+``mux2``. The nearest 10 clusters hold too few NOR slots, so four NORs are
+built as an OR on a multiplexer and an inverter.
+
+A probe route with every frozen net held found 16 of the probed spare pins
+shut in by wires passing over them (all outputs, for example
+``spare_43_inv_0/Y`` under ``u_output.status[24]``). The binding uses none of
+them. The registers take spare flip-flops of clock group 3, the group of the
+sequencer and output unit. A first binding without that rule put a register
+in group 2 and missed shift-mode setup by 0.118 ns, because the test clocks of
+two groups are 5 ns apart.
+
+The anneal weighs wire length against a slow-corner delay estimate. The
+first bindings, on wire length alone, missed setup at
+``m_axis_tdata[16]`` to ``[18]`` and ``[30]`` by up to 2.1 ns, because the
+stream register's next state already carries the ``m_axis_tready`` handshake
+(release 1.1 slack 1.29 to 1.61 ns) and the OR had been placed up to 400 um
+away. The OR is now one NOR and one inverter written into the source and
+placed in the cluster nearest each register (43 for bits 16 to 18, 55 for bit
+30), and the delay estimate also charges each tapped net's frozen paths for
+the branch it gains. Six anneals from different seeds run in parallel and
+the cheapest is kept (estimated worst slack +0.05 ns).
+
+=======================  =================================================================
+Binding                  ``make eco-final``, ``build/organza_icr/eco/binding.csv``
+=======================  =================================================================
+Clusters                 10 of 82: 30, 31, 41, 42, 43, 44, 54, 55, 56, 67
+Spares                   61: 6 ``sdfrbpq``, 18 ``nor2``, 12 ``nand2``, 10 ``a21oi``,
+                         8 ``inv``, 7 ``mux2``, plus 4 tie-high cells
+Nets changed             119: 55 new, 39 tapped, 25 routed anew (20 tie nets of the used
+                         clusters, the four old next-state nets of the stream register
+                         and ``_35295_``, which leaves ``decoder_last_pass``'s next state)
+Estimated wire           19,058 um of net spans
+=======================  =================================================================
+
+``net_estimates.csv`` gives each new net's span, load and transition before
+routing. The longest is the capture enable's branch (797 um). The routed
+transition on it is 2.37 ns at the slow corner, against the library's
+2.507 ns, the highest of the new nets. The specification asks for an inverter
+pair on any net longer than a few hundred microns, and the binding has none.
+A binding with pairs on the two tapped branches over 500 um (``capture`` and
+``output_start``, ``bind.py --repeaters``) routed with 0 violations and
++0.136 ns of setup, but the router redrew five shapes of the scan net of the
+spare flip-flop in cluster 30, which the tapped-wire rule of the stage
+forbids. It was not adopted. See the open items.
+
+Layout stage
+------------
+
+``make eco-final`` routes the 119 nets on Metal2 to Metal4 with every other
+net held as special wiring, checks that every tapped net still holds every
+shape of its old wire, splices the routes into release 1.1's DEF and writes
+the database, DEF, netlist, GDS and fill. The stage took 6 min on the build
+machine (binding 2 min, the rest under 1 min each but the fill).
+
+::
+
+  eco: router left 0 violations
+  eco: 39 tapped nets kept their wires, 0 patches merged, 0 shapes lost
+  drc: eco 0 violations found by the checker
+  antenna: eco 0 nets over the limit
+
+Its own timing, on OpenROAD's extraction of the changed layout:
+
+=======  =========================  =========================  ====================================
+Mode     Setup, slow corner         Hold, fast corner          Worst path through the new logic
+=======  =========================  =========================  ====================================
+func     +0.201 ns                  +0.024 ns (release 1.1's)  +0.201 ns setup, ``m_axis_tready`` to
+                                                               ``m_axis_tdata[18]`` D; +0.224 ns hold
+capture  +0.217 ns                  +0.024 ns                  +5.565 ns setup, +0.224 ns hold
+shift    +0.653 ns                  +0.024 ns                  +5.565 ns setup, +0.224 ns hold
+=======  =========================  =========================  ====================================
+
+Sign-off
+--------
+
+The first run of the ECO configuration, in ``make eco-signoff`` on the
+working tree at b27eb6a, passed 30 checks and failed only ``record``, since
+``runs/signoff.csv`` had no row for it. ``signoff run
+signoff/organza_icr_eco.toml --record`` then wrote the row (5bc4186,
+``SIGNOFF PASS``, 30 checks). The same ``make eco-signoff`` ran every own step
+on the ECO layout with the ECO's parasitics:
+
+========================  ====================================================
+Own step                  Result on the ECO layout
+========================  ====================================================
+shift, peak, idle         pass: 60.80 mW and 0.306%, 82.0 mW and 0.471%,
+                          10.55 mW and 0.132% (VDD), idle window 4,482 cycles
+density                   open on TM2.c alone, 36 other rules pass
+power_taps                pass, 20 taps in all four configurations
+four_state_rtl, _final    pass
+utilization               55.73%, 56.04% with the spares
+group_skew                73 ps (release 1.1: 74 ps)
+hold_area                 0.49%
+sram_clock                0.586 to 0.701 ns
+scan_enable_settling      ``scan_en`` 7.720 ns, ``test_mode`` 6.682 ns
+scan_sim, scan_sim_timed  pass, fast insertion 0.874 to 0.920 ns
+equivalence_final         fail, see below
+netlist_random_start      40 of 40 seeds
+========================  ====================================================
+
+Final proof
+~~~~~~~~~~~
+
+The final proof of the ECO netlist against the patched RTL first failed in
+its let-off check: the tie cell that holds ``decoder_last_pass``'s next-state
+input low (``spare_31_tielo_0``) drives a frozen cell, and the list of used
+spares kept only the ties of used spares. ``eco/used_spares.py`` now keeps a
+tie that drives any cell outside the spares (e0e8d8d). The proof itself then
+ended with no answer after its 3,600 s budget, 4 threads::
+
+  diagnosis: registers without partner (no port rests on them): golden _6569_[0] ... and 18 more
+  diagnosis: not decided (budget-exhausted): _6569_[11]:data (2720 gates over 44 inputs and registers) ...
+  Verdict: INCONCLUSIVE (exit 2): budget-exhausted 26 compare points are not decided
+
+The undecided points lie on the lanes' filter correlation and LLR registers
+(``u_lane0.filter.correlation``, ``u_lane*.output_llr.llr``), which the change
+does not touch. Release 1.1's proof of its own netlist passed in 15 s on the
+same machine in the same hour. A run with the release's synthesis stages as
+hints in place of the patched RTL's was stopped unfinished after 8 minutes.
+The step is listed as open for the ECO configuration alone
+(``own:organza_icr_eco:equivalence_final``). The sign-off command's ``equiv``
+check (final netlist against the netlist at binding) and ``rtl`` check
+(register by register against the patched RTL, 288 of 29,337 points on
+random runs) pass.
+
+====================  ==============================================
+Figure                ECO configuration, main run
+====================  ==============================================
+cells_added           0
+cells_removed         0
+cells_moved           0
+cells_resized         0
+nets_rerouted         117 (goal at most 119, the binding's count)
+frozen                13 of 13: ports, pins, pin order, outline,
+                      placement, base layers, clock tree, Via4 to
+                      TopMetal2
+Setup, slow corner    func +0.194, capture +0.210, shift +0.652 ns
+Hold, fast corner     +0.024 ns
+Functional power      71.62 mW (release 1.1: 71.60 mW, +0.03%)
+Static drop           0.372%
+====================  ==============================================
+
+The two changed nets that ``nets_rerouted`` does not count are tie-high nets
+of clusters whose flip-flop left its tie, and which keep only the tie cell.
+
+Release runs
+------------
+
+Two clean checkouts of 5bc4186 were made side by side, with ``build/`` under
+``/var/cache`` and the locked files in place.
+
+In checkout two, ``make final eco-final`` took 19 min and built release 1.1
+byte for byte and the change with the hashes below. ``signoff run
+signoff/organza_icr.toml --release`` took 18 min and ``signoff run
+signoff/organza_icr_eco.toml --release`` 20 min (after ``make eco-source``,
+which the first attempt left out, so that it stopped at once on the missing
+patched copy)::
+
+    SIGNOFF PASS organza_icr: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS organza_icr_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+Its figures: 71.62 mW, drop 0.372%, setup +0.1945 ns, hold +0.0239 ns, 117
+nets rerouted, no cell added, removed, moved or resized.
+
+Checkout one ran ``make signoff`` from 04:11. While its release 1.1 part
+ran, the checkout was moved to 769d5dd, whose commits after 5bc4186 change
+only ``eco/used_spares.py``, ``signoff/own/run_signoff.py``,
+``signoff/pending`` and documents, so that its release 1.2 part runs with the
+fixes above. Its release 1.1 part passed: main configuration ``SIGNOFF PASS``, shift,
+peak and idle variants pass, the final proof 5,088 points in 15 s. The
+release 1.2 part had not finished when this record was written; the figures
+of the ECO's own steps above come from ``make eco-signoff`` on the working
+tree, whose layout has the same hashes.
+
+The hand-off package of the change was built by ``make eco-margins
+eco-ir-reports eco-handoff`` on the working tree, with the ``--record`` run's
+report (``SIGNOFF PASS``) in place of the first run's, which had failed
+``record`` alone. It passed its check: six top-level comparisons within
+tolerance (largest differences 0.2441 ns slow and 0.1117 ns fast in func,
+0.2264 and 0.0970 ns in shift, 0.2263 and 0.0970 ns in capture), 67 files
+against the manifest, and ``used_spares.txt`` listing the 61 used spares and
+the 5 tie cells that feed them or the tied frozen input. Its check first
+failed because it looked for reports named after release 1.1's
+configuration, and now takes the names from the package (5eae680).
+
+Layout hashes
+-------------
+
+==============================  ========  ========
+File                            1.1       1.2
+==============================  ========  ========
+``final.def``                   9e94ef6a  f5560b6f
+``final.v``                     d958c367  dfb6f1d1
+``unfilled.gds``                2f88f6b7  a2c8d951
+==============================  ========  ========
