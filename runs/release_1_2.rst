@@ -224,10 +224,12 @@ ran, the checkout was moved to 769d5dd, whose commits after 5bc4186 change
 only ``eco/used_spares.py``, ``signoff/own/run_signoff.py``,
 ``signoff/pending`` and documents, so that its release 1.2 part runs with the
 fixes above. Its release 1.1 part passed: main configuration ``SIGNOFF PASS``, shift,
-peak and idle variants pass, the final proof 5,088 points in 15 s. The
-release 1.2 part had not finished when this record was written; the figures
-of the ECO's own steps above come from ``make eco-signoff`` on the working
-tree, whose layout has the same hashes.
+peak and idle variants pass, the final proof 5,088 points in 15 s. Its
+release 1.2 part rebuilt the change with the hashes below, and its ECO
+configuration run ended ``SIGNOFF PASS organza_icr_eco: 30 passed``. The variants, own steps, margins, IR
+reports and hand-off of that part were still running when this record was
+written, so the figures of the ECO's own steps above come from ``make
+eco-signoff`` on the working tree, whose layout has the same hashes.
 
 The hand-off package of the change was built by ``make eco-margins
 eco-ir-reports eco-handoff`` on the working tree, with the ``--record`` run's
