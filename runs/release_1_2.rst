@@ -173,7 +173,9 @@ The undecided points lie on the lanes' filter correlation and LLR registers
 (``u_lane0.filter.correlation``, ``u_lane*.output_llr.llr``), which the change
 does not touch. Release 1.1's proof of its own netlist passed in 15 s on the
 same machine in the same hour. A run with the release's synthesis stages as
-hints in place of the patched RTL's was stopped unfinished after 8 minutes.
+hints in place of the patched RTL's was stopped unfinished after 8 minutes. A
+run by hand with 8 threads and a budget of 5,400 s ended the same way, with
+24 points undecided on the same registers.
 The step is listed as open for the ECO configuration alone
 (``own:organza_icr_eco:equivalence_final``). The sign-off command's ``equiv``
 check (final netlist against the netlist at binding) and ``rtl`` check
