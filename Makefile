@@ -75,6 +75,7 @@ help:
 	@echo "make eco-ir-reports       IR reports of the ECO's sign-off runs"
 	@echo "make eco-margins          margins of the ECO's sign-off run"
 	@echo "make eco-used-spares-test show that the used spare check fails on broken bindings"
+	@echo "make eco-long-nets-test   show that the long-net check fails on a net over its bound"
 	@echo "make eco-equivalence-test show that the final proof keeps listed spares and fails on unlisted ones"
 
 synth: $(SYNTH_NETLIST)

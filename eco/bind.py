@@ -74,8 +74,10 @@ def read_mapped(path):
     return cells
 
 
-def write_repeated(source, long_nets, path):
-    """The mapped netlist with an inverter pair on each long net"""
+def write_repeated(source, long_nets, path, far=None):
+    """The mapped netlist with an inverter pair on each long net. Where far
+    names some of a net's loads, only those move behind the pair."""
+    far = far or {}
     text = Path(source).read_text()
     cells = read_mapped(source)
     outputs = set()
@@ -98,10 +100,10 @@ def write_repeated(source, long_nets, path):
             cells[f"_rep{index}a_"] = ("inv", {"A": inner, "Y": middle})
             cells[f"_rep{index}b_"] = ("inv", {"A": middle, "Y": net})
         else:
-            # The loads move behind the pair
+            # The loads, or the far ones alone, move behind the pair
             for name, (kind, pins) in cells.items():
                 for pin, value in pins.items():
-                    if value == net and pin not in ("X", "Y"):
+                    if value == net and pin not in ("X", "Y") and (net not in far or (name, pin) in far[net]):
                         pins[pin] = inner
             cells[f"_rep{index}a_"] = ("inv", {"A": net, "Y": middle})
             cells[f"_rep{index}b_"] = ("inv", {"A": middle, "Y": inner})
@@ -134,8 +136,8 @@ def main(argv=None):
     parser.add_argument("--repeater-um", type=float, default=350.0,
                         help="span from which a net weighs more, and over which it is reported")
     parser.add_argument("--pair-um", type=float, default=500.0,
-                        help="span over which a tapped branch gets an inverter pair, with --repeaters")
-    parser.add_argument("--repeaters", action="store_true", help="put inverter pairs on long tapped branches")
+                        help="span over which a net gets an inverter pair, with --repeaters")
+    parser.add_argument("--repeaters", action="store_true", help="put inverter pairs on long nets")
     parser.add_argument("--no-repeaters", action="store_true", help="second pass, with the pairs in place")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--steps", type=int, default=100000)
@@ -520,16 +522,37 @@ def main(argv=None):
     used_clusters = sorted({a[0] for a in assignment.values()})
     print(f"bind: annealed, {cost:.0f} um of estimated wire over clusters {used_clusters}")
 
-    # A branch that spans more than the bound gets an inverter pair at its
-    # tap, so that the frozen driver sees one inverter's input and the long
-    # wire is driven by a spare, and the binding starts again with the pairs
-    # in the netlist
+    # A net that spans more than the bound gets an inverter pair: on a tapped
+    # branch the frozen driver then sees one inverter's input, and on a new
+    # net the pair splits the wire that a spare's weak drive would carry
+    # alone. The binding starts again with the pairs in the netlist, and the
+    # annealing puts each pair on its net's way.
     if args.repeaters and not args.no_repeaters:
         long_nets = [net for net in nets if net_cost(net, assignment) > args.pair_um
-                     and net in taps and taps[net][2] != "D"]
+                     and not (net in taps and taps[net][2] == "D")]
         if long_nets:
+            # The loads more than half the net's reach away from its driver
+            # (for a tapped net, the frozen pin nearest the new loads) go
+            # behind the pair, so that the pair splits the wire on its way
+            far = {}
+            for net in long_nets:
+                loads = [(e, pin) for e, pin in nets[net] if e in cells and pin not in ("X", "Y")]
+                drivers = [point(e, assignment) for e, pin in nets[net] if pin in ("X", "Y", "Q")]
+                if not drivers and fixed[net] and loads:
+                    cx = sum(point(e, assignment)[0] for e, _ in loads) / len(loads)
+                    cy = sum(point(e, assignment)[1] for e, _ in loads) / len(loads)
+                    drivers = [min(fixed[net], key=lambda p: abs(p[0] - cx) + abs(p[1] - cy))]
+                if not drivers or len(loads) < 2:
+                    continue
+                dx, dy = drivers[0]
+                reach = {load: abs(point(load[0], assignment)[0] - dx) + abs(point(load[0], assignment)[1] - dy)
+                         for load in loads}
+                chosen = {load for load, distance in reach.items() if distance > 0.5 * max(reach.values())}
+                if chosen and len(chosen) < len(loads):
+                    far[net] = chosen
+                    print(f"bind: {net}: {len(chosen)} of {len(loads)} loads go behind its pair")
             repeated = out / "status_logic_repeated.v"
-            write_repeated(args.mapped, long_nets, repeated)
+            write_repeated(args.mapped, long_nets, repeated, far)
             print(f"bind: {len(long_nets)} nets span over {args.pair_um:.0f} um and get an inverter pair: "
                   + ", ".join(sorted(long_nets)))
             argv = list(argv if argv is not None else sys.argv[1:])

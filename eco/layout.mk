@@ -6,6 +6,10 @@ ECO_FROZEN_DEF := $(LAYOUT_DIR)/final.def
 ECO_PARASITICS := $(ECO_DIR)/parasitics
 ECO_CLUSTERS ?= 43 55 42 31 44 54 56 67 41 30 45 68 32
 ECO_MAX_CLUSTERS ?= 10
+# Further options of the binding. The release binding has none; inverter
+# pairs on long nets (--repeaters --pair-um N) were tried and not adopted
+# (release 1.2 run record, Mapping and binding).
+ECO_BIND_ARGS ?=
 ECO_SCRIPTS := eco/eco_common.tcl $(FLOW_SHARED) flow/backend.tcl
 ECO_ENV = ECO_DIR=$(ECO_DIR) FROZEN_DEF=$(ECO_FROZEN_DEF) LAYOUT_DIR=$(ECO_LAYOUT_DIR)
 
@@ -39,11 +43,11 @@ $(ECO_DIR)/tap_timing.txt: $(LAYOUT_DIR)/9_final.odb $(HANDOFF_DIR)/$(TOP)_slow.
 # whose count the ECO configuration's nets_rerouted goal must hold.
 ECO_BINDING_FILES := $(ECO_DIR)/binding.csv $(ECO_DIR)/connections.csv $(ECO_DIR)/changed_nets.csv
 $(ECO_BINDING_FILES) &: $(ECO_DIR)/status_logic.v $(ECO_DIR)/spare_access.txt $(ECO_DIR)/tap_timing.txt \
-    eco/taps.csv eco/rewires.csv eco/bind.py $(ECO_FROZEN_DEF)
+    eco/taps.csv eco/rewires.csv eco/bind.py eco/layout.mk $(ECO_FROZEN_DEF)
 	@echo "eco: binding, log in $(ECO_DIR)/bind.log"
 	@$(PYTHON) eco/bind.py --mapped $(ECO_DIR)/status_logic.v --taps eco/taps.csv --rewires eco/rewires.csv \
 	  --def $(ECO_FROZEN_DEF) --access $(ECO_DIR)/spare_access.txt --timing $(ECO_DIR)/tap_timing.txt \
-	  --clusters $(ECO_MAX_CLUSTERS) --out $(ECO_DIR) > $(ECO_DIR)/bind.log 2>&1 || { cat $(ECO_DIR)/bind.log; exit 1; }
+	  --clusters $(ECO_MAX_CLUSTERS) $(ECO_BIND_ARGS) --out $(ECO_DIR) > $(ECO_DIR)/bind.log 2>&1 || { cat $(ECO_DIR)/bind.log; exit 1; }
 	@grep -E '^bind: (annealed|estimated worst|[0-9]+ spares|[0-9]+ nets|nets_rerouted|.* leaves)' $(ECO_DIR)/bind.log
 	@bound=$$(sed -n 's/^bind: nets_rerouted bound //p' $(ECO_DIR)/bind.log); \
 	  goal=$$(grep -A2 'figure = "nets_rerouted"' signoff/$(TOP)_eco.toml | sed -n 's/^max = //p'); \

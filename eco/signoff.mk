@@ -35,7 +35,7 @@ ECO_VARS = eco_source=$(ECO_SOURCE) eco_dir=$(ECO_DIR) release_layout=$(LAYOUT_D
 
 .PHONY: eco-signoff eco-function-signoff eco-handoff eco-handoff-views eco-ir-reports eco-margins eco-synth-hints \
   eco-scan-sim eco-scan-sim-timed eco-equivalence-final eco-netlist-random-start eco-used-spares-test \
-  eco-equivalence-test
+  eco-equivalence-test eco-long-nets-test
 
 # Release rules on the ECO layout. Every file of the ECO's layout folder and
 # every input that only the ECO layout stage may write is marked old with -o,
@@ -68,6 +68,12 @@ $(ECO_USED_TABLE): $(ECO_USED_INPUTS)
 
 eco-used-spares-test:
 	$(PYTHON) eco/used_spares_test.py --work $(ECO_OWN_DIR)/used_spares_test
+
+# Span over which a net of the change needs an inverter pair ("a few hundred
+# microns"), and the long-net check on a good, a long and a broken estimate
+ECO_PAIR_BOUND_UM ?= 450
+eco-long-nets-test:
+	$(PYTHON) eco/long_nets_test.py --work $(ECO_OWN_DIR)/long_nets_test
 
 # Function checks of the patched sources
 eco-function-signoff: $(ECO_SOURCE_TARGET)
@@ -138,7 +144,8 @@ eco-signoff: signoff-prerequisites $(ECO_SOURCE_TARGET) $(ECO_LAYOUT_TARGET) eco
 	  --scan-sim "$(eco_make) eco-scan-sim" \
 	  --scan-sim-timed "$(eco_make) eco-scan-sim-timed CORNER=fast && $(eco_make) eco-scan-sim-timed CORNER=slow" \
 	  --equivalence "$(eco_make) eco-equivalence-final" --settling-report $(ECO_SETTLING_REPORT) \
-	  --random-start "$(eco_make) eco-netlist-random-start"
+	  --random-start "$(eco_make) eco-netlist-random-start" \
+	  --long-nets "$(PYTHON) eco/long_nets.py $(ECO_DIR)/net_estimates.csv --bound-um $(ECO_PAIR_BOUND_UM)"
 	$(MAKE) eco-margins
 	$(MAKE) eco-ir-reports
 	$(MAKE) eco-handoff

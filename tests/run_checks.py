@@ -31,6 +31,7 @@ CHECKS = [
     ("function", ["make", "function-signoff"], 90),
     ("eco-function", ["make", "eco-function-signoff"], 30),
     ("eco-used-spares-test", ["make", "eco-used-spares-test"], 5),
+    ("eco-long-nets-test", ["make", "eco-long-nets-test"], 2),
     ("eco-fire", ["make", "eco-fire-test"], 10),
     ("flow", ["make", "ci-flow"], 60),
     ("equivalence", ["make", "equivalence-flow"], 60),

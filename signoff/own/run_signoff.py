@@ -17,7 +17,7 @@ PENDING = ROOT / "signoff" / "pending"
 
 STEPS = ("signoff", "signoff_shift", "signoff_peak", "density", "power_taps", "four_state_rtl", "four_state_final", "dump_floorplan",
          "dump_final", "utilization", "group_skew", "hold_area", "sram_clock", "scan_enable_settling", "scan_sim",
-         "scan_sim_timed", "equivalence_final", "idle", "netlist_random_start")
+         "scan_sim_timed", "equivalence_final", "idle", "netlist_random_start", "long_nets")
 
 
 def own_rows(config):
@@ -253,6 +253,8 @@ def main():
     parser.add_argument("--equivalence", default="", help="command of the equivalence proof of the final netlist")
     parser.add_argument("--settling-report", help="report of the scan enable settling step; default in --work")
     parser.add_argument("--random-start", default="", help="command of the random start runs of the final netlist")
+    parser.add_argument("--long-nets", default="",
+                        help="command of the long-net check of a metal-only change's binding")
     parser.add_argument("--steps", nargs="*", choices=STEPS, default=list(STEPS), help="run only these steps")
     args = parser.parse_args()
 
@@ -279,7 +281,12 @@ def main():
         line = last_verdict(lines, prefix) or f"exit {status}, no verdict line"
         record(step, status == 0, line)
 
-    for step in args.steps:
+    steps = list(args.steps)
+    if "long_nets" in steps and not args.long_nets:
+        # Only a metal-only change has a binding whose nets this step reads
+        steps.remove("long_nets")
+        print("step long_nets: not applicable, the layout has no spare binding (no --long-nets command)", flush=True)
+    for step in steps:
         if step == "signoff":
             run(step, ["signoff", "run", args.config, *defines, "--out", str(main_out)], log_dir)
             record(step, *signoff_outcome(ROOT / main_out / "report.json", None))
@@ -367,6 +374,10 @@ def main():
                 continue
             status, lines = run(step, args.random_start, log_dir)
             line = last_verdict(lines, "own netlist_random_start:")
+            record(step, status == 0 and ": PASS" in line, line or f"exit {status}, no verdict line")
+        elif step == "long_nets":
+            status, lines = run(step, args.long_nets, log_dir)
+            line = last_verdict(lines, "own long_nets:")
             record(step, status == 0 and ": PASS" in line, line or f"exit {status}, no verdict line")
 
     rows = own_rows(Path(args.config).stem)
