@@ -94,11 +94,40 @@ routing. The longest is the capture enable's branch (797 um). The routed
 transition on it is 2.37 ns at the slow corner, against the library's
 2.507 ns, the highest of the new nets. The specification asks for an inverter
 pair on any net longer than a few hundred microns, and the binding has none.
-A binding with pairs on the two tapped branches over 500 um (``capture`` and
-``output_start``, ``bind.py --repeaters``) routed with 0 violations and
-+0.136 ns of setup, but the router redrew five shapes of the scan net of the
-spare flip-flop in cluster 30, which the tapped-wire rule of the stage
-forbids. It was not adopted. See the open items.
+The own step ``long_nets`` (``eco/long_nets.py``) holds every net of the
+change to 450 um at binding. It fails on seven nets, and is listed as open
+for the ECO configuration (``own:organza_icr_eco:long_nets``)::
+
+  own long_nets: FAIL, 7 of 92 nets span over 450 um without an inverter pair,
+  longest _04457_ 797 um: _04457_ 797, first_satisfied[0] 607,
+  first_satisfied[2] 605, eco_status_035 601, eco_status_016 600,
+  first_satisfied[1] 597, eco_status_013 475
+
+Three bindings with pairs were tried. ``bind.py --repeaters --pair-um N``
+still runs each of the last two (``make eco-bind ECO_DIR=... ECO_BIND_ARGS=...``).
+
+=====================================  ==============================================================
+Attempt                                Outcome
+=====================================  ==============================================================
+Pairs on the two tapped branches over  routed with 0 violations and +0.136 ns of setup, but the router
+500 um (``capture``, ``output_start``)  redrew five shapes of the scan net of the spare flip-flop in
+                                       cluster 30, a tapped net, which the stage's tapped-wire rule
+                                       forbids
+Pairs on all seven nets over 450 um,   75 spares, estimated worst slack -0.96 ns; the pair's output
+every load behind the pair             net spans as far as the net did (803, 801 and 797 um), since
+                                       the loads lie at both ends
+As above, with only the loads farther  75 spares, estimated -0.35 ns, with other nets of 787 and
+than half the net's reach behind the   791 um; with longer annealing (8 runs of 400,000 steps) the
+pair                                   greedy start found no free ``a21oi`` slot
+=====================================  ==============================================================
+
+The cause is the floorplan of release 1.1: the pass sequencer and the output
+unit's capture registers lie about 800 um apart, and the three new register
+bits and the capture enable each reach both. Every pair adds two inverter
+delays to paths that the binding without pairs meets by +0.201 ns, and the
+ten clusters hold 12 free inverters. The estimates are the binding's
+slow-corner model, which put the adopted binding at +0.05 ns against +0.201 ns
+after routing; the last two attempts were not routed.
 
 Layout stage
 ------------
@@ -153,6 +182,7 @@ scan_enable_settling      ``scan_en`` 7.720 ns, ``test_mode`` 6.682 ns
 scan_sim, scan_sim_timed  pass, fast insertion 0.874 to 0.920 ns
 equivalence_final         fail, see below
 netlist_random_start      40 of 40 seeds
+long_nets                 fail, open: 7 nets over 450 um without a pair
 ========================  ====================================================
 
 Final proof
@@ -176,6 +206,21 @@ same machine in the same hour. A run with the release's synthesis stages as
 hints in place of the patched RTL's was stopped unfinished after 8 minutes. A
 run by hand with 8 threads and a budget of 5,400 s ended the same way, with
 24 points undecided on the same registers.
+The proof's report names the cause: its hint ladder (the synthesis stages
+of the patched RTL) left only three points open, the stream register's next
+state of bits 16 to 18 (``ladder: budget-exhausted: 3 compare points are not
+decided``), and the proof then fell back to a search without the ladder,
+which stalls on the lanes' arithmetic. Those three bits read the output
+unit's new registers, whose spare flip-flops keep their spare names
+(``spare_31_sdfrbpq_0`` and so on) and so pair with no register of the
+stages. A copy of the proof's candidate netlist in which the six used spare
+flip-flops and their outputs carry the RTL registers' names from
+``binding.csv`` (``u_output.first_satisfied[0]`` and so on), run by hand with
+the same job, ended ``EQUIVALENT``: 5,088 compare points in 16 s, ``ladder:
+it served``. Renaming the outputs alone, without the instances, gave no
+answer after 2,580 s and was stopped. A run with release 1.1's stages as
+hints, and one with both sets of stages, also gave no answer (3,600 s and
+2,520 s). The own step does not rename the flip-flops yet, so it stays open.
 The step is listed as open for the ECO configuration alone
 (``own:organza_icr_eco:equivalence_final``). The sign-off command's ``equiv``
 check (final netlist against the netlist at binding) and ``rtl`` check
@@ -254,3 +299,33 @@ File                            1.1       1.2
 ``final.v``                     d958c367  dfb6f1d1
 ``unfilled.gds``                2f88f6b7  a2c8d951
 ==============================  ========  ========
+
+Release runs at 0a3e1e3
+-----------------------
+
+Commit 0a3e1e3 adds the own step ``long_nets`` and its pending row to the
+change of 5eae680; configurations, binding and layout are unchanged (the
+binding was rebuilt with the same ``binding.csv``, ``connections.csv``,
+``changed_nets.csv`` and ``net_estimates.csv``). Two clean checkouts of
+0a3e1e3, each with ``build/`` under ``/var/cache`` and the locked files in
+place:
+
+- Checkout one, ``make signoff``, 08:05 to 12:27 (exit 0). Release 1.1:
+  ``SIGNOFF PASS organza_icr: 29 passed``; own steps 18 of 19, ``SIGN-OFF
+  OPEN: density listed as open``; final proof 5,088 points in 16 s; idle
+  10.55 mW; hand-off check passed. Release 1.2: ``SIGNOFF PASS
+  organza_icr_eco: 30 passed``; own steps 17 of 20 in 9,011 s, ``SIGN-OFF
+  OPEN: density, equivalence_final, long_nets listed as open``; shift, peak
+  and idle variants pass (60.80 mW and 0.306%, 82.00 mW and 0.471%,
+  10.55 mW); group skew 73 ps, hold area 0.49%, SRAM lead 0.586 to 0.701 ns,
+  settling 7.720 ns (``scan_en``) and 6.682 ns (``test_mode``), random start
+  40 of 40; hand-off check passed (71.62 mW, worst drop 0.372%, 67 files
+  against the manifest).
+- Checkout two, ``make final eco-final eco-source`` 08:28 to 08:44, then
+  ``signoff run signoff/organza_icr.toml --release`` 08:44 to 08:58 and
+  ``signoff run signoff/organza_icr_eco.toml --release`` 08:58 to 09:15::
+
+    SIGNOFF PASS organza_icr: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS organza_icr_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+The layout hashes are those of the table above.
