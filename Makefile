@@ -76,6 +76,7 @@ help:
 	@echo "make eco-margins          margins of the ECO's sign-off run"
 	@echo "make eco-used-spares-test show that the used spare check fails on broken bindings"
 	@echo "make eco-long-nets-test   show that the long-net check fails on a net over its bound"
+	@echo "make eco-proof-names-test show that the proof's naming of the bound spare flops fails on broken inputs"
 	@echo "make eco-equivalence-test show that the final proof keeps listed spares and fails on unlisted ones"
 
 synth: $(SYNTH_NETLIST)

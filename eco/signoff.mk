@@ -35,7 +35,7 @@ ECO_VARS = eco_source=$(ECO_SOURCE) eco_dir=$(ECO_DIR) release_layout=$(LAYOUT_D
 
 .PHONY: eco-signoff eco-function-signoff eco-handoff eco-handoff-views eco-ir-reports eco-margins eco-synth-hints \
   eco-scan-sim eco-scan-sim-timed eco-equivalence-final eco-netlist-random-start eco-used-spares-test \
-  eco-equivalence-test eco-long-nets-test
+  eco-equivalence-test eco-long-nets-test eco-proof-names-test
 
 # Release rules on the ECO layout. Every file of the ECO's layout folder and
 # every input that only the ECO layout stage may write is marked old with -o,
@@ -119,10 +119,23 @@ eco-scan-sim-timed: check-corner $(ECO_FINAL_NETLIST) $(ECO_SYNTH_NETLIST) $(ECO
 	  --sdf $(ECO_TIMED_DIR)/$(TOP)_$(CORNER).sdf --work $(ECO_TIMED_DIR)/sim_$(CORNER)
 
 # The used spares stay in the proof as function cells, and only the unused
-# ones are let off
-eco-equivalence-final: $(ECO_FINAL_NETLIST) $(ECO_USED_SPARES) eco-synth-hints
-	RTL_FILES="$(ECO_RTL_FILES)" SYNTH_STAGES=$(ECO_HINT_STAGES) EQUIV_USED_SPARES=$(ECO_USED_SPARES) \
-	  tools/equivalence.sh $(ECO_FINAL_NETLIST) $(ECO_OWN_DIR)/equiv_final
+# ones are let off. The proof reads a copy of the ECO netlist in which the
+# bound spare flip-flops carry the names of the RTL registers they stand for
+# (eco/proof_names.py), so that they pair with those registers; the copy's
+# used-spare list leaves them out, since they are no longer spare by name.
+ECO_PROOF_DIR ?= $(ECO_OWN_DIR)/proof_names
+ECO_PROOF_NETLIST := $(ECO_PROOF_DIR)/final_named.v
+ECO_PROOF_USED := $(ECO_PROOF_DIR)/used_spares.list
+
+eco-equivalence-final: $(ECO_FINAL_NETLIST) $(ECO_USED_SPARES) $(ECO_BINDING) eco-synth-hints
+	@mkdir -p $(ECO_PROOF_DIR)
+	$(PYTHON) eco/proof_names.py --binding $(ECO_BINDING) --netlist $(ECO_FINAL_NETLIST) --hints $(ECO_HINT_NETLIST) \
+	  --used $(ECO_USED_SPARES) --out-netlist $(ECO_PROOF_NETLIST) --out-used $(ECO_PROOF_USED)
+	RTL_FILES="$(ECO_RTL_FILES)" SYNTH_STAGES=$(ECO_HINT_STAGES) EQUIV_USED_SPARES=$(ECO_PROOF_USED) \
+	  tools/equivalence.sh $(ECO_PROOF_NETLIST) $(ECO_OWN_DIR)/equiv_final
+
+eco-proof-names-test:
+	$(PYTHON) eco/proof_names_test.py --work $(ECO_OWN_DIR)/proof_names_test
 
 eco-netlist-random-start: $(ECO_FINAL_NETLIST) $(ECO_SOURCE_TARGET)
 	$(PYTHON) signoff/own/netlist_random_start.py --netlist $(ECO_FINAL_NETLIST) --seeds $(RANDOM_START_SEEDS) \

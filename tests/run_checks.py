@@ -32,6 +32,7 @@ CHECKS = [
     ("eco-function", ["make", "eco-function-signoff"], 30),
     ("eco-used-spares-test", ["make", "eco-used-spares-test"], 5),
     ("eco-long-nets-test", ["make", "eco-long-nets-test"], 2),
+    ("eco-proof-names-test", ["make", "eco-proof-names-test"], 2),
     ("eco-fire", ["make", "eco-fire-test"], 10),
     ("flow", ["make", "ci-flow"], 60),
     ("equivalence", ["make", "equivalence-flow"], 60),
