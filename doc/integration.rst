@@ -188,7 +188,13 @@ its outputs are open or drive other spares' inputs, and a spare flip-flop's
 ``Q`` only the next scan input. A spare that has been put to use is listed
 in a used-spare list, which the proof keeps as a function cell, so the spares
 keep their names. A used spare flip-flop needs a matching register in the
-changed RTL, and the scan simulation a reference netlist that holds it.
+changed RTL, and the scan simulation a reference netlist that holds it. The
+proof reads a copy of the netlist in which each used spare flip-flop and its
+output carry the names that synthesis of the changed RTL gives that register
+(``eco/proof_names.py``, from the binding): under its spare name the
+flip-flop pairs with no register of the proof's hints, and the release 1.2
+proof then gave no answer within its budget. The copy serves the proof
+alone; the hand-off netlist keeps the spare names.
 
 Release 1.2 used 61 spares in 10 clusters (30, 31, 41, 42, 43, 44, 54, 55,
 56 and 67) and 5 of their tie cells, and routed only Metal2 to Metal4. Its

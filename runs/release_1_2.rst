@@ -180,7 +180,7 @@ hold_area                 0.49%
 sram_clock                0.586 to 0.701 ns
 scan_enable_settling      ``scan_en`` 7.720 ns, ``test_mode`` 6.682 ns
 scan_sim, scan_sim_timed  pass, fast insertion 0.874 to 0.920 ns
-equivalence_final         fail, see below
+equivalence_final         fail at 0a3e1e3, pass from a790051; see below
 netlist_random_start      40 of 40 seeds
 long_nets                 fail, open: 7 nets over 450 um without a pair
 ========================  ====================================================
@@ -220,9 +220,45 @@ the same job, ended ``EQUIVALENT``: 5,088 compare points in 16 s, ``ladder:
 it served``. Renaming the outputs alone, without the instances, gave no
 answer after 2,580 s and was stopped. A run with release 1.1's stages as
 hints, and one with both sets of stages, also gave no answer (3,600 s and
-2,520 s). The own step does not rename the flip-flops yet, so it stays open.
-The step is listed as open for the ECO configuration alone
-(``own:organza_icr_eco:equivalence_final``). The sign-off command's ``equiv``
+2,520 s). Up to 0a3e1e3 the own step did not rename the flip-flops, and it
+was listed as open for the ECO configuration alone
+(``own:organza_icr_eco:equivalence_final``).
+
+From a790051 the step renames them. ``eco/proof_names.py`` reads
+``binding.csv``, finds for each bound spare flip-flop the instance and output
+net that synthesis of the patched RTL gives its register (for example
+``u_output.first_satisfied[1]$_DFFE_PP0P_`` on ``u_output.first_satisfied[1]``),
+and writes a copy of the ECO netlist with the spare flip-flop and its output
+net renamed to those, and a used-spare list without the six renamed
+flip-flops. The proof reads only that copy; the layout, the hand-off netlist
+and the scan simulations keep the spare names. The script fails when a
+register is not found once in the synthesized RTL, a bound flip-flop is not in
+the used-spare list or not in the netlist, a new name is already taken, or the
+binding binds no flip-flop (``make eco-proof-names-test``, six cases, in
+continuous integration). ``make eco-equivalence-final`` on the working
+build at a790051, whose ECO layout has the hashes below, ended::
+
+  proof_names: 6 flip-flops renamed, 60 used spares left to keep by name
+  equivalence: 60 used spares kept as function cells: 10 sg13g2_a21oi_1, 8 sg13g2_inv_1, ...
+  equivalence: verdict EQUIVALENT, 15 s
+  equivalence: 5,088 of 5,088 compare points compared, 36 output bits, 4,686 macro pins, 366 inputs of sequential cells of the reference
+  equivalence: PASSED, 5,088 compare points proved, none open, 15 s
+
+The step was seen to fail on a bad input: the same renamed copy with the
+``D`` inputs of the output unit's flip-flops for bits 0 and 1 swapped
+(``eco_captured_first_satisfied_next_0`` and ``_1``), run by hand with the
+same job, ended after 618 s with ``points that differ, with registers paired
+by name or behaviour (2)`` on the stream register's data, verdict
+``INCONCLUSIVE`` (exit 2), and the step ``FAILED``. It reports the swap as no
+answer rather than as a difference; either fails the step.
+The names guide the proof and do not decide it: a pass is the checker's
+certified proof with registers free, whatever they are called. A binding
+copy with the register names of the output unit's bits 0 and 1 swapped
+(``spare_31_sdfrbpq_0`` and ``spare_30_sdfrbpq_0``; function unchanged),
+run by hand with the same job, gave no answer within 3,600 s (exit 2,
+``points that differ, with registers paired by name or behaviour (4)`` and
+``no trace``), so the step fails on a wrong name rather than passing it.
+The pending row is removed. The sign-off command's ``equiv``
 check (final netlist against the netlist at binding) and ``rtl`` check
 (register by register against the patched RTL, 288 of 29,337 points on
 random runs) pass.
