@@ -365,3 +365,46 @@ place:
     SIGNOFF PASS organza_icr_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
 
 The layout hashes are those of the table above.
+
+Release runs at a790051
+-----------------------
+
+Commit a790051 makes the own step ``equivalence_final`` of the ECO
+configuration read the renamed copy (Final proof, above) and removes its
+pending row; configurations, binding and layout are unchanged. Two clean
+checkouts of a790051, each with ``build/`` under ``/var/cache`` and the
+locked files in place:
+
+- Checkout one, ``make signoff``, 15:05 to 18:36 (exit 0). Release 1.1:
+  ``SIGNOFF PASS organza_icr: 29 passed``; own steps 18 of 19, ``SIGN-OFF
+  OPEN: density listed as open``; final proof 5,088 points in 16 s; hand-off
+  check passed (71.60 mW, 66 files against the manifest). Release 1.2::
+
+    SIGNOFF PASS organza_icr_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+    PASS  equivalence_final    equivalence: PASSED, 5,088 compare points proved, none open, 14 s
+    FAIL  long_nets            own long_nets: FAIL, 7 of 92 nets span over 450 um without an inverter pair, longest _04457_ 797 um ...
+    sign-off: 18 of 20 steps passed
+    SIGN-OFF OPEN: density, long_nets listed as open
+
+  The ECO's own steps took 5,308 s (9,011 s at 0a3e1e3, when the proof
+  ran out its 3,600 s). Shift, peak and idle variants pass (60.80 mW and
+  0.306%, 82.00 mW and 0.471%, 10.55 mW and 0.132%); group skew 73 ps, hold
+  area 0.49%, SRAM lead 0.586 to 0.701 ns, settling 7.720 ns (``scan_en``)
+  and 6.682 ns (``test_mode``), scan shift untimed and timed pass, random
+  start 40 of 40, density open on TM2.c alone; hand-off check passed
+  (71.62 mW, worst drop 0.372%, 67 files against the manifest). The margins
+  give the worst setup path at the slow corner as before, +0.194 ns in func
+  from ``m_axis_tready`` to ``u_output.m_axis_tdata[18]``.
+- Checkout two, ``make final eco-final eco-source`` 15:15 to 15:38, then
+  ``signoff run signoff/organza_icr.toml --release`` 15:38 to 15:56 and
+  ``signoff run signoff/organza_icr_eco.toml --release`` 15:56 to 16:12::
+
+    SIGNOFF PASS organza_icr: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS organza_icr_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+  Its ECO figures: 71.62 mW, setup +0.19448 ns, hold +0.023877 ns.
+
+Both checkouts gave the layout hashes of the table above, with
+``final.gds`` of the change 8639febc. Continuous integration's script
+(``.ci/run``) on a clean clone of 7d9fed6, which adds only records to
+a790051, ended ``29 passed, 0 failed`` in 16 min.
