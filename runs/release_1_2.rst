@@ -106,20 +106,20 @@ for the ECO configuration (``own:organza_icr_eco:long_nets``)::
 Three bindings with pairs were tried. ``bind.py --repeaters --pair-um N``
 still runs each of the last two (``make eco-bind ECO_DIR=... ECO_BIND_ARGS=...``).
 
-=====================================  ==============================================================
-Attempt                                Outcome
-=====================================  ==============================================================
-Pairs on the two tapped branches over  routed with 0 violations and +0.136 ns of setup, but the router
+======================================  ==============================================================
+Attempt                                 Outcome
+======================================  ==============================================================
+Pairs on the two tapped branches over   routed with 0 violations and +0.136 ns of setup, but the router
 500 um (``capture``, ``output_start``)  redrew five shapes of the scan net of the spare flip-flop in
-                                       cluster 30, a tapped net, which the stage's tapped-wire rule
-                                       forbids
-Pairs on all seven nets over 450 um,   75 spares, estimated worst slack -0.96 ns; the pair's output
-every load behind the pair             net spans as far as the net did (803, 801 and 797 um), since
-                                       the loads lie at both ends
-As above, with only the loads farther  75 spares, estimated -0.35 ns, with other nets of 787 and
-than half the net's reach behind the   791 um; with longer annealing (8 runs of 400,000 steps) the
-pair                                   greedy start found no free ``a21oi`` slot
-=====================================  ==============================================================
+                                        cluster 30, a tapped net, which the stage's tapped-wire rule
+                                        forbids
+Pairs on all seven nets over 450 um,    75 spares, estimated worst slack -0.96 ns; the pair's output
+every load behind the pair              net spans as far as the net did (803, 801 and 797 um), since
+                                        the loads lie at both ends
+As above, with only the loads farther   75 spares, estimated -0.35 ns, with other nets of 787 and
+than half the net's reach behind the    791 um; with longer annealing (8 runs of 400,000 steps) the
+pair                                    greedy start found no free ``a21oi`` slot
+======================================  ==============================================================
 
 The cause is the floorplan of release 1.1: the pass sequencer and the output
 unit's capture registers lie about 800 um apart, and the three new register
