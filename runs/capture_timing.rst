@@ -16,22 +16,22 @@ groups rise 5 ns apart. A path from one group to the next therefore has
 The placement was repaired for functional mode only, where all these paths
 have 7.14 ns.
 
-================  ==================================================================  =======
-Groups            Worst path                                                          Slack
-================  ==================================================================  =======
-0 to 1            ``u_frame_store.lane_select[4]`` to ``u_lane0.samples_in[18]``      +0.17
-0 to 2            ``u_frame_store.lane_select[10]`` to ``u_lane1.samples_in[25]``     +5.10
-0 to 3            ``u_input.config_seed_desired[0]`` to ``u_sequencer.pending_config`` +13.18
-1 to 0            ``u_lane0.sample_read`` to frame store F5 ``A_MEN``                 +10.31
-1 to 2            ``u_lane0.port.x_request`` to extrinsic store ``A_WEN``             +2.50
-1 to 3            ``u_lane0.app_read_bit[1]`` to a-posteriori A1 ``B_MEN``            +4.95
-2 to 0            ``u_lane1.sample_read`` to frame store F0 ``A_MEN``                 +5.21
-2 to 1            ``u_extrinsic.x_read_valid[0]`` to ``u_lane0.port.next_word``       +11.92
-2 to 3            ``u_lane1.app_read_bit[3]`` to a-posteriori A1 ``B_MEN``            -0.30
-3 to 0            ``u_sequencer.fill_bank`` to ``u_frame_store.fill_bank_held``       +3.11
-3 to 1            ``u_sequencer.lane_start`` to ``u_lane0.isi_q[3]``                  +5.06
-3 to 2            ``u_sequencer.lane_start`` to ``u_lane1.isi_q[0]``                  +10.13
-================  ==================================================================  =======
+================  ====================================================================  ======
+Groups            Worst path                                                            Slack
+================  ====================================================================  ======
+0 to 1            ``u_frame_store.lane_select[4]`` to ``u_lane0.samples_in[18]``        +0.17
+0 to 2            ``u_frame_store.lane_select[10]`` to ``u_lane1.samples_in[25]``       +5.10
+0 to 3            ``u_input.config_seed_desired[0]`` to ``u_sequencer.pending_config``  +13.18
+1 to 0            ``u_lane0.sample_read`` to frame store F5 ``A_MEN``                   +10.31
+1 to 2            ``u_lane0.port.x_request`` to extrinsic store ``A_WEN``               +2.50
+1 to 3            ``u_lane0.app_read_bit[1]`` to a-posteriori A1 ``B_MEN``              +4.95
+2 to 0            ``u_lane1.sample_read`` to frame store F0 ``A_MEN``                   +5.21
+2 to 1            ``u_extrinsic.x_read_valid[0]`` to ``u_lane0.port.next_word``         +11.92
+2 to 3            ``u_lane1.app_read_bit[3]`` to a-posteriori A1 ``B_MEN``              -0.30
+3 to 0            ``u_sequencer.fill_bank`` to ``u_frame_store.fill_bank_held``         +3.11
+3 to 1            ``u_sequencer.lane_start`` to ``u_lane0.isi_q[3]``                    +5.06
+3 to 2            ``u_sequencer.lane_start`` to ``u_lane1.isi_q[0]``                    +10.13
+================  ====================================================================  ======
 
 Capture mode ends at -0.300 ns WNS and -0.725 ns TNS, all of it on lane 1's
 paths into the a-posteriori store's write port::

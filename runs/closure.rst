@@ -159,15 +159,15 @@ arrivals with the clocks' 5 ns offsets included and delayed the trees by up to
 15 ns (capture setup -6.4 ns at the clock tree stage); it was stopped there,
 and the arrivals are now counted from each clock's own edge.
 
-=====================================  ==========  ==========
+====================================  ==========  ==========
 Capture mode, slow corner             c0adf03     6c83ca4
-=====================================  ==========  ==========
+====================================  ==========  ==========
 Mean arrival, groups 0 to 3 (ns)      1.84 1.70   2.22 2.17
                                       1.61 1.87   2.22 2.17
 Spread inside group 0                 0.687 ns    0.288 ns
 Setup, group 0 to group 1             +0.257 ns   +0.538 ns
 Hold cells on sample-to-core paths    33          6
-=====================================  ==========  ==========
+====================================  ==========  ==========
 
 Margins by class
 ----------------

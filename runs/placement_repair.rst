@@ -63,19 +63,19 @@ Path                                                                            
 Results
 -------
 
-================================  ============  ============  ============
-Figure                            9e5d010,      9e5d010,      f2a9bc1,
-                                  no repair     repair        repair
-================================  ============  ============  ============
-Setup WNS after global placement  -2.006 ns     -2.006 ns     -0.294 ns
-Setup WNS before timing repair    \-            -1.122 ns     -0.388 ns
-Setup WNS, placed                 -1.118 ns     +0.538 ns     +0.614 ns
-Setup TNS, placed                 -17.370 ns    0             0
-Hold WNS, ideal clocks            -0.674 ns     -0.674 ns     -0.669 ns
-Placed cells                      59,126        58,273        56,497
-Cell area                         1,002,862 um2 992,453 um2   942,579 um2
-Utilization with macros           61.0%         60.7%         60.5%
-================================  ============  ============  ============
+================================  =============  ===========  ===========
+Figure                            9e5d010,       9e5d010,     f2a9bc1,
+                                  no repair      repair       repair
+================================  =============  ===========  ===========
+Setup WNS after global placement  -2.006 ns      -2.006 ns    -0.294 ns
+Setup WNS before timing repair    \-             -1.122 ns    -0.388 ns
+Setup WNS, placed                 -1.118 ns      +0.538 ns    +0.614 ns
+Setup TNS, placed                 -17.370 ns     0            0
+Hold WNS, ideal clocks            -0.674 ns      -0.674 ns    -0.669 ns
+Placed cells                      59,126         58,273       56,497
+Cell area                         1,002,862 um2  992,453 um2  942,579 um2
+Utilization with macros           61.0%          60.7%        60.5%
+================================  =============  ===========  ===========
 
 The global route of ``make congestion`` on the third run left 149 tracks over
 the adjusted capacity on 140 gcell edges, all within the unadjusted capacity,
