@@ -248,15 +248,17 @@ The step was seen to fail on a bad input: the same renamed copy with the
 ``D`` inputs of the output unit's flip-flops for bits 0 and 1 swapped
 (``eco_captured_first_satisfied_next_0`` and ``_1``), run by hand with the
 same job, ended after 618 s with ``points that differ, with registers paired
-by name or behaviour (2)`` on the stream register's data, verdict
-``INCONCLUSIVE`` (exit 2), and the step ``FAILED``. It reports the swap as no
+by name or behaviour (2)`` on the data of ``u_output.first_satisfied``
+bits 0 and 1, the two swapped bits, verdict ``INCONCLUSIVE`` (exit 2), and
+the step ``FAILED``. It reports the swap as no
 answer rather than as a difference; either fails the step.
 The names guide the proof and do not decide it: a pass is the checker's
 certified proof with registers free, whatever they are called. A binding
 copy with the register names of the output unit's bits 0 and 1 swapped
 (``spare_31_sdfrbpq_0`` and ``spare_30_sdfrbpq_0``; function unchanged),
 run by hand with the same job, gave no answer within 3,600 s (exit 2,
-``points that differ, with registers paired by name or behaviour (4)`` and
+``points that differ, with registers paired by name or behaviour (4)`` on
+stream bits 16 and 17 and ``u_output.first_satisfied`` bits 0 and 1, and
 ``no trace``), so the step fails on a wrong name rather than passing it.
 The pending row is removed. The sign-off command's ``equiv``
 check (final netlist against the netlist at binding) and ``rtl`` check
