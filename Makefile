@@ -51,6 +51,7 @@ help:
 	@echo "make test                 every check that continuous integration runs"
 	@echo "make bench-random-start   every bench run from 40 random starts"
 	@echo "make assertion-fire-test  show that each RTL assertion fires on bad values after reset"
+	@echo "make status-fire-test     show that status_before_next_pass fires on a sequencer cut to let it"
 	@echo "make netlist-random-start the reset case on the synthesized netlist from 40 random flop states"
 	@echo "make netlist-random-start-test show that it fails with a reset synchronizer flop's reset tied off"
 	@echo "make function-signoff     sign-off of the lock, design, bench, coverage and mutants"
@@ -69,8 +70,9 @@ help:
 	@echo "make hold-classes         hold cells of the final layout by the endpoints they feed"
 	@echo "make clock-gating         clock-gated share of the registers and the sign-off power split"
 	@echo "make idle-window          idle check of the idle variant's power window"
+	@echo "make release-1.1          rebuild release 1.1 from its commit under build/releases and sign it off with --release"
+	@echo "make release-1.2          the same for release 1.2, the metal-only change on release 1.1"
 	@echo "make eco-signoff          sign-off, variants and own checks of the ECO layout, then its margins, IR and hand-off"
-	@echo "make eco-function-signoff sign-off of the lock, design, bench, coverage and mutants of the patched sources"
 	@echo "make eco-handoff          hand-off views and package of the ECO layout, with its used spares"
 	@echo "make eco-ir-reports       IR reports of the ECO's sign-off runs"
 	@echo "make eco-margins          margins of the ECO's sign-off run"
@@ -226,6 +228,12 @@ bench-random-start:
 assertion-fire-test:
 	$(PYTHON) tests/assertions/fire_test.py --build $(BUILD)/assertion_fire
 
+# The held-status case, and the same on a sequencer cut so that the next
+# frame's passes end before the status is taken
+.PHONY: status-fire-test
+status-fire-test:
+	$(PYTHON) tests/assertions/status_fire_test.py --build $(BUILD)/status_fire_test
+
 # Each clock gate's enable cut, and the cut test on broken inputs
 GATE_CUT_PARALLEL ?= 4
 .PHONY: gate-cut-test gate-cut-break-test
@@ -317,7 +325,6 @@ signoff: signoff-prerequisites $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NETLIST) handof
 	$(MAKE) margins
 	$(MAKE) ir-reports
 	$(MAKE) handoff-package
-	$(MAKE) eco-signoff
 
 # The density step on a copy of the final GDS without the Metal3 fill, which
 # must fail M3.j
@@ -453,11 +460,12 @@ include flow/ir_reports.mk
 include flow/power_sampling.mk
 include tests/scan/timed.mk
 include flow/reports.mk
+include flow/releases.mk
 
-# ECO of release 1.1: patched sources, layout on the spare cells, and their
-# sign-off. CI calls make for every check, so a missing stage include must
-# not stop the others. The read-only pass of the release rules on the ECO
-# layout loads neither stage.
+# Metal-only change on the routed layout: patched sources, binding of the
+# spare cells, and their sign-off. CI calls make for every check, so a
+# missing stage include must not stop the others. The read-only pass of the
+# release rules on the changed layout loads neither stage.
 ifeq ($(LAYOUT_READ_ONLY),)
 -include eco/source.mk eco/layout.mk
 endif

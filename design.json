@@ -96,7 +96,9 @@
       "+case=drift +duty=70 +ready=75 +seed=4",
       "+case=reset_sample",
       "+case=reset_core +duty=80",
-      "+case=shift"
+      "+case=shift",
+      "+case=satisfied +duty=100 +ready=70 +seed=5 +hold=16000",
+      "+case=reset_decode +duty=100"
     ]
   },
   "spec": "doc/specification.rst",

@@ -174,10 +174,10 @@ written.
        assertion ``status_before_next_pass`` holds that no pass of the next
        frame ends before that edge.
      - Run ``case=satisfied,duty=100,ready=70,seed=5,hold=16000`` of the
-       patched bench, which holds the first status packet while the next frame
-       decodes and meets its checks; ``make eco-fire-test``, where the
-       assertion passes on the patched RTL and fires on a sequencer cut so
-       that passes end before ``start``.
+       bench, which holds the first status packet while the next frame
+       decodes and meets its checks; ``make status-fire-test``, where the
+       assertion passes on the RTL and fires on a sequencer cut so that
+       passes end before ``start``.
    * - E2
      - The frozen layers named Metal5 and above, so a changed Metal5 shape
        would end in a failed check. Via4 lay outside them. The router moves

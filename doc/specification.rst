@@ -9,8 +9,10 @@ two layered min-sum iterations of a rate-2/3 quasi-cyclic LDPC decoder. The
 1,024 payload bits and a status packet then leave on a 32-bit AXI4-Stream.
 
 The block is one flat sign-off level, ``organza_icr``, in IHP SG13G2 with 16 SRAM
-macros. The core clock runs at 140 MHz (7.14 ns) at the slow corner
-(1.08 V, 125 C). This document is the plan: it fixes the arithmetic, the memory
+macros. Release 2.0, which this tree builds, runs the core clock at 160 MHz
+(6.25 ns) at the slow corner (1.08 V, 125 C). Releases 1.1 and 1.2 ran it at
+140 MHz (7.14 ns), which stays the longest period the design may use. This
+document is the plan: it fixes the arithmetic, the memory
 layouts, the schedule and the floorplan. The ports, packets and resets are
 specified in the ORGANZA-ICR interface document. Every number that
 verification needs is given once, here or there.
@@ -392,8 +394,11 @@ Four passes and frame start                                        9,660
 
 The limit is 10,000 core cycles per frame for four passes with two lanes,
 measured from the start of a frame's first pass to the end of its last decoder
-iteration. At 140 MHz that is 71.4 us, against 76.8 us for a frame of a
-20 Mb/s coded link.
+iteration. At 160 MHz that is 62.5 us, against 76.8 us for a frame of a
+20 Mb/s coded link. The 9,455 cycles that the workload takes last 59.1 us at
+160 MHz, less than the 61.44 us in which a frame's 3,072 beats arrive at
+50 MHz, so release 2.0 keeps pace with the sample port and the link reaches
+25.0 Mb/s coded (release 1.2 at 140 MHz: 67.5 us a frame, 22.7 Mb/s).
 
 Size and lane count
 -------------------
@@ -1218,25 +1223,19 @@ same 56% bar as the floorplan alone.
 Metal-only change (release 1.2)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.2 adds the two status fields of the interface document (Output
-packets) to release 1.1's routed layout with spare cells and wires alone.
-Release 1.1 stays as it is, and ``make`` still builds it byte for byte. The
-RTL, model, case and bench change is ``eco/release_1_2.patch``, which
-``make eco-source`` applies to a copy in ``build/eco/src``. The layout change
-is the stage ``make eco-final``, which reads release 1.1's final DEF and
-writes ``build/organza_icr/eco``. Its steps are below.
+Release 1.2 added the two status fields of the interface document (Output
+packets) to release 1.1's routed layout with spare cells and wires alone, at
+commit a790051. Its patch, status logic, tap and rewire tables and sign-off
+configurations stay at that commit, and ``make release-1.2`` rebuilds and
+signs it off from there. The fields are now part of the RTL, the model and the
+cases, so release 2.0 lays them out as ordinary logic. The scripts of the
+change stage stay in ``eco/`` for a later change of a frozen layout. Their
+steps are below.
 
-#. The status logic (``eco/status_logic.sv``) names the frozen netlist's
-   signals that it reads and drives (``eco/taps.csv``): the decoder's
-   unsatisfied count and done flag, the pass index, ``output_start``, the
-   capture gate's enable, the captured count, the output unit's decodes of a
-   status word 0 or 1 load, and the next state of ``m_axis_tdata`` bits 16 to
-   18 and 30. Synthesis maps it onto the five spare gate kinds. Each stream
-   bit's OR with the frozen next state is one NOR and one inverter, written
-   into the source, so that the late stream handshake passes two gates.
-#. One frozen input is tied to a constant (``eco/rewires.csv``): the
-   ``decoder_last_pass`` register's next state, so that it loads 1 at every
-   decoder start.
+#. The new logic, one module, names the frozen netlist's signals that it reads
+   and drives (a tap table). Synthesis maps it onto the five spare gate kinds.
+#. Frozen inputs that the change ties to a constant or redrives stand in a
+   rewire table.
 #. A probe route marks the spare pins that the router can reach with every
    frozen net held, and the nets whose wire passes within 1.5 um of each pin.
    A tapped net may not enter a pin under its own wire, because the router
@@ -1244,30 +1243,27 @@ writes ``build/organza_icr/eco``. Its steps are below.
 #. The binding puts each mapped cell on a free spare of its kind, or on
    another kind wired to the same function (a NOR on an AND-OR-invert with
    both AND inputs joined, an inverter on a NAND or NOR with its inputs
-   joined, an OR on the multiplexer and an inverter). The six registers take
-   spare flip-flops of the sequencer's and output unit's clock group, so that
-   the test modes time their paths within one test clock. An anneal over at
-   most 10 clusters weighs the wire length against a slow-corner delay
-   estimate of every new path and of the frozen paths through each tapped net,
-   from release 1.1's arrival and required times. The stream ORs stay in the
-   clusters nearest their registers. A register's ``RESET_B`` joins the
-   nearest core reset net with room for a load and enough recovery slack.
+   joined, an OR on the multiplexer and an inverter). New registers take
+   spare flip-flops of their logic's clock group, so that the test modes time
+   their paths within one test clock. An anneal over at most 10 clusters
+   weighs the wire length against a slow-corner delay estimate of every new
+   path and of the frozen paths through each tapped net. A register's
+   ``RESET_B`` joins the nearest core reset net with room for a load and
+   enough recovery slack.
 #. The changed nets are routed on Metal2 to Metal4, the tapped nets first, in
    a session where every other net, clock nets included, is held as special
    wiring. The router cures antennas with wire alone. Every shape of a tapped
-   net's old wire must still be drawn, or the stage fails. A minimum-area
-   patch that the branch's longer wire makes unnecessary is the one
-   exception, and is logged.
+   net's old wire must still be drawn, or the stage fails.
 #. The routes are spliced into the frozen DEF, the layout is checked for DRC
    and antennas, the parasitics are extracted with OpenROAD as sign-off
    extracts them, and the stage times every mode and corner on them. The GDS
-   is merged and filled as in release 1.1.
+   is merged and filled as for the frozen release.
 
-The change adds, removes, moves and resizes no cell. Via4 and every layer
-above it keep release 1.1's shapes. ``signoff/organza_icr_eco.toml`` signs it
-off with the same locked limits and a frozen table on release 1.1's final
-DEF, and its ``nets_rerouted`` goal holds the count of changed nets that the
-binding fixes. The binding step fails when the two differ.
+A change adds, removes, moves and resizes no cell, and Via4 and every layer
+above it keep the frozen shapes. Its own sign-off configuration holds the
+same locked limits, a frozen table on the frozen final DEF, and a
+``nets_rerouted`` goal at the count of changed nets that the binding fixes.
+The binding step fails when the two differ.
 
 Density fill
 ------------

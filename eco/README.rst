@@ -1,128 +1,80 @@
-Release 1.2 patch
-=================
+Metal-only change stage
+=======================
 
-Release 1.2 adds two fields to the status packet as a metal-only change of
-release 1.1: the parity satisfied bit (word 0, bit 30) and the first satisfied
-pass (word 1, bits 18:16). The ORGANZA-ICR interface document (Output packets)
-defines them. The frozen files of release 1.1 stay as they are, and every
-change to the RTL, the testbench, the model, the cases and ``design.json`` is
-held in ``release_1_2.patch``.
+This folder holds the scripts that make a functional change on a routed and
+frozen layout with its spare cells alone: every cell keeps its place and
+master, and only the wires on Metal1 to Metal4 change. The specification
+(Metal-only change) gives the method. Release 1.2 was made this way on release
+1.1's database. Its patch, status logic, tap and rewire tables and sign-off
+configurations remain at that release's commit (a790051), and ``make
+release-1.2`` rebuilds and signs it off from there. The function of release
+1.2 is now part of the source tree, so the tree holds no change at this
+release.
 
-What the patch changes
-----------------------
+A later change
+--------------
 
-=================================  ==================================================================
-File                               Change
-=================================  ==================================================================
-``rtl/pass_sequencer.sv``          3-bit first satisfied pass register, loaded once per frame and
-                                   cleared at ``output_start``, ``decoder_last_pass`` high at every
-                                   decoder start so that every pass is counted, and the assertion
-                                   ``status_before_next_pass``
-``rtl/output_unit.sv``             Captures the first satisfied pass with the other status fields and
-                                   forms word 0 bit 30 and word 1 bits 18:16
-``rtl/organza_icr.sv``             Connects ``status_first_satisfied``
-``model/organza_model.py``         Both fields in the status words (``first_satisfied_pass``)
-``model/test_model.py``            Checks of both fields, with made-up pass results
-``tests/generate_cases.py``        Frames with their own seeds, frames lost to a core reset, and the
-                                   cases ``satisfied`` and ``reset_decode``
-``tests/cases/``                   Every case regenerated, and the two new cases
-``tb/organza_icr_tb.sv``           Reads the cases from ``build/eco/src/tests/cases``
-``design.json``                    Paths of the patched copy, and the runs of the two new cases
-=================================  ==================================================================
+A change is a folder, named to make by ``ECO_CHANGE``, that holds:
 
-The existing cases keep their input files. Their ``expected.hex`` changes
-only in status words 0 and 1 of frames where a field is not 0. The case
-files are generated and must not be edited by hand (Test cases, in the patched
-copy).
+=================  ================================================================
+File               Contents
+=================  ================================================================
+``change.patch``   The RTL, model, cases and ``design.json`` change, applied with
+                   ``patch -p1`` to a copy of the frozen files (``source.mk``)
+``logic.sv``       The new logic as one module, mapped onto the spare kinds
+                   (module name in ``ECO_LOGIC_TOP``)
+``taps.csv``       The frozen nets that the new logic reads, as port, instance and
+                   pin
+``rewires.csv``    The frozen pins that the new logic drives instead
+=================  ================================================================
 
-How make applies it
--------------------
+It also needs its own sign-off configuration (``ECO_CONFIG``, by default
+``signoff/organza_icr_eco.toml``) with the locked limits, a ``[frozen]`` table
+whose start is the frozen final database, and goals that hold
+``cells_added``, ``cells_removed``, ``cells_moved`` and ``cells_resized`` at 0
+and ``nets_rerouted`` at the binding's count. ``ECO_CLUSTERS`` lists the spare
+clusters nearest the change. Without ``ECO_CHANGE`` every rule that needs the
+change stops with a message.
 
-``make eco-source`` copies ``rtl/``, ``tb/``, ``model/``,
-``tests/generate_cases.py``, ``tests/cases/`` and ``design.json`` into a fresh
-``build/eco/src`` and applies the patch there with ``patch -p1``. A hunk that
-does not apply stops make with the patch log, and ``build/eco/src/design.json``
-is removed so that the next run starts again. The rule runs again whenever the
-patch or a frozen file changes.
+Stages
+------
 
-The sign-off command reads every path of a ``design.json`` relative to the
-project root, also when the file lies elsewhere. A ``design.json`` in
-``build/eco/src`` whose ``spec`` named a file beside it failed the ``design``
-check with that file missing. The patched ``design.json`` therefore names its
-files as ``build/eco/src/...``, and a configuration reads it with
-``design = "build/eco/src/design.json"``. The specification and the flow
-settings are the project's own (``doc/``, ``flow/``). Keep ``BUILD`` at
-``build`` for these rules, because the paths are fixed in the patch.
+=========================  =========================================================
+Script                     Step
+=========================  =========================================================
+``spare_access.tcl``       Probes which spare pins the router can reach with every
+                           frozen net held
+``tap_timing.tcl``         Arrival and required times of the taps on the frozen
+                           layout's parasitics
+``bind.py``                Binds each mapped cell to a free spare of its kind and
+                           fixes the nets that change
+``eco_route.tcl``          Routes the changed nets with every other net held as
+                           special wiring
+``splice.py``              Splices the new and rerouted wires into the frozen DEF
+``eco_finish.tcl``         Final database, antenna and DRC checks, DEF and netlist
+``eco_timing.tcl``         Timing of every mode and corner on OpenROAD's extraction
+``used_spares.py``         The used spares, checked against the layout
+``proof_names.py``         Gives bound spare flip-flops the names of the registers
+                           they stand for, in a copy that only the final proof reads
+``long_nets.py``           Nets of the change that span farther than an inverter
+                           pair allows
+``eco_picture.py``         Picture of the used clusters and the new wire
+=========================  =========================================================
 
-To change the patch, apply it to a copy of the frozen files, edit that copy,
-regenerate the cases there with ``python3 tests/generate_cases.py``, and write
-the patch again with ``diff -ruN`` between a copy of the frozen files and the
-edited copy, both named so that ``patch -p1`` finds the files (``a/`` and
-``b/``). Then check that ``make eco-source`` gives the edited copy file for
-file.
+``layout.mk`` runs the stages with ``make eco-final``, and ``signoff.mk``
+signs the result off with ``make eco-signoff``.
 
 Tests
 -----
 
+These run in continuous integration without a change:
+
 ==============================  ===================================================================
 Command                         What it does
 ==============================  ===================================================================
-``make eco-source``             Makes ``build/eco/src``
-``make eco-model-test``         Runs the model test and ``generate_cases.py --check`` in the copy
-``make eco-fire-test``          Runs the held-status case with assertions on the patched RTL, and on
-                                a copy cut by ``status_before_next_pass_cut.patch``
+``make eco-used-spares-test``   The used-spare check on a good binding and on broken ones
+``make eco-long-nets-test``     The long-net check on a good, a long and a broken estimate
+``make eco-proof-names-test``   The proof naming on a good input and five broken ones
+``make eco-equivalence-test``   The final proof keeps a listed spare inverter pair and catches an
+                                unlisted one, on copies of the stitched netlist
 ==============================  ===================================================================
-
-The cut makes the pass sequencer leave ``FRAME_END`` at once and raise
-``output_start`` only when the previous packet has left, so the next frame's
-passes end while the last frame's status waits. The fire test passes only when
-the patched RTL passes the case ``satisfied`` with ``+hold=16000`` and the cut
-copy reports the message of ``status_before_next_pass``. ``--replace
-rtl/FILE=COPY`` builds another copy of an RTL file in place of the patched one.
-
-An earlier form of the assertion, ``state == FRAME_END || output_start |->
-!decoder_done_q``, did not fire on this cut, because the cut leaves
-``FRAME_END`` before the next frame's passes end. Two passes of the next frame
-ended (at 213,354 ns and 230,233 ns) without a report. The patched assertion
-reads a flag that is set from the end of a frame's last pass until
-``output_start``, whatever the state. On the same cut it fires at 213,354 ns.
-Only the assertion reads the flag. Synthesis of the patched RTL (``make synth``
-with the ``RTL_FILES`` of the patched ``design.json`` and a ``SYNTH_DIR`` of its
-own) gave 8,221 registers, among them the six of the two fields, and no
-register of the flag.
-
-Results
--------
-
-With the patch as committed (the sequencer drives ``decoder_last_pass`` high
-at every decoder start, so that the decoder counts every pass), the patched
-copy passes the sign-off command's lock, design, bench, coverage and mutant
-checks with its 12 bench runs, and ``make eco-fire-test`` passes 2
-of 2. The release 1.2 run record gives the figures and the first version of
-the RTL, whose decoder counted only the last pass.
-
-Layout stage
-------------
-
-``make eco-final`` builds the change on release 1.1's final DEF into
-``build/organza_icr/eco``: the status logic (``status_logic.sv``) mapped onto
-the spare kinds, the spare pin probe (``spare_access.tcl``), the taps' timing
-(``tap_timing.tcl``), the binding (``bind.py``, with ``taps.csv`` and
-``rewires.csv``), the route with every other net held (``eco_route.tcl``), the
-splice (``splice.py``), the final database and checks (``eco_finish.tcl``),
-OpenROAD's extraction, the timing (``eco_timing.tcl``), the GDS and its fill.
-The specification (Metal-only change) gives the steps, and ``make
-eco-picture`` draws ``doc/layout_eco.png``. ``make eco-signoff`` signs the
-change off (``signoff.mk``).
-
-Open items
-----------
-
-- The case ``reset_decode`` relies on the core reset falling while its second
-  frame still decodes. Its run offers the input at a duty of 100%. The same
-  case passed at duties down to 60% and failed at 55% and below, where the
-  frame's packets leave before the reset.
-- Bit 30 of word 0 cannot show whether the output unit takes it from the
-  captured count or from the decoder's live count. Word 0 enters the output
-  register in the cycle the last payload word is taken, and the next frame's
-  decoder starts only after a desired detection after that.

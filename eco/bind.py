@@ -551,7 +551,7 @@ def main(argv=None):
                 if chosen and len(chosen) < len(loads):
                     far[net] = chosen
                     print(f"bind: {net}: {len(chosen)} of {len(loads)} loads go behind its pair")
-            repeated = out / "status_logic_repeated.v"
+            repeated = out / "logic_repeated.v"
             write_repeated(args.mapped, long_nets, repeated, far)
             print(f"bind: {len(long_nets)} nets span over {args.pair_um:.0f} um and get an inverter pair: "
                   + ", ".join(sorted(long_nets)))

@@ -1,21 +1,35 @@
-# Release 1.2 patched source
+# Patched source of a metal-only change
 
+# A change is a folder (ECO_CHANGE) that holds the RTL patch (change.patch),
+# the new logic as one module (logic.sv), the nets it taps (taps.csv) and the
+# nets it rewires (rewires.csv). The source tree holds none at this release.
+ECO_CHANGE ?=
 ECO_SRC := $(BUILD)/eco/src
-ECO_PATCH := eco/release_1_2.patch
+ECO_PATCH := $(ECO_CHANGE)/change.patch
 ECO_PATCH_LOG := $(BUILD)/eco/patch.log
 ECO_FROZEN_FILES := $(wildcard rtl/*.sv tb/*.sv model/*.py model/*.rst tests/cases/README.rst tests/cases/*/*.hex) \
   tests/generate_cases.py design.json
 
-.PHONY: eco-source eco-model-test eco-fire-test
+.PHONY: eco-source eco-model-test
 
 eco-source: $(ECO_SRC)/design.json
 
-# Copy the frozen files into a fresh folder and apply the release 1.2 patch.
+define eco_change_defined
+@test -n "$(ECO_CHANGE)" || { echo "eco: no metal-only change is defined; set ECO_CHANGE to its folder" >&2; exit 1; }
+endef
+
+ifeq ($(ECO_CHANGE),)
+$(ECO_PATCH):
+	$(eco_change_defined)
+endif
+
+# Copy the frozen files into a fresh folder and apply the change's patch.
 # A hunk that does not apply stops the build. The folder is then left for
 # inspection without its design.json, so the next make starts again. The
 # patched design.json names its files under build/eco/src, so BUILD must stay
 # build here.
 $(ECO_SRC)/design.json: $(ECO_PATCH) $(ECO_FROZEN_FILES) eco/source.mk
+	$(eco_change_defined)
 	@echo "eco: copying the frozen files into $(ECO_SRC)"
 	@rm -rf $(ECO_SRC)
 	@mkdir -p $(ECO_SRC)/tests
@@ -34,9 +48,3 @@ $(ECO_SRC)/design.json: $(ECO_PATCH) $(ECO_FROZEN_FILES) eco/source.mk
 eco-model-test: $(ECO_SRC)/design.json
 	cd $(ECO_SRC) && $(PYTHON) model/test_model.py
 	cd $(ECO_SRC) && $(PYTHON) tests/generate_cases.py --check
-
-# The held-status case on the patched RTL, and on a copy cut so that the next
-# frame's passes end before the status is taken, where status_before_next_pass
-# must fire
-eco-fire-test: $(ECO_SRC)/design.json
-	$(PYTHON) eco/status_fire_test.py --source $(ECO_SRC) --build $(BUILD)/eco/fire_test

@@ -47,7 +47,7 @@ proc worst_slack_through {pin} {
 }
 
 set report [open $eco_dir/tap_timing.txt w]
-set handle [open eco/taps.csv]
+set handle [open $::env(ECO_TAPS)]
 while {[gets $handle line] >= 0} {
   if {[string match #* $line] || $line eq ""} {
     continue

@@ -564,6 +564,15 @@ class FrameResult:
     gain_desired: tuple
     gain_interferer: tuple
     passes: list = field(default_factory=list)
+    first_satisfied: int = 0
+
+
+def first_satisfied_pass(records):
+    """The first pass (1 to 4) whose second decoder iteration left no check unsatisfied, else 0"""
+    for number, record in enumerate(records, start=1):
+        if record.decoder.unsatisfied[1] == 0:
+            return number
+    return 0
 
 
 def process_frame(sample_i, sample_q, passes, interferer, gain_desired, gain_interferer):
@@ -603,7 +612,8 @@ def process_frame(sample_i, sample_q, passes, interferer, gain_desired, gain_int
 
     payload = (app[:PAYLOAD_BITS] < 0).astype(np.int64)
     return FrameResult(payload=payload, unsatisfied=unsatisfied, gain_desired=gain_desired,
-                       gain_interferer=gain_interferer, passes=records)
+                       gain_interferer=gain_interferer, passes=records,
+                       first_satisfied=first_satisfied_pass(records))
 
 
 # Output packets
@@ -619,8 +629,9 @@ def output_packets(result, frame_number, passes, interferer, dropped):
         for i in range(32):
             value |= int(result.payload[32 * w + i]) << i
         words.append((0, int(w == 31), value))
-    status0 = (frame_number & 0xFFFF) | (passes << 16) | (int(interferer) << 19) | (result.unsatisfied << 20)
-    status1 = min(dropped, 0xFFFF)
+    status0 = ((frame_number & 0xFFFF) | (passes << 16) | (int(interferer) << 19) | (result.unsatisfied << 20)
+               | (int(result.unsatisfied == 0) << 30))
+    status1 = min(dropped, 0xFFFF) | (result.first_satisfied << 16)
     status2 = gain_byte(result.gain_desired) | (gain_byte(result.gain_interferer) << 16)
     words += [(1, 0, status0), (1, 0, status1), (1, 0, status2), (1, 1, 0)]
     return words

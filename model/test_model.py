@@ -82,6 +82,8 @@ def test_clean_frame():
     check("noise-free desired detection makes no error", errors == 0, f"{errors} errors")
     check("noise-free frame decodes with no unsatisfied check",
           result.unsatisfied == 0 and np.array_equal(result.payload, payload))
+    check("noise-free frame meets every check after pass 1", result.first_satisfied == 1,
+          f"first satisfied pass {result.first_satisfied}")
 
     interferer_bits = rng.integers(0, 2, om.FRAME_BITS)
     sample_i, sample_q = om.channel([(interferer_bits, INTERFERER_GAIN)], 0.0, rng)
@@ -129,10 +131,49 @@ def test_packets():
           str([x & 0xFFFF for x in status]))
     check("passes and interferer enable follow the configuration",
           [(x >> 16) & 15 for x in status] == [1, 1, 1, 12], str([(x >> 16) & 15 for x in status]))
-    check("dropped packets counted in the next frame", drops == [0, 3, 1, 0], str(drops))
+    check("dropped packets counted in the next frame", [x & 0xFFFF for x in drops] == [0, 3, 1, 0],
+          str([x & 0xFFFF for x in drops]))
+    satisfied = [(x >> 30) & 3 == int((x >> 20) & 0x3FF == 0) for x in status]
+    check("word 0 bit 30 is set when bits 29:20 are 0, and bit 31 is 0", all(satisfied), str(satisfied))
+    check("word 1 holds nothing above the first satisfied pass", all(x >> 19 == 0 for x in drops),
+          str([hex(x) for x in drops]))
     check("status word 2 holds the seeds when no update runs",
           statuses[0][2][2] == ((90 & 0xFF) | (30 << 8) | ((-5 & 0xFF) << 16) | (7 << 24)))
     check("status word 3 is written as zero", all(s[3][2] == 0 for s in statuses))
+
+
+# First satisfied pass
+
+def decoder_records(counts):
+    """Pass records that carry only the unsatisfied checks of each iteration"""
+    return [om.PassRecord(None, None, om.DecodeResult([], [first, second], []), None, None)
+            for first, second in counts]
+
+
+def test_first_satisfied():
+    cases = [
+        ("met after pass 1", [(3, 0), (0, 0), (0, 0), (0, 0)], 1),
+        ("met after pass 2, broken after pass 3", [(9, 4), (2, 0), (1, 5), (6, 7)], 2),
+        ("met only after the last pass", [(9, 4), (2, 1), (8, 0)], 3),
+        ("never met", [(9, 4), (2, 1), (1, 1), (0, 2)], 0),
+        ("first iteration alone does not count", [(0, 1)], 0),
+        ("one pass, met", [(5, 0)], 1),
+    ]
+    for name, counts, expected in cases:
+        found = om.first_satisfied_pass(decoder_records(counts))
+        check(f"first satisfied pass, {name}", found == expected, f"{found}, expected {expected}")
+
+    # The two fields of a frame whose checks broke again after they were met
+    result = om.FrameResult(payload=np.zeros(om.PAYLOAD_BITS, dtype=np.int64), unsatisfied=5,
+                            gain_desired=(0, 0), gain_interferer=(0, 0), first_satisfied=2)
+    words = [data for _, _, data in om.output_packets(result, 7, 4, True, 3)[32:]]
+    check("broken frame: word 0 bit 30 clear, word 1 reports pass 2",
+          words[0] >> 30 == 0 and words[1] == (2 << 16) | 3, f"{words[0]:08x} {words[1]:08x}")
+    result.unsatisfied = 0
+    result.first_satisfied = 4
+    words = [data for _, _, data in om.output_packets(result, 7, 4, True, 0)[32:]]
+    check("frame met after pass 4: word 0 bit 30 set, word 1 reports pass 4",
+          words[0] >> 29 == 2 and words[1] == 4 << 16, f"{words[0]:08x} {words[1]:08x}")
 
 
 # Error rates per pass
@@ -183,7 +224,7 @@ def test_error_rates():
 
 
 def main():
-    for test in (test_code, test_arithmetic, test_clean_frame, test_packets, test_error_rates):
+    for test in (test_code, test_arithmetic, test_clean_frame, test_packets, test_first_satisfied, test_error_rates):
         print(f"{test.__name__}", flush=True)
         try:
             test()

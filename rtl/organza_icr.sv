@@ -175,6 +175,7 @@ module organza_icr (
   logic [15:0]  status_gain_desired;
   logic [15:0]  status_gain_interferer;
   logic [15:0]  status_cycles;
+  logic [2:0]   status_first_satisfied;
   logic         payload_done;
   logic         packet_done;
 
@@ -413,6 +414,7 @@ module organza_icr (
     .status_gain_desired          (status_gain_desired),
     .status_gain_interferer       (status_gain_interferer),
     .status_cycles                (status_cycles),
+    .status_first_satisfied       (status_first_satisfied),
     .payload_done                 (payload_done),
     .packet_done                  (packet_done)
   );
@@ -430,6 +432,7 @@ module organza_icr (
     .status_gain_desired    (status_gain_desired),
     .status_gain_interferer (status_gain_interferer),
     .status_cycles          (status_cycles),
+    .status_first_satisfied (status_first_satisfied),
     .payload_done           (payload_done),
     .packet_done            (packet_done),
     .word_read              (word_read),

@@ -13,6 +13,7 @@ module output_unit (
   input  logic [15:0]  status_gain_desired,
   input  logic [15:0]  status_gain_interferer,
   input  logic [15:0]  status_cycles,
+  input  logic [2:0]   status_first_satisfied,
   output logic         word_read,
   output logic [6:0]   word_address,
   input  logic         word_valid,
@@ -85,6 +86,22 @@ module output_unit (
       status <= status_next;
     end
   end
+
+  // First satisfied pass, taken with the other fields on the core clock
+  logic [2:0] first_satisfied;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_satisfied <= 3'd0;
+    end else if (capture) begin
+      first_satisfied <= status_first_satisfied;
+    end
+  end
+
+  // Parity satisfied when the captured unsatisfied count is zero
+  logic parity_satisfied;
+
+  assign parity_satisfied = status[29:20] == 10'd0;
 
   // Read one block column, word 8c + j in cycle j
   logic       issue_enable;
@@ -208,8 +225,8 @@ module output_unit (
   // Format the status words
   always_comb begin
     case (send_index)
-      2'd0: status_word = {2'd0, status[29:0]};
-      2'd1: status_word = {16'd0, status[45:30]};
+      2'd0: status_word = {1'b0, parity_satisfied, status[29:0]};
+      2'd1: status_word = {13'd0, first_satisfied, status[45:30]};
       2'd2: status_word = status[77:46];
       default: status_word = {16'd0, status[93:78]};
     endcase

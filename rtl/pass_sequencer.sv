@@ -52,6 +52,7 @@ module pass_sequencer #(
   output logic [15:0]           status_gain_desired,
   output logic [15:0]           status_gain_interferer,
   output logic [15:0]           status_cycles,
+  output logic [2:0]            status_first_satisfied,
   input  logic                  payload_done,
   input  logic                  packet_done
 );
@@ -303,9 +304,11 @@ module pass_sequencer #(
           end
         end
 
+        // The decoder counts the unsatisfied checks of every pass, not
+        // only the last, for the first satisfied pass
         DECODE_START: begin
           decoder_start <= 1'b1;
-          decoder_last_pass <= last_pass;
+          decoder_last_pass <= 1'b1;
           state <= DECODE_RUN;
         end
 
@@ -338,6 +341,23 @@ module pass_sequencer #(
     end
   end
 
+  // First pass whose second iteration met every check. The output unit takes
+  // it with output_start, and the register clears on that same edge, so a
+  // status packet that waits on m_axis_tready still gets its own frame's pass.
+  logic [2:0] first_satisfied;
+  logic       first_satisfied_load;
+
+  assign first_satisfied_load = decoder_done_q && decoder_unsatisfied == 10'd0 && first_satisfied == 3'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      first_satisfied <= 3'd0;
+    else if (output_start)
+      first_satisfied <= 3'd0;
+    else if (first_satisfied_load)
+      first_satisfied <= 3'(pass_index) + 3'd1;
+  end
+
   // Status of the finished frame. The output unit captures these in the cycle
   // of output_start, before a swap or a seed load can change them.
   assign status_frame = frame_number;
@@ -348,6 +368,7 @@ module pass_sequencer #(
   assign status_gain_desired = gain_desired;
   assign status_gain_interferer = gain_interferer;
   assign status_cycles = frame_cycles;
+  assign status_first_satisfied = first_satisfied;
 
   assign gain_seeds = {pending_config[CONFIG_SEED_INTERFERER +: 16], pending_config[CONFIG_SEED_DESIRED +: 16]};
 
@@ -368,5 +389,24 @@ module pass_sequencer #(
   // needs no check of its own because every pass runs a desired detection first.
   a_posteriori_turns : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (lane_start && (lane_kind || lane_cancel)) || decoder_start |-> !payload_pending);
+
+  // Mark a frame's status as owed from the end of its last pass until
+  // output_start, whatever the state. Only the assertion reads the flag, so
+  // synthesis removes it, as it does reset_seen.
+  logic status_owed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n || output_start)
+      status_owed <= 1'b0;
+    else if (state == DECODE_RUN && decoder_done_q && last_pass)
+      status_owed <= 1'b1;
+  end
+
+  // No pass ends between a frame's last pass and the edge at which the output
+  // unit takes its status, so first_satisfied is never loaded by the next
+  // frame before it has been captured
+  status_before_next_pass : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    status_owed || output_start |-> !decoder_done_q)
+    else $error("a pass ended before the output unit took the last frame's status");
 
 endmodule

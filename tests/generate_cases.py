@@ -18,6 +18,7 @@ CASES_DIR = ROOT / "tests" / "cases"
 SAMPLE_RESET_MARKER = 1 << 20
 CORE_RESET_MARKER = 1 << 21
 OUTPUT_RESET_MARKER = 1 << 35
+PACKET_WORDS = 36
 
 DESIRED = om.WORKLOAD_DESIRED_GAIN
 INTERFERER = om.WORKLOAD_INTERFERER_GAIN
@@ -27,6 +28,7 @@ INTERFERER_SEED = (-24, 72)
 STRONG = om.gain_components(165, 225)
 FULL_INTERFERER = om.gain_components(100, 110)
 STRONG_SEED = (-117, -117)
+WEAK_INTERFERER = om.gain_components(40, 110)
 
 
 class Stream:
@@ -36,22 +38,38 @@ class Stream:
         self.rng = np.random.default_rng(seed)
         self.entries = []
         self.payloads = []
+        self.lost = set()
+        self.intended = {}
 
     def config(self, passes, interferer, seed_desired=DESIRED_SEED, seed_interferer=INTERFERER_SEED):
         self.entries += om.config_packet(passes, interferer, seed_desired, seed_interferer)
 
-    def samples(self, desired=DESIRED, interferer=INTERFERER, sigma=SIGMA):
-        payload = self.rng.integers(0, 2, om.PAYLOAD_BITS)
+    def samples(self, desired=DESIRED, interferer=INTERFERER, sigma=SIGMA, rng=None):
+        rng = self.rng if rng is None else rng
+        payload = rng.integers(0, 2, om.PAYLOAD_BITS)
         signals = [(om.encode(payload), desired)]
         if interferer is not None:
-            signals.append((self.rng.integers(0, 2, om.FRAME_BITS), interferer))
-        sample_i, sample_q = om.channel(signals, sigma, self.rng)
+            signals.append((rng.integers(0, 2, om.FRAME_BITS), interferer))
+        sample_i, sample_q = om.channel(signals, sigma, rng)
         return payload, om.sample_packet(sample_i, sample_q)
 
-    def frame(self, **signal):
-        payload, beats = self.samples(**signal)
+    def frame(self, seed=None, intended=None, **signal):
+        """One frame, from the case's generator or from a seed of its own
+
+        intended is the (first satisfied pass, parity satisfied) pair that the
+        frame was chosen for, which generate() checks against the model.
+        """
+        rng = None if seed is None else np.random.default_rng(seed)
+        payload, beats = self.samples(rng=rng, **signal)
+        if intended is not None:
+            self.intended[len(self.payloads)] = intended
         self.payloads.append(payload)
         self.entries += beats
+
+    def lost_frame(self, seed=None, intended=None, **signal):
+        """A frame that a later core reset meets while it decodes, so it gives no packets"""
+        self.lost.add(len(self.payloads))
+        self.frame(seed, intended, **signal)
 
     def cut_frame(self, beats, **signal):
         self.entries += self.samples(**signal)[1][:beats]
@@ -273,6 +291,57 @@ def case_reset_core():
     return stream
 
 
+# Frame seeds of the two status fields' cases, each picked with the model for
+# the field values that the frame's intended pair names
+SATISFIED_SEEDS = {"met_3_broken_4": 1037, "met_1": 300, "never": 400, "met_3": 200, "met_2_broken_3": 767,
+                   "one_pass_met": 500, "one_pass_never": 600}
+RESET_DECODE_SEEDS = {"before": 202, "lost": 300, "after": 700}
+RESET_SEEDS = (om.RESET_SEED, om.RESET_SEED)
+
+
+def case_satisfied():
+    # The run with +hold keeps the first status packet waiting while the
+    # second frame decodes. That frame meets every check from pass 1 on, so
+    # neither field of the waiting packet agrees with the decoder by then.
+    stream = Stream(109)
+    seeds = SATISFIED_SEEDS
+    stream.config(4, True)
+    stream.frame(seeds["met_3_broken_4"], (3, False), sigma=24.0)
+    stream.frame(seeds["met_1"], (1, True), interferer=WEAK_INTERFERER, sigma=12.0)
+    stream.frame(seeds["never"], (0, False), interferer=FULL_INTERFERER)
+
+    stream.config(4, True)
+    stream.frame(seeds["met_3"], (3, True))
+
+    # With the reset seeds and no interferer, strong noise meets every check
+    # after pass 2 and breaks some again in passes 3 and 4
+    stream.config(4, True, *RESET_SEEDS)
+    stream.frame(seeds["met_2_broken_3"], (2, False), desired=om.gain_components(100, 0), interferer=None,
+                 sigma=48.0)
+
+    stream.config(1, True)
+    stream.frame(seeds["one_pass_met"], (1, True), interferer=WEAK_INTERFERER, sigma=12.0)
+    stream.frame(seeds["one_pass_never"], (0, False))
+    return stream
+
+
+def case_reset_decode():
+    # The core reset falls while the second frame decodes, after its first
+    # pass has met every check, and 2,000 beats into the third. The second
+    # frame's packets are lost with it.
+    stream = Stream(110)
+    seeds = RESET_DECODE_SEEDS
+    stream.config(4, True)
+    stream.frame(seeds["before"], (2, True))
+    stream.lost_frame(seeds["lost"], (1, True), interferer=WEAK_INTERFERER, sigma=12.0)
+    stream.cut_frame(2000)
+    stream.entries.append(om.CORE_RESET)
+
+    # The reset seeds cannot tell the two signals apart, so no pass meets every check
+    stream.frame(seeds["after"], (0, False), desired=om.gain_components(100, 0))
+    return stream
+
+
 CASES = {
     "workload": case_workload,
     "sustained": case_sustained,
@@ -282,6 +351,8 @@ CASES = {
     "drift": case_drift,
     "reset_sample": case_reset_sample,
     "reset_core": case_reset_core,
+    "satisfied": case_satisfied,
+    "reset_decode": case_reset_decode,
 }
 
 
@@ -316,20 +387,54 @@ def write_hex(path, words, digits):
     path.write_text("\n".join(lines) + "\n")
 
 
+def without_lost(outputs, lost):
+    """The outputs without the packets of frames that a core reset meets while they decode"""
+    kept = []
+    frame = 0
+    word = 0
+    for position, entry in enumerate(outputs):
+        if entry == om.CORE_RESET:
+            kept.append(entry)
+            continue
+        if frame not in lost:
+            kept.append(entry)
+        word += 1
+        if word == PACKET_WORDS:
+            if frame in lost and (position + 1 == len(outputs) or outputs[position + 1] != om.CORE_RESET):
+                raise RuntimeError(f"lost frame {frame} is not followed by a core reset")
+            frame += 1
+            word = 0
+    return kept
+
+
 def summary(stream, receiver):
     notes = []
     for index, result in enumerate(receiver.frames):
         payload = stream.payloads[index]
         errors = [int(np.sum((record.decoder.app[-1][:om.PAYLOAD_BITS] < 0) != payload)) for record in result.passes]
-        notes.append(f"frame {index}: unsatisfied {result.unsatisfied}, payload errors after each pass {errors}")
+        unsatisfied = [record.decoder.unsatisfied[-1] for record in result.passes]
+        lost = ", lost to the core reset" if index in stream.lost else ""
+        notes.append(f"frame {index}: unsatisfied after each pass {unsatisfied}, first satisfied pass "
+                     f"{result.first_satisfied}, payload errors after each pass {errors}{lost}")
     return notes
+
+
+def check_intent(name, stream, receiver):
+    """Stop when a frame no longer gives the field values that it was chosen for"""
+    for index, (first, satisfied) in stream.intended.items():
+        result = receiver.frames[index]
+        found = (result.first_satisfied, result.unsatisfied == 0)
+        if found != (first, satisfied):
+            raise RuntimeError(f"{name} frame {index}: first satisfied pass and parity satisfied are {found}, "
+                               f"the case needs {(first, satisfied)}")
 
 
 def generate(folder):
     for name, build in CASES.items():
         stream = build()
         receiver = om.Receiver(keep_frames=True)
-        outputs = receiver.run(stream.entries)
+        outputs = without_lost(receiver.run(stream.entries), stream.lost)
+        check_intent(name, stream, receiver)
         case_dir = folder / name
         case_dir.mkdir(parents=True, exist_ok=True)
         write_hex(case_dir / "input.hex", input_words(stream.entries), 6)

@@ -47,6 +47,7 @@ module pass_sequencer_tb;
   logic [15:0]       status_gain_desired;
   logic [15:0]       status_gain_interferer;
   logic [15:0]       status_cycles;
+  logic [2:0]        status_first_satisfied;
   logic              payload_done = 1'b0;
   logic              packet_done = 1'b0;
   logic [1:0][25:0]  corr_real = '0;
@@ -240,7 +241,7 @@ module pass_sequencer_tb;
           decoder_wait = $urandom_range(120, 8);
           repeat (decoder_wait) @(posedge clk);
           decoder_done <= 1'b1;
-          decoder_unsatisfied <= 10'($urandom_range(512));
+          decoder_unsatisfied <= ($urandom_range(3) == 0) ? 10'd0 : 10'($urandom_range(512));
           @(posedge clk);
           decoder_done <= 1'b0;
           decoder_busy = 0;
@@ -289,6 +290,7 @@ module pass_sequencer_tb;
   logic [15:0] reference_desired = 16'h0040;
   logic [15:0] reference_interferer = 16'h0040;
   logic [9:0]  last_unsatisfied;
+  logic [2:0]  first_satisfied = 3'd0;
   int          frame_cycles;
   bit          frame_counting = 0;
   bit          expect_output = 0;
@@ -375,7 +377,7 @@ module pass_sequencer_tb;
       // Decoder iterations
       if (decoder_start) begin
         if (decoder_first_iteration_zero !== 1'b1 || decoder_count != 0 ||
-            decoder_last_pass !== (pass_number == int'(current.config_word[2:0]) - 1))
+            decoder_last_pass !== 1'b1)
           fail($sformatf("decoder start with zero %b last %b in pass %0d",
                          decoder_first_iteration_zero, decoder_last_pass, pass_number));
         if (lanes_busy || output_payload)
@@ -384,6 +386,8 @@ module pass_sequencer_tb;
       if (decoder_done) begin
         decoder_count++;
         last_unsatisfied = decoder_unsatisfied;
+        if (decoder_unsatisfied == 10'd0 && first_satisfied == 3'd0)
+          first_satisfied = 3'(pass_number + 1);
         if (decoder_count == 1) begin
           decoder_count = 0;
           pass_number++;
@@ -410,6 +414,9 @@ module pass_sequencer_tb;
                          status_gain_desired, status_gain_interferer, frame_number, current.config_word[2:0],
                          current.config_word[3], last_unsatisfied, current.dropped, reference_desired,
                          reference_interferer));
+        if (status_first_satisfied !== first_satisfied)
+          fail($sformatf("first satisfied pass %0d, expected %0d", status_first_satisfied, first_satisfied));
+        first_satisfied = 3'd0;
         if (int'(status_cycles) != (frame_cycles + 2 > 65535 ? 65535 : frame_cycles + 2))
           fail($sformatf("status cycles %0d, counted %0d", status_cycles, frame_cycles));
         expect_output = 0;

@@ -1,4 +1,4 @@
-"""Release 1.2 status assertion fire test"""
+"""Status assertion fire test"""
 
 import argparse
 import json
@@ -7,11 +7,11 @@ import subprocess
 import sys
 from pathlib import Path
 
-ROOT = Path(__file__).resolve().parents[1]
+ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "tests"))
 import run_bench_assertions as bench  # noqa: E402
 
-CUT = ROOT / "eco" / "status_before_next_pass_cut.patch"
+CUT = Path(__file__).resolve().parent / "status_before_next_pass_cut.patch"
 CUT_FILE = "rtl/pass_sequencer.sv"
 MESSAGE = "a pass ended before the output unit took the last frame's status"
 HELD_CASE = "+case=satisfied"
@@ -54,11 +54,11 @@ def run(program, words):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--source", default="build/eco/src", help="folder of the patched copy's design.json")
-    parser.add_argument("--build", default=str(ROOT / "build" / "eco" / "fire_test"))
+    parser.add_argument("--source", default=".", help="folder of the design.json to build")
+    parser.add_argument("--build", default=str(ROOT / "build" / "status_fire_test"))
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--replace", action="append", default=[], metavar="FILE=COPY",
-                        help="build COPY in place of a file of the patched copy, such as rtl/pass_sequencer.sv")
+                        help="build COPY in place of a design file, such as rtl/pass_sequencer.sv")
     args = parser.parse_args()
 
     source = Path(args.source)
@@ -73,12 +73,12 @@ def main():
     failed = 0
 
     # Uncut: the held case must pass with every assertion on
-    print(f"build the patched RTL from {source}", flush=True)
+    print(f"build the RTL of {source / 'design.json'}", flush=True)
     (work / "plain").mkdir(exist_ok=True)
     program = bench.build(design, work / "plain", args.jobs, replacements=replacements)
     for original, copy in replacements.items():
         print(f"built with {copy} in place of {original}", flush=True)
-    print(f"run {' '.join(words[:-2])} on the patched RTL", flush=True)
+    print(f"run {' '.join(words[:-2])} on the RTL", flush=True)
     passed, lines = bench.run_bench(program, words)
     if passed:
         print("pass uncut: BENCH PASS, no assertion failed", flush=True)
