@@ -201,7 +201,7 @@ write_def $work_dir/chip_top_$view.def
 # are the specification's, in groups of ports. In shift, every port has the
 # 10 ns budget on the test clock that the hand-off SDC gives it.
 if {$mode eq "func"} {
-  set clocks {core_clk {7.14 {0 3.57}} sample_clk {20.0 {0 10.0}}}
+  set clocks {core_clk {6.25 {0 3.125}} sample_clk {20.0 {0 10.0}}}
   set case_values {test_mode 0 scan_en 0}
   set budgets {
     sample_clk 9.0 {s_axis_tdata* s_axis_tvalid s_axis_tlast s_axis_tuser s_axis_tready}

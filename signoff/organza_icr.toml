@@ -1,5 +1,11 @@
 include = "signoff/organza_icr.block.toml"
 
+# Speed grade of release 2.0: the core clock at 160 MHz, within the longest
+# period of the locked limits
+[[goal]]
+figure = "period_ns"
+max = 6.25
+
 # Functional power over the sustained workload, from the first complete frame
 # to the last result word: the run +case=sustained +duty=100, four passes with
 # both signals at the reference gain of 100 and the input offered faster than

@@ -75,5 +75,5 @@ proc port_clock {port fallback} {
 # (bypassed in the test modes), so no clock times them. Bound their spread to
 # one core period and drop removal, which has no launching clock to refer to.
 set reset_inputs [get_ports {core_rst_n sample_rst_n}]
-set_max_delay 7.14 -ignore_clock_latency -from $reset_inputs
+set_max_delay $core_period -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs

@@ -8,8 +8,9 @@ set_case_analysis 0 [get_ports test_mode]
 # Keep the scan multiplexers and clock gates in function
 set_case_analysis 0 [get_ports scan_en]
 
-# Core clock
-create_clock -name core_clk -period 7.14 [get_ports core_clk]
+# Core clock, 160 MHz speed grade
+set core_period 6.25
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 
 # Sample clock
 create_clock -name sample_clk -period 20.0 [get_ports sample_clk]
@@ -29,8 +30,8 @@ set_port_budget core_clk 2.5 [get_ports m_axis_*]
 # period, so that pointer bits reach the first synchronizer stage within one
 # sampling edge of each other, and drop hold, which has no meaning between
 # unrelated clocks.
-set_max_delay 7.14 -ignore_clock_latency -from [get_clocks sample_clk] -to [get_clocks core_clk]
-set_max_delay 7.14 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks sample_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks sample_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks sample_clk]
 set_false_path -hold -from [get_clocks sample_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks sample_clk]
 
@@ -45,10 +46,10 @@ foreach port [get_ports {scan_in* scan_out*}] {
     continue
   }
   if {[get_property $port direction] eq "input"} {
-    set_max_delay 7.14 -ignore_clock_latency -from $port
+    set_max_delay $core_period -ignore_clock_latency -from $port
     set_false_path -hold -from $port
   } else {
-    set_max_delay 7.14 -ignore_clock_latency -to $port
+    set_max_delay $core_period -ignore_clock_latency -to $port
     set_false_path -hold -to $port
   }
 }

@@ -9,6 +9,9 @@ foreach group {0 1 2 3} {
   create_clock -name test_clk$group -period 20.0 -waveform [list $rise [expr {$rise + 10.0}]] [get_ports test_clk$group]
 }
 
+# Reset bound of one core period, as in function
+set core_period 6.25
+
 source [file join $constraints_dir common.tcl]
 
 # Sample stream, on the sample side's test clock

@@ -23,8 +23,8 @@ SRAM_LEAD_NS = (0.5, 0.8)
 GROUPS = ("group0", "group1", "group2", "group3")
 SPARE_CELLS = "spare_*"
 
-# Balance of the group trees: 2% of the 7.14 ns period
-GROUP_SPREAD_NS = 0.143
+# Balance of the group trees: 2% of the 6.25 ns core period
+GROUP_SPREAD_NS = 0.125
 
 # Cells that hold repair inserts, by the repair's instance names
 HOLD_PATTERN = r"^hold\d+$"
