@@ -47,11 +47,66 @@ foreach {key query} $read_registers {
   puts "read registers of $key: $members of $bus fenced into the channel"
 }
 
+# Macro output pin that drives a read register's D, through the buffers that
+# synthesis may have put between them
+proc read_source_pin {inst} {
+  set iterm [$inst findITerm D]
+  for {set level 0} {$level < 4} {incr level} {
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      return {}
+    }
+    set driver {}
+    foreach candidate [[$iterm getNet] getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return {}
+    }
+    set source [$driver getInst]
+    if {[[$source getMaster] isBlock]} {
+      return $driver
+    }
+    if {![regexp {_(buf|inv)_} [[$source getMaster] getName]]} {
+      return {}
+    }
+    set iterm [$source findITerm A]
+  }
+  return {}
+}
+
 # Place once with the pins free on their edges, then pin to the cells and place again
 global_placement -skip_io -density $place_density
 constrain_pins
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 global_placement -timing_driven -routability_driven -density $place_density
+
+# Move each read register across to its macro pin. The fence spans the whole
+# macro, and a register left at the far end of the channel loses the read path
+# (about 700 um of wire behind a 5.4 ns access). Detailed placement then
+# legalizes them in the channel.
+set moved 0
+set far 0.0
+foreach group [$block getGroups] {
+  if {![string match read_* [$group getName]]} {
+    continue
+  }
+  foreach inst [$group getInsts] {
+    set pin [read_source_pin $inst]
+    if {$pin eq ""} {
+      continue
+    }
+    set pin_x [expr {([[$pin getBBox] xMin] + [[$pin getBBox] xMax]) / 2}]
+    lassign [$inst getLocation] x y
+    set width [[$inst getMaster] getWidth]
+    set target [expr {$pin_x - $width / 2}]
+    set far [expr {max($far, abs([microns [expr {$target - $x}]]))}]
+    $inst setLocation $target $y
+    incr moved
+  }
+}
+puts [format "read registers: %d moved to their macro pins, the farthest by %.1f um" $moved $far]
 
 check_macros
 report_timing_summary global_place
