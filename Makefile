@@ -52,6 +52,7 @@ help:
 	@echo "make bench-random-start   every bench run from 40 random starts"
 	@echo "make assertion-fire-test  show that each RTL assertion fires on bad values after reset"
 	@echo "make status-fire-test     show that status_before_next_pass fires on a sequencer cut to let it"
+	@echo "make same-word-cut-test   show that the a-posteriori same-word check fires when lane writes stop waiting"
 	@echo "make netlist-random-start the reset case on the synthesized netlist from 40 random flop states"
 	@echo "make netlist-random-start-test show that it fails with a reset synchronizer flop's reset tied off"
 	@echo "make function-signoff     sign-off of the lock, design, bench, coverage and mutants"
@@ -233,6 +234,12 @@ assertion-fire-test:
 .PHONY: status-fire-test
 status-fire-test:
 	$(PYTHON) tests/assertions/status_fire_test.py --build $(BUILD)/status_fire_test
+
+# The a-posteriori store's same-word check on the decoder unit bench, and on
+# a copy whose lane writes no longer wait for it
+.PHONY: same-word-cut-test
+same-word-cut-test:
+	$(PYTHON) tests/assertions/same_word_cut_test.py --work $(BUILD)/same_word_cut
 
 # Each clock gate's enable cut, and the cut test on broken inputs
 GATE_CUT_PARALLEL ?= 4

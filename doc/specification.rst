@@ -355,8 +355,10 @@ one macro in the same cycle.
 
 In the a-posteriori store the lanes are 752 div 8 = 94 groups of 8 bits apart,
 which is 2 modulo 4, so they always use macros two apart and never meet on a
-port. A detector write that meets a read of the same word waits one cycle, which
-is safe because the read wants other bits of the word.
+port. The store registers every lane read and write request before its
+macros, and compares the two registered requests of a lane. A detector write
+that meets a read of the same word in that cycle waits one cycle, which is
+safe because the read wants other bits of the word.
 
 The decoder reads one nonzero circulant per cycle and writes it back after a
 fixed delay. Before a row group issues its first read, a scoreboard compares all
@@ -476,12 +478,12 @@ input_unit                  pass_sequencer              frame_ready, frame_confi
                                                         packet_dropped
 detector_lane               frame_store                 sample_read, sample_word[9:0]                    3
 frame_store                 detector_lane               sample_valid, sample_data[63:0]
-detector_lane               extrinsic_store             x_request, x_write, x_word[7:0],                 up to 4
-                                                        x_write_data[63:0], x_write_mask[63:0]
+detector_lane               extrinsic_store             x_request, x_write, x_word[7:0],                 up to 5
+                                                        x_write_value[35:0], x_write_mask[11:0]
                                                         (one of each per lane at the store)
 extrinsic_store             detector_lane               x_ready (per lane, high on alternate cycles),
                                                         x_read_valid (per lane), x_read_data[63:0]
-detector_lane               app_store                   app_read, app_read_bit[10:0]                     3
+detector_lane               app_store                   app_read, app_read_bit[10:0]                     4
 app_store                   detector_lane               app_read_valid, app_read_value[7:0]
 detector_lane               app_store                   app_write, app_write_bit[10:0],                  2 or 3
                                                         app_write_value[7:0]
@@ -514,6 +516,33 @@ output_unit                 pass_sequencer              payload_done, packet_don
 A lane write lands in its macro 2 cycles after the lane's output register,
 or 3 when it waits for a read of its word by the same lane. The lanes raise
 ``done`` 5 cycles after their last write, so every write has landed by then.
+
+Release 2.0 registers every lane request inside the a-posteriori and
+extrinsic stores before it reaches a macro pin or the same-word check. The
+lanes sit in scan groups 1 and 2, the stores' macros in groups 2 and 3, and
+in ``capture`` a path from one group to the next has only the 5 ns between
+their test clock edges. The extrinsic store registers the port of the lane
+that holds it as a whole (enable, write, word, the six 6-bit values in
+``x_write_value`` and the twelve field enables in ``x_write_mask``, bits 5:0
+for the extrinsic fields and 11:6 for the soft fields) and spreads the values
+and enables over the 10-bit fields behind that register, so a lane's write
+lands one cycle after its grant and a read returns one cycle later than in
+release 1.2. The a-posteriori store registers each lane's read request in the
+same way, so a lane read returns 4 cycles after the lane's output register.
+The read registers of both stores keep their gate enables, the access
+registered once (``read_late``, ``read_issued``), now counted from the
+registered request. The decoder's and the output unit's ports are not
+registered, so the decoder's scoreboard, its write delay and the output
+unit's word reads keep release 1.2's timing.
+
+A lane runs its request tokens 11 cycles ahead of the forward steps they
+feed: 5 to the front step, where the a-posteriori value is used, and 6
+through the regenerator and the matched filter. The sample read leaves one
+cycle after its token, from the first token delay stage, because the frame
+store answers in 2 cycles against the a-posteriori store's 3. The gaps in the
+tokens fall at cycles 23 and 24 of a slot, 11 cycles before the two
+window-store stalls. A detection still takes 897 cycles and the workload's
+frame 9,455.
 
 A gain travels as 16 bits, the real part in bits 7:0 and the imaginary part in
 bits 15:8. ``kind`` is 0 for an interferer detection and 1 for a desired
@@ -974,7 +1003,7 @@ Gate                   Enable                                          Lane 0   
                        ``done``
 ``entry_gate``, 32     ``write`` with ``write_address`` equal to the   32 x 13     32 x 13
                        entry
-``sample_gate``        ``token_delay[2]`` valid, even and inside the   64          64
+``sample_gate``        ``token_delay[3]`` valid, even and inside the   64          64
                        lane's words
 ``readback_gate``      ``window_returned``, the cycle after a window   60          60
                        read
@@ -995,7 +1024,7 @@ edge, and the registers behind a closed gate would keep their start values.
 
 The sample gate takes the lane's own strobe instead of ``sample_valid``,
 which comes from the frame store in scan group 0. The frame store returns a
-word two edges after the access, in the cycle in which ``token_delay[2]``
+word two edges after the access, in the cycle in which ``token_delay[3]``
 holds the token that asked for it, and the check ``samples_on_time`` holds the
 two equal. The registers behind the lane gate that load on a strobe from
 another unit (``posterior``, the port's ``next_word`` and lane 0's

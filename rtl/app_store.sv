@@ -36,8 +36,23 @@ module app_store #(
     return {left[10:7], left[4:0]} == {right[10:7], right[4:0]};
   endfunction
 
-  // Register the lane write requests. Only the read word of the lane enters
-  // the write port without a register, and only through the meeting check.
+  // Register the lane read requests. The lanes sit in lower scan groups, and
+  // capture leaves a path from one group to the next 5 ns, so no lane
+  // register reaches a macro pin or the meeting check below directly.
+  logic [LANES-1:0]       read_request;
+  logic [LANES-1:0][10:0] read_request_bit;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_request <= '0;
+      read_request_bit <= '0;
+    end else begin
+      read_request <= app_read;
+      read_request_bit <= app_read_bit;
+    end
+  end
+
+  // Register the lane write requests
   logic [LANES-1:0]       request_valid;
   logic [LANES-1:0][10:0] request_bit;
   logic [LANES-1:0][7:0]  request_value;
@@ -75,7 +90,7 @@ module app_store #(
       lane_write[lane] = held_valid[lane] | request_valid[lane];
       lane_write_bit[lane] = held_valid[lane] ? held_bit[lane] : request_bit[lane];
       lane_write_value[lane] = held_valid[lane] ? held_value[lane] : request_value[lane];
-      meets_read[lane] = app_read[lane] && same_word(app_read_bit[lane], lane_write_bit[lane]);
+      meets_read[lane] = read_request[lane] && same_word(read_request_bit[lane], lane_write_bit[lane]);
       write_issue[lane] = lane_write[lane] && !meets_read[lane];
     end
   end
@@ -151,11 +166,11 @@ module app_store #(
       end
 
       for (int lane = 0; lane < LANES; lane++) begin
-        lane_read_select[i][lane] = app_read[lane] && (app_read_bit[lane][4:3] == 2'(i));
+        lane_read_select[i][lane] = read_request[lane] && (read_request_bit[lane][4:3] == 2'(i));
         lane_write_select[i][lane] = lane_write[lane] && (lane_write_bit[lane][4:3] == 2'(i));
 
         read_enable[i] = read_enable[i] | lane_read_select[i][lane];
-        read_address[i] = read_address[i] | ({7{lane_read_select[i][lane]}} & bit_address(app_read_bit[lane]));
+        read_address[i] = read_address[i] | ({7{lane_read_select[i][lane]}} & bit_address(read_request_bit[lane]));
 
         write_enable[i] = write_enable[i] | (lane_write_select[i][lane] & !meets_read[lane]);
         write_address[i] = write_address[i] | ({7{lane_write_select[i][lane]}} & bit_address(lane_write_bit[lane]));
@@ -246,10 +261,10 @@ module app_store #(
     end else begin
       word_requested <= word_read;
       word_valid <= word_requested;
-      lane_requested <= app_read;
+      lane_requested <= read_request;
       app_read_valid <= lane_requested;
       for (int lane = 0; lane < LANES; lane++) begin
-        lane_select_request[lane] <= app_read_bit[lane][6:3];
+        lane_select_request[lane] <= read_request_bit[lane][6:3];
       end
       lane_select <= lane_select_request;
     end
@@ -285,7 +300,8 @@ module app_store #(
       $onehot0({decoder_write, lane_write_select[i]}));
 
     assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-      !(read_enable[i] && write_enable[i] && (read_address[i] == write_address[i])));
+      !(read_enable[i] && write_enable[i] && (read_address[i] == write_address[i])))
+      else $error("a read and a write met on one address of a-posteriori macro %0d", i);
   end
 
   // No closed gate hides a load. The read and held registers load on every

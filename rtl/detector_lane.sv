@@ -27,8 +27,8 @@ module detector_lane #(
   output logic        x_request,
   output logic        x_write,
   output logic [7:0]  x_word,
-  output logic [63:0] x_write_data,
-  output logic [63:0] x_write_mask,
+  output logic [5:0][5:0] x_write_value,
+  output logic [11:0] x_write_mask,
   input  logic        x_ready,
   input  logic        x_read_valid,
   input  logic [63:0] x_read_data,
@@ -181,22 +181,24 @@ module detector_lane #(
   assign backward_next_bit = (cycle <= 6'd1) ? backward_top : backward_top - 5'(cycle - 6'd1);
   assign output_step       = backward_step & (slot >= 6'sd1 + 6'(LANE));
 
-  // Run request tokens 10 cycles ahead of the forward steps they feed, 4 to
-  // the front step and 6 through the regenerator and matched filter
+  // Run request tokens 11 cycles ahead of the forward steps they feed, 5 to
+  // the front step and 6 through the regenerator and matched filter. The
+  // a-posteriori store registers each read request before its macro, so the
+  // front step waits one cycle more than the store's access alone would need.
   logic token;
   logic token_window;
 
   always_comb begin
     if (slot == SLOT_FIRST) begin
-      token_window = cycle >= 6'd17;
+      token_window = cycle >= 6'd16;
     end else if (slot == 6'sd24) begin
-      token_window = cycle <= 6'd23;
+      token_window = cycle <= 6'd22;
     end else begin
       token_window = (slot >= 6'sd0) & (slot <= 6'sd23);
     end
   end
 
-  assign token = running & token_window & (cycle != 6'd24) & (cycle != 6'd25);
+  assign token = running & token_window & (cycle != 6'd23) & (cycle != 6'd24);
 
   // Follow the pair of each token and the soft-value bit two ahead of it
   logic signed [11:0] pair;
@@ -244,39 +246,30 @@ module detector_lane #(
   assign extrinsic_in_frame = (extrinsic_bit >= 12'sd0) & (extrinsic_bit <= 12'sd1535);
   assign pair_correlated    = (pair >= 12'(CORR_FIRST)) & (pair <= 12'(CORR_LAST));
 
-  // Issue the reads of each token. The addresses load with tokens only, so
-  // that they hold while the lane is idle.
-  logic       sample_read_next;
-  logic [9:0] sample_word_next;
+  // Issue the a-posteriori read of each token. The address loads with
+  // tokens only, so that it holds while the lane is idle.
   logic       app_read_next;
   logic [10:0] app_read_bit_next;
 
   always_comb begin
-    sample_read_next  = token & ~pair[0] & pair_word_in;
-    sample_word_next  = sample_word;
     app_read_next     = token & (kind_q ? (~first_pass_q & extrinsic_in_frame) : (cancel_q & soft_in_frame));
     app_read_bit_next = app_read_bit;
     if (token) begin
-      sample_word_next  = 10'(pair >>> 1);
       app_read_bit_next = 11'(kind_q ? extrinsic_bit : soft_bit);
     end
   end
 
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
-      sample_read  <= 1'b0;
-      sample_word  <= '0;
       app_read     <= 1'b0;
       app_read_bit <= '0;
     end else begin
-      sample_read  <= sample_read_next;
-      sample_word  <= sample_word_next;
       app_read     <= app_read_next;
       app_read_bit <= app_read_bit_next;
     end
   end
 
-  // Carry each token to its front step, four cycles later with its data
+  // Carry each token to its front step, five cycles later with its data
   typedef struct packed {
     logic       valid;
     logic       odd;
@@ -291,8 +284,8 @@ module detector_lane #(
   } token_t;
 
   token_t       token_new;
-  token_t [3:0] token_delay;
-  token_t [3:0] token_delay_next;
+  token_t [4:0] token_delay;
+  token_t [4:0] token_delay_next;
 
   assign token_new = '{
     valid:          token,
@@ -310,13 +303,13 @@ module detector_lane #(
   // Move a token's fields only with the token, and clear the valid bit behind it
   always_comb begin
     token_delay_next = token_delay;
-    for (int stage = 0; stage < 4; stage++) begin
+    for (int stage = 0; stage < 5; stage++) begin
       token_delay_next[stage].valid = 1'b0;
     end
     if (token) begin
       token_delay_next[0] = token_new;
     end
-    for (int stage = 1; stage < 4; stage++) begin
+    for (int stage = 1; stage < 5; stage++) begin
       if (token_delay[stage - 1].valid) begin
         token_delay_next[stage] = token_delay[stage - 1];
       end
@@ -332,7 +325,32 @@ module detector_lane #(
   end
 
   token_t front;
-  assign front = token_delay[3];
+  assign front = token_delay[4];
+
+  // Issue the sample read of each token one cycle after it, from the first
+  // delay stage, since the frame store answers one cycle sooner than the
+  // a-posteriori store. The pair has moved on by then, so the word is taken
+  // from the pair before it.
+  logic       sample_read_next;
+  logic [9:0] sample_word_next;
+
+  always_comb begin
+    sample_read_next = token_delay[0].valid & ~token_delay[0].odd & ~token_delay[0].outside;
+    sample_word_next = sample_word;
+    if (token_delay[0].valid) begin
+      sample_word_next = 10'((pair - 12'sd1) >>> 1);
+    end
+  end
+
+  always_ff @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_read <= 1'b0;
+      sample_word <= '0;
+    end else begin
+      sample_read <= sample_read_next;
+      sample_word <= sample_word_next;
+    end
+  end
 
   // Capture the returned samples on the lane's own strobe, which the check
   // samples_on_time holds equal to sample_valid. The frame store drives
@@ -342,7 +360,7 @@ module detector_lane #(
   logic [63:0] samples_in;
   logic [63:0] samples_in_next;
 
-  assign sample_enable = token_delay[2].valid & ~token_delay[2].odd & ~token_delay[2].outside;
+  assign sample_enable = token_delay[3].valid & ~token_delay[3].odd & ~token_delay[3].outside;
 
   clock_gate sample_gate (.clk (lane_clk), .enable (sample_enable), .scan_en (scan_en), .gated_clk (sample_clk));
 
@@ -421,7 +439,7 @@ module detector_lane #(
     .x_request       (x_request),
     .x_write         (x_write),
     .x_word          (x_word),
-    .x_write_data    (x_write_data),
+    .x_write_value   (x_write_value),
     .x_write_mask    (x_write_mask),
     .x_ready         (x_ready),
     .x_read_valid    (x_read_valid),
@@ -923,8 +941,8 @@ module detector_lane #(
       window_one_access: assert (window_accesses <= 3'd1);
       drained_at_finish: assert (!finish || (x_idle && !out_valid));
       branch_on_time: assert (!running || branch_valid == branch_expected);
-      samples_on_time: assert (sample_valid == (token_delay[2].valid && !token_delay[2].odd && !token_delay[2].outside));
-      posterior_on_time: assert (!app_read_valid || token_delay[2].valid);
+      samples_on_time: assert (sample_valid == (token_delay[3].valid && !token_delay[3].odd && !token_delay[3].outside));
+      posterior_on_time: assert (!app_read_valid || token_delay[3].valid);
     end
   end
 

@@ -28,8 +28,8 @@ module extrinsic_port (
   output logic        x_request,
   output logic        x_write,
   output logic [7:0]  x_word,
-  output logic [63:0] x_write_data,
-  output logic [63:0] x_write_mask,
+  output logic [5:0][5:0] x_write_value,
+  output logic [11:0] x_write_mask,
   input  logic        x_ready,
   input  logic        x_read_valid,
   input  logic [63:0] x_read_data
@@ -354,17 +354,9 @@ module extrinsic_port (
     end
   end
 
-  // Place each bit's value and mask in both fields
-  always_comb begin
-    x_write_data = '0;
-    x_write_mask = '0;
-    for (int q = 0; q < 6; q++) begin
-      x_write_data[10 * q +: 6]     = request_value[q];
-      x_write_data[10 * q + 6 +: 4] = request_value[q][3:0];
-      x_write_mask[10 * q +: 6]     = {6{request_mask_extrinsic[q]}};
-      x_write_mask[10 * q + 6 +: 4] = {4{request_mask_soft[q]}};
-    end
-  end
+  // The store places each bit's value and mask in both fields
+  assign x_write_value = request_value;
+  assign x_write_mask  = {request_mask_soft, request_mask_extrinsic};
 
   assign idle = request_free & ~pending_valid & (collected_mask == 6'd0) & (reads_owed == 2'd0);
 

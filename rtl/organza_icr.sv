@@ -109,8 +109,8 @@ module organza_icr (
   logic [LANES-1:0]        x_request;
   logic [LANES-1:0]        x_write;
   logic [LANES-1:0][7:0]   x_word;
-  logic [LANES-1:0][63:0]  x_write_data;
-  logic [LANES-1:0][63:0]  x_write_mask;
+  logic [LANES-1:0][35:0]  x_write_value;
+  logic [LANES-1:0][11:0]  x_write_mask;
   logic [LANES-1:0]        x_ready;
   logic [LANES-1:0]        x_read_valid;
   logic [63:0]             x_read_data;
@@ -242,7 +242,7 @@ module organza_icr (
     .x_request       (x_request[0]),
     .x_write         (x_write[0]),
     .x_word          (x_word[0]),
-    .x_write_data    (x_write_data[0]),
+    .x_write_value   (x_write_value[0]),
     .x_write_mask    (x_write_mask[0]),
     .x_ready         (x_ready[0]),
     .x_read_valid    (x_read_valid[0]),
@@ -283,7 +283,7 @@ module organza_icr (
     .x_request       (x_request[1]),
     .x_write         (x_write[1]),
     .x_word          (x_word[1]),
-    .x_write_data    (x_write_data[1]),
+    .x_write_value   (x_write_value[1]),
     .x_write_mask    (x_write_mask[1]),
     .x_ready         (x_ready[1]),
     .x_read_valid    (x_read_valid[1]),
@@ -302,17 +302,17 @@ module organza_icr (
   );
 
   extrinsic_store u_extrinsic (
-    .clk          (group2_clk),
-    .rst_n        (core_reset_n),
-    .scan_en      (scan_en),
-    .x_request    (x_request),
-    .x_write      (x_write),
-    .x_word       (x_word),
-    .x_write_data (x_write_data),
-    .x_write_mask (x_write_mask),
-    .x_ready      (x_ready),
-    .x_read_valid (x_read_valid),
-    .x_read_data  (x_read_data)
+    .clk           (group2_clk),
+    .rst_n         (core_reset_n),
+    .scan_en       (scan_en),
+    .x_request     (x_request),
+    .x_write       (x_write),
+    .x_word        (x_word),
+    .x_write_value (x_write_value),
+    .x_write_mask  (x_write_mask),
+    .x_ready       (x_ready),
+    .x_read_valid  (x_read_valid),
+    .x_read_data   (x_read_data)
   );
 
   // Group 3: gains, decoder, sequencer and output

@@ -21,6 +21,7 @@ CHECKS = [
     ("bench-random-start", ["make", "bench-random-start"], 20),
     ("assertion-fire", ["make", "assertion-fire-test"], 10),
     ("status-fire", ["make", "status-fire-test"], 10),
+    ("same-word-cut", ["make", "same-word-cut-test"], 10),
     ("gate-cuts", ["make", "gate-cut-test"], 20),
     ("gate-cuts-break", ["make", "gate-cut-break-test"], 10),
     ("gate-closing", ["make", "gate-closing-test"], 10),

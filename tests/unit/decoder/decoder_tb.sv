@@ -22,6 +22,8 @@ module decoder_tb;
   localparam int MAX_CASES = 16;
   localparam int LANE_OFFSET = 752;
   localparam int READ_LATENCY = 3;
+  // A lane read request is registered in the store before its macro
+  localparam int LANE_READ_LATENCY = READ_LATENCY + 1;
   localparam int DONE_TIMEOUT = 4000;
 
   localparam int FLAG_LOAD = 1;
@@ -191,10 +193,10 @@ module decoder_tb;
 
   // Load the channel LLRs through the lane write ports, lane 0 from bit 0 and
   // lane 1 from bit 784, 752 bits apart as in a detection. With traffic, each
-  // lane also reads the bit it wrote 33 cycles before, and both lanes pause
-  // every 97 cycles. The store registers each write, so a write reaches its
-  // macro together with the next read, which shares its word. The held path
-  // must therefore be taken on both lanes.
+  // lane also reads the bit it wrote 32 cycles before, and both lanes pause
+  // every 97 cycles. The store registers each write and each read, so a write
+  // reaches its macro together with the read sent in the same cycle, which
+  // shares its word. The held path must therefore be taken on both lanes.
   task automatic load_channel(int number, bit traffic);
     int step;
     step = 0;
@@ -214,17 +216,17 @@ module decoder_tb;
       app_write[1] <= (t >= 32);
       app_write_bit[1] <= 11'(LANE_OFFSET + t);
       app_write_value[1] <= channel_llr(number, (LANE_OFFSET + t) % BITS);
-      app_read[0] <= traffic && (t >= 33);
-      app_read_bit[0] <= 11'(t - 33);
-      app_read[1] <= traffic && (t >= 65);
-      app_read_bit[1] <= 11'(LANE_OFFSET + t - 33);
-      if (traffic && t >= 33) begin
-        lane_expect[0].push_back(channel_llr(number, t - 33));
-        lane_due[0].push_back(cycle + READ_LATENCY);
+      app_read[0] <= traffic && (t >= 32);
+      app_read_bit[0] <= 11'(t - 32);
+      app_read[1] <= traffic && (t >= 64);
+      app_read_bit[1] <= 11'(LANE_OFFSET + t - 32);
+      if (traffic && t >= 32) begin
+        lane_expect[0].push_back(channel_llr(number, t - 32));
+        lane_due[0].push_back(cycle + LANE_READ_LATENCY);
       end
-      if (traffic && t >= 65) begin
-        lane_expect[1].push_back(channel_llr(number, LANE_OFFSET + t - 33));
-        lane_due[1].push_back(cycle + READ_LATENCY);
+      if (traffic && t >= 64) begin
+        lane_expect[1].push_back(channel_llr(number, LANE_OFFSET + t - 32));
+        lane_due[1].push_back(cycle + LANE_READ_LATENCY);
       end
     end
     next_cycle();
@@ -268,13 +270,13 @@ module decoder_tb;
       app_read_bit[0] <= 11'(n);
       app_read_bit[1] <= 11'(n + LANE_OFFSET);
       lane_expect[0].push_back(expected_llr(number, n));
-      lane_due[0].push_back(cycle + READ_LATENCY);
+      lane_due[0].push_back(cycle + LANE_READ_LATENCY);
       lane_expect[1].push_back(expected_llr(number, n + LANE_OFFSET));
-      lane_due[1].push_back(cycle + READ_LATENCY);
+      lane_due[1].push_back(cycle + LANE_READ_LATENCY);
     end
     next_cycle();
     app_read <= '0;
-    repeat (READ_LATENCY + 1) next_cycle();
+    repeat (LANE_READ_LATENCY + 1) next_cycle();
   endtask
 
   task automatic run_decoder(int number, int flags);

@@ -35,8 +35,8 @@ module detector_tb;
   logic [1:0]        x_request;
   logic [1:0]        x_write;
   logic [1:0][7:0]   x_word;
-  logic [1:0][63:0]  x_write_data;
-  logic [1:0][63:0]  x_write_mask;
+  logic [1:0][35:0]  x_write_value;
+  logic [1:0][11:0]  x_write_mask;
   logic [1:0]        x_ready;
   logic [1:0]        x_read_valid;
   logic [63:0]       x_read_data;
@@ -62,7 +62,7 @@ module detector_tb;
     .sample_read (sample_read[0]), .sample_word (sample_word[0]),
     .sample_valid (sample_valid[0]), .sample_data (sample_data[0]),
     .x_request (x_request[0]), .x_write (x_write[0]), .x_word (x_word[0]),
-    .x_write_data (x_write_data[0]), .x_write_mask (x_write_mask[0]),
+    .x_write_value (x_write_value[0]), .x_write_mask (x_write_mask[0]),
     .x_ready (x_ready[0]), .x_read_valid (x_read_valid[0]), .x_read_data (x_read_data),
     .app_read (app_read[0]), .app_read_bit (app_read_bit[0]),
     .app_read_valid (app_read_valid[0]), .app_read_value (app_read_value[0]),
@@ -79,7 +79,7 @@ module detector_tb;
     .sample_read (sample_read[1]), .sample_word (sample_word[1]),
     .sample_valid (sample_valid[1]), .sample_data (sample_data[1]),
     .x_request (x_request[1]), .x_write (x_write[1]), .x_word (x_word[1]),
-    .x_write_data (x_write_data[1]), .x_write_mask (x_write_mask[1]),
+    .x_write_value (x_write_value[1]), .x_write_mask (x_write_mask[1]),
     .x_ready (x_ready[1]), .x_read_valid (x_read_valid[1]), .x_read_data (x_read_data),
     .app_read (app_read[1]), .app_read_bit (app_read_bit[1]),
     .app_read_valid (app_read_valid[1]), .app_read_value (app_read_value[1]),
@@ -97,7 +97,7 @@ module detector_tb;
     .sample_read (sample_read[0]), .sample_word (sample_word[0]),
     .sample_valid (sample_valid[0]), .sample_data (sample_data[0]),
     .x_request (x_request[0]), .x_write (x_write[0]), .x_word (x_word[0]),
-    .x_write_data (x_write_data[0]), .x_write_mask (x_write_mask[0]),
+    .x_write_value (x_write_value[0]), .x_write_mask (x_write_mask[0]),
     .x_ready (x_ready[0]), .x_read_valid (x_read_valid[0]), .x_read_data (x_read_data),
     .app_read (app_read[0]), .app_read_bit (app_read_bit[0]),
     .app_read_valid (app_read_valid[0]), .app_read_value (app_read_value[0]),
@@ -114,7 +114,7 @@ module detector_tb;
     .sample_read (sample_read[1]), .sample_word (sample_word[1]),
     .sample_valid (sample_valid[1]), .sample_data (sample_data[1]),
     .x_request (x_request[1]), .x_write (x_write[1]), .x_word (x_word[1]),
-    .x_write_data (x_write_data[1]), .x_write_mask (x_write_mask[1]),
+    .x_write_value (x_write_value[1]), .x_write_mask (x_write_mask[1]),
     .x_ready (x_ready[1]), .x_read_valid (x_read_valid[1]), .x_read_data (x_read_data),
     .app_read (app_read[1]), .app_read_bit (app_read_bit[1]),
     .app_read_valid (app_read_valid[1]), .app_read_value (app_read_value[1]),
@@ -128,7 +128,7 @@ module detector_tb;
   extrinsic_store store (
     .clk (clk), .rst_n (rst_n), .scan_en (1'b0),
     .x_request (x_request), .x_write (x_write), .x_word (x_word),
-    .x_write_data (x_write_data), .x_write_mask (x_write_mask),
+    .x_write_value (x_write_value), .x_write_mask (x_write_mask),
     .x_ready (x_ready), .x_read_valid (x_read_valid), .x_read_data (x_read_data)
   );
 
@@ -159,15 +159,20 @@ module detector_tb;
     end
   end
 
-  // A-posteriori store model: reads see the memory before this cycle's writes
-  logic [1:0]      app_pending;
-  logic [1:0][7:0] app_pending_value;
-  logic            written [BITS];
+  // A-posteriori store model: each read request is registered first, as in
+  // the store, and reads see the memory before this cycle's writes
+  logic [1:0]       app_request;
+  logic [1:0][10:0] app_request_bit;
+  logic [1:0]       app_pending;
+  logic [1:0][7:0]  app_pending_value;
+  logic             written [BITS];
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < 2; l++) begin
-      app_pending[l]       <= app_read[l];
-      app_pending_value[l] <= posterior[app_read_bit[l]];
+      app_request[l]       <= app_read[l];
+      app_request_bit[l]   <= app_read_bit[l];
+      app_pending[l]       <= app_request[l];
+      app_pending_value[l] <= posterior[app_request_bit[l]];
       app_read_valid[l]    <= app_pending[l];
       app_read_value[l]    <= app_pending_value[l];
       if (app_write[l]) begin
