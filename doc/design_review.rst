@@ -206,6 +206,90 @@ written.
      - ``make eco-signoff``, which ``make signoff`` runs after release 1.1's
        sign-off.
 
+Speed grade review
+------------------
+
+The speed grade at 160 MHz of release 2.0 (specification, Speed grade at
+160 MHz) was reviewed against the requirements, the plan, the release
+records, the constraints and the kit's SRAM Liberty files by reading alone,
+before the trial at 6.25 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Registering only the SRAM inputs that miss setup splits an access: an
+       a-posteriori ``B_DIN`` bit gets a register while ``B_MEN`` from the
+       same-word wait keeps its direct path, so a held lane write enables the
+       macro in one cycle and presents its data in the next. A registered
+       port also moves the read registers' gate enables, the same-word wait
+       and the boundary latencies.
+     - serious
+     - A port is registered as a whole or not at all, inside the owning unit,
+       with the ``scan_en`` hold-off of the SRAM wrapper behind the register.
+       Release 2.0 registers the lanes' a-posteriori read requests and the
+       extrinsic store's port whole. The specification (Unit boundaries)
+       restates the gate enables, the same-word wait and the latencies; the
+       decoder's and output unit's ports stay unregistered, so the
+       scoreboard and bypass keep their timing.
+     - The locked bench and its cases; ``make same-word-cut-test``, where the
+       a-posteriori same-word assertion stays silent on the RTL and fires
+       when lane writes stop waiting; the gate-closed assertions
+       (``make gate-cut-test``).
+   * - S2
+     - At 160 MHz the core needs 59.1 us a frame and a frame takes 61.44 us to
+       arrive, so on the sustained workload the core waits about 375 cycles
+       a frame and the power over that window reads low against release
+       1.2's busy figure.
+     - serious
+     - Release 2.0 is input-bound at 25.0 Mb/s. The power target is the
+       energy per frame, the sign-off power times the window over the frames
+       in it, at most 5.08 uJ. The peak variant keeps a busy window for the
+       drop.
+     - The main configuration's power check, turned into energy per frame in
+       the speed grade run record; the peak variant's IR.
+   * - S3
+     - Release 1.1's worst capture path ran from a lane 1 read request
+       (group 2) straight to A0 ``B_MEN`` (group 3) at +0.215 ns of the 5 ns
+       window, and ``MEN`` setup is 0.32 to 0.85 ns at the slow corner, so a
+       longer channel wire in a new placement fails capture.
+     - serious
+     - The lanes' requests into the a-posteriori and extrinsic stores are
+       registered in those units before the same-word decision. The lane runs
+       its tokens a cycle earlier, so no cycle is lost.
+     - Capture-mode setup at sign-off; ``FIGURE frame_cycles`` of the locked
+       bench (9,455, as in release 1.2); the lane and decoder unit benches.
+   * - S4
+     - The plan's table took the result stream from release 1.0, but release
+       1.2's worst functional path was ``m_axis_tready`` to
+       ``m_axis_tdata[18]`` at +0.194 ns (-0.70 ns scaled), and the lead
+       window's read side needs 0.2 to 0.4 ns at 6.25 ns.
+     - serious
+     - The class table is rebuilt from releases 1.1 and 1.2 before any RTL
+       change (speed grade run record). In the RTL ``m_axis_tready`` only
+       decides whether the output register takes its next word or holds;
+       release 1.2's path ran through the spare gates of the metal-only
+       change. The SRAM clock lead is measured again on the 2.0 layout.
+     - The trial at 6.25 ns read by class; setup on the result stream and the
+       own step ``sram_clock`` at sign-off.
+   * - S5
+     - The plan allowed 10% more standard-cell area, but the starting
+       utilization is held to 56% within half a point on the fixed core, and
+       release 1.1 starts at 56.04% with spares, which leaves about
+       17,900 um2.
+     - serious
+     - The synthesized area is budgeted against the window, and a port is
+       registered only where its class needs it. An overrun is listed as a
+       miss, and the outline does not grow.
+     - The utilization step and the floorplan check; the synthesized area in
+       the speed grade run record.
+
 Mutant survivors
 ----------------
 

@@ -30,7 +30,7 @@ Clocks and resets
 ==============  ===========================================================================
 Signal          What the chip must provide
 ==============  ===========================================================================
-core_clk        140 MHz; every core unit and all 16 SRAMs run on it
+core_clk        160 MHz (6.25 ns); every core unit and all 16 SRAMs run on it
 sample_clk      50 MHz, asynchronous to core_clk; the input parser and the FIFO's write side
 test_clk0..3    50 MHz each, rising at 0, 5, 10 and 15 ns, only while test_mode is high
 core_rst_n      Asynchronous, active low; hold it low for at least 8 sample-clock cycles

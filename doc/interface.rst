@@ -19,7 +19,7 @@ s_axis_tvalid       in     1       sample_clk  Beat valid
 s_axis_tready       out    1       sample_clk  Beat accepted when tvalid and tready are high at a rising edge
 s_axis_tlast        in     1       sample_clk  Last beat of a packet
 s_axis_tuser        in     1       sample_clk  1 on every beat of a configuration packet
-core_clk            in     1                   Core clock, 140 MHz
+core_clk            in     1                   Core clock, 160 MHz
 core_rst_n          in     1       async       Core-domain reset, active low
 m_axis_tdata        out    32      core_clk    Payload or status word
 m_axis_tvalid       out    1       core_clk    Word valid
@@ -82,8 +82,10 @@ Flow control
 The block has two frame banks. One fills from the input while the other is
 decoded. When the filling bank holds a complete frame and the other bank is
 still in use, ``s_axis_tready`` falls once the crossing FIFO (16 entries) is
-full, and rises again when the banks swap. A 20 Mb/s coded link (40 Msample/s,
-80% of the sample clock's beats) never sees backpressure with four passes.
+full, and rises again when the banks swap. At 160 MHz the core takes at most
+9,455 cycles (59.1 us) for a frame of four passes, less than the 61.44 us in
+which a frame arrives at one beat every sample clock cycle, so even a link at
+the full 25.0 Mb/s coded sees no backpressure with four passes.
 
 Output packets
 --------------

@@ -1294,6 +1294,45 @@ same locked limits, a frozen table on the frozen final DEF, and a
 ``nets_rerouted`` goal at the count of changed nets that the binding fixes.
 The binding step fails when the two differ.
 
+Speed grade at 160 MHz (release 2.0)
+------------------------------------
+
+Release 2.0 is release 1.2's function at a core clock of 6.25 ns at the slow
+corner, laid out anew from the RTL in release 1.1's outline (2,469.12 x
+1,644.30 um), with every pin in its place and order, the same power taps and
+the same grid, so that it replaces release 1.2 in the chip's floorplan. The
+sample clock, the four test clocks at 50 MHz with edges 5 ns apart, the
+uncertainties (0.21 ns setup, 50 ps hold), the port budgets (9.0 ns, 2.5 ns
+and 10 ns in the test modes), two lanes, the 16 macros, the scan groups and
+chains, the clock gates and the spare cells stay. The crossing FIFO's bound,
+the reset bound and the scan end bounds follow the core period to 6.25 ns.
+7.14 ns stays the longest period that the locked limits allow, and the main
+configuration holds a goal of its own on ``period_ns`` at 6.25 ns.
+
+The changes from release 1.2 are two.
+
+- Every lane request into the a-posteriori and extrinsic stores is
+  registered inside the store (Unit boundaries), because in ``capture`` a path
+  from one scan group to the next has 5 ns and release 1.1's worst capture
+  path ran from a lane straight into an a-posteriori ``B_MEN``.
+- Placement moves each macro's read registers across the channel to the pin
+  that drives them, since the channel's fence alone left some of them up to
+  690 um from their pin, where the read path lost 0.3 ns at 6.25 ns.
+
+The metric recursions, the rotators and the decoder are unchanged: the
+trial at 6.25 ns closed them by synthesis and sizing at the new period. The
+result stream needs no change either, because ``m_axis_tready`` only decides
+whether the output register takes its next word.
+
+The starting utilization stays 56% within half a point with the spares, on
+the fixed core of 3,883,506 um2, which leaves about 17,900 um2 of synthesized
+cells over release 1.1. The power target is the energy per frame on the
+sustained workload, at most 5% over release 1.2's 4.84 uJ (71.62 mW for
+9,455 cycles at 140 MHz), so at most 5.08 uJ, taken as the sign-off power
+times the power window over the frames in it. The core waits for input on
+that workload, so the power itself is an input-bound average. Idle power,
+the gated share of the flip-flops, hold cells and drop keep their targets.
+
 Density fill
 ------------
 
