@@ -73,6 +73,9 @@ help:
 	@echo "make idle-window          idle check of the idle variant's power window"
 	@echo "make release-1.1          rebuild release 1.1 from its commit under build/releases and sign it off with --release"
 	@echo "make release-1.2          the same for release 1.2, the metal-only change on release 1.1"
+	@echo "make pin-compare          outline, pins, pin order, taps and grid of the final layout against release 1.1's"
+	@echo "make pin-compare-test     show that the pin comparison fails on one moved pin"
+	@echo "make pin-table            write flow/pin_places.csv from release 1.1's final DEF"
 	@echo "make eco-signoff          sign-off, variants and own checks of the ECO layout, then its margins, IR and hand-off"
 	@echo "make eco-handoff          hand-off views and package of the ECO layout, with its used spares"
 	@echo "make eco-ir-reports       IR reports of the ECO's sign-off runs"
@@ -126,8 +129,8 @@ $(LAYOUT_DIR)/pdn.stamp: $(LAYOUT_DIR)/2_scan.odb $(FLOW_SHARED) flow/pdn.tcl FO
 $(LAYOUT_DIR)/3_pdn.odb: $(LAYOUT_DIR)/pdn.stamp
 	$(call run_stage,pdn)
 
-$(LAYOUT_DIR)/global_place.stamp: $(LAYOUT_DIR)/3_pdn.odb $(FLOW_SHARED) flow/global_place.tcl $(FUNC_SDC) \
-    $(wildcard flow/constraints/*.tcl) FORCE
+$(LAYOUT_DIR)/global_place.stamp: $(LAYOUT_DIR)/3_pdn.odb $(FLOW_SHARED) flow/global_place.tcl flow/pin_places.csv \
+    $(FUNC_SDC) $(wildcard flow/constraints/*.tcl) FORCE
 	$(stamp)
 $(LAYOUT_DIR)/4_global_place.odb: $(LAYOUT_DIR)/global_place.stamp
 	$(call run_stage,global_place)
@@ -332,6 +335,7 @@ signoff: signoff-prerequisites $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NETLIST) handof
 	$(MAKE) margins
 	$(MAKE) ir-reports
 	$(MAKE) handoff-package
+	$(MAKE) pin-compare
 
 # The density step on a copy of the final GDS without the Metal3 fill, which
 # must fail M3.j

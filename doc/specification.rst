@@ -1309,6 +1309,13 @@ the reset bound and the scan end bounds follow the core period to 6.25 ns.
 7.14 ns stays the longest period that the locked limits allow, and the main
 configuration holds a goal of its own on ``period_ns`` at 6.25 ns.
 
+Placement fixes every signal pin where release 1.1 has it, from a pin table
+written from release 1.1's final DEF (``make pin-table``, ``flow/pin_places.csv``),
+after a first global placement with the pins free. ``make pin-compare``
+compares the outline, every pin's layer, shape and place, the pin order along
+each edge, the power taps and the supply shapes on Metal5 and TopMetal1 of
+the final layout with release 1.1's, and ``make signoff`` runs it.
+
 The changes from release 1.2 are two.
 
 - Every lane request into the a-posteriori and extrinsic stores is

@@ -25,7 +25,7 @@ def report(name, condition, detail):
 
 def move_pin(text):
     """Put m_axis_tvalid on the west edge"""
-    pattern = r"(- m_axis_tvalid .*?\+ PLACED \( )(-?\d+)( -?\d+ \))"
+    pattern = r"(- m_axis_tvalid .*?\+ (?:PLACED|FIXED) \( )(-?\d+)( -?\d+ \))"
     broken, count = re.subn(pattern, r"\g<1>0\g<3>", text, count=1, flags=re.S)
     return broken if count else None
 
@@ -130,7 +130,7 @@ def shorten_chain(text):
 def move_scan_port(text):
     """Put scan_out[5] on the east edge"""
     die = re.search(r"^DIEAREA\s+\(\s*-?\d+\s+-?\d+\s*\)\s+\(\s*(-?\d+)\s+-?\d+\s*\)", text, re.M)
-    pattern = r"(- scan_out\[5\] .*?\+ PLACED \( )(-?\d+)( -?\d+ \))"
+    pattern = r"(- scan_out\[5\] .*?\+ (?:PLACED|FIXED) \( )(-?\d+)( -?\d+ \))"
     if not die:
         return None
     broken, count = re.subn(pattern, r"\g<1>" + die.group(1) + r"\g<3>", text, count=1, flags=re.S)

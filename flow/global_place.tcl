@@ -76,10 +76,39 @@ proc read_source_pin {inst} {
   return {}
 }
 
-# Place once with the pins free on their edges, then pin to the cells and place again
+# Place once with the pins free, then fix every signal pin where the pin
+# table puts it and place again. The table holds release 1.1's pins, so that
+# the block keeps its abstract and drops into the chip's floorplan in place
+# of release 1.1.
 global_placement -skip_io -density $place_density
-constrain_pins
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+set placed 0
+set handle [open $pin_places_file]
+while {[gets $handle line] >= 0} {
+  if {[string match #* $line] || $line eq ""} {
+    continue
+  }
+  lassign [split $line ,] port layer x y width height
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} {
+    flow_fail "pins: $port of $pin_places_file is no port of the design"
+  }
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  place_pin -pin_name $port -layer $layer -location [list $x $y] -pin_size [list $width $height]
+  incr placed
+}
+close $handle
+set ports 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    incr ports
+  }
+}
+if {$placed != $ports} {
+  flow_fail "pins: $placed of $ports signal ports placed from $pin_places_file"
+}
+puts "pins: $placed signal ports placed as in $pin_places_file"
 global_placement -timing_driven -routability_driven -density $place_density
 
 # Move each read register across to its macro pin. The fence spans the whole

@@ -17,9 +17,9 @@ RELEASE_1_2_HASHES := $(RELEASE_1_1_HASHES) \
   a2c8d95162f6d693caf3ab9e1e828d696c880df17209414af05e57194593fcc9=build/organza_icr/eco/layout/unfilled.gds \
   8639febcfcbc2f9570ffe0da3c6d4e4a62f9e12de151748c71ea3422bed2a9ae=build/organza_icr/eco/final.gds
 
-# Work tree, build, hash check and --release run of one release:
-# name, commit, make targets, configuration, expected hashes
-define release_rebuild
+# Work tree, build and hash check of one release: name, commit, make
+# targets, expected hashes
+define release_build
 @echo "release $(1): work tree of $(2) in $(RELEASE_TREES)/$(1)"
 @git rev-parse --verify -q $(2)^{commit} > /dev/null || { echo "release $(1): commit $(2) is not in this clone" >&2; exit 1; }
 @git worktree remove --force $(RELEASE_TREES)/$(1) 2> /dev/null || rm -rf $(RELEASE_TREES)/$(1)
@@ -30,23 +30,50 @@ define release_rebuild
 @env -u MAKEFLAGS -u MAKELEVEL -u LAYOUT_DIR -u SCAN_DIR -u NETLIST -u FUNC_SDC \
   $(MAKE) -C $(RELEASE_TREES)/$(1) --no-print-directory $(3) > $(RELEASE_TREES)/$(1).build.log 2>&1 || { \
   tail -30 $(RELEASE_TREES)/$(1).build.log; echo "release $(1): build FAILED" >&2; exit 1; }
-@status=0; for entry in $(5); do \
+@status=0; for entry in $(4); do \
   expected=$${entry%%=*}; file=$${entry#*=}; \
   actual=$$(sha256sum $(RELEASE_TREES)/$(1)/$$file | cut -d' ' -f1); \
   if [ "$$actual" = "$$expected" ]; then echo "release $(1): $$file $${actual:0:8} as recorded"; \
   else echo "release $(1): $$file $${actual:0:8} differs from the recorded $${expected:0:8}" >&2; status=1; fi; \
   done; exit $$status
-@echo "release $(1): signoff run $(4) --release, log in $(RELEASE_TREES)/$(1).signoff.log"
-@cd $(RELEASE_TREES)/$(1) && signoff run $(4) --release --out build/signoff/release \
+endef
+
+# The release's own sign-off with --release: name, configuration
+define release_signoff
+@echo "release $(1): signoff run $(2) --release, log in $(RELEASE_TREES)/$(1).signoff.log"
+@cd $(RELEASE_TREES)/$(1) && signoff run $(2) --release --out build/signoff/release \
   > $(RELEASE_TREES)/$(1).signoff.log 2>&1 || { tail -30 $(RELEASE_TREES)/$(1).signoff.log; \
   echo "release $(1): sign-off FAILED" >&2; exit 1; }
 @tail -1 $(RELEASE_TREES)/$(1).signoff.log
 endef
 
-.PHONY: release-1.1 release-1.2
+.PHONY: release-1.1 release-1.2 pin-table pin-compare pin-compare-test
 
 release-1.1:
-	$(call release_rebuild,1.1,$(RELEASE_1_1_COMMIT),final,signoff/organza_icr.toml,$(RELEASE_1_1_HASHES))
+	$(call release_build,1.1,$(RELEASE_1_1_COMMIT),final,$(RELEASE_1_1_HASHES))
+	$(call release_signoff,1.1,signoff/organza_icr.toml)
 
 release-1.2:
-	$(call release_rebuild,1.2,$(RELEASE_1_2_COMMIT),final eco-final eco-source,signoff/organza_icr_eco.toml,$(RELEASE_1_2_HASHES))
+	$(call release_build,1.2,$(RELEASE_1_2_COMMIT),final eco-final eco-source,$(RELEASE_1_2_HASHES))
+	$(call release_signoff,1.2,signoff/organza_icr_eco.toml)
+
+# Release 1.1's final layout, built without its sign-off where it is missing
+RELEASE_1_1_LAYOUT := $(RELEASE_TREES)/1.1/build/organza_icr/layout
+RELEASE_1_1_DEF := $(RELEASE_1_1_LAYOUT)/final.def
+
+$(RELEASE_1_1_DEF):
+	$(call release_build,1.1,$(RELEASE_1_1_COMMIT),final,$(RELEASE_1_1_HASHES))
+
+# The pin table that placement follows, from release 1.1's final DEF
+pin-table: $(RELEASE_1_1_DEF)
+	$(PYTHON) flow/pin_table.py $(RELEASE_1_1_DEF) -o flow/pin_places.csv \
+	  --source "the final DEF of release 1.1 ($(RELEASE_1_1_COMMIT), make release-1.1)"
+
+# Outline, pins, pin order, power taps and grid of the final layout against
+# release 1.1's, and the same check on broken copies of the stitched DEF
+pin-compare: $(FINAL_DEF) $(RELEASE_1_1_DEF)
+	$(PYTHON) flow/pin_compare.py --reference $(RELEASE_1_1_DEF) --reference-taps $(RELEASE_1_1_LAYOUT)/power_taps.toml \
+	  --taps $(LAYOUT_DIR)/power_taps.toml $(FINAL_DEF)
+
+pin-compare-test: $(STITCHED_DEF)
+	$(PYTHON) flow/pin_compare_test.py --def $(STITCHED_DEF) --work $(LAYOUT_DIR)/pin_compare_test

@@ -80,6 +80,9 @@ set mouth_depth 50.0
 set channel_weights {F1/F2 2 F3/F4 2 A2/A3 2}
 
 # Floorplan: pins
+# Pin places of the final layout, release 1.1's (flow/pin_table.py); the
+# side lists below place the pins of the first floorplan
+set pin_places_file flow/pin_places.csv
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
 set west_pins {s_axis_* sample_clk sample_rst_n}

@@ -35,6 +35,7 @@ CHECKS = [
     ("eco-long-nets-test", ["make", "eco-long-nets-test"], 2),
     ("eco-proof-names-test", ["make", "eco-proof-names-test"], 2),
     ("flow", ["make", "ci-flow"], 60),
+    ("pin-compare-test", ["make", "pin-compare-test"], 5),
     ("equivalence", ["make", "equivalence-flow"], 60),
     ("eco-equivalence-test", ["make", "eco-equivalence-test"], 10),
     ("netlist-random-start", ["make", "netlist-random-start"], 15),
