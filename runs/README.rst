@@ -291,3 +291,44 @@ moved and the power rose from 79.05 to 85.07 mW.
      - 0
      - 970,198 (no cell added or changed)
      - 56,363
+   * - Speed grade trial at 6.25 ns (speed_grade.rst), release 1.2's RTL merged
+     - 2f063db
+     - detailed placement
+     - -0.162 (ideal clocks)
+     - -2.67
+     - n/a
+     - n/a
+     - n/a
+     - 936,991
+     - 54,201
+   * - Speed grade, first routed pass (speed_grade.rst)
+     - 2f063db
+     - routed, the flow's own timing
+     - -0.315 (capture +0.446, shift +0.446)
+     - -2.54
+     - +0.075
+     - 3,807 / 1,231
+     - 0
+     - 968,677
+     - 56,795
+   * - Speed grade, read registers at their pins (speed_grade.rst)
+     - 7d06406
+     - GDS and sign-off: 29 passed, ``record`` failed on release 1.1's
+       figures; own steps not finished
+     - +0.110 (capture +0.282, shift +0.282)
+     - 0
+     - +0.016 (fast corner)
+     - 3,187 / 1,097
+     - 0
+     - 973,681
+     - 56,717
+   * - Speed grade, lane requests registered in the stores (speed_grade.rst)
+     - b9be5c1
+     - routed, the flow's own timing; 77 pins moved from release 1.1's
+     - +0.026 (capture +0.861, shift +0.861)
+     - 0
+     - +0.090
+     - 1,001 / 909
+     - 0
+     - 983,392
+     - 56,994
