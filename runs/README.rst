@@ -332,3 +332,14 @@ moved and the power rose from 79.05 to 85.07 mW.
      - 0
      - 983,392
      - 56,994
+   * - Release 2.0 (speed_grade.rst), pins in release 1.1's places
+     - 0ac6fe2 (layout of 850b9e0)
+     - GDS and sign-off, SIGNOFF PASS (30 checks), --release PASS; own steps
+       18 of 19 (density open on TM2.c); pin comparison with release 1.1 passes
+     - +0.174 (capture +0.610, shift +0.610)
+     - 0
+     - +0.032 (fast corner)
+     - 1,379 / 921
+     - 0
+     - 979,723
+     - 57,300

@@ -222,3 +222,62 @@ the two side by side on the same machine. The first run of
 ``make release-1.1`` stopped after its hash check, because the rule wrote the
 sign-off log to a path relative to the work tree; the rule has used absolute
 paths since, and the run above is the second.
+
+Sign-off of release 2.0 (0ac6fe2)
+---------------------------------
+
+The main figures were first written into ``runs/signoff.csv`` by
+``signoff run signoff/organza_icr.toml --record`` with every check but
+``lock``, ``coverage``, ``mutants``, ``gatesim``, ``rtl``, ``drc`` and ``lvs``,
+on a copy of the trial build of 850b9e0 (``build/trial_pins``), and
+committed as 0ac6fe2. ``make signoff`` then ran in a clean checkout whose
+layout was built from 850b9e0's files; 0ac6fe2 was pulled into it before its
+sign-off started, and changes no layout input. Its layout equals the trial's
+(``final.def`` 89ae9e37 in both). Layout hashes: ``final.def`` 89ae9e37,
+``final.v`` f6c54317, ``unfilled.gds`` b4e09a5b, ``final.gds`` 286cea53.
+
+``make signoff``, 22:55 to 00:39, exit 0::
+
+  SIGNOFF PASS organza_icr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  sign-off: 18 of 19 steps passed
+  SIGN-OFF OPEN: density listed as open
+  handoff check: MANIFEST.sha256 lists 66 files, every hash matched
+  pin compare: PASS
+
+``signoff run signoff/organza_icr.toml --release`` in the same checkout,
+23:41 to 23:56::
+
+  SIGNOFF PASS organza_icr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The ``lock`` check compared the copies with the locked folder beside the
+checkout.
+
+========================================  ==============================================
+Figure                                    Release 2.0
+========================================  ==============================================
+Setup, slow corner                        +0.174 func, +0.610 capture, +0.610 shift ns
+Hold, fast corner                         +0.032 ns
+Frame cycles                              9,455
+Functional power, sustained workload      79.90 mW over 366,921 ns with six frames
+Energy per frame                          4.886 uJ (target at most 5.08 uJ)
+Static drop, functional / peak / shift    0.426% / 0.513% / 0.305% (94.61 and 59.97 mW)
+Idle power                                12.95 mW, idle at all 5,120 cycles of the window
+Flip-flops behind a gate                  92.0% (7,727 of 8,395, ``make clock-gating``)
+Starting utilization                      56.25% with spares, 55.95% without
+Hold cells                                0.60% of the cell area
+Group skew, SRAM clock lead               91 ps (limit 125 ps); 0.613 to 0.722 ns
+Settling                                  ``scan_en`` 8.656 ns, ``test_mode`` 6.032 ns
+Final proof                               5,088 compare points
+Placed cells, cell area                   57,300, 979,723 um2
+Coverage, mutants                         99.90% lines, 99.73% branches; 29 of 30,
+                                          18 of 20 control
+========================================  ==============================================
+
+The energy per frame is the power check's ``workload_energy_nj`` of
+29,317 nJ over the six frames of its window. On this workload the core
+waits for input at 6.25 ns: status packets leave 61.44 us apart, the rate at
+which frames arrive at one beat per sample clock cycle.
+
+Not run on the 2.0 layout: the glitch ratio and the power sampling, whose
+stretches are set in nanoseconds of the 7.14 ns workload (sign-off notes,
+Release 2.0).
