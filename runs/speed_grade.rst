@@ -278,6 +278,139 @@ The energy per frame is the power check's ``workload_energy_nj`` of
 waits for input at 6.25 ns: status packets leave 61.44 us apart, the rate at
 which frames arrive at one beat per sample clock cycle.
 
+Worst slack of every class in every mode at 0ac6fe2, from ``flow/margins.py``
+on the sign-off run (the endpoints are left out here)::
+
+  Setup, slow_1p08V_125C
+  class                                      mode      slack ns  paths
+  lanes other                                func         0.174   7266
+  SRAM inputs                                func         0.223   1323
+  read rotator                               func         0.224    138
+  decoder other                              func         0.312   4267
+  lane metric recursion                      func         0.352    319
+  reset recovery                             func         0.498   8313
+  other register to register                 func         0.526   3264
+  SRAM read                                  func         0.612    788
+  m_axis output                              func         0.637     80
+  write rotator                              func         0.781    256
+  lockup latch                               func         1.149      6
+  clock gating and path delay to a cell pin  func         1.791    106
+  scan ports                                 func         4.031     17
+  clock crossing                             func         4.272     33
+  port core_rst_n                            func         5.652      3
+  port sample_rst_n                          func         5.864      1
+  s_axis input                               func         7.500    347
+  between scan groups 0 to 1                 capture      0.610     64
+  reset recovery                             capture      0.869   8313
+  between scan groups 2 to 3                 capture      2.810     60
+  between scan groups 1 to 2                 capture      3.115     58
+  between scan groups 3 to 0                 capture      3.199      4
+  SRAM inputs                                capture      4.141   1323
+  between scan groups 2 to 0                 capture      4.646     12
+  between scan groups 0 to 2                 capture      5.364     64
+  port core_rst_n                            capture      5.652      2
+  between scan groups 3 to 1                 capture      6.103     48
+  s_axis input                               capture      6.337    347
+  m_axis output                              capture      6.857     80
+  between scan groups 1 to 3                 capture      7.370     33
+  scan ports                                 capture      7.550     16
+  lockup latch                               capture      8.636      6
+  between scan groups 3 to 2                 capture      9.774     48
+  between scan groups 2 to 1                 capture     10.403     92
+  between scan groups 1 to 0                 capture     12.149      6
+  between scan groups 0 to 3                 capture     13.163     39
+  lanes other                                capture     13.924   6950
+  read rotator                               capture     13.974    138
+  decoder other                              capture     14.062   4267
+  lane metric recursion                      capture     14.102    319
+  other register to register                 capture     14.276   3065
+  SRAM read                                  capture     14.362    788
+  write rotator                              capture     14.531    256
+  clock gating and path delay to a cell pin  capture     15.541    106
+  between scan groups 0 to 1                 shift        0.610     64
+  reset recovery                             shift        0.869   8313
+  between scan groups 2 to 3                 shift        2.810     60
+  between scan groups 1 to 2                 shift        3.115     58
+  between scan groups 3 to 0                 shift        3.199      4
+  between scan groups 2 to 0                 shift        4.646     12
+  between scan groups 0 to 2                 shift        5.364     64
+  port core_rst_n                            shift        5.652      2
+  between scan groups 3 to 1                 shift        6.103     48
+  s_axis input                               shift        6.337    347
+  m_axis output                              shift        6.857     80
+  between scan groups 1 to 3                 shift        7.370     33
+  scan ports                                 shift        7.550     16
+  lockup latch                               shift        8.636      6
+  between scan groups 3 to 2                 shift        9.774     48
+  between scan groups 2 to 1                 shift       10.403     92
+  between scan groups 1 to 0                 shift       12.149      6
+  between scan groups 0 to 3                 shift       13.163     39
+  lanes other                                shift       13.924   6950
+  read rotator                               shift       13.974    138
+  decoder other                              shift       14.062   4267
+  lane metric recursion                      shift       14.102    319
+  other register to register                 shift       14.276   3065
+  SRAM read                                  shift       14.362    788
+
+  Hold, fast_1p32V_m40C
+  class                                      mode      slack ns  paths
+  decoder other                              func         0.032   4394
+  lanes other                                func         0.047   7266
+  write rotator                              func         0.047    256
+  lane metric recursion                      func         0.053    319
+  read rotator                               func         0.080     11
+  other register to register                 func         0.100   3330
+  SRAM inputs                                func         0.143   1323
+  lockup latch                               func         0.191      6
+  s_axis input                               func         0.192    306
+  m_axis output                              func         0.208     39
+  clock gating and path delay to a cell pin  func         0.284    122
+  reset removal                              func         0.425   8309
+  SRAM read                                  func         1.422    788
+  decoder other                              capture      0.032   4394
+  lanes other                                capture      0.047   7134
+  write rotator                              capture      0.047    256
+  lane metric recursion                      capture      0.053    319
+  read rotator                               capture      0.080     11
+  other register to register                 capture      0.093   3274
+  scan ports                                 capture      0.135     16
+  SRAM inputs                                capture      0.143   1323
+  s_axis input                               capture      0.189    306
+  lockup latch                               capture      0.191      6
+  m_axis output                              capture      0.269     36
+  clock gating and path delay to a cell pin  capture      0.284    122
+  SRAM read                                  capture      1.422    788
+  between scan groups 2 to 1                 capture      5.090      2
+  between scan groups 0 to 3                 capture      5.130      2
+  between scan groups 3 to 2                 capture      5.522      1
+  between scan groups 1 to 3                 capture     10.138     33
+  between scan groups 0 to 2                 capture     10.142     64
+  between scan groups 3 to 1                 capture     10.637      1
+  between scan groups 3 to 0                 capture     15.108      4
+  between scan groups 2 to 3                 capture     15.128     33
+  between scan groups 0 to 1                 capture     15.151     64
+  decoder other                              shift        0.032   4394
+  lanes other                                shift        0.047   7134
+  write rotator                              shift        0.047    256
+  lane metric recursion                      shift        0.053    319
+  read rotator                               shift        0.080     11
+  other register to register                 shift        0.093   3274
+  scan ports                                 shift        0.135     16
+  s_axis input                               shift        0.189    306
+  lockup latch                               shift        0.191      6
+  m_axis output                              shift        0.269     36
+  clock gating and path delay to a cell pin  shift        0.284    122
+  SRAM read                                  shift        1.422    788
+  between scan groups 2 to 1                 shift        5.090      2
+  between scan groups 0 to 3                 shift        5.130      2
+  between scan groups 3 to 2                 shift        5.522      1
+  between scan groups 1 to 3                 shift       10.138     33
+  between scan groups 0 to 2                 shift       10.142     64
+  between scan groups 3 to 1                 shift       10.637      1
+  between scan groups 3 to 0                 shift       15.108      4
+  between scan groups 2 to 3                 shift       15.128     33
+  between scan groups 0 to 1                 shift       15.151     64
+
 Not run on the 2.0 layout: the glitch ratio and the power sampling, whose
 stretches are set in nanoseconds of the 7.14 ns workload (sign-off notes,
 Release 2.0).
