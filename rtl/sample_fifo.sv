@@ -121,9 +121,23 @@ module sample_fifo (
     );
   end
 
+  // Compare with the write pointer one edge after its synchronizer. A sample
+  // reset clears the pointer and the restart flag together, and the extra
+  // edge lets the flag stop the reads before the cleared pointer is seen,
+  // even when the flag's synchronizer resolves one edge late.
+  logic [4:0] write_gray_held;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_gray_held <= 5'd0;
+    end else begin
+      write_gray_held <= write_gray_seen;
+    end
+  end
+
   logic empty;
   logic pop;
-  assign empty = read_gray == write_gray_seen;
+  assign empty = read_gray == write_gray_held;
   assign pop = !empty && (!read_valid || read_ready);
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -77,7 +77,7 @@ reason = "the core reset pin, which the sample side sees before it consents to t
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "sample_rst_n", "u_input.core_hold"]
-reason = "asynchronous resets, asserted at once and released through the reset synchronizers, and core_hold, the sample side's consent to the core reset"
+reason = "asynchronous resets, released through the reset synchronizers, and core_hold, the sample side's consent to the core reset. A core reset is applied only after that consent, while tready is low, so the sample side ignores the cleared read pointer. A sample reset clears the write pointer and sample_running together, and the core side compares the pointer one edge after its synchronizer, so the flag stops the reads before the cleared pointer arrives"
 
 [[crossing]]
 scheme = "other"

@@ -112,7 +112,9 @@ module input_unit_tb;
     logic        last;
   } beat_t;
 
-  beat_t stream [$];
+  beat_t   stream [$];
+  realtime last_taken_time = 0;
+  realtime first_taken_time = 0;
   int    packet_count = 0;
   int    valid_percent = 100;
   logic  source_abort = 1'b0;
@@ -219,6 +221,8 @@ module input_unit_tb;
     logic taken;
     taken = s_axis_tvalid && s_axis_tready;
     if (taken) begin
+      if (stream[0].last) last_taken_time = $realtime;
+      if (open_length == 0) first_taken_time = $realtime;
       model_accept(stream[0]);
       void'(stream.pop_front());
       accepted_beats++;
@@ -342,6 +346,11 @@ module input_unit_tb;
     end
   end
 
+  // The restart window test judges configuration and drops itself
+  logic        loose_check = 1'b0;
+  logic [36:0] seen_config;
+  int          seen_drops;
+
   task automatic check_frame(input logic bank, input int drops);
     handover_t entry;
     int        mismatches;
@@ -362,6 +371,13 @@ module input_unit_tb;
     end
     if (mismatches != 0) begin
       fail($sformatf("frame of packet %0d has %0d wrong words", entry.packet, mismatches));
+    end
+    seen_config = frame_config;
+    seen_drops = drops;
+    if (loose_check) begin
+      $display("%t frame of packet %0d, configuration %h, %0d drops before it", $realtime,
+               entry.packet, frame_config, drops);
+      return;
     end
     if (frame_config !== entry.config_bits) begin
       fail($sformatf("frame of packet %0d has configuration %h, expected %h", entry.packet,
@@ -561,6 +577,94 @@ module input_unit_tb;
     check_first_offer();
   endtask
 
+  // Hold the restart flag's first synchronizer stage at its old value for one
+  // more core edge, as a stage that resolves late would
+  task automatic delay_running_sync();
+    force dut.running_sync.stage1 = 1'b1;
+    @(posedge clk);
+    #(1ps);
+    release dut.running_sync.stage1;
+  endtask
+
+  // Sample reset of an idle input path, with the restart flag one edge late
+  task automatic pulse_sample_reset_late(input realtime length);
+    @(posedge sample_clk);
+    #(real'($urandom_range(19000)) * 1ps);
+    if (dut.fifo.write_gray != dut.fifo.read_gray || !dut.reading) fail("input path not idle before the reset");
+    sample_rst_pin_n = 1'b0;
+    fork
+      delay_running_sync();
+    join_none
+    model_sample_reset();
+    #(length);
+    sample_rst_pin_n = 1'b1;
+  endtask
+
+  // Sample reset at a given time after a beat was taken
+  task automatic sample_reset_after(input realtime taken_time, input realtime delay);
+    #(taken_time + delay - $realtime);
+    sample_rst_pin_n = 1'b0;
+    source_abort = 1'b1;
+    abort_packet();
+    model_sample_reset();
+    #(30ns);
+    source_abort = 1'b0;
+    sample_rst_pin_n = 1'b1;
+  endtask
+
+  // Sweep the reset across the windows after a configuration packet's first
+  // and last beats, and judge the next frame against the documented bounds
+  task automatic restart_window_sweep();
+    realtime core_period;
+    logic [36:0] config_before;
+    int kept = 0;
+    int dropped = 0;
+    int lost = 0;
+    core_period = 2 * core_half;
+    for (int step = 1; step <= 50; step++) begin
+      realtime delay;
+      logic [15:0] mark;
+      delay = step * core_period / 10.0;
+      mark = 16'(step + 1);
+
+      // Last beat: the packet is kept, or dropped and counted
+      config_before = seen_config;
+      push_config(3'd2, 1'b0, mark, 16'hA5A5);
+      wait (stream.size() == 0);
+      sample_reset_after(last_taken_time, delay);
+      wait_sample(10);
+      push_frame();
+      wait_drained();
+      if (seen_config[19:4] == mark && seen_drops == 0) begin
+        kept++;
+      end else if (seen_config[35:0] == config_before[35:0] && seen_drops == 1) begin
+        dropped++;
+        if (delay >= 4 * core_period) fail($sformatf("packet dropped with its last beat %.2f core cycles before the reset", delay / core_period));
+      end else begin
+        fail($sformatf("last beat %.2f core cycles before the reset: configuration %h, %0d drops", delay / core_period, seen_config, seen_drops));
+      end
+
+      // First beat: the packet is counted, or lost without a count
+      config_before = seen_config;
+      push_config(3'd3, 1'b0, mark, 16'h5A5A);
+      wait (accepted_beats > 0 && open_length == 1);
+      sample_reset_after(first_taken_time, delay);
+      wait_sample(10);
+      push_frame();
+      wait_drained();
+      if (seen_config[35:0] != config_before[35:0]) fail("configuration taken from a packet cut by a reset");
+      if (seen_drops == 0) begin
+        lost++;
+        if (delay >= 2 * core_period) fail($sformatf("packet lost without a count with its first beat %.2f core cycles before the reset", delay / core_period));
+      end else if (seen_drops != 1) begin
+        fail($sformatf("%0d drops after one cut packet", seen_drops));
+      end
+    end
+    $display("FIGURE restart_window_kept %0d", kept);
+    $display("FIGURE restart_window_dropped %0d", dropped);
+    $display("FIGURE restart_window_lost %0d", lost);
+  endtask
+
   // The next packet's first beat is offered in the first cycle after the reset ends
   task automatic check_first_offer();
     @(posedge sample_clk);
@@ -656,6 +760,33 @@ module input_unit_tb;
         hold_cycles = 200;
         wait_drained(50000);
       end
+      "late_sync": begin
+        // Idle sample resets at several write pointers, each with the restart
+        // flag's synchronizer one edge late: no packet is open, so the next
+        // frame must follow no drop
+        valid_percent = 100;
+        for (int round = 1; round <= 6; round++) begin
+          for (int packet = 0; packet < round; packet++) begin
+            push_config(3'(1 + packet % 4), 1'b1, 16'(round), 16'(packet));
+          end
+          wait_drained();
+          pulse_sample_reset_late(30ns);
+          wait_sample(10);
+          push_frame();
+          wait_drained();
+        end
+        if (frames_seen != 6) fail($sformatf("%0d frames handed over, expected 6", frames_seen));
+      end
+      "restart_window": begin
+        // The loss windows of a sample reset, in steps of a tenth of a core cycle
+        valid_percent = 100;
+        loose_check = 1'b1;
+        push_frame();
+        wait_drained();
+        restart_window_sweep();
+        loose_check = 1'b0;
+        expected.delete();
+      end
       "core_reset": begin
         // Reset the core alone in mid-packet, then at rest and under backpressure
         valid_percent = 100;
@@ -742,7 +873,9 @@ module input_unit_tb;
         wait_drained();
       end
       "slow_core": begin
-        // A 5 MHz core clock: the handshake, not the clock ratio, must order the restart
+        // A 5 MHz core clock: the handshake, not the clock ratio, must order the
+        // restart. Each reset comes 40 beats (4 core cycles) into a packet, past
+        // the window in which a packet's first beats can be lost without a count.
         valid_percent = 100;
         push_frame();
         wait_drained();
@@ -754,6 +887,7 @@ module input_unit_tb;
         @(posedge s_axis_tready);
         wait_sample(10);
         push_frame();
+        wait_accepted(40);
         pulse_sample_reset(30ns);
         wait_accepted(500);
         push_frame();
@@ -761,6 +895,7 @@ module input_unit_tb;
         @(posedge s_axis_tready);
         wait_sample(10);
         push_frame();
+        wait_accepted(40);
         pulse_sample_reset(30ns);
         wait_accepted(FRAME_BEATS);
         core_half = 3.571ns;

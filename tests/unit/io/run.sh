@@ -47,13 +47,16 @@ run_test() {
 
 if build_bench input_unit rtl/sync_cell.sv rtl/reset_sync.sv rtl/clock_gate.sv \
     "$models/sg13g2_slgcp_1.sv" rtl/sample_fifo.sv rtl/input_unit.sv tests/unit/io/input_unit_tb.sv; then
-  for test in packets backpressure sample_reset core_reset; do
+  for test in packets backpressure sample_reset late_sync core_reset; do
     for seed in 1 2 3; do
       run_test input_unit "$test.$seed" +test=$test +seed=$seed
     done
   done
   for seed in 1 2 3 4; do
     run_test input_unit "random.$seed" +test=random +seed=$seed
+  done
+  for seed in 1 2; do
+    run_test input_unit "restart_window.$seed" +test=restart_window +seed=$seed
   done
   for seed in 1 2; do
     run_test input_unit "slow_core.$seed" +test=slow_core +seed=$seed
