@@ -35,8 +35,9 @@ sample_clk      50 MHz, asynchronous to core_clk; the input parser and the FIFO'
 test_clk0..3    50 MHz each, rising at 0, 5, 10 and 15 ns, only while test_mode is high
 core_rst_n      Asynchronous, active low; hold it low for at least 8 sample-clock cycles
                 with both clocks running
-sample_rst_n    Asynchronous, active low; it also clears s_axis_tready at once, so reset
-                the front end's own stream logic in the same reset domain
+sample_rst_n    Asynchronous, active low; any low pulse restarts the input path. It also
+                clears s_axis_tready at once, so reset the front end's own stream logic
+                in the same reset domain
 ==============  ===========================================================================
 
 At power-up hold both resets low with both clocks running, then release them

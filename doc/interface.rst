@@ -62,6 +62,11 @@ frame is being decoded never changes that frame. The first frame after a
 configuration packet starts from its gain seeds, and later frames start from
 the previous frame's final gain estimates.
 
+The seeds set the phase reference. A desired seed more than 90 degrees from the
+link's phase can give every payload bit inverted with all checks met, because
+the complement of a codeword is a codeword. Send a desired seed near the
+link's phase, or resolve the polarity after the block.
+
 After a core reset the configuration is: pass count 4, interferer enabled, both
 seeds 64 + 0j. The first frame after a core reset starts from these seeds.
 
@@ -81,9 +86,10 @@ Flow control
 
 The block has two frame banks. One fills from the input while the other is
 decoded. When the filling bank holds a complete frame and the other bank is
-still in use, ``s_axis_tready`` falls once the crossing FIFO (16 entries) is
-full, and rises again when the banks swap. At 160 MHz the core takes at most
-9,455 cycles (59.1 us) for a frame of four passes, less than the 61.44 us in
+still in use, ``s_axis_tready`` falls once 17 beats of the next packet wait
+(the FIFO's 16 entries and its output register), and rises again when the banks
+swap. At 160 MHz the core takes at most 9,466 cycles (59.2 us) for a frame of
+four passes, less than the 61.44 us in
 which a frame arrives at one beat every sample clock cycle, so even a link at
 the full 25.0 Mb/s coded sees no backpressure with four passes.
 
@@ -117,13 +123,15 @@ Word  Bits    Field
 2     15:8    Desired gain estimate, imaginary part
 2     23:16   Interferer gain estimate, real part
 2     31:24   Interferer gain estimate, imaginary part
-3     15:0    Core cycles from the start of the frame's first pass to the end of its last
+3     15:0    Core cycles from the bank swap that starts the frame to the end of its last
               decoder iteration, saturating at 65,535
 3     31:16   Zero
 ====  ======  ==========================================================================
 
-Words 0 to 2 are fully determined by the input streams. Word 3 depends on the
-schedule only, and the limit is 10,000 for four passes.
+Words 0 to 2 are fully determined by the input streams. Word 3 is counted from
+the bank swap that starts the frame. It includes the waits for the previous
+payload and for the gain estimator, which take longer for larger seeds and gain
+estimates (specification, Cycle budget). The limit is 10,000 for four passes.
 
 Release 1.2 adds the parity satisfied bit of word 0 and the first satisfied
 pass of word 1. Release 1.1 returns 0 in both fields. Word 0 describes the
@@ -151,6 +159,10 @@ Sample reset alone
   reset. Within three core cycles the core side sees that the sample side has
   restarted. It then clears the FIFO's read side and drops the packet in flight,
   which is counted with the next accepted frame, and reports the FIFO empty.
+  The core side reads the write pointer one core edge after its synchronizer,
+  so it stops reading before the cleared pointer reaches it, even when the
+  restart flag's synchronizer resolves one edge late. A reset of an idle input
+  path therefore counts no drop. Any low pulse restarts the input path.
   After ``sample_rst_n`` rises, the sample side waits for that report, tells the
   core side that it runs again, and waits until the core side reads the FIFO
   again before it raises ``s_axis_tready``. Frames already complete in a bank,
@@ -192,10 +204,15 @@ Core logic in reset after ``core_rst_n`` falls         4th, or 3rd if ``s_axis_t
 =====================================================  ==============================================
 
 A restart counts one dropped packet when the packer had begun a packet, or when
-a beat was waiting for it in the FIFO. Beats that the core side had not yet
-seen, because they were taken within about three core cycles before the
-restart, are lost without a count if they begin a packet, and the ends of two
-packets lost in one restart count as one.
+a beat was waiting for it in the FIFO. Beats taken less than two core cycles
+before ``sample_rst_n`` falls can be lost without a count if they begin a
+packet. A packet whose last beat was taken less than four core cycles before
+it can be dropped and counted, because the reset also clears the FIFO's
+entries and a beat that the core side reads after it reads as cleared. Each
+window grows by one core cycle for a synchronizer that resolves late. The
+input unit testbench (test ``restart_window``) moves the reset across both
+windows in steps of a tenth of a core cycle. The ends of two packets lost in
+one restart count as one.
 
 A beat offered in the first cycle after either reset ends is held by the source
 until ``s_axis_tready`` rises, and is then taken as the first beat of a packet.

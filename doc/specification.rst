@@ -389,13 +389,22 @@ Step                                                               Cycles, two l
 Interferer detection (784 steps, 32-step tail, 50 stalls, pipe)    900
 Desired detection                                                  900
 Two decoder iterations (2 x (256 circulants + stalls + pipe))      600
-Gain division, overlapped with the end of each detection           0
+Gain estimator waits (below)                                       27 to 146
 One pass                                                           2,400
 Four passes and frame start                                        9,660
 =================================================================  =================
 
+A detection starts only when the gain estimator is idle. The first detection
+of a frame that takes seeds waits for the seed load, 9 cycles plus the bit
+length of each of the four seed magnitudes (9 to 41). The desired detection of
+each of passes 2 to 4 waits for the desired-gain update, 9 cycles when D is
+below 4,096 and otherwise 28 plus the bit length of the new imaginary
+magnitude (28 to 35). A four-pass frame without these waits takes 9,320
+cycles, so the worst case is 9,320 + 41 + 3 x 35 = 9,466 cycles (59.2 us at
+160 MHz).
+
 The limit is 10,000 core cycles per frame for four passes with two lanes,
-measured from the start of a frame's first pass to the end of its last decoder
+measured from the bank swap that starts a frame to the end of its last decoder
 iteration. At 160 MHz that is 62.5 us, against 76.8 us for a frame of a
 20 Mb/s coded link. The 9,455 cycles that the workload takes last 59.1 us at
 160 MHz, less than the 61.44 us in which a frame's 3,072 beats arrive at
