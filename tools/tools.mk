@@ -106,15 +106,3 @@ RELEASE_SYNTH_COMMAND ?= $(MAKE) -s synth TOP={top} SYNTH_DIR={synth} SYNTH_STAG
   SYNTH_SDC={sdc} RTL_FILES="{rtl}"
 RELEASE_EQUIV_COMMAND ?= EQUIV_WALL_S=$(RELEASE_WALL_S) tools/equivalence_release.sh {top} {netlist} {work} \
   {stages} "{reference}" "{clocks}" "{resets}" "{held}" "{removed}"
-
-# Mapping of a metal-only change's logic onto the spare cell kinds alone.
-# Synthesis will not map without a buffer, so one is allowed, and the binding
-# refuses the result if it uses one.
-ECO_MAP_KINDS := sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_mux2_1 sg13g2_a21oi_1 sg13g2_buf_1
-ECO_MAP_LIBERTY = $(firstword $(LIBERTY_FILES))
-ECO_OPEN := (
-ECO_CLOSE := )
-ECO_MAP_DONT_USE = $(filter-out $(ECO_MAP_KINDS),$(shell sed -n \
-  's/^ *cell *$(ECO_OPEN) *"\{0,1\}\$(ECO_OPEN)sg13g2_[a-z0-9_]*\$(ECO_CLOSE).*/\1/p' $(ECO_MAP_LIBERTY)))
-ECO_MAP_COMMAND = gatesyn --top $(ECO_LOGIC_TOP) --lib $(ECO_MAP_LIBERTY) $(addprefix --dont-use ,$(ECO_MAP_DONT_USE)) \
-  -o $@ $<
