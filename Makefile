@@ -76,14 +76,6 @@ help:
 	@echo "make pin-compare          outline, pins, pin order, taps and grid of the final layout against release 1.1's"
 	@echo "make pin-compare-test     show that the pin comparison fails on one moved pin"
 	@echo "make pin-table            write flow/pin_places.csv from release 1.1's final DEF"
-	@echo "make eco-signoff          sign-off, variants and own checks of the ECO layout, then its margins, IR and hand-off"
-	@echo "make eco-handoff          hand-off views and package of the ECO layout, with its used spares"
-	@echo "make eco-ir-reports       IR reports of the ECO's sign-off runs"
-	@echo "make eco-margins          margins of the ECO's sign-off run"
-	@echo "make eco-used-spares-test show that the used spare check fails on broken bindings"
-	@echo "make eco-long-nets-test   show that the long-net check fails on a net over its bound"
-	@echo "make eco-proof-names-test show that the proof's naming of the bound spare flops fails on broken inputs"
-	@echo "make eco-equivalence-test show that the final proof keeps listed spares and fails on unlisted ones"
 
 synth: $(SYNTH_NETLIST)
 
@@ -98,14 +90,7 @@ define stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# A recursive make that runs release rules on another layout (the ECO's)
-# sets LAYOUT_READ_ONLY, so that no stage or GDS step can write into it
-define layout_writable
-@test -z "$(LAYOUT_READ_ONLY)" || { echo "layout: $(LAYOUT_DIR) is read-only here, $(1) not run" >&2; exit 1; }
-endef
-
 define run_stage
-$(call layout_writable,stage $(1))
 @test -n "$(OPENROAD_EXE)" || { echo "layout: OPENROAD_EXE is not set (tools/tools.mk)" >&2; exit 1; }
 @echo "layout: $(1), log in $(LAYOUT_DIR)/$(1).log"
 @$(OPENROAD_EXE) -exit flow/$(1).tcl > $(LAYOUT_DIR)/$(1).log 2>&1 || { \
@@ -473,11 +458,3 @@ include tests/scan/timed.mk
 include flow/reports.mk
 include flow/releases.mk
 
-# Metal-only change on the routed layout: patched sources, binding of the
-# spare cells, and their sign-off. CI calls make for every check, so a
-# missing stage include must not stop the others. The read-only pass of the
-# release rules on the changed layout loads neither stage.
-ifeq ($(LAYOUT_READ_ONLY),)
--include eco/source.mk eco/layout.mk
-endif
-include eco/signoff.mk

@@ -11,6 +11,12 @@ release-1.2`` rebuilds and signs it off from there. The function of release
 1.2 is now part of the source tree, so the tree holds no change at this
 release.
 
+The current layout is built from the RTL and needs none of these scripts, so
+neither the build nor continuous integration loads this folder. Its rules and
+tests run at commit 7239118, whose Makefile includes ``source.mk``,
+``layout.mk`` and ``signoff.mk`` and whose continuous integration ran the tests
+below.
+
 A later change
 --------------
 
@@ -67,7 +73,7 @@ signs the result off with ``make eco-signoff``.
 Tests
 -----
 
-These run in continuous integration without a change:
+These ran in continuous integration without a change up to 7239118:
 
 ==============================  ===================================================================
 Command                         What it does

@@ -58,7 +58,6 @@ GDS_LAYOUTS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell
   $(foreach macro,$(SYNTH_MACROS),$(KIT_SRAM)/gds/$(macro).gds)
 
 $(LAYOUT_DIR)/unfilled.gds: $(FINAL_DEF) flow/gds.py
-	$(call layout_writable,GDS merge)
 	@echo "gds: $@, log in $(LAYOUT_DIR)/gds.log"
 	@$(GDS_PYTHON) flow/gds.py $(FINAL_DEF) --top $(TOP) --map $(PLATFORM_DIR)/sg13g2.map \
 	  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_LAYOUTS)) -o $@ > $(LAYOUT_DIR)/gds.log 2>&1 || { \
@@ -68,7 +67,6 @@ $(LAYOUT_DIR)/unfilled.gds: $(FINAL_DEF) flow/gds.py
 # Density fill of Activ, Metal1 to Metal5 and TopMetal1, one process a layer
 FILL_JOBS ?= 7
 $(FINAL_GDS): $(LAYOUT_DIR)/unfilled.gds $(FINAL_DEF) flow/fill.py
-	$(call layout_writable,density fill)
 	@echo "fill: $@, log in $(LAYOUT_DIR)/fill.log"
 	@$(GDS_PYTHON) flow/fill.py $< --def $(FINAL_DEF) --top $(TOP) --jobs $(FILL_JOBS) -o $@ \
 	  > $(LAYOUT_DIR)/fill.log 2>&1 || { tail -20 $(LAYOUT_DIR)/fill.log; rm -f $@; echo "fill: FAILED" >&2; exit 1; }
