@@ -521,6 +521,41 @@ proc delay_clock {pins amount {scene slow}} {
   return [expr {[mid_arrival $probe $scene] - $start}]
 }
 
+# Useful skew for the registers that setup repair leaves within the margin of
+# a miss: each capture clock is delayed by the shortfall and the margin, and
+# by at least a buffer's 0.1 ns, where the register's own paths onward keep
+# the margin after it. The hold repair that follows mends the paths into it.
+proc skew_late_endpoints {stage margin} {
+  set delayed 0
+  set ends [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max $margin]
+  foreach end $ends {
+    set inst [[$end pin] instance]
+    set name [get_full_name $inst]
+    set clock_pins [get_pins -of_objects $inst -filter "is_register_clock == 1"]
+    if {[llength $clock_pins] != 1 || [[[sta::sta_to_db_inst $inst] getMaster] isBlock]} {
+      puts "skew: $stage $name left, no single register clock pin"
+      continue
+    }
+    set slack [expr {[$end slack] * 1e9}]
+    set need [expr {max($margin - $slack, 0.1)}]
+    set room 1e30
+    foreach onward [find_timing_paths -from $clock_pins -path_delay max -group_path_count 1] {
+      set room [expr {min($room, [$onward slack] * 1e9)}]
+    }
+    if {$room - $need < $margin} {
+      puts [format "skew: %s %s left at %.3f ns, its paths onward have %.3f ns" $stage $name $slack $room]
+      continue
+    }
+    set moved [delay_clock $clock_pins $need]
+    puts [format "skew: %s %s clock %.3f ns later for %.3f ns of setup, %.3f ns onward" \
+      $stage $name $moved $slack $room]
+    if {$moved > 0.0} {
+      incr delayed
+    }
+  }
+  puts "skew: $stage $delayed of [llength $ends] late registers delayed"
+}
+
 # Bring each group's SRAM lead into its window and the group means together.
 # Delay cells go at three places of a group's clock: between the multiplexer
 # and the registers' tree, ahead of the SRAMs' tree, and ahead of the
@@ -619,8 +654,49 @@ proc count_drc {path} {
 
 # Extract the routed wires and give each corner its own capacitance, in every
 # mode's scene
+# Cut resistances of the technology LEF, in ohms a cut
+proc lef_cut_resistances {} {
+  set handle [open $::tech_lef]
+  set lines [split [read $handle] \n]
+  close $handle
+  set cuts {}
+  set layer ""
+  foreach line $lines {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+      set layer $name
+      set cut 0
+    } elseif {$layer eq ""} {
+      continue
+    } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
+      set layer ""
+    } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+      dict set cuts $layer $ohms
+    }
+  }
+  if {[dict size $cuts] == 0} {
+    flow_fail "no cut resistance in $::tech_lef"
+  }
+  return $cuts
+}
+
+# Extract with the technology LEF's cut resistances, as the hand-off
+# extraction and sign-off do. The platform's RC settings, which the wire
+# estimates keep, give Via1 to TopVia2 a tenth of them, and the routed clock
+# trees then read up to 0.14 ns early against sign-off.
 proc read_extracted {stage} {
+  set tech [ord::get_db_tech]
+  set estimated {}
+  dict for {name ohms} [lef_cut_resistances] {
+    set layer [$tech findLayer $name]
+    dict set estimated $name [$layer getResistance]
+    $layer setResistance $ohms
+  }
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  dict for {name ohms} $estimated {
+    [$tech findLayer $name] setResistance $ohms
+  }
   set path $::layout_dir/$stage.spef
   write_spef $path
   set handle [open $path]

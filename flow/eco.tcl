@@ -20,6 +20,7 @@ global_route -start_incremental
 tune_clock_trees eco
 set_hold_margins
 repair_timing -setup
+skew_late_endpoints eco $skew_margin
 repair_timing -hold -hold_margin $hold_margin
 clear_hold_margins
 detailed_placement

@@ -159,6 +159,10 @@ set read_registers {
 # Timing repair at placement
 set setup_repair_margin 0.0
 
+# Setup slack that useful skew leaves on the routed database, at the late
+# register and on its paths onward
+set skew_margin 0.05
+
 # Timing at placement
 set constraints_func [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "flow/constraints/func.sdc"}]
 set ocv_late 1.05
