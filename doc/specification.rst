@@ -795,7 +795,7 @@ Unit                 Flip-flops  Registers and reason
 ``u_extrinsic``      6           The port turn and read strobes, which decide the enable
 ``u_frame_store``    36          The bank and read strobes, which decide the enables, and the lane
                                  selects (24), which load every cycle from the lanes' requests
-``u_input``          90          Synchronizers (26), FIFO pointers (20), the sample side's packet
+``u_input``          95          Synchronizers (26), FIFO pointers (25), the sample side's packet
                                  parser (15), whose beats are taken on ``s_axis_tvalid``, an input
                                  port, and the restart, fill and hand-over control
 ``u_decoder``        4           ``running``, ``finished``, ``done`` and ``reset_open``
