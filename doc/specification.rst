@@ -1149,6 +1149,13 @@ agree within 0.06 ns in capture mode. This keeps the full 5 ns between the
 staggered edges of two groups, and keeps the sample registers of group 0 in
 step with its core registers. Functional mode does not see these delays.
 
+The routed repair times the layout on its own extraction, with the
+technology LEF's cut resistances as sign-off takes them. A register whose
+setup stays within 0.05 ns of a miss after the repair gets its clock one
+buffer later (about 0.12 ns) where the paths it launches keep 0.05 ns after
+the delay, and the hold repair runs after that. In release 2.0.1 this moved
+14 registers of lane 1, ten of them its regenerator's correlation terms.
+
 Hold cells by class
 ~~~~~~~~~~~~~~~~~~~
 

@@ -343,3 +343,26 @@ moved and the power rose from 79.05 to 85.07 mW.
      - 0
      - 979,723
      - 57,300
+   * - Release 2.0.1 (release_2_0_1.rst), first routed layout of the held FIFO pointer
+     - 23af149
+     - GDS; sign-off checks but lock, coverage, mutants, gatesim, rtl, drc and lvs:
+       slack failed on lane 1's regenerator terms
+     - -0.045
+     - -0.116
+     - +0.028 (fast corner)
+     - 2,866 / 1,177
+     - 0
+     - 981,079
+     - 57,138
+   * - Release 2.0.1 (release_2_0_1.rst), LEF cut resistances in the flow's extraction and
+       useful skew in the routed repair
+     - 765d080 (layout of 486e1b2)
+     - GDS and sign-off, SIGNOFF PASS (30 checks), --release PASS; own steps
+       18 of 19 (density open on TM2.c)
+     - +0.071 (capture +0.970, shift +0.970)
+     - 0
+     - +0.064 (fast corner)
+     - 2,866 / 1,177
+     - 0
+     - 982,122
+     - 57,275
