@@ -155,9 +155,10 @@ resets directly.
 the input path (parser, crossing FIFO, packer) is in reset.
 
 Sample reset alone
-  ``s_axis_tready`` falls at once. The parser and the FIFO's write side are
-  reset. Within three core cycles the core side sees that the sample side has
-  restarted. It then clears the FIFO's read side and drops the packet in flight,
+  ``s_axis_tready`` falls at once. The parser and the FIFO's write pointer are
+  reset. The FIFO's entries have no reset, so a beat that the core side loads
+  before it sees the restart is the beat that was sent. Within three core
+  cycles the core side sees that the sample side has restarted. It then clears the FIFO's read side and drops the packet in flight,
   which is counted with the next accepted frame, and reports the FIFO empty.
   The core side reads the write pointer one core edge after its synchronizer,
   so it stops reading before the cleared pointer reaches it, even when the
@@ -206,13 +207,14 @@ Core logic in reset after ``core_rst_n`` falls         4th, or 3rd if ``s_axis_t
 A restart counts one dropped packet when the packer had begun a packet, or when
 a beat was waiting for it in the FIFO. Beats taken less than two core cycles
 before ``sample_rst_n`` falls can be lost without a count if they begin a
-packet. A packet whose last beat was taken less than four core cycles before
-it can be dropped and counted, because the reset also clears the FIFO's
-entries and a beat that the core side reads after it reads as cleared. Each
-window grows by one core cycle for a synchronizer that resolves late. The
-input unit testbench (test ``restart_window``) moves the reset across both
-windows in steps of a tenth of a core cycle. The ends of two packets lost in
-one restart count as one.
+packet. A packet whose last beat was taken less than three core cycles before
+it can be dropped and counted, because the restart can reach the core side
+before that beat has passed the FIFO. Each window grows by one core cycle for
+a synchronizer that resolves late. The input unit testbench (test
+``restart_window``) moves the reset across both windows in steps of a tenth of
+a core cycle, and test ``reset_at_load`` lowers ``sample_rst_n`` just after the
+core edge that loads a configuration's last beat into the FIFO's output
+register. The ends of two packets lost in one restart count as one.
 
 A beat offered in the first cycle after either reset ends is held by the source
 until ``s_axis_tready`` rises, and is then taken as the first beat of a packet.

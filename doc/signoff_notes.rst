@@ -88,8 +88,9 @@ Open items, each with its reason:
   with the test clock input tied to 1. Both were added after the release and
   run in continuous integration. ``make async-reset-test`` resets the
   synthesized netlist with every clock stopped and fails on any register left
-  unknown. It fails on ``out_valid`` written without its reset and
-  synthesized, and on netlists with the reset of M1, M2 or M5 tied high
+  unknown, apart from the crossing FIFO's 320 entry flip-flops, which have no
+  reset by design (ORGANZA-ICR interface, Resets) and whose count it checks.
+  It fails on ``out_valid`` written without its reset and synthesized, and on netlists with the reset of M1, M2 or M5 tied high
   (``make async-reset-break-test``). It was also added after the release and
   runs in continuous integration. The sign-off command's mutant check runs
   only the bench, so it still counts all four as survivors.

@@ -85,12 +85,10 @@ module sample_fifo (
 
     assign entry_value_next = write_data;
 
-    always_ff @(posedge entry_clk or negedge sample_rst_n) begin
-      if (!sample_rst_n) begin
-        entry_value <= 20'd0;
-      end else begin
-        entry_value <= entry_value_next;
-      end
+    // No reset: the core side can still load an entry for a few edges after
+    // a sample reset, and only the pointers say which entries hold beats
+    always_ff @(posedge entry_clk) begin
+      entry_value <= entry_value_next;
     end
 
     assign storage[entry] = entry_value;

@@ -61,7 +61,7 @@ reason = "Gray pointers of the crossing FIFO, of which one bit changes at each w
 [[crossing]]
 scheme = "qualified"
 from = ["u_input.fifo.gen_entry*"]
-reason = "FIFO words, which the core side reads only after the synchronized write pointer has passed them, and which are written again only after the synchronized read pointer has freed them"
+reason = "FIFO words, which have no reset, which the core side reads only after the synchronized write pointer has passed them, and which are written again only after the synchronized read pointer has freed them"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -77,7 +77,7 @@ reason = "the core reset pin, which the sample side sees before it consents to t
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "sample_rst_n", "u_input.core_hold"]
-reason = "asynchronous resets, released through the reset synchronizers, and core_hold, the sample side's consent to the core reset. A core reset is applied only after that consent, while tready is low, so the sample side ignores the cleared read pointer. A sample reset clears the write pointer and sample_running together, and the core side compares the pointer one edge after its synchronizer, so the flag stops the reads before the cleared pointer arrives"
+reason = "asynchronous resets, released through the reset synchronizers, and core_hold, the sample side's consent to the core reset. A core reset is applied only after that consent, while tready is low and sample_running is cleared, so the sample side ignores the cleared read pointer, and the cleared core_flushed is the handshake's starting state. A sample reset clears the write pointer and sample_running together, and the core side compares the pointer one edge after its synchronizer, so the flag stops the reads before the cleared pointer arrives. The FIFO words have no reset, so a word that the core side still loads after a sample reset holds the beat written into it"
 
 [[crossing]]
 scheme = "other"

@@ -22,6 +22,14 @@ PASS_LINE = "ASYNC RESET PASS"
 RESET_AT_NS = 10
 CHECK_AT_NS = 20
 
+# Registers without a reset by design, each pattern with its register count.
+# The crossing FIFO's entries: the core side can still load an entry for a few
+# edges after a sample reset, so no reset may change them, and the pointers
+# alone say which entries hold beats.
+NO_RESET = (
+    (re.compile(r"u_input\.fifo\.gen_entry\[\d+\]\.entry_value\[\d+\]\$"), 16 * 20),
+)
+
 
 def sequential_cells(models):
     """Cell names of the kit's flops and latches, with their output pin, clock gates left out"""
@@ -115,6 +123,13 @@ def main():
         found = registers(netlist, cells)
         if not found:
             raise four_state.SetupError(f"no flop or latch in {netlist_path}")
+        for pattern, count in NO_RESET:
+            matched = [register for register in found if pattern.match(register[0])]
+            if len(matched) != count:
+                raise four_state.SetupError(f"{len(matched)} registers match {pattern.pattern}, "
+                                            f"expected {count}")
+            found = [register for register in found if register not in matched]
+            print(f"async-reset: {count} registers without reset left out: {pattern.pattern}")
         write_bench(work / "async_reset_tb.sv", args.top, port_list(netlist, args.top), found)
         macros = four_state.netlist_macros(netlist)
         four_state.simulation_files(work, [str(netlist_path)], macros, work / "async_reset_tb.sv")

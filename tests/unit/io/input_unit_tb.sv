@@ -620,6 +620,8 @@ module input_unit_tb;
     int kept = 0;
     int dropped = 0;
     int lost = 0;
+    realtime dropped_latest = 0;
+    realtime lost_latest = 0;
     core_period = 2 * core_half;
     for (int step = 1; step <= 50; step++) begin
       realtime delay;
@@ -639,7 +641,8 @@ module input_unit_tb;
         kept++;
       end else if (seen_config[35:0] == config_before[35:0] && seen_drops == 1) begin
         dropped++;
-        if (delay >= 4 * core_period) fail($sformatf("packet dropped with its last beat %.2f core cycles before the reset", delay / core_period));
+        dropped_latest = delay;
+        if (delay >= 3 * core_period) fail($sformatf("packet dropped with its last beat %.2f core cycles before the reset", delay / core_period));
       end else begin
         fail($sformatf("last beat %.2f core cycles before the reset: configuration %h, %0d drops", delay / core_period, seen_config, seen_drops));
       end
@@ -655,6 +658,7 @@ module input_unit_tb;
       if (seen_config[35:0] != config_before[35:0]) fail("configuration taken from a packet cut by a reset");
       if (seen_drops == 0) begin
         lost++;
+        lost_latest = delay;
         if (delay >= 2 * core_period) fail($sformatf("packet lost without a count with its first beat %.2f core cycles before the reset", delay / core_period));
       end else if (seen_drops != 1) begin
         fail($sformatf("%0d drops after one cut packet", seen_drops));
@@ -663,6 +667,71 @@ module input_unit_tb;
     $display("FIGURE restart_window_kept %0d", kept);
     $display("FIGURE restart_window_dropped %0d", dropped);
     $display("FIGURE restart_window_lost %0d", lost);
+    $display("FIGURE restart_window_dropped_latest %.1f", dropped_latest / core_period);
+    $display("FIGURE restart_window_lost_latest %.1f", lost_latest / core_period);
+  endtask
+
+  // Sample reset 0.2 ns after the core edge that loads a configuration's last
+  // beat into the FIFO's output register. A reset that reaches the FIFO's
+  // entries can clear some bits of that entry ahead of the edge through a
+  // skewed reset tree, so where an idle sample reset is seen to clear an entry,
+  // bits 15:8 of the popped entry are cleared 0.2 ns before the edge.
+  task automatic reset_at_load();
+    logic [19:0] probe_before;
+    logic [19:0] cleared;
+    logic [36:0] config_before;
+    logic        entries_reset;
+    int          guard;
+
+    // Does a sample reset reach the entries?
+    push_config(3'd1, 1'b0, 16'h1111, 16'h2222);
+    wait_drained();
+    probe_before = dut.fifo.gen_entry[2].entry_value;
+    sample_rst_pin_n = 1'b0;
+    model_sample_reset();
+    #(30ns);
+    sample_rst_pin_n = 1'b1;
+    entries_reset = probe_before != 20'd0 && dut.fifo.gen_entry[2].entry_value == 20'd0;
+    $display("FIGURE reset_at_load_entries_reset %0d", entries_reset);
+    wait_sample(10);
+
+    // Earlier configuration, then the one whose last beat meets the reset
+    push_config(3'd4, 1'b1, 16'h0040, 16'h0040);
+    push_frame();
+    wait_drained();
+    config_before = seen_config;
+    push_config(3'd4, 1'b1, 16'h1122, 16'h7F35);
+    guard = 0;
+    do begin
+      @(posedge clk);
+      #(2 * core_half - 0.2ns);
+      guard++;
+    end while (!(dut.fifo.pop && dut.fifo.read_pointer[3:0] == 4'd5) && guard < 1000);
+    if (guard >= 1000) fail("entry 5 never popped");
+    if (entries_reset) begin
+      cleared = dut.fifo.gen_entry[5].entry_value & 20'hF00FF;
+      force dut.fifo.gen_entry[5].entry_value = cleared;
+    end
+    #(0.4ns);
+    if (dut.fifo.read_pointer[3:0] != 4'd6) fail("entry 5 not loaded at the expected edge");
+    sample_rst_pin_n = 1'b0;
+    model_sample_reset();
+    #(30ns);
+    if (entries_reset) release dut.fifo.gen_entry[5].entry_value;
+    sample_rst_pin_n = 1'b1;
+    wait_sample(10);
+    push_frame();
+    wait_drained();
+
+    // Kept as sent, or dropped and counted with the earlier configuration kept
+    if (seen_config[35:0] == {16'h7F35, 16'h1122, 1'b1, 3'd4} && seen_drops == 0) begin
+      $display("FIGURE reset_at_load_outcome kept");
+    end else if (seen_config[35:0] == config_before[35:0] && seen_drops == 1) begin
+      $display("FIGURE reset_at_load_outcome dropped");
+    end else begin
+      fail($sformatf("configuration %h after %0d drops, sent %h", seen_config[35:0], seen_drops,
+                     {16'h7F35, 16'h1122, 1'b1, 3'd4}));
+    end
   endtask
 
   // The next packet's first beat is offered in the first cycle after the reset ends
@@ -784,6 +853,16 @@ module input_unit_tb;
         push_frame();
         wait_drained();
         restart_window_sweep();
+        loose_check = 1'b0;
+        expected.delete();
+      end
+      "reset_at_load": begin
+        // A sample reset just after the output register loads a packet's last beat
+        valid_percent = 100;
+        loose_check = 1'b1;
+        push_frame();
+        wait_drained();
+        reset_at_load();
         loose_check = 1'b0;
         expected.delete();
       end

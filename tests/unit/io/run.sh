@@ -57,6 +57,7 @@ if build_bench input_unit rtl/sync_cell.sv rtl/reset_sync.sv rtl/clock_gate.sv \
   done
   for seed in 1 2; do
     run_test input_unit "restart_window.$seed" +test=restart_window +seed=$seed
+    run_test input_unit "reset_at_load.$seed" +test=reset_at_load +seed=$seed
   done
   for seed in 1 2; do
     run_test input_unit "slow_core.$seed" +test=slow_core +seed=$seed
