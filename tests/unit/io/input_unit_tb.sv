@@ -846,23 +846,16 @@ module input_unit_tb;
         end
         if (frames_seen != 6) fail($sformatf("%0d frames handed over, expected 6", frames_seen));
       end
-      "restart_window": begin
-        // The loss windows of a sample reset, in steps of a tenth of a core cycle
+      "restart_window", "reset_at_load": begin
+        // The loss windows of a sample reset, in steps of a tenth of a core
+        // cycle, or a sample reset just after the output register loads a
+        // packet's last beat; each judges its frames itself
         valid_percent = 100;
         loose_check = 1'b1;
         push_frame();
         wait_drained();
-        restart_window_sweep();
-        loose_check = 1'b0;
-        expected.delete();
-      end
-      "reset_at_load": begin
-        // A sample reset just after the output register loads a packet's last beat
-        valid_percent = 100;
-        loose_check = 1'b1;
-        push_frame();
-        wait_drained();
-        reset_at_load();
+        if (test_name == "restart_window") restart_window_sweep();
+        else reset_at_load();
         loose_check = 1'b0;
         expected.delete();
       end
