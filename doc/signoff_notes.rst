@@ -8,29 +8,29 @@ release 1.2 run record. Release 2.0 is a new layout of the same design at
 6.25 ns, and the items below hold for it too, except where its section says
 otherwise.
 
-Releases 2.0 and 2.0.1
-----------------------
+Releases 2.0 to 2.0.2
+---------------------
 
 - The sign-off's power check counts activity from a run without cell
   delays. The glitch ratio and the power sampling were not run again on the
-  2.0 or 2.0.1 layout; their stretches are given in nanoseconds of the
+  2.0, 2.0.1 or 2.0.2 layout; their stretches are given in nanoseconds of the
   7.14 ns workload and must first be moved to the 6.25 ns one. Release 1.1's
-  ratio of 1.229 applied to release 2.0.1's 80.49 mW would give about
-  98.9 mW, or 6.05 uJ a frame against the 5.08 uJ target, so the energy
+  ratio of 1.229 applied to release 2.0.2's 80.52 mW would give about
+  99.0 mW, or 6.05 uJ a frame against the 5.08 uJ target, so the energy
   figure holds only without glitches, as release 1.1's power target did.
 - On the sustained workload the core waits for input, so the power is an
-  input-bound average (release 2.0.1: 80.49 mW over 366,928 ns with six
+  input-bound average (release 2.0.2: 80.52 mW over 366,928 ns with six
   frames). The energy per frame is that power times the window over the
-  frames in it, 4.923 uJ. The peak variant keeps a busy window for the drop.
-- Fourteen registers of release 2.0.1, ten of them correlation terms of lane
-  1's regenerator, take their clock 0.118 to 0.128 ns late through a buffer
-  that the routed repair adds for useful skew (``clock_delay_*`` at their
-  clock pins). Sign-off times them with the rest of the tree.
-- Three mutants survive the sign-off command's check (29 of 30 and 18 of 20
-  caught): the group 3 test clock input held at 1, ``u_lane0.regen.out_valid``
-  never reset, and ``work_enable`` of the gain estimator held at 1. They are
-  release 1.1's survivors, covered by the same own tests as listed below.
-  ``read_any_late[0]`` of the frame store is caught from release 2.0 on.
+  frames in it, 4.924 uJ. The peak variant keeps a busy window for the drop.
+- Four mutants survive the sign-off command's check (28 of 30 and 18 of 20
+  caught): ``u_decoder.g_row[12].row.min_index`` never reset (design
+  review, row M2), the group 3 test clock input held at 1,
+  ``u_lane0.regen.out_valid`` never reset, and ``work_enable`` of the gain
+  estimator held at 1. The draw changed with the FIFO entries' RTL and
+  brought in the first of them. Own tests listed below fail on each:
+  ``make async-reset-test`` on a netlist with either reset tied high
+  (``make async-reset-break-test``), ``make test-clock-test`` on the held
+  test clock and ``make gate-closing-test`` on the held enable.
 - The pin comparison with release 1.1 reads release 1.1's final DEF and
   power taps from a work tree that ``make signoff`` builds from 9ea7560 when
   it is missing. It compares pin shapes and places, not the LEF that a chip

@@ -986,14 +986,17 @@ groups, without a power check or with a failed one.
 ``make equivalence-release`` proves each unit of the RTL against the same
 unit of release 1.0 (taken from the history), both ways, from a reset, with
 the clock gates taken as load enables, ``scan_en`` held at 0 and the SRAM
-macros read through views that show an idle port as idle. The input unit,
-the frame store and the pass sequencer are proved equal. The lanes, the
-extrinsic and application stores, the decoder and the output unit differ at
-address or read data ports that release 1.0 loaded on every cycle and the
-gated units load only when used. The gain estimator and the whole design
-gave no answer within the budget. Equality with release 1.0 at the block's
-ports is therefore not proved. The run record Release equivalence lists the
-points and times. ``make equivalence-release-test`` shows the same steps
+macros read through views that show an idle port as idle. In the run of the
+run record Release equivalence, the lanes, the extrinsic and application
+stores, the decoder and the output unit differed at address or read data
+ports that release 1.0 loaded on every cycle and the gated units load only
+when used, and the gain estimator and the whole design gave no answer within
+the budget. Run again at f621634 for three units, the frame store is proved
+equal both ways. The input unit differs at ``packet_dropped``: its core side
+compares with the write pointer one edge later, and the FIFO's entries have
+no reset. The pass sequencer's proof is refused, since release 1.0 lacks its
+status ports. Equality with release 1.0 at the block's ports is therefore not
+proved. ``make equivalence-release-test`` shows the same steps
 finding the decoder's datapath gate opened one cycle late.
 
 Lane gates
@@ -1153,8 +1156,8 @@ The routed repair times the layout on its own extraction, with the
 technology LEF's cut resistances as sign-off takes them. A register whose
 setup stays within 0.05 ns of a miss after the repair gets its clock one
 buffer later (about 0.12 ns) where the paths it launches keep 0.05 ns after
-the delay, and the hold repair runs after that. In release 2.0.1 this moved
-14 registers of lane 1, ten of them its regenerator's correlation terms.
+the delay, and the hold repair runs after that. In release 2.0.2 no register
+ended within the margin, so none is delayed.
 
 Hold cells by class
 ~~~~~~~~~~~~~~~~~~~

@@ -366,3 +366,14 @@ moved and the power rose from 79.05 to 85.07 mW.
      - 0
      - 982,122
      - 57,275
+   * - Release 2.0.2 (release_2_0_2.rst), crossing FIFO entries without reset
+     - e35c864 (layout of f621634)
+     - GDS and sign-off, SIGNOFF PASS (30 checks), --release PASS; own steps
+       18 of 19 (density open on TM2.c); pin comparison with release 1.1 passes
+     - +0.192 (capture +0.790, shift +0.790)
+     - 0
+     - +0.092 (fast corner)
+     - 1,851 / 1,903
+     - 0
+     - 982,616
+     - 57,195
